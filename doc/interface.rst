@@ -1,0 +1,300 @@
+GFSK trellis demodulator: interface
+====================================
+
+This document gives what the SoC sees at the ports and registers of
+``gfsk_demod``. A testbench can be written from it alone. Widths are given
+for ``NUM_CHANNELS`` = N, which is 3 in the product. Channel c uses bit c of
+every per-channel port and bits 10c+9:10c (or 3c+2:3c) of the wide ones.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 80 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core-domain reset, active low. Asserted asynchronously, released
+       inside the block two core cycles after it rises.
+   * - ``reg_clk_en``
+     - in
+     - 1
+     - ``clk``
+     - Register-clock strobe from the SoC's clock controller. High in the
+       core cycle that ends on a register-clock rising edge. Normally high
+       every other cycle, giving 40 MHz.
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-domain reset, active low. Asserted and released inside the
+       block on register-clock edges (two edges after each change).
+   * - ``iq_i``, ``iq_q``
+     - in
+     - 10N
+     - ``clk``
+     - Samples, 10-bit two's complement per channel.
+   * - ``iq_valid``
+     - in
+     - N
+     - ``clk``
+     - Sample strobe per channel. Samples must be at least 5 cycles apart,
+       at a mean rate of one every 5 cycles (16 MS/s, 8 samples a symbol).
+       There is no ready: the channel takes every sample.
+   * - ``bit_data``
+     - out
+     - N
+     - ``clk``
+     - Demodulated bit.
+   * - ``bit_valid``
+     - out
+     - N
+     - ``clk``
+     - Bit available. Held with ``bit_data`` stable until taken.
+   * - ``bit_ready``
+     - in
+     - N
+     - ``clk``
+     - The link layer takes the bit in a cycle with valid and ready high.
+   * - ``bit_sync``
+     - out
+     - N
+     - ``clk``
+     - The channel is in a packet at the output (see below).
+   * - ``bit_index``
+     - out
+     - 3N
+     - ``clk``
+     - Filter set of the packet at the output, valid while ``bit_sync``
+       is high, zero otherwise.
+   * - ``bit_end``
+     - in
+     - N
+     - ``clk``
+     - End of packet from the link layer, a one-cycle pulse, taken while
+       ``bit_sync`` is high and ignored otherwise.
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - register clock
+     - AXI4-Lite slave: ``awaddr`` and ``araddr`` 12 bits, ``wdata`` and
+       ``rdata`` 32 bits, ``wstrb`` 4 bits, ``bresp`` and ``rresp`` 2 bits,
+       no PROT signals.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test: opens every clock gate and bypasses the reset
+       synchronisers. Low in functional mode.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``clk``
+     - Scan chains, shifted at up to 25 MHz.
+
+The register clock is ``clk`` gated by ``reg_clk_en``. Every AXI4-Lite
+signal is sampled on the core clock edges that end a cycle in which
+``reg_clk_en`` is high, and changes only after such edges.
+
+Bit stream
+----------
+
+Each channel delivers the bits of a packet from the preamble on. The first
+bit is the symbol that the correlator takes as the start of the preamble,
+within two symbols, so the stream begins with between 8 and 20 alternating
+preamble bits, of which the first four can be wrong while the carrier phase
+is acquired. The access address and the PDU follow with no gap. The link
+layer finds its access address in the stream and asserts ``bit_end`` once
+it has all the bits it needs.
+
+``bit_sync`` rises with ``bit_valid`` for the first bit of a packet and stays
+high between bits of that packet, also while the FIFO is empty. It falls
+when the packet ends at the output:
+
+* after ``bit_end``, in the next cycle;
+* after the last queued bit of a packet that the channel ended itself
+  (overflow, the MAX_BITS limit, or a disable), once that bit has been
+  taken.
+
+Between two packets ``bit_sync`` is low for at least one cycle.
+``bit_index`` is the filter set that the channel selected for the packet.
+
+A bit transfer takes place on a cycle with ``bit_valid`` and ``bit_ready``
+high. Bits reach the FIFO in groups of 16, one group every 16 symbols (640
+cycles), about 64 symbols after they were on air.
+
+Packet end and the output FIFO
+------------------------------
+
+The FIFO holds 64 entries: bits of a packet and end-of-packet marks.
+
+* ``bit_end`` while ``bit_sync`` is high. If the channel is still decoding
+  that packet, the FIFO is cleared, the decode path is flushed and the
+  correlator re-armed. If the channel had already ended that packet, its
+  queued bits up to its end mark are discarded, one entry a cycle, with
+  ``bit_valid`` low, and the next packet's bits follow. Either way
+  ``bit_valid`` and ``bit_sync`` are low from the next cycle.
+* MAX_BITS. When a packet has put MAX_BITS bits into the FIFO, the channel
+  ends it: an end mark is queued and the correlator re-armed. The queued
+  bits are delivered first.
+* Overflow. When a group of bits does not fit, leaving room for the end
+  mark, the rest of the packet is dropped, the end mark is queued, the
+  channel's sticky overflow flag is set and the correlator re-armed. The
+  bits already queued are delivered before ``bit_sync`` falls. The FIFO
+  holds 63 bits, so ``bit_ready`` may be held low for at least 2,000 cycles
+  (47 bit times at the group boundaries) without loss.
+
+Registers
+---------
+
+All registers are 32 bits wide and word aligned. Reserved bits read 0 and
+ignore writes. A write applies the bytes that ``wstrb`` selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4746_0103
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [N-1:0] channel enable.
+   * - 0x008
+     - PAGE
+     - RW
+     - 0
+     - [0] active coefficient page.
+   * - 0x00C
+     - COEF_STATUS
+     - RO
+     - 0
+     - [1:0] page valid, [5:4] page in use.
+   * - 0x010
+     - COEF_COMMIT
+     - WO
+     - 
+     - A write marks page [0] valid. Reads 0.
+   * - 0x014
+     - MAX_BITS
+     - RW
+     - 2112
+     - [11:0] bits delivered per packet at most, 1 to 4095.
+   * - 0x018
+     - OVERFLOW
+     - RW1C
+     - 0
+     - [N-1:0] sticky overflow flag per channel; write 1 to clear.
+   * - 0x020 + 4c
+     - CH_STATUS c
+     - RO
+     - 0
+     - [1:0] state (0 idle, 1 search, 2 decode, 3 flush), [4:2] filter
+       set, [5] latched page, [6] running.
+   * - 0x800 to 0xFFC
+     - COEF
+     - RW
+     - (SRAM)
+     - Coefficient word. Address bits [10:2] are the bank address: page,
+       set, waveform and tap pair.
+
+CTRL, PAGE and MAX_BITS are copied into the core domain by a registered
+update within 4 core cycles after the write response. Channel c runs while
+its enable is set and the active page is valid.
+
+Coefficient pages
+-----------------
+
+A coefficient write stores the word in both banks, clears the valid flag of
+its page, and is answered when both banks hold it (within 2 symbols while
+channels decode, within 8 cycles otherwise). A read returns the word from
+bank A. COEF_COMMIT marks a page valid. Each channel latches the active page
+when a packet starts, and the page is in use until the channel leaves
+``DECODE``. Since the slave takes one transaction at a time, a PAGE write
+cannot overtake a coefficient write: it is accepted only after the
+coefficient write's response.
+
+Error responses
+---------------
+
+The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
+
+* a coefficient write to a page in use, or to the active page while any
+  channel runs;
+* a CTRL write that sets an enable bit while the active page is not valid;
+* a PAGE write that selects a page that is not valid while any enable bit
+  is set;
+* any access to COEF, COEF_COMMIT, COEF_STATUS, OVERFLOW or CH_STATUS while
+  the core domain is in reset (reads return 0);
+* an unmapped address (reads return 0).
+
+A coefficient write that is in progress when ``rst_n`` asserts is answered
+SLVERR as soon as the reset is seen.
+
+Ordering
+--------
+
+The slave handles one transaction at a time. A write is accepted in the
+cycle in which both ``awvalid`` and ``wvalid`` are high. If a read and a
+write are both waiting, the write goes first. The next address is accepted
+only after the previous response has been taken.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Result
+   * - ``rst_n`` alone
+     - Channels, loader and banks' control are reset: ``bit_valid`` and
+       ``bit_sync`` low, samples ignored, FIFOs empty, both pages invalid.
+       Registers keep their values. When the reset ends, the core copies
+       reload from the registers, so the programmed settings return, and
+       the channels search again once the active page has been reloaded
+       and committed.
+   * - ``reg_rst_n`` alone
+     - Registers return to their reset values and the AXI port accepts
+       nothing. The core copies reload from the reset values, so every
+       channel is disabled by a flush: queued bits are dropped, and
+       ``bit_valid`` and ``bit_sync`` fall.
+   * - Both
+     - Both of the above.
+
+No port accepts a transfer while the logic behind it is in reset: in core
+reset the channels ignore ``iq_valid`` and hold ``bit_valid`` low, and in
+register reset ``awready``, ``wready`` and ``arready`` are low.
+
+Disable
+-------
+
+Clearing a channel's enable flushes it: ``bit_valid`` and ``bit_sync`` fall,
+the FIFO, pointers and trellis are cleared, and the correlator is re-armed.
+Only then does the channel's clock gate close. Setting the enable again
+starts a search.
