@@ -1,0 +1,114 @@
+"""Waveform tables and algorithm constants of the GFSK trellis demodulator."""
+
+from math import erf, exp, log, pi, sqrt
+
+import numpy as np
+
+# MODULATION
+BT = 0.5
+SAMPLES_PER_SYMBOL = 8
+NUM_SETS = 8
+NUM_WAVEFORMS = 8
+SET_INDEX = [0.43 + 0.02 * index for index in range(NUM_SETS)]
+
+# FORMATS
+PHASE_BITS = 12
+COEF_SCALE = 127
+TRIG_SCALE = 511
+SINE_ENTRIES = 256
+
+# DATAPATH SHIFTS
+MF_SHIFT = 5
+BM_SHIFT = 11
+ERR_SHIFT = 12
+KP_SHIFT = 4
+KI_SHIFT = 5
+KT_SHIFT = 1
+DISC_SHIFT = 3
+
+
+# GFSK PHASE PULSE
+
+def phase_pulse(t):
+    """Integral of the BT = 0.5 frequency pulse of a symbol centred on t = 0, in symbols.
+
+    Rises from 0 to 1/2, so that one symbol of +1 turns the phase by pi h.
+    """
+    sigma = sqrt(log(2)) / (2 * pi * BT)
+
+    def normal_cdf(x):
+        return 0.5 * (1 + erf(x / sqrt(2)))
+
+    def integral(x):
+        return x * normal_cdf(x) + exp(-x * x / 2) / sqrt(2 * pi)
+
+    return sigma / 2 * (integral((t + 0.5) / sigma) - integral((t - 0.5) / sigma))
+
+
+def waveform_phase(h, waveform, time):
+    """Phase in radians at `time` (symbols from the symbol's start) of waveform w, relative to its start.
+
+    Bits of w are b[k-1], b[k], b[k+1] from bit 2 down, and bit 1 means a
+    positive frequency deviation.
+    """
+    bits = [(waveform >> 2) & 1, (waveform >> 1) & 1, waveform & 1]
+    phase = 0.0
+    for offset, bit in zip((-1, 0, 1), bits):
+        symbol = 2 * bit - 1
+        centre = offset + 0.5
+        phase += 2 * pi * h * symbol * (phase_pulse(time - centre) - phase_pulse(-centre))
+    return phase
+
+
+# TABLES
+
+def phase_step_table():
+    """Delta(set, w) in 12-bit phase units, entry 8 set + w."""
+    table = []
+    for h in SET_INDEX:
+        for waveform in range(NUM_WAVEFORMS):
+            step = waveform_phase(h, waveform, 1.0) * (1 << PHASE_BITS) / (2 * pi)
+            table.append(int(round(step)) % (1 << PHASE_BITS))
+    return table
+
+
+def coefficient_taps():
+    """Conjugated taps as [set][w][m] pairs of (I, Q), 8-bit signed, 127 = 1.0."""
+    taps = []
+    for h in SET_INDEX:
+        set_taps = []
+        for waveform in range(NUM_WAVEFORMS):
+            row = []
+            for tap in range(SAMPLES_PER_SYMBOL):
+                theta = waveform_phase(h, waveform, tap / SAMPLES_PER_SYMBOL)
+                row.append((int(round(COEF_SCALE * np.cos(theta))),
+                            int(round(-COEF_SCALE * np.sin(theta)))))
+            set_taps.append(row)
+        taps.append(set_taps)
+    return taps
+
+
+def coefficient_page():
+    """The 256 words of one page in bank address order set*32 + w*4 + j."""
+    words = []
+    for set_taps in coefficient_taps():
+        for row in set_taps:
+            for pair in range(4):
+                i0, q0 = row[2 * pair]
+                i1, q1 = row[2 * pair + 1]
+                word = (i0 & 0xFF) | (q0 & 0xFF) << 8 | (i1 & 0xFF) << 16 | (q1 & 0xFF) << 24
+                words.append(word)
+    return words
+
+
+def sine_table():
+    """sin(2 pi i / 256) with 511 = 1.0."""
+    return [int(round(TRIG_SCALE * np.sin(2 * pi * index / SINE_ENTRIES))) for index in range(SINE_ENTRIES)]
+
+
+SHIFT_NAMES = ["MF_SHIFT", "BM_SHIFT", "ERR_SHIFT", "KP_SHIFT", "KI_SHIFT", "KT_SHIFT", "DISC_SHIFT"]
+CORRELATOR_CONSTANTS = []
+
+
+def correlator_tables():
+    return []
