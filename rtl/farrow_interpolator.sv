@@ -1,0 +1,360 @@
+// Cubic Farrow interpolator with the symbol position and the boundary discriminator.
+module farrow_interpolator
+  import gfsk_demod_tables_pkg::KT_SHIFT;
+  import gfsk_demod_tables_pkg::DISC_SHIFT;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        start,
+  input  logic [8:0]  start_addr,
+  input  logic [7:0]  start_mu,
+  input  logic [8:0]  write_addr,
+  output logic        read_en,
+  output logic [8:0]  read_addr,
+  input  logic        read_valid,
+  input  logic [9:0]  read_i,
+  input  logic [9:0]  read_q,
+  output logic        y_valid,
+  output logic [2:0]  y_index,
+  output logic [11:0] y_i,
+  output logic [11:0] y_q,
+  output logic        disc_valid,
+  output logic [15:0] disc,
+  input  logic        timing_valid,
+  input  logic [11:0] timing_error
+);
+
+  localparam logic [5:0] IDLE_CYCLE = 6'd39;    // symbol starts are 40 cycles apart at least
+  localparam logic [5:0] LAST_READ  = 6'd20;
+  localparam int         DISC_WIDTH = 21;
+
+  // SYMBOL POSITION
+  // The position is the sample address of x[n] and a 16-bit fraction of a
+  // sample. It always holds the start of the next symbol to be read.
+  logic        running;
+  logic [8:0]  position_addr;
+  logic [15:0] position_frac;
+  logic [5:0]  symbol_cycle;
+  logic [8:0]  samples_written;
+  logic        symbol_start;
+  logic [24:0] position_step;
+  logic [24:0] timing_step;
+  logic [24:0] position_next;
+
+  // Every tap up to x[n+9] must be in the buffer before the first read.
+  assign samples_written = write_addr - position_addr;
+  assign symbol_start    = running && (symbol_cycle == IDLE_CYCLE) && (samples_written >= 9'd10);
+
+  assign position_step = symbol_start ? {9'd8, 16'd0} : 25'd0;
+  assign timing_step   = timing_valid ? 25'($signed(timing_error) >>> KT_SHIFT) : 25'd0;
+  assign position_next = {position_addr, position_frac} + position_step - timing_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (clear) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      position_addr <= start_addr;
+      position_frac <= {start_mu, 8'd0};
+    end else begin
+      position_addr <= position_next[24:16];
+      position_frac <= position_next[15:0];
+    end
+  end
+
+  // READ SEQUENCE
+  // One read every other cycle, so that the shared datapath takes I in the
+  // cycle after each new tap and Q in the cycle after that.
+  logic [7:0] symbol_mu;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_cycle <= IDLE_CYCLE;
+      read_en      <= 1'b0;
+    end else if (clear) begin
+      symbol_cycle <= IDLE_CYCLE;
+      read_en      <= 1'b0;
+    end else begin
+      if (symbol_start) begin
+        symbol_cycle <= '0;
+      end else if (symbol_cycle != IDLE_CYCLE) begin
+        symbol_cycle <= symbol_cycle + 6'd1;
+      end
+      read_en <= symbol_start || (symbol_cycle[0] && symbol_cycle < LAST_READ);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_start) begin
+      read_addr <= position_addr - 9'd1;
+      symbol_mu <= position_frac[15:8];
+    end else if (read_en) begin
+      read_addr <= read_addr + 9'd1;
+    end
+  end
+
+  // TAP WINDOW
+  logic signed [9:0] tap_i [4];   // x[n+m-1] to x[n+m+2]
+  logic signed [9:0] tap_q [4];
+  logic [3:0]        taps_received;
+  logic              evaluate_i;
+  logic              evaluate_q;
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      tap_i[0] <= tap_i[1];
+      tap_i[1] <= tap_i[2];
+      tap_i[2] <= tap_i[3];
+      tap_i[3] <= read_i;
+      tap_q[0] <= tap_q[1];
+      tap_q[1] <= tap_q[2];
+      tap_q[2] <= tap_q[3];
+      tap_q[3] <= read_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taps_received <= '0;
+      evaluate_i    <= 1'b0;
+      evaluate_q    <= 1'b0;
+    end else if (clear) begin
+      taps_received <= '0;
+      evaluate_i    <= 1'b0;
+      evaluate_q    <= 1'b0;
+    end else begin
+      if (symbol_start) begin
+        taps_received <= '0;
+      end else if (read_valid) begin
+        taps_received <= taps_received + 4'd1;
+      end
+      evaluate_i <= read_valid && (taps_received >= 4'd3);
+      evaluate_q <= evaluate_i;
+    end
+  end
+
+  // FARROW COEFFICIENTS
+  // The coefficients are kept at six times their value, so that they stay
+  // exact integers. The division by six is done once, on the result.
+  logic signed [9:0]  x_m1;
+  logic signed [9:0]  x_0;
+  logic signed [9:0]  x_1;
+  logic signed [9:0]  x_2;
+  logic signed [12:0] coef3;
+  logic signed [13:0] coef2;
+  logic signed [13:0] coef1;
+  logic [13:0]        coef0;
+
+  assign x_m1 = evaluate_q ? tap_q[0] : tap_i[0];
+  assign x_0  = evaluate_q ? tap_q[1] : tap_i[1];
+  assign x_1  = evaluate_q ? tap_q[2] : tap_i[2];
+  assign x_2  = evaluate_q ? tap_q[3] : tap_i[3];
+
+  logic signed [12:0] w3;
+  logic signed [13:0] w2;
+  logic signed [13:0] w1;
+  logic [13:0]        w0;
+
+  assign w3 = 13'(x_2) - 13'(x_m1) + 13'sd3 * (13'(x_0) - 13'(x_1));
+  assign w2 = 14'sd3 * (14'(x_1) + 14'(x_m1)) - 14'sd6 * 14'(x_0);
+  assign w1 = 14'sd6 * 14'(x_1) - 14'(x_2) - 14'sd3 * 14'(x_0) - 14'sd2 * 14'(x_m1);
+
+  // The constant offset makes the last sum positive and adds the rounding
+  // half, so the final division by three is a plain reciprocal multiply.
+  assign w0 = 14'(15'sd6 * 15'(x_0) + 15'sd12291);
+
+  logic stage1_valid;
+  logic stage1_q;
+  logic stage2_valid;
+  logic stage2_q;
+  logic stage3_valid;
+  logic stage3_q;
+  logic stage4_valid;
+  logic stage4_q;
+
+  always_ff @(posedge clk) begin
+    if (evaluate_i || evaluate_q) begin
+      coef3 <= w3;
+      coef2 <= w2;
+      coef1 <= w1;
+      coef0 <= w0;
+    end
+  end
+
+  // HORNER STEPS
+  // Each step drops the fraction bits that the next multiply does not need.
+  logic signed [8:0]  mu_signed;
+  logic signed [21:0] horner1;
+  logic signed [17:0] horner1_reg;
+  logic signed [13:0] stage2_coef1;
+  logic [13:0]        stage2_coef0;
+  logic signed [25:0] horner2;
+  logic signed [17:0] horner2_reg;
+  logic [13:0]        stage3_coef0;
+  logic [25:0]        horner3;
+  logic [12:0]        horner3_reg;
+
+  assign mu_signed = $signed({1'b0, symbol_mu});
+  assign horner1   = 22'(coef3) * 22'(mu_signed) + (22'(coef2) <<< 8);
+  assign horner2   = 26'(horner1_reg) * 26'(mu_signed) + (26'(stage2_coef1) <<< 12);
+  assign horner3   = 26'(horner2_reg) * 26'(mu_signed) + {stage3_coef0[13:0], 12'd0};
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      horner1_reg  <= 18'(horner1 >>> 4);
+      stage2_coef1 <= coef1;
+      stage2_coef0 <= coef0;
+    end
+    if (stage2_valid) begin
+      horner2_reg  <= 18'(horner2 >>> 8);
+      stage3_coef0 <= stage2_coef0;
+    end
+    if (stage3_valid) begin
+      horner3_reg <= 13'(horner3 >> 13);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+    end else if (clear) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+    end else begin
+      stage1_valid <= evaluate_i || evaluate_q;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_q <= evaluate_q;
+    stage2_q <= stage1_q;
+    stage3_q <= stage2_q;
+    stage4_q <= stage3_q;
+  end
+
+  // DIVISION BY THREE
+  // floor(k / 3) is (k * 10923) >> 15 exactly for k below 2^15. Inverting
+  // bit 11 removes the offset of 2048 that came in with the coefficient.
+  logic [26:0] third;
+  logic [11:0] y_next;
+
+  assign third  = 27'(horner3_reg) * 27'd10923;
+  assign y_next = 12'(third >> 15) ^ 12'h800;
+
+  // OUTPUT
+  // I is written one cycle ahead of Q, and both are valid with y_valid.
+  always_ff @(posedge clk) begin
+    if (stage4_valid && !stage4_q) begin
+      y_i <= y_next;
+    end
+    if (stage4_valid && stage4_q) begin
+      y_q <= y_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_index <= '0;
+    end else if (clear || start) begin
+      y_valid <= 1'b0;
+      y_index <= '0;
+    end else begin
+      y_valid <= stage4_valid && stage4_q;
+      if (y_valid) begin
+        y_index <= y_index + 3'd1;
+      end
+    end
+  end
+
+  // DISCRIMINATOR
+  // q[k] = Im(y[k,1] conj(y[k-1,7])), from one multiplier over two cycles
+  // while y[k,1] is still at the output. The first symbol after a start
+  // sees a previous sample of zero. Interpolated samples lie within 11 bits.
+  logic signed [10:0]           previous_i;
+  logic signed [10:0]           previous_q;
+  logic                         disc_first;
+  logic                         disc_second;
+  logic                         disc_accumulate;
+  logic                         disc_round;
+  logic signed [10:0]           factor_y;
+  logic signed [10:0]           factor_previous;
+  logic signed [DISC_WIDTH-1:0] disc_product;
+  logic signed [DISC_WIDTH-1:0] disc_sum;
+  logic signed [DISC_WIDTH-1:0] disc_scaled;
+
+  assign factor_y        = disc_first ? y_i[10:0] : y_q[10:0];
+  assign factor_previous = disc_first ? previous_q : previous_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disc_first      <= 1'b0;
+      disc_second     <= 1'b0;
+      disc_accumulate <= 1'b0;
+      disc_round      <= 1'b0;
+      disc_valid      <= 1'b0;
+    end else if (clear) begin
+      disc_first      <= 1'b0;
+      disc_second     <= 1'b0;
+      disc_accumulate <= 1'b0;
+      disc_round      <= 1'b0;
+      disc_valid      <= 1'b0;
+    end else begin
+      disc_first      <= stage4_valid && stage4_q && (y_index == 3'd1);
+      disc_second     <= disc_first;
+      disc_accumulate <= disc_second;
+      disc_round      <= disc_accumulate;
+      disc_valid      <= y_valid && (y_index == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      previous_i <= '0;
+      previous_q <= '0;
+    end else if (y_valid && (y_index == 3'd7)) begin
+      previous_i <= y_i[10:0];
+      previous_q <= y_q[10:0];
+    end
+    if (disc_first || disc_second) begin
+      disc_product <= factor_y * factor_previous;
+    end
+    if (disc_second) begin
+      disc_sum <= -disc_product;
+    end
+    if (disc_accumulate) begin
+      disc_sum <= disc_sum + disc_product;
+    end
+  end
+
+  assign disc_scaled = disc_sum >>> DISC_SHIFT;
+
+  always_ff @(posedge clk) begin
+    if (disc_round) begin
+      if (disc_scaled > DISC_WIDTH'(32767)) begin
+        disc <= 16'sd32767;
+      end else if (disc_scaled < -DISC_WIDTH'(32768)) begin
+        disc <= -16'sd32768;
+      end else begin
+        disc <= disc_scaled[15:0];
+      end
+    end
+  end
+
+endmodule

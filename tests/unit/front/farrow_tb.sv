@@ -1,0 +1,236 @@
+// Testbench of the sample buffer and the Farrow interpolator against reference vectors.
+`timescale 1ns/1ps
+
+module farrow_tb;
+
+  localparam int MAX_SAMPLES = 4096;
+  localparam int MAX_SYMBOLS = 1024;
+  localparam int MAX_LAG     = 300;
+
+  logic clk = 1'b0;
+  always #6.25 clk = ~clk;
+
+  logic        rst_n;
+  logic        clear;
+  logic        sample_valid;
+  logic [9:0]  sample_i;
+  logic [9:0]  sample_q;
+  logic        live_valid;
+  logic [9:0]  live_i;
+  logic [9:0]  live_q;
+  logic [8:0]  live_addr;
+  logic [8:0]  write_addr;
+  logic        read_en;
+  logic [8:0]  read_addr;
+  logic        read_valid;
+  logic [9:0]  read_i;
+  logic [9:0]  read_q;
+  logic        start;
+  logic [8:0]  start_addr;
+  logic [7:0]  start_mu;
+  logic        y_valid;
+  logic [2:0]  y_index;
+  logic [11:0] y_i;
+  logic [11:0] y_q;
+  logic        disc_valid;
+  logic [15:0] disc;
+  logic        timing_valid;
+  logic [11:0] timing_error;
+
+  sample_buffer u_buffer (
+    .clk, .rst_n, .clear,
+    .sample_valid, .sample_i, .sample_q,
+    .live_valid, .live_i, .live_q, .live_addr, .write_addr,
+    .read_en, .read_addr, .read_valid, .read_i, .read_q
+  );
+
+  farrow_interpolator u_interpolator (
+    .clk, .rst_n, .clear,
+    .start, .start_addr, .start_mu, .write_addr,
+    .read_en, .read_addr, .read_valid, .read_i, .read_q,
+    .y_valid, .y_index, .y_i, .y_q, .disc_valid, .disc,
+    .timing_valid, .timing_error
+  );
+
+  // VECTORS
+  string       vectors;
+  logic [19:0] samples [MAX_SAMPLES];
+  logic [11:0] timing [MAX_SAMPLES];
+  logic [23:0] expected [MAX_SYMBOLS * 8];
+  logic [15:0] expected_disc [MAX_SYMBOLS];
+  logic [11:0] settings [5];
+  int          sample_count;
+  int          start_after;
+  int          symbol_count;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      $fatal(1, "farrow_tb: no +vectors=DIR");
+    end
+    $readmemh({vectors, "/samples.hex"}, samples);
+    $readmemh({vectors, "/timing.hex"}, timing);
+    $readmemh({vectors, "/expected.hex"}, expected);
+    $readmemh({vectors, "/disc.hex"}, expected_disc);
+    $readmemh({vectors, "/config.hex"}, settings);
+    sample_count = int'(settings[0]);
+    start_after  = int'(settings[1]);
+    symbol_count = int'(settings[4]);
+    if (symbol_count < 4) begin
+      $fatal(1, "farrow_tb: only %0d symbols in %s", symbol_count, vectors);
+    end
+  end
+
+  // STIMULUS
+  // One sample every 5 cycles, the start after start_after samples, and
+  // each symbol's timing error a few cycles after its discriminator value.
+  int fed;
+  int errors_sent;
+  int failures;
+
+  initial begin
+    rst_n        = 1'b0;
+    clear        = 1'b0;
+    sample_valid = 1'b0;
+    sample_i     = '0;
+    sample_q     = '0;
+    start        = 1'b0;
+    start_addr   = '0;
+    start_mu     = '0;
+    timing_valid = 1'b0;
+    timing_error = '0;
+    fed          = 0;
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    while (fed < sample_count) begin
+      #1;
+      sample_valid = 1'b1;
+      sample_i     = samples[fed][9:0];
+      sample_q     = samples[fed][19:10];
+      start        = (fed == start_after);
+      start_addr   = settings[2][8:0];
+      start_mu     = settings[3][7:0];
+      @(posedge clk);
+      #1;
+      sample_valid = 1'b0;
+      start        = 1'b0;
+      fed++;
+      repeat (4) @(posedge clk);
+    end
+  end
+
+  initial begin
+    errors_sent = 0;
+    forever begin
+      @(posedge clk);
+      if (disc_valid) begin
+        repeat (3) @(posedge clk);
+        #1;
+        timing_valid = 1'b1;
+        timing_error = timing[errors_sent];
+        errors_sent++;
+        @(posedge clk);
+        #1;
+        timing_valid = 1'b0;
+      end
+    end
+  end
+
+  // SHADOW OF THE BUFFER
+  logic [19:0] shadow [512];
+  logic [19:0] pending_reads [$];
+  int          lag;
+
+  always @(posedge clk) begin
+    if (live_valid) begin
+      shadow[live_addr] <= {live_q, live_i};
+    end
+    if (read_en) begin
+      lag = int'(9'(write_addr - read_addr));
+      if (lag == 0 || lag > MAX_LAG) begin
+        $error("farrow_tb: read of address %0d with write address %0d", read_addr, write_addr);
+        failures++;
+      end
+      pending_reads.push_back(shadow[read_addr]);
+    end
+  end
+
+  // The read port answers exactly three cycles after the request.
+  logic [2:0] request_delay;
+
+  always @(posedge clk) begin
+    request_delay <= {request_delay[1:0], read_en};
+    if (read_valid !== request_delay[2]) begin
+      $error("farrow_tb: read_valid %b, three cycles after read_en %b", read_valid, request_delay[2]);
+      failures++;
+    end
+    if (read_valid) begin
+      if (pending_reads.size() == 0) begin
+        $error("farrow_tb: read data without a request");
+        failures++;
+      end else if ({read_q, read_i} !== pending_reads.pop_front()) begin
+        $error("farrow_tb: read data %h differs from the written sample", {read_q, read_i});
+        failures++;
+      end
+    end
+  end
+
+  // OUTPUT CHECKS
+  int outputs_seen;
+  int discs_seen;
+  longint cycle;
+  longint last_first_output;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (y_valid) begin
+      if (outputs_seen >= symbol_count * 8) begin
+        $error("farrow_tb: output %0d beyond the %0d symbols expected", outputs_seen, symbol_count);
+        failures++;
+      end else if ({y_q, y_i} !== expected[outputs_seen] || y_index !== 3'(outputs_seen % 8)) begin
+        $error("farrow_tb: symbol %0d output %0d is (%0d, %0d) index %0d, expected (%0d, %0d)",
+               outputs_seen / 8, outputs_seen % 8, $signed(y_i), $signed(y_q), y_index,
+               $signed(expected[outputs_seen][11:0]), $signed(expected[outputs_seen][23:12]));
+        failures++;
+      end
+      if (y_index == 3'd0) begin
+        if (outputs_seen > 0 && cycle - last_first_output < 40) begin
+          $error("farrow_tb: symbols %0d cycles apart", cycle - last_first_output);
+          failures++;
+        end
+        last_first_output <= cycle;
+      end
+      outputs_seen <= outputs_seen + 1;
+    end
+    if (disc_valid) begin
+      if (discs_seen >= symbol_count || disc !== expected_disc[discs_seen]) begin
+        $error("farrow_tb: symbol %0d discriminator %0d, expected %0d",
+               discs_seen, $signed(disc), $signed(expected_disc[discs_seen]));
+        failures++;
+      end
+      discs_seen <= discs_seen + 1;
+    end
+  end
+
+  // END
+  initial begin
+    failures     = 0;
+    outputs_seen = 0;
+    discs_seen   = 0;
+    cycle        = 0;
+    wait (rst_n);
+    wait (fed == sample_count);
+    repeat (MAX_LAG * 5 + 400) @(posedge clk);
+    if (outputs_seen != symbol_count * 8 || discs_seen != symbol_count) begin
+      $error("farrow_tb: %0d outputs and %0d discriminator values, expected %0d symbols",
+             outputs_seen, discs_seen, symbol_count);
+      failures++;
+    end
+    if (failures != 0) begin
+      $fatal(1, "farrow_tb: %s FAILED with %0d errors", vectors, failures);
+    end
+    $display("farrow_tb: %s passed, %0d symbols bit-exact", vectors, symbol_count);
+    $finish;
+  end
+
+endmodule
