@@ -1,0 +1,272 @@
+// Correlates each symbol's eight interpolated samples with the eight waveforms of the packet's filter set.
+module matched_filter_bank
+  import gfsk_demod_pkg::*;
+  import gfsk_demod_tables_pkg::MF_SHIFT;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  input  logic                         start,
+  input  logic [2:0]                   set_index,
+  input  logic                         page,
+  input  logic                         y_valid,
+  input  logic [2:0]                   y_index,
+  input  logic [INTERP_WIDTH-1:0]      y_i,
+  input  logic [INTERP_WIDTH-1:0]      y_q,
+  input  logic                         disc_valid,
+  input  logic [15:0]                  disc,
+  output logic                         coef_read_en,
+  output logic [COEF_ADDR_WIDTH-1:0]   coef_read_addr,
+  input  logic [31:0]                  coef_read_data,
+  output logic                         z_valid,
+  output logic [8*MF_WIDTH-1:0]        z_i,
+  output logic [8*MF_WIDTH-1:0]        z_q,
+  output logic [15:0]                  z_disc
+);
+
+  localparam int PRODUCT_WIDTH = INTERP_WIDTH + COEF_WIDTH;
+  localparam int ACC_WIDTH     = PRODUCT_WIDTH + 4;
+  localparam logic signed [ACC_WIDTH-1:0] Z_MAX = ACC_WIDTH'(2 ** (MF_WIDTH - 1) - 1);
+  localparam logic signed [ACC_WIDTH-1:0] Z_MIN = -ACC_WIDTH'(2 ** (MF_WIDTH - 1));
+
+  // PACKET SETTINGS
+  logic       page_q;
+  logic [2:0] set_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_q <= 1'b0;
+      set_q  <= '0;
+    end else if (start) begin
+      page_q <= page;
+      set_q  <= set_index;
+    end
+  end
+
+  // SAMPLE CAPTURE
+  logic signed [INTERP_WIDTH-1:0] capture_i [SAMPLES_PER_SYMBOL];
+  logic signed [INTERP_WIDTH-1:0] capture_q [SAMPLES_PER_SYMBOL];
+
+  always_ff @(posedge clk) begin
+    if (y_valid) begin
+      capture_i[y_index] <= y_i;
+      capture_q[y_index] <= y_q;
+    end
+  end
+
+  // The next symbol's samples can arrive while this one's taps are still
+  // being read, so the whole symbol is copied when its discriminator arrives.
+  logic signed [INTERP_WIDTH-1:0] work_i [SAMPLES_PER_SYMBOL];
+  logic signed [INTERP_WIDTH-1:0] work_q [SAMPLES_PER_SYMBOL];
+  logic [15:0]                    work_disc;
+
+  always_ff @(posedge clk) begin
+    if (disc_valid) begin
+      work_i    <= capture_i;
+      work_q    <= capture_q;
+      work_disc <= disc;
+    end
+  end
+
+  // COEFFICIENT READS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_read_en   <= 1'b0;
+      coef_read_addr <= '0;
+    end else if (clear) begin
+      coef_read_en   <= 1'b0;
+      coef_read_addr <= '0;
+    end else if (disc_valid) begin
+      coef_read_en   <= 1'b1;
+      coef_read_addr <= {page_q, set_q, 5'd0};
+    end else if (coef_read_en) begin
+      coef_read_en        <= coef_read_addr[4:0] != 5'd31;
+      coef_read_addr[4:0] <= coef_read_addr[4:0] + 5'd1;
+    end
+  end
+
+  // READ DATA TRACKING
+  logic [2:0] read_delay;
+  logic       data_valid;
+  logic [4:0] data_count;
+
+  assign data_valid = read_delay[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay <= '0;
+      data_count <= '0;
+    end else if (clear) begin
+      read_delay <= '0;
+      data_count <= '0;
+    end else begin
+      read_delay <= {read_delay[1:0], coef_read_en};
+      if (data_valid) begin
+        data_count <= data_count + 5'd1;
+      end
+    end
+  end
+
+  // OPERAND REGISTERS
+  logic                           operand_valid;
+  logic [4:0]                     operand_count;
+  logic [31:0]                    operand_coef;
+  logic signed [INTERP_WIDTH-1:0] operand_i [2];
+  logic signed [INTERP_WIDTH-1:0] operand_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else if (clear) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      operand_count <= data_count;
+      operand_coef  <= coef_read_data;
+      operand_i[0]  <= work_i[{data_count[1:0], 1'b0}];
+      operand_i[1]  <= work_i[{data_count[1:0], 1'b1}];
+      operand_q[0]  <= work_q[{data_count[1:0], 1'b0}];
+      operand_q[1]  <= work_q[{data_count[1:0], 1'b1}];
+    end
+  end
+
+  // PRODUCTS
+  logic signed [COEF_WIDTH-1:0]    tap_i [2];
+  logic signed [COEF_WIDTH-1:0]    tap_q [2];
+  logic                            product_valid;
+  logic [4:0]                      product_count;
+  logic signed [PRODUCT_WIDTH-1:0] product_ii [2];
+  logic signed [PRODUCT_WIDTH-1:0] product_qq [2];
+  logic signed [PRODUCT_WIDTH-1:0] product_iq [2];
+  logic signed [PRODUCT_WIDTH-1:0] product_qi [2];
+
+  assign tap_i[0] = operand_coef[7:0];
+  assign tap_q[0] = operand_coef[15:8];
+  assign tap_i[1] = operand_coef[23:16];
+  assign tap_q[1] = operand_coef[31:24];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else if (clear) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      product_count <= operand_count;
+      for (int tap = 0; tap < 2; tap++) begin
+        product_ii[tap] <= operand_i[tap] * tap_i[tap];
+        product_qq[tap] <= operand_q[tap] * tap_q[tap];
+        product_iq[tap] <= operand_i[tap] * tap_q[tap];
+        product_qi[tap] <= operand_q[tap] * tap_i[tap];
+      end
+    end
+  end
+
+  // ACCUMULATION
+  // The taps are stored conjugated, so each tap is a plain complex product.
+  logic signed [ACC_WIDTH-1:0] pair_i;
+  logic signed [ACC_WIDTH-1:0] pair_q;
+  logic                        sum_valid;
+  logic [4:0]                  sum_count;
+  logic signed [ACC_WIDTH-1:0] sum_i;
+  logic signed [ACC_WIDTH-1:0] sum_q;
+
+  assign pair_i = ACC_WIDTH'(product_ii[0]) - ACC_WIDTH'(product_qq[0])
+                + ACC_WIDTH'(product_ii[1]) - ACC_WIDTH'(product_qq[1]);
+  assign pair_q = ACC_WIDTH'(product_iq[0]) + ACC_WIDTH'(product_qi[0])
+                + ACC_WIDTH'(product_iq[1]) + ACC_WIDTH'(product_qi[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (clear) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_count <= product_count;
+      if (product_count[1:0] == 2'd0) begin
+        sum_i <= pair_i;
+        sum_q <= pair_q;
+      end else begin
+        sum_i <= sum_i + pair_i;
+        sum_q <= sum_q + pair_q;
+      end
+    end
+  end
+
+  // SCALING AND SATURATION
+  logic signed [ACC_WIDTH-1:0] shifted_i;
+  logic signed [ACC_WIDTH-1:0] shifted_q;
+  logic signed [MF_WIDTH-1:0]  scaled_i;
+  logic signed [MF_WIDTH-1:0]  scaled_q;
+
+  assign shifted_i = sum_i >>> MF_SHIFT;
+  assign shifted_q = sum_q >>> MF_SHIFT;
+
+  always_comb begin
+    if (shifted_i > Z_MAX) begin
+      scaled_i = MF_WIDTH'(Z_MAX);
+    end else if (shifted_i < Z_MIN) begin
+      scaled_i = MF_WIDTH'(Z_MIN);
+    end else begin
+      scaled_i = MF_WIDTH'(shifted_i);
+    end
+    if (shifted_q > Z_MAX) begin
+      scaled_q = MF_WIDTH'(Z_MAX);
+    end else if (shifted_q < Z_MIN) begin
+      scaled_q = MF_WIDTH'(Z_MIN);
+    end else begin
+      scaled_q = MF_WIDTH'(shifted_q);
+    end
+  end
+
+  // OUTPUTS
+  // Waveforms 0 to 6 wait in a staging register so that the outputs change
+  // only at z_valid and hold one whole symbol until the next.
+  logic                        waveform_done;
+  logic [7*MF_WIDTH-1:0]       staging_i;
+  logic [7*MF_WIDTH-1:0]       staging_q;
+
+  assign waveform_done = sum_valid && sum_count[1:0] == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (waveform_done && sum_count[4:2] != 3'd7) begin
+      staging_i[sum_count[4:2]*MF_WIDTH +: MF_WIDTH] <= scaled_i;
+      staging_q[sum_count[4:2]*MF_WIDTH +: MF_WIDTH] <= scaled_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waveform_done && sum_count[4:2] == 3'd7) begin
+      z_i    <= {scaled_i, staging_i};
+      z_q    <= {scaled_q, staging_q};
+      z_disc <= work_disc;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_valid <= 1'b0;
+    end else if (clear) begin
+      z_valid <= 1'b0;
+    end else begin
+      z_valid <= waveform_done && sum_count[4:2] == 3'd7;
+    end
+  end
+
+endmodule
