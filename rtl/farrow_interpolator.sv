@@ -27,7 +27,7 @@ module farrow_interpolator
 
   localparam logic [5:0] IDLE_CYCLE = 6'd39;    // symbol starts are 40 cycles apart at least
   localparam logic [5:0] LAST_READ  = 6'd20;
-  localparam int         DISC_WIDTH = 21;
+  localparam int         DISC_WIDTH = 22;
 
   // SYMBOL POSITION
   // The position is the sample address of x[n] and a 16-bit fraction of a
@@ -143,7 +143,8 @@ module farrow_interpolator
 
   // FARROW COEFFICIENTS
   // The coefficients are kept at six times their value, so that they stay
-  // exact integers. The division by six is done once, on the result.
+  // exact integers, and the output takes the factor as 1.5 times the input
+  // scale.
   logic signed [9:0]  x_m1;
   logic signed [9:0]  x_0;
   logic signed [9:0]  x_1;
@@ -151,74 +152,57 @@ module farrow_interpolator
   logic signed [12:0] coef3;
   logic signed [13:0] coef2;
   logic signed [13:0] coef1;
-  logic [13:0]        coef0;
+  logic signed [12:0] coef0;
 
   assign x_m1 = evaluate_q ? tap_q[0] : tap_i[0];
   assign x_0  = evaluate_q ? tap_q[1] : tap_i[1];
   assign x_1  = evaluate_q ? tap_q[2] : tap_i[2];
   assign x_2  = evaluate_q ? tap_q[3] : tap_i[3];
 
-  logic signed [12:0] w3;
-  logic signed [13:0] w2;
-  logic signed [13:0] w1;
-  logic [13:0]        w0;
-
-  assign w3 = 13'(x_2) - 13'(x_m1) + 13'sd3 * (13'(x_0) - 13'(x_1));
-  assign w2 = 14'sd3 * (14'(x_1) + 14'(x_m1)) - 14'sd6 * 14'(x_0);
-  assign w1 = 14'sd6 * 14'(x_1) - 14'(x_2) - 14'sd3 * 14'(x_0) - 14'sd2 * 14'(x_m1);
-
-  // The constant offset makes the last sum positive and adds the rounding
-  // half, so the final division by three is a plain reciprocal multiply.
-  assign w0 = 14'(15'sd6 * 15'(x_0) + 15'sd12291);
-
-  logic stage1_valid;
-  logic stage1_q;
-  logic stage2_valid;
-  logic stage2_q;
-  logic stage3_valid;
-  logic stage3_q;
-  logic stage4_valid;
-  logic stage4_q;
-
   always_ff @(posedge clk) begin
     if (evaluate_i || evaluate_q) begin
-      coef3 <= w3;
-      coef2 <= w2;
-      coef1 <= w1;
-      coef0 <= w0;
+      coef3 <= 13'(x_2) - 13'(x_m1) + 13'sd3 * (13'(x_0) - 13'(x_1));
+      coef2 <= 14'sd3 * (14'(x_1) + 14'(x_m1)) - 14'sd6 * 14'(x_0);
+      coef1 <= 14'sd6 * 14'(x_1) - 14'(x_2) - 14'sd3 * 14'(x_0) - 14'sd2 * 14'(x_m1);
+      coef0 <= 13'sd6 * 13'(x_0);
     end
   end
 
   // HORNER STEPS
-  // Each step drops the fraction bits that the next multiply does not need.
+  // One multiply-add a stage, I and Q in alternate cycles. Every partial
+  // result stays within 14 bits for any input, so no step saturates.
+  logic               stage1_valid;
+  logic               stage1_q;
+  logic               stage2_valid;
+  logic               stage2_q;
+  logic               stage3_valid;
+  logic               stage3_q;
   logic signed [8:0]  mu_signed;
-  logic signed [21:0] horner1;
-  logic signed [17:0] horner1_reg;
+  logic signed [21:0] product1;
+  logic signed [22:0] product2;
+  logic signed [22:0] product3;
+  logic signed [13:0] horner1;
+  logic signed [13:0] horner2;
+  logic signed [12:0] horner3;
   logic signed [13:0] stage2_coef1;
-  logic [13:0]        stage2_coef0;
-  logic signed [25:0] horner2;
-  logic signed [17:0] horner2_reg;
-  logic [13:0]        stage3_coef0;
-  logic [25:0]        horner3;
-  logic [12:0]        horner3_reg;
+  logic signed [12:0] stage2_coef0;
+  logic signed [12:0] stage3_coef0;
 
   assign mu_signed = $signed({1'b0, symbol_mu});
-  assign horner1   = 22'(coef3) * 22'(mu_signed) + (22'(coef2) <<< 8);
-  assign horner2   = 26'(horner1_reg) * 26'(mu_signed) + (26'(stage2_coef1) <<< 12);
-  assign horner3   = 26'(horner2_reg) * 26'(mu_signed) + {stage3_coef0[13:0], 12'd0};
+  assign product1  = coef3 * mu_signed;
+  assign product2  = horner1 * mu_signed;
+  assign product3  = horner2 * mu_signed;
+  assign horner3   = 13'(product3 >>> 8) + stage3_coef0;
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      horner1_reg  <= 18'(horner1 >>> 4);
+      horner1      <= 14'(product1 >>> 8) + coef2;
       stage2_coef1 <= coef1;
       stage2_coef0 <= coef0;
     end
     if (stage2_valid) begin
-      horner2_reg  <= 18'(horner2 >>> 8);
+      horner2      <= 14'(product2 >>> 8) + stage2_coef1;
       stage3_coef0 <= stage2_coef0;
-    end
-    if (stage3_valid) begin
-      horner3_reg <= 13'(horner3 >> 13);
     end
   end
 
@@ -227,17 +211,14 @@ module farrow_interpolator
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
     end else if (clear) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= evaluate_i || evaluate_q;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
     end
   end
 
@@ -245,26 +226,16 @@ module farrow_interpolator
     stage1_q <= evaluate_q;
     stage2_q <= stage1_q;
     stage3_q <= stage2_q;
-    stage4_q <= stage3_q;
   end
-
-  // DIVISION BY THREE
-  // floor(k / 3) is (k * 10923) >> 15 exactly for k below 2^15. Inverting
-  // bit 11 removes the offset of 2048 that came in with the coefficient.
-  logic [26:0] third;
-  logic [11:0] y_next;
-
-  assign third  = 27'(horner3_reg) * 27'd10923;
-  assign y_next = 12'(third >> 15) ^ 12'h800;
 
   // OUTPUT
   // I is written one cycle ahead of Q, and both are valid with y_valid.
   always_ff @(posedge clk) begin
-    if (stage4_valid && !stage4_q) begin
-      y_i <= y_next;
+    if (stage3_valid && !stage3_q) begin
+      y_i <= 12'(horner3 >>> 2);
     end
-    if (stage4_valid && stage4_q) begin
-      y_q <= y_next;
+    if (stage3_valid && stage3_q) begin
+      y_q <= 12'(horner3 >>> 2);
     end
   end
 
@@ -276,7 +247,7 @@ module farrow_interpolator
       y_valid <= 1'b0;
       y_index <= '0;
     end else begin
-      y_valid <= stage4_valid && stage4_q;
+      y_valid <= stage3_valid && stage3_q;
       if (y_valid) begin
         y_index <= y_index + 3'd1;
       end
@@ -316,7 +287,7 @@ module farrow_interpolator
       disc_round      <= 1'b0;
       disc_valid      <= 1'b0;
     end else begin
-      disc_first      <= stage4_valid && stage4_q && (y_index == 3'd1);
+      disc_first      <= stage3_valid && stage3_q && (y_index == 3'd1);
       disc_second     <= disc_first;
       disc_accumulate <= disc_second;
       disc_round      <= disc_accumulate;

@@ -1,7 +1,8 @@
 SHELL     := /bin/bash
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/front/unit
-PACKAGE   ?= $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
+PACKAGE   := $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
+MODEL     := $(ROOT)/model/demod.py $(ROOT)/model/tables.py
 SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 SCENARIOS := lag wait borrow carry full
 
@@ -23,8 +24,8 @@ $(BUILD)/farrow/Vfarrow_tb: $(FARROW_SOURCES)
 	mkdir -p $(BUILD)/farrow
 	verilator $(VERILATOR_FLAGS) --top-module farrow_tb -Mdir $(BUILD)/farrow $(FARROW_SOURCES)
 
-$(BUILD)/vectors/%/config.hex: farrow_vectors.py $(PACKAGE)
-	python3 farrow_vectors.py --package $(PACKAGE) --scenario $* --out $(BUILD)/vectors/$*
+$(BUILD)/vectors/%/config.hex: farrow_vectors.py $(MODEL)
+	python3 farrow_vectors.py --scenario $* --out $(BUILD)/vectors/$*
 
 # The kit's macro model prints every access, which the run filters out.
 farrow: $(BUILD)/farrow/Vfarrow_tb $(SCENARIOS:%=$(BUILD)/vectors/%/config.hex)

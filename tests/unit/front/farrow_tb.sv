@@ -156,11 +156,11 @@ module farrow_tb;
   end
 
   // The read port answers exactly three cycles after the request.
-  logic [2:0] request_delay;
+  logic [2:0] request_delay = '0;
 
   always @(posedge clk) begin
     request_delay <= {request_delay[1:0], read_en};
-    if (read_valid !== request_delay[2]) begin
+    if (rst_n && read_valid !== request_delay[2]) begin
       $error("farrow_tb: read_valid %b, three cycles after read_en %b", read_valid, request_delay[2]);
       failures++;
     end
