@@ -255,43 +255,28 @@ module farrow_interpolator
   end
 
   // DISCRIMINATOR
-  // q[k] = Im(y[k,1] conj(y[k-1,7])), from one multiplier over two cycles
-  // while y[k,1] is still at the output. The first symbol after a start
-  // sees a previous sample of zero. Interpolated samples lie within 11 bits.
+  // q[k] = Im(y[k,1] conj(y[k-1,7])) from one multiplier over two cycles,
+  // taking y[k,1] while it is still at the output. Registered operands keep
+  // the multiplier alone in its stage. Interpolated samples fit in 11 bits.
   logic signed [10:0]           previous_i;
   logic signed [10:0]           previous_q;
-  logic                         disc_first;
-  logic                         disc_second;
-  logic                         disc_accumulate;
-  logic                         disc_round;
-  logic signed [10:0]           factor_y;
-  logic signed [10:0]           factor_previous;
+  logic [4:0]                   disc_step;     // one-hot, a cycle a step
+  logic signed [10:0]           operand_y;
+  logic signed [10:0]           operand_previous;
   logic signed [DISC_WIDTH-1:0] disc_product;
   logic signed [DISC_WIDTH-1:0] disc_sum;
   logic signed [DISC_WIDTH-1:0] disc_scaled;
 
-  assign factor_y        = disc_first ? y_i[10:0] : y_q[10:0];
-  assign factor_previous = disc_first ? previous_q : previous_i;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      disc_first      <= 1'b0;
-      disc_second     <= 1'b0;
-      disc_accumulate <= 1'b0;
-      disc_round      <= 1'b0;
-      disc_valid      <= 1'b0;
+      disc_step  <= '0;
+      disc_valid <= 1'b0;
     end else if (clear) begin
-      disc_first      <= 1'b0;
-      disc_second     <= 1'b0;
-      disc_accumulate <= 1'b0;
-      disc_round      <= 1'b0;
-      disc_valid      <= 1'b0;
+      disc_step  <= '0;
+      disc_valid <= 1'b0;
     end else begin
-      disc_first      <= stage3_valid && stage3_q && (y_index == 3'd1);
-      disc_second     <= disc_first;
-      disc_accumulate <= disc_second;
-      disc_round      <= disc_accumulate;
-      disc_valid      <= y_valid && (y_index == 3'd7);
+      disc_step  <= {disc_step[3:0], stage3_valid && stage3_q && (y_index == 3'd1)};
+      disc_valid <= y_valid && (y_index == 3'd7);
     end
   end
 
@@ -303,13 +288,24 @@ module farrow_interpolator
       previous_i <= y_i[10:0];
       previous_q <= y_q[10:0];
     end
-    if (disc_first || disc_second) begin
-      disc_product <= factor_y * factor_previous;
+
+    if (disc_step[0]) begin
+      operand_y        <= y_i[10:0];
+      operand_previous <= previous_q;
     end
-    if (disc_second) begin
+    if (disc_step[1]) begin
+      operand_y        <= y_q[10:0];
+      operand_previous <= previous_i;
+    end
+
+    if (disc_step[1] || disc_step[2]) begin
+      disc_product <= operand_y * operand_previous;
+    end
+
+    if (disc_step[2]) begin
       disc_sum <= -disc_product;
     end
-    if (disc_accumulate) begin
+    if (disc_step[3]) begin
       disc_sum <= disc_sum + disc_product;
     end
   end
@@ -317,7 +313,7 @@ module farrow_interpolator
   assign disc_scaled = disc_sum >>> DISC_SHIFT;
 
   always_ff @(posedge clk) begin
-    if (disc_round) begin
+    if (disc_step[4]) begin
       if (disc_scaled > DISC_WIDTH'(32767)) begin
         disc <= 16'sd32767;
       end else if (disc_scaled < -DISC_WIDTH'(32768)) begin

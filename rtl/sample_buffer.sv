@@ -120,11 +120,10 @@ module sample_buffer (
   // READ DATA REGISTER
   // The macro drives dout1 only from after the falling edge to the next
   // rising edge, so the word is registered at that edge before any use.
+  // The register loads every cycle to keep a mux off this half-cycle path.
   always_ff @(posedge clk) begin
-    if (read_in_macro) begin
-      read_i <= read_word[9:0];
-      read_q <= read_word[19:10];
-    end
+    read_i <= read_word[9:0];
+    read_q <= read_word[19:10];
   end
 
 endmodule
