@@ -263,22 +263,90 @@ this latency.
 Preamble correlator
 -------------------
 
-The LE 2M preamble is 16 alternating bits. Its frequency is a near-sine
-with a period of two symbols (16 samples). The correlator works per block
-of 16 live samples:
+The LE 2M preamble is 16 alternating bits. Over one symbol its phase rises
+or falls by about 0.58 πh, so the phase change measured across 8 samples
+alternates in sign with a period of two symbols (16 samples). The correlator
+measures the strength of this alternation against the signal power to
+estimate h, its position to find the symbol boundaries, and the phase turned
+over two symbols to find the carrier offset. It sees each live sample once,
+with the buffer address that the sample is written to.
 
-* discriminator d[n] = Im(x[n] · conj(x[n-1])) and power p[n] = |x[n]|^2;
-* per block, the complex correlation of d with exp(-j 2π n/16), the sum of
-  d, and the sum of p;
-* over the last 8 blocks (128 samples, 16 symbols), the sums C, D and P.
+Per live sample. The correlator keeps the 16 previous live samples, all zero
+after arming. With x[n] the new sample and every product shifted by
+CORR_PRODUCT_SHIFT::
 
-The preamble is detected when |C| exceeds DETECT_RATIO · P for two blocks
-in a row (|C| approximated by max + min/2). The modulation index ratio
-|C| / P selects the filter set by thresholds. The angle of C gives the
-position of the symbol boundaries modulo two symbols, and so the start
-address and the initial mu. D / P gives the frequency offset. One serial
-divider and one serial CORDIC are shared by these steps, and the estimate
-is complete within 24 symbols of the preamble's start.
+    u[n] = (x[n] · conj(x[n-8]))  >>> CORR_PRODUCT_SHIFT
+    v[n] = u[n] - u[n-8]           (u[n-8] from x[n-8] and x[n-16])
+    l[n] = (x[n] · conj(x[n-16])) >>> CORR_PRODUCT_SHIFT
+    p[n] = (x_i[n]^2 + x_q[n]^2)  >>> CORR_PRODUCT_SHIFT
+    g[n] = v[n] · (c - j s),  c = W[k], s = W[(k + 12) mod 16]
+
+where the real and imaginary parts of each product are shifted separately
+(u_re = (x_i x'_i + x_q x'_q) >>> 7, u_im = (x_q x'_i - x_i x'_q) >>> 7),
+k is bits 3:0 of the sample's address and W = ``CORR_WEIGHT_TABLE``, which
+holds round(16 cos(2πk/16)). Taking u[n] - u[n-8] removes the mean of u, so
+that partial blocks at the ends of the preamble do not leak into G.
+
+Block sums. A block is the 16 samples with address bits 3:0 from 0 to 15.
+The correlator keeps five leaky sums: G (complex, from g), F (complex, from
+l) and P (from p). At the sample with address bits 3:0 equal to 0, each sum
+S first becomes S - (S >>> CORR_LEAK_SHIFT), and then every sample adds its
+terms. The sums never overflow at these widths: G 26 bits, F 21 bits, both
+signed, and P 20 bits unsigned. The sums run from arming on and the first
+block may be partial.
+
+Detection. At the end of each block (the sample with address bits 3:0
+equal to 15, after its terms are added) the correlator forms
+|G| ≈ max(|G_re|, |G_im|) + (min(|G_re|, |G_im|) >>> 1). The block is above
+the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT. The first
+WARMUP_BLOCKS block ends after arming never count. When DETECT_BLOCKS block
+ends in a row are above, the correlator starts tracking the peak. It keeps
+G and F of the two previous block ends, and the best: when tracking starts,
+and at every later block end whose |G| is greater than the best |G|, it
+stores that |G|, the G and F of two block ends earlier, and the address of
+the block's first sample. After PEAK_HOLD_BLOCKS block ends in a row
+without a new best, it makes the estimate from the stored G and F. Using
+the sums of two blocks before the peak keeps the access address out of the
+estimate.
+
+Estimate. One serial CORDIC and one serial divider are shared:
+
+1. CORDIC vectoring of G gives angle_G and mag_G, then of F gives angle_F
+   and mag_F. Angles are 16-bit, 65536 = one turn. A vector (x, y) with
+   x < 0 is first negated, with the angle starting at 32768 (otherwise 0).
+   Then, for i = 0 to CORDIC_ITERATIONS - 1: when y ≥ 0,
+   (x, y) becomes (x + (y >>> i), y - (x >>> i)) and the angle grows by
+   ``CORDIC_ANGLE_TABLE`` entry i, otherwise (x - (y >>> i), y + (x >>> i))
+   and the angle falls by it, modulo 65536. The magnitude is the final x.
+   Both updates use the values before the step. x needs 2 bits more than
+   its input.
+2. The divider gives the ratio R = floor(mag_G · 2^RATIO_SHIFT / mag_F),
+   clipped to RATIO_WIDTH bits (R is the largest value when mag_F is 0).
+3. When R < RATIO_MIN or R ≥ RATIO_MAX the estimate is dropped and the
+   correlator returns to searching, with its sums and samples kept and its
+   count of blocks above the threshold cleared.
+4. The set index is the number of entries of ``SET_THRESHOLD_TABLE`` that
+   are less than or equal to R.
+5. The carrier offset is f = angle_F >>> 1 (angle_F read as signed), the
+   phase turned in one symbol, which is ``freq_init`` in the survivor
+   frequency format.
+6. The boundary is b = (f - angle_G + TIMING_OFFSET) mod 65536, a position
+   in 1/65536 of 16 samples. The start, in 1/256 sample, is
+   s = (best block address - START_BACK) · 256 + (b >>> 4). ``start_addr``
+   is bits 16:8 of s modulo 512 and ``start_mu`` bits 7:0.
+
+``found`` pulses once with the set index, ``start_addr``, ``start_mu`` and
+``freq_init``, within 80 cycles of the block end that completed the hold.
+The correlator then stays idle until it is armed again. Arming clears the
+samples, sums, counts and the best.
+
+The thresholds of ``SET_THRESHOLD_TABLE`` are the ratios at the boundaries
+between sets (h = 0.44, 0.46, ..., 0.56), taken from noise-free runs of the
+model. The start chosen this way is a boundary before a 0 symbol, between
+4 symbols before and 7 symbols after the preamble's start in the model's
+runs, and ``found`` comes 19 to 31 symbols after the preamble's start. The
+decode path therefore starts with a lag of up to about 35 symbols (280
+samples) behind the write pointer, well inside the 512-sample buffer.
 
 Survivor memory and output
 --------------------------

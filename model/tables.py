@@ -107,8 +107,63 @@ def sine_table():
 
 
 SHIFT_NAMES = ["MF_SHIFT", "BM_SHIFT", "ERR_SHIFT", "KP_SHIFT", "KI_SHIFT", "KT_SHIFT", "DISC_SHIFT"]
-CORRELATOR_CONSTANTS = []
+CORRELATOR_CONSTANTS = [
+    ("CORR_PRODUCT_SHIFT", None),
+    ("CORR_LEAK_SHIFT", None),
+    ("CORDIC_ITERATIONS", None),
+    ("DETECT_FACTOR", "detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT"),
+    ("DETECT_SHIFT", None),
+    ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
+    ("WARMUP_BLOCKS", "blocks after arming that cannot detect"),
+    ("PEAK_HOLD_BLOCKS", "blocks without a new peak before the estimate"),
+    ("RATIO_SHIFT", None),
+    ("RATIO_WIDTH", None),
+    ("RATIO_MIN", "ratios outside [RATIO_MIN, RATIO_MAX) return to search"),
+    ("RATIO_MAX", None),
+    ("TIMING_OFFSET", "1/65536 of two symbols"),
+    ("START_BACK", "samples from the peak block to the start"),
+]
 
 
 def correlator_tables():
-    return []
+    return [
+        ("CORR_WEIGHT_TABLE", correlator_weights(), 6),
+        ("CORDIC_ANGLE_TABLE", cordic_angles(), 16),
+        ("SET_THRESHOLD_TABLE", SET_THRESHOLDS, RATIO_WIDTH),
+    ]
+
+
+# PREAMBLE CORRELATOR
+
+CORR_PRODUCT_SHIFT = 7
+CORR_LEAK_SHIFT = 3
+CORR_WEIGHT_SCALE = 16
+CORDIC_ITERATIONS = 14
+CORDIC_ANGLE_BITS = 16
+DETECT_FACTOR = 224
+DETECT_SHIFT = 6
+DETECT_BLOCKS = 2
+WARMUP_BLOCKS = 4
+PEAK_HOLD_BLOCKS = 2
+RATIO_SHIFT = 8
+RATIO_WIDTH = 13
+RATIO_MIN = 2150
+RATIO_MAX = 4600
+TIMING_OFFSET = 16712
+START_BACK = 144
+
+# Ratio at the boundary between set i and i+1 (h = 0.44, 0.46, ..., 0.56),
+# the median of noise-free runs of model/calibrate.py.
+SET_THRESHOLDS = [3025, 3143, 3258, 3364, 3469, 3572, 3690]
+
+
+def correlator_weights():
+    """round(16 cos(2 pi n / 16)) for the sample address n modulo 16."""
+    return [int(round(CORR_WEIGHT_SCALE * np.cos(2 * pi * n / 16))) for n in range(16)]
+
+
+def cordic_angles():
+    """atan(2^-i) in 1/65536 turn."""
+    return [int(round(np.arctan(2.0 ** -index) * (1 << CORDIC_ANGLE_BITS) / (2 * pi)))
+            for index in range(CORDIC_ITERATIONS)]
+

@@ -10,6 +10,22 @@ package gfsk_demod_tables_pkg;
   localparam int KT_SHIFT = 1;
   localparam int DISC_SHIFT = 3;
 
+  // PREAMBLE CORRELATOR
+  localparam int CORR_PRODUCT_SHIFT = 7;
+  localparam int CORR_LEAK_SHIFT = 3;
+  localparam int CORDIC_ITERATIONS = 14;
+  localparam int DETECT_FACTOR = 224;  // detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT
+  localparam int DETECT_SHIFT = 6;
+  localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
+  localparam int WARMUP_BLOCKS = 4;  // blocks after arming that cannot detect
+  localparam int PEAK_HOLD_BLOCKS = 2;  // blocks without a new peak before the estimate
+  localparam int RATIO_SHIFT = 8;
+  localparam int RATIO_WIDTH = 13;
+  localparam int RATIO_MIN = 2150;  // ratios outside [RATIO_MIN, RATIO_MAX) return to search
+  localparam int RATIO_MAX = 4600;
+  localparam int TIMING_OFFSET = 16712;  // 1/65536 of two symbols
+  localparam int START_BACK = 144;  // samples from the peak block to the start
+
   // PHASE STEPS, ENTRY 8*SET + W
   localparam logic [64*12-1:0] PHASE_STEP_TABLE = {
     12'h48f, 12'h399, 12'hd5e, 12'hc67, 12'h399, 12'h2a2, 12'hc67, 12'hb71,
@@ -56,6 +72,23 @@ package gfsk_demod_tables_pkg;
     10'h111, 10'h107, 10'h0fc, 10'h0f1, 10'h0e6, 10'h0da, 10'h0cf, 10'h0c4,
     10'h0b8, 10'h0ac, 10'h0a0, 10'h094, 10'h088, 10'h07c, 10'h070, 10'h064,
     10'h057, 10'h04b, 10'h03f, 10'h032, 10'h026, 10'h019, 10'h00d, 10'h000
+  };
+
+  // CORR WEIGHT TABLE
+  localparam logic [16*6-1:0] CORR_WEIGHT_TABLE = {
+    6'h0f, 6'h0b, 6'h06, 6'h00, 6'h3a, 6'h35, 6'h31, 6'h30,
+    6'h31, 6'h35, 6'h3a, 6'h00, 6'h06, 6'h0b, 6'h0f, 6'h10
+  };
+
+  // CORDIC ANGLE TABLE
+  localparam logic [14*16-1:0] CORDIC_ANGLE_TABLE = {
+    16'h0001, 16'h0003, 16'h0005, 16'h000a, 16'h0014, 16'h0029, 16'h0051, 16'h00a3,
+    16'h0146, 16'h028b, 16'h0511, 16'h09fb, 16'h12e4, 16'h2000
+  };
+
+  // SET THRESHOLD TABLE
+  localparam logic [7*13-1:0] SET_THRESHOLD_TABLE = {
+    13'h0e6a, 13'h0df4, 13'h0d8d, 13'h0d24, 13'h0cba, 13'h0c47, 13'h0bd1
   };
 
 endpackage
