@@ -1,0 +1,39 @@
+# LIBRARIES
+# The slow corner comes first, since it sets the units, and the macros' views last.
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+set_thread_count $::env(SYNTH_THREADS)
+
+# SOURCES
+read_rtl -top $::env(SYNTH_TOP) -unit_per_file -ignore_assertions $::env(SYNTH_RTL)
+
+# SETTINGS
+# Registers keep their names and are never joined, so the RTL check pairs them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+
+# Units stay kept while logic is optimised across them, so every cell carries its unit's path.
+set_keep_hierarchy -all -across
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# BUILD
+synthesize -stages $::env(SYNTH_STAGES)
+
+# REPORTS
+set reports $::env(SYNTH_REPORTS)
+report_results > $reports/results.txt
+report_estimate -path_count 4 > $reports/estimate.txt
+report_cell_usage -flat > $reports/cell_usage.txt
+report_checks -path_count 20 -format end > $reports/endpoints.txt
+report_checks -path_count 5 > $reports/paths.txt
+write_register_record -flat $reports/registers.tsv
+
+write_netlist -flat -paths $::env(SYNTH_NETLIST)

@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_SDC_DIR := /opt/signoff
+
+# PLACE AND ROUTE
+# The flow's stock scripts run on this executable in place of OpenROAD.
+PNR_EXE := $(shell command -v laypnr)
+PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+EQUIVALENCE := $(PYTHON) tools/equivalence.py
+
+# SIMULATION
+SIMULATOR := poppy
+
+TOOL_VERSIONS = $(SYNTHESIS) --version; $(PNR_EXE) --version; $(SIMULATOR) --version; eqcheck --version
+
+# $(call synthesize,NETLIST,FOLDER): the synthesis script reads its settings from the environment.
+synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(NO_SCAN_TWIN) $(SCAN_FLOPS) $(KIT_DONT_USE)" \
+    SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SYNTHESIS_SDC_DIR) \
+    SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1) \
+    $(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
