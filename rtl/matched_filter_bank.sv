@@ -25,6 +25,7 @@ module matched_filter_bank
 );
 
   localparam int PRODUCT_WIDTH = INTERP_WIDTH + COEF_WIDTH;
+  localparam int PAIR_WIDTH    = PRODUCT_WIDTH + 2;
   localparam int ACC_WIDTH     = PRODUCT_WIDTH + 4;
   localparam logic signed [ACC_WIDTH-1:0] Z_MAX = ACC_WIDTH'(2 ** (MF_WIDTH - 1) - 1);
   localparam logic signed [ACC_WIDTH-1:0] Z_MIN = -ACC_WIDTH'(2 ** (MF_WIDTH - 1));
@@ -44,44 +45,45 @@ module matched_filter_bank
   end
 
   // SAMPLE CAPTURE
+  // Each sample is held until its tap pair has been read, which is before
+  // the next symbol's sample of the same index arrives.
   logic signed [INTERP_WIDTH-1:0] capture_i [SAMPLES_PER_SYMBOL];
   logic signed [INTERP_WIDTH-1:0] capture_q [SAMPLES_PER_SYMBOL];
+  logic [15:0]                    capture_disc;
 
   always_ff @(posedge clk) begin
     if (y_valid) begin
       capture_i[y_index] <= y_i;
       capture_q[y_index] <= y_q;
     end
-  end
-
-  // The next symbol's samples can arrive while this one's taps are still
-  // being read, so the whole symbol is copied when its discriminator arrives.
-  logic signed [INTERP_WIDTH-1:0] work_i [SAMPLES_PER_SYMBOL];
-  logic signed [INTERP_WIDTH-1:0] work_q [SAMPLES_PER_SYMBOL];
-  logic [15:0]                    work_disc;
-
-  always_ff @(posedge clk) begin
     if (disc_valid) begin
-      work_i    <= capture_i;
-      work_q    <= capture_q;
-      work_disc <= disc;
+      capture_disc <= disc;
     end
   end
 
   // COEFFICIENT READS
+  // The reads go tap pair by tap pair, all eight waveforms of a pair in a
+  // row, and start with the symbol's second sample. That keeps the timing
+  // error of a symbol ahead of the next-but-one symbol's start. Pair j is
+  // used 8j+3 cycles after y[1], so y[2j+1] must have arrived by then.
+  logic [4:0] read_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_read_en   <= 1'b0;
       coef_read_addr <= '0;
+      read_count     <= '0;
     end else if (clear) begin
       coef_read_en   <= 1'b0;
-      coef_read_addr <= '0;
-    end else if (disc_valid) begin
+      read_count     <= '0;
+    end else if (y_valid && y_index == 3'd1) begin
       coef_read_en   <= 1'b1;
       coef_read_addr <= {page_q, set_q, 5'd0};
+      read_count     <= 5'd1;
     end else if (coef_read_en) begin
-      coef_read_en        <= coef_read_addr[4:0] != 5'd31;
-      coef_read_addr[4:0] <= coef_read_addr[4:0] + 5'd1;
+      coef_read_en   <= read_count != 5'd0;
+      coef_read_addr <= {page_q, set_q, read_count[2:0], read_count[4:3]};
+      read_count     <= read_count + 5'd1;
     end
   end
 
@@ -128,10 +130,10 @@ module matched_filter_bank
     if (data_valid) begin
       operand_count <= data_count;
       operand_coef  <= coef_read_data;
-      operand_i[0]  <= work_i[{data_count[1:0], 1'b0}];
-      operand_i[1]  <= work_i[{data_count[1:0], 1'b1}];
-      operand_q[0]  <= work_q[{data_count[1:0], 1'b0}];
-      operand_q[1]  <= work_q[{data_count[1:0], 1'b1}];
+      operand_i[0]  <= capture_i[{data_count[4:3], 1'b0}];
+      operand_i[1]  <= capture_i[{data_count[4:3], 1'b1}];
+      operand_q[0]  <= capture_q[{data_count[4:3], 1'b0}];
+      operand_q[1]  <= capture_q[{data_count[4:3], 1'b1}];
     end
   end
 
@@ -172,51 +174,54 @@ module matched_filter_bank
     end
   end
 
-  // ACCUMULATION
+  // PAIR SUMS
   // The taps are stored conjugated, so each tap is a plain complex product.
-  logic signed [ACC_WIDTH-1:0] pair_i;
-  logic signed [ACC_WIDTH-1:0] pair_q;
-  logic                        sum_valid;
-  logic [4:0]                  sum_count;
-  logic signed [ACC_WIDTH-1:0] sum_i;
-  logic signed [ACC_WIDTH-1:0] sum_q;
-
-  assign pair_i = ACC_WIDTH'(product_ii[0]) - ACC_WIDTH'(product_qq[0])
-                + ACC_WIDTH'(product_ii[1]) - ACC_WIDTH'(product_qq[1]);
-  assign pair_q = ACC_WIDTH'(product_iq[0]) + ACC_WIDTH'(product_qi[0])
-                + ACC_WIDTH'(product_iq[1]) + ACC_WIDTH'(product_qi[1]);
+  logic                          pair_valid;
+  logic [4:0]                    pair_count;
+  logic signed [PAIR_WIDTH-1:0]  pair_i;
+  logic signed [PAIR_WIDTH-1:0]  pair_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else if (clear) begin
-      sum_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      pair_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_count <= product_count;
-      if (product_count[1:0] == 2'd0) begin
-        sum_i <= pair_i;
-        sum_q <= pair_q;
-      end else begin
-        sum_i <= sum_i + pair_i;
-        sum_q <= sum_q + pair_q;
-      end
+      pair_count <= product_count;
+      pair_i     <= PAIR_WIDTH'(product_ii[0]) - PAIR_WIDTH'(product_qq[0])
+                  + PAIR_WIDTH'(product_ii[1]) - PAIR_WIDTH'(product_qq[1]);
+      pair_q     <= PAIR_WIDTH'(product_iq[0]) + PAIR_WIDTH'(product_qi[0])
+                  + PAIR_WIDTH'(product_iq[1]) + PAIR_WIDTH'(product_qi[1]);
     end
   end
 
-  // SCALING AND SATURATION
+  // ACCUMULATOR RING
+  // One sum per waveform. The ring turns once per pair, so the adder always
+  // meets the sum of the waveform that it serves. The last pair leaves the
+  // saturated outputs in the ring.
+  logic signed [ACC_WIDTH-1:0] ring_i [8];
+  logic signed [ACC_WIDTH-1:0] ring_q [8];
+  logic signed [ACC_WIDTH-1:0] sum_i;
+  logic signed [ACC_WIDTH-1:0] sum_q;
   logic signed [ACC_WIDTH-1:0] shifted_i;
   logic signed [ACC_WIDTH-1:0] shifted_q;
   logic signed [MF_WIDTH-1:0]  scaled_i;
   logic signed [MF_WIDTH-1:0]  scaled_q;
+  logic                        first_pair;
+  logic                        last_pair;
 
-  assign shifted_i = sum_i >>> MF_SHIFT;
-  assign shifted_q = sum_q >>> MF_SHIFT;
+  assign first_pair = pair_count[4:3] == 2'd0;
+  assign last_pair  = pair_count[4:3] == 2'd3;
+  assign sum_i      = (first_pair ? '0 : ring_i[7]) + ACC_WIDTH'(pair_i);
+  assign sum_q      = (first_pair ? '0 : ring_q[7]) + ACC_WIDTH'(pair_q);
+  assign shifted_i  = sum_i >>> MF_SHIFT;
+  assign shifted_q  = sum_q >>> MF_SHIFT;
 
   always_comb begin
     if (shifted_i > Z_MAX) begin
@@ -235,27 +240,33 @@ module matched_filter_bank
     end
   end
 
-  // OUTPUTS
-  // Waveforms 0 to 6 wait in a staging register so that the outputs change
-  // only at z_valid and hold one whole symbol until the next.
-  logic                        waveform_done;
-  logic [7*MF_WIDTH-1:0]       staging_i;
-  logic [7*MF_WIDTH-1:0]       staging_q;
-
-  assign waveform_done = sum_valid && sum_count[1:0] == 2'd3;
-
   always_ff @(posedge clk) begin
-    if (waveform_done && sum_count[4:2] != 3'd7) begin
-      staging_i[sum_count[4:2]*MF_WIDTH +: MF_WIDTH] <= scaled_i;
-      staging_q[sum_count[4:2]*MF_WIDTH +: MF_WIDTH] <= scaled_q;
+    if (pair_valid) begin
+      ring_i[0] <= last_pair ? ACC_WIDTH'(scaled_i) : sum_i;
+      ring_q[0] <= last_pair ? ACC_WIDTH'(scaled_q) : sum_q;
+      for (int slot = 1; slot < 8; slot++) begin
+        ring_i[slot] <= ring_i[slot-1];
+        ring_q[slot] <= ring_q[slot-1];
+      end
     end
   end
 
+  // OUTPUTS
+  // All eight outputs change together, at the last waveform of the last
+  // pair, and hold until the next symbol's.
+  logic symbol_done;
+
+  assign symbol_done = pair_valid && pair_count == 5'd31;
+
   always_ff @(posedge clk) begin
-    if (waveform_done && sum_count[4:2] == 3'd7) begin
-      z_i    <= {scaled_i, staging_i};
-      z_q    <= {scaled_q, staging_q};
-      z_disc <= work_disc;
+    if (symbol_done) begin
+      z_i[7*MF_WIDTH +: MF_WIDTH] <= scaled_i;
+      z_q[7*MF_WIDTH +: MF_WIDTH] <= scaled_q;
+      for (int waveform = 0; waveform < 7; waveform++) begin
+        z_i[waveform*MF_WIDTH +: MF_WIDTH] <= ring_i[6-waveform][MF_WIDTH-1:0];
+        z_q[waveform*MF_WIDTH +: MF_WIDTH] <= ring_q[6-waveform][MF_WIDTH-1:0];
+      end
+      z_disc <= capture_disc;
     end
   end
 
@@ -265,7 +276,7 @@ module matched_filter_bank
     end else if (clear) begin
       z_valid <= 1'b0;
     end else begin
-      z_valid <= waveform_done && sum_count[4:2] == 3'd7;
+      z_valid <= symbol_done;
     end
   end
 

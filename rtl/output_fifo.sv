@@ -51,7 +51,8 @@ module output_fifo
   logic pop;
 
   assign end_taken           = bit_end && bit_sync;
-  assign packet_open_at_head = mark_count == '0;
+  // A mark about to be written closes the packet as much as a queued one
+  assign packet_open_at_head = mark_count == '0 && !mark_pending;
   assign flush_queue         = end_taken && packet_open_at_head;
   assign load_output         = !bit_valid || bit_ready;
   assign pop                 = head_present && !drop && !end_taken && (discarding || load_output);
@@ -73,7 +74,8 @@ module output_fifo
 
   assign bits_left  = max_bits > packet_bits ? max_bits - packet_bits : '0;
   assign group_take = bits_left >= 12'd16 ? 5'd16 : bits_left[4:0];
-  assign group_fits = {2'b00, count} + 9'(group_take) < 9'(FIFO_DEPTH);
+  // The bit held at the output counts as one of the FIFO's entries
+  assign group_fits = {2'b00, count} + 9'(bit_valid) + 9'(group_take) < 9'(FIFO_DEPTH);
   assign write_bit  = group_left != '0;
   assign last_bit   = write_bit && packet_bits + 12'd1 >= max_bits;
   assign write_mark = mark_pending;

@@ -1,0 +1,32 @@
+SHELL    := /bin/bash
+ROOT     := $(abspath ../../..)
+BUILD    ?= $(ROOT)/build/back/unit
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+PACKAGES := $(ROOT)/rtl/gfsk_demod_pkg.sv $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
+
+VERILATOR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal \
+	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+
+.PHONY: all matched_filter output_fifo
+SEED ?= 1
+all: matched_filter output_fifo
+
+# MATCHED-FILTER BANK
+MATCHED_FILTER_SOURCES := $(PACKAGES) $(ROOT)/rtl/matched_filter_bank.sv matched_filter_tb.sv
+
+$(BUILD)/matched_filter/Vmatched_filter_tb: $(MATCHED_FILTER_SOURCES)
+	mkdir -p $(BUILD)/matched_filter
+	verilator $(VERILATOR_FLAGS) --top-module matched_filter_tb -Mdir $(BUILD)/matched_filter $(MATCHED_FILTER_SOURCES)
+
+matched_filter: $(BUILD)/matched_filter/Vmatched_filter_tb
+	$< +page=$(ROOT)/tests/cases/coef_page.hex
+
+# OUTPUT FIFO
+OUTPUT_FIFO_SOURCES := $(PACKAGES) $(ROOT)/rtl/output_fifo.sv output_fifo_tb.sv
+
+$(BUILD)/output_fifo/Voutput_fifo_tb: $(OUTPUT_FIFO_SOURCES)
+	mkdir -p $(BUILD)/output_fifo
+	verilator $(VERILATOR_FLAGS) --top-module output_fifo_tb -Mdir $(BUILD)/output_fifo $(OUTPUT_FIFO_SOURCES)
+
+output_fifo: $(BUILD)/output_fifo/Voutput_fifo_tb
+	$< +verilator+seed+$(SEED)
