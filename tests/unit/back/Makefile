@@ -7,9 +7,9 @@ PACKAGES := $(ROOT)/rtl/gfsk_demod_pkg.sv $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
 VERILATOR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
-.PHONY: all matched_filter output_fifo
+.PHONY: all matched_filter output_fifo survivor_memory
 SEED ?= 1
-all: matched_filter output_fifo
+all: matched_filter output_fifo survivor_memory
 
 # MATCHED-FILTER BANK
 MATCHED_FILTER_SOURCES := $(PACKAGES) $(ROOT)/rtl/matched_filter_bank.sv matched_filter_tb.sv
@@ -30,3 +30,15 @@ $(BUILD)/output_fifo/Voutput_fifo_tb: $(OUTPUT_FIFO_SOURCES)
 
 output_fifo: $(BUILD)/output_fifo/Voutput_fifo_tb
 	$< +verilator+seed+$(SEED)
+
+# SURVIVOR MEMORY
+SURVIVOR_SOURCES := $(PACKAGES) $(ROOT)/rtl/output_fifo.sv $(ROOT)/rtl/sram_256x32.sv \
+	$(ROOT)/rtl/survivor_memory.sv $(SRAM_KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.v survivor_memory_tb.sv
+
+$(BUILD)/survivor_memory/Vsurvivor_memory_tb: $(SURVIVOR_SOURCES)
+	mkdir -p $(BUILD)/survivor_memory
+	verilator $(VERILATOR_FLAGS) --top-module survivor_memory_tb -Mdir $(BUILD)/survivor_memory $(SURVIVOR_SOURCES)
+
+# The kit's macro model prints every access, which the run filters out.
+survivor_memory: $(BUILD)/survivor_memory/Vsurvivor_memory_tb
+	set -o pipefail; $< +verilator+seed+$(SEED) | grep -v -E '^ *[0-9]+ (Reading|Writing) '
