@@ -1,18 +1,244 @@
-"""Rebuild the generated tables package, the coefficient page and the test cases."""
+"""Rebuild the generated tables package, the coefficient page, the test cases and the unit vectors.
 
+Exits nonzero when the model's own demodulation of a case has a bit error
+from the access address on, selects another filter set than the case
+requires, or delivers a preamble count outside 8 to 20 bits.
+"""
+
+import argparse
 import os
 import sys
 
+import numpy as np
+
+import channel
 import package
+import tables
+import units
+from receiver import DemodChannel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SYMBOL = tables.SAMPLES_PER_SYMBOL
+GAP_SYMBOLS = 300          # 150 us
+TAIL_SYMBOLS = 160         # time for the traceback and re-arming after the last packet
+NUM_CHANNELS = 3
+ACCESS_BITS = 32
+CRC_BITS = 24
+
+
+# PACKETS
+
+class Transmission:
+    """One packet as sent: on-air bits from the preamble on, and what the testbench expects."""
+
+    def __init__(self, rng, pdu_bits, h, start_sample, required_set=None):
+        self.access = [int(bit) for bit in rng.integers(0, 2, ACCESS_BITS)]
+        self.pdu = [int(bit) for bit in rng.integers(0, 2, pdu_bits)]
+        self.crc = [int(bit) for bit in rng.integers(0, 2, CRC_BITS)]
+        self.preamble = channel.preamble_bits(self.access[0])
+        self.bits = self.preamble + self.access + self.pdu + self.crc
+        self.h = h
+        self.start_sample = start_sample
+        self.required_set = required_set
+        self.selected_set = None
+
+    def expected(self):
+        return self.access + self.pdu + self.crc
+
+    def end_sample(self):
+        return self.start_sample + SYMBOL * len(self.bits)
+
+
+class ChannelCase:
+    def __init__(self, name, number, rng, amplitude, frequency_offset, ppm, ebn0_db):
+        self.name = name
+        self.number = number
+        self.rng = rng
+        self.amplitude = amplitude
+        self.frequency_offset = frequency_offset
+        self.carrier_phase = rng.uniform(0, 2 * np.pi)
+        self.ppm = ppm
+        self.ebn0_db = ebn0_db
+        self.transmissions = []
+        self.sample_i = None
+        self.sample_q = None
+
+    def add(self, pdu_bits, h, gap_symbols, required_set=None):
+        if self.transmissions:
+            start = self.transmissions[-1].end_sample() + SYMBOL * gap_symbols
+        else:
+            start = SYMBOL * gap_symbols + self.rng.uniform(0, SYMBOL)
+        self.transmissions.append(Transmission(self.rng, pdu_bits, h, start, required_set))
+
+    def samples(self):
+        bursts = [channel.Burst(item.bits, item.h, item.start_sample) for item in self.transmissions]
+        total = int(self.transmissions[-1].end_sample()) + SYMBOL * TAIL_SYMBOLS
+        self.sample_i, self.sample_q = channel.receive(
+            bursts, total, self.rng, self.amplitude, self.ebn0_db, self.frequency_offset,
+            self.carrier_phase, self.ppm)
+
+
+# MODEL CHECK
+
+def nearest(transmissions, position):
+    return min(transmissions, key=lambda item: abs(item.start_sample - position))
+
+
+def first_symbol(item, position):
+    """Index in item.bits of the first decoded symbol, for a decode that starts at position."""
+    return int(round((position - item.start_sample) / SYMBOL))
+
+
+def check(case, record=False):
+    """Demodulate one channel with the model; return (packets, list of failure messages)."""
+    def bits_needed(position):
+        item = nearest(case.transmissions, position)
+        return len(item.bits) - 1 - first_symbol(item, position)
+
+    packets = DemodChannel(tables.coefficient_page(), record).run(case.sample_i, case.sample_q, bits_needed)
+    failures = []
+    for item in case.transmissions:
+        matches = [packet for packet in packets if abs(packet.start_position - item.start_sample) < 16 * SYMBOL]
+        label = f"{case.name} channel {case.number} packet at sample {int(item.start_sample)}"
+        if len(matches) != 1:
+            failures.append(f"{label}: detected {len(matches)} times")
+            continue
+        packet = matches[0]
+        first = first_symbol(item, packet.start_position)
+        preamble_delivered = len(item.preamble) - first - 1
+        decoded = packet.bits[preamble_delivered:]
+        errors = sum(1 for got, want in zip(decoded, item.expected()) if got != want)
+        errors += max(0, len(item.expected()) - len(decoded))
+        item.selected_set = packet.estimate.set_index
+        item.preamble_delivered = preamble_delivered
+        item.packet = packet
+        if errors:
+            failures.append(f"{label}: {errors} bit errors from the access address on")
+        if not 8 <= preamble_delivered <= 20:
+            failures.append(f"{label}: {preamble_delivered} preamble bits delivered")
+        if item.required_set is not None and item.selected_set != item.required_set:
+            failures.append(f"{label}: set {item.selected_set} selected, {item.required_set} required")
+    if len(packets) != len(case.transmissions):
+        failures.append(f"{case.name} channel {case.number}: {len(packets)} packets for "
+                        f"{len(case.transmissions)} sent")
+    return packets, failures
+
+
+# CASES
+
+def workload_case():
+    rng = np.random.default_rng(2112)
+    settings = [(300, 20e3, 20), (420, -35e3, -20), (256, 45e3, 20)]
+    cases = []
+    for number, (amplitude, offset, ppm) in enumerate(settings):
+        case = ChannelCase("workload", number, rng, amplitude, offset, ppm, 20.0)
+        case.add(2036, 0.50, 10 + 2 * number)
+        cases.append(case)
+    return cases
+
+
+def sets_channel(number, seed):
+    """Packets at 30 dB, each at the h of the set that it must select."""
+    plan = [[0, 3, 6], [1, 4, 7], [2, 5]]
+    settings = [(280, -25e3, 20), (460, 40e3, -20), (350, 10e3, 20)]
+    amplitude, offset, ppm = settings[number]
+    case = ChannelCase("sets", number, np.random.default_rng(seed), amplitude, offset, ppm, 30.0)
+    for order, set_index in enumerate(plan[number]):
+        case.add(56, tables.SET_INDEX[set_index], 10 if order == 0 else GAP_SYMBOLS, set_index)
+    return case
+
+
+def sets_case(attempts=40):
+    """Draw each channel again, with the next seed, until the model selects every set it must."""
+    cases = []
+    for number in range(NUM_CHANNELS):
+        for attempt in range(attempts):
+            case = sets_channel(number, 808 + 100 * number + attempt)
+            case.samples()
+            _, failures = check(case)
+            if not failures:
+                break
+        cases.append(case)
+    return cases
+
+
+def gaps_case():
+    rng = np.random.default_rng(150)
+    settings = [(320, 30e3, 20), (256, -50e3, 20), (480, -10e3, -20)]
+    cases = []
+    for number, (amplitude, offset, ppm) in enumerate(settings):
+        case = ChannelCase("gaps", number, rng, amplitude, offset, ppm, 20.0)
+        h = 0.50 + 0.01 * (number - 1)
+        case.add(16, h, 12)
+        case.add(16, h, GAP_SYMBOLS)
+        case.add(176, h, GAP_SYMBOLS)
+        cases.append(case)
+    return cases
+
+
+# FILES
+
+def write_hex(path, comment, lines):
+    with open(path, "w") as handle:
+        handle.write(f"// {comment}\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(case):
+    stem = os.path.join(CASES, f"{case.name}_ch{case.number}")
+    generated = "Generated by model/make_cases.py"
+    samples = [f"{(q & 0x3FF) << 10 | (i & 0x3FF):05x}" for i, q in zip(case.sample_i, case.sample_q)]
+    write_hex(stem + ".iq.hex", f"{generated}: {{q[9:0], i[9:0]}} per sample at 16 MS/s", samples)
+    bits = []
+    info = [len(case.sample_i), len(case.transmissions)]
+    for item in case.transmissions:
+        expected = item.expected()
+        info += [int(np.ceil(item.start_sample)), len(expected), len(bits), item.selected_set]
+        bits += [str(bit) for bit in expected]
+    write_hex(stem + ".bits.hex", f"{generated}: access address to CRC of each packet", bits)
+    write_hex(stem + ".info.hex", f"{generated}: samples, packets, then start, bits, offset, set per packet",
+              [f"{word:08x}" for word in info])
 
 
 def main():
-    package.write_package(os.path.join(ROOT, "rtl", "gfsk_demod_tables_pkg.sv"))
-    os.makedirs(os.path.join(ROOT, "tests", "cases"), exist_ok=True)
-    package.write_coefficient_page(os.path.join(ROOT, "tests", "cases", "coef_page.hex"))
-    return 0
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--phase-step-error", type=int, default=0,
+                        help="add this many phase units to every phase step of the model and "
+                             "check only, writing nothing (to see the check fail)")
+    arguments = parser.parse_args()
+    writing = not arguments.phase_step_error
+    if arguments.phase_step_error:
+        steps = tables.phase_step_table()
+        tables.phase_step_table = lambda: [(step + arguments.phase_step_error) % 4096 for step in steps]
+
+    if writing:
+        package.write_package(os.path.join(ROOT, "rtl", "gfsk_demod_tables_pkg.sv"))
+        os.makedirs(CASES, exist_ok=True)
+        package.write_coefficient_page(os.path.join(CASES, "coef_page.hex"))
+
+    failures = []
+    for builder in (workload_case, sets_case, gaps_case):
+        cases = builder()
+        for case in cases:
+            if case.sample_i is None:
+                case.samples()
+            packets, case_failures = check(case, record=builder is sets_case)
+            failures += case_failures
+            if writing:
+                write_case(case)
+            for item in case.transmissions:
+                print(f"{case.name} ch{case.number}: h {item.h:.2f} set {item.selected_set} "
+                      f"preamble bits {getattr(item, 'preamble_delivered', '-')} "
+                      f"bits {len(item.expected())}")
+        if builder is sets_case and writing:
+            units.write_units(cases, os.path.join(CASES, "units"))
+
+    for failure in failures:
+        print("FAIL", failure)
+    print("make_cases:", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

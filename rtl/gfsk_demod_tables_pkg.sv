@@ -5,7 +5,7 @@ package gfsk_demod_tables_pkg;
   localparam int MF_SHIFT = 5;
   localparam int BM_SHIFT = 11;
   localparam int ERR_SHIFT = 12;
-  localparam int KP_SHIFT = 4;
+  localparam int KP_SHIFT = 2;
   localparam int KI_SHIFT = 5;
   localparam int KT_SHIFT = 1;
   localparam int DISC_SHIFT = 3;
@@ -14,8 +14,8 @@ package gfsk_demod_tables_pkg;
   localparam int CORR_PRODUCT_SHIFT = 7;
   localparam int CORR_LEAK_SHIFT = 3;
   localparam int CORDIC_ITERATIONS = 14;
-  localparam int DETECT_FACTOR = 224;  // detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT
-  localparam int DETECT_SHIFT = 6;
+  localparam int DETECT_FACTOR = 120;  // detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT
+  localparam int DETECT_SHIFT = 4;
   localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
   localparam int WARMUP_BLOCKS = 4;  // blocks after arming that cannot detect
   localparam int PEAK_HOLD_BLOCKS = 2;  // blocks without a new peak before the estimate
@@ -24,7 +24,7 @@ package gfsk_demod_tables_pkg;
   localparam int RATIO_MIN = 2150;  // ratios outside [RATIO_MIN, RATIO_MAX) return to search
   localparam int RATIO_MAX = 4600;
   localparam int TIMING_OFFSET = 16712;  // 1/65536 of two symbols
-  localparam int START_BACK = 144;  // samples from the peak block to the start
+  localparam int START_BACK = 152;  // samples from the peak block to the start
 
   // PHASE STEPS, ENTRY 8*SET + W
   localparam logic [64*12-1:0] PHASE_STEP_TABLE = {
