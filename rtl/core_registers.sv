@@ -18,12 +18,20 @@ module core_registers #(
   output logic [NUM_CHANNELS-1:0] channel_enable,
   output logic                    core_active_page,
   output logic [11:0]             core_max_bits,
-  output logic [NUM_CHANNELS-1:0] overflow_flags
+  output logic [NUM_CHANNELS-1:0] overflow_flags,
+  output logic                    core_ready              // for the register file
 );
 
   logic [NUM_CHANNELS-1:0] core_ctrl_enable;
   logic                    overflow_clear_seen;
   logic                    overflow_clear_start;
+
+  // CORE READY
+  // No asynchronous reset: the register file samples this flop, so it must change
+  // only on clock edges. It takes the reset one cycle after the units do.
+  always_ff @(posedge clk) begin
+    core_ready <= rst_n;
+  end
 
   // CONTROL COPIES
   // The copies follow the registers on every cycle, so they reload by themselves when either reset ends

@@ -58,7 +58,6 @@ module gfsk_demod
   // CLOCKS AND RESETS
   logic reg_clk;
   logic core_rst_n;              // asynchronous assertion, synchronous release
-  logic core_ready;              // core reset seen on clock edges only
   logic reg_reset_n;             // asynchronous assertion, synchronous release
   logic reg_sync_reset_n;        // synchronous assertion and release
 
@@ -76,12 +75,6 @@ module gfsk_demod
     .sync_rst_n  (core_rst_n)
   );
 
-  bit_synchronizer u_core_ready_synchronizer (
-    .clk      (clk),
-    .data_in  (core_rst_n),
-    .data_out (core_ready)
-  );
-
   reset_synchronizer u_reg_reset_synchronizer (
     .clk         (reg_clk),
     .async_rst_n (reg_rst_n),
@@ -96,6 +89,7 @@ module gfsk_demod
   );
 
   // REGISTER FILE
+  logic                       core_ready;
   logic [NUM_CHANNELS-1:0]    ctrl_enable;
   logic                       active_page;
   logic [11:0]                max_bits;
@@ -186,7 +180,8 @@ module gfsk_demod
     .channel_enable      (channel_enable),
     .core_active_page    (core_active_page),
     .core_max_bits       (core_max_bits),
-    .overflow_flags      (overflow_flags)
+    .overflow_flags      (overflow_flags),
+    .core_ready          (core_ready)
   );
 
   // COEFFICIENT LOADER
