@@ -79,7 +79,7 @@ module channel_control (
       drop        <= 1'b1;
     end else begin
       state       <= next_state;
-      flush_count <= next_state == FLUSH ? flush_count + 2'd1 : '0;
+      flush_count <= state == FLUSH ? flush_count + 2'd1 : '0;
       gate_enable <= next_state != IDLE;
       arm         <= next_state == SEARCH;
       clear       <= next_state == FLUSH;

@@ -7,9 +7,9 @@ PACKAGES := $(ROOT)/rtl/gfsk_demod_pkg.sv $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
 VERILATOR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
-.PHONY: all matched_filter output_fifo survivor_memory
+.PHONY: all matched_filter output_fifo survivor_memory channel_control
 SEED ?= 1
-all: matched_filter output_fifo survivor_memory
+all: matched_filter output_fifo survivor_memory channel_control
 
 # MATCHED-FILTER BANK
 MATCHED_FILTER_SOURCES := $(PACKAGES) $(ROOT)/rtl/matched_filter_bank.sv matched_filter_tb.sv
@@ -42,3 +42,13 @@ $(BUILD)/survivor_memory/Vsurvivor_memory_tb: $(SURVIVOR_SOURCES)
 # The kit's macro model prints every access, which the run filters out.
 survivor_memory: $(BUILD)/survivor_memory/Vsurvivor_memory_tb
 	set -o pipefail; $< +verilator+seed+$(SEED) | grep -v -E '^ *[0-9]+ (Reading|Writing) '
+
+# CHANNEL CONTROL
+CONTROL_SOURCES := $(ROOT)/rtl/channel_control.sv channel_control_tb.sv
+
+$(BUILD)/channel_control/Vchannel_control_tb: $(CONTROL_SOURCES)
+	mkdir -p $(BUILD)/channel_control
+	verilator $(VERILATOR_FLAGS) --top-module channel_control_tb -Mdir $(BUILD)/channel_control $(CONTROL_SOURCES)
+
+channel_control: $(BUILD)/channel_control/Vchannel_control_tb
+	$<
