@@ -1,0 +1,65 @@
+"""Sweeps of the model's margins: noise, carrier offset, sample-rate offset and modulation index."""
+
+import argparse
+
+import numpy as np
+
+import tables
+from make_cases import ChannelCase, check
+
+PAYLOAD_BITS = 200
+
+
+def run_point(rng, packets, ebn0_db, offset_limit, ppm, h_spread):
+    """Counts of missed packets, bit errors from the access address on, bits, and set errors."""
+    missed = 0
+    errors = 0
+    bits = 0
+    set_errors = []
+    for _ in range(packets):
+        set_index = int(rng.integers(0, tables.NUM_SETS))
+        h = tables.SET_INDEX[set_index] + rng.uniform(-h_spread, h_spread)
+        offset = offset_limit * rng.choice([-1, 1]) if offset_limit else 0.0
+        case = ChannelCase("margin", 0, rng, rng.uniform(256, 480), offset, ppm * rng.choice([-1, 1]), ebn0_db)
+        case.add(PAYLOAD_BITS, h, 12)
+        case.samples()
+        _, failures = check(case)
+        item = case.transmissions[0]
+        bits += len(item.expected())
+        if item.selected_set is None:
+            missed += 1
+            continue
+        set_errors.append(item.selected_set - set_index)
+        for failure in failures:
+            if "bit errors" in failure:
+                errors += int(failure.split(": ")[1].split()[0])
+    return missed, errors, bits, set_errors
+
+
+def report(label, result):
+    missed, errors, bits, set_errors = result
+    spread = np.abs(set_errors) if set_errors else np.array([0])
+    print(f"{label:32s} missed {missed:3d}  bit errors {errors:5d} of {bits:6d}  "
+          f"set exact {np.mean(spread == 0):4.0%}  within 1 {np.mean(spread <= 1):4.0%}  "
+          f"worst {spread.max()}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--packets", type=int, default=40)
+    parser.add_argument("--sweep", choices=["noise", "offset", "ppm"], default="noise")
+    arguments = parser.parse_args()
+    rng = np.random.default_rng(1234)
+    if arguments.sweep == "noise":
+        for ebn0_db in (30, 20, 16, 14, 12, 10):
+            report(f"Eb/N0 {ebn0_db} dB", run_point(rng, arguments.packets, ebn0_db, 50e3, 20, 0.01))
+    if arguments.sweep == "offset":
+        for offset in (50e3, 100e3, 150e3, 200e3, 250e3, 300e3):
+            report(f"offset {offset / 1e3:.0f} kHz", run_point(rng, arguments.packets, 20, offset, 20, 0.01))
+    if arguments.sweep == "ppm":
+        for ppm in (20, 100, 200, 400):
+            report(f"sample rate {ppm} ppm", run_point(rng, arguments.packets, 20, 50e3, ppm, 0.01))
+
+
+if __name__ == "__main__":
+    main()
