@@ -4,12 +4,16 @@ BUILD    ?= $(ROOT)/build/back/unit
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 PACKAGES := $(ROOT)/rtl/gfsk_demod_pkg.sv $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
 
+include $(ROOT)/tools/tools.mk
+
 VERILATOR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
-.PHONY: all matched_filter output_fifo survivor_memory channel_control
+.PHONY: all verilator four-state matched_filter output_fifo survivor_memory channel_control
 SEED ?= 1
-all: matched_filter output_fifo survivor_memory channel_control
+all: verilator four-state
+
+verilator: matched_filter output_fifo survivor_memory channel_control
 
 # MATCHED-FILTER BANK
 MATCHED_FILTER_SOURCES := $(PACKAGES) $(ROOT)/rtl/matched_filter_bank.sv matched_filter_tb.sv
@@ -39,9 +43,11 @@ $(BUILD)/survivor_memory/Vsurvivor_memory_tb: $(SURVIVOR_SOURCES)
 	mkdir -p $(BUILD)/survivor_memory
 	verilator $(VERILATOR_FLAGS) --top-module survivor_memory_tb -Mdir $(BUILD)/survivor_memory $(SURVIVOR_SOURCES)
 
-# The kit's macro model prints every access, which the run filters out.
+# The kit's macro model prints every access, which the runs filter out.
+MACRO_LOG := grep -v -E '^ *[0-9]+ (Reading|Writing) '
+
 survivor_memory: $(BUILD)/survivor_memory/Vsurvivor_memory_tb
-	set -o pipefail; $< +verilator+seed+$(SEED) | grep -v -E '^ *[0-9]+ (Reading|Writing) '
+	set -o pipefail; $< +verilator+seed+$(SEED) | $(MACRO_LOG)
 
 # CHANNEL CONTROL
 CONTROL_SOURCES := $(ROOT)/rtl/channel_control.sv channel_control_tb.sv
@@ -52,3 +58,12 @@ $(BUILD)/channel_control/Vchannel_control_tb: $(CONTROL_SOURCES)
 
 channel_control: $(BUILD)/channel_control/Vchannel_control_tb
 	$<
+
+# FOUR-STATE SIMULATION
+four-state:
+	@test -n "$(SIMULATE)" || { echo "tools.mk defines no SIMULATE command"; exit 1; }
+	$(SIMULATE) $(MATCHED_FILTER_SOURCES) --top matched_filter_tb --timescale 1ns/1ps \
+	  +page=$(ROOT)/tests/cases/coef_page.hex
+	$(SIMULATE) $(OUTPUT_FIFO_SOURCES) --top output_fifo_tb --timescale 1ns/1ps
+	set -o pipefail; $(SIMULATE) $(SURVIVOR_SOURCES) --top survivor_memory_tb --timescale 1ns/1ps | $(MACRO_LOG)
+	$(SIMULATE) $(CONTROL_SOURCES) --top channel_control_tb --timescale 1ns/1ps

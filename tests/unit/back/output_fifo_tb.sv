@@ -485,7 +485,8 @@ module output_fifo_tb;
       // The link layer ends a packet that the channel has not ended, after
       // any older packets ahead of it
       while (packets[writer].ending == OPEN) begin
-        int waited = 0;
+        int waited;
+        waited = 0;
         while (!bit_sync && waited < 100) begin
           @(posedge clk);
           waited++;
