@@ -58,10 +58,11 @@ module farrow_tb;
   logic [11:0] timing [MAX_SAMPLES];
   logic [23:0] expected [MAX_SYMBOLS * 8];
   logic [15:0] expected_disc [MAX_SYMBOLS];
-  logic [11:0] settings [5];
+  logic [19:0] settings [6];
   int          sample_count;
   int          start_after;
   int          symbol_count;
+  int          timing_lag;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -75,14 +76,16 @@ module farrow_tb;
     sample_count = int'(settings[0]);
     start_after  = int'(settings[1]);
     symbol_count = int'(settings[4]);
+    timing_lag   = int'(settings[5]);
     if (symbol_count < 4) begin
       $fatal(1, "farrow_tb: only %0d symbols in %s", symbol_count, vectors);
     end
   end
 
   // STIMULUS
-  // One sample every 5 cycles, the start after start_after samples, and
-  // each symbol's timing error a few cycles after its discriminator value.
+  // One sample every 5 cycles, the start after start_after samples, and the
+  // timing error of symbol k a few cycles after the discriminator value of
+  // symbol k + timing_lag.
   int fed;
   int errors_sent;
   int failures;
@@ -119,11 +122,17 @@ module farrow_tb;
     end
   end
 
+  int discs_returned;
+
   initial begin
-    errors_sent = 0;
+    errors_sent    = 0;
+    discs_returned = 0;
     forever begin
       @(posedge clk);
       if (disc_valid) begin
+        discs_returned++;
+      end
+      if (disc_valid && discs_returned > timing_lag) begin
         repeat (3) @(posedge clk);
         #1;
         timing_valid = 1'b1;

@@ -46,28 +46,67 @@ def check_model():
     return worst
 
 
-def run(samples, start_addr, start_mu, timing_errors):
+def run(samples, first, start_addr, start_mu, timing_errors, lag, limit=None):
     """Symbols in order while their taps are in the buffer.
 
-    Each symbol's timing error is applied before the next symbol starts,
-    which is how the testbench returns it.
+    first is the sample index of the start. The timing error of symbol k is
+    applied before symbol k + 1 + lag starts, as the testbench returns it.
     """
     interpolator = demod.FarrowInterpolator()
     interpolator.start(start_addr, start_mu)
-    first = start_addr
     symbols = []
-    while first + 9 < len(samples):
+    previous = start_addr
+    while len(symbols) != limit:
+        done = len(symbols)
+        if done > lag:
+            interpolator.apply_timing(timing_errors[done - 1 - lag])
         address = interpolator.symbol_address()
+        first += (address - previous) % BUFFER_WORDS
+        previous = address
+        if first + 9 >= len(samples):
+            break
+        mu = (interpolator.position >> 8) & 0xFF
 
         def read(word, first=first, address=address):
             offset = (word - address + 1) % BUFFER_WORDS - 1
             return samples[first + offset]
 
         y_i, y_q, disc = interpolator.run_symbol(read)
-        symbols.append((first, list(zip(y_i, y_q)), disc))
-        interpolator.apply_timing(timing_errors[len(symbols) - 1])
-        first += (interpolator.symbol_address() - address) % BUFFER_WORDS
+        symbols.append((first, list(zip(y_i, y_q)), disc, address, mu))
     return symbols
+
+
+def hex_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("//")]
+
+
+def model_packet(number):
+    """Samples and start of a unit-vector packet, cut after its last symbol's taps."""
+    units = ROOT / "tests" / "cases" / "units"
+    case = {0: "sets_ch0", 1: "sets_ch1"}[number]
+    samples = []
+    for word in hex_words(ROOT / "tests" / "cases" / (case + ".iq.hex")):
+        sample_i = word & 0x3FF
+        sample_q = word >> 10
+        samples.append((sample_i - 1024 * (sample_i >> 9), sample_q - 1024 * (sample_q >> 9)))
+    _, start_addr, start_mu, _, found_sample = hex_words(units / ("p%d_start.hex" % number))
+    first = found_sample - ((found_sample - start_addr) % BUFFER_WORDS)
+    errors = [e - 4096 * (e >> 11) for e in hex_words(units / ("p%d_interp_timing.hex" % number))]
+    expected = hex_words(units / ("p%d_interp_out.hex" % number))
+    symbols = run(samples, first, start_addr, start_mu, errors, 1, len(expected))
+    for index, ((_, outputs, disc, address, mu), word) in enumerate(zip(symbols, expected)):
+        fields = [(y_i, 12) for y_i, _ in outputs] + [(y_q, 12) for _, y_q in outputs]
+        fields += [(disc, 16), (address, 16), (mu, 8)]
+        packed = 0
+        position = 0
+        for value, width in fields:
+            packed |= (value & ((1 << width) - 1)) << position
+            position += width
+        if packed != word:
+            raise SystemExit("p%d symbol %d: reference run differs from the unit vector" % (number, index))
+    last = symbols[-1][0] + 9
+    return samples[:last + 1], found_sample + 1, first, start_addr, start_mu, errors, symbols
 
 
 def tone(count, cycles_per_sample, amplitude, phase, generator, noise):
@@ -92,23 +131,28 @@ SCENARIOS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--scenario", required=True, choices=sorted(SCENARIOS))
+    parser.add_argument("--scenario", required=True, choices=sorted(SCENARIOS) + ["p0", "p1"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--samples", type=int, default=1500)
     arguments = parser.parse_args()
 
-    start_after, start_addr, start_mu, bias, spread = SCENARIOS[arguments.scenario]
-    generator = random.Random(arguments.scenario)
     worst = check_model()
-
-    if arguments.scenario == "full":
-        samples = [((-512, 511)[k % 2], (511, -512)[(k // 2) % 2])
-                   for k in range(arguments.samples)]
+    if arguments.scenario in ("p0", "p1"):
+        samples, start_after, _, start_addr, start_mu, errors, symbols = model_packet(
+            int(arguments.scenario[1]))
+        lag = 1
     else:
-        samples = tone(arguments.samples, 0.0173, 440, 0.4, generator, 6)
-    errors = [saturate(bias + generator.randint(-spread, spread), 12)
-              for _ in range(arguments.samples)]
-    symbols = run(samples, start_addr, start_mu, errors)
+        start_after, start_addr, start_mu, bias, spread = SCENARIOS[arguments.scenario]
+        generator = random.Random(arguments.scenario)
+        if arguments.scenario == "full":
+            samples = [((-512, 511)[k % 2], (511, -512)[(k // 2) % 2])
+                       for k in range(arguments.samples)]
+        else:
+            samples = tone(arguments.samples, 0.0173, 440, 0.4, generator, 6)
+        errors = [saturate(bias + generator.randint(-spread, spread), 12)
+                  for _ in range(arguments.samples)]
+        lag = 0
+        symbols = run(samples, start_addr, start_addr, start_mu, errors, lag)
 
     lengths = [b[0] - a[0] for a, b in zip(symbols, symbols[1:])]
     out = pathlib.Path(arguments.out)
@@ -120,10 +164,10 @@ def main():
     (out / "timing.hex").write_text("".join("%03x\n" % (e & mask12) for e in errors))
     (out / "expected.hex").write_text("".join(
         "%06x\n" % (((y_q & mask12) << 12) | (y_i & mask12))
-        for _, outputs, _ in symbols for y_i, y_q in outputs))
-    (out / "disc.hex").write_text("".join("%04x\n" % (d & 0xFFFF) for *_, d in symbols))
-    (out / "config.hex").write_text("".join("%03x\n" % v for v in (
-        len(samples), start_after, start_addr % BUFFER_WORDS, start_mu, len(symbols))))
+        for _, outputs, *_ in symbols for y_i, y_q in outputs))
+    (out / "disc.hex").write_text("".join("%04x\n" % (symbol[2] & 0xFFFF) for symbol in symbols))
+    (out / "config.hex").write_text("".join("%05x\n" % v for v in (
+        len(samples), start_after, start_addr % BUFFER_WORDS, start_mu, len(symbols), lag)))
     print("%s: %d symbols, lengths %s, KT_SHIFT %d, model within %.2f of the cubic" % (
         arguments.scenario, len(symbols), sorted(set(lengths)), tables.KT_SHIFT, worst))
 

@@ -1,0 +1,504 @@
+// Preamble detection and the modulation index, timing and carrier estimates of one channel.
+module preamble_correlator
+  import gfsk_demod_tables_pkg::CORR_PRODUCT_SHIFT;
+  import gfsk_demod_tables_pkg::CORR_LEAK_SHIFT;
+  import gfsk_demod_tables_pkg::CORR_WEIGHT_TABLE;
+  import gfsk_demod_tables_pkg::DETECT_FACTOR;
+  import gfsk_demod_tables_pkg::DETECT_SHIFT;
+  import gfsk_demod_tables_pkg::DETECT_BLOCKS;
+  import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
+  import gfsk_demod_tables_pkg::PEAK_HOLD_BLOCKS;
+  import gfsk_demod_tables_pkg::RATIO_SHIFT;
+  import gfsk_demod_tables_pkg::RATIO_WIDTH;
+  import gfsk_demod_tables_pkg::RATIO_MIN;
+  import gfsk_demod_tables_pkg::RATIO_MAX;
+  import gfsk_demod_tables_pkg::SET_THRESHOLD_TABLE;
+  import gfsk_demod_tables_pkg::TIMING_OFFSET;
+  import gfsk_demod_tables_pkg::START_BACK;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        arm,
+  input  logic        live_valid,
+  input  logic [9:0]  live_i,
+  input  logic [9:0]  live_q,
+  input  logic [8:0]  live_addr,
+  output logic        found,
+  output logic [2:0]  set_index,
+  output logic [8:0]  start_addr,
+  output logic [7:0]  start_mu,
+  output logic [15:0] freq_init
+);
+
+  localparam int ANGLE_WIDTH      = 16;   // 65536 is one turn
+  localparam int G_WIDTH          = 26;
+  localparam int F_WIDTH          = 21;
+  localparam int P_WIDTH          = 20;
+  localparam int TERM_WIDTH       = 14;   // products after CORR_PRODUCT_SHIFT
+  localparam int RESULT_WIDTH     = 21;   // complex multiplier outputs
+  localparam int FACTOR_WIDTH     = $clog2(DETECT_FACTOR + 1);
+  localparam int THRESHOLD_WIDTH  = P_WIDTH + FACTOR_WIDTH - DETECT_SHIFT;
+  localparam int WEIGHT_WIDTH     = $bits(CORR_WEIGHT_TABLE) / 16;
+  localparam int SET_COUNT        = 8;
+  localparam int SET_ENTRY_WIDTH  = $bits(SET_THRESHOLD_TABLE) / (SET_COUNT - 1);
+  localparam int SEEN_WIDTH       = 5;
+  localparam int BLOCKS_WIDTH     = $clog2(WARMUP_BLOCKS + 2);
+  localparam int ABOVE_WIDTH      = $clog2(DETECT_BLOCKS + 1);
+  localparam int HOLD_WIDTH       = $clog2(PEAK_HOLD_BLOCKS + 1);
+
+  typedef enum logic [1:0] {
+    SEARCH,
+    TRACK,
+    ESTIMATE,
+    DONE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    ANGLE_G,
+    ANGLE_F,
+    DIVIDE
+  } estimate_step_t;
+
+  state_t         state;
+  estimate_step_t estimate_step;
+  logic           flush;
+  logic           running;
+
+  // Arming clears the correlator, and it works on samples until it finds
+  // a preamble.
+  assign flush   = clear || !arm;
+  assign running = (state != DONE);
+
+  // SAMPLE HISTORY
+  // Entry 16 is x[n], 8 is x[n-8] and 0 is x[n-16]. Older entries from
+  // before arming are masked to zero instead of cleared.
+  logic signed [9:0]     history_i [17];
+  logic signed [9:0]     history_q [17];
+  logic [SEEN_WIDTH-1:0] samples_seen;
+  logic [3:0]            sample_phase;
+  logic [4:0]            sample_block;
+  logic                  middle_known;
+  logic                  oldest_known;
+  logic signed [9:0]     middle_i;
+  logic signed [9:0]     middle_q;
+  logic signed [9:0]     oldest_i;
+  logic signed [9:0]     oldest_q;
+
+  always_ff @(posedge clk) begin
+    if (live_valid && running) begin
+      for (int index = 0; index < 16; index++) begin
+        history_i[index] <= history_i[index + 1];
+        history_q[index] <= history_q[index + 1];
+      end
+      history_i[16] <= live_i;
+      history_q[16] <= live_q;
+      sample_phase  <= live_addr[3:0];
+      sample_block  <= live_addr[8:4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_seen <= '0;
+    end else if (flush) begin
+      samples_seen <= '0;
+    end else if (live_valid && running && samples_seen != SEEN_WIDTH'(17)) begin
+      samples_seen <= samples_seen + SEEN_WIDTH'(1);
+    end
+  end
+
+  assign middle_known = (samples_seen > SEEN_WIDTH'(8));
+  assign oldest_known = (samples_seen > SEEN_WIDTH'(16));
+  assign middle_i     = middle_known ? history_i[8] : '0;
+  assign middle_q     = middle_known ? history_q[8] : '0;
+  assign oldest_i     = oldest_known ? history_i[0] : '0;
+  assign oldest_q     = oldest_known ? history_q[0] : '0;
+
+  // SAMPLE SCHEDULE
+  // Samples come at least 5 cycles apart. Each takes steps 0 to 8 after its
+  // capture, and every register is written at one fixed step, so the work
+  // of two samples overlaps without conflict.
+  logic [8:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (flush) begin
+      step <= '0;
+    end else begin
+      step <= {step[7:0], live_valid && running};
+    end
+  end
+
+  // COMPLEX MULTIPLIER
+  // One conjugate product (operand_real + j operand_imag)(first - j second) a cycle:
+  // x[n] conj(x[n-8]), x[n-8] conj(x[n-16]), x[n] conj(x[n-16]), |x[n]|^2,
+  // and the rotation of v[n] by the block weights.
+  logic signed [14:0]               operand_real;
+  logic signed [14:0]               operand_imag;
+  logic signed [9:0]                factor_real;
+  logic signed [9:0]                factor_imag;
+  logic signed [RESULT_WIDTH-1:0]   result_real;
+  logic signed [RESULT_WIDTH-1:0]   result_imag;
+  logic signed [TERM_WIDTH-1:0]     term_real;
+  logic signed [TERM_WIDTH-1:0]     term_imag;
+  logic signed [TERM_WIDTH-1:0]     lag8_real;
+  logic signed [TERM_WIDTH-1:0]     lag8_imag;
+  logic signed [TERM_WIDTH:0]       change_real;
+  logic signed [TERM_WIDTH:0]       change_imag;
+  logic signed [WEIGHT_WIDTH-1:0]   weight_cos;
+  logic signed [WEIGHT_WIDTH-1:0]   weight_sin;
+
+  assign weight_cos = CORR_WEIGHT_TABLE[sample_phase * WEIGHT_WIDTH +: WEIGHT_WIDTH];
+  assign weight_sin = CORR_WEIGHT_TABLE[4'(sample_phase + 4'd12) * WEIGHT_WIDTH +: WEIGHT_WIDTH];
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      operand_real          <= 15'(history_i[16]);
+      operand_imag         <= 15'(history_q[16]);
+      factor_real  <= middle_i;
+      factor_imag <= middle_q;
+    end
+    if (step[1]) begin
+      operand_real          <= 15'(middle_i);
+      operand_imag         <= 15'(middle_q);
+      factor_real  <= oldest_i;
+      factor_imag <= oldest_q;
+    end
+    if (step[2]) begin
+      operand_real          <= 15'(history_i[16]);
+      operand_imag         <= 15'(history_q[16]);
+      factor_real  <= oldest_i;
+      factor_imag <= oldest_q;
+    end
+    if (step[3]) begin
+      operand_real          <= 15'(history_i[16]);
+      operand_imag         <= 15'(history_q[16]);
+      factor_real  <= history_i[16];
+      factor_imag <= history_q[16];
+    end
+    if (step[4]) begin
+      operand_real          <= change_real;
+      operand_imag         <= change_imag;
+      factor_real  <= 10'(weight_cos);
+      factor_imag <= 10'(weight_sin);
+    end
+
+    if (|step[5:1]) begin
+      result_real <= RESULT_WIDTH'(operand_real * factor_real) + RESULT_WIDTH'(operand_imag * factor_imag);
+      result_imag <= RESULT_WIDTH'(operand_imag * factor_real) - RESULT_WIDTH'(operand_real * factor_imag);
+    end
+
+    if (step[2]) begin
+      lag8_real <= term_real;
+      lag8_imag <= term_imag;
+    end
+    if (step[3]) begin
+      change_real <= (TERM_WIDTH + 1)'(lag8_real) - (TERM_WIDTH + 1)'(term_real);
+      change_imag <= (TERM_WIDTH + 1)'(lag8_imag) - (TERM_WIDTH + 1)'(term_imag);
+    end
+  end
+
+  assign term_real = TERM_WIDTH'(result_real >>> CORR_PRODUCT_SHIFT);
+  assign term_imag = TERM_WIDTH'(result_imag >>> CORR_PRODUCT_SHIFT);
+
+  // BLOCK SUMS
+  // A block's first sample leaks each sum by 1/2^CORR_LEAK_SHIFT before it
+  // adds its own term. The flags keep the sample's place in its block after
+  // the next sample has been captured.
+  logic                       block_first;
+  logic                       block_last;
+  logic [4:0]                 last_block;
+  logic signed [G_WIDTH-1:0]  sum_g_real;
+  logic signed [G_WIDTH-1:0]  sum_g_imag;
+  logic signed [F_WIDTH-1:0]  sum_f_real;
+  logic signed [F_WIDTH-1:0]  sum_f_imag;
+  logic [P_WIDTH-1:0]         sum_p;
+  logic                       leak_f;
+  logic signed [G_WIDTH-1:0]  leak_g_real;
+  logic signed [G_WIDTH-1:0]  leak_g_imag;
+  logic signed [F_WIDTH-1:0]  leak_f_real;
+  logic signed [F_WIDTH-1:0]  leak_f_imag;
+  logic [P_WIDTH-1:0]         leak_p;
+
+  assign leak_f      = (sample_phase == 4'd0);
+  assign leak_f_real = leak_f ? sum_f_real >>> CORR_LEAK_SHIFT : F_WIDTH'(0);
+  assign leak_f_imag = leak_f ? sum_f_imag >>> CORR_LEAK_SHIFT : F_WIDTH'(0);
+  assign leak_p      = block_first ? sum_p >> CORR_LEAK_SHIFT : P_WIDTH'(0);
+  assign leak_g_real = block_first ? sum_g_real >>> CORR_LEAK_SHIFT : G_WIDTH'(0);
+  assign leak_g_imag = block_first ? sum_g_imag >>> CORR_LEAK_SHIFT : G_WIDTH'(0);
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      block_first <= leak_f;
+      block_last  <= (sample_phase == 4'd15);
+      last_block  <= sample_block;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_g_real <= '0;
+      sum_g_imag <= '0;
+      sum_f_real <= '0;
+      sum_f_imag <= '0;
+      sum_p      <= '0;
+    end else if (flush) begin
+      sum_g_real <= '0;
+      sum_g_imag <= '0;
+      sum_f_real <= '0;
+      sum_f_imag <= '0;
+      sum_p      <= '0;
+    end else begin
+      if (step[4]) begin
+        sum_f_real <= sum_f_real - leak_f_real + F_WIDTH'(term_real);
+        sum_f_imag <= sum_f_imag - leak_f_imag + F_WIDTH'(term_imag);
+      end
+      if (step[5]) begin
+        sum_p <= sum_p - leak_p + P_WIDTH'(unsigned'(term_real));
+      end
+      if (step[6]) begin
+        sum_g_real <= sum_g_real - leak_g_real + G_WIDTH'(result_real);
+        sum_g_imag <= sum_g_imag - leak_g_imag + G_WIDTH'(result_imag);
+      end
+    end
+  end
+
+  // BLOCK END
+  // Step 7 forms |G| and the threshold, step 8 decides. Neither sum
+  // changes before step 9, where the next sample's F term may land.
+  logic [G_WIDTH-1:0]          g_real_size;
+  logic [G_WIDTH-1:0]          g_imag_size;
+  logic [G_WIDTH-1:0]          g_large;
+  logic [G_WIDTH-1:0]          g_small;
+  logic [G_WIDTH-1:0]          magnitude;
+  logic [THRESHOLD_WIDTH-1:0]  threshold;
+  logic [G_WIDTH-1:0]          best_magnitude;
+  logic                        above;
+  logic                        better;
+  logic                        block_end;
+
+  assign g_real_size = sum_g_real[G_WIDTH-1] ? G_WIDTH'(-sum_g_real) : G_WIDTH'(sum_g_real);
+  assign g_imag_size = sum_g_imag[G_WIDTH-1] ? G_WIDTH'(-sum_g_imag) : G_WIDTH'(sum_g_imag);
+  assign g_large     = (g_real_size > g_imag_size) ? g_real_size : g_imag_size;
+  assign g_small     = (g_real_size > g_imag_size) ? g_imag_size : g_real_size;
+
+  logic [P_WIDTH+FACTOR_WIDTH-1:0] factored_power;
+
+  assign factored_power = (P_WIDTH + FACTOR_WIDTH)'(sum_p) * (P_WIDTH + FACTOR_WIDTH)'(DETECT_FACTOR);
+
+  always_ff @(posedge clk) begin
+    if (step[7] && block_last) begin
+      magnitude <= g_large + (g_small >> 1);
+      threshold <= THRESHOLD_WIDTH'(factored_power >> DETECT_SHIFT);
+    end
+  end
+
+  assign block_end = step[8] && block_last;
+  assign above     = (magnitude > G_WIDTH'(threshold));
+  assign better    = (magnitude > best_magnitude);
+
+  // SEARCH AND PEAK TRACKING
+  logic [BLOCKS_WIDTH-1:0] blocks_seen;
+  logic [ABOVE_WIDTH-1:0]  above_count;
+  logic [HOLD_WIDTH-1:0]   hold;
+  logic                    counting;
+  logic                    detected;
+  logic                    keep_best;
+  logic                    peak_passed;
+  logic                    cordic_go;
+
+  assign counting    = above && (blocks_seen >= BLOCKS_WIDTH'(WARMUP_BLOCKS));
+  assign detected    = (state == SEARCH) && counting && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
+  assign keep_best   = block_end && (detected || (state == TRACK && better));
+  assign peak_passed = block_end && (state == TRACK) && !better && (hold == HOLD_WIDTH'(PEAK_HOLD_BLOCKS - 1));
+
+  // G and F of the last two block ends, and those kept with the best peak.
+  // The previous and older snapshots need no clearing, because tracking
+  // starts only after WARMUP_BLOCKS block ends.
+  logic signed [G_WIDTH-1:0] previous_g_real;
+  logic signed [G_WIDTH-1:0] previous_g_imag;
+  logic signed [F_WIDTH-1:0] previous_f_real;
+  logic signed [F_WIDTH-1:0] previous_f_imag;
+  logic signed [G_WIDTH-1:0] older_g_real;
+  logic signed [G_WIDTH-1:0] older_g_imag;
+  logic signed [F_WIDTH-1:0] older_f_real;
+  logic signed [F_WIDTH-1:0] older_f_imag;
+  logic signed [G_WIDTH-1:0] best_g_real;
+  logic signed [G_WIDTH-1:0] best_g_imag;
+  logic signed [F_WIDTH-1:0] best_f_real;
+  logic signed [F_WIDTH-1:0] best_f_imag;
+  logic [4:0]                best_block;
+
+  always_ff @(posedge clk) begin
+    if (block_end) begin
+      previous_g_real <= sum_g_real;
+      previous_g_imag <= sum_g_imag;
+      previous_f_real <= sum_f_real;
+      previous_f_imag <= sum_f_imag;
+      older_g_real    <= previous_g_real;
+      older_g_imag    <= previous_g_imag;
+      older_f_real    <= previous_f_real;
+      older_f_imag    <= previous_f_imag;
+    end
+    if (keep_best) begin
+      best_magnitude <= magnitude;
+      best_g_real    <= older_g_real;
+      best_g_imag    <= older_g_imag;
+      best_f_real    <= older_f_real;
+      best_f_imag    <= older_f_imag;
+      best_block     <= last_block;
+    end
+  end
+
+  // ESTIMATE SEQUENCE
+  logic                         cordic_start;
+  logic                         cordic_done;
+  logic signed [G_WIDTH-1:0]    cordic_x;
+  logic signed [G_WIDTH-1:0]    cordic_y;
+  logic [ANGLE_WIDTH-1:0] cordic_angle;
+  logic [G_WIDTH+1:0]           cordic_magnitude;
+  logic [ANGLE_WIDTH-1:0] angle_g;
+  logic                         divider_load;
+  logic                         divider_start;
+  logic                         divider_done;
+  logic [RATIO_WIDTH-1:0]       ratio;
+  logic                         ratio_usable;
+
+  assign cordic_start  = cordic_go;
+  assign cordic_x      = (estimate_step == ANGLE_F) ? G_WIDTH'(best_f_real) : best_g_real;
+  assign cordic_y      = (estimate_step == ANGLE_F) ? G_WIDTH'(best_f_imag) : best_g_imag;
+  assign divider_load  = cordic_done && (estimate_step == ANGLE_G);
+  assign divider_start = cordic_done && (estimate_step == ANGLE_F);
+  assign ratio_usable  = (ratio >= RATIO_WIDTH'(RATIO_MIN)) && (ratio < RATIO_WIDTH'(RATIO_MAX));
+
+  cordic_vector #(
+    .INPUT_WIDTH (G_WIDTH),
+    .ANGLE_WIDTH (ANGLE_WIDTH)
+  ) u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (flush),
+    .start     (cordic_start),
+    .x_in      (cordic_x),
+    .y_in      (cordic_y),
+    .done      (cordic_done),
+    .angle     (cordic_angle),
+    .magnitude (cordic_magnitude)
+  );
+
+  serial_divider #(
+    .WIDTH          (G_WIDTH + 2),
+    .SHIFT          (RATIO_SHIFT),
+    .QUOTIENT_WIDTH (RATIO_WIDTH)
+  ) u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (flush),
+    .load     (divider_load),
+    .dividend (cordic_magnitude),
+    .start    (divider_start),
+    .divisor  (cordic_magnitude),
+    .done     (divider_done),
+    .quotient (ratio)
+  );
+
+  always_ff @(posedge clk) begin
+    if (divider_load) begin
+      angle_g <= cordic_angle;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= SEARCH;
+      estimate_step <= ANGLE_G;
+      blocks_seen   <= '0;
+      above_count   <= '0;
+      hold          <= '0;
+      cordic_go     <= 1'b0;
+    end else if (flush) begin
+      state         <= SEARCH;
+      estimate_step <= ANGLE_G;
+      blocks_seen   <= '0;
+      above_count   <= '0;
+      hold          <= '0;
+      cordic_go     <= 1'b0;
+    end else begin
+      cordic_go <= peak_passed || divider_load;
+
+      if (block_end && state == SEARCH) begin
+        if (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS + 1)) begin
+          blocks_seen <= blocks_seen + BLOCKS_WIDTH'(1);
+        end
+        above_count <= counting ? above_count + ABOVE_WIDTH'(1) : '0;
+      end
+
+      if (keep_best) begin
+        hold <= '0;
+      end else if (block_end && state == TRACK) begin
+        hold <= hold + HOLD_WIDTH'(1);
+      end
+
+      if (detected && block_end) begin
+        state <= TRACK;
+      end
+      if (peak_passed) begin
+        state         <= ESTIMATE;
+        estimate_step <= ANGLE_G;
+      end
+      if (divider_load) begin
+        estimate_step <= ANGLE_F;
+      end
+      if (divider_start) begin
+        estimate_step <= DIVIDE;
+      end
+      if (divider_done && state == ESTIMATE) begin
+        state         <= ratio_usable ? DONE : SEARCH;
+        estimate_step <= ANGLE_G;
+        above_count   <= '0;
+      end
+    end
+  end
+
+  // RESULT
+  // The boundary is a position within two symbols in 1/65536 of 16
+  // samples, so its top 4 bits are whole samples and the next 8 are mu.
+  logic [ANGLE_WIDTH-1:0]   carrier;
+  logic [ANGLE_WIDTH-1:0]   boundary;
+  logic [ANGLE_WIDTH-5:0]   start_offset;   // 1/256 sample
+  logic [2:0]               set_count;
+
+  assign carrier      = ANGLE_WIDTH'($signed(cordic_angle) >>> 1);
+  assign boundary     = carrier - angle_g + ANGLE_WIDTH'(TIMING_OFFSET);
+  assign start_offset = (ANGLE_WIDTH - 4)'(boundary >> 4);
+
+  always_comb begin
+    set_count = '0;
+    for (int index = 0; index < SET_COUNT - 1; index++) begin
+      if (ratio >= RATIO_WIDTH'(SET_THRESHOLD_TABLE[index * SET_ENTRY_WIDTH +: SET_ENTRY_WIDTH])) begin
+        set_count = set_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else begin
+      found <= !flush && divider_done && (state == ESTIMATE) && ratio_usable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divider_done && state == ESTIMATE && ratio_usable) begin
+      set_index  <= set_count;
+      start_addr <= {best_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
+      start_mu   <= start_offset[7:0];
+      freq_init  <= carrier;
+    end
+  end
+
+endmodule
