@@ -1,0 +1,147 @@
+DESIGN := gfsk_demod
+PYTHON ?= python3
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+include flow/cells.mk
+
+BUILD := build/$(DESIGN)
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+STAMP := $(PYTHON) flow/stamp.py
+
+# SOURCES AND VIEWS
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/gfsk_demod_func.sdc
+SHIFT_SDC := constraints/gfsk_demod_shift.sdc
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan global-place place check-flow check-floorplan test-check-floorplan \
+        eqcheck early bench ci clean FORCE
+all: place
+
+# Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
+# rebuilds when its key is newer than its result.
+
+# MACRO VIEWS
+$(BUILD)/kit.key: FORCE
+	@$(STAMP) $@ flow/macro_views.py $(SRAM_LEFS) $(SRAM_LIBS)
+
+$(BUILD)/kit/done: $(BUILD)/kit.key
+	$(PYTHON) flow/macro_views.py --lef $(SRAM_LEFS) --lib $(SRAM_LIBS) --out $(BUILD)/kit
+	touch $@
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.key: FORCE
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/cells.mk $(SLOW_LIB) $(SRAM_LIBS)
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call synthesize,$@,$(BUILD)/synth)
+	$(PYTHON) flow/cell_counts.py $@ > $(BUILD)/synth/units.txt
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan.done
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
+	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk flow/floorplan.py \
+	    flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
+	    flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC) =$(PNR_EXE)
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.key
+	mkdir -p $(BUILD)/floorplan $(RESULTS)
+	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth.v --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan
+	# The floorplan script has placed the macros, so the stock macro placer is passed over.
+	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+# GLOBAL PLACEMENT
+global-place: $(BUILD)/placed.def
+
+$(BUILD)/global_place.key: $(BUILD)/floorplan.done FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl
+
+$(BUILD)/global_place.done: $(BUILD)/global_place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# The placed design is written as DEF and Verilog, and the flow stops here on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+$(BUILD)/placed.def: $(BUILD)/global_place.done flow/check_placed.tcl
+	CHECK_LIBS="$(SLOW_LIB) $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)" \
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FUNC_SDC) CHECK_DEF=$@ CHECK_NETLIST=$(BUILD)/placed.v \
+	CHECK_REPORT=$(BUILD)/check_placed.txt $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/check_placed.log 2>&1 \
+	    || { grep check_placed: $(BUILD)/check_placed.log; exit 1; }
+	@grep check_placed: $(BUILD)/check_placed.log
+
+check-flow: $(BUILD)/placed.def
+
+# DETAILED PLACEMENT
+place: $(BUILD)/place.done
+
+$(BUILD)/place.key: $(BUILD)/global_place.done FORCE
+	@$(STAMP) $@ $(BUILD)/global_place.key flow/report_timing.tcl
+
+$(BUILD)/place.done: $(BUILD)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	REPORT_STAGE=3_place REPORT_DIR=$(CURDIR)/$(BUILD)/timing \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl > $(BUILD)/report_timing.log 2>&1
+	cat $(BUILD)/timing/summary.txt
+	touch $@
+
+# CHECKS
+eqcheck: $(BUILD)/placed.def
+	$(call prove_equivalent,$(BUILD)/placed.v,$(BUILD)/eqcheck)
+
+early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+check-floorplan: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+
+test-check-floorplan: $(BUILD)/placed.def
+	$(PYTHON) scripts/test_check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS := bench check-flow eqcheck early check-floorplan test-check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) $(FLOW_WORK)
+
+FORCE:
+
+.DELETE_ON_ERROR:
