@@ -9,9 +9,12 @@ RTL := $(addprefix $(ROOT)/rtl/, gfsk_demod_pkg.sv clock_gate.sv reset_synchroni
 	bit_synchronizer.sv sram_512x32.sv register_file.sv core_registers.sv \
 	coefficient_loader.sv coefficient_bank.sv gfsk_demod.sv)
 
-# The clock gate and the SRAMs run on the kit's own models
-SOURCES := $(RTL) channel_stand_in.sv shared_tb.sv \
-	$(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+# The clock gate and the SRAMs run on the kit's own models. The SRAM model prints
+# every access unless VERBOSE is 0, which took a bench four times as long, so the
+# bench uses a copy with VERBOSE set to 0.
+SRAM_MODEL := $(BUILD)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+SOURCES := $(RTL) channel_stand_in.sv shared_tb.sv $(SRAM_MODEL) \
 	$(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 	$(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
@@ -24,8 +27,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --output-split-cfu
 UNITS := register_file core_registers coefficient_loader coefficient_bank
 RUNS  := regular irregular
 
-# The kit's SRAM model prints every access, which the runs filter out
-PASSED = grep -v ' Reading \| Writing ' | tee $@.log | grep 'checks,\|^BENCH'; grep -q '^BENCH PASS' $@.log
+PASSED = tee $@.log | grep 'checks,\|^BENCH'; grep -q '^BENCH PASS' $@.log
 
 .PHONY: all lint verilator four-state
 all: lint verilator four-state
@@ -44,6 +46,10 @@ $(BUILD)/lint/%: lint.vlt
 	  $(if $(filter coefficient_bank,$(call unit,$*)),-GPORT1_USED=$(call channels,$*),-GNUM_CHANNELS=$(call channels,$*)) \
 	  lint.vlt $(ROOT)/rtl/gfsk_demod_pkg.sv $(ROOT)/rtl/sram_512x32.sv $(ROOT)/rtl/$(call unit,$*).sv \
 	  $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v 2>&1 | tee $@.log
+
+$(SRAM_MODEL): $(KIT)/sky130_sram_macros/verilog/$(notdir $(SRAM_MODEL))
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
 
 # VERILATOR
 $(BUILD)/verilator/Vshared_tb: $(SOURCES)
