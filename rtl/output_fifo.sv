@@ -37,6 +37,7 @@ module output_fifo
   entry_t                   storage [FIFO_DEPTH];
   entry_t                   head;
   logic                     head_present;
+  logic                     mark_pending;
 
   assign count        = write_pointer - read_pointer;
   assign head_present = write_pointer != read_pointer;
@@ -63,7 +64,6 @@ module output_fifo
   logic [2:0]  packet_set;
   logic [15:0] group_shift;
   logic [4:0]  group_left;
-  logic        mark_pending;
   logic [11:0] bits_left;
   logic [4:0]  group_take;
   logic        group_fits;
@@ -79,7 +79,7 @@ module output_fifo
   assign write_bit  = group_left != '0;
   assign last_bit   = write_bit && packet_bits + 12'd1 >= max_bits;
   assign write_mark = mark_pending;
-  assign write      = (write_bit || write_mark) && !drop && !flush_queue;
+  assign write      = (write_bit || write_mark) && !drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,11 +138,15 @@ module output_fifo
   end
 
   // STORAGE
-  entry_t entry;
+  // An entry written in the cycle of a queue flush lands beyond the new
+  // read pointer and is never read, which keeps bit_end off the write enables.
+  entry_t                   entry;
+  logic [POINTER_WIDTH-1:0] marks_kept;
 
   assign entry.mark      = write_mark;
   assign entry.set_index = packet_set;
   assign entry.data      = group_shift[0] && !write_mark;
+  assign marks_kept      = mark_count + POINTER_WIDTH'(write && write_mark);
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -169,7 +173,7 @@ module output_fifo
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      mark_count <= mark_count + POINTER_WIDTH'(write && write_mark) - POINTER_WIDTH'(pop && head.mark);
+      mark_count <= pop && head.mark ? marks_kept - 1'b1 : marks_kept;
     end
   end
 

@@ -9,11 +9,28 @@ include $(ROOT)/tools/tools.mk
 VERILATOR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
-.PHONY: all verilator four-state matched_filter output_fifo survivor_memory channel_control
+.PHONY: all lint verilator four-state matched_filter output_fifo survivor_memory channel_control
 SEED ?= 1
-all: verilator four-state
+all: lint verilator four-state
 
 verilator: matched_filter output_fifo survivor_memory channel_control
+
+# LINT
+# The channel is linted with the other engineers' units as they are in rtl/.
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHANNEL_RTL := $(addprefix $(ROOT)/rtl/, clock_gate.sv sram_256x32.sv sram_512x32.sv output_fifo.sv \
+	survivor_memory.sv matched_filter_bank.sv channel_control.sv sample_buffer.sv farrow_interpolator.sv \
+	preamble_correlator.sv cordic_vector.sv serial_divider.sv trellis.sv add_compare_select.sv \
+	best_state_search.sv branch_rotator.sv sine_cosine_table.sv survivor_phase_update.sv demod_channel.sv)
+CHANNEL_MODELS := $(SRAM_KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(SRAM_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	$(CELL_KIT)/sky130_fd_sc_hd__blackbox.v
+
+lint:
+	for unit in matched_filter_bank output_fifo survivor_memory channel_control demod_channel; do \
+	  verilator --lint-only -Wall --timescale 1ns/1ps --top-module $$unit lint.vlt $(PACKAGES) $(CHANNEL_RTL) \
+	    $(CHANNEL_MODELS:%=-v %) || exit 1; \
+	done
+	TMPDIR=/tmp yosys -q -p "read_verilog -lib $(CHANNEL_MODELS); read_slang --top demod_channel $(PACKAGES) $(CHANNEL_RTL)"
 
 # MATCHED-FILTER BANK
 MATCHED_FILTER_SOURCES := $(PACKAGES) $(ROOT)/rtl/matched_filter_bank.sv matched_filter_tb.sv
