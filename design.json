@@ -10,6 +10,8 @@
     "rtl/sram_256x32.sv",
     "rtl/sample_buffer.sv",
     "rtl/farrow_interpolator.sv",
+    "rtl/cordic_vector.sv",
+    "rtl/serial_divider.sv",
     "rtl/preamble_correlator.sv",
     "rtl/matched_filter_bank.sv",
     "rtl/sine_cosine_table.sv",
