@@ -480,11 +480,11 @@ A symbol starts at most once in 40 cycles, and only when its last sample
 
     input  logic        free_clk,       // ungated core clock: FIFO and output
     input  logic        start,          // pulse at packet start
-    input  logic [2:0]  set_index,
+    input  logic [2:0]  set_index,      // latched at start
     input  logic        decision_valid,
     input  logic [15:0] decisions,
     input  logic [3:0]  best_state,
-    input  logic        end_packet,     // pulse: queue an end mark, stop writing bits
+    input  logic        drop,           // level: FIFO empty, output idle
     input  logic [11:0] max_bits,
     output logic        packet_done,    // pulse: MAX_BITS reached or overflow
     output logic        overflow,       // pulse with packet_done on overflow
@@ -493,10 +493,63 @@ A symbol starts at most once in 40 cycles, and only when its last sample
     input  logic        bit_ready, bit_end,
     output logic        end_request     // pulse: bit_end taken while still decoding
 
-The channel's control (``channel_control``, inside ``demod_channel``) holds
-the SEARCH, DECODE and FLUSH states, latches set, page and timing at
-``found``, starts the decode units, and ends a packet on ``packet_done``,
-``end_request`` or a disable.
+The decision store and the traceback run on the gated clock, and the output
+FIFO (``output_fifo``) and the bit-stream registers on ``free_clk``. Step i
+of a packet (i = 0, 1, ...) is written to half i[0] of word i[8:1] through
+the byte mask. After steps 64, 80, 96 and so on, the traceback reads the 32
+newest words, one a cycle and newest first, starting one cycle after the
+newest word's write reaches the macro's pins. The read address never
+depends on the read data, so only the 4-bit state loop runs at the data
+pins. The group of 16 bits reaches the FIFO 36 cycles after the step's
+``decision_valid``. ``clear`` or ``start`` stops a traceback in flight, and
+its bits are never queued.
+
+A group is admitted when the entries it needs, its bits and the end mark,
+fit in the 64 entries together with the entries queued and the bit held at
+the output. The bits of a group are min(16, MAX_BITS less the bits already
+queued for the packet). A group that does not fit ends the packet with
+``overflow``. A packet that ends with no bits queued gets no end mark. A
+``bit_end`` in the cycle in which the packet's end mark is being written
+takes the packet as ended, so its queued bits are discarded without
+``end_request``.
+
+``channel_control``
+
+.. code-block:: systemverilog
+
+    input  logic        clk,            // free-running core clock
+    input  logic        enable,
+    input  logic        active_page,
+    input  logic        found,
+    input  logic [2:0]  found_set,
+    input  logic [8:0]  found_addr,
+    input  logic [7:0]  found_mu,
+    input  logic [15:0] found_freq,
+    input  logic        packet_done,
+    input  logic        end_request,
+    output logic        gate_enable,    // channel clock gate
+    output logic        arm,            // high in SEARCH
+    output logic        start,          // pulse, the cycle after found
+    output logic        clear,          // high in FLUSH
+    output logic        drop,           // enable low, one cycle later
+    output logic [2:0]  set_index,      // latched at found
+    output logic        latched_page,
+    output logic [8:0]  start_addr,
+    output logic [7:0]  start_mu,
+    output logic [15:0] freq_init,
+    output logic [1:0]  state,          // 0 idle, 1 search, 2 decode, 3 flush
+    output logic        in_packet       // high in DECODE
+
+The channel's control runs on the free-running clock, so that it sees an
+enable while the gate is closed. At ``found`` in SEARCH it latches the set,
+the active page and the timing, and enters DECODE with a one-cycle
+``start``. A ``packet_done``, an ``end_request`` or a low ``enable`` in
+DECODE, or a low ``enable`` in SEARCH, enters FLUSH, which holds ``clear``
+for four cycles, one more than a memory read in flight. FLUSH then returns
+to SEARCH, or to IDLE when the channel is disabled. A disable wins over a
+``found`` in the same cycle. The clock gate is open in every state but
+IDLE, so it closes only after the flush. The set and page stay latched
+until the next ``found`` and are reported in CH_STATUS.
 
 Coefficient bank ports
 ~~~~~~~~~~~~~~~~~~~~~~
