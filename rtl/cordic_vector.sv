@@ -21,6 +21,7 @@ module cordic_vector
   localparam int ENTRY_WIDTH = $bits(CORDIC_ANGLE_TABLE) / CORDIC_ITERATIONS;
   localparam int COUNT_WIDTH = $clog2(CORDIC_ITERATIONS + 1);
 
+  logic                        turning;
   logic                        busy;
   logic [COUNT_WIDTH-1:0]      iteration;
   logic signed [WIDTH-1:0]     x;
@@ -39,16 +40,19 @@ module cordic_vector
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      turning   <= 1'b0;
       busy      <= 1'b0;
       iteration <= '0;
       done      <= 1'b0;
     end else if (clear) begin
+      turning   <= 1'b0;
       busy      <= 1'b0;
       iteration <= '0;
       done      <= 1'b0;
     end else begin
-      done <= busy && last;
-      if (start) begin
+      done    <= busy && last;
+      turning <= start;
+      if (turning) begin
         busy      <= 1'b1;
         iteration <= '0;
       end else if (busy) begin
@@ -60,17 +64,18 @@ module cordic_vector
 
   // ROTATIONS
   // A vector in the left half-plane is turned by half a turn first, so the
-  // iterations only have to cover a quarter turn either way.
+  // iterations only have to cover a quarter turn either way. The turn takes
+  // a cycle of its own to keep the negation off the input path.
   always_ff @(posedge clk) begin
     if (start) begin
-      if (x_in < 0) begin
-        x     <= -WIDTH'(x_in);
-        y     <= -WIDTH'(y_in);
+      x     <= WIDTH'(x_in);
+      y     <= WIDTH'(y_in);
+      angle <= '0;
+    end else if (turning) begin
+      if (x[WIDTH-1]) begin
+        x     <= -x;
+        y     <= -y;
         angle <= ANGLE_WIDTH'(1) << (ANGLE_WIDTH - 1);
-      end else begin
-        x     <= WIDTH'(x_in);
-        y     <= WIDTH'(y_in);
-        angle <= '0;
       end
     end else if (busy) begin
       if (!y[WIDTH-1]) begin

@@ -116,10 +116,10 @@ module preamble_correlator
   assign oldest_q     = oldest_known ? history_q[0] : '0;
 
   // SAMPLE SCHEDULE
-  // Samples come at least 5 cycles apart. Each takes steps 0 to 8 after its
+  // Samples come at least 5 cycles apart. Each takes steps 0 to 9 after its
   // capture, and every register is written at one fixed step, so the work
   // of two samples overlaps without conflict.
-  logic [8:0] step;
+  logic [9:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +127,7 @@ module preamble_correlator
     end else if (flush) begin
       step <= '0;
     end else begin
-      step <= {step[7:0], live_valid && running};
+      step <= {step[8:0], live_valid && running};
     end
   end
 
@@ -266,10 +266,12 @@ module preamble_correlator
   end
 
   // BLOCK END
-  // Step 7 forms |G| and the threshold, step 8 decides. Neither sum
-  // changes before step 9, where the next sample's F term may land.
+  // Step 7 takes the sizes of G and the threshold, step 8 forms |G| in the
+  // register that held the real size, and step 9 decides. The snapshot at
+  // step 9 still sees F before the next sample's term lands on that edge.
   logic [G_WIDTH-1:0]          g_real_size;
   logic [G_WIDTH-1:0]          g_imag_size;
+  logic [G_WIDTH-1:0]          imag_size;
   logic [G_WIDTH-1:0]          g_large;
   logic [G_WIDTH-1:0]          g_small;
   logic [G_WIDTH-1:0]          magnitude;
@@ -281,8 +283,8 @@ module preamble_correlator
 
   assign g_real_size = sum_g_real[G_WIDTH-1] ? G_WIDTH'(-sum_g_real) : G_WIDTH'(sum_g_real);
   assign g_imag_size = sum_g_imag[G_WIDTH-1] ? G_WIDTH'(-sum_g_imag) : G_WIDTH'(sum_g_imag);
-  assign g_large     = (g_real_size > g_imag_size) ? g_real_size : g_imag_size;
-  assign g_small     = (g_real_size > g_imag_size) ? g_imag_size : g_real_size;
+  assign g_large     = (magnitude > imag_size) ? magnitude : imag_size;
+  assign g_small     = (magnitude > imag_size) ? imag_size : magnitude;
 
   logic [P_WIDTH+FACTOR_WIDTH-1:0] factored_power;
 
@@ -290,12 +292,16 @@ module preamble_correlator
 
   always_ff @(posedge clk) begin
     if (step[7] && block_last) begin
-      magnitude <= g_large + (g_small >> 1);
+      magnitude <= g_real_size;
+      imag_size <= g_imag_size;
       threshold <= THRESHOLD_WIDTH'(factored_power >> DETECT_SHIFT);
+    end
+    if (step[8] && block_last) begin
+      magnitude <= g_large + (g_small >> 1);
     end
   end
 
-  assign block_end = step[8] && block_last;
+  assign block_end = step[9] && block_last;
   assign above     = (magnitude > G_WIDTH'(threshold));
   assign better    = (magnitude > best_magnitude);
 
@@ -388,6 +394,8 @@ module preamble_correlator
     .magnitude (cordic_magnitude)
   );
 
+  // The CORDIC holds the magnitude of F as the divisor while the divider
+  // runs, because nothing starts it again before the result.
   serial_divider #(
     .WIDTH          (G_WIDTH + 2),
     .SHIFT          (RATIO_SHIFT),

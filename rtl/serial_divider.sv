@@ -9,8 +9,8 @@ module serial_divider #(
   input  logic                      clear,
   input  logic                      load,       // takes the dividend
   input  logic [WIDTH-1:0]          dividend,
-  input  logic                      start,      // takes the divisor and divides
-  input  logic [WIDTH-1:0]          divisor,
+  input  logic                      start,      // divides
+  input  logic [WIDTH-1:0]          divisor,    // held from start to done
   output logic                      done,       // pulse, quotient held until the next load
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
@@ -21,18 +21,19 @@ module serial_divider #(
   // The scaled dividend is split into the part above the quotient bits,
   // which starts the remainder, and the QUOTIENT_WIDTH bits shifted in one
   // a step. The quotient fills the low register from the right as they go.
+  // Below the divisor, the remainder and one more bit stay within WIDTH + 1
+  // bits, so the trial subtraction needs no wider result.
   logic                      busy;
   logic [COUNT_WIDTH-1:0]    remaining;
-  logic [WIDTH:0]            remainder;
+  logic [WIDTH-1:0]          remainder;
   logic [QUOTIENT_WIDTH-1:0] work;
-  logic [WIDTH-1:0]          divisor_held;
-  logic [WIDTH+1:0]          trial;
+  logic [WIDTH:0]            trial;
   logic                      fits;
   logic                      saturate;
 
-  assign trial    = {remainder, work[QUOTIENT_WIDTH-1]} - {2'b00, divisor_held};
-  assign fits     = !trial[WIDTH+1];
-  assign saturate = (remainder >= {1'b0, divisor});
+  assign trial    = {remainder, work[QUOTIENT_WIDTH-1]} - {1'b0, divisor};
+  assign fits     = !trial[WIDTH];
+  assign saturate = (remainder >= divisor);
   assign quotient = work;
 
   // CONTROL
@@ -62,18 +63,15 @@ module serial_divider #(
   // the remainder would start at or above the divisor.
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder <= (WIDTH + 1)'(dividend >> LOW_BITS);
+      remainder <= dividend >> LOW_BITS;
       work      <= {dividend[LOW_BITS-1:0], SHIFT'(0)};
-    end else if (start) begin
-      divisor_held <= divisor;
-      if (saturate) begin
-        work <= '1;
-      end
+    end else if (start && saturate) begin
+      work <= '1;
     end else if (busy) begin
       if (fits) begin
-        remainder <= trial[WIDTH:0];
+        remainder <= trial[WIDTH-1:0];
       end else begin
-        remainder <= {remainder[WIDTH-1:0], work[QUOTIENT_WIDTH-1]};
+        remainder <= {remainder[WIDTH-2:0], work[QUOTIENT_WIDTH-1]};
       end
       work <= {work[QUOTIENT_WIDTH-2:0], fits};
     end

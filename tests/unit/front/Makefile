@@ -18,8 +18,8 @@ FARROW_SOURCES := $(PACKAGE) \
 VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
-.PHONY: all farrow correlator
-all: farrow correlator
+.PHONY: all farrow correlator estimate
+all: farrow correlator estimate
 
 # FARROW INTERPOLATOR AND SAMPLE BUFFER
 $(BUILD)/farrow/Vfarrow_tb: $(FARROW_SOURCES)
@@ -56,3 +56,19 @@ correlator: $(BUILD)/correlator/Vcorrelator_tb $(CORRELATOR_SCENARIOS:%=$(BUILD)
 	set -o pipefail; for scenario in $(CORRELATOR_SCENARIOS); do \
 	  $(BUILD)/correlator/Vcorrelator_tb +vectors=$(BUILD)/correlator_vectors/$$scenario | grep -v ' Reading \| Writing ' || exit 1; \
 	done
+
+# CORDIC AND DIVIDER
+ESTIMATE_SOURCES := $(PACKAGE) \
+	$(ROOT)/rtl/cordic_vector.sv \
+	$(ROOT)/rtl/serial_divider.sv \
+	estimate_tb.sv
+
+$(BUILD)/estimate/Vestimate_tb: $(ESTIMATE_SOURCES)
+	mkdir -p $(BUILD)/estimate
+	verilator $(VERILATOR_FLAGS) --top-module estimate_tb -Mdir $(BUILD)/estimate $(ESTIMATE_SOURCES)
+
+$(BUILD)/estimate_vectors/count.hex: estimate_vectors.py $(MODEL)
+	python3 estimate_vectors.py --out $(BUILD)/estimate_vectors
+
+estimate: $(BUILD)/estimate/Vestimate_tb $(BUILD)/estimate_vectors/count.hex
+	$(BUILD)/estimate/Vestimate_tb +vectors=$(BUILD)/estimate_vectors
