@@ -39,8 +39,10 @@ $(BUILD)/matched_filter/Vmatched_filter_tb: $(MATCHED_FILTER_SOURCES)
 	mkdir -p $(BUILD)/matched_filter
 	verilator $(VERILATOR_FLAGS) --top-module matched_filter_tb -Mdir $(BUILD)/matched_filter $(MATCHED_FILTER_SOURCES)
 
+MODEL_PACKET := +page=$(ROOT)/tests/cases/coef_page.hex +vectors=$(ROOT)/tests/cases/units/p0
+
 matched_filter: $(BUILD)/matched_filter/Vmatched_filter_tb
-	$< +page=$(ROOT)/tests/cases/coef_page.hex
+	$< $(MODEL_PACKET)
 
 # OUTPUT FIFO
 OUTPUT_FIFO_SOURCES := $(PACKAGES) $(ROOT)/rtl/output_fifo.sv output_fifo_tb.sv
@@ -79,8 +81,7 @@ channel_control: $(BUILD)/channel_control/Vchannel_control_tb
 # FOUR-STATE SIMULATION
 four-state:
 	@test -n "$(SIMULATE)" || { echo "tools.mk defines no SIMULATE command"; exit 1; }
-	$(SIMULATE) $(MATCHED_FILTER_SOURCES) --top matched_filter_tb --timescale 1ns/1ps \
-	  +page=$(ROOT)/tests/cases/coef_page.hex
+	$(SIMULATE) $(MATCHED_FILTER_SOURCES) --top matched_filter_tb --timescale 1ns/1ps $(MODEL_PACKET)
 	$(SIMULATE) $(OUTPUT_FIFO_SOURCES) --top output_fifo_tb --timescale 1ns/1ps
 	set -o pipefail; $(SIMULATE) $(SURVIVOR_SOURCES) --top survivor_memory_tb --timescale 1ns/1ps | $(MACRO_LOG)
 	$(SIMULATE) $(CONTROL_SOURCES) --top channel_control_tb --timescale 1ns/1ps

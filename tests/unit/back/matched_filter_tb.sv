@@ -53,11 +53,14 @@ module matched_filter_tb;
     logic [15:0]        disc;
     logic               page;
     logic [2:0]         set_index;
+    bit                 has_model;
+    logic [271:0]       model;       // {z_disc, z_q, z_i} of the reference model
   } symbol_t;
 
   symbol_t expected [$];
   int      errors;
   int      symbols_checked;
+  int      model_checked;
 
   function automatic logic signed [15:0] saturate16(longint value);
     if (value > 32767) begin
@@ -96,6 +99,13 @@ module matched_filter_tb;
     if (z_disc !== symbol.disc) begin
       $display("ERROR symbol %0d: z_disc = %h, expected %h", symbols_checked, z_disc, symbol.disc);
       errors++;
+    end
+    if (symbol.has_model) begin
+      model_checked++;
+      if ({z_disc, z_q, z_i} !== symbol.model) begin
+        $display("ERROR symbol %0d differs from the model: %h, expected %h", symbols_checked, {z_disc, z_q, z_i}, symbol.model);
+        errors++;
+      end
     end
   endtask
 
@@ -172,6 +182,7 @@ module matched_filter_tb;
 
   function automatic symbol_t random_symbol(bit full_scale);
     symbol_t symbol;
+    symbol.has_model = 1'b0;
     for (int m = 0; m < 8; m++) begin
       if (full_scale) begin
         symbol.y_i[m] = $urandom_range(1) ? 12'sh7ff : 12'sh800;
@@ -210,11 +221,52 @@ module matched_filter_tb;
     end
   endtask
 
+  // MODEL VECTORS
+  // One packet of the reference model: the bank's inputs and outputs per symbol.
+  string        vector_prefix;
+  logic [207:0] model_in [1024];
+  logic [271:0] model_out [1024];
+  logic [31:0]  model_start [5];
+
+  task automatic run_model_packet();
+    int count;
+    // Lines past the end of the file keep this filler
+    for (int k = 0; k < 1024; k++) begin
+      model_in[k] = '1;
+    end
+    $readmemh({vector_prefix, "_start.hex"}, model_start);
+    $readmemh({vector_prefix, "_mf_in.hex"}, model_in);
+    $readmemh({vector_prefix, "_mf_out.hex"}, model_out);
+    start_packet(1'b0, model_start[0][2:0]);
+    count = 0;
+    while (count < 1024 && model_in[count] !== '1) begin
+      symbol_t symbol;
+      for (int m = 0; m < 8; m++) begin
+        symbol.y_i[m] = model_in[count][12*m +: 12];
+        symbol.y_q[m] = model_in[count][96 + 12*m +: 12];
+      end
+      symbol.disc      = model_in[count][207:192];
+      symbol.page      = packet_page;
+      symbol.set_index = packet_set;
+      symbol.has_model = 1'b1;
+      symbol.model     = model_out[count];
+      expected.push_back(symbol);
+      send_symbol(symbol, 2, 1'b0);
+      repeat (40 - 8 * 2 - 1) @(posedge clk);
+      count++;
+    end
+    if (count == 0) begin
+      $display("ERROR no model vectors read from %s", vector_prefix);
+      errors++;
+    end
+  endtask
+
   string page_file;
 
   initial begin
     errors          = 0;
     symbols_checked = 0;
+    model_checked   = 0;
     read_run        = 0;
     read_runs       = 0;
     holding         = 1'b0;
@@ -276,6 +328,14 @@ module matched_filter_tb;
     start_packet(1'b0, 3'd6);
     run_symbols(5, 2, 40, 1'b0);
 
+    // The reference model's packet
+    if ($value$plusargs("vectors=%s", vector_prefix)) begin
+      run_model_packet();
+    end else begin
+      $display("ERROR no +vectors= reference packet");
+      errors++;
+    end
+
     repeat (80) @(posedge clk);
     if (expected.size() != 0) begin
       $display("ERROR %0d symbols never came out", expected.size());
@@ -285,7 +345,8 @@ module matched_filter_tb;
       $display("ERROR %0d read runs for %0d symbols", read_runs, symbols_checked);
       errors++;
     end
-    $display("matched_filter_tb: %0d symbols checked, %0d errors", symbols_checked, errors);
+    $display("matched_filter_tb: %0d symbols checked, %0d of them against the model, %0d errors",
+             symbols_checked, model_checked, errors);
     if (errors != 0) begin
       $fatal(1, "FAILED");
     end
