@@ -3,7 +3,7 @@ module branch_rotator
   import gfsk_demod_pkg::*;
   import gfsk_demod_tables_pkg::*;
 #(
-  parameter int ERROR_WIDTH = 12
+  parameter int ERROR_WIDTH = 14
 ) (
   input  logic                           clk,
   input  logic signed [MF_WIDTH-1:0]     z_i,

@@ -3,7 +3,7 @@ module survivor_phase_update
   import gfsk_demod_pkg::*;
   import gfsk_demod_tables_pkg::*;
 #(
-  parameter int ERROR_WIDTH = 12
+  parameter int ERROR_WIDTH = 14
 ) (
   input  logic                                       clk,
   input  logic                                       start,         // load the initial phases and frequency
@@ -28,17 +28,22 @@ module survivor_phase_update
       logic [PHASE_WIDTH-1:0]          phase_step;
       logic signed [ERROR_WIDTH-1:0]   error;
       logic [PHASE_WIDTH-1:0]          proportional;
-      logic [FREQ_WIDTH-1:0]           integral;
+      logic signed [FREQ_WIDTH:0]      freq_sum;
 
       predecessor  = {decisions[state], 3'(state >> 1)};
       step_index   = {set, 3'(state)};
       phase_step   = PHASE_STEP_TABLE[PHASE_WIDTH*step_index +: PHASE_WIDTH];
       error        = signed'(phase_errors[{predecessor, state[0]}]);
       proportional = PHASE_WIDTH'(error >>> KP_SHIFT);
-      integral     = FREQ_WIDTH'(error >>> KI_SHIFT);
+      freq_sum     = (FREQ_WIDTH+1)'(signed'(freqs[predecessor])) + (FREQ_WIDTH+1)'(error >>> KI_SHIFT);
 
       next_phases[state] = phases[predecessor] + phase_step + freqs[predecessor][FREQ_WIDTH-1 -: PHASE_WIDTH] + proportional;
-      next_freqs[state]  = freqs[predecessor] + integral;
+
+      if (freq_sum[FREQ_WIDTH] != freq_sum[FREQ_WIDTH-1]) begin
+        next_freqs[state] = {freq_sum[FREQ_WIDTH], {(FREQ_WIDTH-1){~freq_sum[FREQ_WIDTH]}}};
+      end else begin
+        next_freqs[state] = freq_sum[FREQ_WIDTH-1:0];
+      end
     end
   end
 

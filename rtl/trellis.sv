@@ -20,7 +20,7 @@ module trellis
   output logic [TIMING_WIDTH-1:0]           timing_error
 );
 
-  localparam int ERROR_WIDTH = 12;
+  localparam int ERROR_WIDTH = 14;
   localparam int ROTATORS    = 4;
   localparam int GROUPS      = 2 * NUM_STATES / ROTATORS;
 
@@ -175,26 +175,24 @@ module trellis
 
   // TIMING ERROR
   // Bits 2 and 1 of the best state are b[k-1] and b[k]. Only a transition
-  // carries timing information.
+  // carries timing information, and a falling one negates the discriminator.
   always_ff @(posedge clk) begin
-    logic signed [MF_WIDTH:0] product;
-    logic signed [MF_WIDTH:0] scaled;
+    logic signed [MF_WIDTH:0] signed_disc;
 
     if (best_state[2] == best_state[1]) begin
-      product = '0;
+      signed_disc = '0;
     end else if (best_state[1]) begin
-      product = (MF_WIDTH+1)'(signed'(z_disc));
+      signed_disc = (MF_WIDTH+1)'(signed'(z_disc));
     end else begin
-      product = -(MF_WIDTH+1)'(signed'(z_disc));
+      signed_disc = -(MF_WIDTH+1)'(signed'(z_disc));
     end
-    scaled = product >>> DISC_SHIFT;
 
-    if (scaled > (MF_WIDTH+1)'(2**(TIMING_WIDTH-1) - 1)) begin
+    if (signed_disc > (MF_WIDTH+1)'(2**(TIMING_WIDTH-1) - 1)) begin
       timing_error <= {1'b0, {(TIMING_WIDTH-1){1'b1}}};
-    end else if (scaled < -(MF_WIDTH+1)'(2**(TIMING_WIDTH-1))) begin
+    end else if (signed_disc < -(MF_WIDTH+1)'(2**(TIMING_WIDTH-1))) begin
       timing_error <= {1'b1, {(TIMING_WIDTH-1){1'b0}}};
     end else begin
-      timing_error <= scaled[TIMING_WIDTH-1:0];
+      timing_error <= signed_disc[TIMING_WIDTH-1:0];
     end
   end
 

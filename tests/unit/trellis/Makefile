@@ -32,7 +32,7 @@ $(BUILD)/Vtrellis_tb: $(SOURCES)
 	verilator $(VERILATOR_FLAGS) --top-module trellis_tb -Mdir $(BUILD) $(SOURCES)
 
 run: $(BUILD)/Vtrellis_tb
-	$(BUILD)/Vtrellis_tb +verilator+seed+$(SEED)
+	$(BUILD)/Vtrellis_tb +verilator+seed+$(SEED) +units=$(ROOT)/tests/cases/units
 
 # For another simulator: the sources in compile order
 sources:

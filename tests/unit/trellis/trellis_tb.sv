@@ -9,7 +9,7 @@ module trellis_tb;
   localparam int  FIRST_CHECKED_STEP = 8;   // steps before it decide the origin state
   localparam int  UNCHECKED_TAIL = 3;       // newest bits, decided without the next symbols
   localparam real PI = 3.14159265358979;
-  localparam real SAMPLE_AMPLITUDE = 400.0;
+  localparam real SAMPLE_AMPLITUDE = 600.0;    // interpolated, 1.5 times an input of 400
   localparam real FILTER_GAIN = 127.0 / 32.0;
   localparam real DISC_SCALE = 1.0 / 8.0;
 
@@ -202,7 +202,7 @@ module trellis_tb;
         real_part = filter_i * cosine + filter_q * sine;
         imag_part = filter_q * cosine - filter_i * sine;
         branch_metric[2*predecessor+new_bit] = saturate(real_part >>> BM_SHIFT, BRANCH_WIDTH);
-        branch_error[2*predecessor+new_bit]  = saturate(imag_part >>> ERR_SHIFT, 12);
+        branch_error[2*predecessor+new_bit]  = saturate(imag_part >>> ERR_SHIFT, 14);
       end
     end
 
@@ -226,7 +226,7 @@ module trellis_tb;
                            + int'(PHASE_STEP_TABLE[PHASE_WIDTH*(8*reference_set + (state & 7)) +: PHASE_WIDTH])
                            + (reference_freq[chosen] >>> 4)
                            + (error >>> KP_SHIFT)) & 4095;
-      next_freq[state] = int'(signed'(16'(reference_freq[chosen] + (error >>> KI_SHIFT))));
+      next_freq[state] = saturate(longint'(reference_freq[chosen] + (error >>> KI_SHIFT)), FREQ_WIDTH);
     end
 
     step_best = 0;
@@ -240,8 +240,34 @@ module trellis_tb;
     rising  = (step_best >> 1) & 1;
     falling = (step_best >> 2) & 1;
     product = longint'(rising - falling) * longint'(signed'(z_disc));
-    step_timing = saturate(product >>> DISC_SHIFT, TIMING_WIDTH);
+    step_timing = saturate(product, TIMING_WIDTH);
   endfunction
+
+  // RUNS
+  typedef struct {
+    string name;
+    int    set;
+    real   h;
+    int    symbols;
+    real   theta;               // radians
+    real   frequency;           // phase units a symbol
+    real   delay;               // symbols, positive when sampled late
+    int    frequency_estimate;  // freq_init
+    int    spacing;             // cycles between steps
+    int    metric_wraps;        // least number of path metric wraps
+  } packet_t;
+
+  packet_t packets [6] = '{
+    '{"aligned",       3, 0.49, 400,  1.0,   0.0,  0.0,   0,        40, 2},
+    '{"offset, late",  6, 0.55, 300, -2.2,  30.0,  0.06,  30 * 16,  40, 1},
+    '{"offset, early", 1, 0.45, 300,  2.9, -20.0, -0.06, -18 * 16,  40, 1},
+    '{"highest set",   7, 0.57, 200,  0.3,   0.0,  0.0,   0,        40, 1},
+    '{"shortest loop", 0, 0.43, 200, -0.7,  10.0,  0.0,   10 * 16,  12, 1},
+    '{"after flush",   2, 0.47, 100,  0.0,   0.0,  0.0,   0,        40, 0}
+  };
+
+  string VECTOR_PACKETS [2] = '{"p0", "p1"};
+  int    CUT_DELAYS [4] = '{5, 12, 9, 13};   // clear twice, then start twice
 
   // OUTPUT MONITOR
   int expected_decisions [$];
@@ -320,13 +346,12 @@ module trellis_tb;
     end
   endtask
 
-  task automatic send_symbol(input int set, input int symbol, input int spacing);
+  // Drives the filter outputs already set up and queues what the step must give
+  task automatic send_step(input int spacing);
     int step_decisions;
     int step_best;
     int step_timing;
 
-    @(negedge clk);
-    make_symbol(set, symbol);
     z_valid = 1'b1;
     reference_step(step_decisions, step_best, step_timing);
     for (int state = 0; state < NUM_STATES; state++) begin
@@ -340,19 +365,33 @@ module trellis_tb;
     repeat (spacing - 1) @(negedge clk);
   endtask
 
-  task automatic run_packet(input string name, input int set, input real h, input int symbols,
-                            input real theta, input real frequency, input real delay,
-                            input int frequency_estimate, input int spacing, input int metric_wraps);
-    int  state;
+  task automatic send_symbol(input int set, input int symbol, input int spacing);
+    @(negedge clk);
+    make_symbol(set, symbol);
+    send_step(spacing);
+  endtask
+
+  task automatic run_packet(input packet_t packet);
+    string name;
+    int    set;
+    int    symbols;
+    real   delay;
+    int    spacing;
+    int    state;
     int  bit_errors;
     int  best_errors;
     real timing_sum;
     int  transitions;
 
-    tx_h = h;
-    tx_theta = theta;
-    tx_frequency = frequency;
-    tx_delay = delay;
+    name    = packet.name;
+    set     = packet.set;
+    symbols = packet.symbols;
+    delay   = packet.delay;
+    spacing = packet.spacing;
+    tx_h         = packet.h;
+    tx_theta     = packet.theta;
+    tx_frequency = 2.0 * PI * packet.frequency / 4096.0;
+    tx_delay     = delay;
     // Below 15 cycles the next symbol would change z_disc before the
     // timing error of this one is formed.
     disc_held = (spacing < 15);
@@ -360,7 +399,7 @@ module trellis_tb;
       tx_bits[symbol] = $urandom_range(1);
     end
 
-    pulse_start(set, frequency_estimate);
+    pulse_start(set, packet.frequency_estimate);
     for (int symbol = 0; symbol < symbols; symbol++) begin
       send_symbol(set, symbol, spacing);
     end
@@ -402,9 +441,66 @@ module trellis_tb;
     if (delay == 0.0 && best_errors * 20 > symbols) fail($sformatf("%s: best state missed %0d times", name, best_errors));
     if (delay > 0.0 && timing_sum <= 0.0) fail($sformatf("%s: late sampling gave a timing error of sign %0.1f", name, timing_sum));
     if (delay < 0.0 && timing_sum >= 0.0) fail($sformatf("%s: early sampling gave a timing error of sign %0.1f", name, timing_sum));
-    if (reference_metric[0] < longint'(metric_wraps) << METRIC_WIDTH) begin
-      fail($sformatf("%s: path metrics wrapped fewer than %0d times", name, metric_wraps));
+    if (reference_metric[0] < longint'(packet.metric_wraps) << METRIC_WIDTH) begin
+      fail($sformatf("%s: path metrics wrapped fewer than %0d times", name, packet.metric_wraps));
     end
+  endtask
+
+  // MODEL VECTORS
+  // The model's own outputs are checked against the bench reference, which
+  // the monitor then holds the RTL to.
+  task automatic run_vectors(input string prefix);
+    logic [31:0]  start_words [0:4];
+    logic [271:0] input_words [0:MAX_SYMBOLS-1];
+    logic [31:0]  output_words [0:MAX_SYMBOLS-1];
+    int           steps;
+
+    for (int step = 0; step < MAX_SYMBOLS; step++) begin
+      input_words[step]  = '1;
+      output_words[step] = '1;
+    end
+    $readmemh({prefix, "_start.hex"}, start_words);
+    $readmemh({prefix, "_mf_out.hex"}, input_words);
+    $readmemh({prefix, "_trellis_out.hex"}, output_words);
+    steps = 0;
+    while (steps < MAX_SYMBOLS && input_words[steps] !== '1) steps++;
+    if (steps == 0 || output_words[steps-1] === '1 || (steps < MAX_SYMBOLS && output_words[steps] !== '1)) begin
+      fail($sformatf("%s: no vectors, or inputs and outputs of unequal length", prefix));
+      return;
+    end
+
+    pulse_start(int'(start_words[0][2:0]), int'(signed'(start_words[3][15:0])));
+    for (int step = 0; step < steps; step++) begin
+      int step_decisions;
+      int step_best;
+      int step_timing;
+      longint saved_metric [NUM_STATES];
+      int     saved_phase  [NUM_STATES];
+      int     saved_freq   [NUM_STATES];
+
+      @(negedge clk);
+      z_i    = input_words[step][127:0];
+      z_q    = input_words[step][255:128];
+      z_disc = input_words[step][271:256];
+
+      saved_metric = reference_metric;
+      saved_phase  = reference_phase;
+      saved_freq   = reference_freq;
+      reference_step(step_decisions, step_best, step_timing);
+      if (step_decisions != int'(output_words[step][15:0]) || step_best != int'(output_words[step][19:16])
+          || step_timing != int'(signed'(output_words[step][31:20]))) begin
+        fail($sformatf("%s step %0d: bench reference %04h %0d %0d, model %04h %0d %0d", prefix, step + 1,
+                       step_decisions, step_best, step_timing, output_words[step][15:0], output_words[step][19:16],
+                       signed'(output_words[step][31:20])));
+      end
+      reference_metric = saved_metric;
+      reference_phase  = saved_phase;
+      reference_freq   = saved_freq;
+      send_step(40);
+    end
+    repeat (20) @(negedge clk);
+    if (observed_steps != steps) fail($sformatf("%s: %0d of %0d steps seen", prefix, observed_steps, steps));
+    $display("%s: %0d model steps compared", prefix, steps);
   endtask
 
   // A step cut short by clear or start must leave no output behind.
@@ -429,6 +525,8 @@ module trellis_tb;
   endtask
 
   initial begin
+    string units;
+
     rst_n     = 1'b0;
     clear     = 1'b0;
     start     = 1'b0;
@@ -443,21 +541,26 @@ module trellis_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    // NORMAL PACKETS
-    run_packet("aligned", 3, 0.49, 400, 1.0, 0.0, 0.0, 0, 40, 2);
-    run_packet("offset, late", 6, 0.55, 300, -2.2, 2.0 * PI * 30.0 / 4096.0, 0.06, 30 * 16, 40, 1);
-    run_packet("offset, early", 1, 0.45, 300, 2.9, -2.0 * PI * 20.0 / 4096.0, -0.06, -18 * 16, 40, 1);
-    run_packet("highest set", 7, 0.57, 200, 0.3, 0.0, 0.0, 0, 40, 1);
+    // MODEL VECTORS
+    if (!$value$plusargs("units=%s", units)) begin
+      fail("no +units=FOLDER of model vectors");
+    end else begin
+      foreach (VECTOR_PACKETS[packet]) begin
+        run_vectors({units, "/", VECTOR_PACKETS[packet]});
+      end
+    end
 
-    // STEPS 12 CYCLES APART
-    run_packet("shortest loop", 0, 0.43, 200, -0.7, 2.0 * PI * 10.0 / 4096.0, 0.0, 10 * 16, 12, 1);
-
-    // FLUSH
-    cut_step(1'b0, 5);
-    cut_step(1'b0, 12);
-    cut_step(1'b1, 9);
-    cut_step(1'b1, 13);
-    run_packet("after flush", 2, 0.47, 100, 0.0, 0.0, 0.0, 0, 40, 0);
+    // NOISELESS PACKETS
+    // The last one follows the flushes, and the one with steps 12 cycles
+    // apart closes the phase loop as fast as it can run.
+    foreach (packets[packet]) begin
+      if (packet == $size(packets) - 1) begin
+        for (int cut = 0; cut < 4; cut++) begin
+          cut_step(cut[1], CUT_DELAYS[cut]);
+        end
+      end
+      run_packet(packets[packet]);
+    end
 
     if (expected_decisions.size() != 0 || expected_timing.size() != 0) fail("steps without output");
     if (errors != 0) begin
