@@ -1,74 +1,92 @@
-SHELL     := /bin/bash
-ROOT      := $(abspath ../../..)
-BUILD     ?= $(ROOT)/build/front/unit
-PACKAGE   := $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
-MODEL     := $(ROOT)/model/demod.py $(ROOT)/model/tables.py $(ROOT)/model/correlator.py
-SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
-SCENARIOS := lag wait borrow carry full p0 p1
-CORRELATOR_SCENARIOS := sets_ch0 sets_ch1 sets_ch2 gaps_ch0 gaps_ch1 gaps_ch2 \
+SHELL   := /bin/bash
+ROOT    := $(abspath ../../..)
+BUILD   ?= $(ROOT)/build/front/unit
+KIT     := $(PDK_ROOT)/sky130A/libs.ref
+PACKAGE := $(ROOT)/rtl/gfsk_demod_tables_pkg.sv
+MODEL   := $(addprefix $(ROOT)/model/, demod.py tables.py correlator.py)
+
+include $(ROOT)/tools/tools.mk
+
+# The kit's SRAM model prints every access unless VERBOSE is 0, so the
+# benches use a copy with VERBOSE set to 0.
+SRAM_MODEL := $(BUILD)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+FARROW_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/, sram_512x32.sv sample_buffer.sv \
+	farrow_interpolator.sv) $(SRAM_MODEL) farrow_tb.sv
+CORRELATOR_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/, sram_512x32.sv sample_buffer.sv \
+	cordic_vector.sv serial_divider.sv preamble_correlator.sv) $(SRAM_MODEL) correlator_tb.sv
+ESTIMATE_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/, cordic_vector.sv serial_divider.sv) estimate_tb.sv
+
+FARROW_RUNS     := lag wait borrow carry full p0 p1
+CORRELATOR_RUNS := sets_ch0 sets_ch1 sets_ch2 gaps_ch0 gaps_ch1 gaps_ch2 \
 	workload_ch0 workload_ch1 workload_ch2 noise index
+UNITS           := sample_buffer farrow_interpolator preamble_correlator cordic_vector serial_divider
 
-FARROW_SOURCES := $(PACKAGE) \
-	$(ROOT)/rtl/sram_512x32.sv \
-	$(ROOT)/rtl/sample_buffer.sv \
-	$(ROOT)/rtl/farrow_interpolator.sv \
-	$(SRAM_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	farrow_tb.sv
+VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-TIMESCALEMOD
 
-VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
-	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+.PHONY: all lint verilator four-state
+all: lint verilator four-state
 
-.PHONY: all farrow correlator estimate
-all: farrow correlator estimate
+$(SRAM_MODEL): $(KIT)/sky130_sram_macros/verilog/$(notdir $(SRAM_MODEL))
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
 
-# FARROW INTERPOLATOR AND SAMPLE BUFFER
-$(BUILD)/farrow/Vfarrow_tb: $(FARROW_SOURCES)
-	mkdir -p $(BUILD)/farrow
-	verilator $(VERILATOR_FLAGS) --top-module farrow_tb -Mdir $(BUILD)/farrow $(FARROW_SOURCES)
+# VECTORS
+$(BUILD)/vectors/farrow/%/config.hex: farrow_vectors.py $(MODEL)
+	python3 farrow_vectors.py --scenario $* --out $(@D)
 
-$(BUILD)/vectors/%/config.hex: farrow_vectors.py $(MODEL)
-	python3 farrow_vectors.py --scenario $* --out $(BUILD)/vectors/$*
+$(BUILD)/vectors/correlator/%/config.hex: correlator_vectors.py $(MODEL)
+	python3 correlator_vectors.py --scenario $* --out $(@D)
 
-# The kit's macro model prints every access, which the run filters out.
-farrow: $(BUILD)/farrow/Vfarrow_tb $(SCENARIOS:%=$(BUILD)/vectors/%/config.hex)
-	set -o pipefail; for scenario in $(SCENARIOS); do \
-	  $(BUILD)/farrow/Vfarrow_tb +vectors=$(BUILD)/vectors/$$scenario | grep -v ' Reading \| Writing ' || exit 1; \
+$(BUILD)/vectors/estimate/count.hex: estimate_vectors.py $(MODEL)
+	python3 estimate_vectors.py --out $(@D)
+
+VECTORS := $(FARROW_RUNS:%=$(BUILD)/vectors/farrow/%/config.hex) \
+	$(CORRELATOR_RUNS:%=$(BUILD)/vectors/correlator/%/config.hex) $(BUILD)/vectors/estimate/count.hex
+
+# LINT
+lint: $(UNITS:%=$(BUILD)/lint/%)
+
+$(BUILD)/lint/%: lint.vlt $(FARROW_SOURCES) $(CORRELATOR_SOURCES)
+	mkdir -p $(@D)
+	verilator --lint-only -Wall --top-module $* lint.vlt $(PACKAGE) \
+	  $(addprefix $(ROOT)/rtl/, sram_512x32.sv sample_buffer.sv farrow_interpolator.sv \
+	  cordic_vector.sv serial_divider.sv preamble_correlator.sv) \
+	  $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+	touch $@
+
+# VERILATOR
+verilate = mkdir -p $(@D) && verilator $(VERILATOR_FLAGS) --top-module $(notdir $(@D)) -Mdir $(@D) $^
+
+$(BUILD)/verilator/farrow_tb/Vfarrow_tb: $(FARROW_SOURCES)
+	$(verilate)
+
+$(BUILD)/verilator/correlator_tb/Vcorrelator_tb: $(CORRELATOR_SOURCES)
+	$(verilate)
+
+$(BUILD)/verilator/estimate_tb/Vestimate_tb: $(ESTIMATE_SOURCES)
+	$(verilate)
+
+verilator: $(BUILD)/verilator/farrow_tb/Vfarrow_tb $(BUILD)/verilator/correlator_tb/Vcorrelator_tb \
+	$(BUILD)/verilator/estimate_tb/Vestimate_tb $(VECTORS)
+	for run in $(FARROW_RUNS); do \
+	  $(BUILD)/verilator/farrow_tb/Vfarrow_tb +vectors=$(BUILD)/vectors/farrow/$$run || exit 1; \
 	done
-
-# PREAMBLE CORRELATOR
-CORRELATOR_SOURCES := $(PACKAGE) \
-	$(ROOT)/rtl/sram_512x32.sv \
-	$(ROOT)/rtl/sample_buffer.sv \
-	$(ROOT)/rtl/cordic_vector.sv \
-	$(ROOT)/rtl/serial_divider.sv \
-	$(ROOT)/rtl/preamble_correlator.sv \
-	$(SRAM_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	correlator_tb.sv
-
-$(BUILD)/correlator/Vcorrelator_tb: $(CORRELATOR_SOURCES)
-	mkdir -p $(BUILD)/correlator
-	verilator $(VERILATOR_FLAGS) --top-module correlator_tb -Mdir $(BUILD)/correlator $(CORRELATOR_SOURCES)
-
-$(BUILD)/correlator_vectors/%/config.hex: correlator_vectors.py $(MODEL)
-	python3 correlator_vectors.py --scenario $* --out $(BUILD)/correlator_vectors/$*
-
-correlator: $(BUILD)/correlator/Vcorrelator_tb $(CORRELATOR_SCENARIOS:%=$(BUILD)/correlator_vectors/%/config.hex)
-	set -o pipefail; for scenario in $(CORRELATOR_SCENARIOS); do \
-	  $(BUILD)/correlator/Vcorrelator_tb +vectors=$(BUILD)/correlator_vectors/$$scenario | grep -v ' Reading \| Writing ' || exit 1; \
+	for run in $(CORRELATOR_RUNS); do \
+	  $(BUILD)/verilator/correlator_tb/Vcorrelator_tb +vectors=$(BUILD)/vectors/correlator/$$run || exit 1; \
 	done
+	$(BUILD)/verilator/estimate_tb/Vestimate_tb +vectors=$(BUILD)/vectors/estimate
 
-# CORDIC AND DIVIDER
-ESTIMATE_SOURCES := $(PACKAGE) \
-	$(ROOT)/rtl/cordic_vector.sv \
-	$(ROOT)/rtl/serial_divider.sv \
-	estimate_tb.sv
-
-$(BUILD)/estimate/Vestimate_tb: $(ESTIMATE_SOURCES)
-	mkdir -p $(BUILD)/estimate
-	verilator $(VERILATOR_FLAGS) --top-module estimate_tb -Mdir $(BUILD)/estimate $(ESTIMATE_SOURCES)
-
-$(BUILD)/estimate_vectors/count.hex: estimate_vectors.py $(MODEL)
-	python3 estimate_vectors.py --out $(BUILD)/estimate_vectors
-
-estimate: $(BUILD)/estimate/Vestimate_tb $(BUILD)/estimate_vectors/count.hex
-	$(BUILD)/estimate/Vestimate_tb +vectors=$(BUILD)/estimate_vectors
+# FOUR-STATE SIMULATION
+four-state: $(FARROW_SOURCES) $(CORRELATOR_SOURCES) $(ESTIMATE_SOURCES) $(VECTORS)
+	@test -n "$(SIMULATE)" || { echo "tools.mk defines no SIMULATE command"; exit 1; }
+	for run in $(FARROW_RUNS); do \
+	  $(SIMULATE) $(FARROW_SOURCES) --top farrow_tb --timescale 1ns/1ps \
+	    +vectors=$(BUILD)/vectors/farrow/$$run || exit 1; \
+	done
+	for run in $(CORRELATOR_RUNS); do \
+	  $(SIMULATE) $(CORRELATOR_SOURCES) --top correlator_tb --timescale 1ns/1ps \
+	    +vectors=$(BUILD)/vectors/correlator/$$run || exit 1; \
+	done
+	$(SIMULATE) $(ESTIMATE_SOURCES) --top estimate_tb --timescale 1ns/1ps +vectors=$(BUILD)/vectors/estimate
