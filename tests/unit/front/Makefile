@@ -17,7 +17,7 @@ CORRELATOR_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/, sram_512x32.sv sample
 	cordic_vector.sv serial_divider.sv preamble_correlator.sv) $(SRAM_MODEL) correlator_tb.sv
 ESTIMATE_SOURCES := $(PACKAGE) $(addprefix $(ROOT)/rtl/, cordic_vector.sv serial_divider.sv) estimate_tb.sv
 
-FARROW_RUNS     := lag wait borrow carry full p0 p1
+FARROW_RUNS     := lag wait borrow carry full p0 p1 restart
 CORRELATOR_RUNS := sets_ch0 sets_ch1 sets_ch2 gaps_ch0 gaps_ch1 gaps_ch2 \
 	workload_ch0 workload_ch1 workload_ch2 noise index
 UNITS           := sample_buffer farrow_interpolator preamble_correlator cordic_vector serial_divider

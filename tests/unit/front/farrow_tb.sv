@@ -58,11 +58,17 @@ module farrow_tb;
   logic [11:0] timing [MAX_SAMPLES];
   logic [23:0] expected [MAX_SYMBOLS * 8];
   logic [15:0] expected_disc [MAX_SYMBOLS];
-  logic [19:0] settings [6];
+  logic [19:0] settings [11];
   int          sample_count;
   int          start_after;
   int          symbol_count;
   int          timing_lag;
+  int          clear_at;          // sample fed with a clear, or none
+  int          restart_after;
+  int          segment;           // 1 after the clear
+  int          segment_base;      // symbols of the segments before
+  int          segment_symbols;
+  int          cut_outputs;       // outputs of the first segment before the clear
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -77,6 +83,11 @@ module farrow_tb;
     start_after  = int'(settings[1]);
     symbol_count = int'(settings[4]);
     timing_lag   = int'(settings[5]);
+    clear_at        = int'(settings[6]);
+    restart_after   = int'(settings[7]);
+    segment         = 0;
+    segment_base    = 0;
+    segment_symbols = symbol_count;
     if (symbol_count < 4) begin
       $fatal(1, "farrow_tb: only %0d symbols in %s", symbol_count, vectors);
     end
@@ -85,7 +96,8 @@ module farrow_tb;
   // STIMULUS
   // One sample every 5 cycles, the start after start_after samples, and the
   // timing error of symbol k a few cycles after the discriminator value of
-  // symbol k + timing_lag.
+  // symbol k + timing_lag. A clear drops the sample fed with it, and the
+  // second segment starts after restart_after samples with its own errors.
   int fed;
   int errors_sent;
   int failures;
@@ -110,19 +122,25 @@ module farrow_tb;
       sample_valid = 1'b1;
       sample_i     = samples[fed][9:0];
       sample_q     = samples[fed][19:10];
-      start        = (fed == start_after);
-      start_addr   = settings[2][8:0];
-      start_mu     = settings[3][7:0];
+      clear        = (fed == clear_at);
+      start        = (fed == start_after) || (fed == restart_after);
+      start_addr   = (fed == restart_after) ? settings[8][8:0] : settings[2][8:0];
+      start_mu     = (fed == restart_after) ? settings[9][7:0] : settings[3][7:0];
       @(posedge clk);
       #1;
       sample_valid = 1'b0;
       start        = 1'b0;
+      if (clear) begin
+        clear = 1'b0;
+        next_segment();
+      end
       fed++;
       repeat (4) @(posedge clk);
     end
   end
 
   int discs_returned;
+  int error_segment;
 
   initial begin
     errors_sent    = 0;
@@ -133,11 +151,14 @@ module farrow_tb;
         discs_returned++;
       end
       if (disc_valid && discs_returned > timing_lag) begin
+        error_segment = segment;
         repeat (3) @(posedge clk);
         #1;
-        timing_valid = 1'b1;
-        timing_error = timing[errors_sent];
-        errors_sent++;
+        if (error_segment == segment) begin
+          timing_valid = 1'b1;
+          timing_error = timing[errors_sent];
+          errors_sent++;
+        end
         @(posedge clk);
         #1;
         timing_valid = 1'b0;
@@ -185,21 +206,38 @@ module farrow_tb;
   end
 
   // OUTPUT CHECKS
-  int outputs_seen;
-  int discs_seen;
+  // Each segment is checked against its own part of the vectors. The first
+  // segment of a run with a clear may end early, since the clear cuts it.
+  int     outputs_seen;
+  int     discs_seen;
+  int     output_index;
   longint cycle;
   longint last_first_output;
+
+  task automatic next_segment();
+    segment         = 1;
+    segment_base    = symbol_count;
+    cut_outputs     = outputs_seen;
+    segment_symbols = int'(settings[10]);
+    outputs_seen    = 0;
+    discs_seen      = 0;
+    errors_sent     = 0;
+    discs_returned  = 0;
+    request_delay   = '0;
+    pending_reads.delete();
+  endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (y_valid) begin
-      if (outputs_seen >= symbol_count * 8) begin
-        $error("farrow_tb: output %0d beyond the %0d symbols expected", outputs_seen, symbol_count);
+      output_index = segment_base * 8 + outputs_seen;
+      if (outputs_seen >= segment_symbols * 8) begin
+        $error("farrow_tb: output %0d beyond the %0d symbols expected", outputs_seen, segment_symbols);
         failures++;
-      end else if ({y_q, y_i} !== expected[outputs_seen] || y_index !== 3'(outputs_seen % 8)) begin
-        $error("farrow_tb: symbol %0d output %0d is (%0d, %0d) index %0d, expected (%0d, %0d)",
-               outputs_seen / 8, outputs_seen % 8, $signed(y_i), $signed(y_q), y_index,
-               $signed(expected[outputs_seen][11:0]), $signed(expected[outputs_seen][23:12]));
+      end else if ({y_q, y_i} !== expected[output_index] || y_index !== 3'(outputs_seen % 8)) begin
+        $error("farrow_tb: segment %0d symbol %0d output %0d is (%0d, %0d) index %0d, expected (%0d, %0d)",
+               segment, outputs_seen / 8, outputs_seen % 8, $signed(y_i), $signed(y_q), y_index,
+               $signed(expected[output_index][11:0]), $signed(expected[output_index][23:12]));
         failures++;
       end
       if (y_index == 3'd0) begin
@@ -207,38 +245,43 @@ module farrow_tb;
           $error("farrow_tb: symbols %0d cycles apart", cycle - last_first_output);
           failures++;
         end
-        last_first_output <= cycle;
+        last_first_output = cycle;
       end
-      outputs_seen <= outputs_seen + 1;
+      outputs_seen++;
     end
     if (disc_valid) begin
-      if (discs_seen >= symbol_count || disc !== expected_disc[discs_seen]) begin
-        $error("farrow_tb: symbol %0d discriminator %0d, expected %0d",
-               discs_seen, $signed(disc), $signed(expected_disc[discs_seen]));
+      if (discs_seen >= segment_symbols || disc !== expected_disc[segment_base + discs_seen]) begin
+        $error("farrow_tb: segment %0d symbol %0d discriminator %0d, expected %0d", segment,
+               discs_seen, $signed(disc), $signed(expected_disc[segment_base + discs_seen]));
         failures++;
       end
-      discs_seen <= discs_seen + 1;
+      discs_seen++;
     end
   end
 
   // END
   initial begin
-    failures     = 0;
-    outputs_seen = 0;
-    discs_seen   = 0;
-    cycle        = 0;
+    failures        = 0;
+    outputs_seen    = 0;
+    discs_seen      = 0;
+    cycle           = 0;
     wait (rst_n);
     wait (fed == sample_count);
     repeat (MAX_LAG * 5 + 400) @(posedge clk);
-    if (outputs_seen != symbol_count * 8 || discs_seen != symbol_count) begin
+    if (outputs_seen != segment_symbols * 8 || discs_seen != segment_symbols) begin
       $error("farrow_tb: %0d outputs and %0d discriminator values, expected %0d symbols",
-             outputs_seen, discs_seen, symbol_count);
+             outputs_seen, discs_seen, segment_symbols);
       failures++;
     end
     if (failures != 0) begin
       $fatal(1, "farrow_tb: %s FAILED with %0d errors", vectors, failures);
     end
-    $display("farrow_tb: %s passed, %0d symbols bit-exact", vectors, symbol_count);
+    if (segment == 1) begin
+      $display("farrow_tb: %s passed, %0d outputs before the clear and %0d symbols after it bit-exact",
+               vectors, cut_outputs, segment_symbols);
+    end else begin
+      $display("farrow_tb: %s passed, %0d symbols bit-exact", vectors, segment_symbols);
+    end
     $finish;
   end
 

@@ -131,18 +131,21 @@ SCENARIOS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--scenario", required=True, choices=sorted(SCENARIOS) + ["p0", "p1"])
+    parser.add_argument("--scenario", required=True, choices=sorted(SCENARIOS) + ["p0", "p1", "restart"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--samples", type=int, default=1500)
     arguments = parser.parse_args()
 
     worst = check_model()
+    none = 0xFFFFF
+    clear_at, restart_after, restart_addr, restart_mu, second = none, none, 0, 0, []
     if arguments.scenario in ("p0", "p1"):
         samples, start_after, _, start_addr, start_mu, errors, symbols = model_packet(
             int(arguments.scenario[1]))
         lag = 1
     else:
-        start_after, start_addr, start_mu, bias, spread = SCENARIOS[arguments.scenario]
+        name = "lag" if arguments.scenario == "restart" else arguments.scenario
+        start_after, start_addr, start_mu, bias, spread = SCENARIOS[name]
         generator = random.Random(arguments.scenario)
         if arguments.scenario == "full":
             samples = [((-512, 511)[k % 2], (511, -512)[(k // 2) % 2])
@@ -152,7 +155,14 @@ def main():
         errors = [saturate(bias + generator.randint(-spread, spread), 12)
                   for _ in range(arguments.samples)]
         lag = 0
-        symbols = run(samples, start_addr, start_addr, start_mu, errors, lag)
+        if arguments.scenario == "restart":
+            # The clear drops the sample fed with it and restarts the buffer
+            # at address 0 with the next one, mid-symbol of the first run.
+            clear_at, restart_after, restart_addr, restart_mu = 703, 703 + 1 + 220, 37, 201
+            symbols = run(samples[:clear_at], start_addr, start_addr, start_mu, errors, lag)
+            second = run(samples[clear_at + 1:], restart_addr, restart_addr, restart_mu, errors, lag)
+        else:
+            symbols = run(samples, start_addr, start_addr, start_mu, errors, lag)
 
     lengths = [b[0] - a[0] for a, b in zip(symbols, symbols[1:])]
     out = pathlib.Path(arguments.out)
@@ -164,12 +174,13 @@ def main():
     (out / "timing.hex").write_text("".join("%03x\n" % (e & mask12) for e in errors))
     (out / "expected.hex").write_text("".join(
         "%06x\n" % (((y_q & mask12) << 12) | (y_i & mask12))
-        for _, outputs, *_ in symbols for y_i, y_q in outputs))
-    (out / "disc.hex").write_text("".join("%04x\n" % (symbol[2] & 0xFFFF) for symbol in symbols))
+        for _, outputs, *_ in symbols + second for y_i, y_q in outputs))
+    (out / "disc.hex").write_text("".join("%04x\n" % (symbol[2] & 0xFFFF) for symbol in symbols + second))
     (out / "config.hex").write_text("".join("%05x\n" % v for v in (
-        len(samples), start_after, start_addr % BUFFER_WORDS, start_mu, len(symbols), lag)))
+        len(samples), start_after, start_addr % BUFFER_WORDS, start_mu, len(symbols), lag,
+        clear_at, restart_after, restart_addr, restart_mu, len(second))))
     print("%s: %d symbols, lengths %s, KT_SHIFT %d, model within %.2f of the cubic" % (
-        arguments.scenario, len(symbols), sorted(set(lengths)), tables.KT_SHIFT, worst))
+        arguments.scenario, len(symbols) + len(second), sorted(set(lengths)), tables.KT_SHIFT, worst))
 
 
 if __name__ == "__main__":
