@@ -132,8 +132,8 @@ module preamble_correlator
   end
 
   // COMPLEX MULTIPLIER
-  // One conjugate product (operand_real + j operand_imag)(first - j second) a cycle:
-  // x[n] conj(x[n-8]), x[n-8] conj(x[n-16]), x[n] conj(x[n-16]), |x[n]|^2,
+  // One product of an operand and a conjugated factor a cycle, in turn
+  // x[n] conj(x[n-8]), x[n-8] conj(x[n-16]), x[n] conj(x[n-16]), |x[n]|^2
   // and the rotation of v[n] by the block weights.
   logic signed [14:0]               operand_real;
   logic signed [14:0]               operand_imag;
@@ -155,34 +155,34 @@ module preamble_correlator
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      operand_real          <= 15'(history_i[16]);
-      operand_imag         <= 15'(history_q[16]);
+      operand_real <= 15'(history_i[16]);
+      operand_imag <= 15'(history_q[16]);
       factor_real  <= middle_i;
-      factor_imag <= middle_q;
+      factor_imag  <= middle_q;
     end
     if (step[1]) begin
-      operand_real          <= 15'(middle_i);
-      operand_imag         <= 15'(middle_q);
+      operand_real <= 15'(middle_i);
+      operand_imag <= 15'(middle_q);
       factor_real  <= oldest_i;
-      factor_imag <= oldest_q;
+      factor_imag  <= oldest_q;
     end
     if (step[2]) begin
-      operand_real          <= 15'(history_i[16]);
-      operand_imag         <= 15'(history_q[16]);
+      operand_real <= 15'(history_i[16]);
+      operand_imag <= 15'(history_q[16]);
       factor_real  <= oldest_i;
-      factor_imag <= oldest_q;
+      factor_imag  <= oldest_q;
     end
     if (step[3]) begin
-      operand_real          <= 15'(history_i[16]);
-      operand_imag         <= 15'(history_q[16]);
+      operand_real <= 15'(history_i[16]);
+      operand_imag <= 15'(history_q[16]);
       factor_real  <= history_i[16];
-      factor_imag <= history_q[16];
+      factor_imag  <= history_q[16];
     end
     if (step[4]) begin
-      operand_real          <= change_real;
-      operand_imag         <= change_imag;
+      operand_real <= change_real;
+      operand_imag <= change_imag;
       factor_real  <= 10'(weight_cos);
-      factor_imag <= 10'(weight_sin);
+      factor_imag  <= 10'(weight_sin);
     end
 
     if (|step[5:1]) begin
@@ -363,9 +363,9 @@ module preamble_correlator
   logic                         cordic_done;
   logic signed [G_WIDTH-1:0]    cordic_x;
   logic signed [G_WIDTH-1:0]    cordic_y;
-  logic [ANGLE_WIDTH-1:0] cordic_angle;
+  logic [ANGLE_WIDTH-1:0]       cordic_angle;
   logic [G_WIDTH+1:0]           cordic_magnitude;
-  logic [ANGLE_WIDTH-1:0] angle_g;
+  logic [ANGLE_WIDTH-1:0]       angle_g;
   logic                         divider_load;
   logic                         divider_start;
   logic                         divider_done;
