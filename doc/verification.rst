@@ -1,0 +1,223 @@
+GFSK trellis demodulator: verification
+======================================
+
+The top-level testbench ``gfsk_demod_tb`` drives ``gfsk_demod`` at its
+ports only, as the SoC would, and checks every delivered bit against the
+reference model. It was written from the interface document
+(*GFSK trellis demodulator: interface*), the specification and the design
+review, without the RTL. It runs in Verilator (``--binary --timing``) and in
+the four-state simulator, from the project root, once for each run below.
+
+Testbench
+---------
+
+The bench holds one instance of the design, ``dut``, with
+``NUM_CHANNELS`` at 3, and these modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Role
+   * - ``axi_lite_master``
+     - 1
+     - Register accesses, and the checks of the slave's side of AXI4-Lite.
+   * - ``iq_source``
+     - 3
+     - One sample of the case every 5 cycles. Channel c sends in cycle c of
+       every five. The case starts again after its last sample, so that a
+       run can take more packets than the case holds.
+   * - ``bit_sink``
+     - 3
+     - The link layer: ``bit_ready`` (high, held low, or low at random),
+       ``bit_end`` after the last bit of each packet, and the checks of
+       the bit stream.
+
+The clock period comes from ``+period_ns`` (12.5 ns). ``reg_clk_en`` is
+high every other cycle. Every input changes 1 ns after a rising edge, AXI4-Lite
+inputs only after register-clock edges, and outputs are sampled at the
+falling edge. Both resets are held low for the first 16 cycles. Each run
+has a watchdog in core cycles and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The bench stops after 20 errors.
+
+Reference cases
+---------------
+
+The model writes each case into ``tests/cases``, per channel c: the samples
+(``CASE_chC.iq.hex``), the expected bits of each packet from the first
+access-address bit to its last bit (``CASE_chC.bits.hex``), and a table
+(``CASE_chC.info.hex``) with the sample count and, for each packet, its
+preamble start, bit count, offset and filter set. ``coef_page.hex`` is one
+coefficient page. Packets are numbered across repeats of a case, so packet
+g is packet g mod P of the case in repeat g / P.
+
+Checks in every run
+-------------------
+
+Bit stream, on each channel:
+
+* The packet at the output is the last one whose preamble has been sent
+  when ``bit_sync`` rises. A packet delivered twice, or before its
+  preamble, is an error.
+* The access address must start among the first 24 delivered bits. Every
+  later bit must match, up to the last bit of the packet. The sink then
+  pulses ``bit_end``, with ``bit_ready`` low in that cycle.
+* ``bit_index`` equals the packet's filter set when ``bit_sync`` rises, and
+  stays constant within the packet. It is zero while ``bit_sync`` is low.
+* ``bit_sync`` rises only with ``bit_valid``. ``bit_valid`` is never high
+  without ``bit_sync``. In the cycle after ``bit_end`` both are low.
+* ``bit_sync`` falls only after ``bit_end``, after the MAX_BITS-th bit, after
+  an overflow that the run provokes, or during a flush that the run
+  provokes.
+* While ``bit_valid`` is high and ``bit_ready`` low, ``bit_valid``,
+  ``bit_data`` and ``bit_index`` hold, except across a flush or a reset that
+  the run provokes.
+* ``bit_valid`` and ``bit_sync`` are never unknown after the first reset.
+
+Register port:
+
+* ``bvalid`` and ``rvalid`` hold, with their response and data, until
+  taken. Responses are OKAY or SLVERR, and a refused read returns 0.
+* Write address and data are accepted in the same cycle. No address is
+  accepted while a response is open, and a write and a read are never
+  accepted together.
+* No response comes without an open transaction.
+* From the third register edge of a register reset, ``awready``,
+  ``wready`` and ``arready`` are low.
+* A coefficient write is answered within 84 cycles of its acceptance while
+  channels run, and within 12 otherwise. These are the interface's 2 symbols
+  and 8 cycles, plus 4 cycles for the register-clock edges at both ends.
+
+Runs
+----
+
+Each run is named by ``+test=NAME``. The last column names the
+requirements, the sections of the interface document and the findings of
+*Design review* that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - What it drives and checks
+     - Covers
+   * - ``workload``
+     - Page 0 loaded and committed, all three channels enabled, case
+       ``workload`` (one packet of 2,092 bits a channel) with ``bit_ready``
+       high. Every bit checked, at least 2,000 bits a channel. Prints
+       ``FIGURE cycles_per_bit``.
+     - Throughput target, activity for power
+   * - ``sets``
+     - Case ``sets``, all eight filter sets across the channels, ready low
+       20% of cycles. ``bit_index`` checked, and CH_STATUS polled every 400
+       cycles while a channel decodes: set, latched page and running flag.
+     - ``bit_index``, CH_STATUS
+   * - ``gaps``
+     - Case ``gaps`` (empty packets, a reply and a longer packet, 150 us
+       apart), ready low 30% of cycles. ``bit_end`` after each packet, and a
+       stray ``bit_end`` four cycles after each packet end, which must be
+       ignored. Every packet complete.
+     - S1, packet end
+   * - ``coef``
+     - Page 0 and an inverted page 1 loaded and read back, page 1 reloaded,
+       both committed, COEF_STATUS after each step. With case ``gaps``
+       running: a write to the page in use (SLVERR), a write to the shadow
+       page (OKAY, clears its valid flag), a swap to it refused, the swap
+       after commit, then at once a write to the old page while channel 0
+       is mid-packet (SLVERR, word unchanged, packet decoded intact). Next
+       packets latch page 1. A swap sent behind a coefficient write with
+       ``bready`` held for 10 register cycles: the write is answered OKAY
+       and the swap SLVERR, since the write has made its page invalid.
+     - R1, coefficient pages, error responses
+   * - ``resets``
+     - Case ``gaps`` with MAX_BITS at 64. ``rst_n`` alone while channel 0
+       is mid-packet: outputs low, core registers refused, CTRL and
+       MAX_BITS kept. A coefficient write in the first cycle after, with a
+       sample in that cycle, must be either refused or done. Pages invalid,
+       then reloaded in a gap, and the next packet ends at MAX_BITS.
+       ``rst_n`` right after a coefficient write is accepted (SLVERR), CTRL
+       enable refused until reload. ``reg_rst_n`` alone with bits waiting
+       and ready low: outputs low from 16 cycles on, waiting bits dropped,
+       reset values read in the first cycle after, COEF_STATUS page 0 still
+       valid. Each part ends with the next packet decoded.
+     - Requirement on each reset alone, R4, S3, S4, S5
+   * - ``disable``
+     - Case ``gaps``. Channel 1 disabled while a bit waits with ready low:
+       its outputs low from 8 cycles after the response, the bit dropped,
+       CH_STATUS idle, a read in the first cycle after. Channels 0 and 2
+       undisturbed. Re-enabled in a gap: CH_STATUS search and running, the
+       next packet complete.
+     - R4, disable
+   * - ``overflow``
+     - Case ``gaps``, ready held low on channel 0 for 80 bit times from the
+       16th bit of its 232-bit packet. OVERFLOW bit 0 set, 48 to 63 queued
+       bits delivered before ``bit_sync`` falls, RW1C clear. The next two
+       packets decoded with their own ``bit_index``.
+     - R5, S2
+   * - ``axi``
+     - No traffic. Reset values of every register, ID read-only, reserved
+       bits, byte strobes on MAX_BITS and on coefficient words, unmapped
+       addresses (0x01C, 0x02C, 0x030, 0x400, 0x7FC), enable and swap
+       refused without a valid page, write to the active page refused while
+       a channel runs, OVERFLOW write-one-to-clear. A read and a write
+       presented together (the write first), and a read held behind a write
+       response.
+     - Registers, error responses, ordering
+
+The queued-bit range follows from the FIFO. It holds 64 entries, bits
+arrive in groups of 16, and one entry is kept for the end mark, so a group
+is dropped when 48 or more bits wait.
+
+Throughput figure
+-----------------
+
+The window runs from the first bit taken on any channel to the last bit
+taken on any channel in the ``workload`` run. The figure is the window's
+length in core cycles divided by the number of bits that the channel with
+the fewest bits took. Bits leave in groups of 16 every 16 symbols, so the
+figure is about 40 when the channels keep up with the input.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator CPU (s)
+     - Outcome on the first complete RTL
+   * - ``workload``
+     - 1.4
+     - Pass, ``cycles_per_bit`` 39.95
+   * - ``sets``
+     - 1.0
+     - Pass
+   * - ``gaps``
+     - 0.9
+     - Fails, ``bit_index`` one set off the model's on some packets
+   * - ``coef``
+     - 0.7
+     - Fails on the same ``bit_index`` difference only
+   * - ``resets``
+     - 1.2
+     - Fails on the same ``bit_index`` difference only
+   * - ``disable``
+     - 0.6
+     - Fails on the same ``bit_index`` difference only
+   * - ``overflow``
+     - 1.2
+     - Fails on the same ``bit_index`` difference only
+   * - ``axi``
+     - 0.01
+     - Pass
+
+Every bit of every packet matched. The filter set that the channel picks
+near a threshold depends on when the correlator was re-armed, so the same
+packet gets a neighbouring set in some runs and not in others.
+
+From a random start (``+verilator+rand+reset+2``, seeds 5 and 10), the first
+coefficient write is accepted and never answered. From all ones, and in the
+four-state simulator, an assertion in the survivor memory fails during
+reset. The runs on netlists, coverage and mutants were not run yet.
