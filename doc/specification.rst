@@ -200,31 +200,56 @@ symbols are sampled late.
 The 12-cycle phase loop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The add-compare-select of step k+1 and the branch metrics of step k+2 form
-a loop through the survivor phases. The schedule, counted from the cycle
-of the add-compare-select (cycle 0):
+The add-compare-select of one step and the branch metrics of the next form
+a loop through the survivor phases. We close it in 12 cycles. The phase
+update takes a single cycle, and the sine and cosine lookup is shared in
+time with the rotators, so that only four table reads are built instead of
+32.
+
+A step starts in the cycle in which ``z_valid`` is high (cycle 0 below).
+The 32 branches are taken in eight groups. Group g (0 to 7) holds the four
+branches of old states 2g and 2g+1, and rotator r (0 to 3) takes the branch
+of old state 2g + r/2 with new bit r mod 2, whose waveform is
+4 (g mod 2) + r. Each rotator therefore chooses between two filter outputs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Work
-   * - 0
-     - Add-compare-select of all 16 states, decisions registered.
-   * - 1 to 2
-     - Phase update: select predecessor phase and frequency, add the phase
-       step, the frequency and the loop terms.
-   * - 3 to 4
-     - Sine and cosine lookup of the 16 new phases.
-   * - 5 to 12
-     - Four rotators take 4 branches a cycle, so 32 branches in 8 cycles,
-       and write the branch metrics and phase errors.
+   * - g + 1
+     - Sine and cosine of the phases of states 2g and 2g+1, registered.
+   * - g + 2
+     - Four rotators multiply and add. ``re`` and ``im`` are registered at
+       full width (27 bits).
+   * - g + 3
+     - Shift and saturation to BM and e. The group is shifted into the
+       branch store.
+   * - 11
+     - Add-compare-select of all 16 states. Path metrics and decisions are
+       registered.
+   * - 12
+     - Phase and frequency update of all 16 states. First level of the
+       best-state search (16 to 4).
    * - 13
-     - Next add-compare-select may start.
+     - Second level of the best-state search (4 to 1).
+   * - 14
+     - ``decision_valid`` is high with ``decisions`` and ``best_state``.
+       The timing error is formed.
+   * - 15
+     - ``timing_valid`` is high with ``timing_error``.
 
-The next add-compare-select also needs the next symbol's filter outputs,
-which arrive once per 40 cycles, so the loop has slack in time but not in
-logic: each stage is one cycle at 12.5 ns.
+Counted from the add-compare-select, the new phases are registered at the
+end of cycle 1, and a step that started in cycle 1 would fill the branch
+store by the end of cycle 11, so the next add-compare-select could run in
+cycle 12. The phase loop alone would therefore take a step every 12
+cycles. In the channel ``z_valid`` comes every 40 cycles.
+
+The trellis keeps no copy of its inputs. It reads ``z_i`` and ``z_q`` in
+cycles 2 to 9 and ``z_disc`` in cycle 14, so the matched-filter bank must
+hold them from ``z_valid`` until its next ``z_valid``, which must come at
+least 15 cycles later. ``clear`` and ``start`` empty the pipeline, and a
+step that they cut short gives no outputs.
 
 Interpolator
 ------------

@@ -35,6 +35,7 @@ module trellis_tb;
   trellis dut (.*);
 
   int errors = 0;
+  int cycle = 0;     // counted by the output monitor
 
   task automatic fail(input string message);
     errors++;
@@ -151,6 +152,7 @@ module trellis_tb;
   int     reference_phase  [NUM_STATES];
   int     reference_freq   [NUM_STATES];
   int     reference_set;
+  int     frequency_saturations;
 
   function automatic int saturate(input longint value, input int width);
     longint limit;
@@ -227,6 +229,7 @@ module trellis_tb;
                            + (reference_freq[chosen] >>> 4)
                            + (error >>> KP_SHIFT)) & 4095;
       next_freq[state] = saturate(longint'(reference_freq[chosen] + (error >>> KI_SHIFT)), FREQ_WIDTH);
+      if (next_freq[state] != reference_freq[chosen] + (error >>> KI_SHIFT)) frequency_saturations++;
     end
 
     step_best = 0;
@@ -255,15 +258,19 @@ module trellis_tb;
     int    frequency_estimate;  // freq_init
     int    spacing;             // cycles between steps
     int    metric_wraps;        // least number of path metric wraps
+    bit    saturates;           // survivor frequency must reach its limit
   } packet_t;
 
-  packet_t packets [6] = '{
-    '{"aligned",       3, 0.49, 400,  1.0,   0.0,  0.0,   0,        40, 2},
-    '{"offset, late",  6, 0.55, 300, -2.2,  30.0,  0.06,  30 * 16,  40, 1},
-    '{"offset, early", 1, 0.45, 300,  2.9, -20.0, -0.06, -18 * 16,  40, 1},
-    '{"highest set",   7, 0.57, 200,  0.3,   0.0,  0.0,   0,        40, 1},
-    '{"shortest loop", 0, 0.43, 200, -0.7,  10.0,  0.0,   10 * 16,  12, 1},
-    '{"after flush",   2, 0.47, 100,  0.0,   0.0,  0.0,   0,        40, 0}
+  // "frequency limit" runs the survivor frequency into saturation: 2,050
+  // phase units a symbol lies just past the most positive f of 2,047.9.
+  packet_t packets [7] = '{
+    '{"aligned",       3, 0.49, 400,  1.0,   0.0,  0.0,   0,        40, 2, 0},
+    '{"offset, late",  6, 0.55, 300, -2.2,  30.0,  0.06,  30 * 16,  40, 1, 0},
+    '{"offset, early", 1, 0.45, 300,  2.9, -20.0, -0.06, -18 * 16,  40, 1, 0},
+    '{"highest set",   7, 0.57, 200,  0.3,   0.0,  0.0,   0,        40, 1, 0},
+    '{"shortest loop", 0, 0.43, 200, -0.7,  10.0,  0.0,   10 * 16,  12, 1, 0},
+    '{"frequency limit", 4, 0.51, 150, 0.4, 2050.0, 0.0,  32767,    40, 1, 1},
+    '{"after flush",   2, 0.47, 100,  0.0,   0.0,  0.0,   0,        40, 0, 0}
   };
 
   string VECTOR_PACKETS [2] = '{"p0", "p1"};
@@ -274,6 +281,9 @@ module trellis_tb;
   int expected_best      [$];
   int expected_timing    [$];
   longint expected_metrics [$];         // 16 a step
+  int     step_cycles [$];              // cycle of each z_valid
+  localparam int DECISION_LATENCY = 14;
+  localparam int TIMING_LATENCY   = 15;
   int observed_decisions [MAX_SYMBOLS+1];
   int observed_best      [MAX_SYMBOLS+1];
   int observed_steps;
@@ -289,6 +299,9 @@ module trellis_tb;
         int want_best;
         want_decisions = expected_decisions.pop_front();
         want_best = expected_best.pop_front();
+        if (cycle - step_cycles[0] != DECISION_LATENCY) begin
+          fail($sformatf("decision_valid %0d cycles after z_valid", cycle - step_cycles[0]));
+        end
         if (int'(decisions) != want_decisions || int'(best_state) != want_best) begin
           fail($sformatf("step %0d: decisions %04h best %0d, expected %04h best %0d",
                          observed_steps + 1, decisions, best_state, want_decisions, want_best));
@@ -312,6 +325,7 @@ module trellis_tb;
       end else begin
         int want_timing;
         want_timing = expected_timing.pop_front();
+        if (cycle - step_cycles.pop_front() != TIMING_LATENCY) fail("timing_valid not 15 cycles after z_valid");
         if (int'(signed'(timing_error)) != want_timing) begin
           fail($sformatf("step %0d: timing error %0d, expected %0d", timing_count + 1, signed'(timing_error), want_timing));
         end
@@ -322,6 +336,7 @@ module trellis_tb;
     if (decision_valid === 1'bx || timing_valid === 1'bx) begin
       fail("unknown output valid");
     end
+    cycle++;
   end
 
   // STIMULUS
@@ -353,6 +368,7 @@ module trellis_tb;
     int step_timing;
 
     z_valid = 1'b1;
+    step_cycles.push_back(cycle);
     reference_step(step_decisions, step_best, step_timing);
     for (int state = 0; state < NUM_STATES; state++) begin
       expected_metrics.push_back(reference_metric[state]);
@@ -400,6 +416,7 @@ module trellis_tb;
     end
 
     pulse_start(set, packet.frequency_estimate);
+    frequency_saturations = 0;
     for (int symbol = 0; symbol < symbols; symbol++) begin
       send_symbol(set, symbol, spacing);
     end
@@ -438,9 +455,10 @@ module trellis_tb;
              name, symbols, bit_errors, best_errors, timing_sum / real'(transitions), reference_metric[0]);
 
     if (bit_errors != 0) fail($sformatf("%s: %0d bit errors after traceback", name, bit_errors));
-    if (delay == 0.0 && best_errors * 20 > symbols) fail($sformatf("%s: best state missed %0d times", name, best_errors));
+    if (delay == 0.0 && !packet.saturates && best_errors * 20 > symbols) fail($sformatf("%s: best state missed %0d times", name, best_errors));
     if (delay > 0.0 && timing_sum <= 0.0) fail($sformatf("%s: late sampling gave a timing error of sign %0.1f", name, timing_sum));
     if (delay < 0.0 && timing_sum >= 0.0) fail($sformatf("%s: early sampling gave a timing error of sign %0.1f", name, timing_sum));
+    if (packet.saturates && frequency_saturations == 0) fail($sformatf("%s: the survivor frequency never saturated", name));
     if (reference_metric[0] < longint'(packet.metric_wraps) << METRIC_WIDTH) begin
       fail($sformatf("%s: path metrics wrapped fewer than %0d times", name, packet.metric_wraps));
     end
