@@ -117,10 +117,9 @@ Bit stream
 ----------
 
 Each channel delivers the bits of a packet from the preamble on. The first
-bit is the symbol that the correlator takes as the start of the preamble,
-within two symbols, so the stream begins with between 8 and 20 alternating
-preamble bits, of which the first four can be wrong while the carrier phase
-is acquired. The access address and the PDU follow with no gap. The link
+bit is a symbol near the start of the preamble, as the correlator finds it,
+so the stream begins with between 8 and 20 alternating preamble bits, of
+which the first four can be wrong while the carrier phase is acquired. The access address and the PDU follow with no gap. The link
 layer finds its access address in the stream and asserts ``bit_end`` once
 it has all the bits it needs.
 
@@ -130,15 +129,17 @@ when the packet ends at the output:
 
 * after ``bit_end``, in the next cycle;
 * after the last queued bit of a packet that the channel ended itself
-  (overflow, the MAX_BITS limit, or a disable), once that bit has been
-  taken.
+  (overflow or the MAX_BITS limit), once that bit has been taken;
+* at once, when the channel is disabled or the core domain is reset, since
+  the FIFO is then emptied.
 
 Between two packets ``bit_sync`` is low for at least one cycle.
 ``bit_index`` is the filter set that the channel selected for the packet.
 
 A bit transfer takes place on a cycle with ``bit_valid`` and ``bit_ready``
 high. Bits reach the FIFO in groups of 16, one group every 16 symbols (640
-cycles), about 64 symbols after they were on air.
+cycles), about 64 symbols after they were on air. Near the MAX_BITS limit a
+group holds only the bits that remain.
 
 Packet end and the output FIFO
 ------------------------------
@@ -158,8 +159,11 @@ The FIFO holds 64 entries: bits of a packet and end-of-packet marks.
   mark, the rest of the packet is dropped, the end mark is queued, the
   channel's sticky overflow flag is set and the correlator re-armed. The
   bits already queued are delivered before ``bit_sync`` falls. The FIFO
-  holds 63 bits, so ``bit_ready`` may be held low for at least 2,000 cycles
-  (47 bit times at the group boundaries) without loss.
+  holds 63 bits and a mark (the bit held at the output counts as an
+  entry), so it takes three groups while ``bit_ready`` is low and the
+  fourth overflows. ``bit_ready`` may therefore be held low for 1,900 cycles
+  (47 bit times) without loss, and for up to 2,560 depending on the group
+  phase.
 
 Registers
 ---------
@@ -199,7 +203,7 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
      - COEF_COMMIT
      - WO
      - 
-     - A write marks page [0] valid. Reads 0.
+     - A write with ``wstrb[0]`` set marks page [0] valid. Reads 0.
    * - 0x014
      - MAX_BITS
      - RW
@@ -209,7 +213,8 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
      - OVERFLOW
      - RW1C
      - 0
-     - [N-1:0] sticky overflow flag per channel; write 1 to clear.
+     - [N-1:0] sticky overflow flag per channel; write 1 to clear. An
+       overflow in the cycle of its clear leaves the flag set.
    * - 0x020 + 4c
      - CH_STATUS c
      - RO
@@ -223,16 +228,18 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
      - Coefficient word. Address bits [10:2] are the bank address: page,
        set, waveform and tap pair.
 
-CTRL, PAGE and MAX_BITS are copied into the core domain by a registered
-update within 4 core cycles after the write response. Channel c runs while
-its enable is set and the active page is valid.
+CTRL, PAGE and MAX_BITS are copied into the core domain by registers that
+follow the register file, so a write takes effect in the core within 4 core
+cycles after its response. Channel c runs while its enable is set and the
+active page is valid. A write to a read-only register is answered OKAY and
+ignored.
 
 Coefficient pages
 -----------------
 
 A coefficient write stores the word in both banks, clears the valid flag of
 its page, and is answered when both banks hold it (within 2 symbols while
-channels decode, within 8 cycles otherwise). A read returns the word from
+channels decode, within 8 core cycles otherwise). A read returns the word from
 bank A. COEF_COMMIT marks a page valid. Each channel latches the active page
 when a packet starts, and the page is in use until the channel leaves
 ``DECODE``. Since the slave takes one transaction at a time, a PAGE write
@@ -246,7 +253,8 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
 
 * a coefficient write to a page in use, or to the active page while any
   channel runs;
-* a CTRL write that sets an enable bit while the active page is not valid;
+* a CTRL write whose value has any enable bit set while the active page is
+  not valid;
 * a PAGE write that selects a page that is not valid while any enable bit
   is set;
 * any access to COEF, COEF_COMMIT, COEF_STATUS, OVERFLOW or CH_STATUS while
@@ -254,15 +262,18 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
 * an unmapped address (reads return 0).
 
 A coefficient write that is in progress when ``rst_n`` asserts is answered
-SLVERR as soon as the reset is seen.
+SLVERR as soon as the reset is seen. Accesses that reach the core are
+answered SLVERR until three core cycles after ``rst_n`` rises.
 
 Ordering
 --------
 
 The slave handles one transaction at a time. A write is accepted in the
-cycle in which both ``awvalid`` and ``wvalid`` are high. If a read and a
-write are both waiting, the write goes first. The next address is accepted
-only after the previous response has been taken.
+register-clock cycle after both ``awvalid`` and ``wvalid`` are seen high
+(``awready`` and ``wready`` rise together), and a read in the cycle after
+``arvalid`` is seen. If a read and a write are both waiting, the write goes
+first. The next address is accepted only after the previous response has
+been taken.
 
 Resets
 ------
@@ -289,7 +300,10 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset: in core
 reset the channels ignore ``iq_valid`` and hold ``bit_valid`` low, and in
-register reset ``awready``, ``wready`` and ``arready`` are low.
+register reset ``awready``, ``wready`` and ``arready`` are low from the
+moment ``reg_rst_n`` asserts. A coefficient write cut off by a register
+reset still completes in both banks but gets no response, and the slave
+accepts nothing until the loader is idle.
 
 Disable
 -------

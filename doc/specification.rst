@@ -378,10 +378,13 @@ Survivor memory and output
 
 Each step writes its 16 decisions, two steps a 32-bit word. Every 16 steps
 a traceback starts from the best state of the newest step, follows 64 steps
-back (two cycles a step, since the read data and the address pins are on
-opposite sides of the macro), and delivers the oldest 16 bits of the path
-in order. The output FIFO holds 64 entries. An entry is either a bit, with
-the filter-set index of its packet, or an end-of-packet mark.
+back and delivers the oldest 16 bits of the path in order. The read
+addresses of a traceback are a fixed sequence of words, newest first, so
+they never depend on the read data. The traceback therefore reads one word
+(two steps) a cycle, and the state update that selects a decision bit runs
+on the data side of the macro. A read never meets a write of the same word.
+The output FIFO holds 64 entries. An entry is either a bit, with the
+filter-set index of its packet, or an end-of-packet mark.
 
 Coefficient banks and loader
 ----------------------------

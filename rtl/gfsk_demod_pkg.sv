@@ -33,7 +33,7 @@ package gfsk_demod_pkg;
 
   // SURVIVOR MEMORY AND OUTPUT
   localparam int SURVIVOR_ADDR_WIDTH = 8;  // 256 words, two symbols a word
-  localparam int TRACEBACK_DEPTH     = 48;
+  localparam int TRACEBACK_DEPTH     = 48;   // steps traced ahead of the delivered block
   localparam int TRACEBACK_BLOCK     = 16;
   localparam int FIFO_DEPTH          = 64;
 
