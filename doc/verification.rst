@@ -69,7 +69,8 @@ Bit stream, on each channel:
   without ``bit_sync``. In the cycle after ``bit_end`` both are low.
 * ``bit_sync`` falls only after ``bit_end``, after the MAX_BITS-th bit, after
   an overflow that the run provokes, or during a flush that the run
-  provokes.
+  provokes. A packet that the run ends early with ``bit_end`` counts as
+  cut.
 * While ``bit_valid`` is high and ``bit_ready`` low, ``bit_valid``,
   ``bit_data`` and ``bit_index`` hold, except across a flush or a reset that
   the run provokes.
@@ -154,8 +155,12 @@ requirements, the sections of the interface document and the findings of
      - Case ``gaps``, ready held low on channel 0 for 80 bit times from the
        16th bit of its 232-bit packet. OVERFLOW bit 0 set, 48 to 63 queued
        bits delivered before ``bit_sync`` falls, RW1C clear. The next two
-       packets decoded with their own ``bit_index``.
-     - R5, S2
+       packets decoded with their own ``bit_index``. Then, with MAX_BITS at
+       64, channel 1 takes 56 bits of a packet, holds ready low for 2,000
+       cycles while the channel ends the packet itself, and pulses
+       ``bit_end``. The queued bits must be discarded, and the next packet
+       ends at MAX_BITS.
+     - R5, S2, packet end
    * - ``axi``
      - No traffic. Reset values of every register, ID read-only, reserved
        bits, byte strobes on MAX_BITS and on coefficient words, unmapped
@@ -207,7 +212,7 @@ Results
      - 0.6
      - Fails on the same ``bit_index`` difference only
    * - ``overflow``
-     - 1.2
+     - 1.6
      - Fails on the same ``bit_index`` difference only
    * - ``axi``
      - 0.01
