@@ -17,8 +17,13 @@ SIMULATOR := poppy
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(PNR_EXE) --version; $(SIMULATOR) --version; eqcheck --version
 
 # $(call synthesize,NETLIST,FOLDER): the synthesis script reads its settings from the environment.
-synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(NO_SCAN_TWIN) $(SCAN_FLOPS) $(KIT_DONT_USE)" \
     SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SYNTHESIS_SDC_DIR) \
     SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1) \
     $(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+
+# $(call prove_equivalent,NETLIST,FOLDER): the reference comes from the RTL, the hints from synthesis.
+prove_equivalent = $(EQUIVALENCE) --top $(DESIGN) --rtl $(RTL_COPY) --lib $(SLOW_LIB) $(SRAM_LIBS) \
+    --netlist $(1) --stages $(BUILD)/synth/stages --work $(2) --threads $(THREADS) > $(2).log 2>&1 \
+    || { tail -30 $(2).log; exit 1; }; tail -3 $(2).log
