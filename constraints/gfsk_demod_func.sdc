@@ -84,12 +84,16 @@ set_output_delay {*}$register_outside -max 12.5 $axi_outputs
 set_output_delay {*}$register_outside -min 0.0 $axi_outputs
 
 # RESETS
-# Both resets are asynchronous at the port and reach only their synchronizers, so each
-# keeps a bound on its wire there instead of a clocked check.
+# Both resets are asynchronous at the port and reach only their synchronizers.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
+
+# The core reset is asynchronous, so its wire to the synchronizer is bounded instead of clocked.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# The core reset has no hold check, as its synchronizer releases it.
 set_false_path -hold -from [get_ports rst_n]
 
-set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
+# The register reset is asynchronous, so its wire to the synchronizer is bounded instead of clocked.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+# The register reset has no hold check, as its synchronizer releases it.
 set_false_path -hold -from [get_ports reg_rst_n]
