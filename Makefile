@@ -15,6 +15,7 @@ STAMP := $(PYTHON) flow/stamp.py
 
 # SOURCES AND VIEWS
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_COPY = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL)))
 FUNC_SDC := constraints/gfsk_demod_func.sdc
 SHIFT_SDC := constraints/gfsk_demod_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -29,7 +30,7 @@ MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan global-place place check-flow check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
         eqcheck early bench ci clean FORCE
 all: place
 
@@ -47,11 +48,16 @@ $(BUILD)/kit/done: $(BUILD)/kit.key
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
+# The synthesis command itself is part of the key, rather than the whole tool layer.
 $(BUILD)/synth.key: FORCE
-	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/cells.mk $(SLOW_LIB) $(SRAM_LIBS)
+	@mkdir -p $(BUILD)
+	$(file >$(BUILD)/synth.command,$(value synthesize))
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk $(SLOW_LIB) $(SRAM_LIBS)
 
+# Synthesis and the equivalence check read one copy of the RTL, taken with the key.
 $(BUILD)/synth.v: $(BUILD)/synth.key
-	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth/rtl
+	cp $(RTL) $(BUILD)/synth/rtl/
 	$(call synthesize,$@,$(BUILD)/synth)
 	$(PYTHON) flow/cell_counts.py $@ > $(BUILD)/synth/units.txt
 
@@ -76,7 +82,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	touch $@
 
 # GLOBAL PLACEMENT
-global-place: $(BUILD)/placed.def
+global-place: $(BUILD)/global_place.done
 
 $(BUILD)/global_place.key: $(BUILD)/floorplan.done FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl
@@ -85,29 +91,31 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# DETAILED PLACEMENT
+place: $(BUILD)/placed.def $(BUILD)/timing/summary.txt
+
+$(BUILD)/place.key: $(BUILD)/global_place.done FORCE
+	@$(STAMP) $@ $(BUILD)/global_place.key
+
+$(BUILD)/place.done: $(BUILD)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
 # The placed design is written as DEF and Verilog, and the flow stops here on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-$(BUILD)/placed.def: $(BUILD)/global_place.done flow/check_placed.tcl
+$(BUILD)/placed.def: $(BUILD)/place.done flow/check_placed.tcl
 	CHECK_LIBS="$(SLOW_LIB) $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)" \
-	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FUNC_SDC) CHECK_DEF=$@ CHECK_NETLIST=$(BUILD)/placed.v \
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) CHECK_DEF=$@ CHECK_NETLIST=$(BUILD)/placed.v \
 	CHECK_REPORT=$(BUILD)/check_placed.txt $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/check_placed.log 2>&1 \
 	    || { grep check_placed: $(BUILD)/check_placed.log; exit 1; }
 	@grep check_placed: $(BUILD)/check_placed.log
 
 check-flow: $(BUILD)/placed.def
 
-# DETAILED PLACEMENT
-place: $(BUILD)/place.done
-
-$(BUILD)/place.key: $(BUILD)/global_place.done FORCE
-	@$(STAMP) $@ $(BUILD)/global_place.key flow/report_timing.tcl
-
-$(BUILD)/place.done: $(BUILD)/place.key
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(BUILD)/timing/summary.txt: $(BUILD)/place.done flow/report_timing.tcl
 	REPORT_STAGE=3_place REPORT_DIR=$(CURDIR)/$(BUILD)/timing \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl > $(BUILD)/report_timing.log 2>&1
-	cat $(BUILD)/timing/summary.txt
-	touch $@
+	cat $@
 
 # CHECKS
 eqcheck: $(BUILD)/placed.def
@@ -128,7 +136,7 @@ test-check-floorplan: $(BUILD)/placed.def
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := bench check-flow eqcheck early check-floorplan test-check-floorplan
+CI_STEPS := bench place eqcheck early check-floorplan test-check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

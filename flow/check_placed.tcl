@@ -91,7 +91,7 @@ if {$unconnected > 5} {
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-        if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
+        if {[catch {check_power_grid -net [$net getName]} message]} {
             lappend faults "grid of [$net getName]: $message"
         }
     }

@@ -131,8 +131,8 @@ def main():
         if x - MACRO_GAP > core[2]:
             raise SystemExit(f"floorplan.py: a macro row ends at {x - MACRO_GAP:.1f}, past the core at {core[2]:.1f}")
 
-    band_0 = (core[1], row_1_bottom)
-    band_1 = (row_1_top, row_2_bottom)
+    band_0 = (core[1], round(row_1_bottom, 3))
+    band_1 = (row_1_top, round(row_2_bottom, 3))
     band_2 = (row_2_top, core[3])
 
     # OUTPUTS

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
         error "floorplan: [$inst getName] can't face its port 0 $faces unrotated"
     }
 
-    set y [expr {$top - [$master getHeight] / double($dbu)}]
+    set y [format %.3f [expr {$top - [$master getHeight] / double($dbu)}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts "floorplan: [$inst getName] ($key) at $x $y $orient, port 0 faces $faces"
