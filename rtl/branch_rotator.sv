@@ -14,22 +14,20 @@ module branch_rotator
   output logic signed [ERROR_WIDTH-1:0]  phase_error
 );
 
-  localparam int PRODUCT_WIDTH = MF_WIDTH + TRIG_WIDTH;
-  localparam int SUM_WIDTH     = PRODUCT_WIDTH + 1;
+  // The sine table stays within +/-511, so each sum of two products is
+  // below 2^25 in magnitude and fits the product width.
+  localparam int SUM_WIDTH = MF_WIDTH + TRIG_WIDTH;
 
   localparam logic signed [SUM_WIDTH-1:0] METRIC_MAX = SUM_WIDTH'(2**(BRANCH_WIDTH-1) - 1);
   localparam logic signed [SUM_WIDTH-1:0] METRIC_MIN = -SUM_WIDTH'(2**(BRANCH_WIDTH-1));
-  localparam logic signed [SUM_WIDTH-1:0] ERROR_MAX  = SUM_WIDTH'(2**(ERROR_WIDTH-1) - 1);
-  localparam logic signed [SUM_WIDTH-1:0] ERROR_MIN  = -SUM_WIDTH'(2**(ERROR_WIDTH-1));
 
-  logic signed [PRODUCT_WIDTH-1:0] i_cosine;
-  logic signed [PRODUCT_WIDTH-1:0] q_sine;
-  logic signed [PRODUCT_WIDTH-1:0] q_cosine;
-  logic signed [PRODUCT_WIDTH-1:0] i_sine;
-  logic signed [SUM_WIDTH-1:0]     real_sum;
-  logic signed [SUM_WIDTH-1:0]     imag_sum;
-  logic signed [SUM_WIDTH-1:0]     real_scaled;
-  logic signed [SUM_WIDTH-1:0]     imag_scaled;
+  logic signed [SUM_WIDTH-1:0] i_cosine;
+  logic signed [SUM_WIDTH-1:0] q_sine;
+  logic signed [SUM_WIDTH-1:0] q_cosine;
+  logic signed [SUM_WIDTH-1:0] i_sine;
+  logic signed [SUM_WIDTH-1:0] real_sum;
+  logic signed [SUM_WIDTH-1:0] imag_sum;
+  logic signed [SUM_WIDTH-1:0] real_scaled;
 
   // MULTIPLY AND ADD
   assign i_cosine = z_i * cosine;
@@ -43,8 +41,10 @@ module branch_rotator
   end
 
   // SCALE AND SATURATE
+  // The phase error is not saturated. With ERR_SHIFT at 12 or more,
+  // |imag_sum| >>> ERR_SHIFT stays below 2^13 and always fits.
   assign real_scaled = real_sum >>> BM_SHIFT;
-  assign imag_scaled = imag_sum >>> ERR_SHIFT;
+  assign phase_error = ERROR_WIDTH'(imag_sum >>> ERR_SHIFT);
 
   always_comb begin
     if (real_scaled > METRIC_MAX) begin
@@ -53,16 +53,6 @@ module branch_rotator
       branch_metric = {1'b1, {(BRANCH_WIDTH-1){1'b0}}};
     end else begin
       branch_metric = real_scaled[BRANCH_WIDTH-1:0];
-    end
-  end
-
-  always_comb begin
-    if (imag_scaled > ERROR_MAX) begin
-      phase_error = {1'b0, {(ERROR_WIDTH-1){1'b1}}};
-    end else if (imag_scaled < ERROR_MIN) begin
-      phase_error = {1'b1, {(ERROR_WIDTH-1){1'b0}}};
-    end else begin
-      phase_error = imag_scaled[ERROR_WIDTH-1:0];
     end
   end
 

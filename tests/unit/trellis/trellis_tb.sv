@@ -9,7 +9,6 @@ module trellis_tb;
   localparam int  FIRST_CHECKED_STEP = 8;   // steps before it decide the origin state
   localparam int  UNCHECKED_TAIL = 3;       // newest bits, decided without the next symbols
   localparam real PI = 3.14159265358979;
-  localparam real SAMPLE_AMPLITUDE = 600.0;    // interpolated, 1.5 times an input of 400
   localparam real FILTER_GAIN = 127.0 / 32.0;
   localparam real DISC_SCALE = 1.0 / 8.0;
 
@@ -83,6 +82,7 @@ module trellis_tb;
   real tx_theta;
   real tx_frequency;
   real tx_delay;
+  real tx_amplitude;   // interpolated samples, 1.5 times the input
   bit  disc_held;    // z_disc kept from the first symbol
 
   // Continuous transmitted phase at time t in symbols, pulses beyond four
@@ -122,8 +122,8 @@ module trellis_tb;
     for (int tap = 0; tap < 8; tap++) begin
       real phase;
       phase = tx_phase(real'(symbol) + real'(tap) / 8.0 + tx_delay);
-      sample_i[tap] = SAMPLE_AMPLITUDE * $cos(phase);
-      sample_q[tap] = SAMPLE_AMPLITUDE * $sin(phase);
+      sample_i[tap] = tx_amplitude * $cos(phase);
+      sample_q[tap] = tx_amplitude * $sin(phase);
     end
     for (int waveform = 0; waveform < NUM_WAVEFORMS; waveform++) begin
       real sum_i;
@@ -142,7 +142,7 @@ module trellis_tb;
     if (disc_held && symbol != 0) return;
     previous_phase = tx_phase(real'(symbol) - 1.0 / 8.0 + tx_delay);
     current_phase  = tx_phase(real'(symbol) + 1.0 / 8.0 + tx_delay);
-    z_disc = MF_WIDTH'(clip(DISC_SCALE * SAMPLE_AMPLITUDE * SAMPLE_AMPLITUDE * $sin(current_phase - previous_phase), 32768));
+    z_disc = MF_WIDTH'(clip(DISC_SCALE * tx_amplitude * tx_amplitude * $sin(current_phase - previous_phase), 32768));
   endtask
 
   // REFERENCE MODEL
@@ -153,6 +153,7 @@ module trellis_tb;
   int     reference_freq   [NUM_STATES];
   int     reference_set;
   int     frequency_saturations;
+  int     metric_saturations;
 
   function automatic int saturate(input longint value, input int width);
     longint limit;
@@ -204,6 +205,7 @@ module trellis_tb;
         real_part = filter_i * cosine + filter_q * sine;
         imag_part = filter_q * cosine - filter_i * sine;
         branch_metric[2*predecessor+new_bit] = saturate(real_part >>> BM_SHIFT, BRANCH_WIDTH);
+        if (branch_metric[2*predecessor+new_bit] != real_part >>> BM_SHIFT) metric_saturations++;
         branch_error[2*predecessor+new_bit]  = saturate(imag_part >>> ERR_SHIFT, 14);
       end
     end
@@ -257,20 +259,24 @@ module trellis_tb;
     real   delay;               // symbols, positive when sampled late
     int    frequency_estimate;  // freq_init
     int    spacing;             // cycles between steps
+    real   amplitude;           // interpolated sample magnitude
     int    metric_wraps;        // least number of path metric wraps
-    bit    saturates;           // survivor frequency must reach its limit
+    bit    frequency_limit;     // survivor frequency must saturate
+    bit    metric_limit;        // branch metrics must saturate
   } packet_t;
 
   // "frequency limit" runs the survivor frequency into saturation: 2,050
   // phase units a symbol lies just past the most positive f of 2,047.9.
-  packet_t packets [7] = '{
-    '{"aligned",       3, 0.49, 400,  1.0,   0.0,  0.0,   0,        40, 2, 0},
-    '{"offset, late",  6, 0.55, 300, -2.2,  30.0,  0.06,  30 * 16,  40, 1, 0},
-    '{"offset, early", 1, 0.45, 300,  2.9, -20.0, -0.06, -18 * 16,  40, 1, 0},
-    '{"highest set",   7, 0.57, 200,  0.3,   0.0,  0.0,   0,        40, 1, 0},
-    '{"shortest loop", 0, 0.43, 200, -0.7,  10.0,  0.0,   10 * 16,  12, 1, 0},
-    '{"frequency limit", 4, 0.51, 150, 0.4, 2050.0, 0.0,  32767,    40, 1, 1},
-    '{"after flush",   2, 0.47, 100,  0.0,   0.0,  0.0,   0,        40, 0, 0}
+  // "full scale" drives filter outputs beyond the 14-bit branch metric.
+  packet_t packets [8] = '{
+    '{"aligned",         3, 0.49, 400,  1.0,    0.0,  0.0,   0,       40,  600.0, 2, 0, 0},
+    '{"offset, late",    6, 0.55, 300, -2.2,   30.0,  0.06,  30 * 16, 40,  600.0, 1, 0, 0},
+    '{"offset, early",   1, 0.45, 300,  2.9,  -20.0, -0.06, -18 * 16, 40,  400.0, 1, 0, 0},
+    '{"highest set",     7, 0.57, 200,  0.3,    0.0,  0.0,   0,       40,  720.0, 1, 0, 0},
+    '{"shortest loop",   0, 0.43, 200, -0.7,   10.0,  0.0,   10 * 16, 12,  600.0, 1, 0, 0},
+    '{"frequency limit", 4, 0.51, 150,  0.4, 2050.0,  0.0,   32767,   40,  600.0, 1, 1, 0},
+    '{"full scale",      5, 0.53, 150,  0.8,    5.0,  0.0,   5 * 16,  40, 1100.0, 1, 0, 1},
+    '{"after flush",     2, 0.47, 100,  0.0,    0.0,  0.0,   0,       40,  600.0, 0, 0, 0}
   };
 
   string VECTOR_PACKETS [2] = '{"p0", "p1"};
@@ -408,6 +414,7 @@ module trellis_tb;
     tx_theta     = packet.theta;
     tx_frequency = 2.0 * PI * packet.frequency / 4096.0;
     tx_delay     = delay;
+    tx_amplitude = packet.amplitude;
     // Below 15 cycles the next symbol would change z_disc before the
     // timing error of this one is formed.
     disc_held = (spacing < 15);
@@ -417,6 +424,7 @@ module trellis_tb;
 
     pulse_start(set, packet.frequency_estimate);
     frequency_saturations = 0;
+    metric_saturations = 0;
     for (int symbol = 0; symbol < symbols; symbol++) begin
       send_symbol(set, symbol, spacing);
     end
@@ -451,14 +459,15 @@ module trellis_tb;
       end
     end
 
-    $display("%s: %0d steps, %0d bit errors, %0d best-state misses, mean timing error on transitions %0.1f, largest metric %0d",
+    $display("%s: %0d steps, %0d bit errors, %0d best-state misses, mean timing error on transitions %0.1f, metric of state 0 %0d",
              name, symbols, bit_errors, best_errors, timing_sum / real'(transitions), reference_metric[0]);
 
     if (bit_errors != 0) fail($sformatf("%s: %0d bit errors after traceback", name, bit_errors));
-    if (delay == 0.0 && !packet.saturates && best_errors * 20 > symbols) fail($sformatf("%s: best state missed %0d times", name, best_errors));
+    if (delay == 0.0 && !packet.frequency_limit && !packet.metric_limit && best_errors * 20 > symbols) fail($sformatf("%s: best state missed %0d times", name, best_errors));
     if (delay > 0.0 && timing_sum <= 0.0) fail($sformatf("%s: late sampling gave a timing error of sign %0.1f", name, timing_sum));
     if (delay < 0.0 && timing_sum >= 0.0) fail($sformatf("%s: early sampling gave a timing error of sign %0.1f", name, timing_sum));
-    if (packet.saturates && frequency_saturations == 0) fail($sformatf("%s: the survivor frequency never saturated", name));
+    if (packet.frequency_limit && frequency_saturations == 0) fail($sformatf("%s: the survivor frequency never saturated", name));
+    if (packet.metric_limit && metric_saturations == 0) fail($sformatf("%s: no branch metric saturated", name));
     if (reference_metric[0] < longint'(packet.metric_wraps) << METRIC_WIDTH) begin
       fail($sformatf("%s: path metrics wrapped fewer than %0d times", name, packet.metric_wraps));
     end
