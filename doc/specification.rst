@@ -221,7 +221,9 @@ of old state 2g + r/2 with new bit r mod 2, whose waveform is
      - Sine and cosine of the phases of states 2g and 2g+1, registered.
    * - g + 2
      - Four rotators multiply and add. ``re`` and ``im`` are registered at
-       full width (27 bits).
+       26 bits, which holds them exactly because the sine table stays
+       within ±511. For the same reason ``im >>> ERR_SHIFT`` always fits
+       14 bits, so e is never saturated.
    * - g + 3
      - Shift and saturation to BM and e. The group is shifted into the
        branch store.
