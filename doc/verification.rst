@@ -84,8 +84,8 @@ Register port:
   accepted while a response is open, and a write and a read are never
   accepted together.
 * No response comes without an open transaction.
-* From the third register edge of a register reset, ``awready``,
-  ``wready`` and ``arready`` are low.
+* While ``reg_rst_n`` is low, ``awready``, ``wready`` and ``arready`` are
+  low.
 * A coefficient write is answered within 84 cycles of its acceptance while
   channels run, and within 12 otherwise. These are the interface's 2 symbols
   and 8 cycles, plus 4 cycles for the register-clock edges at both ends.
@@ -140,13 +140,16 @@ requirements, the sections of the interface document and the findings of
        then reloaded in a gap, and the next packet ends at MAX_BITS.
        ``rst_n`` right after a coefficient write is accepted (SLVERR), CTRL
        enable refused until reload. ``reg_rst_n`` alone with bits waiting
-       and ready low: outputs low from 16 cycles on, waiting bits dropped,
-       reset values read in the first cycle after, COEF_STATUS page 0 still
-       valid. Each part ends with the next packet decoded.
+       and ready low, right after a coefficient write is accepted: outputs
+       low from 16 cycles on, waiting bits dropped, no write response, reset
+       values read in the first cycle after, the cut-off word written,
+       COEF_STATUS page 0 still valid. Each part ends with the next packet
+       decoded.
      - Requirement on each reset alone, R4, S3, S4, S5
    * - ``disable``
      - Case ``gaps``. Channel 1 disabled while a bit waits with ready low:
-       its outputs low from 8 cycles after the response, the bit dropped,
+       its outputs low from 6 cycles after the response (the 4-cycle copy
+       into the core, then the flush), the bit dropped,
        CH_STATUS idle, a read in the first cycle after. Channels 0 and 2
        undisturbed. Re-enabled in a gap: CH_STATUS search and running, the
        next packet complete.
@@ -162,8 +165,9 @@ requirements, the sections of the interface document and the findings of
        ends at MAX_BITS.
      - R5, S2, packet end
    * - ``axi``
-     - No traffic. Reset values of every register, ID read-only, reserved
-       bits, byte strobes on MAX_BITS and on coefficient words, unmapped
+     - No traffic. Reset values of every register, writes to read-only
+       registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
+       COEF_COMMIT and coefficient words, unmapped
        addresses (0x01C, 0x02C, 0x030, 0x400, 0x7FC), enable and swap
        refused without a valid page, write to the active page refused while
        a channel runs, OVERFLOW write-one-to-clear. A read and a write
