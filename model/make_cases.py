@@ -6,6 +6,7 @@ requires, or delivers a preamble count outside 8 to 20 bits.
 """
 
 import argparse
+import copy
 import os
 import sys
 
@@ -125,6 +126,46 @@ def check(case, record=False):
     return packets, failures
 
 
+def shifted(case, shift):
+    """The same channel with its first `shift` samples cut, so the correlator's blocks fall elsewhere."""
+    other = copy.copy(case)
+    other.sample_i = case.sample_i[shift:]
+    other.sample_q = case.sample_q[shift:]
+    other.transmissions = [copy.copy(item) for item in case.transmissions]
+    for item in other.transmissions:
+        item.start_sample -= shift
+    return other
+
+
+# The testbench arms a channel at other times than the model does, and the
+# correlator's blocks then cut the samples elsewhere. A case whose filter sets
+# the testbench checks exactly must give the same sets at every block phase.
+BLOCK_PHASES = (0, 3, 6, 9, 12, 15, 37, 101)
+
+
+def phase_sets(case):
+    """Sets selected at each block phase, or None where a phase fails otherwise (a miss or a false detection)."""
+    selections = [[item.selected_set for item in case.transmissions]]
+    for shift in BLOCK_PHASES[1:]:
+        other = shifted(case, shift)
+        _, failures = check(other)
+        if any("required" not in failure for failure in failures):
+            return None
+        selections.append([item.selected_set for item in other.transmissions])
+    return selections
+
+
+def stable_sets(case):
+    selections = phase_sets(case)
+    return selections is not None and all(row == [item.required_set for item in case.transmissions]
+                                          for row in selections)
+
+
+# Set word of the case information when the selected set changes with the
+# block phase: the testbench then checks only that bit_index holds its value.
+UNSTABLE_SET = 0x8000_0000
+
+
 # CASES
 
 def workload_case():
@@ -134,47 +175,74 @@ def workload_case():
     for number, (amplitude, offset, ppm) in enumerate(settings):
         case = ChannelCase("workload", number, rng, amplitude, offset, ppm, 20.0)
         case.add(2036, 0.50, 10 + 2 * number)
+        case.samples()
+        check(case)
+        flag_unstable(case)
         cases.append(case)
     return cases
 
 
 def sets_channel(number, seed):
-    """Packets at 30 dB, each at the h of the set that it must select."""
+    """Packets at 40 dB, each at the h of the set that it must select."""
     plan = [[0, 3, 6], [1, 4, 7], [2, 5]]
     settings = [(280, -25e3, 20), (460, 40e3, -20), (350, 10e3, 20)]
     amplitude, offset, ppm = settings[number]
-    case = ChannelCase("sets", number, np.random.default_rng(seed), amplitude, offset, ppm, 30.0)
+    case = ChannelCase("sets", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
     for order, set_index in enumerate(plan[number]):
         case.add(56, tables.SET_INDEX[set_index], 10 if order == 0 else GAP_SYMBOLS, set_index)
     return case
 
 
-def sets_case(attempts=40):
-    """Draw each channel again, with the next seed, until the model selects every set it must."""
-    cases = []
-    for number in range(NUM_CHANNELS):
-        for attempt in range(attempts):
-            case = sets_channel(number, 808 + 100 * number + attempt)
-            case.samples()
-            _, failures = check(case)
-            if not failures:
-                break
-        cases.append(case)
-    return cases
+def draw_until_stable(build, number, first_seed, attempts=40):
+    """Draw a channel again, with the next seed, until the model selects every set it must at every block phase."""
+    for attempt in range(attempts):
+        case = build(number, first_seed + attempt)
+        case.samples()
+        _, failures = check(case)
+        if not failures and stable_sets(case):
+            return case
+    raise RuntimeError(f"{case.name} channel {number}: no stable draw in {attempts} seeds")
+
+
+def flag_unstable(case):
+    selections = phase_sets(case)
+    if selections is None:
+        raise RuntimeError(f"{case.name} channel {case.number}: a block phase misses or adds a packet")
+    for index, item in enumerate(case.transmissions):
+        if len({row[index] for row in selections}) > 1:
+            item.set_flags = UNSTABLE_SET
+
+
+def draw_until_detected(build, number, first_seed, attempts=40):
+    """Draw a channel again until every packet is found once, and nothing else, at every block phase."""
+    for attempt in range(attempts):
+        case = build(number, first_seed + attempt)
+        case.samples()
+        _, failures = check(case)
+        if not failures and phase_sets(case) is not None:
+            flag_unstable(case)
+            return case
+    raise RuntimeError(f"{case.name} channel {number}: no clean draw in {attempts} seeds")
+
+
+def sets_case():
+    return [draw_until_stable(sets_channel, number, 808 + 100 * number) for number in range(NUM_CHANNELS)]
+
+
+def gaps_channel(number, seed):
+    """An empty packet, a reply and a normal packet at 40 dB, at the h of set 3, 4 or 5."""
+    settings = [(320, 30e3, 20), (256, -50e3, 20), (480, -10e3, -20)]
+    amplitude, offset, ppm = settings[number]
+    case = ChannelCase("gaps", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
+    h = tables.SET_INDEX[3 + number]
+    case.add(16, h, 12)
+    case.add(16, h, GAP_SYMBOLS)
+    case.add(176, h, GAP_SYMBOLS)
+    return case
 
 
 def gaps_case():
-    rng = np.random.default_rng(150)
-    settings = [(320, 30e3, 20), (256, -50e3, 20), (480, -10e3, -20)]
-    cases = []
-    for number, (amplitude, offset, ppm) in enumerate(settings):
-        case = ChannelCase("gaps", number, rng, amplitude, offset, ppm, 20.0)
-        h = 0.50 + 0.01 * (number - 1)
-        case.add(16, h, 12)
-        case.add(16, h, GAP_SYMBOLS)
-        case.add(176, h, GAP_SYMBOLS)
-        cases.append(case)
-    return cases
+    return [draw_until_detected(gaps_channel, number, 150 + 100 * number) for number in range(NUM_CHANNELS)]
 
 
 # FILES
@@ -195,7 +263,8 @@ def write_case(case):
     info = [len(case.sample_i), len(case.transmissions)]
     for item in case.transmissions:
         expected = item.expected()
-        info += [int(np.ceil(item.start_sample)), len(expected), len(bits), item.selected_set]
+        set_word = item.selected_set | getattr(item, "set_flags", 0)
+        info += [int(np.ceil(item.start_sample)), len(expected), len(bits), set_word]
         bits += [str(bit) for bit in expected]
     write_hex(stem + ".bits.hex", f"{generated}: access address to CRC of each packet", bits)
     write_hex(stem + ".info.hex", f"{generated}: samples, packets, then start, bits, offset, set per packet",
