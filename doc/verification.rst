@@ -34,6 +34,10 @@ The bench holds one instance of the design, ``dut``, with
        ``bit_end`` after the last bit of each packet, and the checks of
        the bit stream.
 
+The random stalls come from a generator in the bench, seeded by ``+seed=N``
+(default 1) and the channel number, so that every simulator and every
+netlist sees the same pattern for a seed.
+
 The clock period comes from ``+period_ns`` (12.5 ns). ``reg_clk_en`` is
 high every other cycle. Every input changes 1 ns after a rising edge, AXI4-Lite
 inputs only after register-clock edges, and outputs are sampled at the
@@ -198,10 +202,10 @@ Results
      - Verilator CPU (s)
      - Outcome on the first complete RTL
    * - ``workload``
-     - 1.4
-     - Pass, ``cycles_per_bit`` 39.95
+     - 1.5
+     - Pass, ``cycles_per_bit`` 39.84
    * - ``sets``
-     - 1.0
+     - 0.6
      - Pass
    * - ``gaps``
      - 0.9
@@ -210,8 +214,9 @@ Results
      - 0.7
      - Fails on the same ``bit_index`` difference only
    * - ``resets``
-     - 1.2
-     - Fails on the same ``bit_index`` difference only
+     - 1.3
+     - Fails on the same ``bit_index`` difference, and on a packet without
+       preamble on channel 2 after the register reset
    * - ``disable``
      - 0.6
      - Fails on the same ``bit_index`` difference only
@@ -222,9 +227,12 @@ Results
      - 0.01
      - Pass
 
-Every bit of every packet matched. The filter set that the channel picks
-near a threshold depends on when the correlator was re-armed, so the same
-packet gets a neighbouring set in some runs and not in others.
+Every bit of every expected packet matched. The filter set that the
+channel picks near a threshold depends on when the correlator was re-armed,
+so the same packet gets a neighbouring set in some runs and not in others,
+always one below the model's. In ``resets``, channel 2 is enabled again at
+sample 13,693, in the gap after packet 4, and raises ``bit_sync`` at sample
+14,536 with ``bit_index`` 0 and no alternating preamble.
 
 From a random start (``+verilator+rand+reset+2``, seeds 5 and 10), the first
 coefficient write is accepted and never answered. From all ones, and in the
