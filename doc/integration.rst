@@ -1,0 +1,132 @@
+GFSK trellis demodulator: integration notes
+============================================
+
+These notes are for the engineers who place ``gfsk_demod`` in the gateway
+SoC. The block is a hard macro with its own power grid, eight SRAMs inside,
+one clock input and two resets. Its ports and registers are specified in
+*GFSK trellis demodulator: interface*.
+
+Clocks
+------
+
+The block takes one clock, ``clk`` at 80 MHz, and makes the 40 MHz register
+clock itself by gating ``clk`` with ``reg_clk_en``. The SoC's clock
+controller drives ``reg_clk_en`` high in every core cycle that ends on a
+rising edge of its own 40 MHz fabric clock, so the AXI4-Lite port runs in
+phase with the fabric. ``reg_clk_en`` is sampled by a latch-based clock gate
+and must arrive within 5.0 ns of the core clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used in
+   * - ``core_clk``
+     - port ``clk``
+     - 12.5 ns
+     - functional mode
+   * - ``reg_clk``
+     - ``clk`` gated by ``reg_clk_en`` (one high phase in two periods)
+     - 25 ns
+     - functional mode
+   * - ``scan_clk``
+     - port ``clk``
+     - 40 ns
+     - scan shift
+
+Both functional clocks come from one tree root, so every path between them
+is timed. There is no asynchronous clock.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. The
+SoC side must meet them with the drivers and loads given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver, load
+   * - ``iq_*``
+     - ``core_clk``
+     - 5.0 ns
+     - 
+     - buf_2
+   * - ``bit_*``
+     - ``core_clk``
+     - 6.25 ns
+     - 6.25 ns
+     - buf_2, 50 fF
+   * - ``axi_*``
+     - ``reg_clk``
+     - 12.5 ns
+     - 12.5 ns
+     - buf_2, 20 fF
+   * - ``reg_clk_en``
+     - ``core_clk``
+     - 5.0 ns
+     - 
+     - buf_2
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches only its
+synchroniser, within 5.0 ns of the pin. ``test_mode`` is static in every
+mode. ``scan_en``, ``scan_in`` and ``scan_out`` are timed on ``scan_clk`` in
+shift mode.
+
+Pins
+----
+
+The I/Q ports lie on the west edge below the keep-out, in channel order,
+next to the front end. The bit streams lie on the east edge, each beside the
+output logic of its channel. The AXI4-Lite port, the clock, the resets and
+the scan ports lie on the south edge around its centre.
+
+Keep-out
+--------
+
+The north-west corner of the block, a square of one fifth of the block's
+width, holds the RF synthesizer's VCO and loop filter. The block has no
+cells, no routing on any layer and no power grid there. Nothing of the SoC
+may be routed across the block.
+
+Power
+-----
+
+The grid uses met4 (vertical) and met5 (horizontal) straps, with a macro
+grid joining the SRAMs' rings. The block is fed where its straps meet the
+die edge, as the SoC's ring feeds it, and the keep-out's edges feed nothing.
+Static IR drop within the block is held to 2% of the supply on each rail,
+counting each SRAM at 4 mW. The SoC's own drop to the block edge comes on
+top of that figure.
+
+Signals use met1 to met4 only, so the SoC can route met5 over the block
+outside the keep-out.
+
+Software sequence
+-----------------
+
+After both resets:
+
+#. Write the 256 words of a page into the coefficient window and write its
+   number to COEF_COMMIT.
+#. Select it in PAGE.
+#. Set the channel enables in CTRL.
+
+To change coefficients while channels run, load and commit the page that is
+not active, then write PAGE. A channel keeps the page it latched at its
+packet's start until the packet ends. After a core reset alone, both pages
+are invalid: reload and commit the active page, and the channels resume with
+their programmed enables.
+
+Memories
+--------
+
+The eight SRAMs are the PDK's OpenRAM macros, which have a typical timing
+view only. Timing through them is derated by 10% at the slow and fast
+corners, and every figure that depends on them is an estimate.
