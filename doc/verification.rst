@@ -229,8 +229,8 @@ Results
 
 Every bit of every expected packet matched. The filter set that the
 channel picks near a threshold depends on when the correlator was re-armed,
-so the same packet gets a neighbouring set in some runs and not in others,
-always one below the model's. In ``resets``, channel 2 is enabled again at
+so the same packet gets a neighbouring set in some runs and not in
+others. In ``resets``, channel 2 is enabled again at
 sample 13,693, in the gap after packet 4, and raises ``bit_sync`` at sample
 14,536 with ``bit_index`` 0 and no alternating preamble.
 
