@@ -15,10 +15,12 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# Rows that reach into the keep-out start again at its east edge, so no rail is drawn there.
+# Rows that reach into the keep-out start again at its east edge, so no rail is drawn there. A row
+# whose top rail would touch the keep-out is cut too, or its taps there would lose their supply.
+set rail_clearance [expr {round(0.5 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keep_y0 || [$box xMin] >= $keep_x1} continue
+    if {[$box yMax] + $rail_clearance <= $keep_y0 || [$box xMin] >= $keep_x1} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]
