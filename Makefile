@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 .PHONY: all synth floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
-        eqcheck early bench ci clean FORCE
+        eqcheck early bench ci versions clean FORCE
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
@@ -146,6 +146,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)
