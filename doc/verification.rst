@@ -69,6 +69,9 @@ Bit stream, on each channel:
   pulses ``bit_end``, with ``bit_ready`` low in that cycle.
 * ``bit_index`` equals the packet's filter set when ``bit_sync`` rises, and
   stays constant within the packet. It is zero while ``bit_sync`` is low.
+  Where the case information flags a packet's set (bit 31 of its set word),
+  the set that the model selected moves with the moment the channel was
+  armed, and only the constant value is checked.
 * ``bit_sync`` rises only with ``bit_valid``. ``bit_valid`` is never high
   without ``bit_sync``. In the cycle after ``bit_end`` both are low.
 * ``bit_sync`` falls only after ``bit_end``, after the MAX_BITS-th bit, after
