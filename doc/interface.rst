@@ -263,7 +263,8 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
 
 A coefficient write that is in progress when ``rst_n`` asserts is answered
 SLVERR as soon as the reset is seen. Accesses that reach the core are
-answered SLVERR until three core cycles after ``rst_n`` rises.
+answered SLVERR until the third rising edge of ``clk`` after ``rst_n``
+rises, and normally from then on.
 
 Ordering
 --------
