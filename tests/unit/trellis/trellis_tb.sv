@@ -153,7 +153,7 @@ module trellis_tb;
   int     reference_freq   [NUM_STATES];
   int     reference_set;
   int     frequency_saturations;
-  int     metric_saturations;
+  int     metric_saturations [2];   // below, above
 
   function automatic int saturate(input longint value, input int width);
     longint limit;
@@ -205,7 +205,7 @@ module trellis_tb;
         real_part = filter_i * cosine + filter_q * sine;
         imag_part = filter_q * cosine - filter_i * sine;
         branch_metric[2*predecessor+new_bit] = saturate(real_part >>> BM_SHIFT, BRANCH_WIDTH);
-        if (branch_metric[2*predecessor+new_bit] != real_part >>> BM_SHIFT) metric_saturations++;
+        if (branch_metric[2*predecessor+new_bit] != real_part >>> BM_SHIFT) metric_saturations[real_part > 0]++;
         branch_error[2*predecessor+new_bit]  = saturate(imag_part >>> ERR_SHIFT, 14);
       end
     end
@@ -267,7 +267,9 @@ module trellis_tb;
 
   // "frequency limit" runs the survivor frequency into saturation: 2,050
   // phase units a symbol lies just past the most positive f of 2,047.9.
-  // "full scale" drives filter outputs beyond the 14-bit branch metric.
+  // "full scale" drives filter outputs beyond the 14-bit branch metric. Its
+  // carrier at 45 degrees keeps both parts of z below 2^15 on the first
+  // steps, where the opposite phase hypotheses reach the negative limit.
   packet_t packets [8] = '{
     '{"aligned",         3, 0.49, 400,  1.0,    0.0,  0.0,   0,       40,  600.0, 2, 0, 0},
     '{"offset, late",    6, 0.55, 300, -2.2,   30.0,  0.06,  30 * 16, 40,  600.0, 1, 0, 0},
@@ -275,7 +277,7 @@ module trellis_tb;
     '{"highest set",     7, 0.57, 200,  0.3,    0.0,  0.0,   0,       40,  720.0, 1, 0, 0},
     '{"shortest loop",   0, 0.43, 200, -0.7,   10.0,  0.0,   10 * 16, 12,  600.0, 1, 0, 0},
     '{"frequency limit", 4, 0.51, 150,  0.4, 2050.0,  0.0,   32767,   40,  600.0, 1, 1, 0},
-    '{"full scale",      5, 0.53, 150,  0.8,    5.0,  0.0,   5 * 16,  40, 1100.0, 1, 0, 1},
+    '{"full scale",      5, 0.53, 150,  0.785,  5.0,  0.0,   5 * 16,  40, 1300.0, 1, 0, 1},
     '{"after flush",     2, 0.47, 100,  0.0,    0.0,  0.0,   0,       40,  600.0, 0, 0, 0}
   };
 
@@ -424,7 +426,7 @@ module trellis_tb;
 
     pulse_start(set, packet.frequency_estimate);
     frequency_saturations = 0;
-    metric_saturations = 0;
+    metric_saturations = '{0, 0};
     for (int symbol = 0; symbol < symbols; symbol++) begin
       send_symbol(set, symbol, spacing);
     end
@@ -467,7 +469,9 @@ module trellis_tb;
     if (delay > 0.0 && timing_sum <= 0.0) fail($sformatf("%s: late sampling gave a timing error of sign %0.1f", name, timing_sum));
     if (delay < 0.0 && timing_sum >= 0.0) fail($sformatf("%s: early sampling gave a timing error of sign %0.1f", name, timing_sum));
     if (packet.frequency_limit && frequency_saturations == 0) fail($sformatf("%s: the survivor frequency never saturated", name));
-    if (packet.metric_limit && metric_saturations == 0) fail($sformatf("%s: no branch metric saturated", name));
+    if (packet.metric_limit && (metric_saturations[0] == 0 || metric_saturations[1] == 0)) begin
+      fail($sformatf("%s: branch metrics saturated %0d times low and %0d high", name, metric_saturations[0], metric_saturations[1]));
+    end
     if (reference_metric[0] < longint'(packet.metric_wraps) << METRIC_WIDTH) begin
       fail($sformatf("%s: path metrics wrapped fewer than %0d times", name, packet.metric_wraps));
     end
@@ -530,6 +534,35 @@ module trellis_tb;
     $display("%s: %0d model steps compared", prefix, steps);
   endtask
 
+  // RANDOM FILTER OUTPUTS
+  // Full-range z, z_disc and freq_init reach every saturation, including a
+  // negative branch metric on both predecessors of a state.
+  task automatic run_random(input int steps);
+    int frequency;
+
+    // Start near a frequency limit, so that the random walk of f meets it
+    frequency = 32767 - int'($urandom_range(255));
+    pulse_start($urandom_range(7), $urandom_range(1) ? frequency : -frequency);
+    metric_saturations = '{0, 0};
+    frequency_saturations = 0;
+    for (int step = 0; step < steps; step++) begin
+      @(negedge clk);
+      for (int waveform = 0; waveform < NUM_WAVEFORMS; waveform++) begin
+        z_i[MF_WIDTH*waveform +: MF_WIDTH] = MF_WIDTH'($urandom());
+        z_q[MF_WIDTH*waveform +: MF_WIDTH] = MF_WIDTH'($urandom());
+      end
+      z_disc = MF_WIDTH'($urandom());
+      send_step(40);
+    end
+    repeat (20) @(negedge clk);
+    if (observed_steps != steps) fail($sformatf("random: %0d of %0d steps seen", observed_steps, steps));
+    if (metric_saturations[0] == 0 || metric_saturations[1] == 0 || frequency_saturations == 0) begin
+      fail("random: a saturation was never reached");
+    end
+    $display("random: %0d steps, branch metric saturated %0d times low and %0d high, frequency %0d times",
+             steps, metric_saturations[0], metric_saturations[1], frequency_saturations);
+  endtask
+
   // A step cut short by clear or start must leave no output behind.
   task automatic cut_step(input logic use_start, input int delay_cycles);
     @(negedge clk);
@@ -576,6 +609,9 @@ module trellis_tb;
         run_vectors({units, "/", VECTOR_PACKETS[packet]});
       end
     end
+
+    // RANDOM
+    run_random(300);
 
     // NOISELESS PACKETS
     // The last one follows the flushes, and the one with steps 12 cycles
