@@ -402,8 +402,154 @@ completes the write only when both banks hold it.
 Clocks, resets and modes
 ------------------------
 
-(Defined in the interface document for what is seen at the ports; the
-floorplan, clock tree and power plan are in the implementation notes.)
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``clk``
+     - 12.5 ns
+     - ``func``
+   * - ``reg_clk``
+     - output of the register-clock gate ``u_reg_clock_gate``, one high
+       phase of ``core_clk`` in two periods
+     - 25 ns
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``
+     - 40 ns
+     - ``shift``
+
+The register clock is the core clock gated by the SoC's strobe
+``reg_clk_en`` in the kit's latch-based gate (sdlclkp), so both clocks come
+from one tree root and every path between them is timed as synchronous. A
+register-clock edge is a core-clock edge, which lets the register file and
+the core exchange data without synchronisers.
+
+Each channel has its own gate on the core clock, opened while the channel
+is enabled or flushing. The output FIFO, the output handshake registers and
+the channel control stay on the free-running clock, so a disabled channel
+still drives steady outputs. The coefficient banks are on the free-running
+clock.
+
+Resets. ``rst_n`` resets the core domain (channels, loader, bank control,
+core copies and page flags). ``reg_rst_n`` resets the register domain. Each
+is asserted asynchronously and released through a two-stage synchroniser on
+its own clock. The register-domain flops whose outputs reach the core are
+reset synchronously from ``reg_rst_n`` synchronised on assertion as well as
+release, so they change only on register-clock edges. The core copies of
+CTRL, PAGE and MAX_BITS follow the registers on every core cycle and are
+reset by ``rst_n`` alone, so either reset alone leaves the two sides
+consistent within a few cycles of its end (see the interface document,
+*Resets*).
+
+Modes. ``func`` holds ``test_mode`` and ``scan_en`` low. ``shift`` holds
+``test_mode`` high, which opens every clock gate and bypasses the reset
+synchronisers, and shifts eight scan chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) on ``scan_clk``. Every flop is a scan flop. The chains
+are stitched by placement and none ends on a synchroniser's first stage.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle sized for 45% starting utilisation, counted as
+the standard-cell area of the synthesised netlist plus the macro area, over
+the core area less the keep-out. The first synthesis of the full RTL gave
+1,009,278 um2 of cells (105,984 cells, run 1 of the run records) and the
+macros take 1,994,830 um2, so the die is 3,277 x 2,187 um. The plan's
+2,950 x 1,970 um rested on the estimate of 37,000 cells, which the full RTL
+exceeds by about 2.9 times (see *Cell count* below). The keep-out is a
+square of one fifth of the width, 655.5 um, at the north-west corner. It
+holds no cells, no routing on any layer and no grid.
+
+The macros stand in two unrotated rows with 60 um gaps and three logic
+bands around them, so that both ports of every macro face logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or row
+     - y (um)
+     - Contents, west to east
+   * - band 2
+     - 1,505 to 2,187, east of the keep-out
+     - channel 1 datapath
+   * - row 2
+     - 1,088 to 1,505
+     - bank B, sample buffer 1, bank A, survivor memory 1 (FS)
+   * - band 1
+     - 718 to 1,088
+     - channel 2 and channel 0 datapaths, channel 1 capture, loader
+   * - row 1
+     - 302 to 718
+     - sample buffer 2, survivor memory 2 (FS), sample buffer 0,
+       survivor memory 0 (FS)
+   * - band 0
+     - 5 to 302
+     - channel 2 and 0 capture, registers, outputs
+
+Bank B sits under the keep-out with its unused port 1 facing it. A strip
+of 150 um along the west edge below the keep-out holds the I/Q capture
+registers. Port 0's pins of every macro are on its bottom edge and west
+side, port 1's data on its top edge and most of its address on its east
+side. The floorplan script reads these sides from the LEF and places each
+macro so that its write port faces the band of the unit that writes it.
+
+Pins: I/Q on the west edge below the keep-out in channel order, bit streams
+on the east edge beside the output logic of their channel, the AXI4-Lite
+port, clock, resets and scan ports on the south edge around its centre.
+
+Power: met4 vertical and met5 horizontal straps, a macro grid joining the
+SRAMs' rings, and no grid in the keep-out. Signals use met1 to met4. The
+block is fed where its straps meet the die edge.
+
+Cell count
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - First synthesis
+   * - trellis (one channel)
+     - 
+     - 18,089
+   * - preamble correlator
+     - 
+     - 6,666
+   * - matched-filter bank
+     - 
+     - 4,985
+   * - Farrow interpolator
+     - 
+     - 2,714
+   * - survivor memory and FIFO
+     - 
+     - 2,161
+   * - sample buffer, control
+     - 
+     - 438
+   * - one channel
+     - 11,000
+     - 35,053
+   * - shared logic
+     - 4,000
+     - 825
+   * - block
+     - 37,000
+     - 105,992
+
+The trellis alone is larger than the planned channel. Its four rotators
+(5,535 cells), the survivor phase and frequency update (4,132) and the
+add-compare-select of 16 states in one cycle (3,756) are set by the
+one-cycle ACS and the 12-cycle phase loop. The planned size in this
+document is corrected to the measured one, and the outline follows it.
+Synthesis keeps every register under its RTL name (about 5% of the cells),
+so that the netlist can be compared with the RTL register by register.
 
 Unit interfaces
 ---------------
