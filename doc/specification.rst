@@ -223,7 +223,7 @@ of old state 2g + r/2 with new bit r mod 2, whose waveform is
      - Four rotators multiply and add. ``re`` and ``im`` are registered at
        26 bits, which holds them exactly because the sine table stays
        within ±511. For the same reason ``im >>> ERR_SHIFT`` always fits
-       14 bits, so e is never saturated.
+       14 bits and e needs no saturation.
    * - g + 3
      - Shift and saturation to BM and e. The group is shifted into the
        branch store.
@@ -242,16 +242,17 @@ of old state 2g + r/2 with new bit r mod 2, whose waveform is
      - ``timing_valid`` is high with ``timing_error``.
 
 Counted from the add-compare-select, the new phases are registered at the
-end of cycle 1, and a step that started in cycle 1 would fill the branch
-store by the end of cycle 11, so the next add-compare-select could run in
-cycle 12. The phase loop alone would therefore take a step every 12
-cycles. In the channel ``z_valid`` comes every 40 cycles.
+end of cycle 1. A step whose ``z_valid`` came in cycle 1 would look them up
+from cycle 2 and fill the branch store by the end of cycle 11, and its
+add-compare-select would run in cycle 12. The phase loop alone would
+therefore allow a step every 12 cycles. In the channel ``z_valid`` comes
+every 40 cycles.
 
 The trellis keeps no copy of its inputs. It reads ``z_i`` and ``z_q`` in
-cycles 2 to 9 and ``z_disc`` in cycle 14, so the matched-filter bank must
-hold them from ``z_valid`` until its next ``z_valid``, which must come at
-least 15 cycles later. ``clear`` and ``start`` empty the pipeline, and a
-step that they cut short gives no outputs.
+cycles 2 to 9 and ``z_disc`` in cycle 14. The matched-filter bank must hold
+them from ``z_valid`` until its next ``z_valid``, which must come at least
+15 cycles later. ``clear`` and ``start`` empty the pipeline, and a step
+that they cut short gives no outputs.
 
 Interpolator
 ------------
