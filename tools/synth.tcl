@@ -36,4 +36,7 @@ report_checks -path_count 20 -format end > $reports/endpoints.txt
 report_checks -path_count 5 > $reports/paths.txt
 write_register_record -flat $reports/registers.tsv
 
+# The flow reads the flat netlist. The equivalence check reads the same design with its kept
+# modules, whose names match the hints of the inner stages.
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
+write_netlist $::env(SYNTH_REPORTS)/hierarchy.v

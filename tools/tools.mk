@@ -10,6 +10,7 @@ PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 
 # EQUIVALENCE
 EQUIVALENCE := $(PYTHON) tools/equivalence.py
+EQUIVALENCE_THREADS ?= 2
 
 # SIMULATION
 SIMULATOR := poppy
@@ -23,7 +24,7 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB)
     SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1) \
     $(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 
-# $(call prove_equivalent,NETLIST,FOLDER): the reference comes from the RTL, the hints from synthesis.
+# $(call prove_equivalent,NETLIST,FOLDER): synthesis against the copied RTL, then NETLIST against synthesis.
 prove_equivalent = $(EQUIVALENCE) --top $(DESIGN) --rtl $(RTL_COPY) --lib $(SLOW_LIB) $(SRAM_LIBS) \
-    --netlist $(1) --stages $(BUILD)/synth/stages --work $(2) --threads $(THREADS) > $(2).log 2>&1 \
-    || { tail -30 $(2).log; exit 1; }; tail -3 $(2).log
+    --synthesized $(BUILD)/synth.v --hierarchy $(BUILD)/synth/hierarchy.v --netlist $(1) --stages $(BUILD)/synth/stages --work $(2) \
+    --threads $(EQUIVALENCE_THREADS) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }; grep "^equivalence:" $(2).log
