@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 .PHONY: all synth floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
-        eqcheck early bench ci versions clean FORCE
+        eqcheck early bench ci picture versions clean FORCE
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
@@ -146,6 +146,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The picture is drawn by OpenROAD's own viewer, which reads the placed DEF.
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 versions:
 	@$(TOOL_VERSIONS)
