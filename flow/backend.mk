@@ -1,0 +1,123 @@
+# BACK END
+# Clock tree, routing, the final database and GDS, and the hand-off views. The stages work on a
+# copy of the placed design in build/backend, and each leaves its database for the next.
+include tools/backend.mk
+
+BACKEND := build/backend
+BACKEND_RESULTS := $(BACKEND)/results/sky130hd/$(DESIGN)/base
+BACKEND_REPORTS := $(BACKEND)/reports/sky130hd/$(DESIGN)/base
+BACKEND_CONFIG := flow/backend_config.mk
+BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
+    WORK_HOME=$(CURDIR)/$(BACKEND) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_BACKEND_SETTINGS)
+
+.PHONY: backend-start cts global-route route final gds views layout-picture eco-count
+
+# START
+backend-start: $(BACKEND)/start.done
+
+$(BACKEND)/start.done: $(BUILD)/placed.def
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
+	cp $(BUILD)/synth.v $(BACKEND)/synth.v
+	rm -rf $(BACKEND)/kit $(BACKEND)/floorplan
+	cp -r $(BUILD)/kit $(BACKEND)/kit
+	cp -r $(BUILD)/floorplan $(BACKEND)/floorplan
+	touch $@
+
+# CLOCK TREE
+cts: $(BACKEND)/cts.done
+
+$(BACKEND)/cts.done: $(BACKEND)/start.done $(BACKEND_CONFIG) tools/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
+	$(BACKEND_FLOW) do-4_1_cts do-4_cts
+	touch $@
+
+# ROUTING
+global-route: $(BACKEND)/global_route.done
+
+$(BACKEND)/global_route.done: $(BACKEND)/cts.done flow/route_setup.tcl flow/route_antennas.tcl
+	$(BACKEND_FLOW) do-5_1_grt
+	touch $@
+
+route: $(BACKEND)/route.done
+
+$(BACKEND)/route.done: $(BACKEND)/global_route.done
+	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL DATABASE
+# The database, DEF and netlist are written before extraction, which drops the router's patches.
+final: $(BACKEND)/final.done
+
+$(BACKEND)/final.done: $(BACKEND)/route.done
+	$(BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(BACKEND_RESULTS)/6_final.def $(BACKEND)/$(DESIGN).def
+	touch $@
+
+# GDS
+# The streamed ports lie on the pin datatype alone and are drawn again as metal.
+gds: $(BACKEND)/$(DESIGN).gds
+
+$(BACKEND)/$(DESIGN).gds: $(BACKEND)/final.done flow/gds_pins.py
+	$(BACKEND_FLOW) do-gds
+	$(PYTHON) flow/gds_pins.py --gds $(BACKEND_RESULTS)/6_final.gds --top $(DESIGN) --out $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, from the functional SDC without its
+# port drivers.
+VIEWS := $(BACKEND)/views
+KIT_LIBS := $(KIT)/sky130_fd_sc_hd/lib
+BACKEND_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram)_TT_1p8V_25C.lib)
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BACKEND)/$(DESIGN).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(BACKEND)/final.done
+	mkdir -p $(VIEWS)
+	cp $(BACKEND_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/view.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BACKEND)/final.done $(VIEWS)/view.sdc flow/views.tcl
+	VIEW_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__$*.lib $(BACKEND_SRAM_LIBS)" VIEW_DB=$(BACKEND_RESULTS)/6_final.odb \
+	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_$* VIEW_LIB=$@ \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef: $(BACKEND)/final.done flow/views.tcl $(VIEWS)/view.sdc
+	VIEW_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(BACKEND_SRAM_LIBS)" VIEW_DB=$(BACKEND_RESULTS)/6_final.odb \
+	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_tt_025C_1v80 \
+	VIEW_LIB=$(VIEWS)/$(DESIGN)_tt_025C_1v80.lib VIEW_LEF=$@ \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+# LAYOUT PICTURE
+# OpenROAD's own viewer draws the routed DEF.
+layout-picture: doc/layout.png
+
+doc/layout.png: $(BACKEND)/final.done flow/picture_routed.tcl
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef)" \
+	PICTURE_DEF=$(BACKEND)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture_routed.tcl > $(BACKEND)/picture.log 2>&1 || { tail -20 $(BACKEND)/picture.log; exit 1; }
+
+# ECO DRY COUNT
+# Cells that the late kit update bans, and the hold buffers' share of the cell area.
+eco-count: $(BACKEND)/eco_count.txt
+
+$(BACKEND)/eco_count.txt: $(BACKEND)/final.done flow/eco_count.py
+	$(PYTHON) flow/eco_count.py --def $(BACKEND)/$(DESIGN).def --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) > $@
+	cat $@
