@@ -54,7 +54,6 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--synthesized", required=True)
-    parser.add_argument("--hierarchy", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--work", required=True)
@@ -74,18 +73,22 @@ def main():
         (folder / "in").mkdir(parents=True)
 
     # SYNTHESIS
-    # The synthesised netlist against the RTL, guided by the inner stages of its own run. It is read
-    # with its kept modules, since the stages name registers by them.
+    # The synthesised netlist against the RTL, guided by the inner stages of its own run.
     reference = ["gatesyn", "ref", "--top", args.top, "--unit-per-file", "--ignore-assertions",
                  "-o", str(synthesis / "in" / "ref.v"), "--findings", str(synthesis / "in" / "ref.found")]
     for lib in args.lib:
         reference += ["--lib", os.path.realpath(lib)]
     subprocess.run(reference + [os.path.realpath(name) for name in args.rtl], check=True)
-    shutil.copy(args.hierarchy, synthesis / "in" / "net.v")
+    shutil.copy(args.synthesized, synthesis / "in" / "net.v")
     shutil.copytree(os.path.realpath(args.stages), synthesis / "in" / "stages")
+
+    # Where the RTL leaves a value open (an x, a read past an end, an undriven net), the netlist
+    # may take any value there, as the reference's findings tell.
+    findings = (synthesis / "in" / "ref.found").read_text().split("\n")
+    open_values = any(line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case") for line in findings)
     first = prove(synthesis, "ref.v", "net.v", [
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {'dont_care' if open_values else 'free'}",
         "coarse_cells: true",
         f"reset: {{{pairs(args.reset)}}}",
         "reset_cycles: 4",

@@ -19,8 +19,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
-# Units stay kept while logic is optimised across them, so every cell carries its unit's path.
-set_keep_hierarchy -all -across
+# For a count by unit, units stay kept while logic is optimised across them, so every cell
+# carries its unit's path. The flow's netlist is built flat, which its timing and the hints of
+# the inner stages both need.
+if {$::env(SYNTH_UNITS)} {
+    set_keep_hierarchy -all -across
+}
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
@@ -36,7 +40,4 @@ report_checks -path_count 20 -format end > $reports/endpoints.txt
 report_checks -path_count 5 > $reports/paths.txt
 write_register_record -flat $reports/registers.tsv
 
-# The flow reads the flat netlist. The equivalence check reads the same design with its kept
-# modules, whose names match the hints of the inner stages.
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
-write_netlist $::env(SYNTH_REPORTS)/hierarchy.v

@@ -17,8 +17,8 @@ SIMULATOR := poppy
 
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(PNR_EXE) --version; $(SIMULATOR) --version; eqcheck --version
 
-# $(call synthesize,NETLIST,FOLDER): the synthesis script reads its settings from the environment.
-synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+# $(call synthesize,NETLIST,FOLDER,UNITS): the synthesis script reads its settings from the environment.
+synthesize = SYNTH_UNITS=$(if $(3),1,0) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(NO_SCAN_TWIN) $(SCAN_FLOPS) $(KIT_DONT_USE)" \
     SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SYNTHESIS_SDC_DIR) \
     SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1) \
@@ -26,5 +26,5 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB)
 
 # $(call prove_equivalent,NETLIST,FOLDER): synthesis against the copied RTL, then NETLIST against synthesis.
 prove_equivalent = $(EQUIVALENCE) --top $(DESIGN) --rtl $(RTL_COPY) --lib $(SLOW_LIB) $(SRAM_LIBS) \
-    --synthesized $(BUILD)/synth.v --hierarchy $(BUILD)/synth/hierarchy.v --netlist $(1) --stages $(BUILD)/synth/stages --work $(2) \
+    --synthesized $(BUILD)/synth.v --netlist $(1) --stages $(BUILD)/synth/stages --work $(2) \
     --threads $(EQUIVALENCE_THREADS) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }; grep "^equivalence:" $(2).log
