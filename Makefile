@@ -30,7 +30,7 @@ MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
+.PHONY: all synth units floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
         eqcheck early bench ci picture versions clean FORCE
 all: place
 
@@ -59,7 +59,15 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth/rtl
 	cp $(RTL) $(BUILD)/synth/rtl/
 	$(call synthesize,$@,$(BUILD)/synth)
-	$(PYTHON) flow/cell_counts.py $@ > $(BUILD)/synth/units.txt
+
+# A second synthesis keeps the units apart in the cell names, for counting only.
+units: $(BUILD)/units/units.txt
+
+$(BUILD)/units/units.txt: $(BUILD)/synth.v
+	rm -rf $(BUILD)/units && mkdir -p $(BUILD)/units
+	$(call synthesize,$(BUILD)/units/synth.v,$(BUILD)/units,units)
+	$(PYTHON) flow/cell_counts.py $(BUILD)/units/synth.v > $@
+	cat $@
 
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan.done
