@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist by unit, from the module path at the start of each name."""
-
 import collections
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Size the outline from the synthesised netlist and lay out the macro rows, bands and keep-out."""
-
 import argparse
 import math
 import pathlib

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the run-time copies of the SRAM views that the flow reads."""
-
 import argparse
 import pathlib
 import re

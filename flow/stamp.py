@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Rewrite a key file only when the content of its inputs changes, so make rebuilds by content."""
-
 import hashlib
 import pathlib
 import sys
