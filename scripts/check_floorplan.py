@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
-
 import argparse
 import collections
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Show that the floorplan check fails on placed designs and settings that break one target each."""
-
 import argparse
 import pathlib
 import re
