@@ -168,6 +168,9 @@ versions:
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)
 
+# LATER STAGES
+include flow/backend.mk
+
 FORCE:
 
 .DELETE_ON_ERROR:
