@@ -129,7 +129,8 @@ $(BUILD)/timing/summary.txt: $(BUILD)/place.done flow/report_timing.tcl
 eqcheck: $(BUILD)/placed.def
 	$(call prove_equivalent,$(BUILD)/placed.v,$(BUILD)/eqcheck)
 
-early: $(BUILD)/placed.def
+# The sign-off configuration names the SRAM views of the back end's copy, which its first step makes.
+early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 bench:
