@@ -29,7 +29,7 @@ if {$::env(SYNTH_UNITS)} {
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 set reports $::env(SYNTH_REPORTS)
