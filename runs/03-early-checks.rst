@@ -52,6 +52,30 @@ and the datapath registers here have none.
 
 The proof is therefore made in two steps: the synthesised netlist against the RTL, guided by the
 stages of its own synthesis run, and the placed netlist against the synthesised one, register by
-register with the scan enable held low. The stages name registers through the kept modules, so
-the first step reads the netlist that synthesis writes with its modules kept, while the flow reads
-the flat one of the same run. The checker's lines are kept with the tool notes.
+register with the scan enable held low. The RTL step still ran for 25 minutes with 1,023 points
+open, the AXI outputs among them. The reference's findings name an open value: the CORDIC's table
+read in ``cordic_vector.sv`` can pass its end, where the RTL gives x. With x in the RTL allowed to
+take any value, as the synthesis tool's notes ask where its findings name one, the RTL step proves
+the netlist in about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Before
+     - After
+   * - RTL against the placed netlist, one step
+     - no answer after 40 min
+     - replaced
+   * - RTL against synthesis
+     - 1,023 points open after 25 min
+     - equivalent, about 1 min
+   * - synthesis against the placed netlist
+     - not run
+     - equivalent, under 1 min
+   * - the same, one ``nand2_1`` turned into a ``nor2_1``
+     - not run
+     - not equivalent, as it must be
+
+Both steps together took 1 min 42 s on two threads. The checker's lines are kept with the tool
+notes.

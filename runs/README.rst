@@ -45,6 +45,24 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not routed
      - 1,255,918
      - 118,350
+   * - `4 <03-early-checks.rst>`_
+     - early sign-off, equivalence
+     - as run 3
+     - as run 3
+     - as run 3
+     - not routed
+     - not routed
+     - 1,255,918
+     - 118,350
+   * - `5 <04-synthesis-settings.rst>`_
+     - detailed placement
+     - +0.080
+     - 0.000
+     - +0.136
+     - not routed
+     - not routed
+     - 1,245,109
+     - 114,905
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
