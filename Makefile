@@ -77,6 +77,7 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
 	    flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
 	    flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC) =$(PNR_EXE)
 
+# The floorplan script places the macros, so the stock macro placer is passed over by a copy.
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	mkdir -p $(BUILD)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth.v --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
@@ -84,7 +85,6 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan
-	# The floorplan script has placed the macros, so the stock macro placer is passed over.
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
@@ -111,7 +111,10 @@ $(BUILD)/place.done: $(BUILD)/place.key
 
 # The placed design is written as DEF and Verilog, and the flow stops here on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-$(BUILD)/placed.def: $(BUILD)/place.done flow/check_placed.tcl
+$(BUILD)/check.key: $(BUILD)/place.done FORCE
+	@$(STAMP) $@ $(BUILD)/place.key flow/check_placed.tcl flow/report_timing.tcl
+
+$(BUILD)/placed.def: $(BUILD)/check.key
 	CHECK_LIBS="$(SLOW_LIB) $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)" \
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) CHECK_DEF=$@ CHECK_NETLIST=$(BUILD)/placed.v \
 	CHECK_REPORT=$(BUILD)/check_placed.txt $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/check_placed.log 2>&1 \
@@ -120,7 +123,7 @@ $(BUILD)/placed.def: $(BUILD)/place.done flow/check_placed.tcl
 
 check-flow: $(BUILD)/placed.def
 
-$(BUILD)/timing/summary.txt: $(BUILD)/place.done flow/report_timing.tcl
+$(BUILD)/timing/summary.txt: $(BUILD)/check.key
 	REPORT_STAGE=3_place REPORT_DIR=$(CURDIR)/$(BUILD)/timing \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl > $(BUILD)/report_timing.log 2>&1
 	cat $@
@@ -159,7 +162,10 @@ ci:
 # The picture is drawn by OpenROAD's own viewer, which reads the placed DEF.
 picture: $(BUILD)/placed.png
 
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+$(BUILD)/picture.key: $(BUILD)/placed.def FORCE
+	@$(STAMP) $@ $(BUILD)/check.key flow/picture.tcl
+
+$(BUILD)/placed.png: $(BUILD)/picture.key
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
