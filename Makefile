@@ -50,8 +50,7 @@ synth: $(BUILD)/synth.v
 
 # The synthesis command itself is part of the key, rather than the whole tool layer.
 $(BUILD)/synth.key: FORCE
-	@mkdir -p $(BUILD)
-	$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
+	$(shell mkdir -p $(BUILD))$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
 	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk $(SLOW_LIB) $(SRAM_LIBS)
 
 # Synthesis and the equivalence check read one copy of the RTL, taken with the key.
