@@ -3,20 +3,15 @@ import collections
 import re
 import sys
 
-UNIT_DEPTH = {"u_channel": 3}   # u_channel[c].u_demod_channel.u_unit
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+\\?(\S+)\s*\(", re.M)
 
 
 def unit_of(name):
+    # A channel's units sit two levels down, as in u_channel[0].u_demod_channel.u_trellis.
     parts = name.split(".")
-    if len(parts) == 1:
-        return "top"
-    head = re.sub(r"\[\d+\]$", "", parts[0])
-    depth = UNIT_DEPTH.get(head, 1)
-    if len(parts) <= depth:
-        return parts[0]
-    unit = [parts[0]] + parts[depth - 1:depth] if depth > 1 else [parts[0]]
-    return ".".join(unit)
+    if parts[0].startswith("u_channel[") and len(parts) > 3:
+        return f"{parts[0]}.{parts[2]}"
+    return parts[0] if len(parts) > 1 else "top"
 
 
 def main():
