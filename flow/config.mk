@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = gfsk_demod
 export PLATFORM = sky130hd
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export SDC_FILE = $(PROJECT_DIR)/constraints/gfsk_demod_func.sdc
-export VERILOG_FILES = $(BUILD_DIR)/synth/gfsk_demod.v
+export VERILOG_FILES = $(BUILD_DIR)/synth.v
 
 # LIBRARIES
 # The SRAMs have a typical view only, which serves at both corners.
