@@ -7,7 +7,9 @@ Placed-design check
 The flow's own check of the placed design was seen to fail on a copy of the functional SDC that
 lacks the bit streams' maximum output delay and has a false path to a port that does not exist.
 It reported the query that matched nothing and the 18 output ports without an output delay, and
-stopped the flow. Run 2 had already seen it stop on an unconnected supply.
+stopped the flow. On a copy of the placed database with one SRAM unfixed and turned upside down
+it reported the macro as not fixed, turned and outside the core. Run 2 had already seen it stop
+on an unconnected supply.
 
 Early sign-off
 --------------
