@@ -3,8 +3,8 @@ Run 1: first synthesis of the full RTL
 
 The first synthesis of the complete tree (all 28 files of the design description) gives 105,992
 cells, of which 16,317 are flops, and 1,009,278 um2 of standard-cell area at the slow corner. The
-plan estimated 37,000 cells (11,000 a channel and 4,000 shared) and about 460,000 um2, and the
-review expected 12,000 to 14,000 cells a channel. A channel comes out at 35,053 cells and the
+first estimate was 37,000 cells (11,000 a channel and 4,000 shared) and about 460,000 um2, and the
+design review (*Design review*) expected 12,000 to 14,000 cells a channel. A channel comes out at 35,053 cells and the
 shared logic at 825.
 
 .. list-table:: Cells by unit, channel 0 (the other two are equal)
@@ -57,8 +57,8 @@ Decision
 --------
 
 The outline is sized from this area and not from the estimate. At 45% of the core less the
-keep-out, the die is 3,277 x 2,187 um against the plan's 2,950 x 1,970 um, and the keep-out side
-is 655.5 um. The macro rows keep the plan's order and 60 um gaps, with room to spare at their east
+keep-out, the die is 3,277 x 2,187 um against the 2,950 x 1,970 um first planned, and the keep-out side
+is 655.5 um. The macro rows keep their planned order and 60 um gaps, with room to spare at their east
 ends (row 2 ends at 2,864 um of 3,271 um). The planned size in the documents and the locked
 ``cells`` setting (74,000) need correcting by their owners; the netlist is within the 1.5 times
 that the size check allows, with about 5% to spare.
