@@ -1,5 +1,5 @@
-Run 5: synthesis settings for the placed timing
-===============================================
+Runs 5 and 6: synthesis settings for the placed timing
+======================================================
 
 The equivalence proof needs the flow's netlist to carry the register names of its synthesis
 stages, which a synthesis with kept units does not (run 4), so synthesis now builds the flow's
@@ -51,7 +51,7 @@ then tried three settings, each placed in the same flow.
      - +0.805
      - +1.416
      - +0.999
-   * - flat, high effort (kept)
+   * - flat, high effort
      - 103,951
      - 1,011,733
      - +0.080
@@ -59,13 +59,23 @@ then tried three settings, each placed in the same flow.
      - +0.239
      - +0.080
      - +0.416
+   * - flat, high effort, 0.5 ns margin on the trellis loop (kept, run 6)
+     - 104,066
+     - 1,011,025
+     - +0.377
+     - +0.955
+     - +0.461
+     - +0.481
+     - +0.454
 
 Without the adder cells every part of the trellis has the 0.4 ns margin that the ECO asks for,
 but the netlist holds about 115,000 cells besides buffers and ties, over the 111,000 that the
 size check allows against the locked 74,000. High effort gives the fewest cells and positive
-slack everywhere, so it stays, and the margin on the rotators and the phase update is left to the
-RTL (the registers proposed in run 3) or to a relocked size. The RTL in the tree moved between
-run 3 and the others (channel control and survivor memory), which does not touch the trellis.
+slack everywhere, so it stays. The ECO's margin then comes from synthesis itself: it keeps 0.5 ns
+of margin on the registers of the add-compare-select, the rotators and the phase update, which
+costs no area, gives all three more than 0.4 ns after placement (run 6), and leaves the survivor
+memory's output FIFO as the worst path at +0.377 ns. The RTL in the tree moved between run 3 and
+the others (channel control and survivor memory), which does not touch the trellis.
 
 Synthesis at high effort takes about 3 minutes of CPU, and the flow to the placed timing report
 1 min 53 s on 8 threads.

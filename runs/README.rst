@@ -63,6 +63,15 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not routed
      - 1,245,109
      - 114,905
+   * - `6 <04-synthesis-settings.rst>`_
+     - detailed placement
+     - +0.377
+     - 0.000
+     - +0.108
+     - not routed
+     - not routed
+     - 1,240,706
+     - 114,923
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
