@@ -725,8 +725,12 @@ DECODE, or a low ``enable`` in SEARCH, enters FLUSH, which holds ``clear``
 for four cycles, one more than a memory read in flight. FLUSH then returns
 to SEARCH, or to IDLE when the channel is disabled. A disable wins over a
 ``found`` in the same cycle. The clock gate is open in every state but
-IDLE, so it closes only after the flush. The set and page stay latched
-until the next ``found`` and are reported in CH_STATUS.
+IDLE, so it closes only after the flush. In reset the gate is open and
+``clear`` is high, so that the units behind it take the reset on a clock
+edge even when the reset was already low at power-up. Both stay high in the
+first cycle after the reset, so that the one more edge that the gate lets
+through clears the units instead of taking a sample. The set and page stay
+latched until the next ``found`` and are reported in CH_STATUS.
 
 Coefficient bank ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -774,8 +778,8 @@ waits for a cycle without a channel read.
     output logic        in_packet,      // page in use
     output logic        overflow        // one-cycle pulse
 
-The channel holds its own clock gate, opened while it is enabled or
-flushing.
+The channel holds its own clock gate, opened while it is enabled, while it
+flushes and while the core domain is in reset.
 
 Algorithm constants
 ~~~~~~~~~~~~~~~~~~~

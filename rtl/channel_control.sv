@@ -68,13 +68,16 @@ module channel_control (
     endcase
   end
 
+  // The gate is open and clear is high in reset, so that the gated units also take the reset on
+  // a clock edge, since a simulator sees no falling edge of a reset that is low from power-up.
+  // The gate closes one edge after the reset ends, and clear keeps that edge from taking a sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       flush_count <= '0;
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
       arm         <= 1'b0;
-      clear       <= 1'b0;
+      clear       <= 1'b1;
       in_packet   <= 1'b0;
       drop        <= 1'b1;
     end else begin

@@ -40,10 +40,28 @@ module channel_control_tb;
 
   // INVARIANTS
   // The gated units must see every clear and start, and arm only in search.
-  int clear_run;
+  // In reset and in the first cycle after it the gate is open with clear
+  // high, so that the gated units take the reset and then a clear. These are
+  // sampled at the falling edge, after the first rising edge has reset the
+  // control.
+  int   clear_run;
+  logic after_reset;
+
+  always @(negedge clk) begin
+    if (!rst_n || after_reset) begin
+      if (!gate_enable || !clear || arm || start || in_packet || state != IDLE) begin
+        $display("ERROR %s: gate %0d, clear %0d, arm %0d, start %0d, in_packet %0d, state %0d at %0t",
+                 rst_n ? "first cycle after reset" : "reset", gate_enable, clear, arm, start, in_packet, state, $time);
+        errors++;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    after_reset <= !rst_n;
+    if (!rst_n || after_reset) begin
+      clear_run <= 0;
+    end else begin
       if ((clear || start || arm) && !gate_enable) begin
         $display("ERROR clear, start or arm with the clock gate closed at %0t", $time);
         errors++;
@@ -112,6 +130,7 @@ module channel_control_tb;
   initial begin
     errors      = 0;
     clear_run   = 0;
+    after_reset = 1'b0;
     rst_n       = 1'b0;
     enable      = 1'b0;
     active_page = 1'b0;
@@ -211,8 +230,8 @@ module channel_control_tb;
     #1 rst_n = 1'b0;
     #1;
     expect_state("reset", IDLE);
-    if (gate_enable || start || in_packet) begin
-      $display("ERROR reset must close the gate and end the packet");
+    if (!gate_enable || !clear || start || in_packet) begin
+      $display("ERROR reset must open the gate, clear the gated units and end the packet");
       errors++;
     end
     @(posedge clk) #1;
