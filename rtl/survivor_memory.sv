@@ -128,8 +128,12 @@ module survivor_memory
     .port1_rdata  (read_data)
   );
 
-  // The macro leaves a write and a read of one word in the same cycle undefined
-  assert property (@(posedge clk) !(write_enable && read_enable && write_addr == read_addr));
+  // The macro leaves a write and a read of one word in the same cycle undefined. The pins are
+  // checked at the falling edge of the free-running clock, because at power-up the gated clock
+  // can fall, and the first rising edge can come, before the reset has reached these flops.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(negedge free_clk) disable iff (!rst_n) !(write_enable && read_enable && write_addr == read_addr));
+  // verilator lint_on SYNCASYNCNET
 
   // TRACEBACK
   logic        data_capture;
