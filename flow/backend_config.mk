@@ -17,6 +17,14 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
+# Sign-off extracts with the kit's maximum RC. On long wires it read slews up to 1.35 times the
+# flow's own figure (0.77 ns against 1.04 ns on a net that detours round a macro row).
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 20
+
+# Buffers are never taken out, so the input buffers that the port check asks for stay.
+export SKIP_BUFFER_REMOVAL = 1
+
 # CLOCK TREE
 # Port budgets follow the mean clock arrival, so timing is repaired only after the tree is
 # built and the constraints are read again.
