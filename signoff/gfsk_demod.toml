@@ -31,6 +31,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the eight chains are stitched by placement, so the RTL ties scan_out low and leaves scan_in open"
 
+# Functional mode first, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/gfsk_demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gfsk_demod_shift.sdc"]
+
+# Ports outside the locked budgets: the clock, the register-clock strobe, resets and test controls
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "reg_clk_en"
+modes = ["func"]
+input_ns = [0.1, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [6.25, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [6.25, 6.25]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# Scan shift at 25 MHz: every port on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 # Static IR feeds: the strap ends on the die edge, where the SoC's ring meets them. The
 # keep-out's edges feed nothing. The list is written by flow/power_sources.py from the routed DEF.
 [power]
