@@ -31,6 +31,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the eight chains are stitched by placement, so the RTL ties scan_out low and leaves scan_in open"
 
+# RESETS AND SYNCHRONIZERS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_synchronizer.stage1", "u_core_reset_synchronizer.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at the port and released by its two-stage synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_synchronizer.stage1", "u_reg_reset_synchronizer.stage2"]
+modes = ["func"]
+reason = "the register reset is asserted asynchronously at the port and released by its two-stage synchronizer on the register clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_reg_sync_reset_synchronizer.stage1"]
+modes = ["func"]
+reason = "the register reset is also sampled as data by a two-stage synchronizer, so the register-domain flops that feed the core are reset synchronously and change only on register-clock edges"
+
+# The registers are 32-bit words, so the byte offset within a word selects nothing.
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and coefficient word is 32 bits and word aligned; the interface document has the byte lanes chosen by wstrb"
+
 # Functional mode first, then scan shift
 [[mode]]
 name = "func"
