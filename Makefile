@@ -30,7 +30,7 @@ MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: all synth units floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
+.PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
         eqcheck early bench ci picture versions clean FORCE
 all: place
 
@@ -176,6 +176,20 @@ clean:
 
 # LATER STAGES
 include flow/backend.mk
+include tests/checks.mk
+
+# SIGN-OFF
+# From a clean checkout: the layout to GDS and its views, the sign-off command on it, then the
+# project's own checks. Outside CI, since the sign-off run alone takes about an hour.
+SIGNOFF_STEPS := check-floorplan eco-count scan-shift-routed test-scan-shift xcheck test-xcheck
+signoff: gds views
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
 
 FORCE:
 
