@@ -14,6 +14,8 @@ EQUIVALENCE_THREADS ?= 2
 
 # SIMULATION
 SIMULATOR := poppy
+# Four-state simulation of a file list, for the unit benches
+SIMULATE := $(SIMULATOR) sim --threads 2 --build-threads 2
 
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(PNR_EXE) --version; $(SIMULATOR) --version; eqcheck --version
 
