@@ -326,8 +326,17 @@ block may be partial.
 Detection. At the end of each block (the sample with address bits 3:0
 equal to 15, after its terms are added) the correlator forms
 |G| ≈ max(|G_re|, |G_im|) + (min(|G_re|, |G_im|) >>> 1). The block is above
-the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT. The first
-WARMUP_BLOCKS block ends after arming never count. When DETECT_BLOCKS block
+the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT and P is at
+least DETECT_POWER_MIN. The first WARMUP_BLOCKS block ends after arming
+never count.
+
+The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
+detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
+flooring of each product by CORR_PRODUCT_SHIFT then leaves a bias in G of
+the same size, which passes the ratio test in most armings. A preamble at
+the least amplitude of the input range (256) gives P of about 15,000 at
+the first block that can detect, so the floor costs no detection there; it
+stands for an input amplitude of about 32 in steady state. When DETECT_BLOCKS block
 ends in a row are above, the correlator starts tracking the peak. It keeps
 G and F of the two previous block ends, and the best: when tracking starts,
 and at every later block end whose |G| is greater than the best |G|, it
@@ -898,6 +907,14 @@ Notes on these figures:
 * Below about 14 dB packets are lost in detection, not in decoding. The
   detection threshold sits at 7.5 times P, above the largest noise-only
   ratio seen (6.9 in 19,000 blocks).
+* False detection after arming in a gap: ``model/make_cases.py`` arms the
+  correlator at every 97th sample of each gap of the gaps case (40 dB) and
+  fails on any detection away from a preamble. Without the power floor
+  most armings detected at 40 dB, and some at 30 dB (5 and 1 of 72 a
+  channel in a sweep of the gaps case's channels); with it none did at 40
+  or 30 dB. At 20 dB, where the noise lies above the floor, 1 of 216
+  armings still detected on noise: the ratio test alone decides there, and
+  the false-detection rate at 20 dB is not characterised further.
 * The modulation-index estimate is the weak part. At 20 dB one packet in
   three gets its own set and the worst is five sets away, because 16
   preamble symbols carry little information on h at that noise level. The

@@ -111,7 +111,7 @@ class PreambleCorrelator:
     def evaluate(self, block_addr):
         magnitude = approximate_magnitude(self.sums[G_REAL], self.sums[G_IMAG])
         threshold = (self.sums[POWER] * t.DETECT_FACTOR) >> t.DETECT_SHIFT
-        above = magnitude > threshold
+        above = magnitude > threshold and self.sums[POWER] >= t.DETECT_POWER_MIN
         self.trace.append((block_addr, magnitude, self.sums[POWER], above, self.state))
 
         if self.state == SEARCH:

@@ -16,6 +16,8 @@ import channel
 import package
 import tables
 import units
+from demod import ADDRESS_MASK
+from correlator import SEARCH, PreambleCorrelator
 from receiver import DemodChannel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -241,6 +243,36 @@ def gaps_channel(number, seed):
     return case
 
 
+# A channel is armed again wherever its last packet ended, often in a quiet
+# gap. The correlator, armed at every ARM_STEP-th sample of each gap, must
+# then find nothing until a preamble comes.
+ARM_STEP = 97
+ARM_SPAN = 4000            # samples followed after each arming
+ARM_MARGIN = 300           # samples before a preamble where detection counts as found
+
+
+def gap_armings(case):
+    """Failure messages for each arming in a gap that detects away from a preamble."""
+    starts = [int(item.start_sample) for item in case.transmissions]
+    ends = [0] + [int(item.end_sample()) for item in case.transmissions]
+    failures = []
+    armings = 0
+    for gap_start, gap_end in zip(ends, starts + [len(case.sample_i)]):
+        for arm in range(gap_start + 100, gap_end - 2 * ARM_MARGIN, ARM_STEP):
+            armings += 1
+            correlator = PreambleCorrelator()
+            for index in range(arm, min(len(case.sample_i), arm + ARM_SPAN)):
+                correlator.push(int(case.sample_i[index]), int(case.sample_q[index]), index & ADDRESS_MASK)
+                if correlator.state != SEARCH:
+                    if not any(start - ARM_MARGIN <= index <= start + 16 * SYMBOL for start in starts):
+                        failures.append(f"{case.name} channel {case.number}: armed at sample {arm}, "
+                                        f"detected at {index} with no preamble near")
+                    break
+    if armings == 0:
+        failures.append(f"{case.name} channel {case.number}: no arming in a gap")
+    return failures
+
+
 def gaps_case():
     return [draw_until_detected(gaps_channel, number, 150 + 100 * number) for number in range(NUM_CHANNELS)]
 
@@ -276,8 +308,13 @@ def main():
     parser.add_argument("--phase-step-error", type=int, default=0,
                         help="add this many phase units to every phase step of the model and "
                              "check only, writing nothing (to see the check fail)")
+    parser.add_argument("--detect-power-min", type=int, default=None,
+                        help="use this power floor of detection and check only, writing nothing "
+                             "(0 shows the gap armings fail)")
     arguments = parser.parse_args()
-    writing = not arguments.phase_step_error
+    writing = not arguments.phase_step_error and arguments.detect_power_min is None
+    if arguments.detect_power_min is not None:
+        tables.DETECT_POWER_MIN = arguments.detect_power_min
     if arguments.phase_step_error:
         steps = tables.phase_step_table()
         tables.phase_step_table = lambda: [(step + arguments.phase_step_error) % 4096 for step in steps]
@@ -301,6 +338,9 @@ def main():
                 print(f"{case.name} ch{case.number}: h {item.h:.2f} set {item.selected_set} "
                       f"preamble bits {getattr(item, 'preamble_delivered', '-')} "
                       f"bits {len(item.expected())}")
+        if builder is gaps_case:
+            for case in cases:
+                failures += gap_armings(case)
         if builder is sets_case and writing:
             units.write_units(cases, os.path.join(CASES, "units"))
 

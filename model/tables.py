@@ -114,6 +114,7 @@ CORRELATOR_CONSTANTS = [
     ("DETECT_FACTOR", "detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT"),
     ("DETECT_SHIFT", None),
     ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
+    ("DETECT_POWER_MIN", "no detection while P is below this"),
     ("WARMUP_BLOCKS", "blocks after arming that cannot detect"),
     ("PEAK_HOLD_BLOCKS", "blocks without a new peak before the estimate"),
     ("RATIO_SHIFT", None),
@@ -143,6 +144,11 @@ CORDIC_ANGLE_BITS = 16
 DETECT_FACTOR = 120
 DETECT_SHIFT = 4
 DETECT_BLOCKS = 2
+# Power floor of detection. In a quiet gap P falls to tens of units, and the
+# flooring of the products then leaves a bias in G that can pass the ratio
+# test; a preamble at the least amplitude of the range (256) has P of about
+# 15,000 at the first block that can detect.
+DETECT_POWER_MIN = 1024
 WARMUP_BLOCKS = 4
 PEAK_HOLD_BLOCKS = 2
 RATIO_SHIFT = 8

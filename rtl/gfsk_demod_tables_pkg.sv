@@ -17,6 +17,7 @@ package gfsk_demod_tables_pkg;
   localparam int DETECT_FACTOR = 120;  // detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT
   localparam int DETECT_SHIFT = 4;
   localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
+  localparam int DETECT_POWER_MIN = 1024;  // no detection while P is below this
   localparam int WARMUP_BLOCKS = 4;  // blocks after arming that cannot detect
   localparam int PEAK_HOLD_BLOCKS = 2;  // blocks without a new peak before the estimate
   localparam int RATIO_SHIFT = 8;

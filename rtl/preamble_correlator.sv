@@ -6,6 +6,7 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::DETECT_FACTOR;
   import gfsk_demod_tables_pkg::DETECT_SHIFT;
   import gfsk_demod_tables_pkg::DETECT_BLOCKS;
+  import gfsk_demod_tables_pkg::DETECT_POWER_MIN;
   import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
   import gfsk_demod_tables_pkg::PEAK_HOLD_BLOCKS;
   import gfsk_demod_tables_pkg::RATIO_SHIFT;
@@ -269,6 +270,7 @@ module preamble_correlator
   // Step 7 takes the sizes of G and the threshold, step 8 forms |G| in the
   // register that held the real size, and step 9 decides. The snapshot at
   // step 9 still sees F before the next sample's term lands on that edge.
+  // Below DETECT_POWER_MIN of P no block counts as above the threshold.
   logic [G_WIDTH-1:0]          g_real_size;
   logic [G_WIDTH-1:0]          g_imag_size;
   logic [G_WIDTH-1:0]          imag_size;
@@ -277,6 +279,7 @@ module preamble_correlator
   logic [G_WIDTH-1:0]          magnitude;
   logic [THRESHOLD_WIDTH-1:0]  threshold;
   logic [G_WIDTH-1:0]          best_magnitude;
+  logic                        powered;
   logic                        above;
   logic                        better;
   logic                        block_end;
@@ -295,6 +298,7 @@ module preamble_correlator
       magnitude <= g_real_size;
       imag_size <= g_imag_size;
       threshold <= THRESHOLD_WIDTH'(factored_power >> DETECT_SHIFT);
+      powered   <= (sum_p >= P_WIDTH'(DETECT_POWER_MIN));
     end
     if (step[8] && block_last) begin
       magnitude <= g_large + (g_small >> 1);
@@ -302,7 +306,7 @@ module preamble_correlator
   end
 
   assign block_end = step[9] && block_last;
-  assign above     = (magnitude > G_WIDTH'(threshold));
+  assign above     = powered && (magnitude > G_WIDTH'(threshold));
   assign better    = (magnitude > best_magnitude);
 
   // SEARCH AND PEAK TRACKING
