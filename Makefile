@@ -135,8 +135,9 @@ eqcheck: $(BUILD)/placed.def
 early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
+# The bench with its line and branch coverage and the mutants that it must catch.
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \

@@ -121,6 +121,8 @@ requirements, the sections of the interface document and the findings of
      - Case ``sets``, all eight filter sets across the channels, ready low
        20% of cycles. ``bit_index`` checked, and CH_STATUS polled every 400
        cycles while a channel decodes: set, latched page and running flag.
+       Four words of the page in use read back at each poll, so that reads
+       wait for slots between channel 0's coefficient reads.
      - ``bit_index``, CH_STATUS
    * - ``gaps``
      - Case ``gaps`` (empty packets, a reply and a longer packet, 150 us
@@ -150,7 +152,8 @@ requirements, the sections of the interface document and the findings of
        and ready low, right after a coefficient write is accepted: outputs
        low from 16 cycles on, waiting bits dropped, no write response, reset
        values read in the first cycle after, the cut-off word written,
-       COEF_STATUS page 0 still valid. Each part ends with the next packet
+       COEF_STATUS page 0 still valid. The core reset comes with a bit
+       waiting on every channel. Each part ends with the next packet
        decoded.
      - Requirement on each reset alone, R4, S3, S4, S5
    * - ``disable``
@@ -166,11 +169,22 @@ requirements, the sections of the interface document and the findings of
        16th bit of its 232-bit packet. OVERFLOW bit 0 set, 48 to 63 queued
        bits delivered before ``bit_sync`` falls, RW1C clear. The next two
        packets decoded with their own ``bit_index``. Then, with MAX_BITS at
-       64, channel 1 takes 56 bits of a packet, holds ready low for 2,000
+       64, every channel takes 56 bits of a packet, holds ready low for 2,000
        cycles while the channel ends the packet itself, and pulses
        ``bit_end``. The queued bits must be discarded, and the next packet
-       ends at MAX_BITS.
+       ends at MAX_BITS. Again with ``bit_end`` held back until 100 symbols
+       after the next packet's preamble, so that its first group waits
+       behind the end mark. Then, at MAX_BITS 56, ready held low for a
+       whole packet: its last group of 8 bits fits, nothing overflows.
+       Each channel's packet end is checked in the cycle that it ends.
      - R5, S2, packet end
+   * - ``fade``
+     - Case ``fade`` (``tb/fade_case.py``): a short packet on each channel
+       at 20 dB, then noise alone, decoded for 800 bits until the sink
+       pulses ``bit_end``. Every delivered bit must equal the model's own
+       output (flag bit 30 of the set word), which holds only where every
+       branch metric, phase and timing step equals the model's.
+     - Bit-exact decoding in every unit
    * - ``axi``
      - No traffic. Reset values of every register, writes to read-only
        registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
@@ -198,46 +212,37 @@ figure is about 40 when the channels keep up with the input.
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
+On the RTL of commit 9d7abf5, ``signoff run --only
+lock,design,bench,coverage,mutants``: all nine runs pass, together 6.8 s of
+Verilator wall time, and ``workload`` prints ``cycles_per_bit`` 39.836.
+Coverage over all runs passes the 90% line and branch target. The points
+left uncovered are the saturation branches of the branch rotator, the
+matched filter, the serial divider and the phase update (never reached at
+the cases' amplitudes), the correlator's return to search on an unusable
+ratio, ``test_mode`` of the reset synchronizer, and four branches of the
+register file's request arbiter. The mutants check passes (390 s on 8
+threads), and seven mutants survive. No better test has been written for
+them yet; each is a known gap of the bench:
 
-   * - Run
-     - Verilator CPU (s)
-     - Outcome on the first complete RTL
-   * - ``workload``
-     - 1.5
-     - Pass, ``cycles_per_bit`` 39.84
-   * - ``sets``
-     - 0.6
-     - Pass
-   * - ``gaps``
-     - 0.9
-     - Fails, ``bit_index`` one set off the model's on some packets
-   * - ``coef``
-     - 0.7
-     - Fails on the same ``bit_index`` difference only
-   * - ``resets``
-     - 1.3
-     - Fails on the same ``bit_index`` difference, and on a packet without
-       preamble on channel 2 after the register reset
-   * - ``disable``
-     - 0.6
-     - Fails on the same ``bit_index`` difference only
-   * - ``overflow``
-     - 1.6
-     - Fails on the same ``bit_index`` difference only
-   * - ``axi``
-     - 0.01
-     - Pass
+* the survivor memory SRAM of channel 2 with its port-0 select stuck off;
+* bit 3 of the serial divider's step count inverted on a start while busy;
+* bit 5 of the CORDIC's negated x stuck at 1 on channel 2;
+* the coefficient loader's ``load_ack`` of bank 0 stuck at 0;
+* ``disc_valid`` of channel 0's interpolator on the wrong output index;
+* the write response's condition stuck true in the register file;
+* the sample buffer's write enable of channel 2 stuck at 1.
 
-Every bit of every expected packet matched. The filter set that the
-channel picks near a threshold depends on when the correlator was re-armed,
-so the same packet gets a neighbouring set in some runs and not in
-others. In ``resets``, channel 2 is enabled again at
-sample 13,693, in the gap after packet 4, and raises ``bit_sync`` at sample
-14,536 with ``bit_index`` 0 and no alternating preamble.
+The first four are from the set over all modules, the last three from the
+control-logic set. Why each survives has not been analysed yet.
 
-From a random start (``+verilator+rand+reset+2``, seeds 5 and 10), the first
-coefficient write is accepted and never answered. From all ones, and in the
-four-state simulator, an assertion in the survivor memory fails during
-reset. The runs on netlists, coverage and mutants were not run yet.
+Earlier, on the first complete RTL, ``resets`` failed: channel 2, enabled
+again in the gap after packet 4, raised ``bit_sync`` with no preamble sent.
+The model did the same: armed in a quiet gap, the flooring of the
+correlator's products left a bias in G that passed the ratio test while P
+was near 0. The correlator now has a power floor (see the specification,
+*Preamble correlator*), and the case generator arms the model in every gap
+and fails on a detection away from a preamble.
+
+The netlist runs (gate-level simulation) were last run on the layout of
+commit 81ef983, before the power floor, where ``resets`` failed as on that
+RTL; they have not been run on the current RTL.
