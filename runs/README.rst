@@ -72,6 +72,38 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not routed
      - 1,240,706
      - 114,923
+   * - `10 <10-back-end.rst>`_
+     - clock tree, routing, GDS (four passes)
+     - +0.990
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 1,236,280
+     - 119,231
+   * - `11 <11-first-signoff.rst>`_
+     - whole sign-off on the layout of run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - 0
+     - 0
+     - 1,236,280
+     - 119,231
+   * - `12 <12-eco-dry-count.rst>`_
+     - ECO dry count on the layout of run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - 0
+     - 0
+     - 1,236,280
+     - 119,231
+
+Runs 10 to 12 are routed: their slack is sign-off's, from the kit's extraction, and their cells
+are instances after routing, taps and fill left out. They are from the RTL of commit 81ef983;
+the RTL has changed since (the correlator's detection power floor), and the layout has not been
+rebuilt from it.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
