@@ -101,7 +101,7 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 119,231
 
 Runs 10 to 12 are routed: their slack is sign-off's, from the kit's extraction, and their cells
-are instances after routing, taps and fill left out. They are from the RTL of commit 81ef983;
+are the count of sign-off's placement check. They are from the RTL of commit 81ef983;
 the RTL has changed since (the correlator's detection power floor), and the layout has not been
 rebuilt from it.
 
