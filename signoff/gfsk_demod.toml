@@ -109,7 +109,7 @@ load_ff = 20
 # Static IR feeds: the strap ends on the die edge, where the SoC's ring meets them. The
 # keep-out's edges feed nothing. The list is written by flow/power_sources.py from the routed DEF.
 [power]
-# 352 strap ends of VDD
+# 351 strap ends of VDD
 sources.VDD = [
     ["met4", 32.66, 0.5], ["met4", 59.8, 0.5], ["met4", 86.94, 0.5],
     ["met4", 114.08, 0.5], ["met4", 141.22, 0.5], ["met4", 168.36, 0.5],
@@ -119,116 +119,115 @@ sources.VDD = [
     ["met4", 439.76, 0.5], ["met4", 466.9, 0.5], ["met4", 494.04, 0.5],
     ["met4", 521.18, 0.5], ["met4", 548.32, 0.5], ["met4", 575.46, 0.5],
     ["met4", 602.6, 0.5], ["met4", 629.74, 0.5], ["met4", 656.88, 0.5],
-    ["met4", 656.88, 2186.38], ["met4", 684.02, 0.5], ["met4", 684.02, 2186.38],
-    ["met4", 711.16, 0.5], ["met4", 711.16, 2186.38], ["met4", 738.3, 0.5],
-    ["met4", 738.3, 2186.38], ["met4", 765.44, 0.5], ["met4", 765.44, 2186.38],
-    ["met4", 792.58, 0.5], ["met4", 792.58, 2186.38], ["met4", 819.72, 0.5],
-    ["met4", 819.72, 2186.38], ["met4", 846.86, 0.5], ["met4", 846.86, 2186.38],
-    ["met4", 874.0, 0.5], ["met4", 874.0, 2186.38], ["met4", 901.14, 0.5],
-    ["met4", 901.14, 2186.38], ["met4", 928.28, 0.5], ["met4", 928.28, 2186.38],
-    ["met4", 955.42, 0.5], ["met4", 955.42, 2186.38], ["met4", 982.56, 0.5],
-    ["met4", 982.56, 2186.38], ["met4", 1009.7, 0.5], ["met4", 1009.7, 2186.38],
-    ["met4", 1036.84, 0.5], ["met4", 1036.84, 2186.38], ["met4", 1063.98, 0.5],
-    ["met4", 1063.98, 2186.38], ["met4", 1091.12, 0.5], ["met4", 1091.12, 2186.38],
-    ["met4", 1118.26, 0.5], ["met4", 1118.26, 2186.38], ["met4", 1145.4, 0.5],
-    ["met4", 1145.4, 2186.38], ["met4", 1172.54, 0.5], ["met4", 1172.54, 2186.38],
-    ["met4", 1199.68, 0.5], ["met4", 1199.68, 2186.38], ["met4", 1226.82, 0.5],
-    ["met4", 1226.82, 2186.38], ["met4", 1253.96, 0.5], ["met4", 1253.96, 2186.38],
-    ["met4", 1281.1, 0.5], ["met4", 1281.1, 2186.38], ["met4", 1308.24, 0.5],
-    ["met4", 1308.24, 2186.38], ["met4", 1335.38, 0.5], ["met4", 1335.38, 2186.38],
-    ["met4", 1362.52, 0.5], ["met4", 1362.52, 2186.38], ["met4", 1389.66, 0.5],
-    ["met4", 1389.66, 2186.38], ["met4", 1416.8, 0.5], ["met4", 1416.8, 2186.38],
-    ["met4", 1443.94, 0.5], ["met4", 1443.94, 2186.38], ["met4", 1471.08, 0.5],
-    ["met4", 1471.08, 2186.38], ["met4", 1498.22, 0.5], ["met4", 1498.22, 2186.38],
-    ["met4", 1525.36, 0.5], ["met4", 1525.36, 2186.38], ["met4", 1552.5, 0.5],
-    ["met4", 1552.5, 2186.38], ["met4", 1579.64, 0.5], ["met4", 1579.64, 2186.38],
-    ["met4", 1606.78, 0.5], ["met4", 1606.78, 2186.38], ["met4", 1633.92, 0.5],
-    ["met4", 1633.92, 2186.38], ["met4", 1661.06, 0.5], ["met4", 1661.06, 2186.38],
-    ["met4", 1688.2, 0.5], ["met4", 1688.2, 2186.38], ["met4", 1715.34, 0.5],
-    ["met4", 1715.34, 2186.38], ["met4", 1742.48, 0.5], ["met4", 1742.48, 2186.38],
-    ["met4", 1769.62, 0.5], ["met4", 1769.62, 2186.38], ["met4", 1796.76, 0.5],
-    ["met4", 1796.76, 2186.38], ["met4", 1823.9, 0.5], ["met4", 1823.9, 2186.38],
-    ["met4", 1851.04, 0.5], ["met4", 1851.04, 2186.38], ["met4", 1878.18, 0.5],
-    ["met4", 1878.18, 2186.38], ["met4", 1905.32, 0.5], ["met4", 1905.32, 2186.38],
-    ["met4", 1932.46, 0.5], ["met4", 1932.46, 2186.38], ["met4", 1959.6, 0.5],
-    ["met4", 1959.6, 2186.38], ["met4", 1986.74, 0.5], ["met4", 1986.74, 2186.38],
-    ["met4", 2013.88, 0.5], ["met4", 2013.88, 2186.38], ["met4", 2041.02, 0.5],
-    ["met4", 2041.02, 2186.38], ["met4", 2068.16, 0.5], ["met4", 2068.16, 2186.38],
-    ["met4", 2095.3, 0.5], ["met4", 2095.3, 2186.38], ["met4", 2122.44, 0.5],
-    ["met4", 2122.44, 2186.38], ["met4", 2149.58, 0.5], ["met4", 2149.58, 2186.38],
-    ["met4", 2176.72, 0.5], ["met4", 2176.72, 2186.38], ["met4", 2203.86, 0.5],
-    ["met4", 2203.86, 2186.38], ["met4", 2231.0, 0.5], ["met4", 2231.0, 2186.38],
-    ["met4", 2258.14, 0.5], ["met4", 2258.14, 2186.38], ["met4", 2285.28, 0.5],
-    ["met4", 2285.28, 2186.38], ["met4", 2312.42, 0.5], ["met4", 2312.42, 2186.38],
-    ["met4", 2339.56, 0.5], ["met4", 2339.56, 2186.38], ["met4", 2366.7, 0.5],
-    ["met4", 2366.7, 2186.38], ["met4", 2393.84, 0.5], ["met4", 2393.84, 2186.38],
-    ["met4", 2420.98, 0.5], ["met4", 2420.98, 2186.38], ["met4", 2448.12, 0.5],
-    ["met4", 2448.12, 2186.38], ["met4", 2475.26, 0.5], ["met4", 2475.26, 2186.38],
-    ["met4", 2502.4, 0.5], ["met4", 2502.4, 2186.38], ["met4", 2529.54, 0.5],
-    ["met4", 2529.54, 2186.38], ["met4", 2556.68, 0.5], ["met4", 2556.68, 2186.38],
-    ["met4", 2583.82, 0.5], ["met4", 2583.82, 2186.38], ["met4", 2610.96, 0.5],
-    ["met4", 2610.96, 2186.38], ["met4", 2638.1, 0.5], ["met4", 2638.1, 2186.38],
-    ["met4", 2665.24, 0.5], ["met4", 2665.24, 2186.38], ["met4", 2692.38, 0.5],
-    ["met4", 2692.38, 2186.38], ["met4", 2719.52, 0.5], ["met4", 2719.52, 2186.38],
-    ["met4", 2746.66, 0.5], ["met4", 2746.66, 2186.38], ["met4", 2773.8, 0.5],
-    ["met4", 2773.8, 2186.38], ["met4", 2800.94, 0.5], ["met4", 2800.94, 2186.38],
-    ["met4", 2828.08, 0.5], ["met4", 2828.08, 2186.38], ["met4", 2855.22, 0.5],
-    ["met4", 2855.22, 2186.38], ["met4", 2882.36, 0.5], ["met4", 2882.36, 2186.38],
-    ["met4", 2909.5, 0.5], ["met4", 2909.5, 2186.38], ["met4", 2936.64, 0.5],
-    ["met4", 2936.64, 2186.38], ["met4", 2963.78, 0.5], ["met4", 2963.78, 2186.38],
-    ["met4", 2990.92, 0.5], ["met4", 2990.92, 2186.38], ["met4", 3018.06, 0.5],
-    ["met4", 3018.06, 2186.38], ["met4", 3045.2, 0.5], ["met4", 3045.2, 2186.38],
-    ["met4", 3072.34, 0.5], ["met4", 3072.34, 2186.38], ["met4", 3099.48, 0.5],
-    ["met4", 3099.48, 2186.38], ["met4", 3126.62, 0.5], ["met4", 3126.62, 2186.38],
-    ["met4", 3153.76, 0.5], ["met4", 3153.76, 2186.38], ["met4", 3180.9, 0.5],
-    ["met4", 3180.9, 2186.38], ["met4", 3208.04, 0.5], ["met4", 3208.04, 2186.38],
-    ["met4", 3235.18, 0.5], ["met4", 3235.18, 2186.38], ["met4", 3262.32, 0.5],
-    ["met4", 3262.32, 2186.38], ["met5", 0.5, 32.64], ["met5", 0.5, 59.84],
-    ["met5", 0.5, 87.04], ["met5", 0.5, 114.24], ["met5", 0.5, 141.44],
-    ["met5", 0.5, 168.64], ["met5", 0.5, 195.84], ["met5", 0.5, 223.04],
-    ["met5", 0.5, 250.24], ["met5", 0.5, 277.44], ["met5", 0.5, 304.64],
-    ["met5", 0.5, 331.84], ["met5", 0.5, 359.04], ["met5", 0.5, 386.24],
-    ["met5", 0.5, 413.44], ["met5", 0.5, 440.64], ["met5", 0.5, 467.84],
-    ["met5", 0.5, 495.04], ["met5", 0.5, 522.24], ["met5", 0.5, 549.44],
-    ["met5", 0.5, 576.64], ["met5", 0.5, 603.84], ["met5", 0.5, 631.04],
-    ["met5", 0.5, 658.24], ["met5", 0.5, 685.44], ["met5", 0.5, 712.64],
-    ["met5", 0.5, 739.84], ["met5", 0.5, 767.04], ["met5", 0.5, 794.24],
-    ["met5", 0.5, 821.44], ["met5", 0.5, 848.64], ["met5", 0.5, 875.84],
-    ["met5", 0.5, 903.04], ["met5", 0.5, 930.24], ["met5", 0.5, 957.44],
-    ["met5", 0.5, 984.64], ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04],
-    ["met5", 0.5, 1066.24], ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64],
-    ["met5", 0.5, 1147.84], ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24],
-    ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84],
-    ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44],
-    ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04],
-    ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44], ["met5", 3277.46, 32.64],
-    ["met5", 3277.46, 59.84], ["met5", 3277.46, 87.04], ["met5", 3277.46, 114.24],
-    ["met5", 3277.46, 141.44], ["met5", 3277.46, 168.64], ["met5", 3277.46, 195.84],
-    ["met5", 3277.46, 223.04], ["met5", 3277.46, 250.24], ["met5", 3277.46, 277.44],
-    ["met5", 3277.46, 304.64], ["met5", 3277.46, 331.84], ["met5", 3277.46, 359.04],
-    ["met5", 3277.46, 386.24], ["met5", 3277.46, 413.44], ["met5", 3277.46, 440.64],
-    ["met5", 3277.46, 467.84], ["met5", 3277.46, 495.04], ["met5", 3277.46, 522.24],
-    ["met5", 3277.46, 549.44], ["met5", 3277.46, 576.64], ["met5", 3277.46, 603.84],
-    ["met5", 3277.46, 631.04], ["met5", 3277.46, 658.24], ["met5", 3277.46, 685.44],
-    ["met5", 3277.46, 712.64], ["met5", 3277.46, 739.84], ["met5", 3277.46, 767.04],
-    ["met5", 3277.46, 794.24], ["met5", 3277.46, 821.44], ["met5", 3277.46, 848.64],
-    ["met5", 3277.46, 875.84], ["met5", 3277.46, 903.04], ["met5", 3277.46, 930.24],
-    ["met5", 3277.46, 957.44], ["met5", 3277.46, 984.64], ["met5", 3277.46, 1011.84],
-    ["met5", 3277.46, 1039.04], ["met5", 3277.46, 1066.24], ["met5", 3277.46, 1093.44],
-    ["met5", 3277.46, 1120.64], ["met5", 3277.46, 1147.84], ["met5", 3277.46, 1175.04],
-    ["met5", 3277.46, 1202.24], ["met5", 3277.46, 1229.44], ["met5", 3277.46, 1256.64],
-    ["met5", 3277.46, 1283.84], ["met5", 3277.46, 1311.04], ["met5", 3277.46, 1338.24],
-    ["met5", 3277.46, 1365.44], ["met5", 3277.46, 1392.64], ["met5", 3277.46, 1419.84],
-    ["met5", 3277.46, 1447.04], ["met5", 3277.46, 1474.24], ["met5", 3277.46, 1501.44],
-    ["met5", 3277.46, 1528.64], ["met5", 3277.46, 1555.84], ["met5", 3277.46, 1583.04],
-    ["met5", 3277.46, 1610.24], ["met5", 3277.46, 1637.44], ["met5", 3277.46, 1664.64],
-    ["met5", 3277.46, 1691.84], ["met5", 3277.46, 1719.04], ["met5", 3277.46, 1746.24],
-    ["met5", 3277.46, 1773.44], ["met5", 3277.46, 1800.64], ["met5", 3277.46, 1827.84],
-    ["met5", 3277.46, 1855.04], ["met5", 3277.46, 1882.24], ["met5", 3277.46, 1909.44],
-    ["met5", 3277.46, 1936.64], ["met5", 3277.46, 1963.84], ["met5", 3277.46, 1991.04],
-    ["met5", 3277.46, 2018.24], ["met5", 3277.46, 2045.44], ["met5", 3277.46, 2072.64],
-    ["met5", 3277.46, 2099.84], ["met5", 3277.46, 2127.04], ["met5", 3277.46, 2154.24],
-    ["met5", 3277.46, 2181.44],
+    ["met4", 684.02, 0.5], ["met4", 684.02, 2186.38], ["met4", 711.16, 0.5],
+    ["met4", 711.16, 2186.38], ["met4", 738.3, 0.5], ["met4", 738.3, 2186.38],
+    ["met4", 765.44, 0.5], ["met4", 765.44, 2186.38], ["met4", 792.58, 0.5],
+    ["met4", 792.58, 2186.38], ["met4", 819.72, 0.5], ["met4", 819.72, 2186.38],
+    ["met4", 846.86, 0.5], ["met4", 846.86, 2186.38], ["met4", 874.0, 0.5],
+    ["met4", 874.0, 2186.38], ["met4", 901.14, 0.5], ["met4", 901.14, 2186.38],
+    ["met4", 928.28, 0.5], ["met4", 928.28, 2186.38], ["met4", 955.42, 0.5],
+    ["met4", 955.42, 2186.38], ["met4", 982.56, 0.5], ["met4", 982.56, 2186.38],
+    ["met4", 1009.7, 0.5], ["met4", 1009.7, 2186.38], ["met4", 1036.84, 0.5],
+    ["met4", 1036.84, 2186.38], ["met4", 1063.98, 0.5], ["met4", 1063.98, 2186.38],
+    ["met4", 1091.12, 0.5], ["met4", 1091.12, 2186.38], ["met4", 1118.26, 0.5],
+    ["met4", 1118.26, 2186.38], ["met4", 1145.4, 0.5], ["met4", 1145.4, 2186.38],
+    ["met4", 1172.54, 0.5], ["met4", 1172.54, 2186.38], ["met4", 1199.68, 0.5],
+    ["met4", 1199.68, 2186.38], ["met4", 1226.82, 0.5], ["met4", 1226.82, 2186.38],
+    ["met4", 1253.96, 0.5], ["met4", 1253.96, 2186.38], ["met4", 1281.1, 0.5],
+    ["met4", 1281.1, 2186.38], ["met4", 1308.24, 0.5], ["met4", 1308.24, 2186.38],
+    ["met4", 1335.38, 0.5], ["met4", 1335.38, 2186.38], ["met4", 1362.52, 0.5],
+    ["met4", 1362.52, 2186.38], ["met4", 1389.66, 0.5], ["met4", 1389.66, 2186.38],
+    ["met4", 1416.8, 0.5], ["met4", 1416.8, 2186.38], ["met4", 1443.94, 0.5],
+    ["met4", 1443.94, 2186.38], ["met4", 1471.08, 0.5], ["met4", 1471.08, 2186.38],
+    ["met4", 1498.22, 0.5], ["met4", 1498.22, 2186.38], ["met4", 1525.36, 0.5],
+    ["met4", 1525.36, 2186.38], ["met4", 1552.5, 0.5], ["met4", 1552.5, 2186.38],
+    ["met4", 1579.64, 0.5], ["met4", 1579.64, 2186.38], ["met4", 1606.78, 0.5],
+    ["met4", 1606.78, 2186.38], ["met4", 1633.92, 0.5], ["met4", 1633.92, 2186.38],
+    ["met4", 1661.06, 0.5], ["met4", 1661.06, 2186.38], ["met4", 1688.2, 0.5],
+    ["met4", 1688.2, 2186.38], ["met4", 1715.34, 0.5], ["met4", 1715.34, 2186.38],
+    ["met4", 1742.48, 0.5], ["met4", 1742.48, 2186.38], ["met4", 1769.62, 0.5],
+    ["met4", 1769.62, 2186.38], ["met4", 1796.76, 0.5], ["met4", 1796.76, 2186.38],
+    ["met4", 1823.9, 0.5], ["met4", 1823.9, 2186.38], ["met4", 1851.04, 0.5],
+    ["met4", 1851.04, 2186.38], ["met4", 1878.18, 0.5], ["met4", 1878.18, 2186.38],
+    ["met4", 1905.32, 0.5], ["met4", 1905.32, 2186.38], ["met4", 1932.46, 0.5],
+    ["met4", 1932.46, 2186.38], ["met4", 1959.6, 0.5], ["met4", 1959.6, 2186.38],
+    ["met4", 1986.74, 0.5], ["met4", 1986.74, 2186.38], ["met4", 2013.88, 0.5],
+    ["met4", 2013.88, 2186.38], ["met4", 2041.02, 0.5], ["met4", 2041.02, 2186.38],
+    ["met4", 2068.16, 0.5], ["met4", 2068.16, 2186.38], ["met4", 2095.3, 0.5],
+    ["met4", 2095.3, 2186.38], ["met4", 2122.44, 0.5], ["met4", 2122.44, 2186.38],
+    ["met4", 2149.58, 0.5], ["met4", 2149.58, 2186.38], ["met4", 2176.72, 0.5],
+    ["met4", 2176.72, 2186.38], ["met4", 2203.86, 0.5], ["met4", 2203.86, 2186.38],
+    ["met4", 2231.0, 0.5], ["met4", 2231.0, 2186.38], ["met4", 2258.14, 0.5],
+    ["met4", 2258.14, 2186.38], ["met4", 2285.28, 0.5], ["met4", 2285.28, 2186.38],
+    ["met4", 2312.42, 0.5], ["met4", 2312.42, 2186.38], ["met4", 2339.56, 0.5],
+    ["met4", 2339.56, 2186.38], ["met4", 2366.7, 0.5], ["met4", 2366.7, 2186.38],
+    ["met4", 2393.84, 0.5], ["met4", 2393.84, 2186.38], ["met4", 2420.98, 0.5],
+    ["met4", 2420.98, 2186.38], ["met4", 2448.12, 0.5], ["met4", 2448.12, 2186.38],
+    ["met4", 2475.26, 0.5], ["met4", 2475.26, 2186.38], ["met4", 2502.4, 0.5],
+    ["met4", 2502.4, 2186.38], ["met4", 2529.54, 0.5], ["met4", 2529.54, 2186.38],
+    ["met4", 2556.68, 0.5], ["met4", 2556.68, 2186.38], ["met4", 2583.82, 0.5],
+    ["met4", 2583.82, 2186.38], ["met4", 2610.96, 0.5], ["met4", 2610.96, 2186.38],
+    ["met4", 2638.1, 0.5], ["met4", 2638.1, 2186.38], ["met4", 2665.24, 0.5],
+    ["met4", 2665.24, 2186.38], ["met4", 2692.38, 0.5], ["met4", 2692.38, 2186.38],
+    ["met4", 2719.52, 0.5], ["met4", 2719.52, 2186.38], ["met4", 2746.66, 0.5],
+    ["met4", 2746.66, 2186.38], ["met4", 2773.8, 0.5], ["met4", 2773.8, 2186.38],
+    ["met4", 2800.94, 0.5], ["met4", 2800.94, 2186.38], ["met4", 2828.08, 0.5],
+    ["met4", 2828.08, 2186.38], ["met4", 2855.22, 0.5], ["met4", 2855.22, 2186.38],
+    ["met4", 2882.36, 0.5], ["met4", 2882.36, 2186.38], ["met4", 2909.5, 0.5],
+    ["met4", 2909.5, 2186.38], ["met4", 2936.64, 0.5], ["met4", 2936.64, 2186.38],
+    ["met4", 2963.78, 0.5], ["met4", 2963.78, 2186.38], ["met4", 2990.92, 0.5],
+    ["met4", 2990.92, 2186.38], ["met4", 3018.06, 0.5], ["met4", 3018.06, 2186.38],
+    ["met4", 3045.2, 0.5], ["met4", 3045.2, 2186.38], ["met4", 3072.34, 0.5],
+    ["met4", 3072.34, 2186.38], ["met4", 3099.48, 0.5], ["met4", 3099.48, 2186.38],
+    ["met4", 3126.62, 0.5], ["met4", 3126.62, 2186.38], ["met4", 3153.76, 0.5],
+    ["met4", 3153.76, 2186.38], ["met4", 3180.9, 0.5], ["met4", 3180.9, 2186.38],
+    ["met4", 3208.04, 0.5], ["met4", 3208.04, 2186.38], ["met4", 3235.18, 0.5],
+    ["met4", 3235.18, 2186.38], ["met4", 3262.32, 0.5], ["met4", 3262.32, 2186.38],
+    ["met5", 0.5, 32.64], ["met5", 0.5, 59.84], ["met5", 0.5, 87.04],
+    ["met5", 0.5, 114.24], ["met5", 0.5, 141.44], ["met5", 0.5, 168.64],
+    ["met5", 0.5, 195.84], ["met5", 0.5, 223.04], ["met5", 0.5, 250.24],
+    ["met5", 0.5, 277.44], ["met5", 0.5, 304.64], ["met5", 0.5, 331.84],
+    ["met5", 0.5, 359.04], ["met5", 0.5, 386.24], ["met5", 0.5, 413.44],
+    ["met5", 0.5, 440.64], ["met5", 0.5, 467.84], ["met5", 0.5, 495.04],
+    ["met5", 0.5, 522.24], ["met5", 0.5, 549.44], ["met5", 0.5, 576.64],
+    ["met5", 0.5, 603.84], ["met5", 0.5, 631.04], ["met5", 0.5, 658.24],
+    ["met5", 0.5, 685.44], ["met5", 0.5, 712.64], ["met5", 0.5, 739.84],
+    ["met5", 0.5, 767.04], ["met5", 0.5, 794.24], ["met5", 0.5, 821.44],
+    ["met5", 0.5, 848.64], ["met5", 0.5, 875.84], ["met5", 0.5, 903.04],
+    ["met5", 0.5, 930.24], ["met5", 0.5, 957.44], ["met5", 0.5, 984.64],
+    ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24],
+    ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84],
+    ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44],
+    ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
+    ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
+    ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
+    ["met5", 0.5, 1501.44], ["met5", 3278.38, 32.64], ["met5", 3278.38, 59.84],
+    ["met5", 3278.38, 87.04], ["met5", 3278.38, 114.24], ["met5", 3278.38, 141.44],
+    ["met5", 3278.38, 168.64], ["met5", 3278.38, 195.84], ["met5", 3278.38, 223.04],
+    ["met5", 3278.38, 250.24], ["met5", 3278.38, 277.44], ["met5", 3278.38, 304.64],
+    ["met5", 3278.38, 331.84], ["met5", 3278.38, 359.04], ["met5", 3278.38, 386.24],
+    ["met5", 3278.38, 413.44], ["met5", 3278.38, 440.64], ["met5", 3278.38, 467.84],
+    ["met5", 3278.38, 495.04], ["met5", 3278.38, 522.24], ["met5", 3278.38, 549.44],
+    ["met5", 3278.38, 576.64], ["met5", 3278.38, 603.84], ["met5", 3278.38, 631.04],
+    ["met5", 3278.38, 658.24], ["met5", 3278.38, 685.44], ["met5", 3278.38, 712.64],
+    ["met5", 3278.38, 739.84], ["met5", 3278.38, 767.04], ["met5", 3278.38, 794.24],
+    ["met5", 3278.38, 821.44], ["met5", 3278.38, 848.64], ["met5", 3278.38, 875.84],
+    ["met5", 3278.38, 903.04], ["met5", 3278.38, 930.24], ["met5", 3278.38, 957.44],
+    ["met5", 3278.38, 984.64], ["met5", 3278.38, 1011.84], ["met5", 3278.38, 1039.04],
+    ["met5", 3278.38, 1066.24], ["met5", 3278.38, 1093.44], ["met5", 3278.38, 1120.64],
+    ["met5", 3278.38, 1147.84], ["met5", 3278.38, 1175.04], ["met5", 3278.38, 1202.24],
+    ["met5", 3278.38, 1229.44], ["met5", 3278.38, 1256.64], ["met5", 3278.38, 1283.84],
+    ["met5", 3278.38, 1311.04], ["met5", 3278.38, 1338.24], ["met5", 3278.38, 1365.44],
+    ["met5", 3278.38, 1392.64], ["met5", 3278.38, 1419.84], ["met5", 3278.38, 1447.04],
+    ["met5", 3278.38, 1474.24], ["met5", 3278.38, 1501.44], ["met5", 3278.38, 1528.64],
+    ["met5", 3278.38, 1555.84], ["met5", 3278.38, 1583.04], ["met5", 3278.38, 1610.24],
+    ["met5", 3278.38, 1637.44], ["met5", 3278.38, 1664.64], ["met5", 3278.38, 1691.84],
+    ["met5", 3278.38, 1719.04], ["met5", 3278.38, 1746.24], ["met5", 3278.38, 1773.44],
+    ["met5", 3278.38, 1800.64], ["met5", 3278.38, 1827.84], ["met5", 3278.38, 1855.04],
+    ["met5", 3278.38, 1882.24], ["met5", 3278.38, 1909.44], ["met5", 3278.38, 1936.64],
+    ["met5", 3278.38, 1963.84], ["met5", 3278.38, 1991.04], ["met5", 3278.38, 2018.24],
+    ["met5", 3278.38, 2045.44], ["met5", 3278.38, 2072.64], ["met5", 3278.38, 2099.84],
+    ["met5", 3278.38, 2127.04], ["met5", 3278.38, 2154.24], ["met5", 3278.38, 2181.44],
 ]
 # 352 strap ends of VSS
 sources.VSS = [
@@ -322,32 +321,32 @@ sources.VSS = [
     ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44],
     ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04],
     ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64],
-    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3277.46, 19.04],
-    ["met5", 3277.46, 46.24], ["met5", 3277.46, 73.44], ["met5", 3277.46, 100.64],
-    ["met5", 3277.46, 127.84], ["met5", 3277.46, 155.04], ["met5", 3277.46, 182.24],
-    ["met5", 3277.46, 209.44], ["met5", 3277.46, 236.64], ["met5", 3277.46, 263.84],
-    ["met5", 3277.46, 291.04], ["met5", 3277.46, 318.24], ["met5", 3277.46, 345.44],
-    ["met5", 3277.46, 372.64], ["met5", 3277.46, 399.84], ["met5", 3277.46, 427.04],
-    ["met5", 3277.46, 454.24], ["met5", 3277.46, 481.44], ["met5", 3277.46, 508.64],
-    ["met5", 3277.46, 535.84], ["met5", 3277.46, 563.04], ["met5", 3277.46, 590.24],
-    ["met5", 3277.46, 617.44], ["met5", 3277.46, 644.64], ["met5", 3277.46, 671.84],
-    ["met5", 3277.46, 699.04], ["met5", 3277.46, 726.24], ["met5", 3277.46, 753.44],
-    ["met5", 3277.46, 780.64], ["met5", 3277.46, 807.84], ["met5", 3277.46, 835.04],
-    ["met5", 3277.46, 862.24], ["met5", 3277.46, 889.44], ["met5", 3277.46, 916.64],
-    ["met5", 3277.46, 943.84], ["met5", 3277.46, 971.04], ["met5", 3277.46, 998.24],
-    ["met5", 3277.46, 1025.44], ["met5", 3277.46, 1052.64], ["met5", 3277.46, 1079.84],
-    ["met5", 3277.46, 1107.04], ["met5", 3277.46, 1134.24], ["met5", 3277.46, 1161.44],
-    ["met5", 3277.46, 1188.64], ["met5", 3277.46, 1215.84], ["met5", 3277.46, 1243.04],
-    ["met5", 3277.46, 1270.24], ["met5", 3277.46, 1297.44], ["met5", 3277.46, 1324.64],
-    ["met5", 3277.46, 1351.84], ["met5", 3277.46, 1379.04], ["met5", 3277.46, 1406.24],
-    ["met5", 3277.46, 1433.44], ["met5", 3277.46, 1460.64], ["met5", 3277.46, 1487.84],
-    ["met5", 3277.46, 1515.04], ["met5", 3277.46, 1542.24], ["met5", 3277.46, 1569.44],
-    ["met5", 3277.46, 1596.64], ["met5", 3277.46, 1623.84], ["met5", 3277.46, 1651.04],
-    ["met5", 3277.46, 1678.24], ["met5", 3277.46, 1705.44], ["met5", 3277.46, 1732.64],
-    ["met5", 3277.46, 1759.84], ["met5", 3277.46, 1787.04], ["met5", 3277.46, 1814.24],
-    ["met5", 3277.46, 1841.44], ["met5", 3277.46, 1868.64], ["met5", 3277.46, 1895.84],
-    ["met5", 3277.46, 1923.04], ["met5", 3277.46, 1950.24], ["met5", 3277.46, 1977.44],
-    ["met5", 3277.46, 2004.64], ["met5", 3277.46, 2031.84], ["met5", 3277.46, 2059.04],
-    ["met5", 3277.46, 2086.24], ["met5", 3277.46, 2113.44], ["met5", 3277.46, 2140.64],
-    ["met5", 3277.46, 2167.84],
+    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3278.38, 19.04],
+    ["met5", 3278.38, 46.24], ["met5", 3278.38, 73.44], ["met5", 3278.38, 100.64],
+    ["met5", 3278.38, 127.84], ["met5", 3278.38, 155.04], ["met5", 3278.38, 182.24],
+    ["met5", 3278.38, 209.44], ["met5", 3278.38, 236.64], ["met5", 3278.38, 263.84],
+    ["met5", 3278.38, 291.04], ["met5", 3278.38, 318.24], ["met5", 3278.38, 345.44],
+    ["met5", 3278.38, 372.64], ["met5", 3278.38, 399.84], ["met5", 3278.38, 427.04],
+    ["met5", 3278.38, 454.24], ["met5", 3278.38, 481.44], ["met5", 3278.38, 508.64],
+    ["met5", 3278.38, 535.84], ["met5", 3278.38, 563.04], ["met5", 3278.38, 590.24],
+    ["met5", 3278.38, 617.44], ["met5", 3278.38, 644.64], ["met5", 3278.38, 671.84],
+    ["met5", 3278.38, 699.04], ["met5", 3278.38, 726.24], ["met5", 3278.38, 753.44],
+    ["met5", 3278.38, 780.64], ["met5", 3278.38, 807.84], ["met5", 3278.38, 835.04],
+    ["met5", 3278.38, 862.24], ["met5", 3278.38, 889.44], ["met5", 3278.38, 916.64],
+    ["met5", 3278.38, 943.84], ["met5", 3278.38, 971.04], ["met5", 3278.38, 998.24],
+    ["met5", 3278.38, 1025.44], ["met5", 3278.38, 1052.64], ["met5", 3278.38, 1079.84],
+    ["met5", 3278.38, 1107.04], ["met5", 3278.38, 1134.24], ["met5", 3278.38, 1161.44],
+    ["met5", 3278.38, 1188.64], ["met5", 3278.38, 1215.84], ["met5", 3278.38, 1243.04],
+    ["met5", 3278.38, 1270.24], ["met5", 3278.38, 1297.44], ["met5", 3278.38, 1324.64],
+    ["met5", 3278.38, 1351.84], ["met5", 3278.38, 1379.04], ["met5", 3278.38, 1406.24],
+    ["met5", 3278.38, 1433.44], ["met5", 3278.38, 1460.64], ["met5", 3278.38, 1487.84],
+    ["met5", 3278.38, 1515.04], ["met5", 3278.38, 1542.24], ["met5", 3278.38, 1569.44],
+    ["met5", 3278.38, 1596.64], ["met5", 3278.38, 1623.84], ["met5", 3278.38, 1651.04],
+    ["met5", 3278.38, 1678.24], ["met5", 3278.38, 1705.44], ["met5", 3278.38, 1732.64],
+    ["met5", 3278.38, 1759.84], ["met5", 3278.38, 1787.04], ["met5", 3278.38, 1814.24],
+    ["met5", 3278.38, 1841.44], ["met5", 3278.38, 1868.64], ["met5", 3278.38, 1895.84],
+    ["met5", 3278.38, 1923.04], ["met5", 3278.38, 1950.24], ["met5", 3278.38, 1977.44],
+    ["met5", 3278.38, 2004.64], ["met5", 3278.38, 2031.84], ["met5", 3278.38, 2059.04],
+    ["met5", 3278.38, 2086.24], ["met5", 3278.38, 2113.44], ["met5", 3278.38, 2140.64],
+    ["met5", 3278.38, 2167.84],
 ]
