@@ -467,13 +467,15 @@ Floorplan
 
 The block is a 3:2 rectangle sized for 45% starting utilisation, counted as
 the standard-cell area of the synthesised netlist plus the macro area, over
-the core area less the keep-out. The first synthesis of the full RTL gave
-1,009,278 um2 of cells (105,984 cells, run 1 of the run records) and the
-macros take 1,994,830 um2, so the die is 3,277 x 2,187 um. The plan's
-2,950 x 1,970 um rested on the estimate of 37,000 cells, which the full RTL
-exceeds by about 2.9 times (see *Cell count* below). The keep-out is a
-square of one fifth of the width, 655.5 um, at the north-west corner. It
-holds no cells, no routing on any layer and no grid.
+the core area less the keep-out. The RTL is frozen as of commit fd250b9,
+the last change to the RTL. Its synthesised netlist has 1,012,574 um2 of
+standard cells (105,387 cells) and the macros take 1,994,830 um2, so the
+die is 3,278.88 x 2,186.88 um, and the floorplan check reads 44.97%. The
+floorplan script derives the outline from the netlist's area on every
+build. The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
+which the full RTL exceeds by about 2.9 times (see *Cell count* below). The
+keep-out is a square of one fifth of the width, rounded up to 655.96 um, at the
+north-west corner. It holds no cells, no routing on any layer and no grid.
 
 The macros stand in two unrotated rows with 60 um gaps and three logic
 bands around them, so that both ports of every macro face logic.

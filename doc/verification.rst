@@ -183,7 +183,9 @@ requirements, the sections of the interface document and the findings of
        at 20 dB, then noise alone, decoded for 800 bits until the sink
        pulses ``bit_end``. Every delivered bit must equal the model's own
        output (flag bit 30 of the set word), which holds only where every
-       branch metric, phase and timing step equals the model's.
+       branch metric, phase and timing step equals the model's. Channel 2
+       is at a carrier offset of -300 kHz, so its lag-16 sum points
+       left and the carrier estimate takes the CORDIC's half-turn path.
      - Bit-exact decoding in every unit
    * - ``axi``
      - No traffic. Reset values of every register, writes to read-only
@@ -212,28 +214,56 @@ figure is about 40 when the channels keep up with the input.
 Results
 -------
 
-On the RTL of commit 9d7abf5, ``signoff run --only
-lock,design,bench,coverage,mutants``: all nine runs pass, together 6.8 s of
-Verilator wall time, and ``workload`` prints ``cycles_per_bit`` 39.836.
-Coverage over all runs passes the 90% line and branch target. The points
-left uncovered are the saturation branches of the branch rotator, the
-matched filter, the serial divider and the phase update (never reached at
-the cases' amplitudes), the correlator's return to search on an unusable
-ratio, ``test_mode`` of the reset synchronizer, and four branches of the
-register file's request arbiter. The mutants check passes (390 s on 8
-threads), and seven mutants survive. No better test has been written for
-them yet; each is a known gap of the bench:
+With the bench of commit 86cb14f, in the whole sign-off run 14 of the run
+records: all nine runs pass, together 5.8 s of Verilator wall time, and
+``workload`` prints ``cycles_per_bit`` 39.836. Coverage over all runs
+passes the 90% line and branch target (98.5% of lines, 97.5% of
+branches). The points left uncovered are the saturation branches of the
+branch rotator, the matched filter, the serial divider and the phase
+update (never reached at the cases' amplitudes), the correlator's return
+to search on an unusable ratio, ``test_mode`` of the reset synchronizer,
+and four branches of the register file's request arbiter.
 
-* the survivor memory SRAM of channel 2 with its port-0 select stuck off;
-* bit 3 of the serial divider's step count inverted on a start while busy;
-* bit 5 of the CORDIC's negated x stuck at 1 on channel 2;
-* the coefficient loader's ``load_ack`` of bank 0 stuck at 0;
-* ``disc_valid`` of channel 0's interpolator on the wrong output index;
-* the write response's condition stuck true in the register file;
-* the sample buffer's write enable of channel 2 stuck at 1.
+The mutants check passes with 27 of 30 caught over all modules and
+17 of 20 in control logic. Seven mutants survived the bench of commit
+9d7abf5. Channel 2's fault on bit 5 of the CORDIC's negated x survived
+because every case kept channel 2's carrier offset small, so the negation
+never ran on its lag-16 sum. The fade run now puts channel 2 at -300 kHz,
+and that fault fails it (bit 265 of the packet differs from the model's).
+We analysed the other six and found no stimulus at the ports that the
+specification supports and that tells them apart:
 
-The first four are from the set over all modules, the last three from the
-control-logic set. Why each survives has not been analysed yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Surviving mutant
+     - Why no run fails
+   * - Port-0 select of channel 2's survivor memory stuck on
+     - Port 0 only writes, and its pins load only with a decision, so the
+       extra writes repeat the last word at its own address. The one
+       effect is a read and a write of the same word in one cycle, which
+       the SRAM model only warns about and the bench can't see at the
+       ports.
+   * - Write enable of channel 2's sample buffer stuck on
+     - The same mechanism: each extra write repeats the newest sample. The
+       one new word, caught as a flush starts, is written over before any
+       read reaches it.
+   * - Bit 3 of the serial divider's step count inverted when not starting
+     - Equivalent. From the reload value 13 the changed count still takes
+       13 busy cycles, and every start reloads it (20,000 random start
+       sequences in a scratch simulation).
+   * - Bank 0's ``load_ack`` stuck at 0 in the coefficient loader
+     - A coefficient access answers 8 core cycles after acceptance in
+       place of 6. The interface allows 8, so a tighter bound would not
+       come from the specification.
+   * - ``disc_valid`` of channel 0's interpolator on the wrong index
+     - The extra captures fall after ``disc`` has settled for the symbol,
+       so the matched filter takes the same word (measured in the fade,
+       workload and overflow runs).
+   * - Write-response condition stuck true in the register file
+     - The slave reaches that state only after both write valids, which
+       AXI requires the master to hold. Only a master that breaks the
+       protocol could see a difference, and the interface defines none.
 
 Earlier, on the first complete RTL, ``resets`` failed: channel 2, enabled
 again in the gap after packet 4, raised ``bit_sync`` with no preamble sent.
@@ -243,6 +273,6 @@ was near 0. The correlator now has a power floor (see the specification,
 *Preamble correlator*), and the case generator arms the model in every gap
 and fails on a detection away from a preamble.
 
-The netlist runs (gate-level simulation) were last run on the layout of
-commit 81ef983, before the power floor, where ``resets`` failed as on that
-RTL; they have not been run on the current RTL.
+The netlist runs (gate-level simulation) pass on the synthesised and the
+routed netlist of the layout rebuilt from the current RTL (run 13 of the
+run records).

@@ -99,11 +99,29 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,236,280
      - 119,231
+   * - `13 <13-rebuild-signoff.rst>`_
+     - layout rebuilt from the frozen RTL, whole sign-off (failed)
+     - +0.754
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 1,223,176
+     - 118,716
+   * - `14 <13-rebuild-signoff.rst>`_
+     - whole sign-off on the layout of run 13, SIGNOFF PASS
+     - as run 13
+     - as run 13
+     - as run 13
+     - 0
+     - 0
+     - 1,223,176
+     - 118,716
 
-Runs 10 to 12 are routed: their slack is sign-off's, from the kit's extraction, and their cells
-are the count of sign-off's placement check. They are from the RTL of commit 81ef983;
-the RTL has changed since (the correlator's detection power floor), and the layout has not been
-rebuilt from it.
+Runs 10 to 14 are routed: their slack is sign-off's, from the kit's extraction, and their cells
+are the count of sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
+before the correlator's detection power floor. Runs 13 and 14 are from the frozen RTL of commit
+fd250b9.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and

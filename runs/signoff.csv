@@ -1,15 +1,15 @@
 name,figure,value
 gfsk_demod,bench_cycles_per_bit,39.836
-gfsk_demod,cell_area_um2,1.23628e+06
-gfsk_demod,core_area_um2,7.10882e+06
-gfsk_demod,die_area_um2,7.16851e+06
+gfsk_demod,cell_area_um2,1.22318e+06
+gfsk_demod,core_area_um2,7.11082e+06
+gfsk_demod,die_area_um2,7.17052e+06
 gfsk_demod,excepted_endpoints,14
 gfsk_demod,exceptions,10
-gfsk_demod,hold_slack_ns,0.05906
+gfsk_demod,hold_slack_ns,0.113613
 gfsk_demod,max_delays_ns,5
 gfsk_demod,period_ns,12.5
-gfsk_demod,power_mw,170.379
-gfsk_demod,setup_slack_ns,0.990108
-gfsk_demod,synth_cells,103943
-gfsk_demod,timed_endpoints,67327
-gfsk_demod,wire_length_um,5.08016e+06
+gfsk_demod,power_mw,170.291
+gfsk_demod,setup_slack_ns,0.754058
+gfsk_demod,synth_cells,105379
+gfsk_demod,timed_endpoints,67339
+gfsk_demod,wire_length_um,4.98844e+06
