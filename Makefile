@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 .PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
-        eqcheck early bench ci picture versions clean FORCE
+        equivalence early bench ci picture versions clean FORCE
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
@@ -128,8 +128,8 @@ $(BUILD)/timing/summary.txt: $(BUILD)/check.key
 	cat $@
 
 # CHECKS
-eqcheck: $(BUILD)/placed.def
-	$(call prove_equivalent,$(BUILD)/placed.v,$(BUILD)/eqcheck)
+equivalence: $(BUILD)/placed.def
+	$(call prove_equivalent,$(BUILD)/placed.v,$(BUILD)/equivalence)
 
 # The sign-off configuration names the SRAM views of the back end's copy, which its first step makes.
 early: $(BUILD)/placed.def backend-start
@@ -148,7 +148,7 @@ test-check-floorplan: $(BUILD)/placed.def
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := bench place eqcheck early check-floorplan test-check-floorplan
+CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
