@@ -86,9 +86,21 @@ def read_def(path):
         if name:
             nets[name.group(1).replace("\\", "")] = [(a.replace("\\", ""), b.replace("\\", "")) for a, b in
                                                      re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
-    routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)\b", section(text, "NETS")))
+    # A routed DEF starts each pin's access via on li1, so only a wire segment counts as routing on
+    # its layer, and a via up to met5 counts as met5.
+    point = r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)"
+    routed_layers = set(re.findall(rf"(?:ROUTED|NEW)\s+(met\d|li1)\s+{point}\s*{point}", section(text, "NETS")))
+    if re.search(rf"(?:ROUTED|NEW)\s+met4\s+{point}\s*M4M5", section(text, "NETS")):
+        routed_layers.add("met5")
+    wires = []
+    for x0, y0, x1, y1 in re.findall(r"(?:ROUTED|NEW)\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)"
+                                     r"(?:\s*\(\s*([-\d*]+)\s+([-\d*]+))?", section(text, "NETS")):
+        x1 = x0 if x1 in ("", "*") else x1
+        y1 = y0 if y1 in ("", "*") else y1
+        xs, ys = (float(x0) / scale, float(x1) / scale), (float(y0) / scale, float(y1) / scale)
+        wires.append((min(xs), min(ys), max(xs), max(ys)))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
-            "special": special, "nets": nets, "routed_layers": routed_layers}
+            "special": special, "nets": nets, "routed_layers": routed_layers, "wires": wires}
 
 
 def read_netlist_area(path, macros):
@@ -212,6 +224,11 @@ def check_keepout(report, design, macros, tech_layers, keepout):
     missing = sorted(routing - covered)
     report.check("keep-out routing", not missing, "every routing layer obstructed" if not missing
                  else f"no obstruction on {', '.join(missing)}")
+
+    inside = (keepout[0] + 0.01, keepout[1] + 0.01, keepout[2] - 0.01, keepout[3] - 0.01)
+    wires = sum(1 for box in design["wires"] if box[0] <= inside[2] and inside[0] <= box[2]
+                and box[1] <= inside[3] and inside[1] <= box[3])
+    report.check("keep-out wires", wires == 0, f"{wires} signal wires or vias inside, of {len(design['wires'])}")
 
     grid = 0
     for net, layer, width, shape, coords, scale in design["special"]:

@@ -35,6 +35,21 @@ def open_chain(text):
     return re.sub(r"\( (\S+\$_\S+) SCD \) ", "", text, count=1)
 
 
+def wire_on_met5(text):
+    # The first net gets a signal wire on met5.
+    start = text.index("\n    - ", text.index("\nNETS "))
+    end = text.index(";", start)
+    return text[:end] + "\n      + ROUTED met5 ( 100000 100000 ) ( 200000 * )" + text[end:]
+
+
+def wire_in_keepout(text):
+    # The first net gets a met2 wire across the north-west corner.
+    die_top = int(re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", text).group(1))
+    start = text.index("\n    - ", text.index("\nNETS "))
+    end = text.index(";", start)
+    return text[:end] + f"\n      + ROUTED met2 ( 100000 {die_top - 100000} ) ( 300000 * )" + text[end:]
+
+
 def routing_on_met5(config):
     return re.sub(r"(export MAX_ROUTING_LAYER\s*=\s*)\S+", r"\1met5", config)
 
@@ -56,6 +71,8 @@ def main():
         ("I/Q pin on the east edge", iq_pin_east, None, "pin sides"),
         ("open scan chain", open_chain, None, "scan chains"),
         ("signals on met5", None, routing_on_met5, "routing layers"),
+        ("a wire on met5", wire_on_met5, None, "signal wires"),
+        ("a wire in the keep-out", wire_in_keepout, None, "keep-out wires"),
     ]
 
     failures = 0
