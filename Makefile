@@ -178,14 +178,18 @@ clean:
 # LATER STAGES
 include flow/backend.mk
 include tests/checks.mk
+include eco/eco.mk
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS and its views, the sign-off command on it, then the
-# project's own checks. Outside CI, since the sign-off run alone takes about an hour.
-SIGNOFF_STEPS := check-floorplan eco-count scan-shift-routed test-scan-shift xcheck test-xcheck
+# From a clean checkout: the layout to GDS and its views, the sign-off command on it, the kit
+# update's ECO on that layout and its own sign-off, then the project's own checks. Outside CI,
+# since each sign-off run takes about an hour.
+SIGNOFF_STEPS := check-floorplan eco-count test-kit-update test-eco-count check-floorplan-eco scan-shift-routed \
+    scan-shift-eco test-scan-shift xcheck test-xcheck
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	{ $(MAKE) --no-print-directory eco && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS); } || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \

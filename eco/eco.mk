@@ -1,0 +1,90 @@
+# LATE KIT UPDATE
+# The kit update is applied by ECO to a copy of the routed base database. Its kit files, layout
+# and reports are built in build/eco, and the base layout stays as it was signed off.
+ECO := build/eco
+ECO_KIT := $(ECO)/kit
+ECO_WORK := $(ECO)/flow
+ECO_RESULTS := $(ECO_WORK)/results/sky130hd/$(DESIGN)/eco
+KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+KIT_RULES := $(foreach rc,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
+    WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8
+
+.PHONY: kit-update test-kit-update eco eco-count test-eco-count check-floorplan-eco scan-shift-eco
+
+# KIT FILES
+kit-update: $(ECO_KIT)/banned_cells.txt
+
+$(ECO_KIT)/banned_cells.txt: eco/kit_update.py $(TECH_LEF) $(CELL_LEF) $(KIT_RULES) $(KIT_PLATFORM)/setRC.tcl
+	$(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
+	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(ECO_KIT)
+
+# A capacitance that falls and a kit without one of the banned names must both stop the script.
+test-kit-update:
+	rm -rf $(ECO)/test && mkdir -p $(ECO)/test
+	! $(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
+	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --lower-factor 0.95 --out $(ECO)/test/lower 2> $(ECO)/test/lower.txt
+	grep -q "capacitance falls" $(ECO)/test/lower.txt
+	test ! -e $(ECO)/test/lower
+	sed '/^MACRO sky130_fd_sc_hd__xor3_/,/^END sky130_fd_sc_hd__xor3_/d' $(CELL_LEF) > $(ECO)/test/cells.lef
+	! $(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(ECO)/test/cells.lef --rules $(KIT_RULES) \
+	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(ECO)/test/cells 2> $(ECO)/test/cells.txt
+	grep -q "no cell of the kit is named xor3" $(ECO)/test/cells.txt
+	@echo "test-kit-update: a falling capacitance and a missing banned cell both fail"
+
+# ECO ON THE ROUTED DATABASE
+eco: $(ECO)/$(DESIGN).gds $(ECO)/eco_count.txt
+
+ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# The thread count is fixed, because the ECO shares the machine with sign-off runs.
+$(ECO)/eco.done: override THREADS = 8
+$(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl flow/route_setup.tcl
+	rm -rf $(ECO_RESULTS) $(ECO)/reports && mkdir -p $(ECO_RESULTS)
+	ECO_SLOW_LIBS="$(SLOW_LIB) $(BACKEND_SRAM_LIBS)" \
+	ECO_FAST_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(BACKEND_SRAM_LIBS)" \
+	ECO_START_DB=$(BACKEND_RESULTS)/6_final.odb ECO_SDC=$(BACKEND_RESULTS)/6_final.sdc \
+	ECO_LAYER_RC=$(ECO_KIT)/set_layer_rc.tcl ECO_BANNED=$(ECO_KIT)/banned_cells.txt \
+	ECO_RULES_MAX=$(ECO_KIT)/rules.openrcx.sky130A.max.calibre ECO_RULES_MIN=$(ECO_KIT)/rules.openrcx.sky130A.min.calibre \
+	ECO_ROUTE_SETUP=flow/route_setup.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO)/reports \
+	    $(PNR_RUN) eco/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -30 $(ECO)/eco.log; exit 1; }
+	grep "^eco:" $(ECO)/eco.log
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
+	touch $@
+
+# GDS
+# Streamed as the base is, by the flow's merge step on a variant of its own.
+$(ECO)/$(DESIGN).gds: $(ECO)/eco.done flow/gds_pins.py
+	mkdir -p $(ECO_WORK)/logs/sky130hd/$(DESIGN)/eco
+	$(ECO_FLOW) do-gds
+	$(PYTHON) flow/gds_pins.py --gds $(ECO_RESULTS)/6_final.gds --top $(DESIGN) --out $@
+
+# COUNTS
+# Banned cells left and the share of standard-cell instances that the ECO changed, with a list of
+# the changed cells for the hand-off.
+eco-count: $(ECO)/eco_count.txt
+
+$(ECO)/eco_count.txt: $(ECO)/eco.done eco/eco_count.py $(ECO_KIT)/banned_cells.txt
+	$(PYTHON) eco/eco_count.py --start $(BACKEND)/$(DESIGN).def --final $(ECO)/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) --banned $(ECO_KIT)/banned_cells.txt \
+	    --list $(ECO)/eco_changes.tsv > $@ || { cat $@; exit 1; }
+	cat $@
+
+# The base layout, which still holds its banned cells, must fail the count.
+test-eco-count: $(ECO_KIT)/banned_cells.txt
+	! $(PYTHON) eco/eco_count.py --start $(BACKEND)/$(DESIGN).def --final $(BACKEND)/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) --banned $(ECO_KIT)/banned_cells.txt > $(ECO)/test_count.txt
+	grep -q "^FAIL banned cells remain" $(ECO)/test_count.txt
+	@echo "test-eco-count: the base layout fails the count on its banned cells"
+
+# FLOORPLAN AFTER THE ECO
+# The floorplan and scan check on the routed ECO layout: keep-out, pins, macros, layers and chains.
+check-floorplan-eco: $(ECO)/eco.done
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+
+# SCAN SHIFT AFTER THE ECO
+scan-shift-eco: $(ECO)/eco.done $(SRAM_MODELS)
+	$(call scan_shift_run,$(ECO_RESULTS)/6_final.v,$(VERIF)/scan/eco)
+	$(call scan_shift_judge,$(ECO_RESULTS)/6_final.v,$(VERIF)/scan/eco)
