@@ -130,3 +130,21 @@ Memories
 The eight SRAMs are the PDK's OpenRAM macros, which have a typical timing
 view only. Timing through them is derated by 10% at the slow and fast
 corners, and every figure that depends on them is an estimate.
+
+Hand-off
+--------
+
+``make signoff`` builds both hand-offs from a clean checkout. The base
+block's views are written to ``build/backend/views``: GDS, abstract LEF,
+netlist, SPEF, the SDC of each mode, and Liberty at the slow and fast
+corners.
+
+The late kit update is applied by ECO to the routed base layout, with no
+macro, pin or keep-out moved. ``build/eco`` holds its GDS and DEF, and the
+flow's results folder beside them holds the netlist, the SDC and the SPEF
+of both corners under the raised wire capacitance. ``build/eco/eco_count.txt``
+gives the banned cells before and after and the changed-instance counts,
+and ``build/eco/eco_changes.tsv`` lists every changed instance with its cell
+before and after. The updated kit files that the ECO and its sign-off read
+(banned-cell list, technology LEF and extraction rules) are derived from
+the installed kit into ``build/eco/kit``.

@@ -117,10 +117,29 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,223,176
      - 118,716
+   * - `15 <15-kit-update-eco.rst>`_
+     - late kit update by ECO on the layout of run 13, raised capacitance
+     - +0.570
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 1,223,360
+     - 118,769
+   * - `16 <15-kit-update-eco.rst>`_
+     - whole sign-off of the ECO, SIGNOFF PASS
+     - as run 15
+     - as run 15
+     - as run 15
+     - 0
+     - 0
+     - 1,223,360
+     - 118,769
 
-Runs 10 to 14 are routed: their slack is sign-off's, from the kit's extraction, and their cells
-are the count of sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
-before the correlator's detection power floor. Runs 13 and 14 are from the frozen RTL of commit
+Runs 10 to 16 are routed: their slack is sign-off's, from the kit's extraction (runs 15 and 16:
+the kit update's rules, with wire capacitance raised), and their cells are the count of sign-off's
+placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
+before the correlator's detection power floor. Runs 13 to 16 are from the frozen RTL of commit
 fd250b9.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
