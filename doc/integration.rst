@@ -92,8 +92,10 @@ Keep-out
 
 The north-west corner of the block, a square of one fifth of the block's
 width, holds the RF synthesizer's VCO and loop filter. The block has no
-cells, no routing on any layer and no power grid there. Nothing of the SoC
-may be routed across the block.
+cells, no routing on any layer and no power grid there. The abstract view
+obstructs every layer over the rest of the block and leaves the keep-out
+open, so the SoC places and wires the VCO there. Nothing of the SoC may be
+routed across the rest of the block.
 
 Power
 -----
@@ -105,8 +107,8 @@ Static IR drop within the block is held to 2% of the supply on each rail,
 counting each SRAM at 4 mW. The SoC's own drop to the block edge comes on
 top of that figure.
 
-Signals use met1 to met4 only, so the SoC can route met5 over the block
-outside the keep-out.
+Signals use met1 to met4 only. Met5 carries the block's own straps, and the
+abstract view obstructs it with the other layers.
 
 Software sequence
 -----------------

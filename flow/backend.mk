@@ -99,11 +99,14 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BACKEND)/final.done $(VIEWS)/view.sdc flow/views.tcl
 	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_$* VIEW_LIB=$@ \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN).lef: $(BACKEND)/final.done flow/views.tcl $(VIEWS)/view.sdc
+# The abstract obstructs every layer over the whole block but the keep-out, where the SoC places
+# the circuit that it is kept for.
+$(VIEWS)/$(DESIGN).lef: $(BACKEND)/final.done flow/views.tcl $(VIEWS)/view.sdc flow/lef_keepout.py
 	VIEW_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(BACKEND_SRAM_LIBS)" VIEW_DB=$(BACKEND_RESULTS)/6_final.odb \
 	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_tt_025C_1v80 \
-	VIEW_LIB=$(VIEWS)/$(DESIGN)_tt_025C_1v80.lib VIEW_LEF=$@ \
+	VIEW_LIB=$(VIEWS)/$(DESIGN)_tt_025C_1v80.lib VIEW_LEF=$(VIEWS)/whole.lef \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	$(PYTHON) flow/lef_keepout.py --lef $(VIEWS)/whole.lef --def $(BACKEND)/$(DESIGN).def --out $@
 
 # LAYOUT PICTURE
 # OpenROAD's own viewer draws the routed DEF.
