@@ -1,5 +1,5 @@
-Runs 15 and 16: late kit update by ECO
-======================================
+Runs 15 to 17: late kit update by ECO
+=====================================
 
 We applied the late kit update to the routed base layout (118,716 standard cells, sign-off setup
 +0.754 ns at ss and hold +0.114 ns at ff) with ``make eco``. The kit script found 14 banned cells
@@ -10,7 +10,7 @@ layer capacitance, by 15% on met1 to met3 and 8% on met4 and met5. Sign-off's ex
 capacitance at ss rose from 941 pF to 1,075 pF, 14% on the same wires.
 
 Run 15: swaps, repair and the first checks
-------------------------------------------
+-------------------------------------------
 
 The ECO script works on a copy of the base database. Every banned cell was replaced where it
 stood:
@@ -143,6 +143,23 @@ keep-out, pins on their edges, macros in their rows, signals on met1 to met4, ei
 flops), and the scan shift through every chain of the ECO netlist passes (``make scan-shift-eco``). The
 count (``make eco-count``) fails on the base layout, which still holds its banned cells, and the
 kit script fails on a capacitance factor of 0.95 and on a cell LEF without the xor3 cells.
+
+Run 17: ``make signoff`` from a clean clone
+-------------------------------------------
+
+We cloned commit 516fbb9 into an empty folder and ran ``make signoff`` with 8 threads. It rebuilt
+the block to GDS and its views, ran the base sign-off, built the ECO, ran its sign-off and then
+every project check, in 102 minutes::
+
+    SIGNOFF PASS gfsk_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gfsk_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS 8 macros in place, no banned cell, 0.44% of standard cells changed
+    scan_shift: PASS 8 chains, 16320 flops, lengths and data as stitched
+
+The record check passed in both runs, so every main figure lies within 2% of runs 14 and 16. The
+floorplan check passed 27 of 27 on the placed base and on the ECO layout, the scan shift passed on
+the routed base and ECO netlists, the four-state check on the RTL and the synthesised netlist,
+and each project check's test failed on its planted fault as it should.
 
 Weaknesses we noticed:
 

@@ -135,11 +135,20 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,223,360
      - 118,769
+   * - `17 <15-kit-update-eco.rst>`_
+     - ``make signoff`` from a clean clone: base and ECO, SIGNOFF PASS, own checks pass
+     - as runs 13, 15
+     - as runs 13, 15
+     - as runs 13, 15
+     - 0
+     - 0
+     - as runs 13, 15
+     - as runs 13, 15
 
-Runs 10 to 16 are routed: their slack is sign-off's, from the kit's extraction (runs 15 and 16:
+Runs 10 to 17 are routed: their slack is sign-off's, from the kit's extraction (runs 15 and 16:
 the kit update's rules, with wire capacitance raised), and their cells are the count of sign-off's
 placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
-before the correlator's detection power floor. Runs 13 to 16 are from the frozen RTL of commit
+before the correlator's detection power floor. Runs 13 to 17 are from the frozen RTL of commit
 fd250b9.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
