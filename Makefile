@@ -30,7 +30,8 @@ MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan test-check-floorplan \
+.PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan check-floorplan-routed \
+        test-check-floorplan \
         equivalence early bench ci picture versions clean FORCE
 all: place
 
@@ -74,7 +75,7 @@ floorplan: $(BUILD)/floorplan.done
 $(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
 	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk flow/floorplan.py \
 	    flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
-	    flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC) =$(PNR_EXE)
+	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) =$(PNR_EXE)
 
 # The floorplan script places the macros, so the stock macro placer is passed over by a copy.
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
@@ -141,6 +142,11 @@ bench:
 
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+
+# The same check on the routed base layout, whose DEF goes to sign-off and the hand-off.
+check-floorplan-routed: build/backend/final.done
+	$(PYTHON) scripts/check_floorplan.py --def build/backend/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
 test-check-floorplan: $(BUILD)/placed.def

@@ -27,13 +27,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # MODE
-# Functional mode holds the test controls. The flow leaves scan_en free, so that the
-# shift paths stitched into the flops get hold repair at the same time.
+# Test mode is low in functional operation
 set_case_analysis 0 [get_ports test_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Scan enable is low in functional mode
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is low in functional operation
+set_case_analysis 0 [get_ports scan_en]
 
 # DESIGN RULES
 # The SRAM views set a 0.04 ns slew limit on address and mask pins that no cell meets.

@@ -27,7 +27,7 @@ $(BACKEND)/start.done: $(BUILD)/placed.def
 # CLOCK TREE
 cts: $(BACKEND)/cts.done
 
-$(BACKEND)/cts.done: $(BACKEND)/start.done $(BACKEND_CONFIG) tools/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
+$(BACKEND)/cts.done: $(BACKEND)/start.done $(BACKEND_CONFIG) tools/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_paths.tcl $(FUNC_SDC)
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts
 	touch $@
 
@@ -46,10 +46,14 @@ $(BACKEND)/route.done: $(BACKEND)/global_route.done
 
 # FINAL DATABASE
 # The database, DEF and netlist are written before extraction, which drops the router's patches.
+# The stock final step also takes the routing obstructions off before it writes the DEF, so the
+# DEF is written again from the final database, which keeps the keep-out closed on every layer.
 final: $(BACKEND)/final.done
 
-$(BACKEND)/final.done: $(BACKEND)/route.done
+$(BACKEND)/final.done: $(BACKEND)/route.done flow/final_def.tcl
 	$(BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	FINAL_DB=$(BACKEND_RESULTS)/6_final.odb FINAL_DEF=$(BACKEND_RESULTS)/6_final.def \
+	    $(PNR_RUN) flow/final_def.tcl > $(BACKEND)/final_def.log 2>&1 || { tail -20 $(BACKEND)/final_def.log; exit 1; }
 	cp $(BACKEND_RESULTS)/6_final.def $(BACKEND)/$(DESIGN).def
 	touch $@
 

@@ -23,6 +23,10 @@ export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDIT
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export DONT_USE_CELLS += $(NO_SCAN_TWIN)
 
+# TIMING
+# The shift paths are timed and repaired with the functional paths from the first stage on.
+export POST_SYNTH_TCL = $(FLOW_DIR)/shift_paths.tcl
+
 # FLOORPLAN
 # The outline and macro slots come from the synthesised netlist's area.
 export FLOORPLAN_SETTINGS = $(BUILD_DIR)/floorplan/settings.tcl

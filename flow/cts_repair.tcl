@@ -24,6 +24,7 @@ puts "cts_repair: $port_buffers input ports buffered"
 # once the tree is built, so it is read again here before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
+source $::env(FLOW_DIR)/shift_paths.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

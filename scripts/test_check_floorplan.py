@@ -50,6 +50,13 @@ def wire_in_keepout(text):
     return text[:end] + f"\n      + ROUTED met2 ( 100000 {die_top - 100000} ) ( 300000 * )" + text[end:]
 
 
+def keepout_open_on_met3(text):
+    # The keep-out's met3 obstruction is taken off, as the stock final step does to every layer.
+    changed = re.sub(r"\n    - LAYER met3 RECT [^;]*;", "", text, count=1)
+    count = int(re.search(r"\nBLOCKAGES (\d+) ;", changed).group(1)) if changed != text else 0
+    return changed.replace(f"\nBLOCKAGES {count} ;", f"\nBLOCKAGES {count - 1} ;", 1)
+
+
 def routing_on_met5(config):
     return re.sub(r"(export MAX_ROUTING_LAYER\s*=\s*)\S+", r"\1met5", config)
 
@@ -73,6 +80,7 @@ def main():
         ("signals on met5", None, routing_on_met5, "routing layers"),
         ("a wire on met5", wire_on_met5, None, "signal wires"),
         ("a wire in the keep-out", wire_in_keepout, None, "keep-out wires"),
+        ("the keep-out open on met3", keepout_open_on_met3, None, "keep-out routing"),
     ]
 
     failures = 0
