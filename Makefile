@@ -185,21 +185,26 @@ clean:
 include flow/backend.mk
 include tests/checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 # SIGN-OFF
 # From a clean checkout: the layout to GDS and its views, the sign-off command on it, the kit
-# update's ECO on that layout and its own sign-off, then the project's own checks. Outside CI,
-# since each sign-off run takes about an hour.
-SIGNOFF_STEPS := check-floorplan eco-count test-kit-update test-eco-count check-floorplan-eco scan-shift-routed \
-    scan-shift-eco test-scan-shift xcheck test-xcheck
+# update's ECO on that layout with its views and its own sign-off, then the project's own checks.
+# Outside CI, since each sign-off run takes about 45 minutes. SIGNOFF_FLAGS passes --release or
+# --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc eco-count test-kit-update \
+    test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck
 signoff: gds views
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=$$((failed + 1)); \
-	{ $(MAKE) --no-print-directory eco && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS); } || failed=$$((failed + 1)); \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	{ $(MAKE) --no-print-directory eco eco-views && \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); } || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
+	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
 FORCE:

@@ -1,6 +1,6 @@
 # BACK END
-# Clock tree, routing, the final database and GDS, and the hand-off views. The stages work on a
-# copy of the placed design in build/backend, and each leaves its database for the next.
+# Clock tree, routing, the final database and GDS. The stages work on a copy of the placed design
+# in build/backend, and each leaves its database for the next. The hand-off views are in views.mk.
 include tools/backend.mk
 
 BACKEND := build/backend
@@ -10,7 +10,7 @@ BACKEND_CONFIG := flow/backend_config.mk
 BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
     WORK_HOME=$(CURDIR)/$(BACKEND) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_BACKEND_SETTINGS)
 
-.PHONY: backend-start cts global-route route final gds views layout-picture eco-count
+.PHONY: backend-start cts global-route route final gds layout-picture eco-count
 
 # START
 backend-start: $(BACKEND)/start.done
@@ -65,52 +65,10 @@ $(BACKEND)/$(DESIGN).gds: $(BACKEND)/final.done flow/gds_pins.py
 	$(BACKEND_FLOW) do-gds
 	$(PYTHON) flow/gds_pins.py --gds $(BACKEND_RESULTS)/6_final.gds --top $(DESIGN) --out $@
 
-# HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, from the functional SDC without its
-# port drivers.
-VIEWS := $(BACKEND)/views
+# TIMING LIBRARIES
+# The kit's cell Liberty and the back end's copies of the SRAM views, which the ECO reads too
 KIT_LIBS := $(KIT)/sky130_fd_sc_hd/lib
 BACKEND_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram)_TT_1p8V_25C.lib)
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-
-views: $(VIEW_FILES)
-
-$(VIEWS)/$(DESIGN).gds: $(BACKEND)/$(DESIGN).gds
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(BACKEND)/final.done
-	mkdir -p $(VIEWS)
-	cp $(BACKEND_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-
-$(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC)
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/view.sdc: $(FUNC_SDC)
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BACKEND)/final.done $(VIEWS)/view.sdc flow/views.tcl
-	VIEW_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__$*.lib $(BACKEND_SRAM_LIBS)" VIEW_DB=$(BACKEND_RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_$* VIEW_LIB=$@ \
-	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
-
-# The abstract obstructs every layer over the whole block but the keep-out, where the SoC places
-# the circuit that it is kept for.
-$(VIEWS)/$(DESIGN).lef: $(BACKEND)/final.done flow/views.tcl $(VIEWS)/view.sdc flow/lef_keepout.py
-	VIEW_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(BACKEND_SRAM_LIBS)" VIEW_DB=$(BACKEND_RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEWS)/view.sdc VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef VIEW_NAME=$(DESIGN)_tt_025C_1v80 \
-	VIEW_LIB=$(VIEWS)/$(DESIGN)_tt_025C_1v80.lib VIEW_LEF=$(VIEWS)/whole.lef \
-	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
-	$(PYTHON) flow/lef_keepout.py --lef $(VIEWS)/whole.lef --def $(BACKEND)/$(DESIGN).def --out $@
 
 # LAYOUT PICTURE
 # OpenROAD's own viewer draws the routed DEF.
