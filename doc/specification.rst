@@ -521,30 +521,15 @@ block is fed where its straps meet the die edge.
 Cell count
 ~~~~~~~~~~
 
+The estimate counted cells by channel and shared logic only. The first
+synthesis of the full RTL gave these counts, against the estimate:
+
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Planned cells
      - First synthesis
-   * - trellis (one channel)
-     - 
-     - 18,089
-   * - preamble correlator
-     - 
-     - 6,666
-   * - matched-filter bank
-     - 
-     - 4,985
-   * - Farrow interpolator
-     - 
-     - 2,714
-   * - survivor memory and FIFO
-     - 
-     - 2,161
-   * - sample buffer, control
-     - 
-     - 438
    * - one channel
      - 11,000
      - 35,053
@@ -554,6 +539,30 @@ Cell count
    * - block
      - 37,000
      - 105,992
+
+Within one channel, the first synthesis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - trellis
+     - 18,089
+   * - preamble correlator
+     - 6,666
+   * - matched-filter bank
+     - 4,985
+   * - Farrow interpolator
+     - 2,714
+   * - survivor memory and FIFO
+     - 2,161
+   * - sample buffer, control
+     - 438
+
+The frozen RTL synthesises to 105,387 cells. The specification's size
+ceiling is 111,000 cells, 1.5 times its cell figure of 74,000, which is
+twice the planned 37,000.
 
 The trellis alone is larger than the planned channel. Its four rotators
 (5,535 cells), the survivor phase and frequency update (4,132) and the
