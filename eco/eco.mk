@@ -61,14 +61,15 @@ $(ECO)/$(DESIGN).gds: $(ECO)/eco.done flow/gds_pins.py
 	$(PYTHON) flow/gds_pins.py --gds $(ECO_RESULTS)/6_final.gds --top $(DESIGN) --out $@
 
 # COUNTS
-# Banned cells left and the share of standard-cell instances that the ECO changed, with a list of
-# the changed cells for the hand-off.
+# Banned cells left and the share of standard-cell instances that the ECO changed, the frozen
+# check's except list, and for the hand-off a list of the changed cells and a table of the
+# replaced banned cells.
 eco-count: $(ECO)/eco_count.txt
 
 $(ECO)/eco_count.txt: $(ECO)/eco.done eco/eco_count.py $(ECO_KIT)/banned_cells.txt
 	$(PYTHON) eco/eco_count.py --start $(BACKEND)/$(DESIGN).def --final $(ECO)/$(DESIGN).def \
 	    --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) --banned $(ECO_KIT)/banned_cells.txt \
-	    --list $(ECO)/eco_changes.tsv > $@ || { cat $@; exit 1; }
+	    --list $(ECO)/eco_changes.tsv --table $(ECO)/replaced_cells.rst > $@ || { cat $@; exit 1; }
 	cat $@
 
 # The base layout, which still holds its banned cells, must fail the count.

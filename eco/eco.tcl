@@ -56,7 +56,7 @@ banned_cells [llength [banned_instances]]"
     set out [open $::reports/$label.txt w]
     puts $out $text
     close $out
-    puts "eco: $label\n$text"
+    puts "eco: $label [join [split $text \n] {, }]"
 }
 
 # START, UNDER THE UPRATED RULES
@@ -64,6 +64,109 @@ extract_corners start
 report_slack start
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/start_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports/start_hold.txt
+
+foreach inst [$block getInsts] {
+    set start([$inst getName]) [[$inst getMaster] getName]
+}
+set changed {}
+set widened {}
+
+# CLOCK NETWORK
+# A banned cell on the clock network becomes the clock buffer that keeps the clock arrival at the
+# sinks under its driver nearest to the start, at both corners, and the smallest one within 5 ps
+# of that. This runs on the extracted start, before global routing replaces its parasitics.
+proc clock_outputs {cell} {
+    set found {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc clock_sinks {cell} {
+    set sinks {}
+    set cells [list $cell]
+    while {[llength $cells]} {
+        set cells [lassign $cells cell]
+        foreach output [clock_outputs $cell] {
+            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set next [get_cells -of_objects $load]
+                if {[llength [clock_outputs $next]]} {
+                    lappend cells $next
+                } elseif {[get_property $load is_register_clock]} {
+                    lappend sinks $load
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Every flop of the design takes the rising edge. The SRAMs give read data after the falling
+# edge, so their clock pins count with both edges.
+proc clock_arrivals {sinks} {
+    set times {}
+    foreach pin $sinks {
+        set edges rise
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set edges {rise fall}
+        }
+        foreach edge $edges {
+            lappend times [get_property $pin arrival_max_$edge] [get_property $pin arrival_min_$edge]
+        }
+    }
+    return $times
+}
+
+set clock_buffers {}
+foreach cell [get_lib_cells */sky130_fd_sc_hd__clk*] {
+    set name [get_name $cell]
+    if {[$cell is_buffer] && $name ni $banned && $name ni [lmap pair $clock_buffers {lindex $pair 0}]} {
+        lappend clock_buffers [list $name [get_property $cell area]]
+    }
+}
+set clock_buffers [lmap pair [lsort -real -index 1 $clock_buffers] {lindex $pair 0}]
+
+foreach inst [banned_instances] {
+    set cell [sta::db_to_sta_inst $inst]
+    if {![llength [clock_outputs $cell]]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set driver [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]
+    if {$driver eq ""} {
+        set driver $cell
+    }
+    set sinks [clock_sinks $driver]
+    set start_times [clock_arrivals $sinks]
+    set shifts {}
+    foreach buffer $clock_buffers {
+        replace_cell $cell $buffer
+        set shift 0
+        foreach now [clock_arrivals $sinks] was $start_times {
+            set shift [expr {max($shift, abs($now - $was))}]
+        }
+        lappend shifts [list $buffer $shift]
+    }
+    set least [tcl::mathfunc::min {*}[lmap pair $shifts {lindex $pair 1}]]
+    foreach pair $shifts {
+        if {[lindex $pair 1] <= $least + 0.005} {
+            lassign $pair chosen shift
+            break
+        }
+    }
+    replace_cell $cell $chosen
+    lappend changed $name
+    if {[[$inst getMaster] getWidth] > $width} {
+        lappend widened $name
+    }
+    set labels [string map {sky130_fd_sc_hd__ {}} [list $master $chosen]]
+    puts [format "eco: %s on the clock network, %s becomes %s, clock arrival of %d sinks moves %.3f ns at most" \
+        $name {*}$labels [llength $sinks] $shift]
+}
 
 # SWAPS IN PLACE
 # The fillers go first, so that a wider cell can take the free sites beside it. The routing
@@ -74,16 +177,11 @@ global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-foreach inst [$block getInsts] {
-    set start([$inst getName]) [[$inst getMaster] getName]
-}
-set changed {}
-set widened {}
-
-# clkbuf_1 becomes buf_1, of the same footprint and delay. Each delay gate becomes the quickest
-# clock delay buffer that is not quicker than it at ff, or for dlygate4sd3_1 the slowest one,
-# whose shortfall of 60 ps hold repair makes up. The two narrower gates grow by one site, which
-# the legalisation below finds beside them or nearby.
+# Off the clock network clkbuf_1 becomes buf_1, of the same footprint and delay. Each delay gate
+# becomes the quickest clock delay buffer that is not quicker than it at ff, or for dlygate4sd3_1
+# the slowest one, whose shortfall of 60 ps hold repair makes up. The two narrower gates grow by
+# one site and the clock cells above by one to five, and the legalisation below finds room beside
+# them or nearby.
 set replacements {
     sky130_fd_sc_hd__clkbuf_1      sky130_fd_sc_hd__buf_1
     sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s18_1

@@ -1,34 +1,38 @@
 include = "signoff/gfsk_demod.limits.toml"
 design = "design.json"
 
+# The ECO's build folder, which make eco takes as ECO
+[vars]
+eco = "build/eco"
+
 # The late kit update, applied by ECO to the routed base layout. The synthesised netlist is the
 # base's own, since the ECO changes no RTL.
 [files]
 synth = "build/backend/synth.v"
-def = "build/eco/gfsk_demod.def"
-gds = "build/eco/gfsk_demod.gds"
+def = "$eco/gfsk_demod.def"
+gds = "$eco/gfsk_demod.gds"
 
 # The updated kit: the technology LEF with the raised wire capacitance, and the cells as before
 [platform]
-lef = ["build/eco/kit/sky130_fd_sc_hd_eco.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
+lef = ["$eco/kit/sky130_fd_sc_hd_eco.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
 
 # Each corner is extracted with the updated rules of the RC that sign-off pairs it with.
 [[corner]]
 name = "ss_100C_1v60"
-rcx = "build/eco/kit/rules.openrcx.sky130A.max.calibre"
+rcx = "$eco/kit/rules.openrcx.sky130A.max.calibre"
 
 [[corner]]
 name = "tt_025C_1v80"
-rcx = "build/eco/kit/rules.openrcx.sky130A.nom.calibre"
+rcx = "$eco/kit/rules.openrcx.sky130A.nom.calibre"
 
 [[corner]]
 name = "ff_n40C_1v95"
-rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
+rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 
 # What the ECO must leave as it was. The logic is left out, because each three-input xor or xnor
-# becomes two two-input gates, which the comparison takes for new logic; equivalence proves it.
-# Six delay gates of hold repair grow by one site and take a legalising move of at most 5.1 um,
-# and eight clkbuf_1 cells of the clock tree become buf_1 in place.
+# becomes two two-input gates, which the comparison takes for new logic. Equivalence proves it.
+# The except list is what eco_count.py prints as "except" for the ECO of the current base layout.
+# Its names and moves come from that layout, so a rebuilt base that differs needs the list again.
 [frozen]
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -37,7 +41,7 @@ except = [
     "clkbuf_11_10__f_clk", "clkbuf_11_15__f_clk", "clkbuf_11_72__f_clk", "clkbuf_11_8__f_clk",
     "clkbuf_4_2_0__000515_", "clkbuf_9_12_0_clk", "clkbuf_9_2_0_clk", "clkbuf_9_8_0_clk",
 ]
-reason = "the kit update bans dlygate4sd1_1, dlygate4sd2_1 and clkbuf_1; the delay gates' same-delay replacements are one site wider, and buf_1 is the only allowed cell of clkbuf_1's footprint"
+reason = "the kit update bans dlygate4sd1_1, dlygate4sd2_1 and clkbuf_1. Six delay gates become clock delay buffers of the same delay, one site wider. The eight clkbuf_1 cells of the clock tree become the clock buffer (clkbuf_2, clkbuf_4 or clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 41 ps of the base. Thirteen of these cells move to the nearest legal site, by 5.1 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
