@@ -144,11 +144,38 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - as runs 13, 15
      - as runs 13, 15
+   * - `18 <18-mode-constraints-keepout.rst>`_
+     - layout rebuilt with one functional SDC and the keep-out in the final DEF
+     - +0.754
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 1,223,176
+     - 118,716
+   * - `19 <18-mode-constraints-keepout.rst>`_
+     - whole sign-off with the release bars on the layout of run 18 (failed: two exceptions without a reason)
+     - as run 18
+     - as run 18
+     - as run 18
+     - 0
+     - 0
+     - 1,223,176
+     - 118,716
+   * - `20 <20-eco-clock-cells.rst>`_
+     - ECO with clock cells in the clock tree, timing sign-off groups
+     - +0.569
+     - 0.000
+     - +0.118
+     - 0
+     - 0 (router)
+     - 1,223,402
+     - 118,770
 
-Runs 10 to 17 are routed: their slack is sign-off's, from the kit's extraction (runs 15 and 16:
-the kit update's rules, with wire capacitance raised), and their cells are the count of sign-off's
-placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
-before the correlator's detection power floor. Runs 13 to 17 are from the frozen RTL of commit
+Runs 10 to 20 are routed: their slack is sign-off's, from the kit's extraction (runs 15, 16 and
+20: the kit update's rules, with wire capacitance raised), and their cells are the count of
+sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
+before the correlator's detection power floor. Runs 13 to 20 are from the frozen RTL of commit
 fd250b9.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
