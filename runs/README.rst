@@ -171,11 +171,20 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0 (router)
      - 1,223,402
      - 118,770
+   * - `21 <21-release.rst>`_
+     - release 1.0: ``make signoff`` from a clean clone with the release bars, base and ECO SIGNOFF PASS, own checks pass
+     - +0.754 (ECO +0.569)
+     - 0.000
+     - +0.114 (ECO +0.118)
+     - 0
+     - 0
+     - 1,223,176 (ECO 1,223,402)
+     - 118,716 (ECO 118,770)
 
-Runs 10 to 20 are routed: their slack is sign-off's, from the kit's extraction (runs 15, 16 and
-20: the kit update's rules, with wire capacitance raised), and their cells are the count of
+Runs 10 to 21 are routed: their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
+and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
-before the correlator's detection power floor. Runs 13 to 20 are from the frozen RTL of commit
+before the correlator's detection power floor. Runs 13 to 21 are from the frozen RTL of commit
 fd250b9.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
