@@ -13,7 +13,14 @@ A first attempt passed ``--release --record`` together, which the sign-off comma
 
 That attempt was stopped and its build folder emptied before this run. The release compares its
 figures with the record of runs 14 and 16, and found them within 2%. The ECO's record was then
-written again from this layout in a run of its own (``--record``, below).
+written again from this layout in a run of its own::
+
+    signoff run signoff/gfsk_demod_eco.toml --record -j 8     (57 min)
+    SIGNOFF PASS gfsk_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It renewed the ECO's rows of ``runs/signoff.csv`` (setup 0.570383 to 0.569306 ns, cell area,
+power and wire length by under 0.02%). The base rows of run 14 equal this layout's figures and
+were left as they were.
 
 Sign-off
 --------
