@@ -148,7 +148,7 @@ test-views: $(call view_files,$(BASE_VIEWS))
 test-eco-views: $(call view_files,$(ECO_VIEWS))
 	$(call test_views,$(ECO_VIEWS),$(DESIGN)_eco,$(ECO_VIEW_WORK)/test)
 
-# A functional SDC that still sources a helper, which the views folder lacks, must fail the test.
+# A functional SDC that still sources a procedure file, which the views folder lacks, must fail the test.
 BROKEN_VIEWS := $(BASE_VIEW_WORK)/broken
 test-views-sdc: $(call view_files,$(BASE_VIEWS))
 	rm -rf $(BROKEN_VIEWS) && mkdir -p $(BROKEN_VIEWS)
