@@ -187,6 +187,43 @@ include tests/checks.mk
 include eco/eco.mk
 include flow/views.mk
 
+# CLOCK TREE
+# Mean insertion delay and skew of both clocks at ss, on each routed layout with its hand-off SPEF
+# at max RC.
+.PHONY: check-clock-tree check-clock-tree-eco test-check-clock-tree
+
+# $(call check_clock_tree,LAYOUT,LEFS,SRAM_LIBS,DEF,SPEF,LOG): LAYOUT names the release figures.
+check_clock_tree = ( CLOCK_LAYOUT=$(1) CLOCK_LEFS="$(2)" CLOCK_LIBS="$(SLOW_LIB) $(3)" CLOCK_DEF=$(4) CLOCK_SPEF=$(5) \
+    CLOCK_SDC=$(FUNC_SDC) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_tree.tcl > $(6) 2>&1; \
+    status=$$?; grep '^clock_tree:' $(6); \
+    test $$status -eq 0 && grep -q '^clock_tree: $(1) passes$$' $(6) || { echo "clock_tree: FAIL $(1), see $(6)"; false; } )
+
+check-clock-tree: $(BASE_VIEWS)/$(DESIGN)_max.spef
+	$(call check_clock_tree,base,$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(BACKEND)/clock_tree.log)
+
+check-clock-tree-eco: $(ECO_VIEWS)/$(DESIGN)_max.spef
+	$(call check_clock_tree,eco,$(ECO_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(ECO_VIEW_DEF),$<,$(ECO)/clock_tree.log)
+
+# The release 1.0 layout, built from its own commit in a worktree with its own build folder, must
+# fail on the insertion delay of the core clock.
+RELEASE_COMMIT := bcbc8da
+RELEASE_TREE := build/release-1.0
+RELEASE_BACKEND := $(RELEASE_TREE)/build/backend
+RELEASE_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(RELEASE_BACKEND)/kit/$(sram).lef)
+RELEASE_SRAM_LIBS := $(foreach sram,$(SRAMS),$(RELEASE_BACKEND)/kit/$(sram)_TT_1p8V_25C.lib)
+test-check-clock-tree:
+	test -e $(RELEASE_TREE) || { git worktree prune && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT); }
+	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})"
+	git -C $(RELEASE_TREE) diff --quiet HEAD
+	mkdir -p $(RELEASE_TREE)/build
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) THREADS=$(THREADS) build/backend/views/$(DESIGN)_max.spef \
+	    > $(RELEASE_TREE)/build/make.log 2>&1 || { tail -30 $(RELEASE_TREE)/build/make.log; exit 1; }
+	! $(call check_clock_tree,base,$(RELEASE_LEFS),$(RELEASE_SRAM_LIBS),$(RELEASE_BACKEND)/$(DESIGN).def,$(RELEASE_BACKEND)/views/$(DESIGN)_max.spef,$(RELEASE_BACKEND)/clock_tree.log) \
+	    > $(RELEASE_TREE)/build/check.txt
+	cat $(RELEASE_TREE)/build/check.txt
+	grep -q '^clock_tree: FAIL base core_clk mean insertion delay .* is over 3.2 ns$$' $(RELEASE_TREE)/build/check.txt
+	@echo "test-check-clock-tree: the release 1.0 layout fails the check on the insertion delay of its core clock"
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS and its views, the sign-off command on it, the kit
 # update's ECO on that layout with its views and its own sign-off, then the project's own checks.
@@ -194,7 +231,8 @@ include flow/views.mk
 # --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc eco-count test-kit-update \
-    test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck
+    test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck \
+    check-clock-tree check-clock-tree-eco test-check-clock-tree
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
