@@ -170,6 +170,7 @@ module demod_channel
   matched_filter_bank u_matched_filter_bank (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clear          (clear),
     .start          (start),
     .set_index      (set_index),

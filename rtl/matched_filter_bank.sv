@@ -5,6 +5,7 @@ module matched_filter_bank
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         clear,
   input  logic                         start,
   input  logic [2:0]                   set_index,
@@ -50,15 +51,30 @@ module matched_filter_bank
   logic signed [INTERP_WIDTH-1:0] capture_i [SAMPLES_PER_SYMBOL];
   logic signed [INTERP_WIDTH-1:0] capture_q [SAMPLES_PER_SYMBOL];
   logic [15:0]                    capture_disc;
+  logic                           capture_clk;
+  logic                           disc_clk;
 
-  always_ff @(posedge clk) begin
-    if (y_valid) begin
-      capture_i[y_index] <= y_i;
-      capture_q[y_index] <= y_q;
-    end
-    if (disc_valid) begin
-      capture_disc <= disc;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_i[y_index] <= y_i;
+    capture_q[y_index] <= y_q;
+  end
+
+  clock_gate u_disc_gate (
+    .clk         (clk),
+    .enable      (disc_valid),
+    .test_enable (test_mode),
+    .gated_clk   (disc_clk)
+  );
+
+  always_ff @(posedge disc_clk) begin
+    capture_disc <= disc;
   end
 
   // COEFFICIENT READS
@@ -255,19 +271,25 @@ module matched_filter_bank
   // All eight outputs change together, at the last waveform of the last
   // pair, and hold until the next symbol's.
   logic symbol_done;
+  logic output_clk;
 
   assign symbol_done = pair_valid && pair_count == 5'd31;
 
-  always_ff @(posedge clk) begin
-    if (symbol_done) begin
-      z_i[7*MF_WIDTH +: MF_WIDTH] <= scaled_i;
-      z_q[7*MF_WIDTH +: MF_WIDTH] <= scaled_q;
-      for (int waveform = 0; waveform < 7; waveform++) begin
-        z_i[waveform*MF_WIDTH +: MF_WIDTH] <= ring_i[6-waveform][MF_WIDTH-1:0];
-        z_q[waveform*MF_WIDTH +: MF_WIDTH] <= ring_q[6-waveform][MF_WIDTH-1:0];
-      end
-      z_disc <= capture_disc;
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (symbol_done),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    z_i[7*MF_WIDTH +: MF_WIDTH] <= scaled_i;
+    z_q[7*MF_WIDTH +: MF_WIDTH] <= scaled_q;
+    for (int waveform = 0; waveform < 7; waveform++) begin
+      z_i[waveform*MF_WIDTH +: MF_WIDTH] <= ring_i[6-waveform][MF_WIDTH-1:0];
+      z_q[waveform*MF_WIDTH +: MF_WIDTH] <= ring_q[6-waveform][MF_WIDTH-1:0];
     end
+    z_disc <= capture_disc;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
