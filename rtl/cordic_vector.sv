@@ -8,6 +8,7 @@ module cordic_vector
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         clear,
   input  logic                         start,
   input  logic signed [INPUT_WIDTH-1:0] x_in,
@@ -30,6 +31,7 @@ module cordic_vector
   logic signed [WIDTH-1:0]     y_shifted;
   logic [ENTRY_WIDTH-1:0]      step_angle;
   logic                        last;
+  logic                        rotation_clk;
 
   assign x_shifted  = x >>> iteration;
   assign y_shifted  = y >>> iteration;
@@ -66,18 +68,23 @@ module cordic_vector
   // A vector in the left half-plane is turned by half a turn first, so the
   // iterations only have to cover a quarter turn either way. The turn takes
   // a cycle of its own to keep the negation off the input path.
-  always_ff @(posedge clk) begin
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (start || (turning && x[WIDTH-1]) || (busy && !turning)),
+    .test_enable (test_mode),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
     if (start) begin
       x     <= WIDTH'(x_in);
       y     <= WIDTH'(y_in);
       angle <= '0;
     end else if (turning) begin
-      if (x[WIDTH-1]) begin
-        x     <= -x;
-        y     <= -y;
-        angle <= ANGLE_WIDTH'(1) << (ANGLE_WIDTH - 1);
-      end
-    end else if (busy) begin
+      x     <= -x;
+      y     <= -y;
+      angle <= ANGLE_WIDTH'(1) << (ANGLE_WIDTH - 1);
+    end else begin
       if (!y[WIDTH-1]) begin
         x     <= x + y_shifted;
         y     <= y - x_shifted;

@@ -115,6 +115,7 @@ module demod_channel
   preamble_correlator u_preamble_correlator (
     .clk        (gated_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .clear      (clear),
     .arm        (arm),
     .live_valid (live_valid),

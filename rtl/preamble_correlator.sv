@@ -19,6 +19,7 @@ module preamble_correlator
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        arm,
   input  logic        live_valid,
@@ -85,18 +86,30 @@ module preamble_correlator
   logic signed [9:0]     middle_q;
   logic signed [9:0]     oldest_i;
   logic signed [9:0]     oldest_q;
+  logic                  capture;
+  logic                  history_clk;
 
-  always_ff @(posedge clk) begin
-    if (live_valid && running) begin
-      for (int index = 0; index < 16; index++) begin
-        history_i[index] <= history_i[index + 1];
-        history_q[index] <= history_q[index + 1];
-      end
-      history_i[16] <= live_i;
-      history_q[16] <= live_q;
-      sample_phase  <= live_addr[3:0];
-      sample_block  <= live_addr[8:4];
+  // The history holds still while the correlator is flushed. Entries 0 and
+  // 8 stay masked until samples_seen shows that they were taken after the
+  // flush, so no result depends on what a flush leaves in them.
+  assign capture = live_valid && running && !flush;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    for (int index = 0; index < 16; index++) begin
+      history_i[index] <= history_i[index + 1];
+      history_q[index] <= history_q[index + 1];
     end
+    history_i[16] <= live_i;
+    history_q[16] <= live_q;
+    sample_phase  <= live_addr[3:0];
+    sample_block  <= live_addr[8:4];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,17 +163,27 @@ module preamble_correlator
   logic signed [TERM_WIDTH:0]       change_imag;
   logic signed [WEIGHT_WIDTH-1:0]   weight_cos;
   logic signed [WEIGHT_WIDTH-1:0]   weight_sin;
+  logic                             operand_clk;
+  logic                             product_clk;
+  logic                             lag8_clk;
+  logic                             change_clk;
 
   assign weight_cos = CORR_WEIGHT_TABLE[sample_phase * WEIGHT_WIDTH +: WEIGHT_WIDTH];
   assign weight_sin = CORR_WEIGHT_TABLE[4'(sample_phase + 4'd12) * WEIGHT_WIDTH +: WEIGHT_WIDTH];
 
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      operand_real <= 15'(history_i[16]);
-      operand_imag <= 15'(history_q[16]);
-      factor_real  <= middle_i;
-      factor_imag  <= middle_q;
-    end
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (|step[4:0]),
+    .test_enable (test_mode),
+    .gated_clk   (operand_clk)
+  );
+
+  // Step 0 unless a later step loads them
+  always_ff @(posedge operand_clk) begin
+    operand_real <= 15'(history_i[16]);
+    operand_imag <= 15'(history_q[16]);
+    factor_real  <= middle_i;
+    factor_imag  <= middle_q;
     if (step[1]) begin
       operand_real <= 15'(middle_i);
       operand_imag <= 15'(middle_q);
@@ -185,20 +208,42 @@ module preamble_correlator
       factor_real  <= 10'(weight_cos);
       factor_imag  <= 10'(weight_sin);
     end
+  end
 
-    if (|step[5:1]) begin
-      result_real <= RESULT_WIDTH'(operand_real * factor_real) + RESULT_WIDTH'(operand_imag * factor_imag);
-      result_imag <= RESULT_WIDTH'(operand_imag * factor_real) - RESULT_WIDTH'(operand_real * factor_imag);
-    end
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (|step[5:1]),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
 
-    if (step[2]) begin
-      lag8_real <= term_real;
-      lag8_imag <= term_imag;
-    end
-    if (step[3]) begin
-      change_real <= (TERM_WIDTH + 1)'(lag8_real) - (TERM_WIDTH + 1)'(term_real);
-      change_imag <= (TERM_WIDTH + 1)'(lag8_imag) - (TERM_WIDTH + 1)'(term_imag);
-    end
+  always_ff @(posedge product_clk) begin
+    result_real <= RESULT_WIDTH'(operand_real * factor_real) + RESULT_WIDTH'(operand_imag * factor_imag);
+    result_imag <= RESULT_WIDTH'(operand_imag * factor_real) - RESULT_WIDTH'(operand_real * factor_imag);
+  end
+
+  clock_gate u_lag8_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (test_mode),
+    .gated_clk   (lag8_clk)
+  );
+
+  always_ff @(posedge lag8_clk) begin
+    lag8_real <= term_real;
+    lag8_imag <= term_imag;
+  end
+
+  clock_gate u_change_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (test_mode),
+    .gated_clk   (change_clk)
+  );
+
+  always_ff @(posedge change_clk) begin
+    change_real <= (TERM_WIDTH + 1)'(lag8_real) - (TERM_WIDTH + 1)'(term_real);
+    change_imag <= (TERM_WIDTH + 1)'(lag8_imag) - (TERM_WIDTH + 1)'(term_imag);
   end
 
   assign term_real = TERM_WIDTH'(result_real >>> CORR_PRODUCT_SHIFT);
@@ -222,6 +267,10 @@ module preamble_correlator
   logic signed [F_WIDTH-1:0]  leak_f_real;
   logic signed [F_WIDTH-1:0]  leak_f_imag;
   logic [P_WIDTH-1:0]         leak_p;
+  logic                       flush_load;
+  logic                       sum_f_clk;
+  logic                       sum_p_clk;
+  logic                       sum_g_clk;
 
   assign leak_f      = (sample_phase == 4'd0);
   assign leak_f_real = leak_f ? sum_f_real >>> CORR_LEAK_SHIFT : F_WIDTH'(0);
@@ -238,31 +287,66 @@ module preamble_correlator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sums leave zero only on a step of a sample taken since the last
+  // flush, so a flush can change them only while samples_seen is not zero.
+  // Their gates open for a flush then, and on every cycle of clear, which
+  // is also high in reset.
+  assign flush_load = clear || (!arm && samples_seen != '0);
+
+  clock_gate u_sum_f_gate (
+    .clk         (clk),
+    .enable      (step[4] || flush_load),
+    .test_enable (test_mode),
+    .gated_clk   (sum_f_clk)
+  );
+
+  always_ff @(posedge sum_f_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_f_real <= '0;
+      sum_f_imag <= '0;
+    end else if (flush) begin
+      sum_f_real <= '0;
+      sum_f_imag <= '0;
+    end else begin
+      sum_f_real <= sum_f_real - leak_f_real + F_WIDTH'(term_real);
+      sum_f_imag <= sum_f_imag - leak_f_imag + F_WIDTH'(term_imag);
+    end
+  end
+
+  clock_gate u_sum_p_gate (
+    .clk         (clk),
+    .enable      (step[5] || flush_load),
+    .test_enable (test_mode),
+    .gated_clk   (sum_p_clk)
+  );
+
+  always_ff @(posedge sum_p_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_p <= '0;
+    end else if (flush) begin
+      sum_p <= '0;
+    end else begin
+      sum_p <= sum_p - leak_p + P_WIDTH'(unsigned'(term_real));
+    end
+  end
+
+  clock_gate u_sum_g_gate (
+    .clk         (clk),
+    .enable      (step[6] || flush_load),
+    .test_enable (test_mode),
+    .gated_clk   (sum_g_clk)
+  );
+
+  always_ff @(posedge sum_g_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_g_real <= '0;
       sum_g_imag <= '0;
-      sum_f_real <= '0;
-      sum_f_imag <= '0;
-      sum_p      <= '0;
     end else if (flush) begin
       sum_g_real <= '0;
       sum_g_imag <= '0;
-      sum_f_real <= '0;
-      sum_f_imag <= '0;
-      sum_p      <= '0;
     end else begin
-      if (step[4]) begin
-        sum_f_real <= sum_f_real - leak_f_real + F_WIDTH'(term_real);
-        sum_f_imag <= sum_f_imag - leak_f_imag + F_WIDTH'(term_imag);
-      end
-      if (step[5]) begin
-        sum_p <= sum_p - leak_p + P_WIDTH'(unsigned'(term_real));
-      end
-      if (step[6]) begin
-        sum_g_real <= sum_g_real - leak_g_real + G_WIDTH'(result_real);
-        sum_g_imag <= sum_g_imag - leak_g_imag + G_WIDTH'(result_imag);
-      end
+      sum_g_real <= sum_g_real - leak_g_real + G_WIDTH'(result_real);
+      sum_g_imag <= sum_g_imag - leak_g_imag + G_WIDTH'(result_imag);
     end
   end
 
@@ -283,6 +367,8 @@ module preamble_correlator
   logic                        above;
   logic                        better;
   logic                        block_end;
+  logic                        size_clk;
+  logic                        magnitude_clk;
 
   assign g_real_size = sum_g_real[G_WIDTH-1] ? G_WIDTH'(-sum_g_real) : G_WIDTH'(sum_g_real);
   assign g_imag_size = sum_g_imag[G_WIDTH-1] ? G_WIDTH'(-sum_g_imag) : G_WIDTH'(sum_g_imag);
@@ -293,15 +379,31 @@ module preamble_correlator
 
   assign factored_power = (P_WIDTH + FACTOR_WIDTH)'(sum_p) * (P_WIDTH + FACTOR_WIDTH)'(DETECT_FACTOR);
 
-  always_ff @(posedge clk) begin
-    if (step[7] && block_last) begin
-      magnitude <= g_real_size;
-      imag_size <= g_imag_size;
-      threshold <= THRESHOLD_WIDTH'(factored_power >> DETECT_SHIFT);
-      powered   <= (sum_p >= P_WIDTH'(DETECT_POWER_MIN));
-    end
-    if (step[8] && block_last) begin
+  clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (step[7] && block_last),
+    .test_enable (test_mode),
+    .gated_clk   (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
+    imag_size <= g_imag_size;
+    threshold <= THRESHOLD_WIDTH'(factored_power >> DETECT_SHIFT);
+    powered   <= (sum_p >= P_WIDTH'(DETECT_POWER_MIN));
+  end
+
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      ((step[7] || step[8]) && block_last),
+    .test_enable (test_mode),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    if (step[8]) begin
       magnitude <= g_large + (g_small >> 1);
+    end else begin
+      magnitude <= g_real_size;
     end
   end
 
@@ -340,18 +442,26 @@ module preamble_correlator
   logic signed [F_WIDTH-1:0] best_f_real;
   logic signed [F_WIDTH-1:0] best_f_imag;
   logic [4:0]                best_block;
+  logic                      block_end_clk;
 
-  always_ff @(posedge clk) begin
-    if (block_end) begin
-      previous_g_real <= sum_g_real;
-      previous_g_imag <= sum_g_imag;
-      previous_f_real <= sum_f_real;
-      previous_f_imag <= sum_f_imag;
-      older_g_real    <= previous_g_real;
-      older_g_imag    <= previous_g_imag;
-      older_f_real    <= previous_f_real;
-      older_f_imag    <= previous_f_imag;
-    end
+  // The best values keep their own test of keep_best, which rests on the
+  // magnitude comparisons and is kept off the gate's enable.
+  clock_gate u_block_end_gate (
+    .clk         (clk),
+    .enable      (block_end),
+    .test_enable (test_mode),
+    .gated_clk   (block_end_clk)
+  );
+
+  always_ff @(posedge block_end_clk) begin
+    previous_g_real <= sum_g_real;
+    previous_g_imag <= sum_g_imag;
+    previous_f_real <= sum_f_real;
+    previous_f_imag <= sum_f_imag;
+    older_g_real    <= previous_g_real;
+    older_g_imag    <= previous_g_imag;
+    older_f_real    <= previous_f_real;
+    older_f_imag    <= previous_f_imag;
     if (keep_best) begin
       best_magnitude <= magnitude;
       best_g_real    <= older_g_real;
@@ -375,6 +485,7 @@ module preamble_correlator
   logic                         divider_done;
   logic [RATIO_WIDTH-1:0]       ratio;
   logic                         ratio_usable;
+  logic                         angle_clk;
 
   assign cordic_start  = cordic_go;
   assign cordic_x      = (estimate_step == ANGLE_F) ? G_WIDTH'(best_f_real) : best_g_real;
@@ -389,6 +500,7 @@ module preamble_correlator
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (flush),
     .start     (cordic_start),
     .x_in      (cordic_x),
@@ -405,21 +517,27 @@ module preamble_correlator
     .SHIFT          (RATIO_SHIFT),
     .QUOTIENT_WIDTH (RATIO_WIDTH)
   ) u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (flush),
-    .load     (divider_load),
-    .dividend (cordic_magnitude),
-    .start    (divider_start),
-    .divisor  (cordic_magnitude),
-    .done     (divider_done),
-    .quotient (ratio)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .clear     (flush),
+    .load      (divider_load),
+    .dividend  (cordic_magnitude),
+    .start     (divider_start),
+    .divisor   (cordic_magnitude),
+    .done      (divider_done),
+    .quotient  (ratio)
   );
 
-  always_ff @(posedge clk) begin
-    if (divider_load) begin
-      angle_g <= cordic_angle;
-    end
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (divider_load),
+    .test_enable (test_mode),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    angle_g <= cordic_angle;
   end
 
   // CONTROL
@@ -482,6 +600,7 @@ module preamble_correlator
   logic [ANGLE_WIDTH-1:0]   boundary;
   logic [ANGLE_WIDTH-5:0]   start_offset;   // 1/256 sample
   logic [2:0]               set_count;
+  logic                     result_clk;
 
   assign carrier      = ANGLE_WIDTH'($signed(cordic_angle) >>> 1);
   assign boundary     = carrier - angle_g + ANGLE_WIDTH'(TIMING_OFFSET);
@@ -504,8 +623,17 @@ module preamble_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divider_done && state == ESTIMATE && ratio_usable) begin
+  // The ratio test stays on the registers, to keep its comparisons off the
+  // gate's enable.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (divider_done && state == ESTIMATE),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (ratio_usable) begin
       set_index  <= set_count;
       start_addr <= {best_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
       start_mu   <= start_offset[7:0];

@@ -6,6 +6,7 @@ module serial_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      clear,
   input  logic                      load,       // takes the dividend
   input  logic [WIDTH-1:0]          dividend,
@@ -30,6 +31,7 @@ module serial_divider #(
   logic [WIDTH:0]            trial;
   logic                      fits;
   logic                      saturate;
+  logic                      datapath_clk;
 
   assign trial    = {remainder, work[QUOTIENT_WIDTH-1]} - {1'b0, divisor};
   assign fits     = !trial[WIDTH];
@@ -60,8 +62,17 @@ module serial_divider #(
 
   // DATAPATH
   // A quotient that does not fit is known before the first step, because
-  // the remainder would start at or above the divisor.
-  always_ff @(posedge clk) begin
+  // the remainder would start at or above the divisor. The gate opens on
+  // every start and the registers still test saturate, to keep the divisor
+  // comparison off the gate's enable.
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (load || start || busy),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     if (load) begin
       remainder <= dividend >> LOW_BITS;
       work      <= {dividend[LOW_BITS-1:0], SHIFT'(0)};
