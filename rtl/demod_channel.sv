@@ -219,6 +219,7 @@ module demod_channel
     .clk            (gated_clk),
     .free_clk       (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clear          (clear),
     .start          (start),
     .set_index      (set_index),

@@ -4,6 +4,7 @@ module output_fifo
 (
   input  logic        clk,                 // free-running core clock
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [2:0]  set_index,
   input  logic        drop,                // level: FIFO empty, output idle
@@ -71,6 +72,7 @@ module output_fifo
   logic        write_bit;
   logic        write_mark;
   logic        write;
+  logic        group_clk;
 
   assign bits_left  = max_bits > packet_bits ? max_bits - packet_bits : '0;
   assign group_take = bits_left >= 12'd16 ? 5'd16 : bits_left[4:0];
@@ -129,10 +131,17 @@ module output_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      ((group_valid && packet_open) || write_bit),
+    .test_enable (test_mode),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (group_valid && packet_open) begin
       group_shift <= group_bits;
-    end else if (write_bit) begin
+    end else begin
       group_shift <= group_shift >> 1;
     end
   end
@@ -142,16 +151,22 @@ module output_fifo
   // read pointer and is never read, which keeps bit_end off the write enables.
   entry_t                   entry;
   logic [POINTER_WIDTH-1:0] marks_kept;
+  logic                     storage_clk;
 
   assign entry.mark      = write_mark;
   assign entry.set_index = packet_set;
   assign entry.data      = group_shift[0] && !write_mark;
   assign marks_kept      = mark_count + POINTER_WIDTH'(write && write_mark);
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      storage[write_pointer[POINTER_WIDTH-2:0]] <= entry;
-    end
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_mode),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    storage[write_pointer[POINTER_WIDTH-2:0]] <= entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

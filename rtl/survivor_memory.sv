@@ -5,6 +5,7 @@ module survivor_memory
   input  logic        clk,                 // gated core clock: decision store and traceback
   input  logic        free_clk,            // free-running core clock: FIFO and output
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        start,
   input  logic [2:0]  set_index,
@@ -198,6 +199,7 @@ module survivor_memory
   output_fifo u_output_fifo (
     .clk         (free_clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .start       (start),
     .set_index   (set_index),
     .drop        (drop),
