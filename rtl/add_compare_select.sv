@@ -2,7 +2,9 @@
 module add_compare_select
   import gfsk_demod_pkg::*;
 (
-  input  logic                                            clk,
+  input  logic                                            free_clk,
+  input  logic                                            clock_enable,
+  input  logic                                            test_mode,
   input  logic                                            start,          // zero every path metric
   input  logic                                            enable,
   input  logic [2*NUM_STATES-1:0][BRANCH_WIDTH-1:0]       branch_metrics, // branch 2p+b
@@ -35,15 +37,25 @@ module add_compare_select
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The metrics change once a step, and at the packet start
+  logic metric_clk;
+
+  clock_gate u_metric_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && (start || enable)),
+    .test_enable (test_mode),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
     if (start) begin
       path_metrics <= '0;
-    end else if (enable) begin
+    end else begin
       path_metrics <= next_metrics;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     if (enable) begin
       decisions <= next_decisions;
     end

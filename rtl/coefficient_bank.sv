@@ -6,6 +6,7 @@ module coefficient_bank
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   // CHANNEL PORTS
   input  logic                       port0_read_en,
@@ -104,8 +105,12 @@ module coefficient_bank
   end
 
   // MACRO
-  sram_512x32 u_sram (
+  sram_512x32 #(
+    .PORT1_USED (PORT1_USED)
+  ) u_sram (
     .clk          (clk),
+    .clock_enable (1'b1),
+    .test_mode    (test_mode),
     .port0_enable (macro_enable0),
     .port0_write  (macro_write0),
     .port0_mask   (macro_mask0),

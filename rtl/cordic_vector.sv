@@ -7,6 +7,8 @@ module cordic_vector
   parameter int ANGLE_WIDTH = 16
 ) (
   input  logic                         clk,
+  input  logic                         free_clk,
+  input  logic                         clock_enable,
   input  logic                         rst_n,
   input  logic                         test_mode,
   input  logic                         clear,
@@ -69,8 +71,8 @@ module cordic_vector
   // iterations only have to cover a quarter turn either way. The turn takes
   // a cycle of its own to keep the negation off the input path.
   clock_gate u_rotation_gate (
-    .clk         (clk),
-    .enable      (start || (turning && x[WIDTH-1]) || (busy && !turning)),
+    .clk         (free_clk),
+    .enable      (clock_enable && (start || (turning && x[WIDTH-1]) || (busy && !turning))),
     .test_enable (test_mode),
     .gated_clk   (rotation_clk)
   );

@@ -94,7 +94,10 @@ module demod_channel
 
   sample_buffer u_sample_buffer (
     .clk          (gated_clk),
+    .free_clk     (clk),
+    .clock_enable (gate_enable),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (clear),
     .sample_valid (iq_valid),
     .sample_i     (iq_i),
@@ -114,6 +117,8 @@ module demod_channel
   // PREAMBLE CORRELATOR
   preamble_correlator u_preamble_correlator (
     .clk        (gated_clk),
+    .free_clk   (clk),
+    .clock_enable(gate_enable),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clear),
@@ -170,6 +175,8 @@ module demod_channel
 
   matched_filter_bank u_matched_filter_bank (
     .clk            (gated_clk),
+    .free_clk       (clk),
+    .clock_enable   (gate_enable),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .clear          (clear),
@@ -198,7 +205,10 @@ module demod_channel
 
   trellis u_trellis (
     .clk            (gated_clk),
+    .free_clk       (clk),
+    .clock_enable   (gate_enable),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clear          (clear),
     .start          (start),
     .set_index      (set_index),
@@ -218,6 +228,7 @@ module demod_channel
   survivor_memory u_survivor_memory (
     .clk            (gated_clk),
     .free_clk       (clk),
+    .clock_enable   (gate_enable),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .clear          (clear),

@@ -240,6 +240,7 @@ module gfsk_demod
     ) u_bank (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
       .port0_read_en   (coef_read_en[2*bank]),
       .port0_read_addr (coef_read_addr[2*bank]),
       .port0_read_data (coef_read_data[2*bank]),

@@ -4,6 +4,8 @@ module matched_filter_bank
   import gfsk_demod_tables_pkg::MF_SHIFT;
 (
   input  logic                         clk,
+  input  logic                         free_clk,
+  input  logic                         clock_enable,
   input  logic                         rst_n,
   input  logic                         test_mode,
   input  logic                         clear,
@@ -55,8 +57,8 @@ module matched_filter_bank
   logic                           disc_clk;
 
   clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (y_valid),
+    .clk         (free_clk),
+    .enable      (clock_enable && y_valid),
     .test_enable (test_mode),
     .gated_clk   (capture_clk)
   );
@@ -67,8 +69,8 @@ module matched_filter_bank
   end
 
   clock_gate u_disc_gate (
-    .clk         (clk),
-    .enable      (disc_valid),
+    .clk         (free_clk),
+    .enable      (clock_enable && disc_valid),
     .test_enable (test_mode),
     .gated_clk   (disc_clk)
   );
@@ -276,8 +278,8 @@ module matched_filter_bank
   assign symbol_done = pair_valid && pair_count == 5'd31;
 
   clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (symbol_done),
+    .clk         (free_clk),
+    .enable      (clock_enable && symbol_done),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );

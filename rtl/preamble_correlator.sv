@@ -18,6 +18,8 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::START_BACK;
 (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        clock_enable,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
@@ -95,8 +97,8 @@ module preamble_correlator
   assign capture = live_valid && running && !flush;
 
   clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (capture),
+    .clk         (free_clk),
+    .enable      (clock_enable && capture),
     .test_enable (test_mode),
     .gated_clk   (history_clk)
   );
@@ -172,8 +174,8 @@ module preamble_correlator
   assign weight_sin = CORR_WEIGHT_TABLE[4'(sample_phase + 4'd12) * WEIGHT_WIDTH +: WEIGHT_WIDTH];
 
   clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (|step[4:0]),
+    .clk         (free_clk),
+    .enable      (clock_enable && (|step[4:0])),
     .test_enable (test_mode),
     .gated_clk   (operand_clk)
   );
@@ -211,8 +213,8 @@ module preamble_correlator
   end
 
   clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (|step[5:1]),
+    .clk         (free_clk),
+    .enable      (clock_enable && (|step[5:1])),
     .test_enable (test_mode),
     .gated_clk   (product_clk)
   );
@@ -223,8 +225,8 @@ module preamble_correlator
   end
 
   clock_gate u_lag8_gate (
-    .clk         (clk),
-    .enable      (step[2]),
+    .clk         (free_clk),
+    .enable      (clock_enable && step[2]),
     .test_enable (test_mode),
     .gated_clk   (lag8_clk)
   );
@@ -235,8 +237,8 @@ module preamble_correlator
   end
 
   clock_gate u_change_gate (
-    .clk         (clk),
-    .enable      (step[3]),
+    .clk         (free_clk),
+    .enable      (clock_enable && step[3]),
     .test_enable (test_mode),
     .gated_clk   (change_clk)
   );
@@ -294,8 +296,8 @@ module preamble_correlator
   assign flush_load = clear || (!arm && samples_seen != '0);
 
   clock_gate u_sum_f_gate (
-    .clk         (clk),
-    .enable      (step[4] || flush_load),
+    .clk         (free_clk),
+    .enable      (clock_enable && (step[4] || flush_load)),
     .test_enable (test_mode),
     .gated_clk   (sum_f_clk)
   );
@@ -314,8 +316,8 @@ module preamble_correlator
   end
 
   clock_gate u_sum_p_gate (
-    .clk         (clk),
-    .enable      (step[5] || flush_load),
+    .clk         (free_clk),
+    .enable      (clock_enable && (step[5] || flush_load)),
     .test_enable (test_mode),
     .gated_clk   (sum_p_clk)
   );
@@ -331,8 +333,8 @@ module preamble_correlator
   end
 
   clock_gate u_sum_g_gate (
-    .clk         (clk),
-    .enable      (step[6] || flush_load),
+    .clk         (free_clk),
+    .enable      (clock_enable && (step[6] || flush_load)),
     .test_enable (test_mode),
     .gated_clk   (sum_g_clk)
   );
@@ -380,8 +382,8 @@ module preamble_correlator
   assign factored_power = (P_WIDTH + FACTOR_WIDTH)'(sum_p) * (P_WIDTH + FACTOR_WIDTH)'(DETECT_FACTOR);
 
   clock_gate u_size_gate (
-    .clk         (clk),
-    .enable      (step[7] && block_last),
+    .clk         (free_clk),
+    .enable      (clock_enable && step[7] && block_last),
     .test_enable (test_mode),
     .gated_clk   (size_clk)
   );
@@ -393,8 +395,8 @@ module preamble_correlator
   end
 
   clock_gate u_magnitude_gate (
-    .clk         (clk),
-    .enable      ((step[7] || step[8]) && block_last),
+    .clk         (free_clk),
+    .enable      (clock_enable && (step[7] || step[8]) && block_last),
     .test_enable (test_mode),
     .gated_clk   (magnitude_clk)
   );
@@ -447,8 +449,8 @@ module preamble_correlator
   // The best values keep their own test of keep_best, which rests on the
   // magnitude comparisons and is kept off the gate's enable.
   clock_gate u_block_end_gate (
-    .clk         (clk),
-    .enable      (block_end),
+    .clk         (free_clk),
+    .enable      (clock_enable && block_end),
     .test_enable (test_mode),
     .gated_clk   (block_end_clk)
   );
@@ -498,16 +500,18 @@ module preamble_correlator
     .INPUT_WIDTH (G_WIDTH),
     .ANGLE_WIDTH (ANGLE_WIDTH)
   ) u_cordic (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .clear     (flush),
-    .start     (cordic_start),
-    .x_in      (cordic_x),
-    .y_in      (cordic_y),
-    .done      (cordic_done),
-    .angle     (cordic_angle),
-    .magnitude (cordic_magnitude)
+    .clk          (clk),
+    .free_clk     (free_clk),
+    .clock_enable (clock_enable),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .clear        (flush),
+    .start        (cordic_start),
+    .x_in         (cordic_x),
+    .y_in         (cordic_y),
+    .done         (cordic_done),
+    .angle        (cordic_angle),
+    .magnitude    (cordic_magnitude)
   );
 
   // The CORDIC holds the magnitude of F as the divisor while the divider
@@ -517,21 +521,23 @@ module preamble_correlator
     .SHIFT          (RATIO_SHIFT),
     .QUOTIENT_WIDTH (RATIO_WIDTH)
   ) u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .clear     (flush),
-    .load      (divider_load),
-    .dividend  (cordic_magnitude),
-    .start     (divider_start),
-    .divisor   (cordic_magnitude),
-    .done      (divider_done),
-    .quotient  (ratio)
+    .clk          (clk),
+    .free_clk     (free_clk),
+    .clock_enable (clock_enable),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .clear        (flush),
+    .load         (divider_load),
+    .dividend     (cordic_magnitude),
+    .start        (divider_start),
+    .divisor      (cordic_magnitude),
+    .done         (divider_done),
+    .quotient     (ratio)
   );
 
   clock_gate u_angle_gate (
-    .clk         (clk),
-    .enable      (divider_load),
+    .clk         (free_clk),
+    .enable      (clock_enable && divider_load),
     .test_enable (test_mode),
     .gated_clk   (angle_clk)
   );
@@ -626,8 +632,8 @@ module preamble_correlator
   // The ratio test stays on the registers, to keep its comparisons off the
   // gate's enable.
   clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (divider_done && state == ESTIMATE),
+    .clk         (free_clk),
+    .enable      (clock_enable && divider_done && state == ESTIMATE),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
   );

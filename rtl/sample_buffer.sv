@@ -1,7 +1,10 @@
 // Sample capture and the 512-word sample store of one channel.
 module sample_buffer (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        clock_enable,    // enable of the gate in front of clk
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        sample_valid,
   input  logic [9:0]  sample_i,
@@ -104,7 +107,9 @@ module sample_buffer (
   // Port 0 only writes, so its read data is left open.
   /* verilator lint_off PINCONNECTEMPTY */
   sram_512x32 u_sram (
-    .clk          (clk),
+    .clk          (free_clk),
+    .clock_enable (clock_enable),
+    .test_mode    (test_mode),
     .port0_enable (write_enable),
     .port0_write  (1'b1),
     .port0_mask   (4'b1111),

@@ -5,6 +5,8 @@ module serial_divider #(
   parameter int QUOTIENT_WIDTH = 12     // greater than SHIFT
 ) (
   input  logic                      clk,
+  input  logic                      free_clk,
+  input  logic                      clock_enable,
   input  logic                      rst_n,
   input  logic                      test_mode,
   input  logic                      clear,
@@ -66,8 +68,8 @@ module serial_divider #(
   // every start and the registers still test saturate, to keep the divisor
   // comparison off the gate's enable.
   clock_gate u_datapath_gate (
-    .clk         (clk),
-    .enable      (load || start || busy),
+    .clk         (free_clk),
+    .enable      (clock_enable && (load || start || busy)),
     .test_enable (test_mode),
     .gated_clk   (datapath_clk)
   );

@@ -4,6 +4,7 @@ module survivor_memory
 (
   input  logic        clk,                 // gated core clock: decision store and traceback
   input  logic        free_clk,            // free-running core clock: FIFO and output
+  input  logic        clock_enable,        // enable of the gate in front of clk
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
@@ -57,12 +58,21 @@ module survivor_memory
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      write_addr <= step[8:1];
-      write_mask <= step[0] ? 4'b1100 : 4'b0011;
-      write_data <= decisions;
-    end
+  // One step a symbol, so the write registers and the traceback's start state are clocked
+  // only in the cycle that takes the decisions.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && decision_valid),
+    .test_enable (test_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    write_addr <= step[8:1];
+    write_mask <= step[0] ? 4'b1100 : 4'b0011;
+    write_data <= decisions;
   end
 
   // TRACEBACK REQUEST
@@ -81,10 +91,8 @@ module survivor_memory
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      trace_start_state <= best_state;
-    end
+  always_ff @(posedge step_clk) begin
+    trace_start_state <= best_state;
   end
 
   // TRACEBACK READS
@@ -117,7 +125,9 @@ module survivor_memory
   logic [31:0] read_data;
 
   sram_256x32 u_sram (
-    .clk          (clk),
+    .clk          (free_clk),
+    .clock_enable (clock_enable),
+    .test_mode    (test_mode),
     .port0_enable (write_enable),
     .port0_write  (1'b1),
     .port0_mask   (write_mask),
@@ -172,10 +182,17 @@ module survivor_memory
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_capture) begin
-      data_word <= read_data;
-    end
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && data_capture),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_word <= read_data;
   end
 
   always_ff @(posedge clk) begin

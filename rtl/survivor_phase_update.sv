@@ -5,7 +5,9 @@ module survivor_phase_update
 #(
   parameter int ERROR_WIDTH = 14
 ) (
-  input  logic                                       clk,
+  input  logic                                       free_clk,
+  input  logic                                       clock_enable,
+  input  logic                                       test_mode,
   input  logic                                       start,         // load the initial phases and frequency
   input  logic [2:0]                                 set_index,
   input  logic [FREQ_WIDTH-1:0]                      freq_init,
@@ -50,16 +52,30 @@ module survivor_phase_update
   // SURVIVOR REGISTERS
   // State s starts at s/16 of a turn, so one of the sixteen lies within
   // 1/32 turn of the carrier and the wrong ones lose during the preamble.
-  always_ff @(posedge clk) begin
+  logic survivor_clk;
+
+  clock_gate u_survivor_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && (start || enable)),
+    .test_enable (test_mode),
+    .gated_clk   (survivor_clk)
+  );
+
+  always_ff @(posedge survivor_clk) begin
     if (start) begin
-      set <= set_index;
       for (int state = 0; state < NUM_STATES; state++) begin
         phases[state] <= PHASE_WIDTH'(state << (PHASE_WIDTH - 4));
         freqs[state]  <= freq_init;
       end
-    end else if (enable) begin
+    end else begin
       phases <= next_phases;
       freqs  <= next_freqs;
+    end
+  end
+
+  always_ff @(posedge survivor_clk) begin
+    if (start) begin
+      set <= set_index;
     end
   end
 

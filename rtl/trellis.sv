@@ -4,7 +4,10 @@ module trellis
   import gfsk_demod_tables_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              free_clk,
+  input  logic                              clock_enable,    // enable of the gate in front of clk
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              clear,
   input  logic                              start,           // pulse at packet start
   input  logic [2:0]                        set_index,
@@ -135,16 +138,25 @@ module trellis
   // BRANCH STORE
   // Shifted in one group at a time, so after the eighth group entry 4g+k
   // holds branch 2p+b of the add-compare-select.
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      metric_store <= {rotated_metrics, metric_store[GROUPS-1:1]};
-      error_store  <= {rotated_errors, error_store[GROUPS-1:1]};
-    end
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && store_valid),
+    .test_enable (test_mode),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    metric_store <= {rotated_metrics, metric_store[GROUPS-1:1]};
+    error_store  <= {rotated_errors, error_store[GROUPS-1:1]};
   end
 
   // ADD-COMPARE-SELECT
   add_compare_select u_acs (
-    .clk            (clk),
+    .free_clk       (free_clk),
+    .clock_enable   (clock_enable),
+    .test_mode      (test_mode),
     .start          (start),
     .enable         (acs_valid),
     .branch_metrics (metric_store),
@@ -156,7 +168,9 @@ module trellis
   survivor_phase_update #(
     .ERROR_WIDTH (ERROR_WIDTH)
   ) u_phase_update (
-    .clk          (clk),
+    .free_clk     (free_clk),
+    .clock_enable (clock_enable),
+    .test_mode    (test_mode),
     .start        (start),
     .set_index    (set_index),
     .freq_init    (freq_init),
