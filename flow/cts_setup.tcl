@@ -1,3 +1,24 @@
 # conb_1 beside some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule, so every
 # legalisation from here on keeps a site free on both sides of it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GATES AND SINKS
+# Every clock gate takes the free clock, so the tree has one gate on the way to any flop.
+set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+set sinks [all_registers -clock_pins]
+set gated 0
+foreach gate $gates {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    incr gated [llength [get_pins -of_objects $net -filter "direction == input"]]
+}
+puts "clock_tree: [llength $gates] gates with $gated sinks, [llength $sinks] register clock pins"
+
+# SETTINGS
+# Skew: the 1.0 layout's 0.212 ns at ss, less the routing reserve that the builder keeps.
+# Leaf slew: the sign-off limit of 150 ps at tt is about 220 ps at ss; the builder aims at
+# 0.9 of its target, and 0.2 ns keeps the routed leaves inside the limit.
+# Gates are copied next to their sink clusters, so a gate stands at the leaf level instead
+# of starting a subtree of its own.
+set tree_skew 0.2
+set ::env(CTS_ARGS) "-max_skew $tree_skew -clone_clock_gates"
+puts "clock_tree: clock_tree_synthesis $::env(CTS_ARGS)"
