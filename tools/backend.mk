@@ -1,4 +1,4 @@
 # BACK END
-# The tree builder spends skew on data paths unless a limit bounds it. At 0.2 ns the registers
-# at the ports stay near their mean clock arrival, which the port budgets count from.
-PNR_BACKEND_SETTINGS := CTS_ARGS="-max_skew 0.2"
+# The clock tree's settings come from the tree script (flow/cts_setup.tcl), which sets the
+# builder's arguments before the clock-tree step runs.
+PNR_BACKEND_SETTINGS :=
