@@ -180,6 +180,15 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,223,176 (ECO 1,223,402)
      - 118,716 (ECO 118,770)
+   * - `22 <22-clock-gating.rst>`_
+     - 1.1 work: gated RTL routed to GDS, partial sign-off (power, slack, clocks, electrical)
+     - +0.533
+     - 0.000
+     - +0.101
+     - 0
+     - not run
+     - 938,493 (synthesis)
+     - 94,729 (synthesis)
 
 Runs 10 to 21 are routed: their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
