@@ -462,6 +462,73 @@ synchronisers, and shifts eight scan chains (``scan_in[7:0]`` to
 ``scan_out[7:0]``) on ``scan_clk``. Every flop is a scan flop. The chains
 are stitched by placement and none ends on a synchroniser's first stage.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers are gated in the RTL behind the clock-gate wrapper, on the kit's
+latch gate with a test enable (sdlclkp), rather than inferred by synthesis.
+Synthesis keeps every register under its RTL name for the register-by-register
+comparison, and it would not connect the test enable. In ``shift``,
+``test_mode`` opens every gate.
+
+A group is worth a gate at 16 bits or more with an enable high in well under
+half of the cycles. Every gate takes the free-running clock, and the
+channel's own enable is folded into the enable of each gate in the channel,
+so a flop never sits behind two gates. The enable is exactly the load
+condition of its registers, which then lose their hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (per channel)
+     - Gated registers
+     - Enable, and when the gate opens
+   * - trellis
+     - branch store (896 bits), path metrics (304), survivor phases (451)
+     - ``store_valid`` in cycles 3 to 10 of a step; ``acs_valid`` or
+       ``start`` in cycle 11; ``update_valid`` or ``start`` in cycle 12
+   * - survivor memory
+     - write registers and start state (32), traceback word (32)
+     - ``decision_valid``, once a step; the cycle after each traceback read
+   * - matched-filter bank
+     - captures (192), discriminator (16), outputs (272)
+     - each sample, once a symbol, the last pair cycle
+   * - preamble correlator
+     - history (349) and 14 groups of sums, products and estimates
+     - the capture and step cycles of each sample while it searches
+   * - output FIFO
+     - storage (320), group shift (16)
+     - each bit or mark write
+   * - SRAM ports (4 a channel, 3 on the banks)
+     - the macro's clock pin
+     - the port's select, in the cycle that presents the access
+
+A step starts on ``z_valid`` (cycle 0). After ``start`` the path-metric and
+phase gates open once to load their initial values, and ``clear`` zeroes the
+step's valid flags, so a step cut short leaves only branch-store contents
+that the next step overwrites before the add-compare-select reads them.
+
+The enable must reach the gate's latch before the rising edge at the gate.
+At ss, with the gate's clock up to 0.5 ns ahead of its flops, 0.3 ns of
+uncertainty, the gate's setup and a register's clock-to-output, about 10 ns
+remain for the enable logic, which is a few gates from registers everywhere.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at ``clk`` on the south edge at the die's centre. The tree
+script finds the gates and sinks by query (94 gates, 16,336 register clock
+pins) and builds the tree with a skew limit of 0.2 ns, the 1.0 layout's
+0.212 ns less nothing, since the builder keeps its own routing reserve inside
+the limit. Gates are copied next to their sink clusters (222 copies), so a
+gate stands at the leaf level and adds no subtree of its own. The leaves
+hold about 20 flops, set by the sign-off clock-slew limit of 150 ps at tt.
+From the pin, the farthest sinks lie about 3.8 mm away, and the builder's
+binary tree needs about ten levels to reach 750 leaves; at 0.2 to 0.35 ns a
+level at ss this gives 3.4 to 3.7 ns of insertion delay (3.67 ns measured
+after routing), and about 40% of that at ff. The 3.2 ns bound needs four
+branches a level in the trunk, which the builder does not build.
+
 Floorplan
 ---------
 
