@@ -147,3 +147,83 @@ Second reading
        registers. Core reset restores the programmed settings, and
        register reset disables the channels by a flush.
      - ``test=resets``: CTRL read and channel state after each reset.
+
+Clock gating and clock tree (release 1.1)
+-----------------------------------------
+
+The gating plan and the tree were reviewed from the requirements, the
+specification and the release 1.1 plan alone, with the trellis's first step
+and a step cut short by ``clear``, a gate opening in the cycle its enable
+rises, the survivor memory and output FIFO beside gated units, a reset of
+one domain, scan shift and capture, hold at ff, the register clock at the
+AXI4-Lite boundary and the IR drop as cases. Ten cases showed no fault,
+among them the trellis's table of cycles, the enable timing at ss (about
+10.5 ns to spare), scan (``test_mode`` opens every gate) and the IR drop,
+which cannot rise as power falls. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tree as specified gives 3.4 to 3.7 ns of insertion delay at ss,
+       so it fails the 3.2 ns bound of the clock-tree check, and its
+       derivation left out the trunk's layers, the cells of each level and
+       the skew budget at ff.
+     - high
+     - The specification derives the tree from the die and the kit's clock
+       buffers at ss, and three tree designs were built and measured,
+       among them a trunk of four branches a level with gate copies at
+       the leaves. None met both bounds. The best insertion delay came with
+       a skew over the bound, so the layout keeps the builder's tree and
+       the check stays open with its figures.
+     - ``make check-clock-tree`` and ``check-clock-tree-eco`` (open);
+       run 23.
+   * - G2
+     - 222 gate copies cannot all stand at the leaf level: the gated groups
+       hold over 9,000 flops, so a copy would drive 45 flops, past the
+       clock-slew limit, or the gate needs a subtree of its own.
+     - medium
+     - The specification counts the copies from the leaf load. A gate copy
+       (sdlclkp_4) meets 150 ps at tt with about 35 fF, a dozen flops
+       within 80 um, which gives about 3,000 copies. The builder's tree
+       that the layout keeps puts a subtree of up to six levels under the
+       largest gates instead, and the insertion delay follows from that.
+     - Sign-off's clocks check (clock-pin slew at tt) on both layouts;
+       run 23.
+   * - G3
+     - The gating table gave the correlator's groups "the capture and step
+       cycles of each sample while it searches". At that rate the serial
+       CORDIC and divider of the estimate would miss the 80-cycle bound
+       after the block end, and the history would not be cleared at arming.
+     - high
+     - The table was wrong, not the RTL. Each correlator group has its own
+       load condition (the history on each captured sample outside a
+       flush, the estimate groups on the CORDIC's and divider's own load
+       and done strobes), and the history entries written before a flush
+       stay masked until new samples replace them. The table now says so.
+     - The locked bench, whose ``gaps`` case re-arms at every 97th sample
+       and is compared exactly with the model (run 22).
+   * - G4
+     - The traceback word's gate was said to open "the cycle after each
+       traceback read", which could be read as one cycle too early.
+     - low
+     - The table now names the cycle in which the macro's read data is
+       valid, the cycle after the registered read enable.
+     - The locked bench's workload and packet cases (run 22).
+   * - G5
+     - If ``reg_clk`` were defined on the register-clock gate alone, its
+       copies would leave register-file flops on ``core_clk``, and
+       ``reg_clk_en`` had no stated delay.
+     - medium
+     - The SDC defines ``reg_clk`` on every clock-gate output whose name
+       holds ``u_reg_clock_gate``, copies included, and the integration
+       notes give ``reg_clk_en`` 5.0 ns of input delay (0.1 ns minimum)
+       against ``core_clk``. The specification now states both.
+     - The clock-tree check counts the 109 register-file flops on
+       ``reg_clk`` in both layouts; sign-off's timing of ``reg_clk_en``.

@@ -489,13 +489,20 @@ condition of its registers, which then lose their hold multiplexer.
        ``start`` in cycle 11; ``update_valid`` or ``start`` in cycle 12
    * - survivor memory
      - write registers and start state (32), traceback word (32)
-     - ``decision_valid``, once a step; the cycle after each traceback read
+     - ``decision_valid``, once a step; for the traceback word, the cycle in
+       which the macro's read data is valid, one cycle after the registered
+       read enable
    * - matched-filter bank
      - captures (192), discriminator (16), outputs (272)
      - each sample, once a symbol, the last pair cycle
    * - preamble correlator
      - history (349) and 14 groups of sums, products and estimates
-     - the capture and step cycles of each sample while it searches
+     - the history on each captured sample outside a flush; products and
+       sums in their own steps of the sample's sequence, the sums also in
+       the cycles that clear them (``clear``, or arming after a packet); the
+       block-end, size and magnitude groups at the block's last sample; the
+       CORDIC and divider on their load, start and busy cycles; the
+       estimate and result groups on the divider's load and done strobes
    * - output FIFO
      - storage (320), group shift (16)
      - each bit or mark write
@@ -503,7 +510,9 @@ condition of its registers, which then lose their hold multiplexer.
      - the macro's clock pin
      - the port's select, in the cycle that presents the access
 
-A step starts on ``z_valid`` (cycle 0). After ``start`` the path-metric and
+History entries written before a flush stay masked until the sample count
+shows that new samples have replaced them, so the history needs no clearing
+at arming. A step starts on ``z_valid`` (cycle 0). After ``start`` the path-metric and
 phase gates open once to load their initial values, and ``clear`` zeroes the
 step's valid flags, so a step cut short leaves only branch-store contents
 that the next step overwrites before the add-compare-select reads them.
@@ -512,22 +521,79 @@ The enable must reach the gate's latch before the rising edge at the gate.
 At ss, with the gate's clock up to 0.5 ns ahead of its flops, 0.3 ns of
 uncertainty, the gate's setup and a register's clock-to-output, about 10 ns
 remain for the enable logic, which is a few gates from registers everywhere.
+The register-clock gate's enable is the port ``reg_clk_en``, which the SoC
+drives within 5.0 ns of the clock edge (0.1 ns at the earliest). The
+register clock ``reg_clk`` is defined on the output of every clock gate
+whose name holds ``u_reg_clock_gate``, so the copies that the tree makes of
+that gate carry it too.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at ``clk`` on the south edge at the die's centre. The tree
-script finds the gates and sinks by query (94 gates, 16,336 register clock
-pins) and builds the tree with a skew limit of 0.2 ns, the 1.0 layout's
-0.212 ns less nothing, since the builder keeps its own routing reserve inside
-the limit. Gates are copied next to their sink clusters (222 copies), so a
-gate stands at the leaf level and adds no subtree of its own. The leaves
-hold about 20 flops, set by the sign-off clock-slew limit of 150 ps at tt.
-From the pin, the farthest sinks lie about 3.8 mm away, and the builder's
-binary tree needs about ten levels to reach 750 leaves; at 0.2 to 0.35 ns a
-level at ss this gives 3.4 to 3.7 ns of insertion delay (3.67 ns measured
-after routing), and about 40% of that at ff. The 3.2 ns bound needs four
-branches a level in the trunk, which the builder does not build.
+The clock enters at ``clk`` on the south edge, 1,453 um from the west
+corner of the 3,238 x 2,160 um die. The tree reaches 16,336 clock pins,
+16,211 core-clock and 109 register-clock flops and the SRAMs' clock pins,
+through the 94 gates. The farthest flops lie about 3.9 mm of wire from the
+pin, in the north-east corner, since the keep-out holds none.
+
+The kit's clock buffers set the sizes at ss. A clkbuf_16 takes 0.26 ns
+unloaded and 0.48 ns with 181 fF, and its output slew there is 0.29 ns.
+A gate (sdlclkp_4) takes 0.43 ns with 24 fF. The sign-off limit of 150 ps
+on the flops' clock pins at tt is about 0.21 ns at ss, which a gate meets
+with about 35 fF, a dozen flops within 80 um, and a clkbuf_16 with about
+120 fF. From these, a tree of four branches a level needs about 3,000 gate
+copies at the leaves (one for each dozen gated flops), 64 tap regions of
+about 50 leaf cells, and six stages from the pin (a root buffer beside the
+pin, three trunk levels, the tap drivers and the gate). The top two
+levels drive single wires of 1.0 to 1.4 mm, whose 0.2 to 0.3 pF sets their
+delay near 0.6 ns, and the lower stages take 0.4 to 0.5 ns, so the mean
+insertion delay at ss comes to about 3.1 ns. The skew budget is the 1.0
+layout's 0.212 ns at ss. At ff the kit's cells are about 2.6 times
+faster, so insertion delay and skew there come to about 40% of the ss
+figures.
+
+The trunk's wires stay on met3 and met4 (the router's clock layers), as
+every signal stays on met1 to met4, and the builder puts its default
+non-default rule on the upper half of its levels.
+
+The layout keeps the tree builder's result, built by the tree script
+(``flow/cts_setup.tcl``) from the gates and sinks that it finds by query,
+with a skew limit of 0.2 ns and copies of the gates next to their sink
+clusters (222 copies). The builder makes a binary tree: 17 levels, 754
+leaf buffers and 277,712 um of clock wire, with up to six levels under the
+largest gates. At ss its mean core-clock insertion delay is 3.67 ns and its
+skew 0.321 ns on the routed layout, and 1.37 ns and 0.159 ns at ff. Both
+miss the 3.2 ns and 0.212 ns bounds, which stay open.
+
+Three designs were measured against the bounds at ss after the tree, with
+placement parasitics (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean insertion
+     - Skew
+     - Largest clock-pin slew
+   * - builder, gate copies by the builder (the layout's)
+     - 3.71 ns
+     - 0.132 ns
+     - 0.196 ns
+   * - builder, a gate copy for every 20 flops by the tree script
+     - 4.21 ns
+     - 0.085 ns
+     - 0.197 ns
+   * - four branches a level, a gate copy for every dozen flops
+     - 3.11 ns
+     - 0.979 ns
+     - 0.216 ns
+
+The trunk of four branches a level meets the insertion bound, but its
+drivers see loads that differ with the regions' shapes and the macros, and
+the spread of their delays gives about 1 ns of skew. Sizing the drivers and
+gates and adding delay cells in front of the early leaves brought the skew
+to 0.5 to 0.65 ns and the mean insertion to 3.3 to 3.7 ns, so no design met
+both bounds.
 
 Floorplan
 ---------
@@ -627,7 +693,29 @@ Within one channel, the first synthesis gave:
    * - sample buffer, control
      - 438
 
-The frozen RTL synthesises to 105,387 cells. The specification's size
+Release 1.1 gates the register groups on their enables, so synthesis no
+longer puts a hold multiplexer in front of each loaded flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Release 1.0
+     - Release 1.1
+   * - cells at synthesis (the floorplan's count)
+     - 105,379
+     - 94,729
+   * - cell area at synthesis
+     - 1,012,574 um2
+     - 938,493 um2
+   * - clock gates
+     - 4 (three channel gates, the register-clock gate)
+     - 94, with 15,763 of the 16,320 flops behind one
+   * - die at 45% starting utilisation
+     - 3,278.9 x 2,186.9 um
+     - 3,238.4 x 2,159.68 um
+
+The frozen RTL of release 1.0 synthesises to 105,387 cells. The specification's size
 ceiling is 111,000 cells, 1.5 times its cell figure of 74,000, which is
 twice the planned 37,000.
 
