@@ -189,8 +189,18 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not run
      - 938,493 (synthesis)
      - 94,729 (synthesis)
+   * - `23 <23-tree-and-eco.rst>`_
+     - 1.1 work: tree designs; ECO on the 1.1 base; whole sign-off of both layouts with
+       ``--record`` (SIGNOFF PASS for both); clock-tree check open
+     - +0.533 (ECO +0.357)
+     - 0.000
+     - +0.101 (ECO +0.102)
+     - 0
+     - 0
+     - 1,151,225
+     - 108,039
 
-Runs 10 to 21 are routed: their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
+Runs 10 to 23 are routed (22 and 23 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
 before the correlator's detection power floor. Runs 13 to 21 are from the frozen RTL of commit
