@@ -39,6 +39,37 @@ and must arrive within 5.0 ns of the core clock edge.
 Both functional clocks come from one tree root, so every path between them
 is timed. There is no asynchronous clock.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's clock must reach ``clk`` so that the block's registers are clocked
+in step with its own. From ``clk`` to the flops' clock pins, the routed
+release 1.1 layouts give these mean late arrivals (``make check-clock-tree``
+at ss with the max-RC SPEF, and the same measurement at ff with the min-RC
+SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``core_clk`` at ss (skew)
+     - ``reg_clk`` at ss
+     - ``core_clk`` at ff (skew)
+     - ``reg_clk`` at ff
+   * - base
+     - 3.670 ns (0.321 ns)
+     - 3.808 ns
+     - 1.374 ns (0.159 ns)
+     - 1.415 ns
+   * - late kit update (ECO)
+     - 3.837 ns (0.410 ns)
+     - 4.021 ns
+     - 1.432 ns (0.164 ns)
+     - 1.487 ns
+
+Release 1.0 gave 4.19 ns at ss and 1.59 ns at ff. The specification's bound
+of 3.2 ns at ss is not met (see the README).
+
 Port budgets
 ------------
 

@@ -276,3 +276,25 @@ and fails on a detection away from a preamble.
 The netlist runs (gate-level simulation) pass on the synthesised and the
 routed netlist of the layout rebuilt from the current RTL (run 13 of the
 run records).
+
+Release 1.1
+-----------
+
+With the gated RTL, the whole sign-off run 23 passed the bench (12 runs,
+39.836 cycles a bit), coverage (98.5% of lines, 97.1% of branches), the
+netlist runs and the equivalence proof. The mutants check drew from the
+gated RTL and passed with 28 of 30 caught over all modules and 17 of 20 in
+control logic. Two mutants were proved equivalent (a CORDIC gate enable
+with the channel enable stuck at 1, and one gate's test enable inverted),
+and the check set three aside: the survivor memory's port-0 select stuck
+on, the flush term of the correlator's capture stuck at 1, and the survivor
+memory's step-gate enable stuck at 1. The five survivors are four of the
+six above (the divider's step count, ``load_ack``, ``disc_valid`` and the
+write response) and the sample buffer's write enable stuck on, which the
+table above explains for channel 2.
+
+The correlator's history now holds still in a flush, and entries written
+before it stay masked until new samples replace them. No run can see the
+history during a flush, so the capture's flush term is covered only by the
+comparison of the old and new units at their ports (run 22), not by the
+bench. This is a listed weakness of the 1.1 bench.
