@@ -31,7 +31,12 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # TRELLIS LOOP MARGIN
 # The late kit update's wire capacitance slows the wide trellis datapaths most, so synthesis keeps
 # 0.5 ns of margin on the registers of the add-compare-select, rotators and phase update.
-foreach pattern {*u_trellis.u_acs.* *u_trellis.g_rotator* *u_trellis.u_phase_update.*} {
+# Kept units name their cells by path, so the count by unit finds the same registers there.
+set loop_patterns {*u_trellis.u_acs.* *u_trellis.g_rotator* *u_trellis.u_phase_update.*}
+if {$::env(SYNTH_UNITS)} {
+    set loop_patterns {*/u_trellis/u_acs/* */u_trellis/g_rotator*/* */u_trellis/u_phase_update/*}
+}
+foreach pattern $loop_patterns {
     set_path_margin -to [get_cells $pattern] 0.5
 }
 
