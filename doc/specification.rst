@@ -655,7 +655,11 @@ Cell count
 ~~~~~~~~~~
 
 The estimate counted cells by channel and shared logic only. The first
-synthesis of the full RTL gave these counts, against the estimate:
+synthesis of the full RTL and the RTL of release 1.1 gave these counts,
+against the estimate. Both come from the synthesis that keeps every unit
+apart for counting (``make units``). For release 1.1 its total is 94,170
+cells, 0.6% under the 94,729 of the flat netlist that the layout is built
+from.
 
 .. list-table::
    :header-rows: 1
@@ -663,35 +667,46 @@ synthesis of the full RTL gave these counts, against the estimate:
    * - Part
      - Planned cells
      - First synthesis
+     - Release 1.1
    * - one channel
      - 11,000
      - 35,053
+     - 31,116
    * - shared logic
      - 4,000
      - 825
+     - 822
    * - block
      - 37,000
      - 105,992
+     - 94,170
 
-Within one channel, the first synthesis gave:
+Within one channel:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - First synthesis
+     - Release 1.1
    * - trellis
      - 18,089
+     - 15,999
    * - preamble correlator
      - 6,666
+     - 5,497
    * - matched-filter bank
      - 4,985
+     - 4,715
    * - Farrow interpolator
      - 2,714
+     - 2,678
    * - survivor memory and FIFO
      - 2,161
+     - 1,818
    * - sample buffer, control
      - 438
+     - 409
 
 Release 1.1 gates the register groups on their enables, so synthesis no
 longer puts a hold multiplexer in front of each loaded flop:
