@@ -37,10 +37,22 @@ eco: $(ECO)/$(DESIGN).gds $(ECO)/eco_count.txt
 
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
+# Clock-pin slew at tt under the raised capacitance, read in a session of its own as sign-off
+# reads it. $(call clock_slew,LABEL,DATABASE[,PLAN]) also writes the ECO's plan of clock-driver
+# edits when PLAN is given.
+TYPICAL_LIB := $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+clock_slew = SLEW_LABEL=$(1) SLEW_DB=$(2) $(if $(3),SLEW_PLAN=$(3)) SLEW_LIBS="$(TYPICAL_LIB) $(BACKEND_SRAM_LIBS)" \
+    SLEW_SDC=$(FUNC_SDC) SLEW_LAYER_RC=$(ECO_KIT)/set_layer_rc.tcl SLEW_BANNED=$(ECO_KIT)/banned_cells.txt \
+    SLEW_RULES=$(ECO_KIT)/rules.openrcx.sky130A.nom.calibre SLEW_SPEF=$(ECO)/reports/clock_slew_$(1).spef \
+    $(PNR_RUN) eco/clock_slew.tcl > $(ECO)/reports/clock_slew_$(1).log 2>&1 \
+    && grep "^clock_slew:" $(ECO)/reports/clock_slew_$(1).log \
+    || { tail -20 $(ECO)/reports/clock_slew_$(1).log; exit 1; }
+
 # The thread count is fixed, because the ECO shares the machine with sign-off runs.
 $(ECO)/eco.done: override THREADS = 8
-$(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl flow/route_setup.tcl
-	rm -rf $(ECO_RESULTS) $(ECO)/reports && mkdir -p $(ECO_RESULTS)
+$(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl eco/clock_slew.tcl flow/route_setup.tcl
+	rm -rf $(ECO_RESULTS) $(ECO)/reports && mkdir -p $(ECO_RESULTS) $(ECO)/reports
+	$(call clock_slew,start,$(BACKEND_RESULTS)/6_final.odb,$(ECO_RESULTS)/clock_slew_plan.txt)
 	ECO_SLOW_LIBS="$(SLOW_LIB) $(BACKEND_SRAM_LIBS)" \
 	ECO_FAST_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(BACKEND_SRAM_LIBS)" \
 	ECO_START_DB=$(BACKEND_RESULTS)/6_final.odb ECO_SDC=$(BACKEND_RESULTS)/6_final.sdc \
@@ -48,8 +60,10 @@ $(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl f
 	ECO_RULES_MAX=$(ECO_KIT)/rules.openrcx.sky130A.max.calibre ECO_RULES_MIN=$(ECO_KIT)/rules.openrcx.sky130A.min.calibre \
 	ECO_ROUTE_SETUP=flow/route_setup.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO)/reports \
+	ECO_CLOCK_PLAN=$(ECO_RESULTS)/clock_slew_plan.txt \
 	    $(PNR_RUN) eco/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -30 $(ECO)/eco.log; exit 1; }
 	grep "^eco:" $(ECO)/eco.log
+	$(call clock_slew,final,$(ECO_RESULTS)/6_final.odb)
 	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
 	touch $@
 

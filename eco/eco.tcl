@@ -168,6 +168,71 @@ foreach inst [banned_instances] {
         $name {*}$labels [llength $sinks] $shift]
 }
 
+# CLOCK-PIN SLEW
+# The raised capacitance brings a few register clock pins near sign-off's limit at tt. The plan,
+# made at tt in a session of its own, resizes their drivers or gives a copy of a driver the far
+# half of its sinks.
+set clock_copies 0
+set rerouted {}
+foreach line [split [string trim [read [open $::env(ECO_CLOCK_PLAN)]]] "\n"] {
+    if {$line eq ""} continue
+    set words [split $line]
+    set name [lindex $words 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: the clock-slew plan names $name, which the database does not hold"
+    }
+    set master [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    switch [lindex $words 0] {
+        resize {
+            if {$master eq [lindex $words 2]} continue
+            replace_cell [sta::db_to_sta_inst $inst] [lindex $words 2]
+            lappend changed $name
+            if {[[$inst getMaster] getWidth] > $width} {
+                lappend widened $name
+            }
+            puts "eco: $name at the clock pins, $master becomes [lindex $words 2]"
+        }
+        split {
+            lassign [lrange $words 2 3] x y
+            set sinks [lrange $words 4 end]
+            incr clock_copies
+            set copy eco_clock_copy_$clock_copies
+            set new [odb::dbInst_create $block [$inst getMaster] $copy]
+            set copy_net [odb::dbNet_create $block ${copy}_net]
+            $copy_net setSigType CLOCK
+            foreach iterm [$inst getITerms] {
+                set term [$iterm getMTerm]
+                if {[$term getSigType] in {POWER GROUND}} continue
+                if {[$term getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                    [$new findITerm [$term getName]] connect [$iterm getNet]
+                }
+                if {[$term getIoType] eq "OUTPUT"} {
+                    [$new findITerm [$term getName]] connect $copy_net
+                }
+            }
+            foreach sink $sinks {
+                set iterm [$block findITerm $sink]
+                if {$iterm eq "NULL"} {
+                    error "eco: the clock-slew plan names the pin $sink, which the database does not hold"
+                }
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $new setOrient [$inst getOrient]
+            $new setLocation $x $y
+            $new setPlacementStatus PLACED
+            lappend changed $copy
+            lappend rerouted $name
+            puts "eco: $name at the clock pins, $copy of $master beside it takes [llength $sinks] of its sinks"
+        }
+        default {
+            error "eco: the clock-slew plan has a line that is not understood: $line"
+        }
+    }
+}
+
 # SWAPS IN PLACE
 # The fillers go first, so that a wider cell can take the free sites beside it. The routing
 # layers and capacities are the base flow's own.
@@ -315,7 +380,7 @@ check_placement -verbose
 # ROUTING
 # The nets of every changed cell lose their wires, so the router takes them up whole.
 set touched {}
-foreach name [lsort -unique $changed] {
+foreach name [lsort -unique [concat $changed $rerouted]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {

@@ -216,7 +216,9 @@ def main():
     kept = start.keys() & final.keys()
     resized = {name for name in kept if start[name][0] != final[name][0]}
     moved = {name for name in kept if start[name][1] != final[name][1]}
-    changed = added | removed | resized | moved
+    reconnected = {name for name in kept
+                   if start_layout.clock_pins.get(name, set()) != final_layout.clock_pins.get(name, set())}
+    changed = added | removed | resized | moved | reconnected
     share = 100.0 * len(changed) / len(start)
     left = sum(1 for master, _ in final.values() if master in banned)
 
@@ -231,6 +233,7 @@ def main():
     print(f"cells_removed {len(removed)}")
     print(f"cells_resized {len(resized)}")
     print(f"cells_moved {len(moved)}")
+    print(f"cells_reconnected {len(reconnected)}")
     print(f"cells_changed {len(changed)}")
     print(f"changed_share_pct {share:.2f}")
     for master, number in collections.Counter(final[name][0] for name in added).most_common():

@@ -54,24 +54,27 @@ except = [
     "clkbuf_13_2_0_clk", "clkbuf_13_31__f_clk", "clkbuf_13_32_0_clk", "clkbuf_13_3_0_clk",
     "clkbuf_13_41_0_clk", "clkbuf_13_42__f_clk", "clkbuf_13_43_0_clk", "clkbuf_13_45_0_clk",
     "clkbuf_13_47_0_clk", "clkbuf_13_48_0_clk", "clkbuf_13_49_0_clk", "clkbuf_13_4_0_clk",
-    "clkbuf_13_51_0_clk", "clkbuf_13_53_0_clk", "clkbuf_13_9_0_clk", "clkbuf_14_1_0_clk",
-    "clkbuf_14_21_0_clk", "clkbuf_14_22__f_clk", "clkbuf_14_23_0_clk", "clkbuf_14_24_0_clk",
-    "clkbuf_14_2__f_clk", "clkbuf_14_30__f_clk", "clkbuf_14_31__f_clk", "clkbuf_7_0_0_clk",
-    "clkbuf_7_11_0_clk", "clkbuf_7_5_0_clk", "clkbuf_7_9_0_clk", "clkbuf_8_0_0_clk",
-    "clkbuf_8_6_0_clk", "clkbuf_8_8_0_clk", "clkbuf_9_0_0_clk", "clkbuf_9_11_0_clk",
-    "clkbuf_9_15_0_clk", "clkbuf_leaf_100_clk", "clkbuf_leaf_107_clk", "clkbuf_leaf_138_clk",
-    "clkbuf_leaf_140_clk", "clkbuf_leaf_141_clk", "clkbuf_leaf_142_clk", "clkbuf_leaf_146_clk",
-    "clkbuf_leaf_147_clk", "clkbuf_leaf_148_clk", "clkbuf_leaf_157_clk", "clkbuf_leaf_159_clk",
-    "clkbuf_leaf_164_clk", "clkbuf_leaf_181_clk", "clkbuf_leaf_185_clk", "clkbuf_leaf_186_clk",
-    "clkbuf_leaf_23_clk", "clkbuf_leaf_2_clk", "clkbuf_leaf_53_clk", "clkbuf_leaf_61_clk",
-    "clkbuf_leaf_88_clk", "clkbuf_leaf_89_clk", "clkbuf_leaf_90_clk", "clkbuf_leaf_91_clk",
-    "clkbuf_leaf_96_clk", "hold15774", "hold15776", "hold15777",
+    "clkbuf_13_51_0_clk", "clkbuf_13_53_0_clk", "clkbuf_13_9_0_clk", "clkbuf_14_0__f_clk",
+    "clkbuf_14_1_0_clk", "clkbuf_14_21_0_clk", "clkbuf_14_22__f_clk", "clkbuf_14_23_0_clk",
+    "clkbuf_14_24_0_clk", "clkbuf_14_2__f_clk", "clkbuf_14_30__f_clk", "clkbuf_14_31__f_clk",
+    "clkbuf_7_0_0_clk", "clkbuf_7_11_0_clk", "clkbuf_7_5_0_clk", "clkbuf_7_9_0_clk",
+    "clkbuf_8_0_0_clk", "clkbuf_8_6_0_clk", "clkbuf_8_8_0_clk", "clkbuf_9_0_0_clk",
+    "clkbuf_9_11_0_clk", "clkbuf_9_15_0_clk", "clkbuf_leaf_100_clk", "clkbuf_leaf_107_clk",
+    "clkbuf_leaf_138_clk", "clkbuf_leaf_140_clk", "clkbuf_leaf_141_clk", "clkbuf_leaf_142_clk",
+    "clkbuf_leaf_146_clk", "clkbuf_leaf_147_clk", "clkbuf_leaf_148_clk", "clkbuf_leaf_157_clk",
+    "clkbuf_leaf_159_clk", "clkbuf_leaf_164_clk", "clkbuf_leaf_166_clk", "clkbuf_leaf_181_clk",
+    "clkbuf_leaf_185_clk", "clkbuf_leaf_186_clk", "clkbuf_leaf_196_clk", "clkbuf_leaf_23_clk",
+    "clkbuf_leaf_2_clk", "clkbuf_leaf_53_clk", "clkbuf_leaf_61_clk", "clkbuf_leaf_88_clk",
+    "clkbuf_leaf_89_clk", "clkbuf_leaf_90_clk", "clkbuf_leaf_91_clk", "clkbuf_leaf_96_clk",
+    "eco_clock_copy_1", "hold15774", "hold15776", "hold15777",
     "hold15782", "hold15796", "hold16493", "hold16495",
     "hold16496", "hold16499", "hold16500", "hold16501",
     "hold16502", "hold16503", "hold16504", "hold16505",
-    "hold16506", "hold16507",
+    "hold16506", "hold16507", "u_channel[0].u_demod_channel.u_matched_filter_bank.u_disc_gate.u_cell", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
+    "u_coefficient_bank[1].u_bank.macro_addr0[6]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[0]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[2]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[8]$_DFF_P_",
+    "u_coefficient_bank[1].u_bank.macro_wdata0[9]$_DFF_P_",
 ]
-reason = "the kit update bans clkbuf_1, dlygate4sd1_1 and dlygate4sd2_1. The 113 clkbuf_1 cells of the clock tree become the clock buffer (103 clkbuf_2, 7 clkbuf_4, 3 clkbuf_8) that keeps the clock arrival at their sinks within 27 ps of the base, and the delay gates become clock delay buffers of the same delay. 58 of these clock buffers and 17 hold buffers beside resized cells move to the nearest legal site, by 8.2 um at most"
+reason = "the kit update bans clkbuf_1, dlygate4sd1_1 and dlygate4sd2_1. The 113 clkbuf_1 cells of the clock tree become the clock buffer (103 clkbuf_2, 7 clkbuf_4, 3 clkbuf_8) that keeps the clock arrival at their sinks within 27 ps of the base, and the delay gates become clock delay buffers of the same delay. For the clock-pin slew at tt under the raised capacitance, four leaf drivers take a stronger size (two sdlclkp_1 become sdlclkp_2, two buf_6 become buf_8) and a copy of clkbuf_leaf_163_clk (eco_clock_copy_1) takes five of its ten flops, whose clock connection changes, while the clkbuf_2 above both becomes clkbuf_8. 61 clock cells and 17 hold buffers beside resized cells move to the nearest legal site, the new clkbuf_8 by 17.4 um and every other by 8.2 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
