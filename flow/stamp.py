@@ -25,6 +25,12 @@ def settle(keys):
                 print(f"stamp.py: {path} was dated in the future and is remade", file=sys.stderr)
 
 
+# Make runs the key rules under make -n too, where an earlier stage that would run may not have
+# written its result yet. Such a key stays as it is, and the stages after it are listed.
+def dry_run():
+    return "n" in os.environ.get("MAKEFLAGS", "").split(" ")[0]
+
+
 def main():
     words = sys.argv[1:]
     if not words:
@@ -49,6 +55,8 @@ def main():
             lines.append(f"value {hashlib.sha256(word.encode()).hexdigest()}")
             continue
         path = pathlib.Path(word)
+        if not path.is_file() and dry_run():
+            return
         if not path.is_file():
             raise SystemExit(f"stamp.py: {word} is missing")
         lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()} {word}")
