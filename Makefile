@@ -36,11 +36,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
-# rebuilds when its key is newer than its result.
+# rebuilds when its key is newer than its result. A rewritten key removes the results that it
+# guards. The key rules also run under make -n, which then prints only the stages that would run.
 
 # MACRO VIEWS
 $(BUILD)/kit.key: FORCE
-	@$(STAMP) $@ flow/macro_views.py $(SRAM_LEFS) $(SRAM_LIBS)
+	+@$(STAMP) $@ --result $(BUILD)/kit/done flow/macro_views.py $(SRAM_LEFS) $(SRAM_LIBS)
 
 $(BUILD)/kit/done: $(BUILD)/kit.key
 	$(PYTHON) flow/macro_views.py --lef $(SRAM_LEFS) --lib $(SRAM_LIBS) --out $(BUILD)/kit
@@ -51,8 +52,9 @@ synth: $(BUILD)/synth.v
 
 # The synthesis command itself is part of the key, rather than the whole tool layer.
 $(BUILD)/synth.key: FORCE
-	$(shell mkdir -p $(BUILD))$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
-	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk $(SLOW_LIB) $(SRAM_LIBS)
+	+$(shell mkdir -p $(BUILD))$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
+	+@$(STAMP) $@ --result $(BUILD)/synth.v $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk \
+	    $(SLOW_LIB) $(SRAM_LIBS)
 
 # Synthesis and the equivalence check read one copy of the RTL, taken with the key.
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -73,8 +75,8 @@ $(BUILD)/units/units.txt: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.done
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk flow/floorplan.py \
-	    flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
+	+@$(STAMP) $@ --result $(BUILD)/floorplan.done $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk \
+	    flow/floorplan.py flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
 	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) =$(PNR_EXE)
 
 # The floorplan script places the macros, so the stock macro placer is passed over by a copy.
@@ -93,7 +95,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 global-place: $(BUILD)/global_place.done
 
 $(BUILD)/global_place.key: $(BUILD)/floorplan.done FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl
+	+@$(STAMP) $@ --result $(BUILD)/global_place.done $(BUILD)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl
 
 $(BUILD)/global_place.done: $(BUILD)/global_place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -103,7 +105,7 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.key
 place: $(BUILD)/placed.def $(BUILD)/timing/summary.txt
 
 $(BUILD)/place.key: $(BUILD)/global_place.done FORCE
-	@$(STAMP) $@ $(BUILD)/global_place.key
+	+@$(STAMP) $@ --result $(BUILD)/place.done $(BUILD)/global_place.key
 
 $(BUILD)/place.done: $(BUILD)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -112,7 +114,8 @@ $(BUILD)/place.done: $(BUILD)/place.key
 # The placed design is written as DEF and Verilog, and the flow stops here on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 $(BUILD)/check.key: $(BUILD)/place.done FORCE
-	@$(STAMP) $@ $(BUILD)/place.key flow/check_placed.tcl flow/report_timing.tcl
+	+@$(STAMP) $@ --result $(BUILD)/placed.def --result $(BUILD)/timing/summary.txt $(BUILD)/place.key \
+	    flow/check_placed.tcl flow/report_timing.tcl
 
 $(BUILD)/placed.def: $(BUILD)/check.key
 	CHECK_LIBS="$(SLOW_LIB) $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)" \
@@ -169,7 +172,7 @@ ci:
 picture: $(BUILD)/placed.png
 
 $(BUILD)/picture.key: $(BUILD)/placed.def FORCE
-	@$(STAMP) $@ $(BUILD)/check.key flow/picture.tcl
+	+@$(STAMP) $@ --result $(BUILD)/placed.png $(BUILD)/check.key flow/picture.tcl
 
 $(BUILD)/placed.png: $(BUILD)/picture.key
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -186,6 +189,10 @@ include flow/backend.mk
 include tests/checks.mk
 include eco/eco.mk
 include flow/views.mk
+
+# A key or guarded result dated in the future is dated back before make reads any date.
+STAMP_KEYS := $(wildcard $(BUILD)/*.key $(BACKEND)/*.key $(ECO)/*.key $(BASE_VIEW_WORK)/*.key $(ECO_VIEW_WORK)/*.key)
+$(if $(STAMP_KEYS),$(shell $(STAMP) --settle $(STAMP_KEYS)))
 
 # CLOCK TREE
 # Mean insertion delay and skew of both clocks at ss, on each routed layout with its hand-off SPEF
