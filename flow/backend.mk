@@ -9,13 +9,22 @@ BACKEND_REPORTS := $(BACKEND)/reports/sky130hd/$(DESIGN)/base
 BACKEND_CONFIG := flow/backend_config.mk
 BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
     WORK_HOME=$(CURDIR)/$(BACKEND) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_BACKEND_SETTINGS)
+KLAYOUT := $(shell command -v klayout)
+
+# Each stage has a key as the front end's stages do, which chains the previous stage's key with
+# the stage's own scripts. The keys of the flow's stages also hold its settings and executable.
+# They leave out the thread count, so that a run on more threads finds its stages current.
+BACKEND_KEY_SETTINGS := $(BACKEND_CONFIG) tools/backend.mk =$(PNR_EXE)
 
 .PHONY: backend-start cts global-route route final gds layout-picture eco-count
 
 # START
 backend-start: $(BACKEND)/start.done
 
-$(BACKEND)/start.done: $(BUILD)/placed.def
+$(BACKEND)/start.key: $(BUILD)/placed.def FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/start.done $(BUILD)/check.key
+
+$(BACKEND)/start.done: $(BACKEND)/start.key
 	mkdir -p $(BACKEND_RESULTS)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
 	cp $(BUILD)/synth.v $(BACKEND)/synth.v
@@ -27,20 +36,31 @@ $(BACKEND)/start.done: $(BUILD)/placed.def
 # CLOCK TREE
 cts: $(BACKEND)/cts.done
 
-$(BACKEND)/cts.done: $(BACKEND)/start.done $(BACKEND_CONFIG) tools/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_paths.tcl $(FUNC_SDC)
+$(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
+	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS)
+
+$(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts
 	touch $@
 
 # ROUTING
 global-route: $(BACKEND)/global_route.done
 
-$(BACKEND)/global_route.done: $(BACKEND)/cts.done flow/route_setup.tcl flow/route_antennas.tcl
+$(BACKEND)/global_route.key: $(BACKEND)/cts.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/global_route.done $(BACKEND)/cts.key flow/route_setup.tcl flow/route_antennas.tcl \
+	    $(BACKEND_KEY_SETTINGS)
+
+$(BACKEND)/global_route.done: $(BACKEND)/global_route.key
 	$(BACKEND_FLOW) do-5_1_grt
 	touch $@
 
 route: $(BACKEND)/route.done
 
-$(BACKEND)/route.done: $(BACKEND)/global_route.done
+$(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS)
+
+$(BACKEND)/route.done: $(BACKEND)/route.key
 	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -50,7 +70,10 @@ $(BACKEND)/route.done: $(BACKEND)/global_route.done
 # DEF is written again from the final database, which keeps the keep-out closed on every layer.
 final: $(BACKEND)/final.done
 
-$(BACKEND)/final.done: $(BACKEND)/route.done flow/final_def.tcl
+$(BACKEND)/final.key: $(BACKEND)/route.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/final.done $(BACKEND)/route.key flow/final_def.tcl $(BACKEND_KEY_SETTINGS)
+
+$(BACKEND)/final.done: $(BACKEND)/final.key
 	$(BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	FINAL_DB=$(BACKEND_RESULTS)/6_final.odb FINAL_DEF=$(BACKEND_RESULTS)/6_final.def \
 	    $(PNR_RUN) flow/final_def.tcl > $(BACKEND)/final_def.log 2>&1 || { tail -20 $(BACKEND)/final_def.log; exit 1; }
@@ -61,7 +84,11 @@ $(BACKEND)/final.done: $(BACKEND)/route.done flow/final_def.tcl
 # The streamed ports lie on the pin datatype alone and are drawn again as metal.
 gds: $(BACKEND)/$(DESIGN).gds
 
-$(BACKEND)/$(DESIGN).gds: $(BACKEND)/final.done flow/gds_pins.py
+$(BACKEND)/gds.key: $(BACKEND)/final.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/$(DESIGN).gds $(BACKEND)/final.key flow/gds_pins.py $(BACKEND_KEY_SETTINGS) \
+	    =$(KLAYOUT)
+
+$(BACKEND)/$(DESIGN).gds: $(BACKEND)/gds.key
 	$(BACKEND_FLOW) do-gds
 	$(PYTHON) flow/gds_pins.py --gds $(BACKEND_RESULTS)/6_final.gds --top $(DESIGN) --out $@
 
@@ -74,7 +101,10 @@ BACKEND_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram)_TT_1p8V_25C.l
 # OpenROAD's own viewer draws the routed DEF.
 layout-picture: doc/layout.png
 
-doc/layout.png: $(BACKEND)/final.done flow/picture_routed.tcl
+$(BACKEND)/picture.key: $(BACKEND)/final.done FORCE
+	+@$(STAMP) $@ --result doc/layout.png $(BACKEND)/final.key flow/picture_routed.tcl =$(OPENROAD)
+
+doc/layout.png: $(BACKEND)/picture.key
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef)" \
 	PICTURE_DEF=$(BACKEND)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture_routed.tcl > $(BACKEND)/picture.log 2>&1 || { tail -20 $(BACKEND)/picture.log; exit 1; }
@@ -83,6 +113,9 @@ doc/layout.png: $(BACKEND)/final.done flow/picture_routed.tcl
 # Cells that the late kit update bans, and the hold buffers' share of the cell area.
 eco-count: $(BACKEND)/eco_count.txt
 
-$(BACKEND)/eco_count.txt: $(BACKEND)/final.done flow/eco_count.py
+$(BACKEND)/eco_count.key: $(BACKEND)/final.done FORCE
+	+@$(STAMP) $@ --result $(BACKEND)/eco_count.txt $(BACKEND)/final.key flow/eco_count.py $(CELL_LEF)
+
+$(BACKEND)/eco_count.txt: $(BACKEND)/eco_count.key
 	$(PYTHON) flow/eco_count.py --def $(BACKEND)/$(DESIGN).def --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) > $@
 	cat $@
