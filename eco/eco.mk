@@ -15,7 +15,11 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # KIT FILES
 kit-update: $(ECO_KIT)/banned_cells.txt
 
-$(ECO_KIT)/banned_cells.txt: eco/kit_update.py $(TECH_LEF) $(CELL_LEF) $(KIT_RULES) $(KIT_PLATFORM)/setRC.tcl
+$(ECO)/kit.key: FORCE
+	+@$(STAMP) $@ --result $(ECO_KIT)/banned_cells.txt eco/kit_update.py $(TECH_LEF) $(CELL_LEF) $(KIT_RULES) \
+	    $(KIT_PLATFORM)/setRC.tcl
+
+$(ECO_KIT)/banned_cells.txt: $(ECO)/kit.key
 	$(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
 	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(ECO_KIT)
 
@@ -37,9 +41,13 @@ eco: $(ECO)/$(DESIGN).gds $(ECO)/eco_count.txt
 
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
+$(ECO)/eco.key: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt FORCE
+	+@$(STAMP) $@ --result $(ECO)/eco.done $(BACKEND)/final.key $(ECO)/kit.key eco/eco.tcl flow/route_setup.tcl \
+	    $(SLOW_LIB) $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib '=$(ECO_FILL_CELLS)' =$(PNR_EXE)
+
 # The thread count is fixed, because the ECO shares the machine with sign-off runs.
 $(ECO)/eco.done: override THREADS = 8
-$(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl flow/route_setup.tcl
+$(ECO)/eco.done: $(ECO)/eco.key
 	rm -rf $(ECO_RESULTS) $(ECO)/reports && mkdir -p $(ECO_RESULTS)
 	ECO_SLOW_LIBS="$(SLOW_LIB) $(BACKEND_SRAM_LIBS)" \
 	ECO_FAST_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(BACKEND_SRAM_LIBS)" \
@@ -55,7 +63,10 @@ $(ECO)/eco.done: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt eco/eco.tcl f
 
 # GDS
 # Streamed as the base is, by the flow's merge step on a variant of its own.
-$(ECO)/$(DESIGN).gds: $(ECO)/eco.done flow/gds_pins.py
+$(ECO)/gds.key: $(ECO)/eco.done FORCE
+	+@$(STAMP) $@ --result $(ECO)/$(DESIGN).gds $(ECO)/eco.key flow/gds_pins.py $(BACKEND_CONFIG) =$(PNR_EXE) =$(KLAYOUT)
+
+$(ECO)/$(DESIGN).gds: $(ECO)/gds.key
 	mkdir -p $(ECO_WORK)/logs/sky130hd/$(DESIGN)/eco
 	$(ECO_FLOW) do-gds
 	$(PYTHON) flow/gds_pins.py --gds $(ECO_RESULTS)/6_final.gds --top $(DESIGN) --out $@
@@ -66,7 +77,10 @@ $(ECO)/$(DESIGN).gds: $(ECO)/eco.done flow/gds_pins.py
 # replaced banned cells.
 eco-count: $(ECO)/eco_count.txt
 
-$(ECO)/eco_count.txt: $(ECO)/eco.done eco/eco_count.py $(ECO_KIT)/banned_cells.txt
+$(ECO)/eco_count.key: $(ECO)/eco.done FORCE
+	+@$(STAMP) $@ --result $(ECO)/eco_count.txt $(ECO)/eco.key eco/eco_count.py $(CELL_LEF)
+
+$(ECO)/eco_count.txt: $(ECO)/eco_count.key
 	$(PYTHON) eco/eco_count.py --start $(BACKEND)/$(DESIGN).def --final $(ECO)/$(DESIGN).def \
 	    --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef) --banned $(ECO_KIT)/banned_cells.txt \
 	    --list $(ECO)/eco_changes.tsv --table $(ECO)/replaced_cells.rst > $@ || { cat $@; exit 1; }
