@@ -19,6 +19,7 @@ BASE_VIEW_DB := $(BACKEND_RESULTS)/6_final.odb
 BASE_VIEW_DEF := $(BACKEND)/$(DESIGN).def
 BASE_VIEW_NETLIST := $(BACKEND_RESULTS)/6_final.v
 BASE_VIEW_GDS := $(BACKEND)/$(DESIGN).gds
+BASE_VIEW_GDS_KEY := $(BACKEND)/gds.key
 BASE_VIEW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 BASE_VIEW_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef)
 BASE_VIEW_LAYOUT := $(BACKEND)/final.done
@@ -31,6 +32,7 @@ ECO_VIEW_DB := $(ECO_RESULTS)/6_final.odb
 ECO_VIEW_DEF := $(ECO)/$(DESIGN).def
 ECO_VIEW_NETLIST := $(ECO_RESULTS)/6_final.v
 ECO_VIEW_GDS := $(ECO)/$(DESIGN).gds
+ECO_VIEW_GDS_KEY := $(ECO)/gds.key
 ECO_VIEW_RULES := $(ECO_KIT)/rules.openrcx.sky130A
 ECO_VIEW_LEFS := $(ECO_KIT)/sky130_fd_sc_hd_eco.tlef $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef)
 ECO_VIEW_LAYOUT := $(ECO)/eco.done $(ECO_KIT)/banned_cells.txt
@@ -41,20 +43,21 @@ view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v $(foreach rc,max nom min,_$
     $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) $(1)/manifest.txt
 
 # $(call view_set,SET): the rules of one set, from its variables above. RULES is the extraction
-# rules' path up to the RC corner, and LAYOUT the stages that build the database. Every stage
-# keeps a key of its inputs, as the front end does.
+# rules' path up to the RC corner, LAYOUT the stages that build the database, and GDS_KEY the key
+# of the GDS stage. Every view keeps a key of its inputs, as the front end's stages do, and the
+# layout's key holds the content of the database, DEF and netlist that the views are written from.
 define view_set
 .PRECIOUS: $($(1)_VIEW_WORK)/spef_%.key $($(1)_VIEW_WORK)/sdc_%.key $($(1)_VIEW_WORK)/lib_%.key
 
 $($(1)_VIEW_WORK)/layout.key: $($(1)_VIEW_LAYOUT) FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_DB) $($(1)_VIEW_DEF) $($(1)_VIEW_NETLIST)
+	+@$$(STAMP) $$@ $($(1)_VIEW_DB) $($(1)_VIEW_DEF) $($(1)_VIEW_NETLIST)
 
 # PARASITICS
 # OpenROAD's own extraction reads the routed DEF. The layout database's extraction gave 6 to 9%
 # more wire capacitance than the kit's rules do in OpenROAD, by which the layout is signed off.
 $($(1)_VIEW_WORK)/spef_%.key: $($(1)_VIEW_WORK)/layout.key FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_WORK)/layout.key $($(1)_VIEW_RULES).$$*.calibre $($(1)_VIEW_LEFS) \
-	    flow/view_parasitics.tcl =$$(OPENROAD)
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN)_$$*.spef $($(1)_VIEW_WORK)/layout.key \
+	    $($(1)_VIEW_RULES).$$*.calibre $($(1)_VIEW_LEFS) flow/view_parasitics.tcl =$$(OPENROAD)
 
 $($(1)_VIEWS)/$(DESIGN)_%.spef: $($(1)_VIEW_WORK)/spef_%.key
 	mkdir -p $($(1)_VIEWS)
@@ -66,8 +69,9 @@ $($(1)_VIEWS)/$(DESIGN)_%.spef: $($(1)_VIEW_WORK)/spef_%.key
 # Written at the slow corner with max RC, where the port registers' mean clock arrival is the one
 # that setup is signed off against.
 $($(1)_VIEW_WORK)/sdc_%.key: $($(1)_VIEWS)/$(DESIGN)_max.spef FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_WORK)/layout.key $($(1)_VIEW_WORK)/spef_max.key constraints/$(DESIGN)_$$*.sdc \
-	    flow/view_sdc.tcl $$(SLOW_LIB) $$(SRAM_LIBS)
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN)_$$*.sdc $($(1)_VIEW_WORK)/layout.key \
+	    $($(1)_VIEW_WORK)/spef_max.key constraints/$(DESIGN)_$$*.sdc flow/view_sdc.tcl $$(SLOW_LIB) $$(SRAM_LIBS) \
+	    =$$(PNR_EXE)
 
 $($(1)_VIEWS)/$(DESIGN)_%.sdc: $($(1)_VIEW_WORK)/sdc_%.key
 	VIEW_LIBS="$$(SLOW_LIB) $$(SRAM_LIBS)" VIEW_DB=$($(1)_VIEW_DB) \
@@ -81,16 +85,16 @@ $($(1)_VIEWS)/$(DESIGN)_%.sdc: $($(1)_VIEW_WORK)/sdc_%.key
 # TIMING MODELS
 # Each corner's model is timed with the SPEF of its RC corner and the functional SDC without its
 # port drivers.
-$($(1)_VIEW_WORK)/model.sdc: $($(1)_VIEWS)/$(DESIGN)_func.sdc
-	grep -v '^set_driving_cell' $$< > $$@
-
-$($(1)_VIEW_WORK)/lib_%.key: $($(1)_VIEW_WORK)/model.sdc $($(1)_VIEWS)/$(DESIGN)_max.spef $($(1)_VIEWS)/$(DESIGN)_min.spef FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_WORK)/layout.key $($(1)_VIEW_WORK)/spef_$$(call view_rc,$$*).key \
-	    $($(1)_VIEW_WORK)/model.sdc flow/views.tcl $$(KIT_LIBS)/sky130_fd_sc_hd__$$*.lib $$(SRAM_LIBS)
+$($(1)_VIEW_WORK)/lib_%.key: $($(1)_VIEWS)/$(DESIGN)_func.sdc $($(1)_VIEWS)/$(DESIGN)_max.spef \
+    $($(1)_VIEWS)/$(DESIGN)_min.spef FORCE
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN)_$$*.lib $($(1)_VIEW_WORK)/layout.key \
+	    $($(1)_VIEW_WORK)/spef_$$(call view_rc,$$*).key $($(1)_VIEW_WORK)/sdc_func.key flow/views.tcl \
+	    $$(KIT_LIBS)/sky130_fd_sc_hd__$$*.lib $$(SRAM_LIBS) =$$(PNR_EXE)
 
 $($(1)_VIEWS)/$(DESIGN)_%.lib: $($(1)_VIEW_WORK)/lib_%.key
+	grep -v '^set_driving_cell' $($(1)_VIEWS)/$(DESIGN)_func.sdc > $($(1)_VIEW_WORK)/model_$$*.sdc
 	VIEW_LIBS="$$(KIT_LIBS)/sky130_fd_sc_hd__$$*.lib $$(SRAM_LIBS)" VIEW_DB=$($(1)_VIEW_DB) \
-	VIEW_SPEF=$($(1)_VIEWS)/$(DESIGN)_$$(call view_rc,$$*).spef VIEW_SDC=$($(1)_VIEW_WORK)/model.sdc \
+	VIEW_SPEF=$($(1)_VIEWS)/$(DESIGN)_$$(call view_rc,$$*).spef VIEW_SDC=$($(1)_VIEW_WORK)/model_$$*.sdc \
 	VIEW_NAME=$(DESIGN)_$$* VIEW_LIB=$$@ \
 	    $$(PNR_RUN) flow/views.tcl > $($(1)_VIEW_WORK)/lib_$$*.log 2>&1 \
 	    || { tail -20 $($(1)_VIEW_WORK)/lib_$$*.log; exit 1; }
@@ -99,7 +103,8 @@ $($(1)_VIEWS)/$(DESIGN)_%.lib: $($(1)_VIEW_WORK)/lib_%.key
 # Every layer is obstructed over the whole block but the keep-out, where the SoC places the
 # circuit that it is kept for.
 $($(1)_VIEW_WORK)/lef.key: $($(1)_VIEW_WORK)/layout.key FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_WORK)/layout.key flow/view_lef.tcl flow/lef_keepout.py
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN).lef $($(1)_VIEW_WORK)/layout.key flow/view_lef.tcl \
+	    flow/lef_keepout.py =$$(PNR_EXE)
 
 $($(1)_VIEWS)/$(DESIGN).lef: $($(1)_VIEW_WORK)/lef.key
 	mkdir -p $($(1)_VIEWS)
@@ -110,7 +115,7 @@ $($(1)_VIEWS)/$(DESIGN).lef: $($(1)_VIEW_WORK)/lef.key
 
 # NETLIST, GDS AND MANIFEST
 $($(1)_VIEW_WORK)/netlist.key: $($(1)_VIEW_WORK)/layout.key FORCE
-	@$$(STAMP) $$@ $($(1)_VIEW_WORK)/layout.key flow/view_netlist.tcl
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN).v $($(1)_VIEW_WORK)/layout.key flow/view_netlist.tcl =$$(PNR_EXE)
 
 $($(1)_VIEWS)/$(DESIGN).v: $($(1)_VIEW_WORK)/netlist.key
 	mkdir -p $($(1)_VIEWS)
@@ -118,13 +123,19 @@ $($(1)_VIEWS)/$(DESIGN).v: $($(1)_VIEW_WORK)/netlist.key
 	    $$(PNR_RUN) flow/view_netlist.tcl > $($(1)_VIEW_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $($(1)_VIEW_WORK)/netlist.log; exit 1; }
 
-$($(1)_VIEWS)/$(DESIGN).gds: $($(1)_VIEW_GDS)
-	mkdir -p $($(1)_VIEWS)
-	cp $$< $$@
+$($(1)_VIEW_WORK)/gds.key: $($(1)_VIEW_GDS) FORCE
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN).gds $($(1)_VIEW_GDS_KEY)
 
-$($(1)_VIEWS)/manifest.txt: flow/views_manifest.txt
+$($(1)_VIEWS)/$(DESIGN).gds: $($(1)_VIEW_WORK)/gds.key
 	mkdir -p $($(1)_VIEWS)
-	sed 's/@LAYOUT@/$($(1)_VIEW_TITLE)/' $$< > $$@
+	cp $($(1)_VIEW_GDS) $$@
+
+$($(1)_VIEW_WORK)/manifest.key: FORCE
+	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/manifest.txt flow/views_manifest.txt '=$($(1)_VIEW_TITLE)'
+
+$($(1)_VIEWS)/manifest.txt: $($(1)_VIEW_WORK)/manifest.key
+	mkdir -p $($(1)_VIEWS)
+	sed 's/@LAYOUT@/$($(1)_VIEW_TITLE)/' flow/views_manifest.txt > $$@
 endef
 
 $(eval $(call view_set,BASE))
