@@ -237,7 +237,7 @@ test-check-clock-tree:
 # Outside CI, since each sign-off run takes about 45 minutes. SIGNOFF_FLAGS passes --release or
 # --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc eco-count test-kit-update \
+SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc count-base count-eco test-kit-update \
     test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck \
     check-clock-tree check-clock-tree-eco test-check-clock-tree
 signoff: gds views

@@ -10,7 +10,7 @@ KIT_RULES := $(foreach rc,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rul
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
     WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8
 
-.PHONY: kit-update test-kit-update eco eco-count test-eco-count check-floorplan-eco scan-shift-eco
+.PHONY: kit-update test-kit-update eco count-eco test-eco-count check-floorplan-eco scan-shift-eco
 
 # KIT FILES
 kit-update: $(ECO_KIT)/banned_cells.txt
@@ -75,7 +75,7 @@ $(ECO)/$(DESIGN).gds: $(ECO)/gds.key
 # Banned cells left and the share of standard-cell instances that the ECO changed, the frozen
 # check's except list, and for the hand-off a list of the changed cells and a table of the
 # replaced banned cells.
-eco-count: $(ECO)/eco_count.txt
+count-eco: $(ECO)/eco_count.txt
 
 $(ECO)/eco_count.key: $(ECO)/eco.done FORCE
 	+@$(STAMP) $@ --result $(ECO)/eco_count.txt $(ECO)/eco.key eco/eco_count.py $(CELL_LEF)

@@ -16,7 +16,7 @@ KLAYOUT := $(shell command -v klayout)
 # They leave out the thread count, so that a run on more threads finds its stages current.
 BACKEND_KEY_SETTINGS := $(BACKEND_CONFIG) tools/backend.mk =$(PNR_EXE)
 
-.PHONY: backend-start cts global-route route final gds layout-picture eco-count
+.PHONY: backend-start cts global-route route final gds layout-picture count-base
 
 # START
 backend-start: $(BACKEND)/start.done
@@ -111,7 +111,7 @@ doc/layout.png: $(BACKEND)/picture.key
 
 # ECO DRY COUNT
 # Cells that the late kit update bans, and the hold buffers' share of the cell area.
-eco-count: $(BACKEND)/eco_count.txt
+count-base: $(BACKEND)/eco_count.txt
 
 $(BACKEND)/eco_count.key: $(BACKEND)/final.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/eco_count.txt $(BACKEND)/final.key flow/eco_count.py $(CELL_LEF)
