@@ -66,9 +66,11 @@ def main():
     if key.is_file() and key.read_text() == text:
         return
 
-    # The key's results go before it is written, so that no date can pass them as current.
+    # The key's results go before it is written, so that no date can pass them as current. A dry
+    # run leaves them, since the newer key alone has the next real run remake them.
     for result in results:
-        pathlib.Path(result).unlink(missing_ok=True)
+        if not dry_run():
+            pathlib.Path(result).unlink(missing_ok=True)
     key.parent.mkdir(parents=True, exist_ok=True)
     key.write_text(text)
 
