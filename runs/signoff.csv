@@ -14,7 +14,7 @@ gfsk_demod,synth_cells,94729
 gfsk_demod,timed_endpoints,67963
 gfsk_demod,wire_length_um,4.60706e+06
 gfsk_demod_eco,bench_cycles_per_bit,39.836
-gfsk_demod_eco,cell_area_um2,1.15186e+06
+gfsk_demod_eco,cell_area_um2,1.15191e+06
 gfsk_demod_eco,core_area_um2,6.93495e+06
 gfsk_demod_eco,die_area_um2,6.99391e+06
 gfsk_demod_eco,excepted_endpoints,14
@@ -22,8 +22,8 @@ gfsk_demod_eco,exceptions,10
 gfsk_demod_eco,hold_slack_ns,0.101869
 gfsk_demod_eco,max_delays_ns,5
 gfsk_demod_eco,period_ns,12.5
-gfsk_demod_eco,power_mw,103.862
-gfsk_demod_eco,setup_slack_ns,0.356541
+gfsk_demod_eco,power_mw,103.901
+gfsk_demod_eco,setup_slack_ns,0.357316
 gfsk_demod_eco,synth_cells,94729
 gfsk_demod_eco,timed_endpoints,67963
-gfsk_demod_eco,wire_length_um,4.60631e+06
+gfsk_demod_eco,wire_length_um,4.60641e+06
