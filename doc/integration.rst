@@ -44,9 +44,9 @@ Clock insertion delay
 
 The SoC's clock must reach ``clk`` so that the block's registers are clocked
 in step with its own. From ``clk`` to the flops' clock pins, the routed
-release 1.1 layouts give these mean late arrivals (``make check-clock-tree``
-at ss with the max-RC SPEF, and the same measurement at ff with the min-RC
-SPEF):
+release 1.1 layouts of run 24 give these mean late arrivals (``make
+check-clock-tree`` at ss with the max-RC SPEF, and the same measurement at ff
+with the min-RC SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ SPEF):
      - 1.374 ns (0.159 ns)
      - 1.415 ns
    * - late kit update (ECO)
-     - 3.837 ns (0.410 ns)
+     - 3.836 ns (0.407 ns)
      - 4.021 ns
      - 1.432 ns (0.164 ns)
      - 1.487 ns

@@ -199,8 +199,19 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,151,225
      - 108,039
+   * - `24 <24-slew-skew-release.rst>`_
+     - 1.1 release run: ECO clock-pin slew repaired (148.6 to 133.2 ps at tt), routed skew traced
+       to coupling on the trunk, one routing fix tried (skew 0.55 ns, not kept); clean
+       ``make signoff`` of 5647646, SIGNOFF PASS for both; clock-tree check open
+     - +0.533 (ECO +0.357)
+     - 0.000
+     - +0.101 (ECO +0.102)
+     - 0
+     - 0
+     - 1,151,225
+     - 108,039
 
-Runs 10 to 23 are routed (22 and 23 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
+Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
 before the correlator's detection power floor. Runs 13 to 21 are from the frozen RTL of commit
