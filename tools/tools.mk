@@ -21,7 +21,7 @@ TOOL_VERSIONS = $(SYNTHESIS) --version; $(PNR_EXE) --version; $(SIMULATOR) --ver
 
 # $(call synthesize,NETLIST,FOLDER,UNITS): the synthesis script reads its settings from the environment.
 synthesize = SYNTH_UNITS=$(if $(3),1,0) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
-    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(NO_SCAN_TWIN) $(SCAN_FLOPS) $(KIT_DONT_USE)" \
+    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(NO_SCAN_TWIN) $(SCAN_FLOPS) $(KIT_DONT_USE) $(LEVEL_DONT_USE)" \
     SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SYNTHESIS_SDC_DIR) \
     SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1) \
     $(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
