@@ -1,4 +1,9 @@
-DESIGN := gfsk_demod
+# LEVEL
+# Each hardened level has its settings in flow/levels, and the same scripts build every level.
+LEVEL ?= gfsk_demod
+include flow/levels/$(LEVEL).mk
+DESIGN := $(LEVEL_TOP)
+export LEVEL LEVEL_TOP LEVEL_BUILD LEVEL_CHANNELS
 PYTHON ?= python3
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -8,19 +13,30 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/cells.mk
 
-BUILD := build/$(DESIGN)
-FLOW_WORK := build/flow
+BUILD := $(LEVEL_BUILD)/$(DESIGN)
+FLOW_WORK := $(LEVEL_BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 STAMP := $(PYTHON) flow/stamp.py
 
 # SOURCES AND VIEWS
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
 RTL_COPY = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL)))
 FUNC_SDC := constraints/gfsk_demod_func.sdc
 SHIFT_SDC := constraints/gfsk_demod_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+# UPDATED KIT
+# The late kit update's files are written at build time from the installed kit. A level built on
+# the updated kit reads its technology LEF, wire parasitics and banned cells everywhere, and the
+# three-channel level gets them only in its ECO.
+UPDATED_KIT := $(if $(LEVEL_UPDATED_KIT),$(LEVEL_BUILD)/updated_kit,$(LEVEL_BUILD)/eco/kit)
+UPDATED_KIT_FILES := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/banned_cells.txt)
+TECH_LEF := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/sky130_fd_sc_hd_eco.tlef,$(KIT_TECH_LEF))
+LEVEL_DONT_USE = $(if $(LEVEL_UPDATED_KIT),$(shell cat $(UPDATED_KIT)/banned_cells.txt))
+LEVEL_FLOW_SETTINGS = $(if $(LEVEL_UPDATED_KIT),TECH_LEF=$(CURDIR)/$(TECH_LEF) \
+    LAYER_PARASITICS_FILE=$(CURDIR)/$(UPDATED_KIT)/set_layer_rc.tcl LEVEL_DONT_USE="$(LEVEL_DONT_USE)")
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
@@ -28,7 +44,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(LEVEL_FLOW_SETTINGS)
 
 .PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan check-floorplan-routed \
         test-check-floorplan \
@@ -51,10 +67,10 @@ $(BUILD)/kit/done: $(BUILD)/kit.key
 synth: $(BUILD)/synth.v
 
 # The synthesis command itself is part of the key, rather than the whole tool layer.
-$(BUILD)/synth.key: FORCE
+$(BUILD)/synth.key: $(UPDATED_KIT_FILES) FORCE
 	+$(shell mkdir -p $(BUILD))$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
 	+@$(STAMP) $@ --result $(BUILD)/synth.v $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk \
-	    $(SLOW_LIB) $(SRAM_LIBS)
+	    $(SLOW_LIB) $(SRAM_LIBS) $(UPDATED_KIT_FILES)
 
 # Synthesis and the equivalence check read one copy of the RTL, taken with the key.
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -77,13 +93,15 @@ floorplan: $(BUILD)/floorplan.done
 $(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
 	+@$(STAMP) $@ --result $(BUILD)/floorplan.done $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk \
 	    flow/floorplan.py flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
-	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) =$(PNR_EXE)
+	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) flow/levels/$(LEVEL).mk $(UPDATED_KIT_FILES) \
+	    =$(PNR_EXE) '=$(LEVEL_FLOW_SETTINGS)'
 
 # The floorplan script places the macros, so the stock macro placer is passed over by a copy.
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	mkdir -p $(BUILD)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth.v --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt
+	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt \
+	    --channels $(LEVEL_CHANNELS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan
@@ -148,8 +166,8 @@ check-floorplan: $(BUILD)/placed.def
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
 # The same check on the routed base layout, whose DEF goes to sign-off and the hand-off.
-check-floorplan-routed: build/backend/final.done
-	$(PYTHON) scripts/check_floorplan.py --def build/backend/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+check-floorplan-routed: $(BACKEND)/final.done
+	$(PYTHON) scripts/check_floorplan.py --def $(BACKEND)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
 test-check-floorplan: $(BUILD)/placed.def

@@ -1,7 +1,7 @@
 # LATE KIT UPDATE
 # The kit update is applied by ECO to a copy of the routed base database. Its kit files, layout
 # and reports are built in build/eco, and the base layout stays as it was signed off.
-ECO := build/eco
+ECO := $(LEVEL_BUILD)/eco
 ECO_KIT := $(ECO)/kit
 ECO_WORK := $(ECO)/flow
 ECO_RESULTS := $(ECO_WORK)/results/sky130hd/$(DESIGN)/eco
@@ -13,25 +13,27 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 .PHONY: kit-update test-kit-update eco count-eco test-eco-count check-floorplan-eco scan-shift-eco
 
 # KIT FILES
-kit-update: $(ECO_KIT)/banned_cells.txt
+# Written from the installed kit into the level's updated-kit folder, which is the ECO's kit on the
+# three-channel level.
+kit-update: $(UPDATED_KIT)/banned_cells.txt
 
-$(ECO)/kit.key: FORCE
-	+@$(STAMP) $@ --result $(ECO_KIT)/banned_cells.txt eco/kit_update.py $(TECH_LEF) $(CELL_LEF) $(KIT_RULES) \
+$(UPDATED_KIT).key: FORCE
+	+@$(STAMP) $@ --result $(UPDATED_KIT)/banned_cells.txt eco/kit_update.py $(KIT_TECH_LEF) $(CELL_LEF) $(KIT_RULES) \
 	    $(KIT_PLATFORM)/setRC.tcl
 
-$(ECO_KIT)/banned_cells.txt: $(ECO)/kit.key
-	$(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
-	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(ECO_KIT)
+$(UPDATED_KIT)/banned_cells.txt: $(UPDATED_KIT).key
+	$(PYTHON) eco/kit_update.py --tech-lef $(KIT_TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
+	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(UPDATED_KIT)
 
 # A capacitance that falls and a kit without one of the banned names must both stop the script.
 test-kit-update:
 	rm -rf $(ECO)/test && mkdir -p $(ECO)/test
-	! $(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
+	! $(PYTHON) eco/kit_update.py --tech-lef $(KIT_TECH_LEF) --cell-lef $(CELL_LEF) --rules $(KIT_RULES) \
 	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --lower-factor 0.95 --out $(ECO)/test/lower 2> $(ECO)/test/lower.txt
 	grep -q "capacitance falls" $(ECO)/test/lower.txt
 	test ! -e $(ECO)/test/lower
 	sed '/^MACRO sky130_fd_sc_hd__xor3_/,/^END sky130_fd_sc_hd__xor3_/d' $(CELL_LEF) > $(ECO)/test/cells.lef
-	! $(PYTHON) eco/kit_update.py --tech-lef $(TECH_LEF) --cell-lef $(ECO)/test/cells.lef --rules $(KIT_RULES) \
+	! $(PYTHON) eco/kit_update.py --tech-lef $(KIT_TECH_LEF) --cell-lef $(ECO)/test/cells.lef --rules $(KIT_RULES) \
 	    --layer-rc $(KIT_PLATFORM)/setRC.tcl --out $(ECO)/test/cells 2> $(ECO)/test/cells.txt
 	grep -q "no cell of the kit is named xor3" $(ECO)/test/cells.txt
 	@echo "test-kit-update: a falling capacitance and a missing banned cell both fail"
@@ -53,7 +55,7 @@ clock_slew = SLEW_LABEL=$(1) SLEW_DB=$(2) $(if $(3),SLEW_PLAN=$(3)) SLEW_LIBS="$
     || { tail -20 $(ECO)/reports/clock_slew_$(1).log; exit 1; }
 
 $(ECO)/eco.key: $(BACKEND)/final.done $(ECO_KIT)/banned_cells.txt FORCE
-	+@$(STAMP) $@ --result $(ECO)/eco.done $(BACKEND)/final.key $(ECO)/kit.key eco/eco.tcl eco/clock_slew.tcl \
+	+@$(STAMP) $@ --result $(ECO)/eco.done $(BACKEND)/final.key $(ECO_KIT).key eco/eco.tcl eco/clock_slew.tcl \
 	    flow/route_setup.tcl $(FUNC_SDC) $(SLOW_LIB) $(TYPICAL_LIB) $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	    '=$(ECO_FILL_CELLS)' =$(PNR_EXE)
 

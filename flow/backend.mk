@@ -3,12 +3,12 @@
 # in build/backend, and each leaves its database for the next. The hand-off views are in views.mk.
 include tools/backend.mk
 
-BACKEND := build/backend
+BACKEND := $(LEVEL_BUILD)/backend
 BACKEND_RESULTS := $(BACKEND)/results/sky130hd/$(DESIGN)/base
 BACKEND_REPORTS := $(BACKEND)/reports/sky130hd/$(DESIGN)/base
 BACKEND_CONFIG := flow/backend_config.mk
 BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
-    WORK_HOME=$(CURDIR)/$(BACKEND) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_BACKEND_SETTINGS)
+    WORK_HOME=$(CURDIR)/$(BACKEND) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_BACKEND_SETTINGS) $(LEVEL_FLOW_SETTINGS)
 KLAYOUT := $(shell command -v klayout)
 
 # Each stage has a key as the front end's stages do, which chains the previous stage's key with

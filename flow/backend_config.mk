@@ -2,7 +2,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # The back end starts from its own copy of the placed design and the SRAM views, so a new
 # placement in the front-end folders never changes a run that is under way.
-BACKEND_DIR = $(PROJECT_DIR)/build/backend
+BACKEND_DIR = $(PROJECT_DIR)/$(LEVEL_BUILD)/backend
 export ADDITIONAL_LEFS = $(BACKEND_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                          $(BACKEND_DIR)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 export ADDITIONAL_LIBS = $(BACKEND_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \

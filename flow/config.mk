@@ -1,10 +1,12 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD_DIR := $(PROJECT_DIR)/build/gfsk_demod
+LEVEL_TOP ?= gfsk_demod
+LEVEL_BUILD ?= build
+BUILD_DIR := $(PROJECT_DIR)/$(LEVEL_BUILD)/$(LEVEL_TOP)
 include $(PROJECT_DIR)/flow/cells.mk
 
 # DESIGN
-export DESIGN_NAME = gfsk_demod
-export DESIGN_NICKNAME = gfsk_demod
+export DESIGN_NAME = $(LEVEL_TOP)
+export DESIGN_NICKNAME = $(LEVEL_TOP)
 export PLATFORM = sky130hd
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export SDC_FILE = $(PROJECT_DIR)/constraints/gfsk_demod_func.sdc
@@ -21,7 +23,7 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
-export DONT_USE_CELLS += $(NO_SCAN_TWIN)
+export DONT_USE_CELLS += $(NO_SCAN_TWIN) $(LEVEL_DONT_USE)
 
 # TIMING
 # The shift paths are timed and repaired with the functional paths from the first stage on.

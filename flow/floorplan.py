@@ -11,18 +11,31 @@ MARGIN_X = 5.52               # core inset, 12 sites
 MARGIN_Y = 5.44               # core inset, 2 rows
 WEST_STRIP = 150.0            # I/Q capture strip west of the rows
 MACRO_GAP = 60.0              # channel between macros in a row
-KEEPOUT_CLEARANCE = 20.0      # row 2 below the keep-out
 BAND1_SHARE = 0.55            # of the height left to bands 0 and 1
 STRAP_GRID = 6.9              # macro top edges sit just above a multiple of this
 STRAP_OFFSET = 0.8
 SOUTH_SPAN = 800.0            # south pins around the centre
 MANUFACTURING_GRID = 0.005
 
-# Rows west to east. A macro's port-0 data faces the band of the unit that writes it.
-ROW_2 = [("coefficient_bank", 1, "down"), ("sample_buffer", 1, "down"),
-         ("coefficient_bank", 0, "down"), ("survivor_memory", 1, "up")]
-ROW_1 = [("sample_buffer", 2, "down"), ("survivor_memory", 2, "up"),
-         ("sample_buffer", 0, "down"), ("survivor_memory", 0, "up")]
+# ROWS BY CHANNEL COUNT
+# West to east, each macro with the side that its port-0 data faces. Three channels: channels 0
+# and 2 work in band 1 and channel 1 in band 2, and bank B's spare port 1 faces the keep-out.
+# Four channels: channels 0 and 2 in band 1, channel 1 in band 0 and channel 3 in band 2, so that
+# every channel's bank port, sample-buffer read port and survivor write port face its own band.
+# Every port is in use there, so the sample buffer under the keep-out turns its write port up to
+# a wider channel below the keep-out, which the capture registers of the west strip reach.
+ROWS = {
+    3: {"row_2": [("coefficient_bank", 1, "down"), ("sample_buffer", 1, "down"),
+                  ("coefficient_bank", 0, "down"), ("survivor_memory", 1, "up")],
+        "row_1": [("sample_buffer", 2, "down"), ("survivor_memory", 2, "up"),
+                  ("sample_buffer", 0, "down"), ("survivor_memory", 0, "up")],
+        "keepout_clearance": 20.0},
+    4: {"row_2": [("sample_buffer", 2, "up"), ("survivor_memory", 2, "down"), ("coefficient_bank", 1, "down"),
+                  ("sample_buffer", 3, "down"), ("survivor_memory", 3, "up")],
+        "row_1": [("sample_buffer", 1, "up"), ("survivor_memory", 1, "down"), ("coefficient_bank", 0, "up"),
+                  ("sample_buffer", 0, "down"), ("survivor_memory", 0, "up")],
+        "keepout_clearance": 60.0},
+}
 MACRO_OF_ROLE = {"coefficient_bank": "sky130_sram_2kbyte_1rw1r_32x512_8",
                  "sample_buffer": "sky130_sram_2kbyte_1rw1r_32x512_8",
                  "survivor_memory": "sky130_sram_1kbyte_1rw1r_32x256_8"}
@@ -85,7 +98,10 @@ def main():
     parser.add_argument("--mk", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--channels", type=int, default=3, choices=sorted(ROWS))
     args = parser.parse_args()
+    ROW_1, ROW_2 = ROWS[args.channels]["row_1"], ROWS[args.channels]["row_2"]
+    keepout_clearance = ROWS[args.channels]["keepout_clearance"]
 
     sizes, kinds = read_lef_sizes(args.lef)
     counts = read_netlist_masters(args.netlist)
@@ -112,7 +128,7 @@ def main():
     utilization = (cell_area + macro_area) / (core_area - keepout_in_core)
 
     # MACRO ROWS
-    row_2_top = top_on_strap_grid(keepout_box[1] - KEEPOUT_CLEARANCE)
+    row_2_top = top_on_strap_grid(keepout_box[1] - keepout_clearance)
     row_2_bottom = row_2_top - max(sizes[MACRO_OF_ROLE[r]][1] for r, _, _ in ROW_2)
     row_1_height = max(sizes[MACRO_OF_ROLE[r]][1] for r, _, _ in ROW_1)
     bands = row_2_bottom - core[1] - row_1_height

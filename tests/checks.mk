@@ -3,7 +3,7 @@
 # in a copy and expects the check to fail, and the sign-off command's coverage and mutant checks.
 include tools/simulation.mk
 
-VERIF := build/verif
+VERIF := $(LEVEL_BUILD)/verif
 SIGNOFF_CORES ?= 4
 SRAM_MODELS = $(foreach sram,$(SRAMS),$(VERIF)/models/$(sram).v)
 GATE_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_MODELS)
@@ -23,7 +23,7 @@ $(VERIF)/models/%.v: $(KIT)/sky130_sram_macros/verilog/%.v
 SCAN_NETLIST ?= $(BUILD)/placed.v
 SCAN_DEPENDS ?= $(BUILD)/placed.def
 SCAN_REPORT ?= $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base/3_1_place_gp_skip_io.log
-ROUTED_NETLIST := build/backend/results/sky130hd/$(DESIGN)/base/6_final.v
+ROUTED_NETLIST := $(BACKEND)/results/sky130hd/$(DESIGN)/base/6_final.v
 
 # $(call scan_shift_run,NETLIST,FOLDER)
 define scan_shift_run
@@ -40,7 +40,7 @@ scan-shift: $(SCAN_DEPENDS) $(SRAM_MODELS)
 	$(call scan_shift_run,$(SCAN_NETLIST),$(VERIF)/scan/shift)
 	$(call scan_shift_judge,$(SCAN_NETLIST),$(VERIF)/scan/shift)
 
-scan-shift-routed: build/backend/final.done $(SRAM_MODELS)
+scan-shift-routed: $(BACKEND)/final.done $(SRAM_MODELS)
 	$(call scan_shift_run,$(ROUTED_NETLIST),$(VERIF)/scan/routed)
 	$(call scan_shift_judge,$(ROUTED_NETLIST),$(VERIF)/scan/routed)
 

@@ -1,0 +1,8 @@
+# THREE-CHANNEL BLOCK
+# Release 1.1's level, built on the kit as installed. Its late kit update is applied by ECO.
+LEVEL_TOP := gfsk_demod
+LEVEL_DESIGN := design.json
+LEVEL_BUILD := build
+LEVEL_CHANNELS := 3
+LEVEL_MACROS := 8
+LEVEL_UPDATED_KIT :=

@@ -1,0 +1,9 @@
+# FOUR-CHANNEL DERIVATIVE
+# Built on the updated kit from the start: synthesis, repair and the tree never use a banned cell,
+# and the flow's wire parasitics use the raised capacitance.
+LEVEL_TOP := gfsk_demod_4ch
+LEVEL_DESIGN := designs/gfsk_demod_4ch.json
+LEVEL_BUILD := build/gfsk_demod_4ch
+LEVEL_CHANNELS := 4
+LEVEL_MACROS := 10
+LEVEL_UPDATED_KIT := 1
