@@ -13,6 +13,8 @@ The top module and sign-off level are ``gfsk_demod``. It is built in sky130
 (sky130_fd_sc_hd) for an 80 MHz core clock and signed off flat. The channel
 count is the parameter ``NUM_CHANNELS``. The RTL elaborates for 2 to 4
 channels, and the product is built with 3, which gives eight SRAM macros.
+The four-channel derivative ``gfsk_demod_4ch`` is built with 4 (see
+*Four-channel derivative* below).
 
 The port and register behaviour that a user of the block sees is specified
 in the interface document (*GFSK trellis demodulator: interface*). This
@@ -1127,3 +1129,265 @@ The test cases are drawn so that the testbench can check them exactly:
   that ``bit_index`` holds one value through the packet.
 * ``workload`` is at 20 dB with h = 0.50, which lies between two sets, so
   its set words are flagged the same way.
+
+Four-channel derivative
+-----------------------
+
+The derivative ``gfsk_demod_4ch`` is the block at ``NUM_CHANNELS`` = 4, for
+a gateway SoC that listens on four BLE channels. Its top module
+``gfsk_demod_4ch`` holds one instance of ``gfsk_demod`` with the parameter
+set to 4. It is a sign-off level of its own, with its own design
+description (``designs/gfsk_demod_4ch.json``) and limits, and it is signed
+off flat. No unit changes its function. What grows with the channel count
+is each per-channel port, register field and status bit, which the
+interface document gives at four channels (*GFSK trellis demodulator:
+interface*, *Registers*). Release 1.1's level ``gfsk_demod`` and its ECO
+stay as they are.
+
+The derivative has ten SRAMs: a sample buffer and a survivor memory for
+each channel, and the two coefficient banks. It is built on the updated kit
+from the start and has no ECO. Its targets are the three-channel block's,
+except that power on the sustained workload is at most 186.7 mW (the
+three-channel goal of 140 mW scaled by 4/3) and the clock tree has a budget
+of its own (*Clock tree at four channels* below).
+
+Bank ports at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 2b reads bank b through port 0 and channel 2b+1 through port 1, so
+at four channels every port of both banks serves a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Port 0
+     - Port 1
+   * - A (``u_coefficient_bank[0]``)
+     - channel 0 reads, loader writes
+     - channel 1 reads
+   * - B (``u_coefficient_bank[1]``)
+     - channel 2 reads, loader writes
+     - channel 3 reads
+
+The loader still writes each word into both banks through port 0, in a
+cycle in which that port's channel does not read. Bank B's port 1 now has a
+clock gate of its own, where at three channels it takes the free-running
+clock.
+
+Floorplan at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the netlist and the LEF, as
+for three channels. The first synthesis of the derivative has 1,249,080 um2
+of standard cells (125,073 cells), and the ten macros take 2,470,081 um2
+(six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
+core less the keep-out, this gives a die of 3,644.12 x 2,431.68 um and a
+keep-out of 728.64 um on a side at the north-west corner (one fifth of the
+width, 728.82 um, on the 0.46 um site grid). The floorplan check reads
+44.96%, the 3,719,161 um2 of cells and macros over 8,272,000 um2.
+
+The macros stand in two rows of five, each of three 512x32 and two 256x32
+macros with 60 um gaps, from x = 155.48 um (after the 150 um west strip) to
+3,404.46 um. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,226.46 to
+1,643.0 um. The 256x32 macros are 397.5 um tall and align with the top of
+their row. Port 0 of a macro has its pins on the bottom edge and west side,
+and port 1 on the top edge and east side, so an unrotated macro (R0) faces
+port 0 down and a flipped one (MX) faces it up. In a sample buffer and a
+survivor memory, port 0 writes and port 1 reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row, x (um)
+     - Orientation
+     - Port 0 faces
+     - Port 1 faces
+   * - sample buffer 2
+     - 2, 155.48
+     - MX
+     - the channel under the keep-out
+     - band 1 (channel 2)
+   * - survivor memory 2
+     - 2, 898.84
+     - R0
+     - band 1 (channel 2)
+     - band 2
+   * - bank B
+     - 2, 1,438.42
+     - R0
+     - band 1 (channel 2)
+     - band 2 (channel 3)
+   * - sample buffer 3
+     - 2, 2,181.32
+     - R0
+     - band 1
+     - band 2 (channel 3)
+   * - survivor memory 3
+     - 2, 2,924.68
+     - MX
+     - band 2 (channel 3)
+     - band 1
+   * - sample buffer 1
+     - 1, 155.48
+     - MX
+     - band 1
+     - band 0 (channel 1)
+   * - survivor memory 1
+     - 1, 898.84
+     - R0
+     - band 0 (channel 1)
+     - band 1
+   * - bank A
+     - 1, 1,438.42
+     - MX
+     - band 1 (channel 0)
+     - band 0 (channel 1)
+   * - sample buffer 0
+     - 1, 2,181.32
+     - R0
+     - band 0
+     - band 1 (channel 0)
+   * - survivor memory 0
+     - 1, 2,924.68
+     - MX
+     - band 1 (channel 0)
+     - band 0
+
+Each channel works in the band that its bank port, its sample buffer's read
+port and its survivor memory's write port face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Channels
+     - Area
+   * - band 2
+     - 1,643.0 to 2,426.24, east of the keep-out above 1,703.04
+     - channel 3
+     - 2.32 mm2
+   * - band 1
+     - 780.5 to 1,226.46
+     - channel 2 (west) and channel 0 (east)
+     - 1.62 mm2
+   * - band 0
+     - 5.44 to 363.96
+     - channel 1
+     - 1.30 mm2
+
+A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
+block's cell area, since the shared logic is under 1% of it). Band 1 carries
+two channels, so the script gives it 55% of the height that bands 0 and 1
+share below row 2, and their cells fill about 38% of it. The register file
+and the loader stand around bank A, above the south pins. In the first
+placement, at ss with scan flops, clock gates, OCV and the uncertainty but
+ideal clocks, the worst setup slack is -0.033 ns (on the
+trellis rotators) and the worst hold slack +0.126 ns. Timing is repaired
+after the tree, whose arrivals the port budgets follow.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+A macro drives its read data from after the falling edge of its port clock,
+and the port's read-data register in ``coefficient_bank``, the first
+register of the channel's coefficient path, takes it at the next rising
+edge. That leaves half a period for the wire, with the raised capacitance
+on every route. At ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - half period
+     - 6.25
+   * - uncertainty
+     - -0.30
+   * - setup of the register (sdfxtp_1, falling data)
+     - -0.50
+   * - clock of the register ahead of the macro's (the skew budget below)
+     - -0.40
+   * - what remains for the data path, less 5% OCV (5.05 / 1.05)
+     - 4.81
+   * - macro clock to data at its largest load of 27.6 fF, with the 10%
+       derate
+     - -0.58
+   * - left for the wire and its buffers
+     - 4.23
+
+The macro's view allows only 27.6 fF on a data pin, so a buffer must stand
+within about 110 um of the pin on met4 (0.160 fF/um with the raised
+capacitance, and 9 fF for a buf_12). Beyond it, a buf_12 every millimetre
+of met3 (0.247 fF/um) takes 0.61 ns a millimetre at ss, against 0.56 ns
+at the kit's capacitance, with each stage's input slew taken from the stage
+before. The 4.23 ns therefore carry about 6.9 mm of wire.
+
+In this floorplan every bank port faces the band of its own channel, so the
+register can stand at the port. In the first placement the read-data
+registers lie at most 0.56 mm (bank A port 0), 0.22 mm (bank A port 1),
+0.46 mm (bank B port 0) and 0.71 mm (bank B port 1) of Manhattan distance
+from their pins. The longest uses about a tenth of what fits, and a
+register at the far corner of its band (at most 2.9 mm away) would still
+fit. The raised capacitance costs about 10% a millimetre here, so it does
+not close this path. The binding rule is the 27.6 fF at the pin, which
+placement repair meets with a buffer at each data pin. The read ports of the sample buffers
+and survivor memories have the same half period, and each faces the band of
+the unit that reads it.
+
+Channel under the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro port is in use at four channels, so sample buffer 2 under the
+keep-out cannot face a spare port up as bank B does at three channels. It
+is flipped and turns its write port up, into a channel between row 2's top
+(1,643.0 um) and the keep-out's bottom edge (1,703.04 um). The script sets
+row 2's top 60 um below the keep-out (20 um at three channels) and puts it
+on the strap grid. The 60.04 um hold 21 whole cell rows and 88 met3
+tracks.
+
+The write port has 38 pins on the macro's top edge at x = 236 to 452 um,
+all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
+2 address pins carry signals, because the upper 12 data bits and the mask
+are constants from tie cells. The other 7 address bits, the clock, the chip
+select and the write enable lie on the macro's west side, which faces the
+west strip.
+
+Channel 2's samples enter at its I/Q pins on the west edge (y = 851.52 to
+1,267.28 um), meet the capture registers in the west strip, and reach the
+port's pin registers a cycle later, which stand in the west strip and in
+the channel. In the first placement the capture registers lie at x = 37 to
+106 um and y = 1,333 to 1,355 um, and the pin registers reach up to
+y = 1,654 um. The farthest data pin is about 0.68 mm from the capture
+registers. Both steps have a whole period, so the route costs about 0.4 ns
+of 12.5 ns.
+
+Pins at four channels
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west, below the keep-out
+     - ``iq_i``, ``iq_q``, ``iq_valid``
+     - 84 (21 a channel)
+     - y = 20 to 1,683.04 um in four stretches of 415.76 um, channel 0
+       lowest, each in port order
+   * - east
+     - ``bit_*``
+     - 32 (8 a channel)
+     - beside the band that the channel's survivor memory faces with its
+       traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
+       at 780.5 to 1,003.48 and 1,003.48 to 1,226.46 um, channel 2 at
+       1,643.0 to 2,426.24 um
+   * - south
+     - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 128
+     - x = 1,422.06 to 2,222.06 um, 800 um around the centre
