@@ -1391,3 +1391,107 @@ Pins at four channels
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 128
      - x = 1,422.06 to 2,222.06 um, 800 um around the centre
+
+Scan and clock gates at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop. The flow replaces the 21,678 flops of the first
+synthesis by their scan twins after the floorplan, and placement stitches
+them into the eight chains of the shift mode. In the first placement six
+chains hold 2,710 flops and two hold 2,709 (21,678 / 8 = 2,709.75), and no
+chain ends on a synchroniser's first stage. A load of the longest chain
+takes 2,710 shift cycles, 108.4 us at 25 MHz.
+
+The netlist holds 125 clock gates (sdlclkp_4): 30 in each channel,
+including its four SRAM port gates, one on each of the four bank ports, and
+the register-clock gate. At three channels the banks have three gates, which
+gives 94. In the first placement 20,962 of the 21,678 flops are behind a
+gate and 716 stay on the free-running clock. In ``shift``, ``test_mode``
+opens every gate, as at three channels.
+
+Clock tree at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-channel bound of 3.2 ns and the 1.0 layout's skew do not apply to
+the derivative. Its budget is derived here from its die, its clock pins and
+the updated kit, and the clock-tree check holds its routed layout to it.
+
+The clock enters at ``clk`` on the south edge, 1,852 um from the west
+corner of the 3,644 x 2,432 um die. The tree reaches 21,698 clock pins
+(21,568 core-clock and 110 register-clock flops and the 20 clock pins of the
+SRAMs) through the 125 gates. The farthest flops lie about 4.2 mm of wire
+from the pin, in the north-east corner, against 3.9 mm at three channels.
+
+The updated kit takes clkbuf_1 out of the clock cells. The ECO of release
+1.1 replaced the 113 clkbuf_1 of its tree by larger clock buffers and kept
+every sink within 27 ps of its arrival, so the ban costs the tree little.
+The raised capacitance makes every clock wire slower. A clkbuf_16 that
+drives 1 mm of wire and the next clkbuf_16 takes 0.63 ns on met3 and
+0.49 ns on met4 at ss, against 0.57 and 0.47 ns at the kit's capacitance,
+with each stage's input slew taken from the stage before.
+
+We size the budget from the builder's tree of release 1.1, as the
+clock-tree check measured it: 3.670 ns of mean core-clock insertion at ss
+on the routed base, and 3.836 ns on the ECO layout, which keeps that tree
+under the raised capacitance.
+
+* Raised capacitance. About 14% more wire capacitance at ss moved the mean
+  by 0.166 ns, so about 1.2 ns of the mean is set by the wires and about
+  2.5 ns by the cells.
+* Larger die. Every level's wire is an eighth longer (3,644 / 3,238 =
+  1.125), which adds 0.125 x 1.2 x 1.14, about 0.17 ns.
+* More pins. 21,698 pins are 1.33 times the 16,336 of release 1.1, which is
+  0.41 of a level more in a binary tree, so the deepest paths go from 17 to
+  18 levels. At about 0.26 ns a level (3.836 ns over the mean of the path
+  depths of 13 to 17 that the builder reported), this adds about 0.10 ns.
+
+The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
+4.11 ns. The register clock's flops lie behind the register-clock gate and
+its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
+clock's, so it comes to about 4.29 ns. A count from the cells alone agrees:
+4.2 mm of trunk at about 0.55 ns a millimetre (met3 and met4 alike) takes
+2.3 ns, a gate with 35 fF 0.45 ns and five lower levels about 1.3 ns, which
+gives 4.05 ns to the latest flops.
+
+The builder balanced release 1.1 to 0.13 ns of skew with placement
+parasitics, and routing added 0.19 ns to the measured 0.321 ns. The
+derivative's tree is balanced with the raised parasitics from the start, so
+the 0.086 ns that the ECO layout added by raising the capacitance under a
+finished tree is not expected. The routing share grows with the delay that
+the wires set, by 1.125 x 1.14 = 1.28 times to 0.24 ns, and the skew comes to
+about 0.37 ns.
+
+The clock-tree check holds each clock of the routed layout to these two
+bounds at ss, with the max-RC parasitics of the updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at ss
+     - Expected at ss
+     - Expected at ff
+   * - mean insertion delay, each clock
+     - at most 4.4 ns
+     - 4.11 ns (core clock), 4.29 ns (register clock)
+     - 1.54 ns, 1.59 ns
+   * - skew, latest less earliest flop arrival
+     - at most 0.40 ns
+     - 0.37 ns
+     - 0.17 ns
+
+The insertion budget leaves about 0.1 ns above the register clock's figure.
+The skew budget stays under the 0.407 ns of the release 1.1 ECO layout,
+which has the same capacitance. The ff figures use the ratios of the
+release 1.1 layouts, 0.37 of the ss insertion delay on both clocks (1.374 /
+3.670 for the core clock of the base) and 0.40 to 0.50 of the skew (0.45 is
+taken).
+
+The layout keeps the tree builder's result with gate copies, as the
+three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
+the gates and sinks by query, the builder runs with a skew limit of 0.2 ns
+and places copies of the gates next to their sink clusters, and the trunk
+stays on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf
+buffers for 16,336 pins), the tree needs about 1,000 leaf buffers. The
+four-branch trunk measured at three channels is not used, since its skew
+was 0.98 ns.
