@@ -1495,3 +1495,131 @@ stays on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf
 buffers for 16,336 pins), the tree needs about 1,000 leaf buffers. The
 four-branch trunk measured at three channels is not used, since its skew
 was 0.98 ns.
+
+Power and IR drop at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate scales the groups of release 1.1's power, measured by
+sign-off on the sustained workload at tt, by what the derivative adds. Every
+figure of the last column is an estimate, and the SRAMs' part rests on
+their Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Scaled by
+     - Four channels (estimate)
+   * - SRAMs
+     - 42.8 mW
+     - ten macros for eight
+     - 53.5 mW
+   * - registers
+     - 23.7 mW
+     - 21,678 flops for 16,320
+     - 31.5 mW
+   * - clock network
+     - 19.0 mW
+     - 21,698 clock pins for 16,336, with the trunk an eighth longer
+     - 26 mW
+   * - logic
+     - 16.5 mW
+     - 125,073 cells for 94,729
+     - 21.8 mW
+   * - raised capacitance
+     - 1.9 mW (ECO layout against the base)
+     - four channels for three
+     - 2.5 mW
+   * - total
+     - 102.0 mW
+     -
+     - 135 mW
+
+If the SRAM power grew with the channel count (4/3) rather than with the
+number of macros, it would be 57.1 mW and the total 139 mW. Either way the
+derivative stays about a quarter under the goal of 186.7 mW, which
+sign-off's power check holds it to.
+
+Static IR drop was 0.23% (4.2 mV) on the release 1.1 base and 0.24% on its
+ECO layout. The derivative has the same grid, with straps at the same
+pitch, fed where they meet the die edge and not along the keep-out. For an
+edge-fed grid of fixed pitch and aspect ratio the drop grows with the
+block's total current rather than its size, so scaling by 135 / 102 gives
+about 0.30% (5.5 mV), an estimate, against the limit of 2% per rail. The
+IR check counts each of the ten SRAMs at 4 mW.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative is built on the updated kit from the start, as a new
+tape-out after the kit update would be. A build-time script writes the
+updated files from the installed kit, and it only removes or tightens: the
+list of banned cells, the technology LEF and layer parasitics with the
+raised capacitance, and the extraction rules of the three RC corners.
+
+The 14 banned cells are dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1,
+dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1, clkbuf_1, mux4_1, xor3_1,
+xor3_2, xor3_4, xnor3_1, xnor3_2 and xnor3_4.
+
+* Synthesis never maps to a banned cell, and the first synthesis has none.
+* Placement repair, the tree and hold repair take the same list as cells
+  not to use. Hold repair therefore pads with buffers instead of delay
+  gates, which takes more area for the same delay. The hold-buffer limit
+  stays under 8% of the standard-cell area (0.53% on the release 1.1 base).
+  The tree builds from clkbuf_2 up.
+* The flow's wire parasitics, used in placement, repair and the tree, and
+  sign-off's extraction at every corner have the raised capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit (fF/um)
+     - Updated (fF/um)
+     - Rise
+   * - met1
+     - 0.172
+     - 0.198
+     - 15%
+   * - met2
+     - 0.136
+     - 0.157
+     - 15%
+   * - met3
+     - 0.215
+     - 0.247
+     - 15%
+   * - met4
+     - 0.148
+     - 0.160
+     - 8%
+   * - met5
+     - 0.154
+     - 0.166
+     - 8%
+
+The derivative has no ECO, so the ECO's counts of replaced cells and
+changed instances do not apply to it.
+
+Cell count at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's count by unit is added once its count synthesis has run.
+The first synthesis gives the block total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - First synthesis
+   * - block
+     - 48,000 (4 x 11,000 + 4,000)
+     - 125,073
+
+The count is the floorplan's, of standard cells. The synthesis report's
+125,083 also counts the ten macros, and 21,678 of the cells are registers.
+Release 1.1's 94,729 cells scaled by 4/3 predict 126,305, 1.0% above the
+measured count. The size ceiling is 144,000 cells, 1.5 times the cell
+figure of 96,000, which is twice the planned 48,000.
