@@ -3,8 +3,11 @@ GFSK trellis demodulator: interface
 
 This document gives what the SoC sees at the ports and registers of
 ``gfsk_demod``. A testbench can be written from it alone. Widths are given
-for ``NUM_CHANNELS`` = N, which is 3 in the product. Channel c uses bit c of
-every per-channel port and bits 10c+9:10c (or 3c+2:3c) of the wide ones.
+for ``NUM_CHANNELS`` = N, which is 3 in the product and 4 in the
+four-channel derivative ``gfsk_demod_4ch``. The derivative has the same
+ports and behaviour at N = 4, so ``iq_i`` and ``iq_q`` are 40 bits wide and
+``bit_index`` 12. Channel c uses bit c of every per-channel port and bits
+10c+9:10c (or 3c+2:3c) of the wide ones.
 
 Ports
 -----
@@ -233,6 +236,60 @@ follow the register file, so a write takes effect in the core within 4 core
 cycles after its response. Channel c runs while its enable is set and the
 active page is valid. A write to a read-only register is answered OKAY and
 ignored.
+
+Three and four channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-channel fields hold one bit or one word a channel, and the bits
+above them are reserved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - N = 3
+     - N = 4
+   * - 0x004
+     - CTRL
+     - [2:0] enables of channels 0 to 2
+     - [3:0] enables of channels 0 to 3
+   * - 0x00C
+     - COEF_STATUS
+     - [1:0] page valid, [5:4] page in use
+     - the same
+   * - 0x018
+     - OVERFLOW
+     - [2:0] flags of channels 0 to 2
+     - [3:0] flags of channels 0 to 3
+   * - 0x020, 0x024, 0x028
+     - CH_STATUS 0 to 2
+     - mapped
+     - mapped
+   * - 0x02C
+     - CH_STATUS 3
+     - unmapped
+     - mapped
+   * - other words below 0x800
+     - unmapped
+     - 0x01C, 0x02C to 0x7FC
+     - 0x01C, 0x030 to 0x7FC
+
+Channel c has bit c of CTRL and OVERFLOW. A write ignores the reserved
+bits, so at three channels a CTRL write of 0x8 clears every enable and is
+never refused for the page, and an OVERFLOW write of 0x8 clears nothing.
+COEF_STATUS is kept by page at either count. Page p is in use while a
+channel that latched page p is in ``DECODE``.
+
+Each CH_STATUS word holds [1:0] state (0 idle, 1 search, 2 decode,
+3 flush), [4:2] the filter set, [5] the latched page and [6] running, which
+is the channel's enable and the active page's valid flag as the core copies
+see them. Bits [31:7] read 0.
+
+ID reads 0x4746_0103 at both counts, and no register holds the channel
+count. Software can tell the counts apart only by the response to a read of
+0x02C, which is OKAY at four channels and SLVERR at three while the core
+domain is out of reset. In core reset both answer SLVERR.
 
 Coefficient pages
 -----------------
