@@ -13,6 +13,8 @@ The top module and sign-off level are ``gfsk_demod``. It is built in sky130
 (sky130_fd_sc_hd) for an 80 MHz core clock and signed off flat. The channel
 count is the parameter ``NUM_CHANNELS``. The RTL elaborates for 2 to 4
 channels, and the product is built with 3, which gives eight SRAM macros.
+The four-channel derivative ``gfsk_demod_4ch`` is built with 4 (see
+*Four-channel derivative* below).
 
 The port and register behaviour that a user of the block sees is specified
 in the interface document (*GFSK trellis demodulator: interface*). This
@@ -1127,3 +1129,497 @@ The test cases are drawn so that the testbench can check them exactly:
   that ``bit_index`` holds one value through the packet.
 * ``workload`` is at 20 dB with h = 0.50, which lies between two sets, so
   its set words are flagged the same way.
+
+Four-channel derivative
+-----------------------
+
+The derivative ``gfsk_demod_4ch`` is the block at ``NUM_CHANNELS`` = 4, for
+a gateway SoC that listens on four BLE channels. Its top module
+``gfsk_demod_4ch`` holds one instance of ``gfsk_demod`` with the parameter
+set to 4. It is a sign-off level of its own, with its own design
+description (``designs/gfsk_demod_4ch.json``) and limits, and it is signed
+off flat. No unit changes its function. What grows with the channel count
+is each per-channel port, register field and status bit, which the
+interface document gives at four channels (*GFSK trellis demodulator:
+interface*, *Registers*). Release 1.1's level ``gfsk_demod`` and its ECO
+stay as they are.
+
+The derivative has ten SRAMs: a sample buffer and a survivor memory for
+each channel, and the two coefficient banks. It is built on the updated kit
+from the start and has no ECO. Its targets are the three-channel block's,
+except that power on the sustained workload is at most 186.7 mW (the
+three-channel goal of 140 mW scaled by 4/3) and the clock tree has a budget
+of its own (*Clock tree at four channels* below).
+
+Bank ports at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 2b reads bank b through port 0 and channel 2b+1 through port 1, so
+at four channels every port of both banks serves a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Port 0
+     - Port 1
+   * - A (``u_coefficient_bank[0]``)
+     - channel 0 reads, loader writes
+     - channel 1 reads
+   * - B (``u_coefficient_bank[1]``)
+     - channel 2 reads, loader writes
+     - channel 3 reads
+
+The loader still writes each word into both banks through port 0, in a
+cycle in which that port's channel does not read. Bank B's port 1 now has a
+clock gate of its own, where at three channels it takes the free-running
+clock.
+
+Floorplan at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the netlist and the LEF, as
+for three channels. The first synthesis of the derivative has 1,249,080 um2
+of standard cells (125,073 cells), and the ten macros take 2,470,081 um2
+(six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
+core less the keep-out, this gives a die of 3,644.12 x 2,431.68 um and a
+keep-out of 728.64 um on a side at the north-west corner (one fifth of the
+width, 728.82 um, on the 0.46 um site grid). The floorplan check reads
+44.96%, the 3,719,161 um2 of cells and macros over 8,272,000 um2.
+
+The macros stand in two rows of five, each of three 512x32 and two 256x32
+macros with 60 um gaps, from x = 155.48 um (after the 150 um west strip) to
+3,404.46 um. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,226.46 to
+1,643.0 um. The 256x32 macros are 397.5 um tall and align with the top of
+their row. Port 0 of a macro has its pins on the bottom edge and west side,
+and port 1 on the top edge and east side, so an unrotated macro (R0) faces
+port 0 down and a flipped one (MX) faces it up. In a sample buffer and a
+survivor memory, port 0 writes and port 1 reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row, x (um)
+     - Orientation
+     - Port 0 faces
+     - Port 1 faces
+   * - sample buffer 2
+     - 2, 155.48
+     - MX
+     - the channel under the keep-out
+     - band 1 (channel 2)
+   * - survivor memory 2
+     - 2, 898.84
+     - R0
+     - band 1 (channel 2)
+     - band 2
+   * - bank B
+     - 2, 1,438.42
+     - R0
+     - band 1 (channel 2)
+     - band 2 (channel 3)
+   * - sample buffer 3
+     - 2, 2,181.32
+     - R0
+     - band 1
+     - band 2 (channel 3)
+   * - survivor memory 3
+     - 2, 2,924.68
+     - MX
+     - band 2 (channel 3)
+     - band 1
+   * - sample buffer 1
+     - 1, 155.48
+     - MX
+     - band 1
+     - band 0 (channel 1)
+   * - survivor memory 1
+     - 1, 898.84
+     - R0
+     - band 0 (channel 1)
+     - band 1
+   * - bank A
+     - 1, 1,438.42
+     - MX
+     - band 1 (channel 0)
+     - band 0 (channel 1)
+   * - sample buffer 0
+     - 1, 2,181.32
+     - R0
+     - band 0
+     - band 1 (channel 0)
+   * - survivor memory 0
+     - 1, 2,924.68
+     - MX
+     - band 1 (channel 0)
+     - band 0
+
+Each channel works in the band that its bank port, its sample buffer's read
+port and its survivor memory's write port face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Channels
+     - Area
+   * - band 2
+     - 1,643.0 to 2,426.24, east of the keep-out above 1,703.04
+     - channel 3
+     - 2.32 mm2
+   * - band 1
+     - 780.5 to 1,226.46
+     - channel 2 (west) and channel 0 (east)
+     - 1.62 mm2
+   * - band 0
+     - 5.44 to 363.96
+     - channel 1
+     - 1.30 mm2
+
+A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
+block's cell area, since the shared logic is under 1% of it). Band 1 carries
+two channels, so the script gives it 55% of the height that bands 0 and 1
+share below row 2, and their cells fill about 38% of it. The register file
+and the loader stand around bank A, above the south pins. In the first
+placement, at ss with scan flops, clock gates, OCV and the uncertainty but
+ideal clocks, the worst setup slack is -0.033 ns (on the
+trellis rotators) and the worst hold slack +0.126 ns. Timing is repaired
+after the tree, whose arrivals the port budgets follow.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+A macro drives its read data from after the falling edge of its port clock,
+and the port's read-data register in ``coefficient_bank``, the first
+register of the channel's coefficient path, takes it at the next rising
+edge. That leaves half a period for the wire, with the raised capacitance
+on every route. At ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - half period
+     - 6.25
+   * - uncertainty
+     - -0.30
+   * - setup of the register (sdfxtp_1, falling data)
+     - -0.50
+   * - clock of the register ahead of the macro's (the skew budget below)
+     - -0.40
+   * - what remains for the data path, less 5% OCV (5.05 / 1.05)
+     - 4.81
+   * - macro clock to data at its largest load of 27.6 fF, with the 10%
+       derate
+     - -0.58
+   * - left for the wire and its buffers
+     - 4.23
+
+The macro's view allows only 27.6 fF on a data pin, so a buffer must stand
+within about 110 um of the pin on met4 (0.160 fF/um with the raised
+capacitance, and 9 fF for a buf_12). Beyond it, a buf_12 every millimetre
+of met3 (0.247 fF/um) takes 0.61 ns a millimetre at ss, against 0.56 ns
+at the kit's capacitance, with each stage's input slew taken from the stage
+before. The 4.23 ns therefore carry about 6.9 mm of wire.
+
+In this floorplan every bank port faces the band of its own channel, so the
+register can stand at the port. In the first placement the read-data
+registers lie at most 0.56 mm (bank A port 0), 0.22 mm (bank A port 1),
+0.46 mm (bank B port 0) and 0.71 mm (bank B port 1) of Manhattan distance
+from their pins. The longest uses about a tenth of what fits, and a
+register at the far corner of its band (at most 2.9 mm away) would still
+fit. The raised capacitance costs about 10% a millimetre here, so it does
+not close this path. The binding rule is the 27.6 fF at the pin, which
+placement repair meets with a buffer at each data pin. The read ports of the sample buffers
+and survivor memories have the same half period, and each faces the band of
+the unit that reads it.
+
+Channel under the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro port is in use at four channels, so sample buffer 2 under the
+keep-out cannot face a spare port up as bank B does at three channels. It
+is flipped and turns its write port up, into a channel between row 2's top
+(1,643.0 um) and the keep-out's bottom edge (1,703.04 um). The script sets
+row 2's top 60 um below the keep-out (20 um at three channels) and puts it
+on the strap grid. The 60.04 um hold 21 whole cell rows and 88 met3
+tracks.
+
+The write port has 38 pins on the macro's top edge at x = 236 to 452 um,
+all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
+2 address pins carry signals, because the upper 12 data bits and the mask
+are constants from tie cells. The other 7 address bits, the clock, the chip
+select and the write enable lie on the macro's west side, which faces the
+west strip.
+
+Channel 2's samples enter at its I/Q pins on the west edge (y = 851.52 to
+1,267.28 um), meet the capture registers in the west strip, and reach the
+port's pin registers a cycle later, which stand in the west strip and in
+the channel. In the first placement the capture registers lie at x = 37 to
+106 um and y = 1,333 to 1,355 um, and the pin registers reach up to
+y = 1,654 um. The farthest data pin is about 0.68 mm from the capture
+registers. Both steps have a whole period, so the route costs about 0.4 ns
+of 12.5 ns.
+
+Pins at four channels
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west, below the keep-out
+     - ``iq_i``, ``iq_q``, ``iq_valid``
+     - 84 (21 a channel)
+     - y = 20 to 1,683.04 um in four stretches of 415.76 um, channel 0
+       lowest, each in port order
+   * - east
+     - ``bit_*``
+     - 32 (8 a channel)
+     - beside the band that the channel's survivor memory faces with its
+       traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
+       at 780.5 to 1,003.48 and 1,003.48 to 1,226.46 um, channel 2 at
+       1,643.0 to 2,426.24 um
+   * - south
+     - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 128
+     - x = 1,422.06 to 2,222.06 um, 800 um around the centre
+
+Scan and clock gates at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop. The flow replaces the 21,678 flops of the first
+synthesis by their scan twins after the floorplan, and placement stitches
+them into the eight chains of the shift mode. In the first placement six
+chains hold 2,710 flops and two hold 2,709 (21,678 / 8 = 2,709.75), and no
+chain ends on a synchroniser's first stage. A load of the longest chain
+takes 2,710 shift cycles, 108.4 us at 25 MHz.
+
+The netlist holds 125 clock gates (sdlclkp_4): 30 in each channel,
+including its four SRAM port gates, one on each of the four bank ports, and
+the register-clock gate. At three channels the banks have three gates, which
+gives 94. In the first placement 20,962 of the 21,678 flops are behind a
+gate and 716 stay on the free-running clock. In ``shift``, ``test_mode``
+opens every gate, as at three channels.
+
+Clock tree at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-channel bound of 3.2 ns and the 1.0 layout's skew do not apply to
+the derivative. Its budget is derived here from its die, its clock pins and
+the updated kit, and the clock-tree check holds its routed layout to it.
+
+The clock enters at ``clk`` on the south edge, 1,852 um from the west
+corner of the 3,644 x 2,432 um die. The tree reaches 21,698 clock pins
+(21,568 core-clock and 110 register-clock flops and the 20 clock pins of the
+SRAMs) through the 125 gates. The farthest flops lie about 4.2 mm of wire
+from the pin, in the north-east corner, against 3.9 mm at three channels.
+
+The updated kit takes clkbuf_1 out of the clock cells. The ECO of release
+1.1 replaced the 113 clkbuf_1 of its tree by larger clock buffers and kept
+every sink within 27 ps of its arrival, so the ban costs the tree little.
+The raised capacitance makes every clock wire slower. A clkbuf_16 that
+drives 1 mm of wire and the next clkbuf_16 takes 0.63 ns on met3 and
+0.49 ns on met4 at ss, against 0.57 and 0.47 ns at the kit's capacitance,
+with each stage's input slew taken from the stage before.
+
+We size the budget from the builder's tree of release 1.1, as the
+clock-tree check measured it: 3.670 ns of mean core-clock insertion at ss
+on the routed base, and 3.836 ns on the ECO layout, which keeps that tree
+under the raised capacitance.
+
+* Raised capacitance. About 14% more wire capacitance at ss moved the mean
+  by 0.166 ns, so about 1.2 ns of the mean is set by the wires and about
+  2.5 ns by the cells.
+* Larger die. Every level's wire is an eighth longer (3,644 / 3,238 =
+  1.125), which adds 0.125 x 1.2 x 1.14, about 0.17 ns.
+* More pins. 21,698 pins are 1.33 times the 16,336 of release 1.1, which is
+  0.41 of a level more in a binary tree, so the deepest paths go from 17 to
+  18 levels. At about 0.26 ns a level (3.836 ns over the mean of the path
+  depths of 13 to 17 that the builder reported), this adds about 0.10 ns.
+
+The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
+4.11 ns. The register clock's flops lie behind the register-clock gate and
+its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
+clock's, so it comes to about 4.29 ns. A count from the cells alone agrees:
+4.2 mm of trunk at about 0.55 ns a millimetre (met3 and met4 alike) takes
+2.3 ns, a gate with 35 fF 0.45 ns and five lower levels about 1.3 ns, which
+gives 4.05 ns to the latest flops.
+
+The builder balanced release 1.1 to 0.13 ns of skew with placement
+parasitics, and routing added 0.19 ns to the measured 0.321 ns. The
+derivative's tree is balanced with the raised parasitics from the start, so
+the 0.086 ns that the ECO layout added by raising the capacitance under a
+finished tree is not expected. The routing share grows with the delay that
+the wires set, by 1.125 x 1.14 = 1.28 times to 0.24 ns, and the skew comes to
+about 0.37 ns.
+
+The clock-tree check holds each clock of the routed layout to these two
+bounds at ss, with the max-RC parasitics of the updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at ss
+     - Expected at ss
+     - Expected at ff
+   * - mean insertion delay, each clock
+     - at most 4.4 ns
+     - 4.11 ns (core clock), 4.29 ns (register clock)
+     - 1.54 ns, 1.59 ns
+   * - skew, latest less earliest flop arrival
+     - at most 0.40 ns
+     - 0.37 ns
+     - 0.17 ns
+
+The insertion budget leaves about 0.1 ns above the register clock's figure.
+The skew budget stays under the 0.407 ns of the release 1.1 ECO layout,
+which has the same capacitance. The ff figures use the ratios of the
+release 1.1 layouts, 0.37 of the ss insertion delay on both clocks (1.374 /
+3.670 for the core clock of the base) and 0.40 to 0.50 of the skew (0.45 is
+taken).
+
+The layout keeps the tree builder's result with gate copies, as the
+three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
+the gates and sinks by query, the builder runs with a skew limit of 0.2 ns
+and places copies of the gates next to their sink clusters, and the trunk
+stays on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf
+buffers for 16,336 pins), the tree needs about 1,000 leaf buffers. The
+four-branch trunk measured at three channels is not used, since its skew
+was 0.98 ns.
+
+Power and IR drop at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate scales the groups of release 1.1's power, measured by
+sign-off on the sustained workload at tt, by what the derivative adds. Every
+figure of the last column is an estimate, and the SRAMs' part rests on
+their Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Scaled by
+     - Four channels (estimate)
+   * - SRAMs
+     - 42.8 mW
+     - ten macros for eight
+     - 53.5 mW
+   * - registers
+     - 23.7 mW
+     - 21,678 flops for 16,320
+     - 31.5 mW
+   * - clock network
+     - 19.0 mW
+     - 21,698 clock pins for 16,336, with the trunk an eighth longer
+     - 26 mW
+   * - logic
+     - 16.5 mW
+     - 125,073 cells for 94,729
+     - 21.8 mW
+   * - raised capacitance
+     - 1.9 mW (ECO layout against the base)
+     - four channels for three
+     - 2.5 mW
+   * - total
+     - 102.0 mW
+     -
+     - 135 mW
+
+If the SRAM power grew with the channel count (4/3) rather than with the
+number of macros, it would be 57.1 mW and the total 139 mW. Either way the
+derivative stays about a quarter under the goal of 186.7 mW, which
+sign-off's power check holds it to.
+
+Static IR drop was 0.23% (4.2 mV) on the release 1.1 base and 0.24% on its
+ECO layout. The derivative has the same grid, with straps at the same
+pitch, fed where they meet the die edge and not along the keep-out. For an
+edge-fed grid of fixed pitch and aspect ratio the drop grows with the
+block's total current rather than its size, so scaling by 135 / 102 gives
+about 0.30% (5.5 mV), an estimate, against the limit of 2% per rail. The
+IR check counts each of the ten SRAMs at 4 mW.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative is built on the updated kit from the start, as a new
+tape-out after the kit update would be. A build-time script writes the
+updated files from the installed kit, and it only removes or tightens: the
+list of banned cells, the technology LEF and layer parasitics with the
+raised capacitance, and the extraction rules of the three RC corners.
+
+The 14 banned cells are dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1,
+dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1, clkbuf_1, mux4_1, xor3_1,
+xor3_2, xor3_4, xnor3_1, xnor3_2 and xnor3_4.
+
+* Synthesis never maps to a banned cell, and the first synthesis has none.
+* Placement repair, the tree and hold repair take the same list as cells
+  not to use. Hold repair therefore pads with buffers instead of delay
+  gates, which takes more area for the same delay. The hold-buffer limit
+  stays under 8% of the standard-cell area (0.53% on the release 1.1 base).
+  The tree builds from clkbuf_2 up.
+* The flow's wire parasitics, used in placement, repair and the tree, and
+  sign-off's extraction at every corner have the raised capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit (fF/um)
+     - Updated (fF/um)
+     - Rise
+   * - met1
+     - 0.172
+     - 0.198
+     - 15%
+   * - met2
+     - 0.136
+     - 0.157
+     - 15%
+   * - met3
+     - 0.215
+     - 0.247
+     - 15%
+   * - met4
+     - 0.148
+     - 0.160
+     - 8%
+   * - met5
+     - 0.154
+     - 0.166
+     - 8%
+
+The derivative has no ECO, so the ECO's counts of replaced cells and
+changed instances do not apply to it.
+
+Cell count at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's count by unit is added once its count synthesis has run.
+The first synthesis gives the block total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - First synthesis
+   * - block
+     - 48,000 (4 x 11,000 + 4,000)
+     - 125,073
+
+The count is the floorplan's, of standard cells. The synthesis report's
+125,083 also counts the ten macros, and 21,678 of the cells are registers.
+Release 1.1's 94,729 cells scaled by 4/3 predict 126,305, 1.0% above the
+measured count. The size ceiling is 144,000 cells, 1.5 times the cell
+figure of 96,000, which is twice the planned 48,000.
