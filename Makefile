@@ -174,6 +174,25 @@ test-check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/test_check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
 
+# BANNED CELLS
+# A level on the updated kit holds its synthesised, placed and routed netlists free of the cells
+# that the kit update bans. A copy of the synthesised netlist with one banned cell must fail.
+.PHONY: check-banned check-banned-routed test-check-banned
+check_banned = $(PYTHON) scripts/check_banned.py --banned $(UPDATED_KIT)/banned_cells.txt --netlist $(1)
+
+check-banned: $(BUILD)/placed.def $(UPDATED_KIT)/banned_cells.txt
+	$(call check_banned,$(BUILD)/synth.v $(BUILD)/placed.v)
+
+check-banned-routed: $(BACKEND)/final.done $(UPDATED_KIT)/banned_cells.txt
+	$(call check_banned,$(BACKEND_RESULTS)/6_final.v)
+
+test-check-banned: $(BUILD)/synth.v $(UPDATED_KIT)/banned_cells.txt
+	mkdir -p $(BUILD)/test_banned
+	sed '0,/^\s*sky130_fd_sc_hd__buf_1 /s//  sky130_fd_sc_hd__clkbuf_1 /' $(BUILD)/synth.v > $(BUILD)/test_banned/synth.v
+	! $(call check_banned,$(BUILD)/test_banned/synth.v) > $(BUILD)/test_banned/verdict.txt
+	grep -q "the banned sky130_fd_sc_hd__clkbuf_1 has 1 instance$$" $(BUILD)/test_banned/verdict.txt
+	@echo "test-check-banned: a netlist with one banned cell fails the check"
+
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan
 ci:
