@@ -40,7 +40,7 @@ package gfsk_demod_pkg;
   // REGISTER INTERFACE
   localparam int AXI_ADDR_WIDTH = 12;
   localparam int AXI_DATA_WIDTH = 32;
-  localparam logic [31:0] BLOCK_ID = 32'h4746_0103;
+  localparam logic [23:0] BLOCK_ID = 24'h4746_01;      // the channel count fills the low byte
 
   // RESET VALUES OF CONTROL FIELDS
   localparam logic [11:0] MAX_BITS_RESET = 12'd2112;

@@ -161,7 +161,7 @@ module register_file
     read_core = 1'b0;
     case (read_word)
       ID_WORD: begin
-        read_value = BLOCK_ID;
+        read_value = {BLOCK_ID, 8'(NUM_CHANNELS)};
       end
       CTRL_WORD: begin
         read_value[NUM_CHANNELS-1:0] = ctrl_enable;

@@ -370,7 +370,7 @@ module shared_tb;
   // TESTS
   task automatic test_registers();
     $display("registers: reset values, strobes, unmapped addresses");
-    read_expect(ID_ADDRESS, BLOCK_ID, OKAY);
+    read_expect(ID_ADDRESS, {BLOCK_ID, 8'(CHANNELS)}, OKAY);
     read_expect(CTRL_ADDRESS, 32'h0, OKAY);
     read_expect(PAGE_ADDRESS, 32'h0, OKAY);
     read_expect(MAX_BITS_ADDRESS, 32'd2112, OKAY);
@@ -391,7 +391,7 @@ module shared_tb;
     expect_equal("core copy of MAX_BITS", 32'(dut.u_channel[1].u_demod_channel.max_bits), 32'hA40);
 
     write_expect(ID_ADDRESS, 32'h1234_5678, 4'hF, OKAY);
-    read_expect(ID_ADDRESS, BLOCK_ID, OKAY);
+    read_expect(ID_ADDRESS, {BLOCK_ID, 8'(CHANNELS)}, OKAY);
     write_expect(PAGE_ADDRESS, 32'h1, 4'h0, OKAY);
     read_expect(PAGE_ADDRESS, 32'h0, OKAY);
 
@@ -623,7 +623,7 @@ module shared_tb;
     write_expect(OVERFLOW_ADDRESS, 32'h7, 4'hF, SLVERR);
     read_expect(CH_STATUS_ADDRESS + 12'd4, 32'h0, SLVERR);
     write_expect(CH_STATUS_ADDRESS, 32'h0, 4'hF, SLVERR);
-    read_expect(ID_ADDRESS, BLOCK_ID, OKAY);
+    read_expect(ID_ADDRESS, {BLOCK_ID, 8'(CHANNELS)}, OKAY);
     read_expect(CTRL_ADDRESS, 32'h3, OKAY);
     read_expect(MAX_BITS_ADDRESS, 32'd1000, OKAY);
     write_expect(CTRL_ADDRESS, 32'h7, 4'h1, SLVERR);
