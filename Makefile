@@ -163,16 +163,16 @@ bench:
 
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 # The same check on the routed base layout, whose DEF goes to sign-off and the hand-off.
 check-floorplan-routed: $(BACKEND)/final.done
 	$(PYTHON) scripts/check_floorplan.py --def $(BACKEND)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 test-check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/test_check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 # BANNED CELLS
 # A level on the updated kit holds its synthesised, placed and routed netlists free of the cells

@@ -114,7 +114,7 @@ test-eco-count: $(ECO_KIT)/banned_cells.txt
 # The floorplan and scan check on the routed ECO layout: keep-out, pins, macros, layers and chains.
 check-floorplan-eco: $(ECO)/eco.done
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 # SCAN SHIFT AFTER THE ECO
 scan-shift-eco: $(ECO)/eco.done $(SRAM_MODELS)

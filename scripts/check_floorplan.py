@@ -275,9 +275,9 @@ def check_pins(report, design, keepout):
     report.check("pin layers", layers <= SIGNAL_LAYERS, f"{', '.join(sorted(layers))}")
 
 
-def check_macros(report, design, macros, keepout):
+def check_macros(report, design, macros, keepout, expected):
     placed = {name: c for name, c in design["components"].items() if macros[c[0]]["class"] == "BLOCK"}
-    report.check("macro count", len(placed) == 8, f"{len(placed)} macros")
+    report.check("macro count", len(placed) == expected, f"{len(placed)} macros, the level holds {expected}")
     turned = [f"{n} {c[4]}" for n, c in placed.items() if c[4] not in ("N", "FS")]
     report.check("macro orientation", not turned, "all N or FS" if not turned else ", ".join(turned))
     loose = [n for n, c in placed.items() if c[1] not in ("FIXED", "FIRM")]
@@ -289,14 +289,34 @@ def check_macros(report, design, macros, keepout):
     rows = sorted({round(box[1] + 0.5 * (box[3] - box[1]), -1) // 100 for box in boxes.values()})
     report.check("macro rows", len(rows) == 2, f"{len(rows)} rows of macros")
 
-    # Port-0 data faces the band of its writer: down for sample buffers and banks, up for survivor memories.
+    # Each channel's three memory ports face one band: its bank port, its sample buffer's read port
+    # and its survivor memory's write port. A band is counted from the bottom, two to a row.
+    row_of = {n: rows.index(round(box[1] + 0.5 * (box[3] - box[1]), -1) // 100) for n, box in boxes.items()}
+
+    def band(name, bus):
+        return row_of[name] + (1 if macro_pin_side(macros[placed[name][0]], bus, placed[name][4]) == "N" else 0)
+
+    ports = collections.defaultdict(dict)
+    for name in placed:
+        unit = re.search(r"u_channel\[(\d+)\]\..*u_(sample_buffer|survivor_memory)\.", name)
+        bank = re.search(r"u_coefficient_bank\[(\d+)\]\.", name)
+        if unit and unit.group(2) == "sample_buffer":
+            ports[int(unit.group(1))]["sample buffer read"] = band(name, "dout1")
+        elif unit:
+            ports[int(unit.group(1))]["survivor write"] = band(name, "din0")
+        elif bank:
+            ports[2 * int(bank.group(1))]["bank port 0"] = band(name, "din0")
+            ports[2 * int(bank.group(1)) + 1]["bank port 1"] = band(name, "dout1")
     wrong = []
-    for name, component in placed.items():
-        side = macro_pin_side(macros[component[0]], "din0", component[4])
-        wanted = "N" if "survivor_memory" in name else "S"
-        if side != wanted:
-            wrong.append(f"{name} faces {side}")
-    report.check("macro port sides", not wrong, "from the LEF pin shapes" if not wrong else ", ".join(wrong))
+    for channel in sorted(ports):
+        if len(ports[channel]) == 1 and "bank port 1" in ports[channel]:
+            continue
+        faced = ports[channel]
+        if len(faced) != 3 or len(set(faced.values())) != 1:
+            wrong.append(f"channel {channel}: " + ", ".join(f"{port} band {b}" for port, b in sorted(faced.items())))
+    channels = sum(1 for faced in ports.values() if len(faced) == 3)
+    report.check("macro port sides", not wrong and channels == expected // 2 - 1,
+                 f"{channels} channels, each facing one band with its three ports" if not wrong else "; ".join(wrong))
 
 
 def check_settings(report, config, pdn, design):
@@ -387,6 +407,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--macros", type=int, default=8, help="SRAMs that the level holds")
     args = parser.parse_args()
 
     macros, tech_layers = read_lef(args.lef)
@@ -402,7 +423,7 @@ def main():
     if keepout:
         check_keepout(report, design, macros, tech_layers, keepout)
     check_pins(report, design, keepout)
-    check_macros(report, design, macros, keepout)
+    check_macros(report, design, macros, keepout, args.macros)
     check_settings(report, config, pdn, design)
     check_scan(report, design, macros)
 

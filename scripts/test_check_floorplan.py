@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--macros", default="8")
     args = parser.parse_args()
 
     design = pathlib.Path(args.def_file).read_text()
@@ -97,7 +98,8 @@ def main():
             bad_def.write_text(changed_def)
             bad_config.write_text(changed_config)
             result = subprocess.run([sys.executable, str(CHECKER), "--def", str(bad_def), "--lef", *args.lef,
-                                     "--netlist", args.netlist, "--config", str(bad_config), "--pdn", args.pdn],
+                                     "--netlist", args.netlist, "--config", str(bad_config), "--pdn", args.pdn,
+                                     "--macros", args.macros],
                                     capture_output=True, text=True)
             caught = result.returncode != 0 and f"FAIL {expected}:" in result.stdout
             print(f"{'PASS' if caught else 'FAIL'} {name}: " +
