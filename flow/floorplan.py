@@ -68,6 +68,10 @@ def snap(value, step):
     return round(round(value / step) * step, 3)
 
 
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 3)
+
+
 def snap_down(value, step):
     return round(math.floor(value / step + 1e-9) * step, 3)
 
@@ -120,7 +124,7 @@ def main():
     # OUTLINE
     width = snap(solve_width((cell_area + macro_area) / UTILIZATION), 2 * 0.46)
     height = snap(width / ASPECT, 2 * 2.72)
-    keepout = snap(KEEPOUT_SHARE * width, 0.46)
+    keepout = snap_up(KEEPOUT_SHARE * width, 0.46)
     core = (MARGIN_X, MARGIN_Y, snap_down(width - MARGIN_X, 0.46), snap_down(height - MARGIN_Y, 2.72))
     keepout_box = (0.0, round(height - keepout, 3), keepout, height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
