@@ -3,7 +3,7 @@
 LEVEL ?= gfsk_demod
 include flow/levels/$(LEVEL).mk
 DESIGN := $(LEVEL_TOP)
-export LEVEL LEVEL_TOP LEVEL_BUILD LEVEL_CHANNELS
+export LEVEL LEVEL_TOP LEVEL_BUILD LEVEL_CHANNELS LEVEL_TREE_SKEW
 PYTHON ?= python3
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow

@@ -38,7 +38,7 @@ cts: $(BACKEND)/cts.done
 
 $(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
-	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS)
+	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW)
 
 $(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts

@@ -14,11 +14,10 @@ foreach gate $gates {
 puts "clock_tree: [llength $gates] gates with $gated sinks, [llength $sinks] register clock pins"
 
 # SETTINGS
-# Skew: the 1.0 layout's 0.212 ns at ss, less the routing reserve that the builder keeps.
-# Leaf slew: the sign-off limit of 150 ps at tt is about 220 ps at ss; the builder aims at
-# 0.9 of its target, and 0.2 ns keeps the routed leaves inside the limit.
+# Skew: the level's own aim, which the specification derives from its routed skew budget less
+# the share that routing adds (0.2 ns for the three-channel block, from the 1.0 layout's 0.212 ns).
 # Gates are copied next to their sink clusters, so a gate stands at the leaf level instead
 # of starting a subtree of its own.
-set tree_skew 0.2
+set tree_skew $::env(LEVEL_TREE_SKEW)
 set ::env(CTS_ARGS) "-max_skew $tree_skew -clone_clock_gates"
 puts "clock_tree: clock_tree_synthesis $::env(CTS_ARGS)"
