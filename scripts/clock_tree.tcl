@@ -1,17 +1,19 @@
-# RELEASE 1.0 SKEW
-# Measured in ns by this script on the routed layouts of release 1.0 (bcbc8da, run 21), the base
-# build/backend/gfsk_demod.def and the ECO build/eco/gfsk_demod.def. Each layout is held to its own.
-set release_skew {
-    base {core_clk 0.211970 reg_clk 0.084358}
-    eco  {core_clk 0.269120 reg_clk 0.091015}
+# BUDGETS
+# Three-channel layouts: mean insertion at most 3.2 ns, and skew at most the release 1.0 layout's
+# own, measured in ns by this script on the routed layouts of release 1.0 (bcbc8da, run 21), the
+# base build/backend/gfsk_demod.def and the ECO build/eco/gfsk_demod.def. The four-channel
+# derivative: the budget that the specification derives for its larger die and the updated kit.
+set budgets {
+    base           {insertion 3.2 skew {core_clk 0.211970 reg_clk 0.084358} source "the release 1.0 figure"}
+    eco            {insertion 3.2 skew {core_clk 0.269120 reg_clk 0.091015} source "the release 1.0 figure"}
+    gfsk_demod_4ch {insertion 4.4 skew {core_clk 0.40 reg_clk 0.40} source "the derivative's budget"}
 }
-set insertion_limit 3.2           ;# ns, mean of each clock
 set clocks {core_clk reg_clk}
 
 # INPUTS
 set layout $::env(CLOCK_LAYOUT)
-if {![dict exists $release_skew $layout]} {
-    puts "clock_tree: FAIL no release figures for the layout '$layout'"
+if {![dict exists $budgets $layout]} {
+    puts "clock_tree: FAIL no budget for the layout '$layout'"
     exit 1
 }
 set missing {}
@@ -134,14 +136,15 @@ foreach clock $clocks {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set skew [expr {round(($latest - $earliest) * 1e6) / 1e6}]
-    set skew_limit [dict get $release_skew $layout $clock]
+    set skew_limit [dict get $budgets $layout skew $clock]
+    set insertion_limit [dict get $budgets $layout insertion]
     set verdict PASS
     set reasons {}
     if {$mean > $insertion_limit} {
         lappend reasons [format "mean insertion delay %.3f ns is over %.1f ns" $mean $insertion_limit]
     }
     if {$skew > $skew_limit} {
-        lappend reasons [format "skew %.6f ns is over the release 1.0 figure of %.6f ns" $skew $skew_limit]
+        lappend reasons [format "skew %.6f ns is over %s of %.6f ns" $skew [dict get $budgets $layout source] $skew_limit]
     }
     if {[llength $reasons]} {
         set verdict FAIL
