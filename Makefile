@@ -234,7 +234,7 @@ $(if $(STAMP_KEYS),$(shell $(STAMP) --settle $(STAMP_KEYS)))
 # CLOCK TREE
 # Mean insertion delay and skew of both clocks at ss, on each routed layout with its hand-off SPEF
 # at max RC.
-.PHONY: check-clock-tree check-clock-tree-eco test-check-clock-tree
+.PHONY: check-clock-tree check-clock-tree-eco test-check-clock-tree test-check-clock-tree-planted
 
 # $(call check_clock_tree,LAYOUT,LEFS,SRAM_LIBS,DEF,SPEF,LOG): LAYOUT names the release figures.
 check_clock_tree = ( CLOCK_LAYOUT=$(1) CLOCK_LEFS="$(2)" CLOCK_LIBS="$(SLOW_LIB) $(3)" CLOCK_DEF=$(4) CLOCK_SPEF=$(5) \
@@ -243,7 +243,7 @@ check_clock_tree = ( CLOCK_LAYOUT=$(1) CLOCK_LEFS="$(2)" CLOCK_LIBS="$(SLOW_LIB)
     test $$status -eq 0 && grep -q '^clock_tree: $(1) passes$$' $(6) || { echo "clock_tree: FAIL $(1), see $(6)"; false; } )
 
 check-clock-tree: $(BASE_VIEWS)/$(DESIGN)_max.spef
-	$(call check_clock_tree,base,$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(BACKEND)/clock_tree.log)
+	$(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(BACKEND)/clock_tree.log)
 
 check-clock-tree-eco: $(ECO_VIEWS)/$(DESIGN)_max.spef
 	$(call check_clock_tree,eco,$(ECO_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(ECO_VIEW_DEF),$<,$(ECO)/clock_tree.log)
@@ -268,20 +268,40 @@ test-check-clock-tree:
 	grep -q '^clock_tree: FAIL base core_clk mean insertion delay .* is over 3.2 ns$$' $(RELEASE_TREE)/build/check.txt
 	@echo "test-check-clock-tree: the release 1.0 layout fails the check on the insertion delay of its core clock"
 
+# A copy of the level's routed layout whose first leaf clock buffer is the kit's weakest must fail
+# on the skew of the core clock.
+PLANTED_TREE := $(BACKEND)/clock_tree_planted
+test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
+	mkdir -p $(PLANTED_TREE)
+	awk '!done && /^ *- clkbuf_leaf_[0-9]+_clk sky130_fd_sc_hd__/ { sub(/sky130_fd_sc_hd__[a-z]+_[0-9]+/, "sky130_fd_sc_hd__clkbuf_1"); done = 1 } { print }' \
+	    $(BASE_VIEW_DEF) > $(PLANTED_TREE)/$(DESIGN).def
+	! cmp -s $(BASE_VIEW_DEF) $(PLANTED_TREE)/$(DESIGN).def
+	! $(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(PLANTED_TREE)/$(DESIGN).def,$<,$(PLANTED_TREE)/clock_tree.log) \
+	    > $(PLANTED_TREE)/check.txt
+	cat $(PLANTED_TREE)/check.txt
+	grep -q '^clock_tree: FAIL $(LEVEL_CLOCK_LAYOUT) core_clk skew .* is over' $(PLANTED_TREE)/check.txt
+	@echo "test-check-clock-tree-planted: a layout with one weak leaf clock buffer fails the check on its skew"
+
 # SIGN-OFF
-# From a clean checkout: the layout to GDS and its views, the sign-off command on it, the kit
-# update's ECO on that layout with its views and its own sign-off, then the project's own checks.
-# Outside CI, since each sign-off run takes about 45 minutes. SIGNOFF_FLAGS passes --release or
-# --record to both sign-off runs.
+# From a clean checkout: the level's layout to GDS and its views, the sign-off command on it, for
+# the three-channel block the kit update's ECO on that layout with its views and its own sign-off,
+# then the project's own checks. Outside CI, since each sign-off run takes about 45 minutes.
+# SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc count-base count-eco test-kit-update \
-    test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck \
-    check-clock-tree check-clock-tree-eco test-check-clock-tree
+SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc scan-shift-routed test-scan-shift \
+    xcheck test-xcheck check-clock-tree
+ifdef LEVEL_ECO
+SIGNOFF_STEPS += count-base count-eco test-kit-update test-eco-count check-floorplan-eco test-eco-views scan-shift-eco \
+    check-clock-tree-eco test-check-clock-tree
+endif
+ifdef LEVEL_UPDATED_KIT
+SIGNOFF_STEPS += check-banned check-banned-routed test-check-banned test-check-clock-tree-planted
+endif
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	{ $(MAKE) --no-print-directory eco eco-views && \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); } || failed=$$((failed + 1)); \
+	$(if $(LEVEL_ECO),{ $(MAKE) --no-print-directory eco eco-views && \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); } || failed=$$((failed + 1));) \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \

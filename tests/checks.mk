@@ -75,7 +75,7 @@ XCHECK_DEPENDS ?= $(BUILD)/synth.v
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl: $(SRAM_MODELS)
-	$(call xcheck_run,rtl,--design design.json)
+	$(call xcheck_run,rtl,--design $(LEVEL_DESIGN))
 	$(call xcheck_judge,rtl)
 
 xcheck-synth: $(XCHECK_DEPENDS) $(SRAM_MODELS)
@@ -89,7 +89,7 @@ xcheck-layout: $(SCAN_DEPENDS) $(SRAM_MODELS)
 
 # The overflow flags without their reset, in the RTL and in the netlist.
 test-xcheck: $(XCHECK_DEPENDS) $(SRAM_MODELS)
-	$(call xcheck_run,planted_rtl,--design design.json --plant)
+	$(call xcheck_run,planted_rtl,--design $(LEVEL_DESIGN) --plant)
 	! $(call xcheck_judge,planted_rtl) > $(VERIF)/xcheck/planted_rtl/verdict.txt
 	grep -q "unknown: rdata of a register" $(VERIF)/xcheck/planted_rtl/verdict.txt
 	$(call xcheck_run,planted_synth,--netlist $(XCHECK_NETLIST) --plant)
