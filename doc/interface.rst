@@ -185,8 +185,8 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
    * - 0x000
      - ID
      - RO
-     - 0x4746_0103
-     - Block identifier.
+     - 0x4746_0100 + N
+     - [31:8] block identifier 0x4746_01, [7:0] channel count N.
    * - 0x004
      - CTRL
      - RW
@@ -250,6 +250,10 @@ above them are reserved.
      - Register
      - N = 3
      - N = 4
+   * - 0x000
+     - ID
+     - 0x4746_0103
+     - 0x4746_0104
    * - 0x004
      - CTRL
      - [2:0] enables of channels 0 to 2
@@ -275,21 +279,43 @@ above them are reserved.
      - 0x01C, 0x02C to 0x7FC
      - 0x01C, 0x030 to 0x7FC
 
-Channel c has bit c of CTRL and OVERFLOW. A write ignores the reserved
-bits, so at three channels a CTRL write of 0x8 clears every enable and is
-never refused for the page, and an OVERFLOW write of 0x8 clears nothing.
-COEF_STATUS is kept by page at either count. Page p is in use while a
-channel that latched page p is in ``DECODE``.
+Channel c has bit c of CTRL and OVERFLOW. COEF_STATUS is kept by page at
+either count. Page p is in use while a channel that latched page p is in
+``DECODE``.
 
 Each CH_STATUS word holds [1:0] state (0 idle, 1 search, 2 decode,
 3 flush), [4:2] the filter set, [5] the latched page and [6] running, which
 is the channel's enable and the active page's valid flag as the core copies
 see them. Bits [31:7] read 0.
 
-ID reads 0x4746_0103 at both counts, and no register holds the channel
-count. Software can tell the counts apart only by the response to a read of
-0x02C, which is OKAY at four channels and SLVERR at three while the core
-domain is out of reset. In core reset both answer SLVERR.
+Software reads the channel count from ID[7:0]. ID does not reach the core,
+so it is also answered while the core domain is in reset. Besides ID and the
+widths of the ports, the two counts differ in these accesses and in nothing
+else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - N = 3
+     - N = 4
+   * - CTRL write of 0x8
+     - bit 3 is ignored, so the write clears every enable and is never
+       refused
+     - enables channel 3 alone, and is refused with SLVERR while the active
+       page is not valid
+   * - CTRL read
+     - bit 3 reads 0
+     - bit 3 reads channel 3's enable
+   * - OVERFLOW write and read
+     - bit 3 ignored, reads 0
+     - bit 3 is channel 3's flag
+   * - read of 0x02C
+     - SLVERR, data 0
+     - CH_STATUS 3, OKAY (SLVERR in core reset)
+   * - write to 0x02C
+     - SLVERR
+     - OKAY and ignored (SLVERR in core reset)
 
 Coefficient pages
 -----------------
