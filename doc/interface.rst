@@ -370,17 +370,57 @@ Resets
    * - ``rst_n`` alone
      - Channels, loader and banks' control are reset: ``bit_valid`` and
        ``bit_sync`` low, samples ignored, FIFOs empty, both pages invalid.
-       Registers keep their values. When the reset ends, the core copies
-       reload from the registers, so the programmed settings return, and
-       the channels search again once the active page has been reloaded
-       and committed.
+       The core-domain registers return to their reset values and the
+       register-domain ones keep theirs (table below). When the reset ends,
+       the core copies reload from the registers, so the programmed settings
+       return, and the channels search again once the active page has been
+       reloaded and committed.
    * - ``reg_rst_n`` alone
-     - Registers return to their reset values and the AXI port accepts
-       nothing. The core copies reload from the reset values, so every
-       channel is disabled by a flush: queued bits are dropped, and
-       ``bit_valid`` and ``bit_sync`` fall.
+     - The AXI port accepts nothing. CTRL, PAGE and MAX_BITS return to their
+       reset values at the third register-clock edge after ``reg_rst_n``
+       falls, and the core copies take them one core cycle later, so every
+       channel is disabled by a flush (see *Disable*): queued bits are
+       dropped, and ``bit_valid`` and ``bit_sync`` fall. The core-domain
+       registers keep their values, apart from what the flush changes.
    * - Both
      - Both of the above.
+
+The table gives each register's domain and what it reads after each reset
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - After ``rst_n`` alone
+     - After ``reg_rst_n`` alone
+   * - ID
+     - constant
+     - 0x4746_0100 + N
+     - 0x4746_0100 + N
+   * - CTRL, PAGE, MAX_BITS
+     - register
+     - kept
+     - 0, 0 and 2112
+   * - COEF_STATUS
+     - core
+     - 0 (both pages invalid, none in use)
+     - page valid flags kept, page in use 0 from the flush on
+   * - OVERFLOW
+     - core
+     - 0
+     - kept
+   * - CH_STATUS c
+     - core
+     - 0 (idle, filter set 0, latched page 0, not running)
+     - Running 0. A channel that was enabled shows state 3 (flush) for four
+       core cycles, then 0 (idle). Filter set and latched page keep their
+       last packet's values.
+   * - COEF words
+     - SRAM
+     - kept, in pages marked invalid
+     - kept
 
 No port accepts a transfer while the logic behind it is in reset: in core
 reset the channels ignore ``iq_valid`` and hold ``bit_valid`` low, and in
