@@ -344,10 +344,24 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
   the core domain is in reset (reads return 0);
 * an unmapped address (reads return 0).
 
-A coefficient write that is in progress when ``rst_n`` asserts is answered
-SLVERR as soon as the reset is seen. Accesses that reach the core are
-answered SLVERR until the third rising edge of ``clk`` after ``rst_n``
-rises, and normally from then on.
+Whether the core domain is in reset is decided at the access's address
+handshake, the register-clock edge at which ``awvalid`` and ``awready`` (a
+write) or ``arvalid`` and ``arready`` (a read) are both high. The slave sees
+the core reset from the first core-clock edge after ``rst_n`` falls up to
+and including the third core-clock edge after it rises. An access that
+reaches the core gets SLVERR if its handshake falls after the first of these
+edges and not after the second. With ``reg_clk_en`` high every other cycle,
+a handshake on the first register-clock edge after ``rst_n`` rises is
+always refused, one on the second is refused when that edge is the third
+core-clock edge, and from the third register-clock edge on every access is
+handled normally.
+
+A handshake on the first core-clock edge after ``rst_n`` falls still counts
+as out of reset. A core register then reads 0 with OKAY, a write to one is
+answered OKAY and changes nothing, and a coefficient access or commit is
+answered SLVERR once the reset is seen. A coefficient write that is in
+progress when ``rst_n`` asserts is answered SLVERR as soon as the reset is
+seen.
 
 Ordering
 --------
