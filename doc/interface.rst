@@ -133,8 +133,9 @@ when the packet ends at the output:
 * after ``bit_end``, in the next cycle;
 * after the last queued bit of a packet that the channel ended itself
   (overflow or the MAX_BITS limit), once that bit has been taken;
-* at once, when the channel is disabled or the core domain is reset, since
-  the FIFO is then emptied.
+* when the channel is disabled, three core cycles after the CTRL write is
+  accepted (see *Disable*), and at once when the core domain is reset,
+  since the FIFO is then emptied.
 
 Between two packets ``bit_sync`` is low for at least one cycle.
 ``bit_index`` is the filter set that the channel selected for the packet.
@@ -232,10 +233,11 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
        set, waveform and tap pair.
 
 CTRL, PAGE and MAX_BITS are copied into the core domain by registers that
-follow the register file, so a write takes effect in the core within 4 core
-cycles after its response. Channel c runs while its enable is set and the
-active page is valid. A write to a read-only register is answered OKAY and
-ignored.
+follow the register file. A write takes effect in the core at the first
+core-clock edge after the register-clock edge that accepts it, which is the
+edge after which ``bvalid`` is high. Channel c runs while its enable is set
+and the active page is valid. A write to a read-only register is answered
+OKAY and ignored.
 
 Three and four channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,3 +452,17 @@ Clearing a channel's enable flushes it: ``bit_valid`` and ``bit_sync`` fall,
 the FIFO, pointers and trellis are cleared, and the correlator is re-armed.
 Only then does the channel's clock gate close. Setting the enable again
 starts a search.
+
+Counted in core-clock edges from the register-clock edge that accepts the
+CTRL write (edge 0, after which ``bvalid`` is high):
+
+* Edge 1. The core copy of the enable clears.
+* Edge 2. The channel starts its flush, and the output may still load the
+  next bit from the FIFO.
+* Edge 3. This is the last edge at which a bit can transfer. From it on,
+  ``bit_valid`` and ``bit_sync`` are low and the FIFO is empty.
+* Edge 6. The flush ends and the channel's clock gate closes. CH_STATUS
+  shows state 3 (flush) from edge 2 and 0 (idle) from edge 6.
+
+At 40 MHz the write response can be taken at edge 2 at the earliest, so the
+link layer may still take one bit in the core cycle after it.
