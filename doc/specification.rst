@@ -1179,18 +1179,25 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The first synthesis of the derivative has 1,249,080 um2
-of standard cells (125,073 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,257,974
+um2 of standard cells (127,067 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,644.12 x 2,431.68 um and a
-keep-out of 728.64 um on a side at the north-west corner (one fifth of the
-width, 728.82 um, on the 0.46 um site grid). The floorplan check reads
-44.96%, the 3,719,161 um2 of cells and macros over 8,272,000 um2.
+core less the keep-out, this gives a die of 3,648.72 x 2,431.68 um. The
+keep-out at the north-west corner is one fifth of the width, 729.74 um,
+rounded up to the 0.46 um site grid, so it is 730.02 um on a side. The
+floorplan check reads 45.02%, the 3,728,055 um2 of cells and macros over
+the 8,281,138 um2 of core outside the keep-out. The first synthesis
+(125,073 cells, 1,249,080 um2) gave a die 3,644.12 um wide, and the first
+placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
-macros with 60 um gaps, from x = 155.48 um (after the 150 um west strip) to
-3,404.46 um. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,226.46 to
-1,643.0 um. The 256x32 macros are 397.5 um tall and align with the top of
+macros, from x = 155.48 um (after the 150 um west strip) to 3,404.46 um.
+The script spaces them 60 um apart and puts each x on the 0.46 um site
+grid, so the gaps are 60.26, 59.80, 59.80 and 60.26 um from west to east,
+as at three channels. The 0.2 um is well inside the routing budget of a
+gap, and the three-channel level must stay as released, so the rounding
+stays. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,219.56 to
+1,636.1 um. The 256x32 macros are 397.5 um tall and align with the top of
 their row. Port 0 of a macro has its pins on the bottom edge and west side,
 and port 1 on the top edge and east side, so an unrotated macro (R0) faces
 port 0 down and a flipped one (MX) faces it up. In a sample buffer and a
@@ -1266,13 +1273,13 @@ port and its survivor memory's write port face.
      - Channels
      - Area
    * - band 2
-     - 1,643.0 to 2,426.24, east of the keep-out above 1,703.04
+     - 1,636.1 to 2,426.24, east of the keep-out above 1,701.66
      - channel 3
-     - 2.32 mm2
+     - 2.35 mm2
    * - band 1
-     - 780.5 to 1,226.46
+     - 780.5 to 1,219.56
      - channel 2 (west) and channel 0 (east)
-     - 1.62 mm2
+     - 1.60 mm2
    * - band 0
      - 5.44 to 363.96
      - channel 1
@@ -1281,7 +1288,7 @@ port and its survivor memory's write port face.
 A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
 block's cell area, since the shared logic is under 1% of it). Band 1 carries
 two channels, so the script gives it 55% of the height that bands 0 and 1
-share below row 2, and their cells fill about 38% of it. The register file
+share below row 2, and their cells fill about 39% of it. The register file
 and the loader stand around bank A, above the south pins. In the first
 placement, at ss with scan flops, clock gates, OCV and the uncertainty but
 ideal clocks, the worst setup slack is -0.033 ns (on the
@@ -1343,10 +1350,10 @@ Channel under the keep-out
 Every macro port is in use at four channels, so sample buffer 2 under the
 keep-out cannot face a spare port up as bank B does at three channels. It
 is flipped and turns its write port up, into a channel between row 2's top
-(1,643.0 um) and the keep-out's bottom edge (1,703.04 um). The script sets
-row 2's top 60 um below the keep-out (20 um at three channels) and puts it
-on the strap grid. The 60.04 um hold 21 whole cell rows and 88 met3
-tracks.
+(1,636.1 um) and the keep-out's bottom edge (1,701.66 um). The script puts
+row 2's top at least 60 um below the keep-out (20 um at three channels) and
+rounds it down onto the strap grid of 6.9 um, which leaves 65.56 um. The
+channel holds 23 whole cell rows and 96 met3 tracks.
 
 The write port has 38 pins on the macro's top edge at x = 236 to 452 um,
 all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
@@ -1355,8 +1362,8 @@ are constants from tie cells. The other 7 address bits, the clock, the chip
 select and the write enable lie on the macro's west side, which faces the
 west strip.
 
-Channel 2's samples enter at its I/Q pins on the west edge (y = 851.52 to
-1,267.28 um), meet the capture registers in the west strip, and reach the
+Channel 2's samples enter at its I/Q pins on the west edge (y = 850.83 to
+1,266.25 um), meet the capture registers in the west strip, and reach the
 port's pin registers a cycle later, which stand in the west strip and in
 the channel. In the first placement the capture registers lie at x = 37 to
 106 um and y = 1,333 to 1,355 um, and the pin registers reach up to
@@ -1377,20 +1384,20 @@ Pins at four channels
    * - west, below the keep-out
      - ``iq_i``, ``iq_q``, ``iq_valid``
      - 84 (21 a channel)
-     - y = 20 to 1,683.04 um in four stretches of 415.76 um, channel 0
+     - y = 20 to 1,681.66 um in four stretches of 415.42 um, channel 0
        lowest, each in port order
    * - east
      - ``bit_*``
      - 32 (8 a channel)
      - beside the band that the channel's survivor memory faces with its
        traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
-       at 780.5 to 1,003.48 and 1,003.48 to 1,226.46 um, channel 2 at
-       1,643.0 to 2,426.24 um
+       at 780.5 to 1,000.03 and 1,000.03 to 1,219.56 um, channel 2 at
+       1,636.1 to 2,426.24 um
    * - south
      - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 128
-     - x = 1,422.06 to 2,222.06 um, 800 um around the centre
+     - x = 1,424.36 to 2,224.36 um, 800 um around the centre
 
 Scan and clock gates at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1416,11 +1423,14 @@ The three-channel bound of 3.2 ns and the 1.0 layout's skew do not apply to
 the derivative. Its budget is derived here from its die, its clock pins and
 the updated kit, and the clock-tree check holds its routed layout to it.
 
-The clock enters at ``clk`` on the south edge, 1,852 um from the west
-corner of the 3,644 x 2,432 um die. The tree reaches 21,698 clock pins
-(21,568 core-clock and 110 register-clock flops and the 20 clock pins of the
-SRAMs) through the 125 gates. The farthest flops lie about 4.2 mm of wire
-from the pin, in the north-east corner, against 3.9 mm at three channels.
+The clock enters at ``clk`` on the south edge of the 3,649 x 2,432 um die,
+where the pin placer puts it within the 800 um around the middle: 1,553 um
+from the west corner in the placement of the current netlist, and 1,852 um
+in the first placement. The tree reaches 21,698 clock pins (21,568
+core-clock and 110 register-clock flops and the 20 clock pins of the SRAMs)
+through the 125 gates. The farthest flops, in the north-east corner, lie
+about 4.5 mm of wire from the pin (4.2 mm in the first placement), against
+3.9 mm at three channels.
 
 The updated kit takes clkbuf_1 out of the clock cells. The ECO of release
 1.1 replaced the 113 clkbuf_1 of its tree by larger clock buffers and kept
@@ -1438,8 +1448,8 @@ under the raised capacitance.
 * Raised capacitance. About 14% more wire capacitance at ss moved the mean
   by 0.166 ns, so about 1.2 ns of the mean is set by the wires and about
   2.5 ns by the cells.
-* Larger die. Every level's wire is an eighth longer (3,644 / 3,238 =
-  1.125), which adds 0.125 x 1.2 x 1.14, about 0.17 ns.
+* Larger die. Every level's wire is an eighth longer (3,649 / 3,238 =
+  1.127), which adds 0.127 x 1.2 x 1.14, about 0.17 ns.
 * More pins. 21,698 pins are 1.33 times the 16,336 of release 1.1, which is
   0.41 of a level more in a binary tree, so the deepest paths go from 17 to
   18 levels. At about 0.26 ns a level (3.836 ns over the mean of the path
@@ -1458,8 +1468,8 @@ parasitics, and routing added 0.19 ns to the measured 0.321 ns. The
 derivative's tree is balanced with the raised parasitics from the start, so
 the 0.086 ns that the ECO layout added by raising the capacitance under a
 finished tree is not expected. The routing share grows with the delay that
-the wires set, by 1.125 x 1.14 = 1.28 times to 0.24 ns, and the skew comes to
-about 0.37 ns.
+the wires set, by 1.127 x 1.14 = 1.28 times to 0.24 ns, and the skew comes
+to about 0.37 ns.
 
 The clock-tree check holds each clock of the routed layout to these two
 bounds at ss, with the max-RC parasitics of the updated rules:
@@ -1525,8 +1535,8 @@ their Liberty power.
      - 26 mW
    * - logic
      - 16.5 mW
-     - 125,073 cells for 94,729
-     - 21.8 mW
+     - 127,067 cells for 94,729
+     - 22.1 mW
    * - raised capacitance
      - 1.9 mW (ECO layout against the base)
      - four channels for three
@@ -1534,7 +1544,7 @@ their Liberty power.
    * - total
      - 102.0 mW
      -
-     - 135 mW
+     - 136 mW
 
 If the SRAM power grew with the channel count (4/3) rather than with the
 number of macros, it would be 57.1 mW and the total 139 mW. Either way the
@@ -1545,8 +1555,8 @@ Static IR drop was 0.23% (4.2 mV) on the release 1.1 base and 0.24% on its
 ECO layout. The derivative has the same grid, with straps at the same
 pitch, fed where they meet the die edge and not along the keep-out. For an
 edge-fed grid of fixed pitch and aspect ratio the drop grows with the
-block's total current rather than its size, so scaling by 135 / 102 gives
-about 0.30% (5.5 mV), an estimate, against the limit of 2% per rail. The
+block's total current rather than its size, so scaling by 136 / 102 gives
+about 0.31% (5.6 mV), an estimate, against the limit of 2% per rail. The
 IR check counts each of the ten SRAMs at 4 mW.
 
 Updated kit
@@ -1606,7 +1616,8 @@ Cell count at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's count by unit is added once its count synthesis has run.
-The first synthesis gives the block total.
+The first synthesis and the current one, made after ID took the channel
+count, give the block total.
 
 .. list-table::
    :header-rows: 1
@@ -1614,12 +1625,15 @@ The first synthesis gives the block total.
    * - Part
      - Planned cells
      - First synthesis
+     - Current synthesis
    * - block
      - 48,000 (4 x 11,000 + 4,000)
      - 125,073
+     - 127,067
 
-The count is the floorplan's, of standard cells. The synthesis report's
-125,083 also counts the ten macros, and 21,678 of the cells are registers.
-Release 1.1's 94,729 cells scaled by 4/3 predict 126,305, 1.0% above the
-measured count. The size ceiling is 144,000 cells, 1.5 times the cell
-figure of 96,000, which is twice the planned 48,000.
+The count is the floorplan's, of standard cells. The synthesis reports
+(125,083 and 127,077) also count the ten macros, and 21,678 of the cells
+are registers in both. Release 1.1's 94,729 cells scaled by 4/3 predict
+126,305, 1.0% above the first count and 0.6% below the current one. The
+size ceiling is 144,000 cells, 1.5 times the cell figure of 96,000, which is
+twice the planned 48,000.
