@@ -1198,10 +1198,13 @@ as at three channels. The 0.2 um is well inside the routing budget of a
 gap, and the three-channel level must stay as released, so the rounding
 stays. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,219.56 to
 1,636.1 um. The 256x32 macros are 397.5 um tall and align with the top of
-their row. Port 0 of a macro has its pins on the bottom edge and west side,
-and port 1 on the top edge and east side, so an unrotated macro (R0) faces
-port 0 down and a flipped one (MX) faces it up. In a sample buffer and a
-survivor memory, port 0 writes and port 1 reads.
+their row. An unrotated macro (R0) has port 0's pins on the bottom edge and
+on the west side within 185 um of the bottom. Its port 1 has data, clock
+and the lowest address bits (two on a 512x32, one on a 256x32) on the top
+edge and the chip select on the east side near the top, but the rest of its
+address crosses to port 0's end (see *Port-1 address pins* below). A
+flipped macro (MX) has every pin mirrored, so it faces port 0 up. In a sample buffer and a survivor memory, port 0
+writes and port 1 reads.
 
 .. list-table::
    :header-rows: 1
@@ -1295,6 +1298,90 @@ ideal clocks, the worst setup slack is -0.033 ns (on the
 trellis rotators) and the worst hold slack +0.126 ns. Timing is repaired
 after the tree, whose arrivals the port budgets follow.
 
+Port-1 address pins
+~~~~~~~~~~~~~~~~~~~
+
+Five address bits of a 512x32 (bits 6 to 2) and three of a 256x32 (bits 3
+to 1) lie on the east side 68 to 97 um from port 0's face, and two of a
+512x32 (bits 8 and 7) and four of a 256x32 (bits 7 to 4) lie on port 0's
+face itself, 616 um and 414 um from the macro's west edge. Port 1 of every
+macro therefore has address pins in the gap or strip east of the macro and
+on the face that looks at the other band. The east strip runs from the
+last macro of a row (3,404.46 um) to the core's edge (3,643.2 um). The table gives them for every macro in
+the current floorplan, with the address registers as the placement of the
+current netlist puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port 1 faces
+     - East-side bits: y (um), in
+     - Bits on port 0's face: x (um), facing
+     - Registers (farthest pin)
+   * - sample buffer 2 (MX)
+     - band 1
+     - 1,539 to 1,568, gap 838.58 to 898.84
+     - 771.8 to 772.4, the channel under the keep-out
+     - east gap (0.45 mm)
+   * - survivor memory 2 (R0)
+     - band 2
+     - 1,307 to 1,322, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 1
+     - west gap (0.65 mm)
+   * - bank B (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap and band 2 (0.44 mm)
+   * - sample buffer 3 (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 1
+     - west gap (0.95 mm)
+   * - survivor memory 3 (MX)
+     - band 1
+     - 1,553 to 1,568, east strip
+     - 3,338.3 to 3,340.3, band 2
+     - west gap (0.77 mm)
+   * - sample buffer 1 (MX)
+     - band 0
+     - 684 to 712, gap 838.58 to 898.84
+     - 771.8 to 772.4, band 1
+     - east gap and band 1 (0.45 mm)
+   * - survivor memory 1 (R0)
+     - band 1
+     - 451 to 466, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 0
+     - band 0 below the macro (0.55 mm)
+   * - bank A (MX)
+     - band 0
+     - 684 to 712, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap, bands 0 and 1 (0.48 mm)
+   * - sample buffer 0 (R0)
+     - band 1
+     - 432 to 461, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 0
+     - band 0 below the macro (0.48 mm)
+   * - survivor memory 0 (MX)
+     - band 0
+     - 697 to 712, east strip
+     - 3,338.3 to 3,340.3, band 1
+     - west gap (0.63 mm)
+
+The placer keeps each port's address registers together near the logic that
+computes the address rather than one at each pin. The farthest pin is
+0.95 mm of Manhattan distance from its register (sample buffer 3, whose
+registers stand in the gap west of it), which is a route of about 1.1 mm
+around the macro and about 0.7 ns of buffered met3 (0.61 ns a millimetre,
+*Bank read path* below). The address has a whole period from its register
+to the macro, so at ss about 10 ns of the 12.5 ns remain after the
+uncertainty, the skew and clock OCV terms of the bank read path, a
+register's clock-to-output, this route and the macro's address setup of
+0.10 ns. The bank ports' port-0 addresses stay at their own end, on the
+west side 141 to 184 um from port 0's face and on that face.
+
 Bank read path
 ~~~~~~~~~~~~~~
 
@@ -1361,6 +1448,16 @@ all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
 are constants from tie cells. The other 7 address bits, the clock, the chip
 select and the write enable lie on the macro's west side, which faces the
 west strip.
+
+Two pins of the read port share this edge: port 1's address bits 8 and 7,
+at x = 771.8 and 772.4 um, 42 um east of the keep-out's edge (see
+*Port-1 address pins*). Their registers stand with the port's other seven in
+the gap east of the macro (x = 841 to 880 um and y = 1,526 to 1,572 um in
+the placement of the current netlist), so both routes run up the gap and
+about 70 um west along the channel, 0.13 and 0.14 mm in all. The channel
+thus carries 24 signal pins of the macro. Its routes are the 22 of the
+write port west of x = 452 um and the two address bits between x = 772 and
+841 um, against 96 met3 tracks along its whole length.
 
 Channel 2's samples enter at its I/Q pins on the west edge (y = 850.83 to
 1,266.25 um), meet the capture registers in the west strip, and reach the
