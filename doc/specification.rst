@@ -1471,21 +1471,31 @@ of 12.5 ns.
 Pins at four channels
 ~~~~~~~~~~~~~~~~~~~~~
 
+The flow places pins on met3 on the west and east edges and on met2 on the
+south edge (the horizontal and vertical pin layers of its settings). The
+pin placer sets each group at its least pitch of two tracks, 1.36 um on
+met3 and 0.92 um on met2, inside the stretch that the pin script gives it,
+so a channel's 21 I/Q pins take 27.2 um of their 415 um stretch. The routed
+layout of the first synthesis has exactly these layers and pitches.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
      - Pins
+     - Layer, pitch
      - Placement
    * - west, below the keep-out
      - ``iq_i``, ``iq_q``, ``iq_valid``
      - 84 (21 a channel)
+     - met3, 1.36 um
      - y = 20 to 1,681.66 um in four stretches of 415.42 um, channel 0
        lowest, each in port order
    * - east
      - ``bit_*``
      - 32 (8 a channel)
+     - met3, 1.36 um
      - beside the band that the channel's survivor memory faces with its
        traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
        at 780.5 to 1,000.03 and 1,000.03 to 1,219.56 um, channel 2 at
@@ -1494,6 +1504,7 @@ Pins at four channels
      - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 128
+     - met2, 0.92 um
      - x = 1,424.36 to 2,224.36 um, 800 um around the centre
 
 Scan and clock gates at four channels
