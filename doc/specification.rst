@@ -1468,6 +1468,22 @@ y = 1,654 um. The farthest data pin is about 0.68 mm from the capture
 registers. Both steps have a whole period, so the route costs about 0.4 ns
 of 12.5 ns.
 
+The power grid has met4 straps 1.6 um wide at 27.14 um for each net (VSS
+at x = 19.09 + 27.14k um, VDD 13.57 um east of each) and met5 straps 2.4 um
+wide at 27.2 um (VSS at y = 19.04 + 27.2k um, VDD 13.6 um above each),
+placed from the core's corner, which the derivative shares with the first
+layout. Between x = 155 and 730 um no met4 strap reaches the channel from
+above or below, since sample buffer 2 cuts them under it and the keep-out
+over it. The grid leaves a met4 stub across the channel at every strap
+position, and five met5 straps cross the channel (VDD at y = 1,637.44,
+1,664.64 and 1,691.84 um, VSS at 1,651.04 and 1,678.24 um), running from
+the west edge of the die to the east edge. The rows of the channel are
+therefore fed from the met5 straps through the stubs, and along their met1
+rails from the full-height met4 straps of the west strip. In the routed
+layout of the first synthesis the stubs run from about 1,645 to 1,700 um
+and the same met5 straps from x = 0 to the east edge. Sign-off's static IR
+check on the routed layout covers this corner.
+
 Pins at four channels
 ~~~~~~~~~~~~~~~~~~~~~
 
