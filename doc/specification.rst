@@ -1402,34 +1402,46 @@ on every route. At ss:
      - -0.30
    * - setup of the register (sdfxtp_1, falling data)
      - -0.50
-   * - clock of the register ahead of the macro's (the skew budget below)
+   * - clock of the register ahead of the macro port's
      - -0.40
-   * - what remains for the data path, less 5% OCV (5.05 / 1.05)
-     - 4.81
+   * - OCV on the two clock paths below the point where they part, 5% of
+       each (4.1 ns each if they part at the pin, 1.8 ns if they share the
+       upper 2.3 ns)
+     - -0.41 to -0.18
+   * - what remains for the data path, less 5% OCV ((4.64 to 4.87) / 1.05)
+     - 4.42 to 4.64
    * - macro clock to data at its largest load of 27.6 fF, with the 10%
        derate
      - -0.58
    * - left for the wire and its buffers
-     - 4.23
+     - 3.84 to 4.06
+
+The clock term compares the macro's clock pin, behind its port gate, with
+the register's clock pin. The skew budget of *Clock tree at four channels*
+counts flops only, so its 0.40 ns stands here as an estimate, which rests
+on the tree balancing the SRAM clock pins with the flops (*Design review*,
+R6). Sign-off's setup check at ss on the routed layout times the real
+arrivals.
 
 The macro's view allows only 27.6 fF on a data pin, so a buffer must stand
 within about 110 um of the pin on met4 (0.160 fF/um with the raised
 capacitance, and 9 fF for a buf_12). Beyond it, a buf_12 every millimetre
 of met3 (0.247 fF/um) takes 0.61 ns a millimetre at ss, against 0.56 ns
 at the kit's capacitance, with each stage's input slew taken from the stage
-before. The 4.23 ns therefore carry about 6.9 mm of wire.
+before. The 3.84 ns left in the worst case therefore carry about 6.3 mm of
+wire.
 
 In this floorplan every bank port faces the band of its own channel, so the
 register can stand at the port. In the first placement the read-data
 registers lie at most 0.56 mm (bank A port 0), 0.22 mm (bank A port 1),
 0.46 mm (bank B port 0) and 0.71 mm (bank B port 1) of Manhattan distance
-from their pins. The longest uses about a tenth of what fits, and a
-register at the far corner of its band (at most 2.9 mm away) would still
+from their pins. The longest takes about 0.43 ns, a ninth of what fits,
+and a register at the far corner of its band (under 3 mm away) would still
 fit. The raised capacitance costs about 10% a millimetre here, so it does
 not close this path. The binding rule is the 27.6 fF at the pin, which
-placement repair meets with a buffer at each data pin. The read ports of the sample buffers
-and survivor memories have the same half period, and each faces the band of
-the unit that reads it.
+placement repair meets with a buffer at each data pin. The read ports of
+the sample buffers and survivor memories have the same half period, and
+each faces the band of the unit that reads it.
 
 Channel under the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
