@@ -1594,18 +1594,37 @@ under the raised capacitance.
 The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
 4.11 ns. The register clock's flops lie behind the register-clock gate and
 its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
-clock's, so it comes to about 4.29 ns. A count from the cells alone agrees:
-4.2 mm of trunk at about 0.55 ns a millimetre (met3 and met4 alike) takes
-2.3 ns, a gate with 35 fF 0.45 ns and five lower levels about 1.3 ns, which
-gives 4.05 ns to the latest flops.
+clock's, so it comes to about 4.29 ns.
 
-The builder balanced release 1.1 to 0.13 ns of skew with placement
-parasitics, and routing added 0.19 ns to the measured 0.321 ns. The
-derivative's tree is balanced with the raised parasitics from the start, so
-the 0.086 ns that the ECO layout added by raising the capacitance under a
-finished tree is not expected. The routing share grows with the delay that
-the wires set, by 1.127 x 1.14 = 1.28 times to 0.24 ns, and the skew comes
-to about 0.37 ns.
+A count of the builder's binary tree level by level agrees. We timed one
+path to the farthest flops with the kit's ss Liberty: a buffer at the pin,
+ten levels that halve the die in turn (a wire of 1.49 mm to the middle, then
+0.91 mm down to 0.04 mm, at the raised met3 capacitance), clkbuf_16 on wires
+of 0.3 mm and more and clkbuf_8 or clkbuf_4 below, each driving two of the
+next, then a gate copy and a flop. About 1,000 leaf buffers still need ten
+levels, so the count does not see the extra pins. It leaves out wire
+resistance and the builder's sizing and gives 5.21 ns for the derivative
+against 5.01 ns for the same count on release 1.1 with the raised
+capacitance, which measured 3.836 ns. Scaled by that ratio (0.766), the
+derivative's tree comes to about 3.99 ns, 0.12 ns under the figure above
+(an estimate).
+
+The builder balanced release 1.1 to 0.132 ns of skew with placement
+parasitics, under its limit of 0.2 ns, and routing added 0.19 ns to the
+measured 0.321 ns. The derivative's tree is balanced with the raised
+parasitics from the start, so the 0.086 ns that the ECO layout added by
+raising the capacitance under a finished tree is not expected. The routing
+share grows with the delay that the wires set, by 1.127 x 1.14 = 1.28 times
+to 0.24 ns, and the skew comes to about 0.37 ns.
+
+The builder's limit of 0.2 ns would let the tree leave placement with up to
+0.2 ns, which the routing share takes to 0.44 ns, over the bound. The
+derivative's builder therefore aims at 0.13 ns, the bound of 0.40 ns less
+the routing share of 0.24 ns and 0.03 ns of margin, so the tree must leave
+placement with at most 0.16 ns (0.40 - 0.24) to meet the bound after
+routing. The aim is a setting of the level, and 0.2 ns stays for the
+three-channel block. Both figures will be measured on the derivative's
+layout.
 
 The clock-tree check holds each clock of the routed layout to these two
 bounds at ss, with the max-RC parasitics of the updated rules:
@@ -1620,27 +1639,53 @@ bounds at ss, with the max-RC parasitics of the updated rules:
    * - mean insertion delay, each clock
      - at most 4.4 ns
      - 4.11 ns (core clock), 4.29 ns (register clock)
-     - 1.54 ns, 1.59 ns
+     - 1.54 ns, 1.60 ns
    * - skew, latest less earliest flop arrival
      - at most 0.40 ns
      - 0.37 ns
-     - 0.17 ns
+     - 0.18 ns
 
-The insertion budget leaves about 0.1 ns above the register clock's figure.
-The skew budget stays under the 0.407 ns of the release 1.1 ECO layout,
-which has the same capacitance. The ff figures use the ratios of the
-release 1.1 layouts, 0.37 of the ss insertion delay on both clocks (1.374 /
-3.670 for the core clock of the base) and 0.40 to 0.50 of the skew (0.45 is
-taken).
+The ff figures take the measured ratios of the release 1.1 base: 0.374 of
+the ss insertion for the core clock (1.374 / 3.670), 0.372 for the register
+clock (1.415 / 3.808) and 0.495 of the ss skew (0.159 / 0.321). The ECO
+layout's ff insertion of 1.432 ns gives the same ratio (1.432 / 3.837 =
+0.373). Its ff skew has not been measured since the ECO's clock-slew repair,
+which moved its ss skew from 0.410 to 0.407 ns, so the skew ratio rests on
+the base alone. The skew budget stays under the ECO layout's 0.407 ns, with
+the same capacitance.
+
+The insertion bound is checked against the path that the insertion delay
+reaches, the bit-stream outputs. At ss an output must be at its pin
+12.5 - 6.25 - 0.3 = 5.95 ns after the clock edge, with 50 fF on the pin.
+Its register (sdfrtp_1) takes 1.01 ns from clock to output into the 50 fF
+alone, or 0.61 ns into a buffer and 0.33 ns more through a buf_4 into the
+50 fF (the kit's ss Liberty, 0.21 ns of clock slew). The port budgets count
+from the mean clock arrival at the block's registers (*GFSK trellis
+demodulator: integration notes*, *Port budgets*). Sign-off times them
+against a register near the mean, whose latency enters the required time
+with the same late derate as the launching register's, so the mean
+insertion cancels on the block's side. The path then needs 1.05 x (the
+launching register's clock arrival after the mean + clock to output +
+route) to stay within 5.95 ns. With that arrival at most the 0.40 ns skew,
+0.61 ns into the first buffer and 0.33 ns out of the last, 4.33 ns are left
+for the route between, about 7 mm of buffered met3. In the placement of the
+current netlist the longest is channel 2's, 3.5 mm, because its output
+registers stand in band 1 while its pins lie beside band 2. Counted from the clock pin instead, as if the SoC did
+not match the insertion delay, the same path would allow a mean of only
+(5.95 - 1.05 x (0.40 + 1.01)) / 1.05 = 4.26 ns with every register at its
+pin, and about 2.2 ns with that route. No path of the block therefore needs
+the mean below 4.4 ns. The bound stays at the register clock's expected
+4.29 ns with 0.1 ns of margin, so that the check catches a tree that grows
+past its derivation, and the SoC must match the insertion delay that the
+integration notes give.
 
 The layout keeps the tree builder's result with gate copies, as the
 three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
-the gates and sinks by query, the builder runs with a skew limit of 0.2 ns
-and places copies of the gates next to their sink clusters, and the trunk
-stays on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf
-buffers for 16,336 pins), the tree needs about 1,000 leaf buffers. The
-four-branch trunk measured at three channels is not used, since its skew
-was 0.98 ns.
+the gates and sinks by query, the builder aims at the level's skew and
+places copies of the gates next to their sink clusters, and the trunk stays
+on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf buffers
+for 16,336 pins), the tree needs about 1,000 leaf buffers. The four-branch
+trunk measured at three channels is not used, since its skew was 0.98 ns.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
