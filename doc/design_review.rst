@@ -227,3 +227,221 @@ which cannot rise as power falls. Five faults were found.
        against ``core_clk``. The specification now states both.
      - The clock-tree check counts the 109 register-file flops on
        ``reg_clk`` in both layouts; sign-off's timing of ``reg_clk_en``.
+
+Four-channel derivative (release 1.2)
+-------------------------------------
+
+The derivative was reviewed twice. Its plan was read at four channels
+before design work (D1 to D3). Once its specification section
+(*GFSK trellis demodulator: specification*, *Four-channel derivative*) and
+the register map at four channels were written, they were read again from
+the requirements, the plan and those two documents alone, and each case
+below was worked through them (V1 to V13). Where a row names a run, it is
+the derivative's configuration at four channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's "same RTL at ``NUM_CHANNELS`` = 4" cannot be signed off.
+       The design description names ``gfsk_demod``, whose default is 3,
+       and the sign-off bench instantiates the design once with no
+       parameter. The bench had three channels and no channel-3 case, and
+       its ``axi`` run expects SLVERR at 0x02C, which is channel 3's status
+       at four channels. A layout of eight macros would also miss the
+       macro area of 2,470,000 um2.
+     - high
+     - The level's top is ``gfsk_demod_4ch``, one instance of
+       ``gfsk_demod`` at four channels, with its own design description.
+       The testbench takes the channel count and the top from a define,
+       with channel-3 cases and the unmapped words of the register map,
+       and every three-channel run keeps what it asserts.
+     - The bench and coverage at four channels, and the three-channel
+       bench in CI.
+   * - D2
+     - The three-channel clock-tree check (3.2 ns and the 1.0 layout's
+       skew) cannot serve the derivative. Its die is 12% longer each way,
+       with the raised capacitance and about 21,800 clock pins, so the
+       insertion will pass 3.84 ns, and no 1.0 skew exists for it.
+     - medium
+     - The specification derives the derivative's own insertion and skew
+       budget at ss and the tree that meets it, and the check holds the
+       derivative to that budget, with a skew no looser than the 1.1 ECO
+       layout's.
+     - The clock-tree check on the derivative's routed layout.
+   * - D3
+     - The power goal worded as 140 mW a channel times four gives 560 mW,
+       where the locked goal is 186.7 mW.
+     - low
+     - Worded as the three-channel goal scaled by 4/3, with release 1.1's
+       groups scaled to about 136 to 139 mW as the estimate.
+     - Sign-off's power check.
+   * - V1
+     - No register holds the channel count. The only documented way to
+       tell the counts apart, a read of 0x02C, answers SLVERR at both
+       counts while the core domain is in reset, so a driver that probes
+       before ``rst_n`` is released reads four channels as three. The
+       interface's sentence that 0x02C is the only difference is also
+       wrong: CTRL bit 3 on write and read-back and writes to 0x02C differ
+       as well.
+     - medium
+     - ID[7:0] holds the channel count in the RTL (0x4746_0103 at three
+       channels, as before, and 0x4746_0104 at four), and the
+       three-channel netlist is unchanged (same hash). The interface drops
+       the sentence and lists every access that differs.
+     - ``test=axi``: ID and each listed access. Open until the run
+       expects 0x4746_0104.
+   * - V2
+     - The Resets table says that the registers return to their reset
+       values after ``reg_rst_n`` alone and keep them after ``rst_n``
+       alone. COEF_STATUS, OVERFLOW and CH_STATUS live in the core, so
+       both statements are wrong for them, and the page flags are reset
+       by ``rst_n`` only.
+     - medium
+     - The interface gives each register's domain and its value after
+       each reset alone, read from the RTL.
+     - ``test=resets``: the core registers after each reset alone. Open:
+       an OVERFLOW flag set before ``reg_rst_n`` and read as kept after
+       it.
+   * - V3
+     - "SLVERR until the third rising edge of ``clk`` after ``rst_n``
+       rises" counts core edges, while the slave acts on register-clock
+       edges, and it does not say which event of the access is compared.
+     - low
+     - The interface states the window at the address handshake, from the
+       RTL. A handshake is refused from the second core-clock edge after
+       ``rst_n`` falls to the third after it rises, so the first
+       register-clock edge after the release is always refused and the
+       third never is.
+     - ``test=resets``: an access in the first cycle after the core
+       reset. Open: handshakes on the second and third register-clock
+       edges after the release, at both phases of ``reg_clk_en``.
+   * - V4
+     - On disable, ``bit_sync`` was said to fall at once, but the copy
+       into the core and the flush put its fall up to 5 core cycles after
+       the CTRL write's response.
+     - low
+     - The interface counts the disable from the edge that accepts the
+       write, after which ``bvalid`` is high: a bit can transfer up to
+       edge 3, ``bit_valid`` and ``bit_sync`` are low from edge 3, and the
+       channel is idle at edge 6.
+     - ``test=disable``: outputs low within 6 cycles of the response.
+       Open: a bit taken at edge 3 and the outputs low from it.
+   * - V5
+     - The bank read budget takes its clock term from the skew bound,
+       which counts flops only, and leaves out OCV on the clock paths that
+       the macro and the register do not share (about 0.18 to 0.41 ns).
+       The path still fits: 3.82 to 4.05 ns are left against 0.43 ns used.
+     - low
+     - The budget takes 5% OCV on the unshared clock paths and marks its
+       clock term as the flop bound borrowed for the macro's clock pin.
+       3.84 to 4.06 ns remain for the wire, about 6.3 mm.
+     - Sign-off's setup check at ss on the routed layout.
+   * - V6
+     - The keep-out was rounded down to 728.64 um, under a fifth of the
+       3,644.12 um width.
+     - medium
+     - The floorplan script rounds the keep-out side up to the site grid.
+       After the ID change the synthesis gives 127,067 cells, so the die
+       is 3,648.72 x 2,431.68 um, the keep-out 730.02 um (a fifth is
+       729.74 um) and the utilisation 45.02%. The specification's figures
+       follow.
+     - The floorplan check, which holds the keep-out within 2 um of a
+       fifth and so passed 728.64 um too. Open: a check that the side is
+       at least a fifth.
+   * - V7
+     - The port-1 address pins of every read port cross to the other face
+       of the macro, on the east side near the bottom and a few on the
+       bottom edge. Sample buffer 2's port-1 address bits on the channel
+       under the keep-out are missing from the channel's pin and track
+       budget.
+     - medium
+     - The specification gives each port's pin sides by orientation, the
+       gap and placed register site of every port-1 address (farthest pin
+       0.95 mm, about 0.7 ns of a whole period), and adds sample buffer
+       2's bits 8 and 7 to the channel (24 pins and routes against 96
+       tracks).
+     - The floorplan check (every channel's three memory ports face one
+       band) and sign-off's setup check at ss on the routed layout.
+   * - V8
+     - Two gaps in each row are 59.80 um, not 60 um, since the site grid
+       rounds the x positions. The three-channel layout has the same.
+     - low
+     - The specification gives the gaps as placed (60.26, 59.80, 59.80 and
+       60.26 um). No change: the three-channel level must stay as
+       released, and 0.2 um is well inside a gap's routing budget.
+     - Sign-off's routing checks on the routed layout.
+   * - V9
+     - The rows of the channel under the keep-out between x = 155 and
+       729 um get no met4 strap from above or below, and the strap pitch
+       and positions are not given.
+     - low
+     - The specification gives the grid's widths, pitches and positions.
+       The rows are fed from five met5 straps that cross the channel from
+       the west edge to the east edge, through met4 stubs, and along their
+       met1 rails from the west strip, as the routed layout of the first
+       synthesis shows.
+     - Sign-off's static IR check on the routed layout, read at that
+       corner of the IR map.
+   * - V10
+     - No pin layer or pitch is stated for any edge.
+     - low
+     - met3 at 1.36 um on the west and east edges and met2 at 0.92 um on
+       the south edge, from the flow's settings and the routed layout.
+     - The floorplan check (pin sides, pin layers within met1 to met4).
+       Open: the layer and pitch of each edge.
+   * - V11
+     - The tree builder runs with a skew limit of 0.2 ns, so a tree that
+       leaves placement with 0.2 ns, plus the routing share of 0.24 ns,
+       gives 0.44 ns against the bound of 0.40 ns.
+     - medium
+     - The derivative's tree aims at 0.13 ns (0.40 - 0.24 - 0.03), a
+       setting of the level, and must leave placement with at most
+       0.16 ns. Both are to be measured.
+     - The clock-tree check on the routed layout. Open: the skew after
+       the tree with placement parasitics against 0.16 ns.
+   * - V12
+     - The insertion bound of 4.4 ns is the expected figure plus 0.1 ns,
+       not derived from a path that needs it. On the ``bit_*`` outputs
+       (12.5 - 6.25 - 0.3 = 5.95 ns at ss), 5% OCV on the latency leaves
+       1.33 ns, or 0.91 ns for the latest flops, for clock-to-output and
+       pin drive, which are not given.
+     - medium
+     - The specification checks the bound against the ``bit_*`` path with
+       the kit's clock-to-output at ss into 50 fF (1.01 ns, or 0.61 and
+       0.33 ns through a port buffer). The port budgets count from the
+       mean register arrival, so the insertion cancels on the block's side
+       and 4.33 ns remain for the route. Counted from the clock pin, the
+       path would allow a mean of 4.26 ns. The bound stays at 4.4 ns as a
+       check of the tree, and the SoC must match the insertion. A level
+       count of the builder's tree (about 3.99 ns) replaces the trunk
+       count.
+     - The clock-tree check on the routed layout, and sign-off's setup
+       check at ss on the ``bit_*`` budgets.
+   * - V13
+     - The ff figures use two different ratios, where the measured skew
+       ratio is 0.495. The ECO layout's ff figures are not given, and its
+       skew should read 0.407 ns after the ECO's clock-slew repair
+       (0.410 ns before it).
+     - low
+     - The ff figures take the measured ratios of the base (0.374 and
+       0.372 of the insertion, 0.495 of the skew), giving 1.54, 1.60 and
+       0.18 ns. The ECO layout's ff insertion is 1.432 ns, and its ff
+       skew has not been measured since the repair.
+     - The clock-tree check at ff on the routed layout.
+
+Checked and found sound at four channels: the register offsets and the
+unmapped words, the loader's slot with all four channels decoding (74 of 80
+cycles), and the disable flush against a read in flight. So were the bank
+read length that fits against 0.71 mm placed and under 3 mm at a band's far
+corner, the macro area, utilisation and row lengths, the 84 I/Q pins on the
+west edge (room for 19.8 um a pin) and channel 2's capture route (0.63 to
+0.73 mm). The static IR of about 0.31% (an estimate), the scan chains
+(21,678 flops, a load of 108.4 us at 25 MHz) and the arithmetic of the
+clock-tree budget held as well.
