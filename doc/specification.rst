@@ -1179,22 +1179,32 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The first synthesis of the derivative has 1,249,080 um2
-of standard cells (125,073 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,257,974
+um2 of standard cells (127,067 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,644.12 x 2,431.68 um and a
-keep-out of 728.64 um on a side at the north-west corner (one fifth of the
-width, 728.82 um, on the 0.46 um site grid). The floorplan check reads
-44.96%, the 3,719,161 um2 of cells and macros over 8,272,000 um2.
+core less the keep-out, this gives a die of 3,648.72 x 2,431.68 um. The
+keep-out at the north-west corner is one fifth of the width, 729.74 um,
+rounded up to the 0.46 um site grid, so it is 730.02 um on a side. The
+floorplan check reads 45.02%, the 3,728,055 um2 of cells and macros over
+the 8,281,138 um2 of core outside the keep-out. The first synthesis
+(125,073 cells, 1,249,080 um2) gave a die 3,644.12 um wide, and the first
+placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
-macros with 60 um gaps, from x = 155.48 um (after the 150 um west strip) to
-3,404.46 um. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,226.46 to
-1,643.0 um. The 256x32 macros are 397.5 um tall and align with the top of
-their row. Port 0 of a macro has its pins on the bottom edge and west side,
-and port 1 on the top edge and east side, so an unrotated macro (R0) faces
-port 0 down and a flipped one (MX) faces it up. In a sample buffer and a
-survivor memory, port 0 writes and port 1 reads.
+macros, from x = 155.48 um (after the 150 um west strip) to 3,404.46 um.
+The script spaces them 60 um apart and puts each x on the 0.46 um site
+grid, so the gaps are 60.26, 59.80, 59.80 and 60.26 um from west to east,
+as at three channels. The 0.2 um is well inside the routing budget of a
+gap, and the three-channel level must stay as released, so the rounding
+stays. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,219.56 to
+1,636.1 um. The 256x32 macros are 397.5 um tall and align with the top of
+their row. An unrotated macro (R0) has port 0's pins on the bottom edge and
+on the west side within 185 um of the bottom. Its port 1 has data, clock
+and the lowest address bits (two on a 512x32, one on a 256x32) on the top
+edge and the chip select on the east side near the top, but the rest of its
+address crosses to port 0's end (see *Port-1 address pins* below). A
+flipped macro (MX) has every pin mirrored, so it faces port 0 up. In a sample buffer and a survivor memory, port 0
+writes and port 1 reads.
 
 .. list-table::
    :header-rows: 1
@@ -1266,13 +1276,13 @@ port and its survivor memory's write port face.
      - Channels
      - Area
    * - band 2
-     - 1,643.0 to 2,426.24, east of the keep-out above 1,703.04
+     - 1,636.1 to 2,426.24, east of the keep-out above 1,701.66
      - channel 3
-     - 2.32 mm2
+     - 2.35 mm2
    * - band 1
-     - 780.5 to 1,226.46
+     - 780.5 to 1,219.56
      - channel 2 (west) and channel 0 (east)
-     - 1.62 mm2
+     - 1.60 mm2
    * - band 0
      - 5.44 to 363.96
      - channel 1
@@ -1281,12 +1291,96 @@ port and its survivor memory's write port face.
 A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
 block's cell area, since the shared logic is under 1% of it). Band 1 carries
 two channels, so the script gives it 55% of the height that bands 0 and 1
-share below row 2, and their cells fill about 38% of it. The register file
+share below row 2, and their cells fill about 39% of it. The register file
 and the loader stand around bank A, above the south pins. In the first
 placement, at ss with scan flops, clock gates, OCV and the uncertainty but
 ideal clocks, the worst setup slack is -0.033 ns (on the
 trellis rotators) and the worst hold slack +0.126 ns. Timing is repaired
 after the tree, whose arrivals the port budgets follow.
+
+Port-1 address pins
+~~~~~~~~~~~~~~~~~~~
+
+Five address bits of a 512x32 (bits 6 to 2) and three of a 256x32 (bits 3
+to 1) lie on the east side 68 to 97 um from port 0's face, and two of a
+512x32 (bits 8 and 7) and four of a 256x32 (bits 7 to 4) lie on port 0's
+face itself, 616 um and 414 um from the macro's west edge. Port 1 of every
+macro therefore has address pins in the gap or strip east of the macro and
+on the face that looks at the other band. The east strip runs from the
+last macro of a row (3,404.46 um) to the core's edge (3,643.2 um). The table gives them for every macro in
+the current floorplan, with the address registers as the placement of the
+current netlist puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port 1 faces
+     - East-side bits: y (um), in
+     - Bits on port 0's face: x (um), facing
+     - Registers (farthest pin)
+   * - sample buffer 2 (MX)
+     - band 1
+     - 1,539 to 1,568, gap 838.58 to 898.84
+     - 771.8 to 772.4, the channel under the keep-out
+     - east gap (0.45 mm)
+   * - survivor memory 2 (R0)
+     - band 2
+     - 1,307 to 1,322, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 1
+     - west gap (0.65 mm)
+   * - bank B (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap and band 2 (0.44 mm)
+   * - sample buffer 3 (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 1
+     - west gap (0.95 mm)
+   * - survivor memory 3 (MX)
+     - band 1
+     - 1,553 to 1,568, east strip
+     - 3,338.3 to 3,340.3, band 2
+     - west gap (0.77 mm)
+   * - sample buffer 1 (MX)
+     - band 0
+     - 684 to 712, gap 838.58 to 898.84
+     - 771.8 to 772.4, band 1
+     - east gap and band 1 (0.45 mm)
+   * - survivor memory 1 (R0)
+     - band 1
+     - 451 to 466, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 0
+     - band 0 below the macro (0.55 mm)
+   * - bank A (MX)
+     - band 0
+     - 684 to 712, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap, bands 0 and 1 (0.48 mm)
+   * - sample buffer 0 (R0)
+     - band 1
+     - 432 to 461, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 0
+     - band 0 below the macro (0.48 mm)
+   * - survivor memory 0 (MX)
+     - band 0
+     - 697 to 712, east strip
+     - 3,338.3 to 3,340.3, band 1
+     - west gap (0.63 mm)
+
+The placer keeps each port's address registers together near the logic that
+computes the address rather than one at each pin. The farthest pin is
+0.95 mm of Manhattan distance from its register (sample buffer 3, whose
+registers stand in the gap west of it), which is a route of about 1.1 mm
+around the macro and about 0.7 ns of buffered met3 (0.61 ns a millimetre,
+*Bank read path* below). The address has a whole period from its register
+to the macro, so at ss about 10 ns of the 12.5 ns remain after the
+uncertainty, the skew and clock OCV terms of the bank read path, a
+register's clock-to-output, this route and the macro's address setup of
+0.10 ns. The bank ports' port-0 addresses stay at their own end, on the
+west side 141 to 184 um from port 0's face and on that face.
 
 Bank read path
 ~~~~~~~~~~~~~~
@@ -1308,34 +1402,46 @@ on every route. At ss:
      - -0.30
    * - setup of the register (sdfxtp_1, falling data)
      - -0.50
-   * - clock of the register ahead of the macro's (the skew budget below)
+   * - clock of the register ahead of the macro port's
      - -0.40
-   * - what remains for the data path, less 5% OCV (5.05 / 1.05)
-     - 4.81
+   * - OCV on the two clock paths below the point where they part, 5% of
+       each (4.1 ns each if they part at the pin, 1.8 ns if they share the
+       upper 2.3 ns)
+     - -0.41 to -0.18
+   * - what remains for the data path, less 5% OCV ((4.64 to 4.87) / 1.05)
+     - 4.42 to 4.64
    * - macro clock to data at its largest load of 27.6 fF, with the 10%
        derate
      - -0.58
    * - left for the wire and its buffers
-     - 4.23
+     - 3.84 to 4.06
+
+The clock term compares the macro's clock pin, behind its port gate, with
+the register's clock pin. The skew budget of *Clock tree at four channels*
+counts flops only, so its 0.40 ns stands here as an estimate, which rests
+on the tree balancing the SRAM clock pins with the flops (*Design review*,
+R6). Sign-off's setup check at ss on the routed layout times the real
+arrivals.
 
 The macro's view allows only 27.6 fF on a data pin, so a buffer must stand
 within about 110 um of the pin on met4 (0.160 fF/um with the raised
 capacitance, and 9 fF for a buf_12). Beyond it, a buf_12 every millimetre
 of met3 (0.247 fF/um) takes 0.61 ns a millimetre at ss, against 0.56 ns
 at the kit's capacitance, with each stage's input slew taken from the stage
-before. The 4.23 ns therefore carry about 6.9 mm of wire.
+before. The 3.84 ns left in the worst case therefore carry about 6.3 mm of
+wire.
 
 In this floorplan every bank port faces the band of its own channel, so the
 register can stand at the port. In the first placement the read-data
 registers lie at most 0.56 mm (bank A port 0), 0.22 mm (bank A port 1),
 0.46 mm (bank B port 0) and 0.71 mm (bank B port 1) of Manhattan distance
-from their pins. The longest uses about a tenth of what fits, and a
-register at the far corner of its band (at most 2.9 mm away) would still
+from their pins. The longest takes about 0.43 ns, a ninth of what fits,
+and a register at the far corner of its band (under 3 mm away) would still
 fit. The raised capacitance costs about 10% a millimetre here, so it does
 not close this path. The binding rule is the 27.6 fF at the pin, which
-placement repair meets with a buffer at each data pin. The read ports of the sample buffers
-and survivor memories have the same half period, and each faces the band of
-the unit that reads it.
+placement repair meets with a buffer at each data pin. The read ports of
+the sample buffers and survivor memories have the same half period, and
+each faces the band of the unit that reads it.
 
 Channel under the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1343,10 +1449,10 @@ Channel under the keep-out
 Every macro port is in use at four channels, so sample buffer 2 under the
 keep-out cannot face a spare port up as bank B does at three channels. It
 is flipped and turns its write port up, into a channel between row 2's top
-(1,643.0 um) and the keep-out's bottom edge (1,703.04 um). The script sets
-row 2's top 60 um below the keep-out (20 um at three channels) and puts it
-on the strap grid. The 60.04 um hold 21 whole cell rows and 88 met3
-tracks.
+(1,636.1 um) and the keep-out's bottom edge (1,701.66 um). The script puts
+row 2's top at least 60 um below the keep-out (20 um at three channels) and
+rounds it down onto the strap grid of 6.9 um, which leaves 65.56 um. The
+channel holds 23 whole cell rows and 96 met3 tracks.
 
 The write port has 38 pins on the macro's top edge at x = 236 to 452 um,
 all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
@@ -1355,8 +1461,18 @@ are constants from tie cells. The other 7 address bits, the clock, the chip
 select and the write enable lie on the macro's west side, which faces the
 west strip.
 
-Channel 2's samples enter at its I/Q pins on the west edge (y = 851.52 to
-1,267.28 um), meet the capture registers in the west strip, and reach the
+Two pins of the read port share this edge: port 1's address bits 8 and 7,
+at x = 771.8 and 772.4 um, 42 um east of the keep-out's edge (see
+*Port-1 address pins*). Their registers stand with the port's other seven in
+the gap east of the macro (x = 841 to 880 um and y = 1,526 to 1,572 um in
+the placement of the current netlist), so both routes run up the gap and
+about 70 um west along the channel, 0.13 and 0.14 mm in all. The channel
+thus carries 24 signal pins of the macro. Its routes are the 22 of the
+write port west of x = 452 um and the two address bits between x = 772 and
+841 um, against 96 met3 tracks along its whole length.
+
+Channel 2's samples enter at its I/Q pins on the west edge (y = 850.83 to
+1,266.25 um), meet the capture registers in the west strip, and reach the
 port's pin registers a cycle later, which stand in the west strip and in
 the channel. In the first placement the capture registers lie at x = 37 to
 106 um and y = 1,333 to 1,355 um, and the pin registers reach up to
@@ -1364,8 +1480,31 @@ y = 1,654 um. The farthest data pin is about 0.68 mm from the capture
 registers. Both steps have a whole period, so the route costs about 0.4 ns
 of 12.5 ns.
 
+The power grid has met4 straps 1.6 um wide at 27.14 um for each net (VSS
+at x = 19.09 + 27.14k um, VDD 13.57 um east of each) and met5 straps 2.4 um
+wide at 27.2 um (VSS at y = 19.04 + 27.2k um, VDD 13.6 um above each),
+placed from the core's corner, which the derivative shares with the first
+layout. Between x = 155 and 730 um no met4 strap reaches the channel from
+above or below, since sample buffer 2 cuts them under it and the keep-out
+over it. The grid leaves a met4 stub across the channel at every strap
+position, and five met5 straps cross the channel (VDD at y = 1,637.44,
+1,664.64 and 1,691.84 um, VSS at 1,651.04 and 1,678.24 um), running from
+the west edge of the die to the east edge. The rows of the channel are
+therefore fed from the met5 straps through the stubs, and along their met1
+rails from the full-height met4 straps of the west strip. In the routed
+layout of the first synthesis the stubs run from about 1,645 to 1,700 um
+and the same met5 straps from x = 0 to the east edge. Sign-off's static IR
+check on the routed layout covers this corner.
+
 Pins at four channels
 ~~~~~~~~~~~~~~~~~~~~~
+
+The flow places pins on met3 on the west and east edges and on met2 on the
+south edge (the horizontal and vertical pin layers of its settings). The
+pin placer sets each group at its least pitch of two tracks, 1.36 um on
+met3 and 0.92 um on met2, inside the stretch that the pin script gives it,
+so a channel's 21 I/Q pins take 27.2 um of their 415 um stretch. The routed
+layout of the first synthesis has exactly these layers and pitches.
 
 .. list-table::
    :header-rows: 1
@@ -1373,24 +1512,28 @@ Pins at four channels
    * - Edge
      - Ports
      - Pins
+     - Layer, pitch
      - Placement
    * - west, below the keep-out
      - ``iq_i``, ``iq_q``, ``iq_valid``
      - 84 (21 a channel)
-     - y = 20 to 1,683.04 um in four stretches of 415.76 um, channel 0
+     - met3, 1.36 um
+     - y = 20 to 1,681.66 um in four stretches of 415.42 um, channel 0
        lowest, each in port order
    * - east
      - ``bit_*``
      - 32 (8 a channel)
+     - met3, 1.36 um
      - beside the band that the channel's survivor memory faces with its
        traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
-       at 780.5 to 1,003.48 and 1,003.48 to 1,226.46 um, channel 2 at
-       1,643.0 to 2,426.24 um
+       at 780.5 to 1,000.03 and 1,000.03 to 1,219.56 um, channel 2 at
+       1,636.1 to 2,426.24 um
    * - south
      - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 128
-     - x = 1,422.06 to 2,222.06 um, 800 um around the centre
+     - met2, 0.92 um
+     - x = 1,424.36 to 2,224.36 um, 800 um around the centre
 
 Scan and clock gates at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1416,11 +1559,14 @@ The three-channel bound of 3.2 ns and the 1.0 layout's skew do not apply to
 the derivative. Its budget is derived here from its die, its clock pins and
 the updated kit, and the clock-tree check holds its routed layout to it.
 
-The clock enters at ``clk`` on the south edge, 1,852 um from the west
-corner of the 3,644 x 2,432 um die. The tree reaches 21,698 clock pins
-(21,568 core-clock and 110 register-clock flops and the 20 clock pins of the
-SRAMs) through the 125 gates. The farthest flops lie about 4.2 mm of wire
-from the pin, in the north-east corner, against 3.9 mm at three channels.
+The clock enters at ``clk`` on the south edge of the 3,649 x 2,432 um die,
+where the pin placer puts it within the 800 um around the middle: 1,553 um
+from the west corner in the placement of the current netlist, and 1,852 um
+in the first placement. The tree reaches 21,698 clock pins (21,568
+core-clock and 110 register-clock flops and the 20 clock pins of the SRAMs)
+through the 125 gates. The farthest flops, in the north-east corner, lie
+about 4.5 mm of wire from the pin (4.2 mm in the first placement), against
+3.9 mm at three channels.
 
 The updated kit takes clkbuf_1 out of the clock cells. The ECO of release
 1.1 replaced the 113 clkbuf_1 of its tree by larger clock buffers and kept
@@ -1438,8 +1584,8 @@ under the raised capacitance.
 * Raised capacitance. About 14% more wire capacitance at ss moved the mean
   by 0.166 ns, so about 1.2 ns of the mean is set by the wires and about
   2.5 ns by the cells.
-* Larger die. Every level's wire is an eighth longer (3,644 / 3,238 =
-  1.125), which adds 0.125 x 1.2 x 1.14, about 0.17 ns.
+* Larger die. Every level's wire is an eighth longer (3,649 / 3,238 =
+  1.127), which adds 0.127 x 1.2 x 1.14, about 0.17 ns.
 * More pins. 21,698 pins are 1.33 times the 16,336 of release 1.1, which is
   0.41 of a level more in a binary tree, so the deepest paths go from 17 to
   18 levels. At about 0.26 ns a level (3.836 ns over the mean of the path
@@ -1448,18 +1594,37 @@ under the raised capacitance.
 The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
 4.11 ns. The register clock's flops lie behind the register-clock gate and
 its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
-clock's, so it comes to about 4.29 ns. A count from the cells alone agrees:
-4.2 mm of trunk at about 0.55 ns a millimetre (met3 and met4 alike) takes
-2.3 ns, a gate with 35 fF 0.45 ns and five lower levels about 1.3 ns, which
-gives 4.05 ns to the latest flops.
+clock's, so it comes to about 4.29 ns.
 
-The builder balanced release 1.1 to 0.13 ns of skew with placement
-parasitics, and routing added 0.19 ns to the measured 0.321 ns. The
-derivative's tree is balanced with the raised parasitics from the start, so
-the 0.086 ns that the ECO layout added by raising the capacitance under a
-finished tree is not expected. The routing share grows with the delay that
-the wires set, by 1.125 x 1.14 = 1.28 times to 0.24 ns, and the skew comes to
-about 0.37 ns.
+A count of the builder's binary tree level by level agrees. We timed one
+path to the farthest flops with the kit's ss Liberty: a buffer at the pin,
+ten levels that halve the die in turn (a wire of 1.49 mm to the middle, then
+0.91 mm down to 0.04 mm, at the raised met3 capacitance), clkbuf_16 on wires
+of 0.3 mm and more and clkbuf_8 or clkbuf_4 below, each driving two of the
+next, then a gate copy and a flop. About 1,000 leaf buffers still need ten
+levels, so the count does not see the extra pins. It leaves out wire
+resistance and the builder's sizing and gives 5.21 ns for the derivative
+against 5.01 ns for the same count on release 1.1 with the raised
+capacitance, which measured 3.836 ns. Scaled by that ratio (0.766), the
+derivative's tree comes to about 3.99 ns, 0.12 ns under the figure above
+(an estimate).
+
+The builder balanced release 1.1 to 0.132 ns of skew with placement
+parasitics, under its limit of 0.2 ns, and routing added 0.19 ns to the
+measured 0.321 ns. The derivative's tree is balanced with the raised
+parasitics from the start, so the 0.086 ns that the ECO layout added by
+raising the capacitance under a finished tree is not expected. The routing
+share grows with the delay that the wires set, by 1.127 x 1.14 = 1.28 times
+to 0.24 ns, and the skew comes to about 0.37 ns.
+
+The builder's limit of 0.2 ns would let the tree leave placement with up to
+0.2 ns, which the routing share takes to 0.44 ns, over the bound. The
+derivative's builder therefore aims at 0.13 ns, the bound of 0.40 ns less
+the routing share of 0.24 ns and 0.03 ns of margin, so the tree must leave
+placement with at most 0.16 ns (0.40 - 0.24) to meet the bound after
+routing. The aim is a setting of the level, and 0.2 ns stays for the
+three-channel block. Both figures will be measured on the derivative's
+layout.
 
 The clock-tree check holds each clock of the routed layout to these two
 bounds at ss, with the max-RC parasitics of the updated rules:
@@ -1474,27 +1639,53 @@ bounds at ss, with the max-RC parasitics of the updated rules:
    * - mean insertion delay, each clock
      - at most 4.4 ns
      - 4.11 ns (core clock), 4.29 ns (register clock)
-     - 1.54 ns, 1.59 ns
+     - 1.54 ns, 1.60 ns
    * - skew, latest less earliest flop arrival
      - at most 0.40 ns
      - 0.37 ns
-     - 0.17 ns
+     - 0.18 ns
 
-The insertion budget leaves about 0.1 ns above the register clock's figure.
-The skew budget stays under the 0.407 ns of the release 1.1 ECO layout,
-which has the same capacitance. The ff figures use the ratios of the
-release 1.1 layouts, 0.37 of the ss insertion delay on both clocks (1.374 /
-3.670 for the core clock of the base) and 0.40 to 0.50 of the skew (0.45 is
-taken).
+The ff figures take the measured ratios of the release 1.1 base: 0.374 of
+the ss insertion for the core clock (1.374 / 3.670), 0.372 for the register
+clock (1.415 / 3.808) and 0.495 of the ss skew (0.159 / 0.321). The ECO
+layout's ff insertion of 1.432 ns gives the same ratio (1.432 / 3.837 =
+0.373). Its ff skew has not been measured since the ECO's clock-slew repair,
+which moved its ss skew from 0.410 to 0.407 ns, so the skew ratio rests on
+the base alone. The skew budget stays under the ECO layout's 0.407 ns, with
+the same capacitance.
+
+The insertion bound is checked against the path that the insertion delay
+reaches, the bit-stream outputs. At ss an output must be at its pin
+12.5 - 6.25 - 0.3 = 5.95 ns after the clock edge, with 50 fF on the pin.
+Its register (sdfrtp_1) takes 1.01 ns from clock to output into the 50 fF
+alone, or 0.61 ns into a buffer and 0.33 ns more through a buf_4 into the
+50 fF (the kit's ss Liberty, 0.21 ns of clock slew). The port budgets count
+from the mean clock arrival at the block's registers (*GFSK trellis
+demodulator: integration notes*, *Port budgets*). Sign-off times them
+against a register near the mean, whose latency enters the required time
+with the same late derate as the launching register's, so the mean
+insertion cancels on the block's side. The path then needs 1.05 x (the
+launching register's clock arrival after the mean + clock to output +
+route) to stay within 5.95 ns. With that arrival at most the 0.40 ns skew,
+0.61 ns into the first buffer and 0.33 ns out of the last, 4.33 ns are left
+for the route between, about 7 mm of buffered met3. In the placement of the
+current netlist the longest is channel 2's, 3.5 mm, because its output
+registers stand in band 1 while its pins lie beside band 2. Counted from the clock pin instead, as if the SoC did
+not match the insertion delay, the same path would allow a mean of only
+(5.95 - 1.05 x (0.40 + 1.01)) / 1.05 = 4.26 ns with every register at its
+pin, and about 2.2 ns with that route. No path of the block therefore needs
+the mean below 4.4 ns. The bound stays at the register clock's expected
+4.29 ns with 0.1 ns of margin, so that the check catches a tree that grows
+past its derivation, and the SoC must match the insertion delay that the
+integration notes give.
 
 The layout keeps the tree builder's result with gate copies, as the
 three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
-the gates and sinks by query, the builder runs with a skew limit of 0.2 ns
-and places copies of the gates next to their sink clusters, and the trunk
-stays on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf
-buffers for 16,336 pins), the tree needs about 1,000 leaf buffers. The
-four-branch trunk measured at three channels is not used, since its skew
-was 0.98 ns.
+the gates and sinks by query, the builder aims at the level's skew and
+places copies of the gates next to their sink clusters, and the trunk stays
+on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf buffers
+for 16,336 pins), the tree needs about 1,000 leaf buffers. The four-branch
+trunk measured at three channels is not used, since its skew was 0.98 ns.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1525,8 +1716,8 @@ their Liberty power.
      - 26 mW
    * - logic
      - 16.5 mW
-     - 125,073 cells for 94,729
-     - 21.8 mW
+     - 127,067 cells for 94,729
+     - 22.1 mW
    * - raised capacitance
      - 1.9 mW (ECO layout against the base)
      - four channels for three
@@ -1534,7 +1725,7 @@ their Liberty power.
    * - total
      - 102.0 mW
      -
-     - 135 mW
+     - 136 mW
 
 If the SRAM power grew with the channel count (4/3) rather than with the
 number of macros, it would be 57.1 mW and the total 139 mW. Either way the
@@ -1545,8 +1736,8 @@ Static IR drop was 0.23% (4.2 mV) on the release 1.1 base and 0.24% on its
 ECO layout. The derivative has the same grid, with straps at the same
 pitch, fed where they meet the die edge and not along the keep-out. For an
 edge-fed grid of fixed pitch and aspect ratio the drop grows with the
-block's total current rather than its size, so scaling by 135 / 102 gives
-about 0.30% (5.5 mV), an estimate, against the limit of 2% per rail. The
+block's total current rather than its size, so scaling by 136 / 102 gives
+about 0.31% (5.6 mV), an estimate, against the limit of 2% per rail. The
 IR check counts each of the ten SRAMs at 4 mW.
 
 Updated kit
@@ -1606,7 +1797,8 @@ Cell count at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's count by unit is added once its count synthesis has run.
-The first synthesis gives the block total.
+The first synthesis and the current one, made after ID took the channel
+count, give the block total.
 
 .. list-table::
    :header-rows: 1
@@ -1614,12 +1806,15 @@ The first synthesis gives the block total.
    * - Part
      - Planned cells
      - First synthesis
+     - Current synthesis
    * - block
      - 48,000 (4 x 11,000 + 4,000)
      - 125,073
+     - 127,067
 
-The count is the floorplan's, of standard cells. The synthesis report's
-125,083 also counts the ten macros, and 21,678 of the cells are registers.
-Release 1.1's 94,729 cells scaled by 4/3 predict 126,305, 1.0% above the
-measured count. The size ceiling is 144,000 cells, 1.5 times the cell
-figure of 96,000, which is twice the planned 48,000.
+The count is the floorplan's, of standard cells. The synthesis reports
+(125,083 and 127,077) also count the ten macros, and 21,678 of the cells
+are registers in both. Release 1.1's 94,729 cells scaled by 4/3 predict
+126,305, 1.0% above the first count and 0.6% below the current one. The
+size ceiling is 144,000 cells, 1.5 times the cell figure of 96,000, which is
+twice the planned 48,000.
