@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 .PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan check-floorplan-routed \
         test-check-floorplan \
-        equivalence early bench ci picture versions clean FORCE
+        equivalence early bench cases ci picture versions clean FORCE
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
@@ -138,6 +138,12 @@ equivalence: $(BUILD)/placed.def
 # The sign-off configuration names the SRAM views of the back end's copy, which its first step makes.
 early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+# The reference model writes the tables package, the coefficient page, the bench's cases and the
+# unit vectors, and fails when its own decoding of a case does.
+cases:
+	$(PYTHON) model/make_cases.py
+	$(PYTHON) tb/fade_case.py
 
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:

@@ -25,7 +25,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 GAP_SYMBOLS = 300          # 150 us
 TAIL_SYMBOLS = 160         # time for the traceback and re-arming after the last packet
-NUM_CHANNELS = 3
+NUM_CHANNELS = 4          # channel 3 serves only the four-channel level
 ACCESS_BITS = 32
 CRC_BITS = 24
 
@@ -172,7 +172,7 @@ UNSTABLE_SET = 0x8000_0000
 
 def workload_case():
     rng = np.random.default_rng(2112)
-    settings = [(300, 20e3, 20), (420, -35e3, -20), (256, 45e3, 20)]
+    settings = [(300, 20e3, 20), (420, -35e3, -20), (256, 45e3, 20), (360, -15e3, -20)]
     cases = []
     for number, (amplitude, offset, ppm) in enumerate(settings):
         case = ChannelCase("workload", number, rng, amplitude, offset, ppm, 20.0)
@@ -186,8 +186,8 @@ def workload_case():
 
 def sets_channel(number, seed):
     """Packets at 40 dB, each at the h of the set that it must select."""
-    plan = [[0, 3, 6], [1, 4, 7], [2, 5]]
-    settings = [(280, -25e3, 20), (460, 40e3, -20), (350, 10e3, 20)]
+    plan = [[0, 3, 6], [1, 4, 7], [2, 5], [7, 2, 4]]
+    settings = [(280, -25e3, 20), (460, 40e3, -20), (350, 10e3, 20), (400, -40e3, -20)]
     amplitude, offset, ppm = settings[number]
     case = ChannelCase("sets", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
     for order, set_index in enumerate(plan[number]):
@@ -232,8 +232,8 @@ def sets_case():
 
 
 def gaps_channel(number, seed):
-    """An empty packet, a reply and a normal packet at 40 dB, at the h of set 3, 4 or 5."""
-    settings = [(320, 30e3, 20), (256, -50e3, 20), (480, -10e3, -20)]
+    """An empty packet, a reply and a normal packet at 40 dB, at the h of set 3 + channel."""
+    settings = [(320, 30e3, 20), (256, -50e3, 20), (480, -10e3, -20), (384, 20e3, -20)]
     amplitude, offset, ppm = settings[number]
     case = ChannelCase("gaps", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
     h = tables.SET_INDEX[3 + number]
