@@ -7,12 +7,16 @@ reference model. It was written from the interface document
 (*GFSK trellis demodulator: interface*), the specification and the design
 review, without the RTL. It runs in Verilator (``--binary --timing``) and in
 the four-state simulator, from the project root, once for each run below.
+The same bench signs off the four-channel level, ``gfsk_demod_4ch``.
 
 Testbench
 ---------
 
-The bench holds one instance of the design, ``dut``, with
-``NUM_CHANNELS`` at 3, and these modules:
+The bench holds one instance of the design, ``dut``. Its channel count and
+top come from the bench defines ``CHANNELS`` and ``DUT``, 3 and
+``gfsk_demod`` by default. The four-channel level's design description sets
+them to 4 and ``gfsk_demod_4ch``, a wrapper that sets ``NUM_CHANNELS``, so no
+parameter of the design is overridden. The bench has these modules:
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +28,13 @@ The bench holds one instance of the design, ``dut``, with
      - 1
      - Register accesses, and the checks of the slave's side of AXI4-Lite.
    * - ``iq_source``
-     - 3
+     - 1 a channel
      - One sample of the case every 5 cycles. Channel c sends in cycle c of
        every five. The case starts again after its last sample, so that a
-       run can take more packets than the case holds.
+       run can take more packets than the case holds. Nothing is sent while
+       the bench holds the traffic off.
    * - ``bit_sink``
-     - 3
+     - 1 a channel
      - The link layer: ``bit_ready`` (high, held low, or low at random),
        ``bit_end`` after the last bit of each packet, and the checks of
        the bit stream.
@@ -48,13 +53,17 @@ has a watchdog in core cycles and ends with ``BENCH PASS`` or
 Reference cases
 ---------------
 
-The model writes each case into ``tests/cases``, per channel c: the samples
-(``CASE_chC.iq.hex``), the expected bits of each packet from the first
-access-address bit to its last bit (``CASE_chC.bits.hex``), and a table
-(``CASE_chC.info.hex``) with the sample count and, for each packet, its
-preamble start, bit count, offset and filter set. ``coef_page.hex`` is one
-coefficient page. Packets are numbered across repeats of a case, so packet
-g is packet g mod P of the case in repeat g / P.
+``make cases`` has the reference model write each case into ``tests/cases``
+for channels 0 to 3, and a three-channel bench reads the first three. Per
+channel c there are the samples (``CASE_chC.iq.hex``), the expected bits of
+each packet from the first access-address bit to its last bit
+(``CASE_chC.bits.hex``), and a table (``CASE_chC.info.hex``) with the sample
+count and, for each packet, its preamble start, bit count, offset and filter
+set. ``coef_page.hex`` is one coefficient page. Packets are numbered across
+repeats of a case, so packet g is packet g mod P of the case in repeat g / P.
+The ``fade`` and ``flush``
+cases come from ``tb/fade_case.py``, and their expected bits are the model's
+whole output from its first delivered bit.
 
 Checks in every run
 -------------------
@@ -112,7 +121,7 @@ requirements, the sections of the interface document and the findings of
      - What it drives and checks
      - Covers
    * - ``workload``
-     - Page 0 loaded and committed, all three channels enabled, case
+     - Page 0 loaded and committed, every channel enabled, case
        ``workload`` (one packet of 2,092 bits a channel) with ``bit_ready``
        high. Every bit checked, at least 2,000 bits a channel. Prints
        ``FIGURE cycles_per_bit``.
@@ -160,10 +169,15 @@ requirements, the sections of the interface document and the findings of
      - Case ``gaps``. Channel 1 disabled while a bit waits with ready low:
        its outputs low from 6 cycles after the response (the 4-cycle copy
        into the core, then the flush), the bit dropped,
-       CH_STATUS idle, a read in the first cycle after. Channels 0 and 2
+       CH_STATUS idle, a read in the first cycle after. The other channels
        undisturbed. Re-enabled in a gap: CH_STATUS search and running, the
-       next packet complete.
-     - R4, disable
+       next packet complete. Then each channel is disabled between bits 8
+       and 40 of a packet, while its correlator's history still holds that
+       packet's preamble. With the samples stopped, all are enabled again
+       and take case ``flush`` from its first sample. Its packet must equal
+       the model's output bit for bit (1,200 bits), and the model arms with
+       an empty history.
+     - R4, disable, correlator flush
    * - ``overflow``
      - Case ``gaps``, ready held low on channel 0 for 80 bit times from the
        16th bit of its 232-bit packet. OVERFLOW bit 0 set, 48 to 63 queued
@@ -191,7 +205,8 @@ requirements, the sections of the interface document and the findings of
      - No traffic. Reset values of every register, writes to read-only
        registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
        COEF_COMMIT and coefficient words, unmapped
-       addresses (0x01C, 0x02C, 0x030, 0x400, 0x7FC), enable and swap
+       addresses (0x01C, the two words after the last CH_STATUS, 0x400,
+       0x7FC), enable and swap
        refused without a valid page, write to the active page refused while
        a channel runs, OVERFLOW write-one-to-clear. A read and a write
        presented together (the write first), and a read held behind a write
@@ -298,3 +313,156 @@ before it stay masked until new samples replace them. No run can see the
 history during a flush, so the capture's flush term is covered only by the
 comparison of the old and new units at their ports (run 22), not by the
 bench. This is a listed weakness of the 1.1 bench.
+
+Release 1.2: four channels
+--------------------------
+
+With ``CHANNELS`` at 4 every run drives and checks channel 3 as it does the
+others. What each run adds at four channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Channel 3 and the four-channel register map
+   * - ``workload``
+     - A 2,092-bit packet on channel 3 (set 6). The figure takes the window
+       over all four channels and the fewest bits of any of them.
+   * - ``sets``
+     - Sets 7, 2 and 4 on channel 3, each checked on ``bit_index`` and in
+       CH_STATUS 3 (0x02C).
+   * - ``gaps``
+     - Channel 3's packets at the h of set 6, with ``bit_end`` after each.
+   * - ``coef``
+     - All four channels enabled (CTRL 0xF) while pages are refused and
+       swapped.
+   * - ``resets``
+     - A bit waiting on all four channels at the core reset, CTRL 0xF kept
+       through it, CH_STATUS 3 after both resets.
+   * - ``disable``
+     - Channel 3 undisturbed while channel 1 is disabled, then flushed and
+       armed afresh with the others (set 4 in case ``flush``).
+   * - ``overflow``
+     - Channel 3 ends packets at MAX_BITS and by a held-back ``bit_end``.
+       OVERFLOW is read under the mask 0xF.
+   * - ``axi``
+     - CH_STATUS 3 at 0x02C reads 0 after reset and ignores a write. 0x030
+       and 0x034 are the unmapped words after it.
+   * - ``fade``
+     - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
+
+The cases of channels 0 to 2 are the same files as before. At three channels
+every run but ``disable``, which gained the flush part, prints what it
+printed before the bench took the defines.
+
+Correlator flush
+~~~~~~~~~~~~~~~~
+
+The correlator's history holds still in a flush, and entries written before
+the flush stay masked until the sample count shows that new samples have
+replaced them. The second part of the ``disable`` run checks the masking at
+the ports. Each channel is flushed while its history holds a preamble, and
+the packet that follows must equal the model's, which arms with an empty
+history. The flush case puts every channel at another set than the fade
+case, so the bit-exact checks now cover eight pairs of channel and set.
+
+We showed the check failing on a scratch copy of the RTL in which the flush
+does not clear the sample count, so the held entries count as known at once.
+The bench before this change passed all nine runs on it. With the check, the
+``disable`` run fails on every channel at both counts (at three channels,
+channel 0 differs from the model at bit 122, channel 2 at bit 138 and
+channel 1 at bit 679).
+
+The holding itself stays unseen. A scratch copy in which the history moves
+in a flush (the capture's flush term stuck at 1) passes every run at both
+counts, because the mask hides whatever the history holds, so only the
+clock activity differs. The mutants check draws that change on channel 1 at
+three channels. It stayed a survivor in two of our three runs of the check
+and was set aside in the third.
+
+Results
+~~~~~~~
+
+Sign-off's bench, coverage and mutants checks on the bench of commit
+bf18c83, with ``--only lock,design,bench,coverage,mutants`` on each level's
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gfsk_demod``
+     - ``gfsk_demod_4ch``
+   * - Runs passed
+     - 9 of 9
+     - 9 of 9
+   * - Verilator time of all runs
+     - 8.5 s
+     - 10.8 s
+   * - ``cycles_per_bit`` (``workload``)
+     - 39.836
+     - 40.006
+   * - Lines, branches covered
+     - 98.5%, 97.1%
+     - 98.7%, 97.7%
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+
+The four-channel figure is higher because channel 3's packet starts six
+symbols after channel 0's and gives the fewest bits (2,106), while the
+window runs from the first bit on any channel to the last. Each channel
+still delivers a group of 16 bits every 640 cycles, and the figure is 0.094
+under the 40.1 target.
+
+The three-channel draw leaves the five survivors of release 1.1 (the
+divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
+response and the sample buffer's write enable), explained above, and the
+capture's flush term. The four-channel draw is another one. The
+flush case catches three mutants of it that survived the fade case alone (a
+phase step bit on channel 0, the set count on channel 2 and a matched-filter
+bit on channel 1). These survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Surviving mutant (four channels)
+     - Why no run fails
+   * - Bit 8 of the discriminator inverted in its upper saturation test,
+       channel 1
+     - Equivalent. The limit 32,768 is a multiple of 512, and inverting bit
+       8 keeps the value within its block of 512, so the test never
+       changes. The discriminator does saturate in the workload, fade and
+       disable runs (up to 60,108 on a scratch probe).
+   * - Bit 8 of the branch rotator's lower saturation value inverted,
+       channel 0
+     - No case drives a branch metric to its lower limit, and coverage
+       shows that branch unreached.
+   * - ``discarding`` stuck at 0 in the output FIFO's pop, channel 1
+     - Equivalent. ``bit_valid`` is low while the FIFO discards, so
+       ``load_output`` already allows every pop.
+   * - Bit 4 of the kept sum G (real part) inverted, channel 3
+     - A change of 16 in a sum of about 10^6 moves the CORDIC angle by a
+       fraction of its least bit, and the boundary drops the low 4 bits of
+       the angle, so the start and the set seldom change.
+   * - Matched filter's page and set loaded in every cycle but the start,
+       channel 1
+     - The channel's page and set change only with ``start``, and the first
+       coefficient read comes after the cycle that the mutant skips.
+   * - Bit 1 of the interpolator's idle cycle count held at 0, channel 3
+     - While idle the counter steps through 37, 38 and 39 instead of
+       holding 39, so a symbol that waits for its samples may start up to
+       two cycles later, with the same samples. The bench does not time bits
+       to the cycle (the workload figure moves from 40.006 to 40.007).
+   * - ``disc_valid`` inverted, channel 2
+     - The matched filter then takes ``disc`` in every cycle but the right
+       one, and the word taken last before its use is the same.
+
+The FIFO, page, idle-count and ``disc_valid`` mutants were also put on all
+four channels of a scratch copy, which passed every run. The netlist
+runs were not made at four channels, since the level has no netlist yet,
+and the workload's activity for power was not measured here.
