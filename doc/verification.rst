@@ -378,8 +378,8 @@ The holding itself stays unseen. A scratch copy in which the history moves
 in a flush (the capture's flush term stuck at 1) passes every run at both
 counts, because the mask hides whatever the history holds, so only the
 clock activity differs. The mutants check draws that change on channel 1 at
-three channels. It stayed a survivor in two of our three runs of the check
-and was set aside in the third.
+three channels. It stayed a survivor in three of our four runs of the check
+and was set aside in the other.
 
 Results
 ~~~~~~~
@@ -397,9 +397,9 @@ configuration:
    * - Runs passed
      - 9 of 9
      - 9 of 9
-   * - Verilator time of all runs
-     - 8.5 s
-     - 10.8 s
+   * - Verilator time of all runs (two runs of the check)
+     - 8.5 and 10.5 s
+     - 10.8 and 13.9 s
    * - ``cycles_per_bit`` (``workload``)
      - 39.836
      - 40.006
