@@ -199,8 +199,22 @@ test-check-banned: $(BUILD)/synth.v $(UPDATED_KIT)/banned_cells.txt
 	grep -q "the banned sky130_fd_sc_hd__clkbuf_1 has 1 instance$$" $(BUILD)/test_banned/verdict.txt
 	@echo "test-check-banned: a netlist with one banned cell fails the check"
 
+# THE DERIVATIVE IN CI
+# The four-channel derivative's bench, coverage and mutants, and its synthesis held to the cell
+# count by sign-off's size check on the synthesis folder's netlist.
+.PHONY: derivative-bench derivative-size
+DERIVATIVE := gfsk_demod_4ch
+derivative-bench:
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/$(DERIVATIVE)_bench
+
+derivative-size:
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) synth
+	signoff run signoff/$(DERIVATIVE).toml --only lock,size -D synth=build/$(DERIVATIVE)/$(DERIVATIVE)/synth.v \
+	    --out build/signoff/$(DERIVATIVE)_size
+
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan
+CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan derivative-bench derivative-size
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -4,10 +4,11 @@ design = "designs/gfsk_demod_4ch.json"
 # The derivative's own build folder, which flow/levels/gfsk_demod_4ch.mk names
 [vars]
 level = "build/gfsk_demod_4ch"
+synth = "build/gfsk_demod_4ch/backend/synth.v"    # CI gives the synthesis folder's copy with -D
 
 # The back end works on its own copy of the synthesised netlist, as the three-channel level does.
 [files]
-synth = "$level/backend/synth.v"
+synth = "$synth"
 def = "$level/backend/gfsk_demod_4ch.def"
 gds = "$level/backend/gfsk_demod_4ch.gds"
 
