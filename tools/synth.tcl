@@ -31,13 +31,22 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # TRELLIS LOOP MARGIN
 # The late kit update's wire capacitance slows the wide trellis datapaths most, so synthesis keeps
 # 0.5 ns of margin on the registers of the add-compare-select, rotators and phase update.
-# Kept units name their cells by path, so the count by unit finds the same registers there.
-set loop_patterns {*u_trellis.u_acs.* *u_trellis.g_rotator* *u_trellis.u_phase_update.*}
+# Kept units name their cells by path, so the count by unit finds the same registers there, one
+# level deeper in a level that wraps the block.
+set loop_patterns {{*u_trellis.u_acs.*} {*u_trellis.g_rotator*} {*u_trellis.u_phase_update.*}}
 if {$::env(SYNTH_UNITS)} {
-    set loop_patterns {*/u_trellis/u_acs/* */u_trellis/g_rotator*/* */u_trellis/u_phase_update/*}
+    set loop_patterns {
+        {*/u_trellis/u_acs/* */*/u_trellis/u_acs/*}
+        {*/u_trellis/g_rotator*/* */*/u_trellis/g_rotator*/*}
+        {*/u_trellis/u_phase_update/* */*/u_trellis/u_phase_update/*}
+    }
 }
-foreach pattern $loop_patterns {
-    set_path_margin -to [get_cells $pattern] 0.5
+foreach patterns $loop_patterns {
+    set cells {}
+    foreach pattern $patterns {
+        lappend cells {*}[get_cells -quiet $pattern]
+    }
+    set_path_margin -to $cells 0.5
 }
 
 # BUILD
