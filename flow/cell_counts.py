@@ -8,7 +8,10 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+\\?(\S+)\s*\(", re.M)
 
 def unit_of(name):
     # A channel's units sit two levels down, as in u_channel[0].u_demod_channel.u_trellis.
+    # A level that wraps the block in one instance (u_demod) counts below it.
     parts = name.split(".")
+    if parts[0] == "u_demod" and len(parts) > 1:
+        parts = parts[1:]
     if parts[0].startswith("u_channel[") and len(parts) > 3:
         return f"{parts[0]}.{parts[2]}"
     return parts[0] if len(parts) > 1 else "top"
