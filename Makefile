@@ -1,4 +1,9 @@
-DESIGN := gfsk_demod
+# LEVEL
+# Each hardened level has its settings in flow/levels, and the same scripts build every level.
+LEVEL ?= gfsk_demod
+include flow/levels/$(LEVEL).mk
+DESIGN := $(LEVEL_TOP)
+export LEVEL LEVEL_TOP LEVEL_BUILD LEVEL_CHANNELS LEVEL_TREE_SKEW
 PYTHON ?= python3
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -8,19 +13,30 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/cells.mk
 
-BUILD := build/$(DESIGN)
-FLOW_WORK := build/flow
+BUILD := $(LEVEL_BUILD)/$(DESIGN)
+FLOW_WORK := $(LEVEL_BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 STAMP := $(PYTHON) flow/stamp.py
 
 # SOURCES AND VIEWS
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
 RTL_COPY = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL)))
 FUNC_SDC := constraints/gfsk_demod_func.sdc
 SHIFT_SDC := constraints/gfsk_demod_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+# UPDATED KIT
+# The late kit update's files are written at build time from the installed kit. A level built on
+# the updated kit reads its technology LEF, wire parasitics and banned cells everywhere, and the
+# three-channel level gets them only in its ECO.
+UPDATED_KIT := $(if $(LEVEL_UPDATED_KIT),$(LEVEL_BUILD)/updated_kit,$(LEVEL_BUILD)/eco/kit)
+UPDATED_KIT_FILES := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/banned_cells.txt)
+TECH_LEF := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/sky130_fd_sc_hd_eco.tlef,$(KIT_TECH_LEF))
+LEVEL_DONT_USE = $(if $(LEVEL_UPDATED_KIT),$(shell cat $(UPDATED_KIT)/banned_cells.txt))
+LEVEL_FLOW_SETTINGS = $(if $(LEVEL_UPDATED_KIT),TECH_LEF=$(CURDIR)/$(TECH_LEF) \
+    LAYER_PARASITICS_FILE=$(CURDIR)/$(UPDATED_KIT)/set_layer_rc.tcl LEVEL_DONT_USE="$(LEVEL_DONT_USE)")
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
@@ -28,11 +44,11 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(LEVEL_FLOW_SETTINGS)
 
 .PHONY: all signoff synth units floorplan global-place place check-flow timing check-floorplan check-floorplan-routed \
         test-check-floorplan \
-        equivalence early bench ci picture versions clean FORCE
+        equivalence early bench cases ci picture versions clean FORCE
 all: place
 
 # Each stage keeps a key of its inputs' content, rewritten only when that content changes, and
@@ -51,10 +67,10 @@ $(BUILD)/kit/done: $(BUILD)/kit.key
 synth: $(BUILD)/synth.v
 
 # The synthesis command itself is part of the key, rather than the whole tool layer.
-$(BUILD)/synth.key: FORCE
+$(BUILD)/synth.key: $(UPDATED_KIT_FILES) FORCE
 	+$(shell mkdir -p $(BUILD))$(file >$(BUILD)/synth.command,$(call synthesize,$(BUILD)/synth.v,$(BUILD)/synth))
 	+@$(STAMP) $@ --result $(BUILD)/synth.v $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) $(BUILD)/synth.command flow/cells.mk \
-	    $(SLOW_LIB) $(SRAM_LIBS)
+	    $(SLOW_LIB) $(SRAM_LIBS) $(UPDATED_KIT_FILES)
 
 # Synthesis and the equivalence check read one copy of the RTL, taken with the key.
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -77,13 +93,15 @@ floorplan: $(BUILD)/floorplan.done
 $(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/kit/done FORCE
 	+@$(STAMP) $@ --result $(BUILD)/floorplan.done $(BUILD)/synth.v $(BUILD)/kit.key flow/config.mk flow/cells.mk \
 	    flow/floorplan.py flow/post_floorplan.tcl flow/floorplan.tcl flow/macro_query.tcl flow/scan_swap.tcl \
-	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) =$(PNR_EXE)
+	    flow/tapcell.tcl flow/pdn.tcl flow/shift_paths.tcl $(FUNC_SDC) flow/levels/$(LEVEL).mk $(UPDATED_KIT_FILES) \
+	    =$(PNR_EXE) '=$(LEVEL_FLOW_SETTINGS)'
 
 # The floorplan script places the macros, so the stock macro placer is passed over by a copy.
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	mkdir -p $(BUILD)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth.v --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt
+	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt \
+	    --channels $(LEVEL_CHANNELS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan
@@ -139,25 +157,64 @@ equivalence: $(BUILD)/placed.def
 early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
+# The reference model writes the tables package, the coefficient page, the bench's cases and the
+# unit vectors, and fails when its own decoding of a case does.
+cases:
+	$(PYTHON) model/make_cases.py
+	$(PYTHON) tb/fade_case.py
+
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 # The same check on the routed base layout, whose DEF goes to sign-off and the hand-off.
-check-floorplan-routed: build/backend/final.done
-	$(PYTHON) scripts/check_floorplan.py --def build/backend/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+check-floorplan-routed: $(BACKEND)/final.done
+	$(PYTHON) scripts/check_floorplan.py --def $(BACKEND)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
 
 test-check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/test_check_floorplan.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl
+	    --netlist $(BUILD)/synth.v --config flow/config.mk --pdn flow/pdn.tcl --macros $(LEVEL_MACROS)
+
+# BANNED CELLS
+# A level on the updated kit holds its synthesised, placed and routed netlists free of the cells
+# that the kit update bans. A copy of the synthesised netlist with one banned cell must fail.
+.PHONY: check-banned check-banned-routed test-check-banned
+check_banned = $(PYTHON) scripts/check_banned.py --banned $(UPDATED_KIT)/banned_cells.txt --netlist $(1)
+
+check-banned: $(BUILD)/placed.def $(UPDATED_KIT)/banned_cells.txt
+	$(call check_banned,$(BUILD)/synth.v $(BUILD)/placed.v)
+
+check-banned-routed: $(BACKEND)/final.done $(UPDATED_KIT)/banned_cells.txt
+	$(call check_banned,$(BACKEND_RESULTS)/6_final.v)
+
+test-check-banned: $(BUILD)/synth.v $(UPDATED_KIT)/banned_cells.txt
+	mkdir -p $(BUILD)/test_banned
+	sed '0,/^\s*sky130_fd_sc_hd__buf_1 /s//  sky130_fd_sc_hd__clkbuf_1 /' $(BUILD)/synth.v > $(BUILD)/test_banned/synth.v
+	! $(call check_banned,$(BUILD)/test_banned/synth.v) > $(BUILD)/test_banned/verdict.txt
+	grep -q "the banned sky130_fd_sc_hd__clkbuf_1 has 1 instance$$" $(BUILD)/test_banned/verdict.txt
+	@echo "test-check-banned: a netlist with one banned cell fails the check"
+
+# THE DERIVATIVE IN CI
+# The four-channel derivative's bench, coverage and mutants, and its synthesis held to the cell
+# count by sign-off's size check on the synthesis folder's netlist.
+.PHONY: derivative-bench derivative-size
+DERIVATIVE := gfsk_demod_4ch
+derivative-bench:
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/$(DERIVATIVE)_bench
+
+derivative-size:
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) synth
+	signoff run signoff/$(DERIVATIVE).toml --only lock,size -D synth=build/$(DERIVATIVE)/$(DERIVATIVE)/synth.v \
+	    --out build/signoff/$(DERIVATIVE)_size
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan
+CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan derivative-bench derivative-size
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -197,7 +254,7 @@ $(if $(STAMP_KEYS),$(shell $(STAMP) --settle $(STAMP_KEYS)))
 # CLOCK TREE
 # Mean insertion delay and skew of both clocks at ss, on each routed layout with its hand-off SPEF
 # at max RC.
-.PHONY: check-clock-tree check-clock-tree-eco test-check-clock-tree
+.PHONY: check-clock-tree check-clock-tree-eco test-check-clock-tree test-check-clock-tree-planted
 
 # $(call check_clock_tree,LAYOUT,LEFS,SRAM_LIBS,DEF,SPEF,LOG): LAYOUT names the release figures.
 check_clock_tree = ( CLOCK_LAYOUT=$(1) CLOCK_LEFS="$(2)" CLOCK_LIBS="$(SLOW_LIB) $(3)" CLOCK_DEF=$(4) CLOCK_SPEF=$(5) \
@@ -206,7 +263,7 @@ check_clock_tree = ( CLOCK_LAYOUT=$(1) CLOCK_LEFS="$(2)" CLOCK_LIBS="$(SLOW_LIB)
     test $$status -eq 0 && grep -q '^clock_tree: $(1) passes$$' $(6) || { echo "clock_tree: FAIL $(1), see $(6)"; false; } )
 
 check-clock-tree: $(BASE_VIEWS)/$(DESIGN)_max.spef
-	$(call check_clock_tree,base,$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(BACKEND)/clock_tree.log)
+	$(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(BACKEND)/clock_tree.log)
 
 check-clock-tree-eco: $(ECO_VIEWS)/$(DESIGN)_max.spef
 	$(call check_clock_tree,eco,$(ECO_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(ECO_VIEW_DEF),$<,$(ECO)/clock_tree.log)
@@ -231,20 +288,40 @@ test-check-clock-tree:
 	grep -q '^clock_tree: FAIL base core_clk mean insertion delay .* is over 3.2 ns$$' $(RELEASE_TREE)/build/check.txt
 	@echo "test-check-clock-tree: the release 1.0 layout fails the check on the insertion delay of its core clock"
 
+# A copy of the level's routed layout whose first leaf clock buffer is the kit's weakest must fail
+# on the skew of the core clock.
+PLANTED_TREE := $(BACKEND)/clock_tree_planted
+test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
+	mkdir -p $(PLANTED_TREE)
+	awk '!done && /^ *- clkbuf_leaf_[0-9]+_clk sky130_fd_sc_hd__/ { sub(/sky130_fd_sc_hd__[a-z]+_[0-9]+/, "sky130_fd_sc_hd__clkbuf_1"); done = 1 } { print }' \
+	    $(BASE_VIEW_DEF) > $(PLANTED_TREE)/$(DESIGN).def
+	! cmp -s $(BASE_VIEW_DEF) $(PLANTED_TREE)/$(DESIGN).def
+	! $(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(PLANTED_TREE)/$(DESIGN).def,$<,$(PLANTED_TREE)/clock_tree.log) \
+	    > $(PLANTED_TREE)/check.txt
+	cat $(PLANTED_TREE)/check.txt
+	grep -q '^clock_tree: FAIL $(LEVEL_CLOCK_LAYOUT) core_clk skew .* is over' $(PLANTED_TREE)/check.txt
+	@echo "test-check-clock-tree-planted: a layout with one weak leaf clock buffer fails the check on its skew"
+
 # SIGN-OFF
-# From a clean checkout: the layout to GDS and its views, the sign-off command on it, the kit
-# update's ECO on that layout with its views and its own sign-off, then the project's own checks.
-# Outside CI, since each sign-off run takes about 45 minutes. SIGNOFF_FLAGS passes --release or
-# --record to both sign-off runs.
+# From a clean checkout: the level's layout to GDS and its views, the sign-off command on it, for
+# the three-channel block the kit update's ECO on that layout with its views and its own sign-off,
+# then the project's own checks. Outside CI, since each sign-off run takes about 45 minutes.
+# SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc count-base count-eco test-kit-update \
-    test-eco-count check-floorplan-eco test-eco-views scan-shift-routed scan-shift-eco test-scan-shift xcheck test-xcheck \
-    check-clock-tree check-clock-tree-eco test-check-clock-tree
+SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc scan-shift-routed test-scan-shift \
+    xcheck test-xcheck check-clock-tree
+ifdef LEVEL_ECO
+SIGNOFF_STEPS += count-base count-eco test-kit-update test-eco-count check-floorplan-eco test-eco-views scan-shift-eco \
+    check-clock-tree-eco test-check-clock-tree
+endif
+ifdef LEVEL_UPDATED_KIT
+SIGNOFF_STEPS += check-banned check-banned-routed test-check-banned test-check-clock-tree-planted
+endif
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	{ $(MAKE) --no-print-directory eco eco-views && \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); } || failed=$$((failed + 1)); \
+	$(if $(LEVEL_ECO),{ $(MAKE) --no-print-directory eco eco-views && \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); } || failed=$$((failed + 1));) \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \

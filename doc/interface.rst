@@ -3,8 +3,11 @@ GFSK trellis demodulator: interface
 
 This document gives what the SoC sees at the ports and registers of
 ``gfsk_demod``. A testbench can be written from it alone. Widths are given
-for ``NUM_CHANNELS`` = N, which is 3 in the product. Channel c uses bit c of
-every per-channel port and bits 10c+9:10c (or 3c+2:3c) of the wide ones.
+for ``NUM_CHANNELS`` = N, which is 3 in the product and 4 in the
+four-channel derivative ``gfsk_demod_4ch``. The derivative has the same
+ports and behaviour at N = 4, so ``iq_i`` and ``iq_q`` are 40 bits wide and
+``bit_index`` 12. Channel c uses bit c of every per-channel port and bits
+10c+9:10c (or 3c+2:3c) of the wide ones.
 
 Ports
 -----
@@ -130,8 +133,9 @@ when the packet ends at the output:
 * after ``bit_end``, in the next cycle;
 * after the last queued bit of a packet that the channel ended itself
   (overflow or the MAX_BITS limit), once that bit has been taken;
-* at once, when the channel is disabled or the core domain is reset, since
-  the FIFO is then emptied.
+* when the channel is disabled, three core cycles after the CTRL write is
+  accepted (see *Disable*), and at once when the core domain is reset,
+  since the FIFO is then emptied.
 
 Between two packets ``bit_sync`` is low for at least one cycle.
 ``bit_index`` is the filter set that the channel selected for the packet.
@@ -182,8 +186,8 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
    * - 0x000
      - ID
      - RO
-     - 0x4746_0103
-     - Block identifier.
+     - 0x4746_0100 + N
+     - [31:8] block identifier 0x4746_01, [7:0] channel count N.
    * - 0x004
      - CTRL
      - RW
@@ -229,10 +233,91 @@ ignore writes. A write applies the bytes that ``wstrb`` selects.
        set, waveform and tap pair.
 
 CTRL, PAGE and MAX_BITS are copied into the core domain by registers that
-follow the register file, so a write takes effect in the core within 4 core
-cycles after its response. Channel c runs while its enable is set and the
-active page is valid. A write to a read-only register is answered OKAY and
-ignored.
+follow the register file. A write takes effect in the core at the first
+core-clock edge after the register-clock edge that accepts it, which is the
+edge after which ``bvalid`` is high. Channel c runs while its enable is set
+and the active page is valid. A write to a read-only register is answered
+OKAY and ignored.
+
+Three and four channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-channel fields hold one bit or one word a channel, and the bits
+above them are reserved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - N = 3
+     - N = 4
+   * - 0x000
+     - ID
+     - 0x4746_0103
+     - 0x4746_0104
+   * - 0x004
+     - CTRL
+     - [2:0] enables of channels 0 to 2
+     - [3:0] enables of channels 0 to 3
+   * - 0x00C
+     - COEF_STATUS
+     - [1:0] page valid, [5:4] page in use
+     - the same
+   * - 0x018
+     - OVERFLOW
+     - [2:0] flags of channels 0 to 2
+     - [3:0] flags of channels 0 to 3
+   * - 0x020, 0x024, 0x028
+     - CH_STATUS 0 to 2
+     - mapped
+     - mapped
+   * - 0x02C
+     - CH_STATUS 3
+     - unmapped
+     - mapped
+   * - other words below 0x800
+     - unmapped
+     - 0x01C, 0x02C to 0x7FC
+     - 0x01C, 0x030 to 0x7FC
+
+Channel c has bit c of CTRL and OVERFLOW. COEF_STATUS is kept by page at
+either count. Page p is in use while a channel that latched page p is in
+``DECODE``.
+
+Each CH_STATUS word holds [1:0] state (0 idle, 1 search, 2 decode,
+3 flush), [4:2] the filter set, [5] the latched page and [6] running, which
+is the channel's enable and the active page's valid flag as the core copies
+see them. Bits [31:7] read 0.
+
+Software reads the channel count from ID[7:0]. ID does not reach the core,
+so it is also answered while the core domain is in reset. Besides ID and the
+widths of the ports, the two counts differ in these accesses and in nothing
+else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - N = 3
+     - N = 4
+   * - CTRL write of 0x8
+     - bit 3 is ignored, so the write clears every enable and is never
+       refused
+     - enables channel 3 alone, and is refused with SLVERR while the active
+       page is not valid
+   * - CTRL read
+     - bit 3 reads 0
+     - bit 3 reads channel 3's enable
+   * - OVERFLOW write and read
+     - bit 3 ignored, reads 0
+     - bit 3 is channel 3's flag
+   * - read of 0x02C
+     - SLVERR, data 0
+     - CH_STATUS 3, OKAY (SLVERR in core reset)
+   * - write to 0x02C
+     - SLVERR
+     - OKAY and ignored (SLVERR in core reset)
 
 Coefficient pages
 -----------------
@@ -261,10 +346,24 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
   the core domain is in reset (reads return 0);
 * an unmapped address (reads return 0).
 
-A coefficient write that is in progress when ``rst_n`` asserts is answered
-SLVERR as soon as the reset is seen. Accesses that reach the core are
-answered SLVERR until the third rising edge of ``clk`` after ``rst_n``
-rises, and normally from then on.
+Whether the core domain is in reset is decided at the access's address
+handshake, the register-clock edge at which ``awvalid`` and ``awready`` (a
+write) or ``arvalid`` and ``arready`` (a read) are both high. The slave sees
+the core reset from the first core-clock edge after ``rst_n`` falls up to
+and including the third core-clock edge after it rises. An access that
+reaches the core gets SLVERR if its handshake falls after the first of these
+edges and not after the second. With ``reg_clk_en`` high every other cycle,
+a handshake on the first register-clock edge after ``rst_n`` rises is
+always refused, one on the second is refused when that edge is the third
+core-clock edge, and from the third register-clock edge on every access is
+handled normally.
+
+A handshake on the first core-clock edge after ``rst_n`` falls still counts
+as out of reset. A core register then reads 0 with OKAY, a write to one is
+answered OKAY and changes nothing, and a coefficient access or commit is
+answered SLVERR once the reset is seen. A coefficient write that is in
+progress when ``rst_n`` asserts is answered SLVERR as soon as the reset is
+seen.
 
 Ordering
 --------
@@ -287,17 +386,57 @@ Resets
    * - ``rst_n`` alone
      - Channels, loader and banks' control are reset: ``bit_valid`` and
        ``bit_sync`` low, samples ignored, FIFOs empty, both pages invalid.
-       Registers keep their values. When the reset ends, the core copies
-       reload from the registers, so the programmed settings return, and
-       the channels search again once the active page has been reloaded
-       and committed.
+       The core-domain registers return to their reset values and the
+       register-domain ones keep theirs (table below). When the reset ends,
+       the core copies reload from the registers, so the programmed settings
+       return, and the channels search again once the active page has been
+       reloaded and committed.
    * - ``reg_rst_n`` alone
-     - Registers return to their reset values and the AXI port accepts
-       nothing. The core copies reload from the reset values, so every
-       channel is disabled by a flush: queued bits are dropped, and
-       ``bit_valid`` and ``bit_sync`` fall.
+     - The AXI port accepts nothing. CTRL, PAGE and MAX_BITS return to their
+       reset values at the third register-clock edge after ``reg_rst_n``
+       falls, and the core copies take them one core cycle later, so every
+       channel is disabled by a flush (see *Disable*): queued bits are
+       dropped, and ``bit_valid`` and ``bit_sync`` fall. The core-domain
+       registers keep their values, apart from what the flush changes.
    * - Both
      - Both of the above.
+
+The table gives each register's domain and what it reads after each reset
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - After ``rst_n`` alone
+     - After ``reg_rst_n`` alone
+   * - ID
+     - constant
+     - 0x4746_0100 + N
+     - 0x4746_0100 + N
+   * - CTRL, PAGE, MAX_BITS
+     - register
+     - kept
+     - 0, 0 and 2112
+   * - COEF_STATUS
+     - core
+     - 0 (both pages invalid, none in use)
+     - page valid flags kept, page in use 0 from the flush on
+   * - OVERFLOW
+     - core
+     - 0
+     - kept
+   * - CH_STATUS c
+     - core
+     - 0 (idle, filter set 0, latched page 0, not running)
+     - Running 0. A channel that was enabled shows state 3 (flush) for four
+       core cycles, then 0 (idle). Filter set and latched page keep their
+       last packet's values.
+   * - COEF words
+     - SRAM
+     - kept, in pages marked invalid
+     - kept
 
 No port accepts a transfer while the logic behind it is in reset: in core
 reset the channels ignore ``iq_valid`` and hold ``bit_valid`` low, and in
@@ -313,3 +452,17 @@ Clearing a channel's enable flushes it: ``bit_valid`` and ``bit_sync`` fall,
 the FIFO, pointers and trellis are cleared, and the correlator is re-armed.
 Only then does the channel's clock gate close. Setting the enable again
 starts a search.
+
+Counted in core-clock edges from the register-clock edge that accepts the
+CTRL write (edge 0, after which ``bvalid`` is high):
+
+* Edge 1. The core copy of the enable clears.
+* Edge 2. The channel starts its flush, and the output may still load the
+  next bit from the FIFO.
+* Edge 3. This is the last edge at which a bit can transfer. From it on,
+  ``bit_valid`` and ``bit_sync`` are low and the FIFO is empty.
+* Edge 6. The flush ends and the channel's clock gate closes. CH_STATUS
+  shows state 3 (flush) from edge 2 and 0 (idle) from edge 6.
+
+At 40 MHz the write response can be taken at edge 2 at the earliest, so the
+link layer may still take one bit in the core cycle after it.

@@ -13,6 +13,8 @@ The top module and sign-off level are ``gfsk_demod``. It is built in sky130
 (sky130_fd_sc_hd) for an 80 MHz core clock and signed off flat. The channel
 count is the parameter ``NUM_CHANNELS``. The RTL elaborates for 2 to 4
 channels, and the product is built with 3, which gives eight SRAM macros.
+The four-channel derivative ``gfsk_demod_4ch`` is built with 4 (see
+*Four-channel derivative* below).
 
 The port and register behaviour that a user of the block sees is specified
 in the interface document (*GFSK trellis demodulator: interface*). This
@@ -1127,3 +1129,692 @@ The test cases are drawn so that the testbench can check them exactly:
   that ``bit_index`` holds one value through the packet.
 * ``workload`` is at 20 dB with h = 0.50, which lies between two sets, so
   its set words are flagged the same way.
+
+Four-channel derivative
+-----------------------
+
+The derivative ``gfsk_demod_4ch`` is the block at ``NUM_CHANNELS`` = 4, for
+a gateway SoC that listens on four BLE channels. Its top module
+``gfsk_demod_4ch`` holds one instance of ``gfsk_demod`` with the parameter
+set to 4. It is a sign-off level of its own, with its own design
+description (``designs/gfsk_demod_4ch.json``) and limits, and it is signed
+off flat. No unit changes its function. What grows with the channel count
+is each per-channel port, register field and status bit, which the
+interface document gives at four channels (*GFSK trellis demodulator:
+interface*, *Registers*). Release 1.1's level ``gfsk_demod`` and its ECO
+stay as they are.
+
+The derivative has ten SRAMs: a sample buffer and a survivor memory for
+each channel, and the two coefficient banks. It is built on the updated kit
+from the start and has no ECO. Its targets are the three-channel block's,
+except that power on the sustained workload is at most 186.7 mW (the
+three-channel goal of 140 mW scaled by 4/3) and the clock tree has a budget
+of its own (*Clock tree at four channels* below).
+
+Bank ports at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 2b reads bank b through port 0 and channel 2b+1 through port 1, so
+at four channels every port of both banks serves a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Port 0
+     - Port 1
+   * - A (``u_coefficient_bank[0]``)
+     - channel 0 reads, loader writes
+     - channel 1 reads
+   * - B (``u_coefficient_bank[1]``)
+     - channel 2 reads, loader writes
+     - channel 3 reads
+
+The loader still writes each word into both banks through port 0, in a
+cycle in which that port's channel does not read. Bank B's port 1 now has a
+clock gate of its own, where at three channels it takes the free-running
+clock.
+
+Floorplan at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the netlist and the LEF, as
+for three channels. The current synthesis of the derivative has 1,257,974
+um2 of standard cells (127,067 cells), and the ten macros take 2,470,081 um2
+(six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
+core less the keep-out, this gives a die of 3,648.72 x 2,431.68 um. The
+keep-out at the north-west corner is one fifth of the width, 729.74 um,
+rounded up to the 0.46 um site grid, so it is 730.02 um on a side. The
+floorplan check reads 45.02%, the 3,728,055 um2 of cells and macros over
+the 8,281,138 um2 of core outside the keep-out. The first synthesis
+(125,073 cells, 1,249,080 um2) gave a die 3,644.12 um wide, and the first
+placement below was made on it.
+
+The macros stand in two rows of five, each of three 512x32 and two 256x32
+macros, from x = 155.48 um (after the 150 um west strip) to 3,404.46 um.
+The script spaces them 60 um apart and puts each x on the 0.46 um site
+grid, so the gaps are 60.26, 59.80, 59.80 and 60.26 um from west to east,
+as at three channels. The 0.2 um is well inside the routing budget of a
+gap, and the three-channel level must stay as released, so the rounding
+stays. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,219.56 to
+1,636.1 um. The 256x32 macros are 397.5 um tall and align with the top of
+their row. An unrotated macro (R0) has port 0's pins on the bottom edge and
+on the west side within 185 um of the bottom. Its port 1 has data, clock
+and the lowest address bits (two on a 512x32, one on a 256x32) on the top
+edge and the chip select on the east side near the top, but the rest of its
+address crosses to port 0's end (see *Port-1 address pins* below). A
+flipped macro (MX) has every pin mirrored, so it faces port 0 up. In a sample buffer and a survivor memory, port 0
+writes and port 1 reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row, x (um)
+     - Orientation
+     - Port 0 faces
+     - Port 1 faces
+   * - sample buffer 2
+     - 2, 155.48
+     - MX
+     - the channel under the keep-out
+     - band 1 (channel 2)
+   * - survivor memory 2
+     - 2, 898.84
+     - R0
+     - band 1 (channel 2)
+     - band 2
+   * - bank B
+     - 2, 1,438.42
+     - R0
+     - band 1 (channel 2)
+     - band 2 (channel 3)
+   * - sample buffer 3
+     - 2, 2,181.32
+     - R0
+     - band 1
+     - band 2 (channel 3)
+   * - survivor memory 3
+     - 2, 2,924.68
+     - MX
+     - band 2 (channel 3)
+     - band 1
+   * - sample buffer 1
+     - 1, 155.48
+     - MX
+     - band 1
+     - band 0 (channel 1)
+   * - survivor memory 1
+     - 1, 898.84
+     - R0
+     - band 0 (channel 1)
+     - band 1
+   * - bank A
+     - 1, 1,438.42
+     - MX
+     - band 1 (channel 0)
+     - band 0 (channel 1)
+   * - sample buffer 0
+     - 1, 2,181.32
+     - R0
+     - band 0
+     - band 1 (channel 0)
+   * - survivor memory 0
+     - 1, 2,924.68
+     - MX
+     - band 1 (channel 0)
+     - band 0
+
+Each channel works in the band that its bank port, its sample buffer's read
+port and its survivor memory's write port face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Channels
+     - Area
+   * - band 2
+     - 1,636.1 to 2,426.24, east of the keep-out above 1,701.66
+     - channel 3
+     - 2.35 mm2
+   * - band 1
+     - 780.5 to 1,219.56
+     - channel 2 (west) and channel 0 (east)
+     - 1.60 mm2
+   * - band 0
+     - 5.44 to 363.96
+     - channel 1
+     - 1.30 mm2
+
+A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
+block's cell area, since the shared logic is under 1% of it). Band 1 carries
+two channels, so the script gives it 55% of the height that bands 0 and 1
+share below row 2, and their cells fill about 39% of it. The register file
+and the loader stand around bank A, above the south pins. In the first
+placement, at ss with scan flops, clock gates, OCV and the uncertainty but
+ideal clocks, the worst setup slack is -0.033 ns (on the
+trellis rotators) and the worst hold slack +0.126 ns. Timing is repaired
+after the tree, whose arrivals the port budgets follow.
+
+Port-1 address pins
+~~~~~~~~~~~~~~~~~~~
+
+Five address bits of a 512x32 (bits 6 to 2) and three of a 256x32 (bits 3
+to 1) lie on the east side 68 to 97 um from port 0's face, and two of a
+512x32 (bits 8 and 7) and four of a 256x32 (bits 7 to 4) lie on port 0's
+face itself, 616 um and 414 um from the macro's west edge. Port 1 of every
+macro therefore has address pins in the gap or strip east of the macro and
+on the face that looks at the other band. The east strip runs from the
+last macro of a row (3,404.46 um) to the core's edge (3,643.2 um). The table gives them for every macro in
+the current floorplan, with the address registers as the placement of the
+current netlist puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port 1 faces
+     - East-side bits: y (um), in
+     - Bits on port 0's face: x (um), facing
+     - Registers (farthest pin)
+   * - sample buffer 2 (MX)
+     - band 1
+     - 1,539 to 1,568, gap 838.58 to 898.84
+     - 771.8 to 772.4, the channel under the keep-out
+     - east gap (0.45 mm)
+   * - survivor memory 2 (R0)
+     - band 2
+     - 1,307 to 1,322, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 1
+     - west gap (0.65 mm)
+   * - bank B (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap and band 2 (0.44 mm)
+   * - sample buffer 3 (R0)
+     - band 2
+     - 1,288 to 1,316, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 1
+     - west gap (0.95 mm)
+   * - survivor memory 3 (MX)
+     - band 1
+     - 1,553 to 1,568, east strip
+     - 3,338.3 to 3,340.3, band 2
+     - west gap (0.77 mm)
+   * - sample buffer 1 (MX)
+     - band 0
+     - 684 to 712, gap 838.58 to 898.84
+     - 771.8 to 772.4, band 1
+     - east gap and band 1 (0.45 mm)
+   * - survivor memory 1 (R0)
+     - band 1
+     - 451 to 466, gap 1,378.62 to 1,438.42
+     - 1,312.5 to 1,314.5, band 0
+     - band 0 below the macro (0.55 mm)
+   * - bank A (MX)
+     - band 0
+     - 684 to 712, gap 2,121.52 to 2,181.32
+     - 2,054.7 to 2,055.4, band 1
+     - east gap, bands 0 and 1 (0.48 mm)
+   * - sample buffer 0 (R0)
+     - band 1
+     - 432 to 461, gap 2,864.42 to 2,924.68
+     - 2,797.6 to 2,798.3, band 0
+     - band 0 below the macro (0.48 mm)
+   * - survivor memory 0 (MX)
+     - band 0
+     - 697 to 712, east strip
+     - 3,338.3 to 3,340.3, band 1
+     - west gap (0.63 mm)
+
+The placer keeps each port's address registers together near the logic that
+computes the address rather than one at each pin. The farthest pin is
+0.95 mm of Manhattan distance from its register (sample buffer 3, whose
+registers stand in the gap west of it), which is a route of about 1.1 mm
+around the macro and about 0.7 ns of buffered met3 (0.61 ns a millimetre,
+*Bank read path* below). The address has a whole period from its register
+to the macro, so at ss about 10 ns of the 12.5 ns remain after the
+uncertainty, the skew and clock OCV terms of the bank read path, a
+register's clock-to-output, this route and the macro's address setup of
+0.10 ns. The bank ports' port-0 addresses stay at their own end, on the
+west side 141 to 184 um from port 0's face and on that face.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+A macro drives its read data from after the falling edge of its port clock,
+and the port's read-data register in ``coefficient_bank``, the first
+register of the channel's coefficient path, takes it at the next rising
+edge. That leaves half a period for the wire, with the raised capacitance
+on every route. At ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - half period
+     - 6.25
+   * - uncertainty
+     - -0.30
+   * - setup of the register (sdfxtp_1, falling data)
+     - -0.50
+   * - clock of the register ahead of the macro port's
+     - -0.40
+   * - OCV on the two clock paths below the point where they part, 5% of
+       each (4.1 ns each if they part at the pin, 1.8 ns if they share the
+       upper 2.3 ns)
+     - -0.41 to -0.18
+   * - what remains for the data path, less 5% OCV ((4.64 to 4.87) / 1.05)
+     - 4.42 to 4.64
+   * - macro clock to data at its largest load of 27.6 fF, with the 10%
+       derate
+     - -0.58
+   * - left for the wire and its buffers
+     - 3.84 to 4.06
+
+The clock term compares the macro's clock pin, behind its port gate, with
+the register's clock pin. The skew budget of *Clock tree at four channels*
+counts flops only, so its 0.40 ns stands here as an estimate, which rests
+on the tree balancing the SRAM clock pins with the flops (*Design review*,
+R6). Sign-off's setup check at ss on the routed layout times the real
+arrivals.
+
+The macro's view allows only 27.6 fF on a data pin, so a buffer must stand
+within about 110 um of the pin on met4 (0.160 fF/um with the raised
+capacitance, and 9 fF for a buf_12). Beyond it, a buf_12 every millimetre
+of met3 (0.247 fF/um) takes 0.61 ns a millimetre at ss, against 0.56 ns
+at the kit's capacitance, with each stage's input slew taken from the stage
+before. The 3.84 ns left in the worst case therefore carry about 6.3 mm of
+wire.
+
+In this floorplan every bank port faces the band of its own channel, so the
+register can stand at the port. In the first placement the read-data
+registers lie at most 0.56 mm (bank A port 0), 0.22 mm (bank A port 1),
+0.46 mm (bank B port 0) and 0.71 mm (bank B port 1) of Manhattan distance
+from their pins. The longest takes about 0.43 ns, a ninth of what fits,
+and a register at the far corner of its band (under 3 mm away) would still
+fit. The raised capacitance costs about 10% a millimetre here, so it does
+not close this path. The binding rule is the 27.6 fF at the pin, which
+placement repair meets with a buffer at each data pin. The read ports of
+the sample buffers and survivor memories have the same half period, and
+each faces the band of the unit that reads it.
+
+Channel under the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro port is in use at four channels, so sample buffer 2 under the
+keep-out cannot face a spare port up as bank B does at three channels. It
+is flipped and turns its write port up, into a channel between row 2's top
+(1,636.1 um) and the keep-out's bottom edge (1,701.66 um). The script puts
+row 2's top at least 60 um below the keep-out (20 um at three channels) and
+rounds it down onto the strap grid of 6.9 um, which leaves 65.56 um. The
+channel holds 23 whole cell rows and 96 met3 tracks.
+
+The write port has 38 pins on the macro's top edge at x = 236 to 452 um,
+all under the keep-out: 32 data, 4 mask and 2 address. Only 20 data and the
+2 address pins carry signals, because the upper 12 data bits and the mask
+are constants from tie cells. The other 7 address bits, the clock, the chip
+select and the write enable lie on the macro's west side, which faces the
+west strip.
+
+Two pins of the read port share this edge: port 1's address bits 8 and 7,
+at x = 771.8 and 772.4 um, 42 um east of the keep-out's edge (see
+*Port-1 address pins*). Their registers stand with the port's other seven in
+the gap east of the macro (x = 841 to 880 um and y = 1,526 to 1,572 um in
+the placement of the current netlist), so both routes run up the gap and
+about 70 um west along the channel, 0.13 and 0.14 mm in all. The channel
+thus carries 24 signal pins of the macro. Its routes are the 22 of the
+write port west of x = 452 um and the two address bits between x = 772 and
+841 um, against 96 met3 tracks along its whole length.
+
+Channel 2's samples enter at its I/Q pins on the west edge (y = 850.83 to
+1,266.25 um), meet the capture registers in the west strip, and reach the
+port's pin registers a cycle later, which stand in the west strip and in
+the channel. In the first placement the capture registers lie at x = 37 to
+106 um and y = 1,333 to 1,355 um, and the pin registers reach up to
+y = 1,654 um. The farthest data pin is about 0.68 mm from the capture
+registers. Both steps have a whole period, so the route costs about 0.4 ns
+of 12.5 ns.
+
+The power grid has met4 straps 1.6 um wide at 27.14 um for each net (VSS
+at x = 19.09 + 27.14k um, VDD 13.57 um east of each) and met5 straps 2.4 um
+wide at 27.2 um (VSS at y = 19.04 + 27.2k um, VDD 13.6 um above each),
+placed from the core's corner, which the derivative shares with the first
+layout. Between x = 155 and 730 um no met4 strap reaches the channel from
+above or below, since sample buffer 2 cuts them under it and the keep-out
+over it. The grid leaves a met4 stub across the channel at every strap
+position, and five met5 straps cross the channel (VDD at y = 1,637.44,
+1,664.64 and 1,691.84 um, VSS at 1,651.04 and 1,678.24 um), running from
+the west edge of the die to the east edge. The rows of the channel are
+therefore fed from the met5 straps through the stubs, and along their met1
+rails from the full-height met4 straps of the west strip. In the routed
+layout of the first synthesis the stubs run from about 1,645 to 1,700 um
+and the same met5 straps from x = 0 to the east edge. Sign-off's static IR
+check on the routed layout covers this corner.
+
+Pins at four channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow places pins on met3 on the west and east edges and on met2 on the
+south edge (the horizontal and vertical pin layers of its settings). The
+pin placer sets each group at its least pitch of two tracks, 1.36 um on
+met3 and 0.92 um on met2, inside the stretch that the pin script gives it,
+so a channel's 21 I/Q pins take 27.2 um of their 415 um stretch. The routed
+layout of the first synthesis has exactly these layers and pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer, pitch
+     - Placement
+   * - west, below the keep-out
+     - ``iq_i``, ``iq_q``, ``iq_valid``
+     - 84 (21 a channel)
+     - met3, 1.36 um
+     - y = 20 to 1,681.66 um in four stretches of 415.42 um, channel 0
+       lowest, each in port order
+   * - east
+     - ``bit_*``
+     - 32 (8 a channel)
+     - met3, 1.36 um
+     - beside the band that the channel's survivor memory faces with its
+       traceback port: channel 0 at y = 5.44 to 363.96 um, channels 1 and 3
+       at 780.5 to 1,000.03 and 1,000.03 to 1,219.56 um, channel 2 at
+       1,636.1 to 2,426.24 um
+   * - south
+     - AXI4-Lite (106), ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk_en``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 128
+     - met2, 0.92 um
+     - x = 1,424.36 to 2,224.36 um, 800 um around the centre
+
+Scan and clock gates at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop. The flow replaces the 21,678 flops of the first
+synthesis by their scan twins after the floorplan, and placement stitches
+them into the eight chains of the shift mode. In the first placement six
+chains hold 2,710 flops and two hold 2,709 (21,678 / 8 = 2,709.75), and no
+chain ends on a synchroniser's first stage. A load of the longest chain
+takes 2,710 shift cycles, 108.4 us at 25 MHz.
+
+The netlist holds 125 clock gates (sdlclkp_4): 30 in each channel,
+including its four SRAM port gates, one on each of the four bank ports, and
+the register-clock gate. At three channels the banks have three gates, which
+gives 94. In the first placement 20,962 of the 21,678 flops are behind a
+gate and 716 stay on the free-running clock. In ``shift``, ``test_mode``
+opens every gate, as at three channels.
+
+Clock tree at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-channel bound of 3.2 ns and the 1.0 layout's skew do not apply to
+the derivative. Its budget is derived here from its die, its clock pins and
+the updated kit, and the clock-tree check holds its routed layout to it.
+
+The clock enters at ``clk`` on the south edge of the 3,649 x 2,432 um die,
+where the pin placer puts it within the 800 um around the middle: 1,553 um
+from the west corner in the placement of the current netlist, and 1,852 um
+in the first placement. The tree reaches 21,698 clock pins (21,568
+core-clock and 110 register-clock flops and the 20 clock pins of the SRAMs)
+through the 125 gates. The farthest flops, in the north-east corner, lie
+about 4.5 mm of wire from the pin (4.2 mm in the first placement), against
+3.9 mm at three channels.
+
+The updated kit takes clkbuf_1 out of the clock cells. The ECO of release
+1.1 replaced the 113 clkbuf_1 of its tree by larger clock buffers and kept
+every sink within 27 ps of its arrival, so the ban costs the tree little.
+The raised capacitance makes every clock wire slower. A clkbuf_16 that
+drives 1 mm of wire and the next clkbuf_16 takes 0.63 ns on met3 and
+0.49 ns on met4 at ss, against 0.57 and 0.47 ns at the kit's capacitance,
+with each stage's input slew taken from the stage before.
+
+We size the budget from the builder's tree of release 1.1, as the
+clock-tree check measured it: 3.670 ns of mean core-clock insertion at ss
+on the routed base, and 3.836 ns on the ECO layout, which keeps that tree
+under the raised capacitance.
+
+* Raised capacitance. About 14% more wire capacitance at ss moved the mean
+  by 0.166 ns, so about 1.2 ns of the mean is set by the wires and about
+  2.5 ns by the cells.
+* Larger die. Every level's wire is an eighth longer (3,649 / 3,238 =
+  1.127), which adds 0.127 x 1.2 x 1.14, about 0.17 ns.
+* More pins. 21,698 pins are 1.33 times the 16,336 of release 1.1, which is
+  0.41 of a level more in a binary tree, so the deepest paths go from 17 to
+  18 levels. At about 0.26 ns a level (3.836 ns over the mean of the path
+  depths of 13 to 17 that the builder reported), this adds about 0.10 ns.
+
+The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
+4.11 ns. The register clock's flops lie behind the register-clock gate and
+its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
+clock's, so it comes to about 4.29 ns.
+
+A count of the builder's binary tree level by level agrees. We timed one
+path to the farthest flops with the kit's ss Liberty: a buffer at the pin,
+ten levels that halve the die in turn (a wire of 1.49 mm to the middle, then
+0.91 mm down to 0.04 mm, at the raised met3 capacitance), clkbuf_16 on wires
+of 0.3 mm and more and clkbuf_8 or clkbuf_4 below, each driving two of the
+next, then a gate copy and a flop. About 1,000 leaf buffers still need ten
+levels, so the count does not see the extra pins. It leaves out wire
+resistance and the builder's sizing and gives 5.21 ns for the derivative
+against 5.01 ns for the same count on release 1.1 with the raised
+capacitance, which measured 3.836 ns. Scaled by that ratio (0.766), the
+derivative's tree comes to about 3.99 ns, 0.12 ns under the figure above
+(an estimate).
+
+The builder balanced release 1.1 to 0.132 ns of skew with placement
+parasitics, under its limit of 0.2 ns, and routing added 0.19 ns to the
+measured 0.321 ns. The derivative's tree is balanced with the raised
+parasitics from the start, so the 0.086 ns that the ECO layout added by
+raising the capacitance under a finished tree is not expected. The routing
+share grows with the delay that the wires set, by 1.127 x 1.14 = 1.28 times
+to 0.24 ns, and the skew comes to about 0.37 ns.
+
+The builder's limit of 0.2 ns would let the tree leave placement with up to
+0.2 ns, which the routing share takes to 0.44 ns, over the bound. The
+derivative's builder therefore aims at 0.13 ns, the bound of 0.40 ns less
+the routing share of 0.24 ns and 0.03 ns of margin, so the tree must leave
+placement with at most 0.16 ns (0.40 - 0.24) to meet the bound after
+routing. The aim is a setting of the level, and 0.2 ns stays for the
+three-channel block. Both figures will be measured on the derivative's
+layout.
+
+The clock-tree check holds each clock of the routed layout to these two
+bounds at ss, with the max-RC parasitics of the updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at ss
+     - Expected at ss
+     - Expected at ff
+   * - mean insertion delay, each clock
+     - at most 4.4 ns
+     - 4.11 ns (core clock), 4.29 ns (register clock)
+     - 1.54 ns, 1.60 ns
+   * - skew, latest less earliest flop arrival
+     - at most 0.40 ns
+     - 0.37 ns
+     - 0.18 ns
+
+The ff figures take the measured ratios of the release 1.1 base: 0.374 of
+the ss insertion for the core clock (1.374 / 3.670), 0.372 for the register
+clock (1.415 / 3.808) and 0.495 of the ss skew (0.159 / 0.321). The ECO
+layout's ff insertion of 1.432 ns gives the same ratio (1.432 / 3.837 =
+0.373). Its ff skew has not been measured since the ECO's clock-slew repair,
+which moved its ss skew from 0.410 to 0.407 ns, so the skew ratio rests on
+the base alone. The skew budget stays under the ECO layout's 0.407 ns, with
+the same capacitance.
+
+The insertion bound is checked against the path that the insertion delay
+reaches, the bit-stream outputs. At ss an output must be at its pin
+12.5 - 6.25 - 0.3 = 5.95 ns after the clock edge, with 50 fF on the pin.
+Its register (sdfrtp_1) takes 1.01 ns from clock to output into the 50 fF
+alone, or 0.61 ns into a buffer and 0.33 ns more through a buf_4 into the
+50 fF (the kit's ss Liberty, 0.21 ns of clock slew). The port budgets count
+from the mean clock arrival at the block's registers (*GFSK trellis
+demodulator: integration notes*, *Port budgets*). Sign-off times them
+against a register near the mean, whose latency enters the required time
+with the same late derate as the launching register's, so the mean
+insertion cancels on the block's side. The path then needs 1.05 x (the
+launching register's clock arrival after the mean + clock to output +
+route) to stay within 5.95 ns. With that arrival at most the 0.40 ns skew,
+0.61 ns into the first buffer and 0.33 ns out of the last, 4.33 ns are left
+for the route between, about 7 mm of buffered met3. In the placement of the
+current netlist the longest is channel 2's, 3.5 mm, because its output
+registers stand in band 1 while its pins lie beside band 2. Counted from the clock pin instead, as if the SoC did
+not match the insertion delay, the same path would allow a mean of only
+(5.95 - 1.05 x (0.40 + 1.01)) / 1.05 = 4.26 ns with every register at its
+pin, and about 2.2 ns with that route. No path of the block therefore needs
+the mean below 4.4 ns. The bound stays at the register clock's expected
+4.29 ns with 0.1 ns of margin, so that the check catches a tree that grows
+past its derivation, and the SoC must match the insertion delay that the
+integration notes give.
+
+The layout keeps the tree builder's result with gate copies, as the
+three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
+the gates and sinks by query, the builder aims at the level's skew and
+places copies of the gates next to their sink clusters, and the trunk stays
+on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf buffers
+for 16,336 pins), the tree needs about 1,000 leaf buffers. The four-branch
+trunk measured at three channels is not used, since its skew was 0.98 ns.
+
+Power and IR drop at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate scales the groups of release 1.1's power, measured by
+sign-off on the sustained workload at tt, by what the derivative adds. Every
+figure of the last column is an estimate, and the SRAMs' part rests on
+their Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Scaled by
+     - Four channels (estimate)
+   * - SRAMs
+     - 42.8 mW
+     - ten macros for eight
+     - 53.5 mW
+   * - registers
+     - 23.7 mW
+     - 21,678 flops for 16,320
+     - 31.5 mW
+   * - clock network
+     - 19.0 mW
+     - 21,698 clock pins for 16,336, with the trunk an eighth longer
+     - 26 mW
+   * - logic
+     - 16.5 mW
+     - 127,067 cells for 94,729
+     - 22.1 mW
+   * - raised capacitance
+     - 1.9 mW (ECO layout against the base)
+     - four channels for three
+     - 2.5 mW
+   * - total
+     - 102.0 mW
+     -
+     - 136 mW
+
+If the SRAM power grew with the channel count (4/3) rather than with the
+number of macros, it would be 57.1 mW and the total 139 mW. Either way the
+derivative stays about a quarter under the goal of 186.7 mW, which
+sign-off's power check holds it to.
+
+Static IR drop was 0.23% (4.2 mV) on the release 1.1 base and 0.24% on its
+ECO layout. The derivative has the same grid, with straps at the same
+pitch, fed where they meet the die edge and not along the keep-out. For an
+edge-fed grid of fixed pitch and aspect ratio the drop grows with the
+block's total current rather than its size, so scaling by 136 / 102 gives
+about 0.31% (5.6 mV), an estimate, against the limit of 2% per rail. The
+IR check counts each of the ten SRAMs at 4 mW.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative is built on the updated kit from the start, as a new
+tape-out after the kit update would be. A build-time script writes the
+updated files from the installed kit, and it only removes or tightens: the
+list of banned cells, the technology LEF and layer parasitics with the
+raised capacitance, and the extraction rules of the three RC corners.
+
+The 14 banned cells are dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1,
+dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1, clkbuf_1, mux4_1, xor3_1,
+xor3_2, xor3_4, xnor3_1, xnor3_2 and xnor3_4.
+
+* Synthesis never maps to a banned cell, and the first synthesis has none.
+* Placement repair, the tree and hold repair take the same list as cells
+  not to use. Hold repair therefore pads with buffers instead of delay
+  gates, which takes more area for the same delay. The hold-buffer limit
+  stays under 8% of the standard-cell area (0.53% on the release 1.1 base).
+  The tree builds from clkbuf_2 up.
+* The flow's wire parasitics, used in placement, repair and the tree, and
+  sign-off's extraction at every corner have the raised capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit (fF/um)
+     - Updated (fF/um)
+     - Rise
+   * - met1
+     - 0.172
+     - 0.198
+     - 15%
+   * - met2
+     - 0.136
+     - 0.157
+     - 15%
+   * - met3
+     - 0.215
+     - 0.247
+     - 15%
+   * - met4
+     - 0.148
+     - 0.160
+     - 8%
+   * - met5
+     - 0.154
+     - 0.166
+     - 8%
+
+The derivative has no ECO, so the ECO's counts of replaced cells and
+changed instances do not apply to it.
+
+Cell count at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's count by unit is added once its count synthesis has run.
+The first synthesis and the current one, made after ID took the channel
+count, give the block total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - First synthesis
+     - Current synthesis
+   * - block
+     - 48,000 (4 x 11,000 + 4,000)
+     - 125,073
+     - 127,067
+
+The count is the floorplan's, of standard cells. The synthesis reports
+(125,083 and 127,077) also count the ten macros, and 21,678 of the cells
+are registers in both. Release 1.1's 94,729 cells scaled by 4/3 predict
+126,305, 1.0% above the first count and 0.6% below the current one. The
+size ceiling is 144,000 cells, 1.5 times the cell figure of 96,000, which is
+twice the planned 48,000.
