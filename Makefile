@@ -200,12 +200,15 @@ test-check-banned: $(BUILD)/synth.v $(UPDATED_KIT)/banned_cells.txt
 	@echo "test-check-banned: a netlist with one banned cell fails the check"
 
 # THE DERIVATIVE IN CI
-# The four-channel derivative's bench, coverage and mutants, and its synthesis held to the cell
-# count by sign-off's size check on the synthesis folder's netlist.
+# The four-channel derivative's bench, and its synthesis held to the cell count by sign-off's size
+# check on the synthesis folder's netlist. Its coverage and mutants (nine minutes) run in its
+# whole sign-off, outside CI.
 .PHONY: derivative-bench derivative-size
 DERIVATIVE := gfsk_demod_4ch
+# The configuration names the updated kit's extraction rules, which must exist for any check.
 derivative-bench:
-	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) kit-update
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/$(DERIVATIVE)_bench
 
 derivative-size:

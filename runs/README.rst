@@ -210,6 +210,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,151,225
      - 108,039
+   * - `25 <25-derivative-first-layout.rst>`_
+     - four-channel derivative, updated kit: first synthesis, placement, a first routed layout
+       (timing, clocks and electrical checks only); not signed off
+     - -0.061 (placed -0.033)
+     - -0.061
+     - +0.092
+     - 0
+     - not run
+     - 1,249,080 (synthesis)
+     - 125,073 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
