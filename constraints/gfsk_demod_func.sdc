@@ -81,9 +81,12 @@ set_output_delay {*}$register_outside -max 12.5 $axi_outputs
 set_output_delay {*}$register_outside -min 0.0 $axi_outputs
 
 # RESETS
-# Both resets are asynchronous at the port and reach only their synchronizers.
+# Both resets are asynchronous at the port and reach only their synchronizers. Both are
+# given on the core clock, which has no source latency. On the register clock the input
+# arrival would carry that generated clock's source latency (the core tree down to its gate),
+# which -ignore_clock_latency below does not remove, and the bound would no longer be a wire.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports reg_rst_n]
 
 # The core reset is asynchronous, so its wire to the synchronizer is bounded instead of clocked.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
