@@ -38,7 +38,7 @@ cts: $(BACKEND)/cts.done
 
 $(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
-	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW)
+	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(PNR_TREE_ARGS)
 
 $(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts
@@ -58,7 +58,8 @@ $(BACKEND)/global_route.done: $(BACKEND)/global_route.key
 route: $(BACKEND)/route.done
 
 $(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
-	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS)
+	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS) \
+	    $(ROUTED_TREE_SCRIPT) =$(LEVEL_ROUTED_TREE_SKEW)
 
 $(BACKEND)/route.done: $(BACKEND)/route.key
 	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

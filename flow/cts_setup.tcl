@@ -17,7 +17,8 @@ puts "clock_tree: [llength $gates] gates with $gated sinks, [llength $sinks] reg
 # Skew: the level's own aim, which the specification derives from its routed skew budget less
 # the share that routing adds (0.2 ns for the three-channel block, from the 1.0 layout's 0.212 ns).
 # Gates are copied next to their sink clusters, so a gate stands at the leaf level instead
-# of starting a subtree of its own.
+# of starting a subtree of its own. A level may also have the tree built without looking at the
+# data paths, which on the derivative's placement gave a tree 0.5 ns earlier.
 set tree_skew $::env(LEVEL_TREE_SKEW)
-set ::env(CTS_ARGS) "-max_skew $tree_skew -clone_clock_gates"
+set ::env(CTS_ARGS) [concat -max_skew $tree_skew -clone_clock_gates $::env(PNR_TREE_ARGS)]
 puts "clock_tree: clock_tree_synthesis $::env(CTS_ARGS)"
