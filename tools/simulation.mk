@@ -4,6 +4,7 @@
 # or a tree buffer never races the data launched on the same edge.
 SIMULATION_THREADS ?= 4
 
-# $(call four_state_run,TOP,ARGUMENT_FILE,LOG)
+# $(call four_state_run,TOP,ARGUMENT_FILE,LOG): the level's bench defines give the channel count
+# and the top's name.
 four_state_run = $(SIMULATOR) sim -f $(2) --top $(1) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
-    --threads $(SIMULATION_THREADS) > $(3) 2>&1
+    $(addprefix -D,$(BENCH_DEFINES)) --threads $(SIMULATION_THREADS) > $(3) 2>&1
