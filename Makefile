@@ -21,6 +21,7 @@ STAMP := $(PYTHON) flow/stamp.py
 # SOURCES AND VIEWS
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
 RTL_COPY = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL)))
+BENCH_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["bench"].get("defines", [])))')
 FUNC_SDC := constraints/gfsk_demod_func.sdc
 SHIFT_SDC := constraints/gfsk_demod_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref

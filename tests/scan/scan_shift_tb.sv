@@ -1,7 +1,15 @@
 // Shift test of the stitched scan chains on a gate-level netlist.
 `timescale 1ns/1ps
+`ifndef CHANNELS
+`define CHANNELS 3
+`endif
+`ifndef DUT
+`define DUT gfsk_demod
+`endif
+
 module scan_shift_tb;
 
+  localparam int CHANNELS = `CHANNELS;
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 1 << 14;
   localparam realtime PERIOD = 40ns;          // scan clock, 25 MHz
@@ -18,10 +26,10 @@ module scan_shift_tb;
   logic        reg_rst_n = 1'b1;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
-  logic [2:0]  bit_data;
-  logic [2:0]  bit_valid;
-  logic [2:0]  bit_sync;
-  logic [8:0]  bit_index;
+  logic [CHANNELS-1:0]   bit_data;
+  logic [CHANNELS-1:0]   bit_valid;
+  logic [CHANNELS-1:0]   bit_sync;
+  logic [3*CHANNELS-1:0] bit_index;
   logic        axi_awready;
   logic        axi_wready;
   logic        axi_bvalid;
@@ -31,20 +39,20 @@ module scan_shift_tb;
   logic [31:0] axi_rdata;
   logic [1:0]  axi_rresp;
 
-  gfsk_demod dut (
+  `DUT dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .reg_clk_en  (1'b0),
     .reg_rst_n   (reg_rst_n),
-    .iq_i        (30'd0),
-    .iq_q        (30'd0),
-    .iq_valid    (3'd0),
+    .iq_i        ({10*CHANNELS{1'b0}}),
+    .iq_q        ({10*CHANNELS{1'b0}}),
+    .iq_valid    ({CHANNELS{1'b0}}),
     .bit_data    (bit_data),
     .bit_valid   (bit_valid),
-    .bit_ready   (3'd0),
+    .bit_ready   ({CHANNELS{1'b0}}),
     .bit_sync    (bit_sync),
     .bit_index   (bit_index),
-    .bit_end     (3'd0),
+    .bit_end     ({CHANNELS{1'b0}}),
     .axi_awaddr  (12'd0),
     .axi_awvalid (1'b0),
     .axi_awready (axi_awready),

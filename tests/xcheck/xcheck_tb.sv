@@ -1,8 +1,15 @@
 // Four-state check that no control output of the demodulator is unknown once a reset has acted.
 `timescale 1ns/1ps
+`ifndef CHANNELS
+`define CHANNELS 3
+`endif
+`ifndef DUT
+`define DUT gfsk_demod
+`endif
+
 module xcheck_tb;
 
-  localparam int CHANNELS = 3;
+  localparam int CHANNELS = `CHANNELS;
   localparam realtime PERIOD = 12.5ns;
   localparam realtime DRIVE_DELAY = 1ns;
   localparam int RESET_CYCLES = 16;
@@ -67,7 +74,7 @@ module xcheck_tb;
   logic        axi_rready = 1'b0;
   logic [7:0]  scan_out;
 
-  gfsk_demod dut (
+  `DUT dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .reg_clk_en  (reg_clk_en),
@@ -80,7 +87,7 @@ module xcheck_tb;
     .bit_ready   (bit_ready),
     .bit_sync    (bit_sync),
     .bit_index   (bit_index),
-    .bit_end     (3'd0),
+    .bit_end     ({CHANNELS{1'b0}}),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -271,12 +278,12 @@ module xcheck_tb;
     reg_rst_n = 1'b1;
     read_register(ID_ADDRESS);
     read_status();
-    write_register(CTRL_ADDRESS, 7);
+    write_register(CTRL_ADDRESS, (1 << CHANNELS) - 1);
     for (int k = 0; k < 256; k++)
       write_register(COEF_ADDRESS + 12'(4 * k), coefficients[k]);
     write_register(COEF_COMMIT_ADDRESS, 0);
     write_register(MAX_BITS_ADDRESS, SHORT_MAX_BITS);
-    write_register(CTRL_ADDRESS, 7);
+    write_register(CTRL_ADDRESS, (1 << CHANNELS) - 1);
     traffic = 1'b1;
     read_status();
 
@@ -313,8 +320,13 @@ module xcheck_tb;
 
   // VERDICT
   task automatic finish_run(input logic timed_out);
-    $display("%0d cycles, packets ended %0d %0d %0d, bits taken %0d %0d %0d", cycle, packets_seen[0],
-             packets_seen[1], packets_seen[2], bits_seen[0], bits_seen[1], bits_seen[2]);
+    string packets = "";
+    string bits = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      packets = {packets, $sformatf(" %0d", packets_seen[c])};
+      bits = {bits, $sformatf(" %0d", bits_seen[c])};
+    end
+    $display("%0d cycles, packets ended%s, bits taken%s", cycle, packets, bits);
     foreach (unknown_by_name[name])
       $display("unknown: %s in %0d cycles, from cycle %0d to %0d", name, unknown_by_name[name], first_unknown[name],
                last_unknown[name]);
