@@ -59,10 +59,15 @@ route: $(BACKEND)/route.done
 
 $(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS) \
-	    $(ROUTED_TREE_SCRIPT) =$(LEVEL_ROUTED_TREE_SKEW)
+	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW)
 
+# A level with a routed tree stage keeps the router's database beside the one with the tree
+# evened out.
 $(BACKEND)/route.done: $(BACKEND)/route.key
-	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND_FLOW) do-5_2_route
+	$(if $(ROUTED_STAGE_SCRIPTS),cp $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_router.odb)
+	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_tree,$(BACKEND)/routed_tree.log))
+	$(BACKEND_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # FINAL DATABASE

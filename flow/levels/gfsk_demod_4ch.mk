@@ -9,8 +9,8 @@ LEVEL_MACROS := 10
 LEVEL_UPDATED_KIT := 1
 LEVEL_ECO :=
 LEVEL_TREE_SKEW := 0.13
-# The tree is built without the data paths' timing, which made it 0.5 ns earlier, and the routed
-# tree is evened out and timing repaired on extracted parasitics.
+# The tree is built without the data paths' timing, which made it 0.5 ns earlier. Once routed,
+# timing is repaired and the tree evened out again on extracted parasitics, aiming at 0.20 ns.
 LEVEL_TREE_TIMING := off
-LEVEL_ROUTED_TREE_SKEW := 0.30
+LEVEL_ROUTED_TREE_SKEW := 0.20
 LEVEL_CLOCK_LAYOUT := gfsk_demod_4ch
