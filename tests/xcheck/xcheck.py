@@ -10,7 +10,7 @@ import sys
 PLANTED_FILE = "core_registers.sv"
 PLANTED_RESET = "      overflow_clear_seen <= 1'b0;\n      overflow_flags <= '0;\n"
 KEPT_RESET = "      overflow_clear_seen <= 1'b0;\n"
-NETLIST_FLOP = re.compile(r"^(\s*)sky130_fd_sc_hd__dfrtp_(\d)(\s+\\u_core_registers\.overflow_flags\[0\]\S*\s*\()(.*?)\);",
+NETLIST_FLOP = re.compile(r"^(\s*)sky130_fd_sc_hd__dfrtp_(\d)(\s+\\(?:u_demod\.)?u_core_registers\.overflow_flags\[0\]\S*\s*\()(.*?)\);",
                           re.M | re.S)
 
 
