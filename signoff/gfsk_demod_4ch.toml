@@ -129,7 +129,7 @@ load_ff = 20
 # Static IR feeds: the strap ends on the die edge, where the SoC's ring meets them. The
 # keep-out's edges feed nothing. The list is written by flow/power_sources.py from the routed DEF.
 [power]
-# 391 strap ends of VDD
+# 393 strap ends of VDD
 sources.VDD = [
     ["met4", 32.66, 0.5], ["met4", 59.8, 0.5], ["met4", 86.94, 0.5],
     ["met4", 114.08, 0.5], ["met4", 141.22, 0.5], ["met4", 168.36, 0.5],
@@ -211,57 +211,57 @@ sources.VDD = [
     ["met4", 3506.58, 2431.18], ["met4", 3533.72, 0.5], ["met4", 3533.72, 2431.18],
     ["met4", 3560.86, 0.5], ["met4", 3560.86, 2431.18], ["met4", 3588.0, 0.5],
     ["met4", 3588.0, 2431.18], ["met4", 3615.14, 0.5], ["met4", 3615.14, 2431.18],
-    ["met5", 0.5, 32.64], ["met5", 0.5, 59.84], ["met5", 0.5, 87.04],
-    ["met5", 0.5, 114.24], ["met5", 0.5, 141.44], ["met5", 0.5, 168.64],
-    ["met5", 0.5, 195.84], ["met5", 0.5, 223.04], ["met5", 0.5, 250.24],
-    ["met5", 0.5, 277.44], ["met5", 0.5, 304.64], ["met5", 0.5, 331.84],
-    ["met5", 0.5, 359.04], ["met5", 0.5, 386.24], ["met5", 0.5, 413.44],
-    ["met5", 0.5, 440.64], ["met5", 0.5, 467.84], ["met5", 0.5, 495.04],
-    ["met5", 0.5, 522.24], ["met5", 0.5, 549.44], ["met5", 0.5, 576.64],
-    ["met5", 0.5, 603.84], ["met5", 0.5, 631.04], ["met5", 0.5, 658.24],
-    ["met5", 0.5, 685.44], ["met5", 0.5, 712.64], ["met5", 0.5, 739.84],
-    ["met5", 0.5, 767.04], ["met5", 0.5, 794.24], ["met5", 0.5, 821.44],
-    ["met5", 0.5, 848.64], ["met5", 0.5, 875.84], ["met5", 0.5, 903.04],
-    ["met5", 0.5, 930.24], ["met5", 0.5, 957.44], ["met5", 0.5, 984.64],
-    ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24],
-    ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84],
-    ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44],
-    ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
-    ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
-    ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
-    ["met5", 0.5, 1501.44], ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84],
-    ["met5", 0.5, 1583.04], ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44],
-    ["met5", 0.5, 1664.64], ["met5", 0.5, 1691.84], ["met5", 3643.62, 32.64],
-    ["met5", 3643.62, 59.84], ["met5", 3643.62, 87.04], ["met5", 3643.62, 114.24],
-    ["met5", 3643.62, 141.44], ["met5", 3643.62, 168.64], ["met5", 3643.62, 195.84],
-    ["met5", 3643.62, 223.04], ["met5", 3643.62, 250.24], ["met5", 3643.62, 277.44],
-    ["met5", 3643.62, 304.64], ["met5", 3643.62, 331.84], ["met5", 3643.62, 359.04],
-    ["met5", 3643.62, 386.24], ["met5", 3643.62, 413.44], ["met5", 3643.62, 440.64],
-    ["met5", 3643.62, 467.84], ["met5", 3643.62, 495.04], ["met5", 3643.62, 522.24],
-    ["met5", 3643.62, 549.44], ["met5", 3643.62, 576.64], ["met5", 3643.62, 603.84],
-    ["met5", 3643.62, 631.04], ["met5", 3643.62, 658.24], ["met5", 3643.62, 685.44],
-    ["met5", 3643.62, 712.64], ["met5", 3643.62, 739.84], ["met5", 3643.62, 767.04],
-    ["met5", 3643.62, 794.24], ["met5", 3643.62, 821.44], ["met5", 3643.62, 848.64],
-    ["met5", 3643.62, 875.84], ["met5", 3643.62, 903.04], ["met5", 3643.62, 930.24],
-    ["met5", 3643.62, 957.44], ["met5", 3643.62, 984.64], ["met5", 3643.62, 1011.84],
-    ["met5", 3643.62, 1039.04], ["met5", 3643.62, 1066.24], ["met5", 3643.62, 1093.44],
-    ["met5", 3643.62, 1120.64], ["met5", 3643.62, 1147.84], ["met5", 3643.62, 1175.04],
-    ["met5", 3643.62, 1202.24], ["met5", 3643.62, 1229.44], ["met5", 3643.62, 1256.64],
-    ["met5", 3643.62, 1283.84], ["met5", 3643.62, 1311.04], ["met5", 3643.62, 1338.24],
-    ["met5", 3643.62, 1365.44], ["met5", 3643.62, 1392.64], ["met5", 3643.62, 1419.84],
-    ["met5", 3643.62, 1447.04], ["met5", 3643.62, 1474.24], ["met5", 3643.62, 1501.44],
-    ["met5", 3643.62, 1528.64], ["met5", 3643.62, 1555.84], ["met5", 3643.62, 1583.04],
-    ["met5", 3643.62, 1610.24], ["met5", 3643.62, 1637.44], ["met5", 3643.62, 1664.64],
-    ["met5", 3643.62, 1691.84], ["met5", 3643.62, 1719.04], ["met5", 3643.62, 1746.24],
-    ["met5", 3643.62, 1773.44], ["met5", 3643.62, 1800.64], ["met5", 3643.62, 1827.84],
-    ["met5", 3643.62, 1855.04], ["met5", 3643.62, 1882.24], ["met5", 3643.62, 1909.44],
-    ["met5", 3643.62, 1936.64], ["met5", 3643.62, 1963.84], ["met5", 3643.62, 1991.04],
-    ["met5", 3643.62, 2018.24], ["met5", 3643.62, 2045.44], ["met5", 3643.62, 2072.64],
-    ["met5", 3643.62, 2099.84], ["met5", 3643.62, 2127.04], ["met5", 3643.62, 2154.24],
-    ["met5", 3643.62, 2181.44], ["met5", 3643.62, 2208.64], ["met5", 3643.62, 2235.84],
-    ["met5", 3643.62, 2263.04], ["met5", 3643.62, 2290.24], ["met5", 3643.62, 2317.44],
-    ["met5", 3643.62, 2344.64], ["met5", 3643.62, 2371.84], ["met5", 3643.62, 2399.04],
-    ["met5", 3643.62, 2426.24],
+    ["met4", 3642.28, 0.5], ["met4", 3642.28, 2431.18], ["met5", 0.5, 32.64],
+    ["met5", 0.5, 59.84], ["met5", 0.5, 87.04], ["met5", 0.5, 114.24],
+    ["met5", 0.5, 141.44], ["met5", 0.5, 168.64], ["met5", 0.5, 195.84],
+    ["met5", 0.5, 223.04], ["met5", 0.5, 250.24], ["met5", 0.5, 277.44],
+    ["met5", 0.5, 304.64], ["met5", 0.5, 331.84], ["met5", 0.5, 359.04],
+    ["met5", 0.5, 386.24], ["met5", 0.5, 413.44], ["met5", 0.5, 440.64],
+    ["met5", 0.5, 467.84], ["met5", 0.5, 495.04], ["met5", 0.5, 522.24],
+    ["met5", 0.5, 549.44], ["met5", 0.5, 576.64], ["met5", 0.5, 603.84],
+    ["met5", 0.5, 631.04], ["met5", 0.5, 658.24], ["met5", 0.5, 685.44],
+    ["met5", 0.5, 712.64], ["met5", 0.5, 739.84], ["met5", 0.5, 767.04],
+    ["met5", 0.5, 794.24], ["met5", 0.5, 821.44], ["met5", 0.5, 848.64],
+    ["met5", 0.5, 875.84], ["met5", 0.5, 903.04], ["met5", 0.5, 930.24],
+    ["met5", 0.5, 957.44], ["met5", 0.5, 984.64], ["met5", 0.5, 1011.84],
+    ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24], ["met5", 0.5, 1093.44],
+    ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84], ["met5", 0.5, 1175.04],
+    ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64],
+    ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24],
+    ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84],
+    ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44],
+    ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84], ["met5", 0.5, 1583.04],
+    ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44], ["met5", 0.5, 1664.64],
+    ["met5", 0.5, 1691.84], ["met5", 3648.22, 32.64], ["met5", 3648.22, 59.84],
+    ["met5", 3648.22, 87.04], ["met5", 3648.22, 114.24], ["met5", 3648.22, 141.44],
+    ["met5", 3648.22, 168.64], ["met5", 3648.22, 195.84], ["met5", 3648.22, 223.04],
+    ["met5", 3648.22, 250.24], ["met5", 3648.22, 277.44], ["met5", 3648.22, 304.64],
+    ["met5", 3648.22, 331.84], ["met5", 3648.22, 359.04], ["met5", 3648.22, 386.24],
+    ["met5", 3648.22, 413.44], ["met5", 3648.22, 440.64], ["met5", 3648.22, 467.84],
+    ["met5", 3648.22, 495.04], ["met5", 3648.22, 522.24], ["met5", 3648.22, 549.44],
+    ["met5", 3648.22, 576.64], ["met5", 3648.22, 603.84], ["met5", 3648.22, 631.04],
+    ["met5", 3648.22, 658.24], ["met5", 3648.22, 685.44], ["met5", 3648.22, 712.64],
+    ["met5", 3648.22, 739.84], ["met5", 3648.22, 767.04], ["met5", 3648.22, 794.24],
+    ["met5", 3648.22, 821.44], ["met5", 3648.22, 848.64], ["met5", 3648.22, 875.84],
+    ["met5", 3648.22, 903.04], ["met5", 3648.22, 930.24], ["met5", 3648.22, 957.44],
+    ["met5", 3648.22, 984.64], ["met5", 3648.22, 1011.84], ["met5", 3648.22, 1039.04],
+    ["met5", 3648.22, 1066.24], ["met5", 3648.22, 1093.44], ["met5", 3648.22, 1120.64],
+    ["met5", 3648.22, 1147.84], ["met5", 3648.22, 1175.04], ["met5", 3648.22, 1202.24],
+    ["met5", 3648.22, 1229.44], ["met5", 3648.22, 1256.64], ["met5", 3648.22, 1283.84],
+    ["met5", 3648.22, 1311.04], ["met5", 3648.22, 1338.24], ["met5", 3648.22, 1365.44],
+    ["met5", 3648.22, 1392.64], ["met5", 3648.22, 1419.84], ["met5", 3648.22, 1447.04],
+    ["met5", 3648.22, 1474.24], ["met5", 3648.22, 1501.44], ["met5", 3648.22, 1528.64],
+    ["met5", 3648.22, 1555.84], ["met5", 3648.22, 1583.04], ["met5", 3648.22, 1610.24],
+    ["met5", 3648.22, 1637.44], ["met5", 3648.22, 1664.64], ["met5", 3648.22, 1691.84],
+    ["met5", 3648.22, 1719.04], ["met5", 3648.22, 1746.24], ["met5", 3648.22, 1773.44],
+    ["met5", 3648.22, 1800.64], ["met5", 3648.22, 1827.84], ["met5", 3648.22, 1855.04],
+    ["met5", 3648.22, 1882.24], ["met5", 3648.22, 1909.44], ["met5", 3648.22, 1936.64],
+    ["met5", 3648.22, 1963.84], ["met5", 3648.22, 1991.04], ["met5", 3648.22, 2018.24],
+    ["met5", 3648.22, 2045.44], ["met5", 3648.22, 2072.64], ["met5", 3648.22, 2099.84],
+    ["met5", 3648.22, 2127.04], ["met5", 3648.22, 2154.24], ["met5", 3648.22, 2181.44],
+    ["met5", 3648.22, 2208.64], ["met5", 3648.22, 2235.84], ["met5", 3648.22, 2263.04],
+    ["met5", 3648.22, 2290.24], ["met5", 3648.22, 2317.44], ["met5", 3648.22, 2344.64],
+    ["met5", 3648.22, 2371.84], ["met5", 3648.22, 2399.04], ["met5", 3648.22, 2426.24],
 ]
 # 392 strap ends of VSS
 sources.VSS = [
@@ -366,34 +366,34 @@ sources.VSS = [
     ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04],
     ["met5", 0.5, 1542.24], ["met5", 0.5, 1569.44], ["met5", 0.5, 1596.64],
     ["met5", 0.5, 1623.84], ["met5", 0.5, 1651.04], ["met5", 0.5, 1678.24],
-    ["met5", 3643.62, 19.04], ["met5", 3643.62, 46.24], ["met5", 3643.62, 73.44],
-    ["met5", 3643.62, 100.64], ["met5", 3643.62, 127.84], ["met5", 3643.62, 155.04],
-    ["met5", 3643.62, 182.24], ["met5", 3643.62, 209.44], ["met5", 3643.62, 236.64],
-    ["met5", 3643.62, 263.84], ["met5", 3643.62, 291.04], ["met5", 3643.62, 318.24],
-    ["met5", 3643.62, 345.44], ["met5", 3643.62, 372.64], ["met5", 3643.62, 399.84],
-    ["met5", 3643.62, 427.04], ["met5", 3643.62, 454.24], ["met5", 3643.62, 481.44],
-    ["met5", 3643.62, 508.64], ["met5", 3643.62, 535.84], ["met5", 3643.62, 563.04],
-    ["met5", 3643.62, 590.24], ["met5", 3643.62, 617.44], ["met5", 3643.62, 644.64],
-    ["met5", 3643.62, 671.84], ["met5", 3643.62, 699.04], ["met5", 3643.62, 726.24],
-    ["met5", 3643.62, 753.44], ["met5", 3643.62, 780.64], ["met5", 3643.62, 807.84],
-    ["met5", 3643.62, 835.04], ["met5", 3643.62, 862.24], ["met5", 3643.62, 889.44],
-    ["met5", 3643.62, 916.64], ["met5", 3643.62, 943.84], ["met5", 3643.62, 971.04],
-    ["met5", 3643.62, 998.24], ["met5", 3643.62, 1025.44], ["met5", 3643.62, 1052.64],
-    ["met5", 3643.62, 1079.84], ["met5", 3643.62, 1107.04], ["met5", 3643.62, 1134.24],
-    ["met5", 3643.62, 1161.44], ["met5", 3643.62, 1188.64], ["met5", 3643.62, 1215.84],
-    ["met5", 3643.62, 1243.04], ["met5", 3643.62, 1270.24], ["met5", 3643.62, 1297.44],
-    ["met5", 3643.62, 1324.64], ["met5", 3643.62, 1351.84], ["met5", 3643.62, 1379.04],
-    ["met5", 3643.62, 1406.24], ["met5", 3643.62, 1433.44], ["met5", 3643.62, 1460.64],
-    ["met5", 3643.62, 1487.84], ["met5", 3643.62, 1515.04], ["met5", 3643.62, 1542.24],
-    ["met5", 3643.62, 1569.44], ["met5", 3643.62, 1596.64], ["met5", 3643.62, 1623.84],
-    ["met5", 3643.62, 1651.04], ["met5", 3643.62, 1678.24], ["met5", 3643.62, 1705.44],
-    ["met5", 3643.62, 1732.64], ["met5", 3643.62, 1759.84], ["met5", 3643.62, 1787.04],
-    ["met5", 3643.62, 1814.24], ["met5", 3643.62, 1841.44], ["met5", 3643.62, 1868.64],
-    ["met5", 3643.62, 1895.84], ["met5", 3643.62, 1923.04], ["met5", 3643.62, 1950.24],
-    ["met5", 3643.62, 1977.44], ["met5", 3643.62, 2004.64], ["met5", 3643.62, 2031.84],
-    ["met5", 3643.62, 2059.04], ["met5", 3643.62, 2086.24], ["met5", 3643.62, 2113.44],
-    ["met5", 3643.62, 2140.64], ["met5", 3643.62, 2167.84], ["met5", 3643.62, 2195.04],
-    ["met5", 3643.62, 2222.24], ["met5", 3643.62, 2249.44], ["met5", 3643.62, 2276.64],
-    ["met5", 3643.62, 2303.84], ["met5", 3643.62, 2331.04], ["met5", 3643.62, 2358.24],
-    ["met5", 3643.62, 2385.44], ["met5", 3643.62, 2412.64],
+    ["met5", 3648.22, 19.04], ["met5", 3648.22, 46.24], ["met5", 3648.22, 73.44],
+    ["met5", 3648.22, 100.64], ["met5", 3648.22, 127.84], ["met5", 3648.22, 155.04],
+    ["met5", 3648.22, 182.24], ["met5", 3648.22, 209.44], ["met5", 3648.22, 236.64],
+    ["met5", 3648.22, 263.84], ["met5", 3648.22, 291.04], ["met5", 3648.22, 318.24],
+    ["met5", 3648.22, 345.44], ["met5", 3648.22, 372.64], ["met5", 3648.22, 399.84],
+    ["met5", 3648.22, 427.04], ["met5", 3648.22, 454.24], ["met5", 3648.22, 481.44],
+    ["met5", 3648.22, 508.64], ["met5", 3648.22, 535.84], ["met5", 3648.22, 563.04],
+    ["met5", 3648.22, 590.24], ["met5", 3648.22, 617.44], ["met5", 3648.22, 644.64],
+    ["met5", 3648.22, 671.84], ["met5", 3648.22, 699.04], ["met5", 3648.22, 726.24],
+    ["met5", 3648.22, 753.44], ["met5", 3648.22, 780.64], ["met5", 3648.22, 807.84],
+    ["met5", 3648.22, 835.04], ["met5", 3648.22, 862.24], ["met5", 3648.22, 889.44],
+    ["met5", 3648.22, 916.64], ["met5", 3648.22, 943.84], ["met5", 3648.22, 971.04],
+    ["met5", 3648.22, 998.24], ["met5", 3648.22, 1025.44], ["met5", 3648.22, 1052.64],
+    ["met5", 3648.22, 1079.84], ["met5", 3648.22, 1107.04], ["met5", 3648.22, 1134.24],
+    ["met5", 3648.22, 1161.44], ["met5", 3648.22, 1188.64], ["met5", 3648.22, 1215.84],
+    ["met5", 3648.22, 1243.04], ["met5", 3648.22, 1270.24], ["met5", 3648.22, 1297.44],
+    ["met5", 3648.22, 1324.64], ["met5", 3648.22, 1351.84], ["met5", 3648.22, 1379.04],
+    ["met5", 3648.22, 1406.24], ["met5", 3648.22, 1433.44], ["met5", 3648.22, 1460.64],
+    ["met5", 3648.22, 1487.84], ["met5", 3648.22, 1515.04], ["met5", 3648.22, 1542.24],
+    ["met5", 3648.22, 1569.44], ["met5", 3648.22, 1596.64], ["met5", 3648.22, 1623.84],
+    ["met5", 3648.22, 1651.04], ["met5", 3648.22, 1678.24], ["met5", 3648.22, 1705.44],
+    ["met5", 3648.22, 1732.64], ["met5", 3648.22, 1759.84], ["met5", 3648.22, 1787.04],
+    ["met5", 3648.22, 1814.24], ["met5", 3648.22, 1841.44], ["met5", 3648.22, 1868.64],
+    ["met5", 3648.22, 1895.84], ["met5", 3648.22, 1923.04], ["met5", 3648.22, 1950.24],
+    ["met5", 3648.22, 1977.44], ["met5", 3648.22, 2004.64], ["met5", 3648.22, 2031.84],
+    ["met5", 3648.22, 2059.04], ["met5", 3648.22, 2086.24], ["met5", 3648.22, 2113.44],
+    ["met5", 3648.22, 2140.64], ["met5", 3648.22, 2167.84], ["met5", 3648.22, 2195.04],
+    ["met5", 3648.22, 2222.24], ["met5", 3648.22, 2249.44], ["met5", 3648.22, 2276.64],
+    ["met5", 3648.22, 2303.84], ["met5", 3648.22, 2331.04], ["met5", 3648.22, 2358.24],
+    ["met5", 3648.22, 2385.44], ["met5", 3648.22, 2412.64],
 ]
