@@ -12,10 +12,10 @@ export PNR_TREE_ARGS
 # aim), before the fillers. $(call routed_tree,LOG) runs the second on the routed database.
 ROUTED_STAGE_SCRIPTS := $(if $(LEVEL_ROUTED_TREE_SKEW),tools/routed_timing.tcl tools/routed_tree.tcl)
 ROUTED_RULES_MAX = $(UPDATED_KIT)/rules.openrcx.sky130A.max.calibre
+ROUTED_DONT_USE = $(NO_SCAN_TWIN) $(KIT_DONT_USE) $(LEVEL_DONT_USE)
 PNR_BACKEND_SETTINGS += $(if $(ROUTED_STAGE_SCRIPTS),POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_timing.tcl \
-    ROUTED_RULES_MAX=$(CURDIR)/$(ROUTED_RULES_MAX))
+    ROUTED_RULES_MAX=$(CURDIR)/$(ROUTED_RULES_MAX) ROUTED_DONT_USE="$(ROUTED_DONT_USE)")
 routed_tree = ROUTED_DB=$(BACKEND_RESULTS)/5_2_route.odb ROUTED_SDC=$(FUNC_SDC) \
     ROUTED_SLOW_LIBS="$(SLOW_LIB) $(BACKEND_SRAM_LIBS)" ROUTED_LAYER_RC=$(UPDATED_KIT)/set_layer_rc.tcl \
-    ROUTED_RULES_MAX=$(ROUTED_RULES_MAX) ROUTED_TREE_SKEW=$(LEVEL_ROUTED_TREE_SKEW) \
-    ROUTED_DONT_USE="$(NO_SCAN_TWIN) $(KIT_DONT_USE) $(LEVEL_DONT_USE)" \
+    ROUTED_RULES_MAX=$(ROUTED_RULES_MAX) ROUTED_TREE_SKEW=$(LEVEL_ROUTED_TREE_SKEW) ROUTED_DONT_USE="$(ROUTED_DONT_USE)" \
     $(PNR_RUN) tools/routed_tree.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }

@@ -5,6 +5,9 @@
 # derivative (the router left 8 violations in crowded wires), yet the timing repair after it
 # kept three of its five rounds (setup -0.154 to +0.545 ns by its own reading), and without it
 # the same repair undid every round, each of which lost setup slack.
+# The router's step sets no cell list of its own, and repair used clkbuf_1, which the updated
+# kit bans, for six slew buffers until the level's list was set here.
+set_dont_use $::env(ROUTED_DONT_USE)
 define_process_corner -ext_model_index 0 X
 set rules [list -ext_model_file $::env(ROUTED_RULES_MAX)]
 log_cmd repair_clock_tree -max_skew 0.3 -extract_args $rules
