@@ -15,6 +15,7 @@ include flow/cells.mk
 
 BUILD := $(LEVEL_BUILD)/$(DESIGN)
 FLOW_WORK := $(LEVEL_BUILD)/flow
+BACKEND := $(LEVEL_BUILD)/backend
 RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 STAMP := $(PYTHON) flow/stamp.py
 

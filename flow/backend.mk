@@ -3,7 +3,6 @@
 # in build/backend, and each leaves its database for the next. The hand-off views are in views.mk.
 include tools/backend.mk
 
-BACKEND := $(LEVEL_BUILD)/backend
 BACKEND_RESULTS := $(BACKEND)/results/sky130hd/$(DESIGN)/base
 BACKEND_REPORTS := $(BACKEND)/reports/sky130hd/$(DESIGN)/base
 BACKEND_CONFIG := flow/backend_config.mk
