@@ -1,7 +1,7 @@
 # BACK END
 # The clock tree's settings come from the tree script (flow/cts_setup.tcl), which sets the
 # builder's arguments before the clock-tree step runs.
-PNR_BACKEND_SETTINGS :=
+PNR_BACKEND_SETTINGS =
 
 # A level whose tree is built without the data paths' timing (LEVEL_TREE_TIMING = off)
 PNR_TREE_ARGS := $(if $(filter off,$(LEVEL_TREE_TIMING)),-no_timing)
