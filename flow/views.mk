@@ -70,12 +70,12 @@ $($(1)_VIEWS)/$(DESIGN)_%.spef: $($(1)_VIEW_WORK)/spef_%.key
 # that setup is signed off against.
 $($(1)_VIEW_WORK)/sdc_%.key: $($(1)_VIEWS)/$(DESIGN)_max.spef FORCE
 	+@$$(STAMP) $$@ --result $($(1)_VIEWS)/$(DESIGN)_$$*.sdc $($(1)_VIEW_WORK)/layout.key \
-	    $($(1)_VIEW_WORK)/spef_max.key constraints/$(DESIGN)_$$*.sdc flow/view_sdc.tcl $$(SLOW_LIB) $$(SRAM_LIBS) \
+	    $($(1)_VIEW_WORK)/spef_max.key constraints/gfsk_demod_$$*.sdc flow/view_sdc.tcl $$(SLOW_LIB) $$(SRAM_LIBS) \
 	    =$$(PNR_EXE)
 
 $($(1)_VIEWS)/$(DESIGN)_%.sdc: $($(1)_VIEW_WORK)/sdc_%.key
 	VIEW_LIBS="$$(SLOW_LIB) $$(SRAM_LIBS)" VIEW_DB=$($(1)_VIEW_DB) \
-	VIEW_SPEF=$($(1)_VIEWS)/$(DESIGN)_max.spef VIEW_MODE_SDC=constraints/$(DESIGN)_$$*.sdc VIEW_SDC=$($(1)_VIEW_WORK)/$$*.sdc \
+	VIEW_SPEF=$($(1)_VIEWS)/$(DESIGN)_max.spef VIEW_MODE_SDC=constraints/gfsk_demod_$$*.sdc VIEW_SDC=$($(1)_VIEW_WORK)/$$*.sdc \
 	    $$(PNR_RUN) flow/view_sdc.tcl > $($(1)_VIEW_WORK)/sdc_$$*.log 2>&1 \
 	    || { tail -20 $($(1)_VIEW_WORK)/sdc_$$*.log; exit 1; }
 	@if grep -nE '^\s*(source|read_sdc|include)\s|^[^#]*[ "{]/' $($(1)_VIEW_WORK)/$$*.sdc; then \
