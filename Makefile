@@ -293,19 +293,28 @@ test-check-clock-tree:
 	grep -q '^clock_tree: FAIL base core_clk mean insertion delay .* is over 3.2 ns$$' $(RELEASE_TREE)/build/check.txt
 	@echo "test-check-clock-tree: the release 1.0 layout fails the check on the insertion delay of its core clock"
 
-# A copy of the level's routed layout whose first leaf clock buffer is the kit's weakest must fail
-# on the skew of the core clock.
+# A copy of the level's routed layout in which the clock driver of the latest flop is the kit's
+# weakest cell of its kind must fail on the skew of the core clock, with a skew wider than the
+# layout's own.
 PLANTED_TREE := $(BACKEND)/clock_tree_planted
+clock_tree_skew = sed -n 's/^clock_tree: .* core_clk  *flops .* skew \([0-9.]*\) ns .*/\1/p' $(1)
 test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
 	mkdir -p $(PLANTED_TREE)
-	awk '!done && /^ *- clkbuf_leaf_[0-9]+_clk sky130_fd_sc_hd__/ { sub(/sky130_fd_sc_hd__[a-z]+_[0-9]+/, "sky130_fd_sc_hd__clkbuf_1"); done = 1 } { print }' \
+	$(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(BASE_VIEW_DEF),$<,$(PLANTED_TREE)/own.log) \
+	    > $(PLANTED_TREE)/own.txt || true
+	driver=$$(sed -n 's/^clock_tree: .* core_clk latest flop .*, driven by \([^ ]*\) .*/\1/p' $(PLANTED_TREE)/own.log); \
+	test -n "$$driver" && awk -v name="$$driver" '$$1 == "-" && $$2 == name { \
+	    sub(/sky130_fd_sc_hd__[a-z0-9]+_[0-9]+/, $$3 ~ /inv/ ? "sky130_fd_sc_hd__clkinv_1" : "sky130_fd_sc_hd__clkbuf_1") } { print }' \
 	    $(BASE_VIEW_DEF) > $(PLANTED_TREE)/$(DESIGN).def
 	! cmp -s $(BASE_VIEW_DEF) $(PLANTED_TREE)/$(DESIGN).def
 	! $(call check_clock_tree,$(LEVEL_CLOCK_LAYOUT),$(BASE_VIEW_LEFS),$(BACKEND_SRAM_LIBS),$(PLANTED_TREE)/$(DESIGN).def,$<,$(PLANTED_TREE)/clock_tree.log) \
 	    > $(PLANTED_TREE)/check.txt
 	cat $(PLANTED_TREE)/check.txt
 	grep -q '^clock_tree: FAIL $(LEVEL_CLOCK_LAYOUT) core_clk skew .* is over' $(PLANTED_TREE)/check.txt
-	@echo "test-check-clock-tree-planted: a layout with one weak leaf clock buffer fails the check on its skew"
+	own=$$($(call clock_tree_skew,$(PLANTED_TREE)/own.log)); planted=$$($(call clock_tree_skew,$(PLANTED_TREE)/clock_tree.log)); \
+	    echo "test-check-clock-tree-planted: core_clk skew $$own ns, $$planted ns with the weak driver"; \
+	    awk -v own="$$own" -v planted="$$planted" 'BEGIN { exit !(own != "" && planted > own + 0.01) }'
+	@echo "test-check-clock-tree-planted: a layout with a weak clock driver at its latest flop fails the check on its skew"
 
 # SIGN-OFF
 # From a clean checkout: the level's layout to GDS and its views, the sign-off command on it, for

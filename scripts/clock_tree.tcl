@@ -81,6 +81,7 @@ foreach clock $clocks {
 # the register clock's source latency a second time and counts the SRAM clock pins.
 set failures 0
 set arrivals {}
+set latest_flop {}
 dict for {name pin} $flops {
     set vertex [lindex [$pin vertices] 0]
     set found {}
@@ -119,7 +120,11 @@ dict for {name pin} $flops {
             incr failures
             continue
         }
-        dict lappend arrivals $clock [expr {([dict get $sides min] + [dict get $sides max]) / 2 * 1e9}]
+        set arrival [expr {([dict get $sides min] + [dict get $sides max]) / 2 * 1e9}]
+        dict lappend arrivals $clock $arrival
+        if {![dict exists $latest_flop $clock] || $arrival > [lindex [dict get $latest_flop $clock] 0]} {
+            dict set latest_flop $clock [list $arrival $name $pin]
+        }
     }
 }
 
@@ -152,6 +157,10 @@ foreach clock $clocks {
     }
     puts [format "clock_tree: %-4s %-8s flops %5d  mean %.3f  min %.3f  max %.3f  skew %.6f ns  %s" \
         $layout $clock $count $mean $earliest $latest $skew $verdict]
+    lassign [dict get $latest_flop $clock] -> flop pin
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    puts "clock_tree: $layout $clock latest flop $flop, driven by [get_full_name $driver_cell] [get_property $driver_cell ref_name]"
     foreach reason $reasons {
         puts "clock_tree: FAIL $layout $clock $reason"
     }
