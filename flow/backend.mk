@@ -103,13 +103,14 @@ KIT_LIBS := $(KIT)/sky130_fd_sc_hd/lib
 BACKEND_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram)_TT_1p8V_25C.lib)
 
 # LAYOUT PICTURE
-# OpenROAD's own viewer draws the routed DEF.
-layout-picture: doc/layout.png
+# OpenROAD's own viewer draws the routed DEF. The three-channel block's picture is the README's.
+LAYOUT_PICTURE := $(if $(filter gfsk_demod,$(DESIGN)),doc/layout.png,doc/$(DESIGN)_layout.png)
+layout-picture: $(LAYOUT_PICTURE)
 
 $(BACKEND)/picture.key: $(BACKEND)/final.done FORCE
-	+@$(STAMP) $@ --result doc/layout.png $(BACKEND)/final.key flow/picture_routed.tcl =$(OPENROAD)
+	+@$(STAMP) $@ --result $(LAYOUT_PICTURE) $(BACKEND)/final.key flow/picture_routed.tcl =$(OPENROAD)
 
-doc/layout.png: $(BACKEND)/picture.key
+$(LAYOUT_PICTURE): $(BACKEND)/picture.key
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(BACKEND)/kit/$(sram).lef)" \
 	PICTURE_DEF=$(BACKEND)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture_routed.tcl > $(BACKEND)/picture.log 2>&1 || { tail -20 $(BACKEND)/picture.log; exit 1; }
