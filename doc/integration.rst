@@ -251,3 +251,81 @@ The updated kit files that the ECO and its sign-off read (banned-cell list,
 technology LEF and extraction rules) are derived from the installed kit
 into ``build/eco/kit``. ``build/eco/eco_changes.tsv`` lists every changed
 instance with its cell before and after.
+
+Four-channel derivative
+-----------------------
+
+``gfsk_demod_4ch`` is the same block at four channels, for a gateway that
+listens on four BLE channels. Its ports are those of ``gfsk_demod`` with
+each per-channel bus one channel wider, and its registers are those of
+*GFSK trellis demodulator: interface* at four channels (the ID register
+reads 0x4746_0104). It is built on the updated kit from the start and has no
+ECO. It is not signed off (see the README), so the figures below are those
+of its latest layout, run 26, and may still change.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+   * - west, below the keep-out
+     - ``iq_*`` of channels 0 to 3 (84 pins), channel 0 lowest
+     - 175.8 to 1,293.7 um up the edge
+   * - east
+     - ``bit_*`` (32 pins)
+     - 125.5 to 1,645.9 um up the edge
+   * - south
+     - ``axi_*`` (106 pins), ``clk``, ``rst_n``, ``reg_rst_n``,
+       ``reg_clk_en``, ``test_mode`` and the scan ports (17 pins)
+     - 1,424.4 to 2,223.9 um along the edge
+
+The block is 3,648.72 x 2,431.68 um with the keep-out of 730.02 um at its
+north-west corner. Signals use met1 to met4 and the grid met4 and met5, as on
+the three-channel block.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``core_clk`` at ss (skew)
+     - ``reg_clk`` at ss
+     - ``core_clk`` at ff (skew)
+     - ``reg_clk`` at ff
+   * - run 26
+     - 4.444 ns (0.428 ns)
+     - 4.352 ns
+     - 1.617 ns (0.168 ns)
+     - 1.561 ns
+
+These are mean late arrivals from ``clk`` to the flops' clock pins, from the
+clock-tree check at ss with the max-RC SPEF and the same measurement at ff
+with the min-RC SPEF. The specification's budget at ss is 4.4 ns with 0.40 ns
+of skew, and neither is met yet. The port budgets count from the mean
+arrival at the port registers, as on the three-channel block.
+
+Memories and power
+~~~~~~~~~~~~~~~~~~
+
+Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
+four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
+have a typical timing view only, derated by 10% at the slow and fast
+corners, so every slack through them is an estimate. Power on the sustained
+workload at tt was 131.0 mW, and the static IR drop within the block 0.29%
+(VDD) and 0.28% (VSS), each SRAM counted at 4 mW. Both rest on the SRAMs'
+Liberty power and are estimates.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative's netlists hold none of the cells that the late kit update
+bans, and its timing views and SPEFs come from the extraction rules with
+the raised wire capacitance. ``make LEVEL=gfsk_demod_4ch views`` writes the
+same set of views as for the three-channel block to
+``build/gfsk_demod_4ch/backend/views``.

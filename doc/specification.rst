@@ -1679,13 +1679,21 @@ the mean below 4.4 ns. The bound stays at the register clock's expected
 past its derivation, and the SoC must match the insertion delay that the
 integration notes give.
 
-The layout keeps the tree builder's result with gate copies, as the
-three-channel layout does. The tree script (``flow/cts_setup.tcl``) finds
-the gates and sinks by query, the builder aims at the level's skew and
-places copies of the gates next to their sink clusters, and the trunk stays
-on met3 and met4. At the 21.7 pins a leaf of release 1.1 (754 leaf buffers
-for 16,336 pins), the tree needs about 1,000 leaf buffers. The four-branch
-trunk measured at three channels is not used, since its skew was 0.98 ns.
+The tree script (``flow/cts_setup.tcl``) finds the gates and sinks by
+query, the builder aims at the level's skew and places copies of the gates
+next to their sink clusters, and the trunk stays on met3 and met4. At the
+21.7 pins a leaf of release 1.1 (754 leaf buffers for 16,336 pins), the tree
+needs about 1,000 leaf buffers. The four-branch trunk measured at three
+channels is not used, since its skew was 0.98 ns.
+
+Two steps differ from the three-channel layout. The builder builds the
+derivative's tree without looking at the data paths, which made it 0.5 ns
+earlier (4.20 against 4.71 ns with placement parasitics), and 1,740 leaf
+buffers drive the flops. Once the design is routed, its timing is repaired
+and the tree is evened out again on extracted parasitics, because routing
+spread the flops' arrivals by 0.5 ns. The routed layout of run 26 measured
+4.481 ns and 0.414 ns at ss, both over the budget above, so the derivative
+is not signed off on its tree (run 26).
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

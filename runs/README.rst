@@ -220,6 +220,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not run
      - 1,249,080 (synthesis)
      - 125,073 (synthesis)
+   * - `26 <26-derivative-closure.rst>`_
+     - four-channel derivative: reset bound, tree without data-path timing, routed tree stage, whole
+       sign-off (failed on slew and on setup of one port path); not signed off
+     - -0.119
+     - -0.190
+     - +0.064
+     - 3,752 (global route)
+     - 0
+     - 1,551,910
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
