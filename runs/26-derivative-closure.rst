@@ -24,7 +24,8 @@ The three-channel block reads the same SDC. We rebuilt it from the new SDC
 and compared it with the release 1.1 run: the synthesized netlist, the routed
 DEF and the ECO's DEF have the same SHA-256 as before (``1e462e21``,
 ``b78aae5e``, ``0964e9b5``). The GDS differs only in its timestamps (3,390
-bytes, same size).
+bytes, same size). With every change of this run in (commit d8d1a89), the
+three files were built again and kept the same hashes.
 
 Tree designs
 ------------
