@@ -27,6 +27,7 @@ FUNC_SDC := constraints/gfsk_demod_func.sdc
 SHIFT_SDC := constraints/gfsk_demod_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # UPDATED KIT

@@ -60,12 +60,12 @@ $(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS) \
 	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW)
 
-# A level with a routed tree stage keeps the router's database beside the one with the tree
-# evened out.
+# A level with routed steps keeps the router's database beside the repaired one.
 $(BACKEND)/route.done: $(BACKEND)/route.key
 	$(BACKEND_FLOW) do-5_2_route
 	$(if $(ROUTED_STAGE_SCRIPTS),cp $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_router.odb)
-	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_tree,$(BACKEND)/routed_tree.log))
+	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,tools/routed_tree.tcl,$(BACKEND)/routed_tree.log))
+	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,flow/routed_repair.tcl,$(BACKEND)/routed_repair.log))
 	$(BACKEND_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -86,6 +86,37 @@ foreach inst $changed {
         }
     }
 }
+
+# Nets that the router took far round a crowded corner are over the slew limit, while repair
+# estimates them along their pins. Any net with over twice its pins' half perimeter and 300 um
+# more is routed again from the start (27 nets on the derivative's layout of run 26).
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [$wire getLength]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$length > 2 * $half_perimeter + 300 * $dbu} {
+        lappend touched $net
+        incr detours
+    }
+}
+puts "routed_repair: $detours detoured nets routed again"
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
