@@ -261,7 +261,8 @@ each per-channel bus one channel wider, and its registers are those of
 *GFSK trellis demodulator: interface* at four channels (the ID register
 reads 0x4746_0104). It is built on the updated kit from the start and has no
 ECO. It is not signed off (see the README), so the figures below are those
-of its latest layout, run 26, and may still change.
+of run 26's layout and may still change. The routed repair of run 27 moved
+the mean at ss to 4.446 ns with 0.432 ns of skew.
 
 Pins
 ~~~~

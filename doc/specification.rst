@@ -1691,9 +1691,10 @@ derivative's tree without looking at the data paths, which made it 0.5 ns
 earlier (4.20 against 4.71 ns with placement parasitics), and 1,740 leaf
 buffers drive the flops. Once the design is routed, its timing is repaired
 and the tree is evened out again on extracted parasitics, because routing
-spread the flops' arrivals by 0.5 ns. The routed layout of run 26 measured
-4.481 ns and 0.414 ns at ss, both over the budget above, so the derivative
-is not signed off on its tree (run 26).
+spread the flops' arrivals by 0.5 ns. The routed layouts of runs 26 and 27
+measured 4.444 and 4.446 ns of mean insertion and 0.428 and 0.432 ns of skew
+at ss, over the budget above, so the derivative is not signed off on its
+tree.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

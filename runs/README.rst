@@ -230,6 +230,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,551,910
      - 127,067 (synthesis)
+   * - `27 <27-derivative-routed-repair.rst>`_
+     - four-channel derivative: routed repair in the flow; sign-off's slack, electrical and clocks
+       checks only (6 pins over the slew limit); not signed off
+     - +0.377
+     - 0
+     - +0.064
+     - 3,752 (global route)
+     - not run
+     - not run
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
