@@ -65,3 +65,7 @@ give the channel's mouth room. It is not made.
 Not run on this layout: DRC, LVS, IR, power, the gate-level runs and the
 project's other steps. Run 26's whole sign-off stands for them, and the
 routed repair changed 39 cells and 80 nets after it.
+
+The three-channel level has no routed steps. Its netlist, routed DEF and
+ECO DEF, rebuilt at commit cad697a, keep the SHA-256 of release 1.1
+(``1e462e21``, ``b78aae5e``, ``0964e9b5``).
