@@ -89,7 +89,9 @@ foreach inst $changed {
 
 # Nets that the router took far round a crowded corner are over the slew limit, while repair
 # estimates them along their pins. Any net with over twice its pins' half perimeter and 300 um
-# more is routed again from the start (27 nets on the derivative's layout of run 26).
+# more is routed again from the start, bounded to that length. Without the bound the router laid
+# the same detour again, since the wires around the corner were already in place.
+source $::env(ROUTED_LENGTH_BOUND)
 set detours 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -111,8 +113,10 @@ foreach net [$block getNets] {
     set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set length [$wire getLength]
     set dbu [$block getDbUnitsPerMicron]
-    if {$length > 2 * $half_perimeter + 300 * $dbu} {
+    set bound [expr {2 * $half_perimeter + 300 * $dbu}]
+    if {$length > $bound} {
         lappend touched $net
+        bound_route_length $net [expr {double($bound) / $dbu}]
         incr detours
     }
 }
