@@ -77,26 +77,16 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched $net
-        }
-    }
-}
-
 # Nets that the router took far round a crowded corner are over the slew limit, while repair
-# estimates them along their pins. Any net with over twice its pins' half perimeter and 300 um
-# more is routed again from the start, bounded to that length. Without the bound the router laid
-# the same detour again, since the wires around the corner were already in place.
+# estimates them along their pins. Every net that is routed again gets a bound of twice its pins'
+# half perimeter and 300 um, and so does any standing net whose wire is longer. Without the bound
+# the router laid the same detour again, since the wires around the corner were already in place.
+# The nets of changed cells lost their wires in the repair, so they can't be judged and are bounded
+# too (run 27's test-mode branch to channel 2's SRAM port gates was among them).
 source $::env(ROUTED_LENGTH_BOUND)
-set detours 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+set dbu [$block getDbUnitsPerMicron]
+
+proc route_bound {net} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -109,28 +99,79 @@ foreach net [$block getNets] {
         lappend xs [$box xMin]
         lappend ys [$box yMin]
     }
-    if {[llength $xs] < 2} continue
+    if {[llength $xs] < 2} {
+        return 0
+    }
     set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set length [$wire getLength]
-    set dbu [$block getDbUnitsPerMicron]
-    set bound [expr {2 * $half_perimeter + 300 * $dbu}]
-    if {$length > $bound} {
+    return [expr {2 * $half_perimeter + 300 * $::dbu}]
+}
+
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched $net
+        }
+    }
+}
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set bound [route_bound $net]
+    if {$bound > 0 && [$wire getLength] > $bound} {
         lappend touched $net
-        bound_route_length $net [expr {double($bound) / $dbu}]
         incr detours
     }
 }
-puts "routed_repair: $detours detoured nets routed again"
 set touched [lsort -unique $touched]
+set bounded {}
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    set bound [route_bound $net]
+    if {$bound > 0} {
+        bound_route_length $net [expr {double($bound) / $dbu}]
+        lappend bounded $net
+    }
 }
-puts "routed_repair: [llength $changed] cells new or resized, [llength $touched] nets routed again"
+puts "routed_repair: $detours detoured nets, [llength $changed] cells new or resized, [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $work/routed_repair_drc.rpt
+
+# A bounded net can still come back round the corner when many nets are routed there at once, as
+# channel 2's test-mode branch did (2,955 um against 888). Such nets are routed once more with the
+# others in place, which took that branch to 372 um, in two rounds at most.
+proc over_bound {nets} {
+    set over {}
+    foreach net $nets {
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+        set bound [route_bound $net]
+        if {$length > $bound} {
+            puts [format "routed_repair: %s routed at %.0f um, over its bound of %.0f um" [$net getName] \
+                [expr {double($length) / $::dbu}] [expr {double($bound) / $::dbu}]]
+            lappend over $net
+        }
+    }
+    return $over
+}
+
+set over [over_bound $bounded]
+for {set round 1} {$round <= 2 && [llength $over]} {incr round} {
+    global_route -start_incremental
+    foreach net $over {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $work/routed_repair_drc.rpt
+    set over [over_bound $over]
+}
+puts "routed_repair: [llength $over] nets over their bound"
 write_db $::env(ROUTED_DB)
 
 extract_corners final
