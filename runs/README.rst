@@ -240,6 +240,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not run
      - not run
      - 127,067 (synthesis)
+   * - `28 <28-derivative-length-bounds.rst>`_
+     - four-channel derivative: length bounds on the nets that the routed repair routes again;
+       sign-off's slack, electrical and clocks checks only (no pin over a limit); not signed off
+     - +0.374
+     - 0
+     - +0.064
+     - 3,752 (global route)
+     - not run
+     - not run
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
