@@ -260,9 +260,10 @@ listens on four BLE channels. Its ports are those of ``gfsk_demod`` with
 each per-channel bus one channel wider, and its registers are those of
 *GFSK trellis demodulator: interface* at four channels (the ID register
 reads 0x4746_0104). It is built on the updated kit from the start and has no
-ECO. It is not signed off (see the README), so the figures below are those
-of run 26's layout and may still change. The routed repair of run 27 moved
-the mean at ss to 4.446 ns with 0.432 ns of skew.
+ECO. Sign-off passes on run 29's layout, but the clock tree stays over its
+budget, so the derivative is not signed off (see the README) and has no
+release. The ff figures below are those of run 26's layout, which the routed
+repair of runs 27 to 29 changed in 39 cells.
 
 Pins
 ~~~~
@@ -299,6 +300,11 @@ Clock insertion delay
      - ``reg_clk`` at ss
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
+   * - run 29
+     - 4.445 ns (0.435 ns)
+     - 4.353 ns
+     - not measured
+     - not measured
    * - run 26
      - 4.444 ns (0.428 ns)
      - 4.352 ns

@@ -250,6 +250,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not run
      - not run
      - 127,067 (synthesis)
+   * - `29 <29-derivative-signoff.rst>`_
+     - four-channel derivative: whole sign-off from a clean clone, SIGNOFF PASS; the clock-tree
+       check fails (4.445 ns, 0.435 ns)
+     - +0.374
+     - 0
+     - +0.064
+     - 3,752 (global route)
+     - 0
+     - 1,552,110
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
