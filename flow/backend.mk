@@ -33,11 +33,16 @@ $(BACKEND)/start.done: $(BACKEND)/start.key
 	touch $@
 
 # CLOCK TREE
+# A level whose clock root stands at the clk pin (LEVEL_CLOCK_ROOT = pin) moves the root and its
+# repeaters after the tree is built, ahead of the tree stage's repair.
+CTS_ROOT_SCRIPT := $(if $(filter pin,$(LEVEL_CLOCK_ROOT)),flow/clock_root.tcl)
+PNR_BACKEND_SETTINGS += $(if $(CTS_ROOT_SCRIPT),POST_CTS_TCL=$(CURDIR)/$(CTS_ROOT_SCRIPT))
+
 cts: $(BACKEND)/cts.done
 
 $(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
-	    flow/shift_paths.tcl $(FUNC_SDC) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(PNR_TREE_ARGS)
+	    flow/shift_paths.tcl $(FUNC_SDC) $(CTS_ROOT_SCRIPT) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(PNR_TREE_ARGS)
 
 $(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts
@@ -56,9 +61,25 @@ $(BACKEND)/global_route.done: $(BACKEND)/global_route.key
 
 route: $(BACKEND)/route.done
 
+# A level whose tree is trimmed on sign-off's extraction (LEVEL_CLOCK_TRIM_SKEW, the skew to aim
+# at) has its repaired layout extracted by OpenROAD as sign-off extracts it, and the drivers of its
+# latest and earliest clock leaves resized on those parasitics.
+ROUTED_SHARED := $(if $(ROUTED_STAGE_SCRIPTS),flow/route_changed.tcl)
+CLOCK_TRIM_SCRIPTS := $(if $(LEVEL_CLOCK_TRIM_SKEW),flow/final_def.tcl flow/view_parasitics.tcl flow/clock_trim.tcl)
+CLOCK_TRIM_DEF = $(BACKEND)/clock_trim.def
+CLOCK_TRIM_SPEF = $(BACKEND)/clock_trim_max.spef
+clock_trim_step = FINAL_DB=$(BACKEND_RESULTS)/5_2_route.odb FINAL_DEF=$(CLOCK_TRIM_DEF) \
+    $(PNR_RUN) flow/final_def.tcl > $(BACKEND)/clock_trim_def.log 2>&1 || { tail -20 $(BACKEND)/clock_trim_def.log; exit 1; }; \
+    VIEW_LEFS="$(BASE_VIEW_LEFS)" VIEW_DEF=$(CLOCK_TRIM_DEF) VIEW_RULES=$(BASE_VIEW_RULES).max.calibre VIEW_SPEF=$(CLOCK_TRIM_SPEF) \
+    $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/view_parasitics.tcl > $(BACKEND)/clock_trim_spef.log 2>&1 \
+    || { tail -20 $(BACKEND)/clock_trim_spef.log; exit 1; }; \
+    ROUTED_TRIM_SPEF=$(CLOCK_TRIM_SPEF) ROUTED_TRIM_SKEW=$(LEVEL_CLOCK_TRIM_SKEW) \
+    $(call routed_step,flow/clock_trim.tcl,$(BACKEND)/clock_trim.log)
+
 $(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS) \
-	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW)
+	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW) $(ROUTED_SHARED) $(CLOCK_TRIM_SCRIPTS) \
+	    $(if $(CLOCK_TRIM_SCRIPTS),=$(LEVEL_CLOCK_TRIM_SKEW) =$(OPENROAD))
 
 # A level with routed steps keeps the router's database beside the repaired one.
 $(BACKEND)/route.done: $(BACKEND)/route.key
@@ -66,6 +87,7 @@ $(BACKEND)/route.done: $(BACKEND)/route.key
 	$(if $(ROUTED_STAGE_SCRIPTS),cp $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_router.odb)
 	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,tools/routed_tree.tcl,$(BACKEND)/routed_tree.log))
 	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,flow/routed_repair.tcl,$(BACKEND)/routed_repair.log))
+	$(if $(CLOCK_TRIM_SCRIPTS),$(clock_trim_step))
 	$(BACKEND_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

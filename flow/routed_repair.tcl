@@ -58,120 +58,16 @@ if {[sta::worst_slack_cmd max] < 0.02e-9} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
 }
 
-# Cells that stand are locked while the new and resized ones are legalised.
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING
-# Nets that the router took far round a crowded corner are over the slew limit, while repair
-# estimates them along their pins. Every net that is routed again gets a bound of twice its pins'
-# half perimeter and 300 um, and so does any standing net whose wire is longer. Without the bound
-# the router laid the same detour again, since the wires around the corner were already in place.
-# The nets of changed cells lost their wires in the repair, so they can't be judged and are bounded
-# too (run 27's test-mode branch to channel 2's SRAM port gates was among them).
-source $::env(ROUTED_LENGTH_BOUND)
-set dbu [$block getDbUnitsPerMicron]
-
-proc route_bound {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-    }
-    if {[llength $xs] < 2} {
-        return 0
-    }
-    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {2 * $half_perimeter + 300 * $::dbu}]
-}
-
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched $net
-        }
-    }
-}
-set detours 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set bound [route_bound $net]
-    if {$bound > 0 && [$wire getLength] > $bound} {
-        lappend touched $net
-        incr detours
-    }
-}
-set touched [lsort -unique $touched]
-set bounded {}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set bound [route_bound $net]
-    if {$bound > 0} {
-        bound_route_length $net [expr {double($bound) / $dbu}]
-        lappend bounded $net
-    }
-}
-puts "routed_repair: $detours detoured nets, [llength $changed] cells new or resized, [llength $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $work/routed_repair_drc.rpt
-
-# A bounded net can still come back round the corner when many nets are routed there at once, as
-# channel 2's test-mode branch did (2,955 um against 888). Such nets are routed once more with the
-# others in place, which took that branch to 372 um, in two rounds at most.
-proc over_bound {nets} {
-    set over {}
-    foreach net $nets {
-        set wire [$net getWire]
-        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-        set bound [route_bound $net]
-        if {$length > $bound} {
-            puts [format "routed_repair: %s routed at %.0f um, over its bound of %.0f um" [$net getName] \
-                [expr {double($length) / $::dbu}] [expr {double($bound) / $::dbu}]]
-            lappend over $net
-        }
-    }
-    return $over
-}
-
-set over [over_bound $bounded]
-for {set round 1} {$round <= 2 && [llength $over]} {incr round} {
-    global_route -start_incremental
-    foreach net $over {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $work/routed_repair_drc.rpt
-    set over [over_bound $over]
-}
-puts "routed_repair: [llength $over] nets over their bound"
+source [file join [file dirname [info script]] route_changed.tcl]
+legalise_changed $changed
+route_changed routed_repair $changed $work/routed_repair_drc.rpt
 write_db $::env(ROUTED_DB)
 
 extract_corners final

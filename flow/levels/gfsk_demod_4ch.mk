@@ -13,4 +13,9 @@ LEVEL_TREE_SKEW := 0.13
 # timing is repaired and the tree evened out again on extracted parasitics, aiming at 0.20 ns.
 LEVEL_TREE_TIMING := off
 LEVEL_ROUTED_TREE_SKEW := 0.20
+# The root inverter is moved to the clk pin, so the SoC's driver sees no long wire.
+LEVEL_CLOCK_ROOT := pin
+# The router's extraction reads the trunk nets below sign-off's, so the routed tree's leaves are
+# trimmed last on sign-off's own extraction, aiming at 0.36 ns of the 0.40 ns budget.
+LEVEL_CLOCK_TRIM_SKEW := 0.36
 LEVEL_CLOCK_LAYOUT := gfsk_demod_4ch
