@@ -1691,10 +1691,33 @@ derivative's tree without looking at the data paths, which made it 0.5 ns
 earlier (4.20 against 4.71 ns with placement parasitics), and 1,740 leaf
 buffers drive the flops. Once the design is routed, its timing is repaired
 and the tree is evened out again on extracted parasitics, because routing
-spread the flops' arrivals by 0.5 ns. The routed layouts of runs 26 and 27
-measured 4.444 and 4.446 ns of mean insertion and 0.428 and 0.432 ns of skew
-at ss, over the budget above, so the derivative is not signed off on its
-tree.
+spread the flops' arrivals by 0.5 ns. The routed layouts of runs 26 to 29
+measured 4.444 to 4.446 ns of mean insertion and 0.428 to 0.435 ns of skew
+at ss, over the budget above.
+
+Two further steps bring the tree within its budget.
+
+* Root at the pin. The builder left the root inverter where its trunk
+  starts, 514 um of wire from ``clk``, so the SoC's driver (clkbuf_8 in the
+  SDC) drove 0.135 pF before the first gain stage, 0.29 ns with a 0.36 ns
+  slew at ss. After the builder, ``flow/clock_root.tcl`` moves the root to
+  the pin and spaces the single-sink repeaters behind it evenly along the
+  trunk's path to its first branch, with the path's corners kept outside the
+  macros. This took the mean core-clock insertion from 4.445 to 4.296 ns.
+* Trim on sign-off's extraction. The router's extraction, on which the
+  routed tree is evened out, reads the trunk nets' capacitance 16 to 23%
+  below the OpenROAD extraction that sign-off uses, so a tree at 0.32 ns by
+  the router's figures showed 0.43 ns to sign-off. Last in the routing
+  stage, the layout is extracted as sign-off extracts it, and
+  ``flow/clock_trim.tcl`` resizes the drivers of the leaves outside an aim of
+  0.36 ns, or of up to three levels above them, to whichever size of the
+  same function gives the least skew. No size may raise a clock pin's slew
+  above the worst that the tree had before the trim, because weak leaf
+  drivers broke sign-off's clock-slew limit of 150 ps at tt. Three cells
+  changed, and the skew went from 0.431 to 0.391 ns.
+
+The figures are those of run 31, measured by the clock-tree check on the
+routed layout.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
