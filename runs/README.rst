@@ -260,6 +260,26 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,552,110
      - 127,067 (synthesis)
+   * - `30 <30-derivative-release-bars.rst>`_
+     - four-channel derivative: whole sign-off with the release bars from a clean clone of
+       8aba169, SIGNOFF PASS (30 checks); the clock-tree check fails as in run 29
+     - +0.374
+     - 0
+     - +0.064
+     - 3,752 (global route)
+     - 0
+     - 1,552,110
+     - 127,067 (synthesis)
+   * - `31 <31-derivative-tree-root-trim.rst>`_
+     - four-channel derivative: clock root at the pin and a trim on sign-off's extraction; the
+       clock-tree check passes (4.296 ns, 0.391 ns); slack, electrical and clocks only
+     - +0.141
+     - 0
+     - +0.034
+     - 4,010 (global route)
+     - not run
+     - not run
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
