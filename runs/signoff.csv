@@ -14,19 +14,19 @@ gfsk_demod,synth_cells,94729
 gfsk_demod,timed_endpoints,67963
 gfsk_demod,wire_length_um,4.60706e+06
 gfsk_demod_4ch,bench_cycles_per_bit,40.006
-gfsk_demod_4ch,cell_area_um2,1.55211e+06
+gfsk_demod_4ch,cell_area_um2,1.54714e+06
 gfsk_demod_4ch,core_area_um2,8.8061e+06
 gfsk_demod_4ch,die_area_um2,8.87252e+06
 gfsk_demod_4ch,excepted_endpoints,14
 gfsk_demod_4ch,exceptions,10
-gfsk_demod_4ch,hold_slack_ns,0.064043
+gfsk_demod_4ch,hold_slack_ns,0.034032
 gfsk_demod_4ch,max_delays_ns,5
 gfsk_demod_4ch,period_ns,12.5
-gfsk_demod_4ch,power_mw,130.915
-gfsk_demod_4ch,setup_slack_ns,0.37431
+gfsk_demod_4ch,power_mw,130.595
+gfsk_demod_4ch,setup_slack_ns,0.141144
 gfsk_demod_4ch,synth_cells,127067
 gfsk_demod_4ch,timed_endpoints,89718
-gfsk_demod_4ch,wire_length_um,6.3187e+06
+gfsk_demod_4ch,wire_length_um,6.26447e+06
 gfsk_demod_eco,bench_cycles_per_bit,39.836
 gfsk_demod_eco,cell_area_um2,1.15191e+06
 gfsk_demod_eco,core_area_um2,6.93495e+06
