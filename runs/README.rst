@@ -280,6 +280,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - not run
      - not run
      - 127,067 (synthesis)
+   * - `32 <32-derivative-signoff-tree.rst>`_
+     - four-channel derivative: whole sign-off from a clean clone of 107b301 with the trimmed
+       tree, SIGNOFF PASS, every project step passes (clock tree 4.296 ns, 0.391 ns)
+     - +0.141
+     - 0
+     - +0.034
+     - 4,010 (global route)
+     - 0
+     - 1,547,140
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
