@@ -290,6 +290,16 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,547,140
      - 127,067 (synthesis)
+   * - `33 <33-derivative-release.rst>`_
+     - four-channel derivative: release run from a clean clone of 99ca523, SIGNOFF PASS with
+       the release bars (30 checks), every project step passes; release 1.2
+     - +0.141
+     - 0
+     - +0.034
+     - 4,010 (global route)
+     - 0
+     - 1,547,140
+     - 127,067 (synthesis)
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
