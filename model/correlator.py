@@ -3,7 +3,7 @@
 import tables as t
 from demod import to_signed
 
-SEARCH, TRACK, DONE = range(3)
+SEARCH, COLLECT, QUIET, DONE = range(4)
 G_REAL, G_IMAG, F_REAL, F_IMAG, POWER = range(5)
 
 
@@ -57,15 +57,14 @@ class PreambleCorrelator:
     def arm(self):
         self.history = [(0, 0)] * 16
         self.sums = [0] * 5
-        self.previous = [0] * 4
-        self.older = [0] * 4
+        self.block = [0] * 4
+        self.window = [0] * 4
+        self.window_block = 0
+        self.reference_power = 0
+        self.collected = 0
         self.state = SEARCH
         self.blocks_seen = 0
         self.above_count = 0
-        self.best_magnitude = 0
-        self.best_sums = [0] * 4
-        self.best_block = 0
-        self.hold = 0
         self.trace = []
 
     def push(self, sample_i, sample_q, live_addr):
@@ -97,16 +96,16 @@ class PreambleCorrelator:
         rotated_real = diff_real * weight_cos + diff_imag * weight_sin
         rotated_imag = diff_imag * weight_cos - diff_real * weight_sin
 
+        # Leaky sums for detection, plain block sums of G and F for the estimate
+        terms = (rotated_real, rotated_imag, long_real, long_imag, power)
         if phase == 0:
             self.sums = [value - (value >> t.CORR_LEAK_SHIFT) for value in self.sums]
-        for index, value in enumerate((rotated_real, rotated_imag, long_real, long_imag, power)):
-            self.sums[index] += value
+            self.block = [0] * 4
+        self.sums = [total + value for total, value in zip(self.sums, terms)]
+        self.block = [total + value for total, value in zip(self.block, terms[:4])]
         if phase != 15:
             return None
-        estimate = self.evaluate(live_addr & 0x1F0)
-        self.older = self.previous
-        self.previous = self.sums[:4]
-        return estimate
+        return self.evaluate(live_addr & 0x1F0)
 
     def evaluate(self, block_addr):
         magnitude = approximate_magnitude(self.sums[G_REAL], self.sums[G_IMAG])
@@ -114,41 +113,51 @@ class PreambleCorrelator:
         above = magnitude > threshold and self.sums[POWER] >= t.DETECT_POWER_MIN
         self.trace.append((block_addr, magnitude, self.sums[POWER], above, self.state))
 
-        if self.state == SEARCH:
-            self.blocks_seen = min(self.blocks_seen + 1, t.WARMUP_BLOCKS + 1)
-            counting = above and self.blocks_seen > t.WARMUP_BLOCKS
-            self.above_count = self.above_count + 1 if counting else 0
-            if self.above_count == t.DETECT_BLOCKS:
-                self.state = TRACK
-                self.keep_best(magnitude, block_addr)
+        # The search waits for the power to halve or double from its reference,
+        # so a channel armed inside a packet, or one whose estimate was dropped,
+        # never detects inside that packet.
+        if self.state == QUIET:
+            fallen = self.sums[POWER] < self.reference_power >> 1
+            risen = self.sums[POWER] >= self.reference_power << 1
+            if fallen or risen:
+                self.state = SEARCH
             return None
 
-        if magnitude > self.best_magnitude:
-            self.keep_best(magnitude, block_addr)
+        if self.state == SEARCH:
+            if self.blocks_seen < t.WARMUP_BLOCKS:
+                self.blocks_seen += 1
+                if self.blocks_seen == t.WARMUP_BLOCKS:
+                    self.state = QUIET
+                    self.reference_power = self.sums[POWER]
+                return None
+            self.above_count = self.above_count + 1 if above else 0
+            if self.above_count == t.DETECT_BLOCKS:
+                self.state = COLLECT
+                self.window = list(self.block)
+                self.window_block = block_addr
+                self.reference_power = self.sums[POWER]
+                self.collected = 1
             return None
-        self.hold += 1
-        if self.hold < t.PEAK_HOLD_BLOCKS:
+
+        self.window = [total + value for total, value in zip(self.window, self.block)]
+        self.reference_power = self.sums[POWER]
+        self.collected += 1
+        if self.collected < t.ESTIMATE_BLOCKS:
             return None
         return self.finish()
 
-    def keep_best(self, magnitude, block_addr):
-        self.best_magnitude = magnitude
-        self.best_sums = list(self.older)
-        self.best_block = block_addr
-        self.hold = 0
-
     def finish(self):
-        g_real, g_imag, f_real, f_imag = self.best_sums
+        g_real, g_imag, f_real, f_imag = self.window
         angle_g, magnitude_g = cordic_vector(g_real, g_imag)
         angle_f, magnitude_f = cordic_vector(f_real, f_imag)
         ratio = divide(magnitude_g << t.RATIO_SHIFT, magnitude_f, t.RATIO_WIDTH)
+        self.above_count = 0
         if ratio < t.RATIO_MIN or ratio >= t.RATIO_MAX:
-            self.state = SEARCH
-            self.above_count = 0
+            self.state = QUIET
             return None
         set_index = sum(1 for threshold in t.SET_THRESHOLDS if ratio >= threshold)
         half_f = to_signed(angle_f, 16) >> 1
         boundary = (half_f - angle_g + t.TIMING_OFFSET) & 0xFFFF
-        start = ((self.best_block - t.START_BACK) << 8) + (boundary >> 4)
+        start = ((self.window_block - t.START_BACK) << 8) + (boundary >> 4)
         self.state = DONE
-        return Estimate(set_index, (start >> 8) & 511, start & 255, half_f, ratio, self.best_block)
+        return Estimate(set_index, (start >> 8) & 511, start & 255, half_f, ratio, self.window_block)

@@ -17,13 +17,14 @@ import package
 import tables
 import units
 from demod import ADDRESS_MASK
-from correlator import SEARCH, PreambleCorrelator
+from correlator import SEARCH, QUIET, PreambleCorrelator
 from receiver import DemodChannel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 GAP_SYMBOLS = 300          # 150 us
+LEAD_SYMBOLS = 24          # before a channel's first packet, past the latest arming of the block-phase check
 TAIL_SYMBOLS = 160         # time for the traceback and re-arming after the last packet
 NUM_CHANNELS = 4          # channel 3 serves only the four-channel level
 ACCESS_BITS = 32
@@ -176,7 +177,7 @@ def workload_case():
     cases = []
     for number, (amplitude, offset, ppm) in enumerate(settings):
         case = ChannelCase("workload", number, rng, amplitude, offset, ppm, 20.0)
-        case.add(2036, 0.50, 10 + 2 * number)
+        case.add(2036, 0.50, LEAD_SYMBOLS + 2 * number)
         case.samples()
         check(case)
         flag_unstable(case)
@@ -191,7 +192,7 @@ def sets_channel(number, seed):
     amplitude, offset, ppm = settings[number]
     case = ChannelCase("sets", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
     for order, set_index in enumerate(plan[number]):
-        case.add(56, tables.SET_INDEX[set_index], 10 if order == 0 else GAP_SYMBOLS, set_index)
+        case.add(56, tables.SET_INDEX[set_index], LEAD_SYMBOLS if order == 0 else GAP_SYMBOLS, set_index)
     return case
 
 
@@ -237,7 +238,7 @@ def gaps_channel(number, seed):
     amplitude, offset, ppm = settings[number]
     case = ChannelCase("gaps", number, np.random.default_rng(seed), amplitude, offset, ppm, 40.0)
     h = tables.SET_INDEX[3 + number]
-    case.add(16, h, 12)
+    case.add(16, h, LEAD_SYMBOLS)
     case.add(16, h, GAP_SYMBOLS)
     case.add(176, h, GAP_SYMBOLS)
     return case
@@ -263,7 +264,7 @@ def gap_armings(case):
             correlator = PreambleCorrelator()
             for index in range(arm, min(len(case.sample_i), arm + ARM_SPAN)):
                 correlator.push(int(case.sample_i[index]), int(case.sample_q[index]), index & ADDRESS_MASK)
-                if correlator.state != SEARCH:
+                if correlator.state not in (SEARCH, QUIET):
                     if not any(start - ARM_MARGIN <= index <= start + 16 * SYMBOL for start in starts):
                         failures.append(f"{case.name} channel {case.number}: armed at sample {arm}, "
                                         f"detected at {index} with no preamble near")

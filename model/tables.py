@@ -115,14 +115,14 @@ CORRELATOR_CONSTANTS = [
     ("DETECT_SHIFT", None),
     ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
     ("DETECT_POWER_MIN", "no detection while P is below this"),
-    ("WARMUP_BLOCKS", "blocks after arming that cannot detect"),
-    ("PEAK_HOLD_BLOCKS", "blocks without a new peak before the estimate"),
+    ("WARMUP_BLOCKS", "block ends after arming before the reference power is taken"),
+    ("ESTIMATE_BLOCKS", "block sums in the estimate, from the block that completes the detection"),
     ("RATIO_SHIFT", None),
     ("RATIO_WIDTH", None),
     ("RATIO_MIN", "ratios outside [RATIO_MIN, RATIO_MAX) return to search"),
     ("RATIO_MAX", None),
     ("TIMING_OFFSET", "1/65536 of two symbols"),
-    ("START_BACK", "samples from the peak block to the start"),
+    ("START_BACK", "samples from the estimate's first block to the start"),
 ]
 
 
@@ -137,7 +137,7 @@ def correlator_tables():
 # PREAMBLE CORRELATOR
 
 CORR_PRODUCT_SHIFT = 7
-CORR_LEAK_SHIFT = 3
+CORR_LEAK_SHIFT = 2
 CORR_WEIGHT_SCALE = 16
 CORDIC_ITERATIONS = 14
 CORDIC_ANGLE_BITS = 16
@@ -150,17 +150,17 @@ DETECT_BLOCKS = 2
 # 15,000 at the first block that can detect.
 DETECT_POWER_MIN = 1024
 WARMUP_BLOCKS = 4
-PEAK_HOLD_BLOCKS = 2
+ESTIMATE_BLOCKS = 4
 RATIO_SHIFT = 8
 RATIO_WIDTH = 13
 RATIO_MIN = 2150
 RATIO_MAX = 4600
 TIMING_OFFSET = 16712
-START_BACK = 152
+START_BACK = 40
 
 # Ratio at the boundary between set i and i+1 (h = 0.44, 0.46, ..., 0.56),
 # the median of noise-free runs of model/calibrate.py.
-SET_THRESHOLDS = [3025, 3143, 3258, 3364, 3469, 3572, 3690]
+SET_THRESHOLDS = [2990, 3102, 3212, 3318, 3422, 3522, 3618]
 
 
 def correlator_weights():

@@ -12,20 +12,20 @@ package gfsk_demod_tables_pkg;
 
   // PREAMBLE CORRELATOR
   localparam int CORR_PRODUCT_SHIFT = 7;
-  localparam int CORR_LEAK_SHIFT = 3;
+  localparam int CORR_LEAK_SHIFT = 2;
   localparam int CORDIC_ITERATIONS = 14;
   localparam int DETECT_FACTOR = 120;  // detect when |G| > (P x DETECT_FACTOR) >>> DETECT_SHIFT
   localparam int DETECT_SHIFT = 4;
   localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
   localparam int DETECT_POWER_MIN = 1024;  // no detection while P is below this
-  localparam int WARMUP_BLOCKS = 4;  // blocks after arming that cannot detect
-  localparam int PEAK_HOLD_BLOCKS = 2;  // blocks without a new peak before the estimate
+  localparam int WARMUP_BLOCKS = 4;  // block ends after arming before the reference power is taken
+  localparam int ESTIMATE_BLOCKS = 4;  // block sums in the estimate, from the block that completes the detection
   localparam int RATIO_SHIFT = 8;
   localparam int RATIO_WIDTH = 13;
   localparam int RATIO_MIN = 2150;  // ratios outside [RATIO_MIN, RATIO_MAX) return to search
   localparam int RATIO_MAX = 4600;
   localparam int TIMING_OFFSET = 16712;  // 1/65536 of two symbols
-  localparam int START_BACK = 152;  // samples from the peak block to the start
+  localparam int START_BACK = 40;  // samples from the estimate's first block to the start
 
   // PHASE STEPS, ENTRY 8*SET + W
   localparam logic [64*12-1:0] PHASE_STEP_TABLE = {
@@ -89,7 +89,7 @@ package gfsk_demod_tables_pkg;
 
   // SET THRESHOLD TABLE
   localparam logic [7*13-1:0] SET_THRESHOLD_TABLE = {
-    13'h0e6a, 13'h0df4, 13'h0d8d, 13'h0d24, 13'h0cba, 13'h0c47, 13'h0bd1
+    13'h0e22, 13'h0dc2, 13'h0d5e, 13'h0cf6, 13'h0c8c, 13'h0c1e, 13'h0bae
   };
 
 endpackage

@@ -8,7 +8,7 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::DETECT_BLOCKS;
   import gfsk_demod_tables_pkg::DETECT_POWER_MIN;
   import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
-  import gfsk_demod_tables_pkg::PEAK_HOLD_BLOCKS;
+  import gfsk_demod_tables_pkg::ESTIMATE_BLOCKS;
   import gfsk_demod_tables_pkg::RATIO_SHIFT;
   import gfsk_demod_tables_pkg::RATIO_WIDTH;
   import gfsk_demod_tables_pkg::RATIO_MIN;
@@ -47,14 +47,15 @@ module preamble_correlator
   localparam int SET_COUNT        = 8;
   localparam int SET_ENTRY_WIDTH  = $bits(SET_THRESHOLD_TABLE) / (SET_COUNT - 1);
   localparam int SEEN_WIDTH       = 5;
-  localparam int BLOCKS_WIDTH     = $clog2(WARMUP_BLOCKS + 2);
+  localparam int BLOCKS_WIDTH     = $clog2(WARMUP_BLOCKS + 1);
   localparam int ABOVE_WIDTH      = $clog2(DETECT_BLOCKS + 1);
-  localparam int HOLD_WIDTH       = $clog2(PEAK_HOLD_BLOCKS + 1);
+  localparam int COLLECT_WIDTH    = $clog2(ESTIMATE_BLOCKS + 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SEARCH,
-    TRACK,
+    COLLECT,
     ESTIMATE,
+    QUIET,
     DONE
   } state_t;
 
@@ -352,6 +353,50 @@ module preamble_correlator
     end
   end
 
+  // BLOCK SUMS OF G AND F
+  // Plain sums over one block, which the estimate adds up from the block
+  // that completes the detection on.
+  logic signed [G_WIDTH-1:0]  block_g_real;
+  logic signed [G_WIDTH-1:0]  block_g_imag;
+  logic signed [F_WIDTH-1:0]  block_f_real;
+  logic signed [F_WIDTH-1:0]  block_f_imag;
+  logic                       block_f_clk;
+  logic                       block_g_clk;
+
+  clock_gate u_block_f_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && step[4] && running),
+    .test_enable (test_mode),
+    .gated_clk   (block_f_clk)
+  );
+
+  always_ff @(posedge block_f_clk) begin
+    if (leak_f) begin
+      block_f_real <= F_WIDTH'(term_real);
+      block_f_imag <= F_WIDTH'(term_imag);
+    end else begin
+      block_f_real <= block_f_real + F_WIDTH'(term_real);
+      block_f_imag <= block_f_imag + F_WIDTH'(term_imag);
+    end
+  end
+
+  clock_gate u_block_g_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && step[6] && running),
+    .test_enable (test_mode),
+    .gated_clk   (block_g_clk)
+  );
+
+  always_ff @(posedge block_g_clk) begin
+    if (block_first) begin
+      block_g_real <= G_WIDTH'(result_real);
+      block_g_imag <= G_WIDTH'(result_imag);
+    end else begin
+      block_g_real <= block_g_real + G_WIDTH'(result_real);
+      block_g_imag <= block_g_imag + G_WIDTH'(result_imag);
+    end
+  end
+
   // BLOCK END
   // Step 7 takes the sizes of G and the threshold, step 8 forms |G| in the
   // register that held the real size, and step 9 decides. The snapshot at
@@ -364,10 +409,8 @@ module preamble_correlator
   logic [G_WIDTH-1:0]          g_small;
   logic [G_WIDTH-1:0]          magnitude;
   logic [THRESHOLD_WIDTH-1:0]  threshold;
-  logic [G_WIDTH-1:0]          best_magnitude;
   logic                        powered;
   logic                        above;
-  logic                        better;
   logic                        block_end;
   logic                        size_clk;
   logic                        magnitude_clk;
@@ -411,68 +454,81 @@ module preamble_correlator
 
   assign block_end = step[9] && block_last;
   assign above     = powered && (magnitude > G_WIDTH'(threshold));
-  assign better    = (magnitude > best_magnitude);
 
-  // SEARCH AND PEAK TRACKING
-  logic [BLOCKS_WIDTH-1:0] blocks_seen;
-  logic [ABOVE_WIDTH-1:0]  above_count;
-  logic [HOLD_WIDTH-1:0]   hold;
-  logic                    counting;
-  logic                    detected;
-  logic                    keep_best;
-  logic                    peak_passed;
-  logic                    cordic_go;
+  // SEARCH AND ESTIMATE WINDOW
+  logic [BLOCKS_WIDTH-1:0]  blocks_seen;
+  logic [ABOVE_WIDTH-1:0]   above_count;
+  logic [COLLECT_WIDTH-1:0] collected;
+  logic                     warming;
+  logic                     warmed;
+  logic                     detected;
+  logic                     collect_first;
+  logic                     collect_more;
+  logic                     window_full;
+  logic                     cordic_go;
 
-  assign counting    = above && (blocks_seen >= BLOCKS_WIDTH'(WARMUP_BLOCKS));
-  assign detected    = (state == SEARCH) && counting && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
-  assign keep_best   = block_end && (detected || (state == TRACK && better));
-  assign peak_passed = block_end && (state == TRACK) && !better && (hold == HOLD_WIDTH'(PEAK_HOLD_BLOCKS - 1));
+  assign warming       = (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS));
+  assign warmed        = block_end && (state == SEARCH) && (blocks_seen == BLOCKS_WIDTH'(WARMUP_BLOCKS - 1));
+  assign detected      = (state == SEARCH) && !warming && above && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
+  assign collect_first = block_end && detected;
+  assign collect_more  = block_end && (state == COLLECT);
+  assign window_full   = collect_more && (collected == COLLECT_WIDTH'(ESTIMATE_BLOCKS - 1));
 
-  // G and F of the last two block ends, and those kept with the best peak.
-  // The previous and older snapshots need no clearing, because tracking
-  // starts only after WARMUP_BLOCKS block ends.
-  logic signed [G_WIDTH-1:0] previous_g_real;
-  logic signed [G_WIDTH-1:0] previous_g_imag;
-  logic signed [F_WIDTH-1:0] previous_f_real;
-  logic signed [F_WIDTH-1:0] previous_f_imag;
-  logic signed [G_WIDTH-1:0] older_g_real;
-  logic signed [G_WIDTH-1:0] older_g_imag;
-  logic signed [F_WIDTH-1:0] older_f_real;
-  logic signed [F_WIDTH-1:0] older_f_imag;
-  logic signed [G_WIDTH-1:0] best_g_real;
-  logic signed [G_WIDTH-1:0] best_g_imag;
-  logic signed [F_WIDTH-1:0] best_f_real;
-  logic signed [F_WIDTH-1:0] best_f_imag;
-  logic [4:0]                best_block;
-  logic                      block_end_clk;
+  // The estimate adds up G and F of ESTIMATE_BLOCKS blocks from the one that
+  // completes the detection, so neither what comes before the preamble nor
+  // the access address reaches it.
+  logic signed [G_WIDTH-1:0] window_g_real;
+  logic signed [G_WIDTH-1:0] window_g_imag;
+  logic signed [F_WIDTH-1:0] window_f_real;
+  logic signed [F_WIDTH-1:0] window_f_imag;
+  logic [4:0]                window_block;
+  logic                      window_clk;
 
-  // The best values keep their own test of keep_best, which rests on the
-  // magnitude comparisons and is kept off the gate's enable.
-  clock_gate u_block_end_gate (
+  clock_gate u_window_gate (
     .clk         (free_clk),
-    .enable      (clock_enable && block_end),
+    .enable      (clock_enable && (collect_first || collect_more)),
     .test_enable (test_mode),
-    .gated_clk   (block_end_clk)
+    .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge block_end_clk) begin
-    previous_g_real <= sum_g_real;
-    previous_g_imag <= sum_g_imag;
-    previous_f_real <= sum_f_real;
-    previous_f_imag <= sum_f_imag;
-    older_g_real    <= previous_g_real;
-    older_g_imag    <= previous_g_imag;
-    older_f_real    <= previous_f_real;
-    older_f_imag    <= previous_f_imag;
-    if (keep_best) begin
-      best_magnitude <= magnitude;
-      best_g_real    <= older_g_real;
-      best_g_imag    <= older_g_imag;
-      best_f_real    <= older_f_real;
-      best_f_imag    <= older_f_imag;
-      best_block     <= last_block;
+  always_ff @(posedge window_clk) begin
+    if (state == COLLECT) begin
+      window_g_real <= window_g_real + block_g_real;
+      window_g_imag <= window_g_imag + block_g_imag;
+      window_f_real <= window_f_real + block_f_real;
+      window_f_imag <= window_f_imag + block_f_imag;
+    end else begin
+      window_g_real <= block_g_real;
+      window_g_imag <= block_g_imag;
+      window_f_real <= block_f_real;
+      window_f_imag <= block_f_imag;
+      window_block  <= last_block;
     end
   end
+
+  // REFERENCE POWER
+  // Taken at the end of the warm-up and with every block of the window. The
+  // search waits for the power to halve or double from it, so a channel
+  // armed inside a packet, or one whose estimate was dropped, never detects
+  // inside that packet.
+  logic [P_WIDTH-1:0] reference_power;
+  logic               power_fallen;
+  logic               power_risen;
+  logic               reference_clk;
+
+  clock_gate u_reference_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && (warmed || collect_first || collect_more)),
+    .test_enable (test_mode),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference_power <= sum_p;
+  end
+
+  assign power_fallen = (sum_p < (reference_power >> 1));
+  assign power_risen  = ({1'b0, sum_p} >= {reference_power, 1'b0});
 
   // ESTIMATE SEQUENCE
   logic                         cordic_start;
@@ -490,8 +546,8 @@ module preamble_correlator
   logic                         angle_clk;
 
   assign cordic_start  = cordic_go;
-  assign cordic_x      = (estimate_step == ANGLE_F) ? G_WIDTH'(best_f_real) : best_g_real;
-  assign cordic_y      = (estimate_step == ANGLE_F) ? G_WIDTH'(best_f_imag) : best_g_imag;
+  assign cordic_x      = (estimate_step == ANGLE_F) ? G_WIDTH'(window_f_real) : window_g_real;
+  assign cordic_y      = (estimate_step == ANGLE_F) ? G_WIDTH'(window_f_imag) : window_g_imag;
   assign divider_load  = cordic_done && (estimate_step == ANGLE_G);
   assign divider_start = cordic_done && (estimate_step == ANGLE_F);
   assign ratio_usable  = (ratio >= RATIO_WIDTH'(RATIO_MIN)) && (ratio < RATIO_WIDTH'(RATIO_MAX));
@@ -553,35 +609,37 @@ module preamble_correlator
       estimate_step <= ANGLE_G;
       blocks_seen   <= '0;
       above_count   <= '0;
-      hold          <= '0;
+      collected     <= '0;
       cordic_go     <= 1'b0;
     end else if (flush) begin
       state         <= SEARCH;
       estimate_step <= ANGLE_G;
       blocks_seen   <= '0;
       above_count   <= '0;
-      hold          <= '0;
+      collected     <= '0;
       cordic_go     <= 1'b0;
     end else begin
-      cordic_go <= peak_passed || divider_load;
+      cordic_go <= window_full || divider_load;
 
       if (block_end && state == SEARCH) begin
-        if (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS + 1)) begin
+        if (warming) begin
           blocks_seen <= blocks_seen + BLOCKS_WIDTH'(1);
+        end else begin
+          above_count <= above ? above_count + ABOVE_WIDTH'(1) : '0;
         end
-        above_count <= counting ? above_count + ABOVE_WIDTH'(1) : '0;
+      end
+      if (warmed) begin
+        state <= QUIET;
       end
 
-      if (keep_best) begin
-        hold <= '0;
-      end else if (block_end && state == TRACK) begin
-        hold <= hold + HOLD_WIDTH'(1);
+      if (collect_first) begin
+        state     <= COLLECT;
+        collected <= COLLECT_WIDTH'(1);
       end
-
-      if (detected && block_end) begin
-        state <= TRACK;
+      if (collect_more) begin
+        collected <= collected + COLLECT_WIDTH'(1);
       end
-      if (peak_passed) begin
+      if (window_full) begin
         state         <= ESTIMATE;
         estimate_step <= ANGLE_G;
       end
@@ -592,9 +650,12 @@ module preamble_correlator
         estimate_step <= DIVIDE;
       end
       if (divider_done && state == ESTIMATE) begin
-        state         <= ratio_usable ? DONE : SEARCH;
+        state         <= ratio_usable ? DONE : QUIET;
         estimate_step <= ANGLE_G;
         above_count   <= '0;
+      end
+      if (block_end && state == QUIET && (power_fallen || power_risen)) begin
+        state <= SEARCH;
       end
     end
   end
@@ -641,7 +702,7 @@ module preamble_correlator
   always_ff @(posedge result_clk) begin
     if (ratio_usable) begin
       set_index  <= set_count;
-      start_addr <= {best_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
+      start_addr <= {window_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
       start_mu   <= start_offset[7:0];
       freq_init  <= carrier;
     end
