@@ -314,39 +314,55 @@ CORR_PRODUCT_SHIFT::
 where the real and imaginary parts of each product are shifted separately
 (u_re = (x_i x'_i + x_q x'_q) >>> 7, u_im = (x_q x'_i - x_i x'_q) >>> 7),
 k is bits 3:0 of the sample's address and W = ``CORR_WEIGHT_TABLE``, which
-holds round(16 cos(2πk/16)). Taking u[n] - u[n-8] removes the mean of u, so
+holds round(16 cos(2πk/16)). The sample address is 0 for the first sample
+after each arming and counts every sample modulo 512. Taking u[n] - u[n-8] removes the mean of u, so
 that partial blocks at the ends of the preamble do not leak into G.
 
 Block sums. A block is the 16 samples with address bits 3:0 from 0 to 15.
-The correlator keeps five leaky sums: G (complex, from g), F (complex, from
-l) and P (from p). At the sample with address bits 3:0 equal to 0, each sum
-S first becomes S - (S >>> CORR_LEAK_SHIFT), and then every sample adds its
-terms. The sums never overflow at these widths: G 26 bits, F 21 bits, both
-signed, and P 20 bits unsigned. The sums run from arming on and the first
-block may be partial.
+The correlator keeps five leaky sums for detection: G (complex, from g), F
+(complex, from l) and P (from p). At the sample with address bits 3:0 equal
+to 0, each sum S first becomes S - (S >>> CORR_LEAK_SHIFT), and then every
+sample adds its terms. For the estimate it also keeps plain sums of g and l
+over the current block alone (block G and block F), which start again at
+each block's first sample. The sums never overflow at these widths: G 26
+bits, F 21 bits, both signed, and P 20 bits unsigned. The sums run from
+arming on.
 
 Detection. At the end of each block (the sample with address bits 3:0
 equal to 15, after its terms are added) the correlator forms
 |G| ≈ max(|G_re|, |G_im|) + (min(|G_re|, |G_im|) >>> 1). The block is above
 the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT and P is at
-least DETECT_POWER_MIN. The first WARMUP_BLOCKS block ends after arming
-never count.
+least DETECT_POWER_MIN.
+
+The first WARMUP_BLOCKS block ends after arming never count, and the last
+of them stores P as the reference power. The search then waits until a
+block end at which P is below half the reference or at least twice it, and
+counts blocks from the next block end on. A channel armed inside a packet
+therefore waits for the packet to end, and one armed in a gap goes on as
+soon as the next packet's power arrives. Block ends count for detection
+from the sixth after arming, so a burst (ramp and carrier included) that
+starts 64 samples or more after arming is searched in full.
 
 The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
 detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
 flooring of each product by CORR_PRODUCT_SHIFT then leaves a bias in G of
 the same size, which passes the ratio test in most armings. A preamble at
-the least amplitude of the input range (256) gives P of about 15,000 at
+the least amplitude of the input range (256) gives P of about 14,000 at
 the first block that can detect, so the floor costs no detection there; it
-stands for an input amplitude of about 32 in steady state. When DETECT_BLOCKS block
-ends in a row are above, the correlator starts tracking the peak. It keeps
-G and F of the two previous block ends, and the best: when tracking starts,
-and at every later block end whose |G| is greater than the best |G|, it
-stores that |G|, the G and F of two block ends earlier, and the address of
-the block's first sample. After PEAK_HOLD_BLOCKS block ends in a row
-without a new best, it makes the estimate from the stored G and F. Using
-the sums of two blocks before the peak keeps the access address out of the
-estimate.
+stands for an input amplitude of about 45 in steady state.
+
+Estimate window. When DETECT_BLOCKS block ends in a row are above, the
+block that completes the detection opens the window: the correlator stores
+its block G and block F, the address of its first sample and P as the new
+reference. Each of the next ESTIMATE_BLOCKS - 1 block ends adds its block G
+and block F to the window and stores P again. The estimate is then made
+from the window's sums, which hold ESTIMATE_BLOCKS whole blocks from inside
+the preamble. In the model's runs at 20 to 40 dB the window starts 2 to 9
+symbols after the preamble's start, after the samples that l[n] pairs with
+the carrier or ramp before the preamble, and it ends by the end of the
+access address's first symbol, which always continues the alternation,
+even after a carrier lead of 8 symbols. Neither what comes before the
+preamble nor the rest of the access address reaches the estimate.
 
 Estimate. One serial CORDIC and one serial divider are shared:
 
@@ -361,9 +377,12 @@ Estimate. One serial CORDIC and one serial divider are shared:
    its input.
 2. The divider gives the ratio R = floor(mag_G · 2^RATIO_SHIFT / mag_F),
    clipped to RATIO_WIDTH bits (R is the largest value when mag_F is 0).
-3. When R < RATIO_MIN or R ≥ RATIO_MAX the estimate is dropped and the
-   correlator returns to searching, with its sums and samples kept and its
-   count of blocks above the threshold cleared.
+3. When R < RATIO_MIN or R ≥ RATIO_MAX the estimate is dropped. The
+   count of blocks above the threshold is cleared, the sums and samples
+   are kept, and the search waits, as after the warm-up, until P is below
+   half the reference or at least twice it. A dropped estimate therefore
+   never leads to a detection inside the packet that it came from, or at
+   that packet's end.
 4. The set index is the number of entries of ``SET_THRESHOLD_TABLE`` that
    are less than or equal to R.
 5. The carrier offset is f = angle_F >>> 1 (angle_F read as signed), the
@@ -371,20 +390,22 @@ Estimate. One serial CORDIC and one serial divider are shared:
    frequency format.
 6. The boundary is b = (f - angle_G + TIMING_OFFSET) mod 65536, a position
    in 1/65536 of 16 samples. The start, in 1/256 sample, is
-   s = (best block address - START_BACK) · 256 + (b >>> 4). ``start_addr``
+   s = (window's first address - START_BACK) · 256 + (b >>> 4). ``start_addr``
    is bits 16:8 of s modulo 512 and ``start_mu`` bits 7:0.
 
 ``found`` pulses once with the set index, ``start_addr``, ``start_mu`` and
-``freq_init``, within 80 cycles of the block end that completed the hold.
+``freq_init``, within 80 cycles of the block end that completed the window.
 The correlator then stays idle until it is armed again. Arming clears the
-samples, sums, counts and the best.
+samples, the leaky sums and the counts. The block sums start again at the
+first sample after arming, whose address is 0.
 
 The thresholds of ``SET_THRESHOLD_TABLE`` are the ratios at the boundaries
 between sets (h = 0.44, 0.46, ..., 0.56), taken from noise-free runs of the
 model. The start chosen this way is a boundary before a 0 symbol, between
-4 symbols before and 7 symbols after the preamble's start in the model's
-runs, and ``found`` comes 19 to 31 symbols after the preamble's start. The
-decode path therefore starts with a lag of up to about 35 symbols (280
+2 symbols before and 4 symbols after the preamble's start in the model's
+runs at 20 to 40 dB (up to 13 symbols after it at 14 dB), and ``found``
+comes 10 to 17 symbols after the preamble's start (up to 25 at 14 dB). The
+decode path therefore starts with a lag of up to about 25 symbols (200
 samples) behind the write pointer, well inside the 512-sample buffer.
 
 Survivor memory and output
@@ -498,11 +519,13 @@ condition of its registers, which then lose their hold multiplexer.
      - captures (192), discriminator (16), outputs (272)
      - each sample, once a symbol, the last pair cycle
    * - preamble correlator
-     - history (349) and 14 groups of sums, products and estimates
+     - history (349) and 17 groups of sums, products and estimates
      - the history on each captured sample outside a flush; products and
-       sums in their own steps of the sample's sequence, the sums also in
-       the cycles that clear them (``clear``, or arming after a packet); the
-       block-end, size and magnitude groups at the block's last sample; the
+       sums in their own steps of the sample's sequence, the leaky sums also
+       in the cycles that clear them (``clear``, or arming after a packet);
+       the size and magnitude groups at the block's last sample; the window
+       at the block ends that open and fill it, and the reference power at
+       those and at the end of the warm-up; the
        CORDIC and divider on their load, start and busy cycles; the
        estimate and result groups on the divider's load and done strobes
    * - output FIFO
@@ -987,6 +1010,40 @@ bits [W·i +: W]), so that every tool reads them alike:
 * ``SET_THRESHOLD_TABLE``, 7 entries of ``RATIO_WIDTH`` bits;
 * the shifts and the correlator's scalings and limits as ``localparam int``.
 
+The correlator's constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - ``CORR_PRODUCT_SHIFT``
+     - 7
+   * - ``CORR_LEAK_SHIFT``
+     - 2
+   * - ``CORDIC_ITERATIONS``
+     - 14
+   * - ``DETECT_FACTOR``, ``DETECT_SHIFT``
+     - 120, 4 (a threshold of 7.5 P)
+   * - ``DETECT_BLOCKS``
+     - 2
+   * - ``DETECT_POWER_MIN``
+     - 1024
+   * - ``WARMUP_BLOCKS``
+     - 4
+   * - ``ESTIMATE_BLOCKS``
+     - 4
+   * - ``RATIO_SHIFT``, ``RATIO_WIDTH``
+     - 8, 13
+   * - ``RATIO_MIN``, ``RATIO_MAX``
+     - 2150, 4600
+   * - ``TIMING_OFFSET``
+     - 16712
+   * - ``START_BACK``
+     - 40
+   * - ``SET_THRESHOLD_TABLE``
+     - 2990, 3102, 3212, 3318, 3422, 3522, 3618
+
 The datapath shifts follow from the nominal input magnitude A = 256 to 480:
 
 .. list-table::
@@ -1046,8 +1103,7 @@ came from, as the interpolator section requires.
 
 Margins. Packets of 16 preamble, 32 access-address and 200 further bits,
 at a random set with h within 0.01 of the set's value, amplitude 256 to
-480, random phase and timing, 40 packets a point at each noise level and
-30 at each offset (``model/margins.py``):
+480, random phase and timing, 40 packets a point (``model/margins.py``):
 
 .. list-table::
    :header-rows: 1
@@ -1059,63 +1115,61 @@ at a random set with h within 0.01 of the set's value, amplitude 256 to
    * - Eb/N0 30 dB
      - 0
      - 0 of 10,240
-     - 70%, 100%
+     - 62%, 100%
    * - Eb/N0 20 dB
      - 0
      - 0 of 10,240
-     - 30%, 70%
+     - 20%, 65%
+   * - Eb/N0 16 dB
+     - 0
+     - 0 of 10,240
+     - 25%, 52%
    * - Eb/N0 14 dB
-     - 2
-     - 0 of 10,240
-     - 24%, 47%
+     - 3
+     - 24 of 10,240
+     - 22%, 43%
    * - Eb/N0 12 dB
-     - 15
-     - 2 of 10,240
-     - 20%, 40%
-   * - Eb/N0 10 dB
-     - 30
+     - 10
      - 0 of 10,240
-     - 50%, 60%
+     - 13%, 47%
+   * - Eb/N0 10 dB
+     - 29
+     - 4 of 10,240
+     - 27%, 36%
    * - Carrier offset ±300 kHz
      - 0
-     - 0 of 7,680
-     - 37%, 73%
+     - 0 of 10,240
+     - 25%, 60%
    * - Sample rate ±400 ppm
-     - 1
-     - 0 of 7,680
-     - 28%, 69%
+     - 0
+     - 0 of 10,240
+     - 25%, 65%
 
 Notes on these figures:
 
-* Below about 14 dB packets are lost in detection, not in decoding. The
-  detection threshold sits at 7.5 times P, above the largest noise-only
-  ratio seen (6.9 in 19,000 blocks).
+* Below about 14 dB packets are lost in detection, not in decoding.
+* The estimate rests on the preamble alone, 64 samples of it, so its
+  noise sets the figures: at 30 dB the set is exact in 62% of packets and
+  within one in all of them, and at 20 dB one packet in five gets its own
+  set and the worst is four sets away. The trellis still decodes every
+  packet down to 16 dB, since its phase loop absorbs a mismatch of up to
+  0.14 in h. Without noise, at ±150 kHz and ±50 ppm, 97% of 150 packets get
+  their own set (the model's correlator alone).
+* With 4 to 8 symbols of carrier before the preamble, at 40 dB, ±50 kHz
+  and ±20 ppm and h from 0.47 to 0.53, 83% of 150 packets get their own set
+  and all are within one, with 11 to 14 preamble bits delivered (the
+  model's correlator alone).
+* In steady noise the search waits on the reference power, so noise alone
+  never detects: none of 12,500 blocks of noise at 20 dB or at 10 dB did.
+  The noise-only ratio |G|/P passes the threshold in about 0.5% of blocks,
+  so the wait, not the threshold, keeps a gap quiet.
 * False detection after arming in a gap: ``model/make_cases.py`` arms the
   correlator at every 97th sample of each gap of the gaps case (40 dB) and
-  fails on any detection away from a preamble. Without the power floor
-  most armings detected at 40 dB, and some at 30 dB (5 and 1 of 72 a
-  channel in a sweep of the gaps case's channels); with it none did at 40
-  or 30 dB. At 20 dB, where the noise lies above the floor, 1 of 216
-  armings still detected on noise: the ratio test alone decides there, and
-  the false-detection rate at 20 dB is not characterised further.
-* The modulation-index estimate is the weak part. At 20 dB one packet in
-  three gets its own set and the worst is five sets away, because 16
-  preamble symbols carry little information on h at that noise level. The
-  trellis still decodes every packet, since its phase loop absorbs a
-  mismatch of up to 0.14 in h. The estimate is within one set at 30 dB.
+  fails on any detection away from a preamble. None detects.
 * Only the workload case has long packets (2,092 bits at ±20 ppm); the
   offset and sample-rate sweeps used 200 bits.
 * The noise is white over 16 MHz. A channelizer that filters the noise
   would correlate neighbouring samples, which biases the lag-16 sum F.
-* The selected set also moves with the phase of the correlator's blocks
-  against the packet, that is with the moment the channel was armed. At
-  40 dB a packet at a set's own h was given a neighbouring set at some of
-  eight block phases in most draws of the ``gaps`` case.
-* On quiet input (40 dB below a full-scale signal) the correlator found a
-  packet in the noise of a 150 us gap in 5 of 12 draws of one channel. The
-  products are then only a few units after their shift, and the power sum
-  no longer bounds the correlation. A minimum-power condition on detection
-  would remove this, and is not built.
 
 The test cases are drawn so that the testbench can check them exactly:
 
