@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=sets", "+test=gaps", "+test=coef", "+test=resets", "+test=disable", "+test=overflow", "+test=axi", "+test=fade"]
+    "plusargs": ["+test=workload", "+test=sets", "+test=gaps", "+test=coef", "+test=resets", "+test=disable", "+test=overflow", "+test=axi", "+test=fade", "+test=preamble"]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod.py",

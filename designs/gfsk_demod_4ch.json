@@ -73,7 +73,8 @@
       "+test=disable",
       "+test=overflow",
       "+test=axi",
-      "+test=fade"
+      "+test=fade",
+      "+test=preamble"
     ],
     "defines": [
       "CHANNELS=4",

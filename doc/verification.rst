@@ -65,6 +65,55 @@ The ``fade`` and ``flush``
 cases come from ``tb/fade_case.py``, and their expected bits are the model's
 whole output from its first delivered bit.
 
+The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
+waveform from the model's channel but none of its demodulation. Each channel
+holds 38 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+the access address and a 64-bit PDU). The bench arms the channels again
+with the samples held before every segment. A disable clears the channel's
+pointers (the interface document, *Disable*), so a segment's first sample
+is written at sample address 0. A probe on the RTL of commit 2d69d93 showed
+address 0 at all 114 armings of a three-channel run and all 152 of a
+four-channel run. Each variant is moved by one sample from one packet to
+the next, so it meets all 16 block phases even if the arming sample were
+another. The set word of each packet holds the set whose h is nearest the
+packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
+29 asks for the preamble checks of the ``preamble`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Packet
+     - Preamble start (sample address)
+   * - 0, 1
+     - Access address 0x576A3557, h 0.455, amplitude 320, no offset,
+       carrier phase 0.3 rad, no noise. Variant 0 has the model's 2-symbol
+       ramps and variant 1 is at full amplitude from its first sample.
+     - 489.25 to 504.25
+   * - 2, 3
+     - Access address 0x59BC2133, PDU of zeros, h 0.55, -122.25 kHz,
+       35.69 ppm, carrier phase 1.2942 rad, no noise, with and without
+       ramps.
+     - 492.66 to 507.66
+   * - 4
+     - Access address 0xD12C576E, h 0.57, +140 kHz, -50 ppm, carrier phase
+       2.0 rad, no noise, with ramps.
+     - 490.5 to 505.5
+   * - 5
+     - 4 to 8 symbols of unmodulated carrier ahead of the preamble, after a
+       2-symbol ramp in every other packet. 40 dB, h 0.47 to 0.53, up to
+       ±50 kHz, ±20 ppm, random access address.
+     - 489 to 505
+   * - 6
+     - Full amplitude from the first sample, 40 dB, each set's own h in
+       turn, up to ±50 kHz, ±20 ppm, random access address.
+     - 489 to 505
+
+Channels 0 to 2 share every variant at all 16 phases (variant 6 at 18
+packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
+of variant 5 and seven of variant 6. Every drawn access address keeps the
+Bluetooth Core rules for access addresses.
+
 Checks in every run
 -------------------
 
@@ -201,6 +250,14 @@ requirements, the sections of the interface document and the findings of
        is at a carrier offset of -300 kHz, so its lag-16 sum points
        left and the carrier estimate takes the CORDIC's half-turn path.
      - Bit-exact decoding in every unit
+   * - ``preamble``
+     - Case ``preamble`` at MAX_BITS 128, every channel armed again before
+       each segment. Every packet found once, with 8 to 20 preamble bits
+       before the access address that alternate into it (the first four may
+       be wrong), then the access address and PDU exactly. The filter set
+       in CH_STATUS, read after the packet, within one set of the set whose
+       h is nearest the packet's. No packet may start inside another.
+     - Bit stream, preamble correlator, the specification's margins
    * - ``axi``
      - No traffic. Reset values of every register, writes to read-only
        registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
@@ -351,6 +408,10 @@ others. What each run adds at four channels:
        and 0x034 are the unmapped words after it.
    * - ``fade``
      - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
+   * - ``preamble``
+     - Channel 3's own segments (variants 0 to 4 at five block phases each,
+       six packets of variant 5 and seven of variant 6), CH_STATUS 3 read
+       after each.
 
 The cases of channels 0 to 2 are the same files as before. At three channels
 every run but ``disable``, which gained the flush part, prints what it
@@ -466,3 +527,44 @@ The FIFO, page, idle-count and ``disc_valid`` mutants were also put on all
 four channels of a scratch copy, which passed every run. The netlist
 runs were not made at four channels, since the level has no netlist yet,
 and the workload's activity for power was not measured here.
+
+Preamble correlator
+~~~~~~~~~~~~~~~~~~~
+
+The ``preamble`` run fails on the RTL of commit 2d69d93 at both counts. It
+stops after 20 errors, so the counts below come from a scratch copy of the
+bench without that limit. Variants 0 and 1 deliver 5 preamble bits and set 3
+or 4 at the failing phases (17 bits and set 0 or 1 at the others), and the
+packets of variants 2 to 4 that fail are never found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing at three channels (block phases)
+     - Failing at four channels, channel 3
+   * - 0, late start with ramps
+     - 2 of 16 (9, 11)
+     - 1 of 5 (9)
+   * - 1, late start without ramps
+     - 3 of 16 (8, 9, 11)
+     - 0 of 5
+   * - 2, ratio dropped with ramps
+     - 3 of 16 (12, 13, 14)
+     - 1 of 5 (14)
+   * - 3, ratio dropped without ramps
+     - 4 of 16 (6, 12, 13, 14)
+     - 0 of 5
+   * - 4, 0xD12C576E
+     - 1 of 16 (1)
+     - 1 of 5 (1)
+   * - 5, carrier lead
+     - 16 of 16, set 0 in 14 of them
+     - 6 of 6
+   * - 6, full amplitude
+     - 3 of 18, each two sets away
+     - 2 of 7
+
+The whole run takes 442,727 core cycles at three channels and 442,913 at
+four, 4.9 to 6.5 s and 6.5 to 9.9 s of Verilator time on a shared machine,
+which makes it the longest run of the bench.
