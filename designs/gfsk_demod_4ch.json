@@ -74,7 +74,8 @@
       "+test=overflow",
       "+test=axi",
       "+test=fade",
-      "+test=preamble"
+      "+test=preamble",
+      "+test=register_reset +verilator+rand+reset+1"
     ],
     "defines": [
       "CHANNELS=4",

@@ -148,7 +148,8 @@ Register port:
 * Write address and data are accepted in the same cycle. No address is
   accepted while a response is open, and a write and a read are never
   accepted together.
-* No response comes without an open transaction.
+* No response comes without an open transaction. A register reset ends
+  every open transaction, also one that no register-clock edge sees.
 * While ``reg_rst_n`` is low, ``awready``, ``wready`` and ``arready`` are
   low.
 * A coefficient write is answered within 84 cycles of its acceptance while
@@ -258,6 +259,20 @@ requirements, the sections of the interface document and the findings of
        in CH_STATUS, read after the packet, within one set of the set whose
        h is nearest the packet's. No packet may start inside another.
      - Bit stream, preamble correlator, the specification's margins
+   * - ``register_reset``
+     - Started from every register at 1 (``+verilator+rand+reset+1``),
+       since the bench never reaches inside the design. Both resets with
+       ``reg_clk_en`` held low from before they assert until after they
+       end: the first access answered, CTRL, PAGE and MAX_BITS at 0, 0 and
+       2112. Then, with page 1 active, MAX_BITS 200 and case ``gaps``
+       decoding, a coefficient write to page 0 cut off by ``reg_rst_n`` low
+       for 15.5 ns from 3 ns after its address handshake (no register-clock
+       edge inside), and again by ``reg_rst_n`` low for 10 core cycles while
+       ``reg_clk_en`` is held low. Each time: no write response, a CTRL read
+       accepted once the loader is idle, the reset values, the word read
+       back from page 0, page 1 still valid, and the next packet decoded on
+       page 1.
+     - Register reset alone, resets without a register-clock edge
    * - ``axi``
      - No traffic. Reset values of every register, writes to read-only
        registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
@@ -412,6 +427,9 @@ others. What each run adds at four channels:
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
        six packets of variant 5 and seven of variant 6), CH_STATUS 3 read
        after each.
+   * - ``register_reset``
+     - CTRL 0xF before each cut-off write, and channel 3's next packet
+       decoded on page 1.
 
 The cases of channels 0 to 2 are the same files as before. At three channels
 every run but ``disable``, which gained the flush part, prints what it
@@ -568,3 +586,24 @@ packets of variants 2 to 4 that fail are never found.
 The whole run takes 442,727 core cycles at three channels and 442,913 at
 four, 4.9 to 6.5 s and 6.5 to 9.9 s of Verilator time on a shared machine,
 which makes it the longest run of the bench.
+
+Register reset without a register-clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``register_reset`` run fails on the RTL of commit 2d69d93 at both
+counts, in each of its three parts, with the same lines::
+
+    ERROR 25357000 axi: read of 0x004 not accepted
+    ERROR 174182000 axi: read of 0x004 not accepted
+    ERROR 323282000 axi: read of 0x004 not accepted
+
+After the power-up part the register domain keeps its power-up state and
+the first access is never answered. After each cut-off write the slave
+accepts no read. The reset of both domains with the register clock running
+at the start of the next part frees the port again, so every part is seen.
+A part stops at its first unanswered access, and the run then ends after
+27,865 cycles with 9 errors. A scratch copy with pulses wide enough for
+register-clock edges to see them, which this RTL handles, passes the run
+(52,064 cycles, 0.5 and 0.6 s at three and four channels), so the checks
+after each reset hold where the reset acts. The start from ones is a
+Verilator plusarg, and the run was not made in the four-state simulator.
