@@ -32,7 +32,8 @@ parameter of the design is overridden. The bench has these modules:
      - One sample of the case every 5 cycles. Channel c sends in cycle c of
        every five. The case starts again after its last sample, so that a
        run can take more packets than the case holds. Nothing is sent while
-       the bench holds the traffic off.
+       the bench holds the traffic off, nor past the sample count that the
+       bench allows.
    * - ``bit_sink``
      - 1 a channel
      - The link layer: ``bit_ready`` (high, held low, or low at random),
@@ -261,10 +262,11 @@ requirements, the sections of the interface document and the findings of
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
-       since the bench never reaches inside the design. Both resets with
-       ``reg_clk_en`` held low from before they assert until after they
-       end: the first access answered, CTRL, PAGE and MAX_BITS at 0, 0 and
-       2112. Then, with page 1 active, MAX_BITS 200 and case ``gaps``
+       since the bench never reaches inside the design. A netlist run's own
+       start, from ones or random values, follows it and wins. Both resets
+       with ``reg_clk_en`` held low from before they assert until after
+       they end: the first access answered, CTRL, PAGE and MAX_BITS at 0, 0
+       and 2112. Then, with page 1 active, MAX_BITS 200 and case ``gaps``
        decoding, a coefficient write to page 0 cut off by ``reg_rst_n`` low
        for 15.5 ns from 3 ns after its address handshake (no register-clock
        edge inside), and again by ``reg_rst_n`` low for 10 core cycles while
