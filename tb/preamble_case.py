@@ -187,12 +187,14 @@ def write_channel(number, segments, rng):
         segment_i, segment_q = transmit(variant, channel.preamble_bits(address[0]) + expected, start, rng)
         sample_i.append(segment_i)
         sample_q.append(segment_q)
-        set_word = (nearest_set(variant.h) | variant_number << VARIANT_SHIFT | (int(np.floor(start)) % BLOCK_PHASES)
-                    << PHASE_SHIFT | PREAMBLE_CHECKED | SET_HELD)
-        info += [index * SEGMENT_SAMPLES + int(np.ceil(start)), len(expected), len(bits), set_word]
+        phase = int(np.floor(start)) % BLOCK_PHASES
+        set_word = nearest_set(variant.h) | variant_number << VARIANT_SHIFT | phase << PHASE_SHIFT
+        info += [index * SEGMENT_SAMPLES + int(np.ceil(start)), len(expected), len(bits),
+                 set_word | PREAMBLE_CHECKED | SET_HELD]
         bits += expected
     stem = os.path.join(CASES, f"preamble_ch{number}")
-    samples = [f"{(q & 0x3FF) << 10 | (i & 0x3FF):05x}" for i, q in zip(np.concatenate(sample_i), np.concatenate(sample_q))]
+    pairs = zip(np.concatenate(sample_i), np.concatenate(sample_q))
+    samples = [f"{(q & 0x3FF) << 10 | (i & 0x3FF):05x}" for i, q in pairs]
     write_hex(stem + ".iq.hex", f"{generated}: {{q[9:0], i[9:0]}} per sample at 16 MS/s", samples)
     write_hex(stem + ".bits.hex", f"{generated}: access address and PDU of each packet", [str(bit) for bit in bits])
     write_hex(stem + ".info.hex", f"{generated}: samples, packets, then start, bits, offset, set per packet",
