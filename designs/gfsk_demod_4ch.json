@@ -73,7 +73,9 @@
       "+test=disable",
       "+test=overflow",
       "+test=axi",
-      "+test=fade"
+      "+test=fade",
+      "+test=preamble",
+      "+test=register_reset +verilator+rand+reset+1"
     ],
     "defines": [
       "CHANNELS=4",

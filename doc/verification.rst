@@ -32,7 +32,8 @@ parameter of the design is overridden. The bench has these modules:
      - One sample of the case every 5 cycles. Channel c sends in cycle c of
        every five. The case starts again after its last sample, so that a
        run can take more packets than the case holds. Nothing is sent while
-       the bench holds the traffic off.
+       the bench holds the traffic off, nor past the sample count that the
+       bench allows.
    * - ``bit_sink``
      - 1 a channel
      - The link layer: ``bit_ready`` (high, held low, or low at random),
@@ -64,6 +65,55 @@ repeats of a case, so packet g is packet g mod P of the case in repeat g / P.
 The ``fade`` and ``flush``
 cases come from ``tb/fade_case.py``, and their expected bits are the model's
 whole output from its first delivered bit.
+
+The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
+waveform from the model's channel but none of its demodulation. Each channel
+holds 38 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+the access address and a 64-bit PDU). The bench arms the channels again
+with the samples held before every segment. A disable clears the channel's
+pointers (the interface document, *Disable*), so a segment's first sample
+is written at sample address 0. A probe on the RTL of commit 2d69d93 showed
+address 0 at all 114 armings of a three-channel run and all 152 of a
+four-channel run. Each variant is moved by one sample from one packet to
+the next, so it meets all 16 block phases even if the arming sample were
+another. The set word of each packet holds the set whose h is nearest the
+packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
+29 asks for the preamble checks of the ``preamble`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Packet
+     - Preamble start (sample address)
+   * - 0, 1
+     - Access address 0x576A3557, h 0.455, amplitude 320, no offset,
+       carrier phase 0.3 rad, no noise. Variant 0 has the model's 2-symbol
+       ramps and variant 1 is at full amplitude from its first sample.
+     - 489.25 to 504.25
+   * - 2, 3
+     - Access address 0x59BC2133, PDU of zeros, h 0.55, -122.25 kHz,
+       35.69 ppm, carrier phase 1.2942 rad, no noise, with and without
+       ramps.
+     - 492.66 to 507.66
+   * - 4
+     - Access address 0xD12C576E, h 0.57, +140 kHz, -50 ppm, carrier phase
+       2.0 rad, no noise, with ramps.
+     - 490.5 to 505.5
+   * - 5
+     - 4 to 8 symbols of unmodulated carrier ahead of the preamble, after a
+       2-symbol ramp in every other packet. 40 dB, h 0.47 to 0.53, up to
+       ±50 kHz, ±20 ppm, random access address.
+     - 489 to 505
+   * - 6
+     - Full amplitude from the first sample, 40 dB, each set's own h in
+       turn, up to ±50 kHz, ±20 ppm, random access address.
+     - 489 to 505
+
+Channels 0 to 2 share every variant at all 16 phases (variant 6 at 18
+packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
+of variant 5 and seven of variant 6. Every drawn access address keeps the
+Bluetooth Core rules for access addresses.
 
 Checks in every run
 -------------------
@@ -99,7 +149,8 @@ Register port:
 * Write address and data are accepted in the same cycle. No address is
   accepted while a response is open, and a write and a read are never
   accepted together.
-* No response comes without an open transaction.
+* No response comes without an open transaction. A register reset ends
+  every open transaction, also one that no register-clock edge sees.
 * While ``reg_rst_n`` is low, ``awready``, ``wready`` and ``arready`` are
   low.
 * A coefficient write is answered within 84 cycles of its acceptance while
@@ -201,6 +252,29 @@ requirements, the sections of the interface document and the findings of
        is at a carrier offset of -300 kHz, so its lag-16 sum points
        left and the carrier estimate takes the CORDIC's half-turn path.
      - Bit-exact decoding in every unit
+   * - ``preamble``
+     - Case ``preamble`` at MAX_BITS 128, every channel armed again before
+       each segment. Every packet found once, with 8 to 20 preamble bits
+       before the access address that alternate into it (the first four may
+       be wrong), then the access address and PDU exactly. The filter set
+       in CH_STATUS, read after the packet, within one set of the set whose
+       h is nearest the packet's. No packet may start inside another.
+     - Bit stream, preamble correlator, the specification's margins
+   * - ``register_reset``
+     - Started from every register at 1 (``+verilator+rand+reset+1``),
+       since the bench never reaches inside the design. A netlist run's own
+       start, from ones or random values, follows it and wins. Both resets
+       with ``reg_clk_en`` held low from before they assert until after
+       they end: the first access answered, CTRL, PAGE and MAX_BITS at 0, 0
+       and 2112. Then, with page 1 active, MAX_BITS 200 and case ``gaps``
+       decoding, a coefficient write to page 0 cut off by ``reg_rst_n`` low
+       for 15.5 ns from 3 ns after its address handshake (no register-clock
+       edge inside), and again by ``reg_rst_n`` low for 10 core cycles while
+       ``reg_clk_en`` is held low. Each time: no write response, a CTRL read
+       accepted once the loader is idle, the reset values, the word read
+       back from page 0, page 1 still valid, and the next packet decoded on
+       page 1.
+     - Register reset alone, resets without a register-clock edge
    * - ``axi``
      - No traffic. Reset values of every register, writes to read-only
        registers (OKAY, ignored), reserved bits, byte strobes on MAX_BITS,
@@ -351,6 +425,13 @@ others. What each run adds at four channels:
        and 0x034 are the unmapped words after it.
    * - ``fade``
      - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
+   * - ``preamble``
+     - Channel 3's own segments (variants 0 to 4 at five block phases each,
+       six packets of variant 5 and seven of variant 6), CH_STATUS 3 read
+       after each.
+   * - ``register_reset``
+     - CTRL 0xF before each cut-off write, and channel 3's next packet
+       decoded on page 1.
 
 The cases of channels 0 to 2 are the same files as before. At three channels
 every run but ``disable``, which gained the flush part, prints what it
@@ -466,3 +547,65 @@ The FIFO, page, idle-count and ``disc_valid`` mutants were also put on all
 four channels of a scratch copy, which passed every run. The netlist
 runs were not made at four channels, since the level has no netlist yet,
 and the workload's activity for power was not measured here.
+
+Preamble correlator
+~~~~~~~~~~~~~~~~~~~
+
+The ``preamble`` run fails on the RTL of commit 2d69d93 at both counts. It
+stops after 20 errors, so the counts below come from a scratch copy of the
+bench without that limit. Variants 0 and 1 deliver 5 preamble bits and set 3
+or 4 at the failing phases (17 bits and set 0 or 1 at the others), and the
+packets of variants 2 to 4 that fail are never found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing at three channels (block phases)
+     - Failing at four channels, channel 3
+   * - 0, late start with ramps
+     - 2 of 16 (9, 11)
+     - 1 of 5 (9)
+   * - 1, late start without ramps
+     - 3 of 16 (8, 9, 11)
+     - 0 of 5
+   * - 2, ratio dropped with ramps
+     - 3 of 16 (12, 13, 14)
+     - 1 of 5 (14)
+   * - 3, ratio dropped without ramps
+     - 4 of 16 (6, 12, 13, 14)
+     - 0 of 5
+   * - 4, 0xD12C576E
+     - 1 of 16 (1)
+     - 1 of 5 (1)
+   * - 5, carrier lead
+     - 16 of 16, set 0 in 14 of them
+     - 6 of 6
+   * - 6, full amplitude
+     - 3 of 18, each two sets away
+     - 2 of 7
+
+The whole run takes 442,727 core cycles at three channels and 442,913 at
+four, 4.9 to 6.5 s and 6.5 to 9.9 s of Verilator time on a shared machine,
+which makes it the longest run of the bench.
+
+Register reset without a register-clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``register_reset`` run fails on the RTL of commit 2d69d93 at both
+counts, in each of its three parts, with the same lines::
+
+    ERROR 25357000 axi: read of 0x004 not accepted
+    ERROR 174182000 axi: read of 0x004 not accepted
+    ERROR 323282000 axi: read of 0x004 not accepted
+
+After the power-up part the register domain keeps its power-up state and
+the first access is never answered. After each cut-off write the slave
+accepts no read. The reset of both domains with the register clock running
+at the start of the next part frees the port again, so every part is seen.
+A part stops at its first unanswered access, and the run then ends after
+27,865 cycles with 9 errors. A scratch copy with pulses wide enough for
+register-clock edges to see them, which this RTL handles, passes the run
+(52,064 cycles, 0.5 and 0.6 s at three and four channels), so the checks
+after each reset hold where the reset acts. The start from ones is a
+Verilator plusarg, and the run was not made in the four-state simulator.
