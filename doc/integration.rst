@@ -260,10 +260,10 @@ listens on four BLE channels. Its ports are those of ``gfsk_demod`` with
 each per-channel bus one channel wider, and its registers are those of
 *GFSK trellis demodulator: interface* at four channels (the ID register
 reads 0x4746_0104). It is built on the updated kit from the start and has no
-ECO. Sign-off passes on run 29's layout, but the clock tree stays over its
-budget, so the derivative is not signed off (see the README) and has no
-release. The ff figures below are those of run 26's layout, which the routed
-repair of runs 27 to 29 changed in 39 cells.
+ECO. Release 1.2 is commit 99ca523, whose layout gave ``SIGNOFF PASS
+gfsk_demod_4ch`` under the release bars with the clock tree within its
+budget (run 33, see the README). The ff figures below were measured on run
+31's layout, whose tree runs 32 and 33 rebuilt with the same figures at ss.
 
 Pins
 ~~~~
@@ -332,9 +332,9 @@ Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
 four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
 have a typical timing view only, derated by 10% at the slow and fast
 corners, so every slack through them is an estimate. Power on the sustained
-workload at tt was 131.0 mW, and the static IR drop within the block 0.29%
-(VDD) and 0.28% (VSS), each SRAM counted at 4 mW. Both rest on the SRAMs'
-Liberty power and are estimates.
+workload at tt is 130.6 mW (run 32), and the static IR drop within the block
+0.29% (VDD) and 0.28% (VSS), each SRAM counted at 4 mW. Both rest on the
+SRAMs' Liberty power and are estimates.
 
 Updated kit
 ~~~~~~~~~~~

@@ -36,8 +36,10 @@ Ports
      - 1
      - ``clk``
      - Register-clock strobe from the SoC's clock controller. High in the
-       core cycle that ends on a register-clock rising edge. Normally high
-       every other cycle, giving 40 MHz.
+       core cycle that ends on a register-clock rising edge, and never high
+       in two cycles in a row. Normally high every other cycle, giving
+       40 MHz. Longer gaps, from a slower or paused register clock, are
+       allowed.
    * - ``reg_rst_n``
      - in
      - 1
@@ -132,7 +134,8 @@ when the packet ends at the output:
 
 * after ``bit_end``, in the next cycle;
 * after the last queued bit of a packet that the channel ended itself
-  (overflow or the MAX_BITS limit), once that bit has been taken;
+  (overflow or the MAX_BITS limit), once that bit has been taken, in the
+  next cycle;
 * when the channel is disabled, three core cycles after the CTRL write is
   accepted (see *Disable*), and at once when the core domain is reset,
   since the FIFO is then emptied.
@@ -154,11 +157,14 @@ The FIFO holds 64 entries: bits of a packet and end-of-packet marks.
   that packet, the FIFO is cleared, the decode path is flushed and the
   correlator re-armed. If the channel had already ended that packet, its
   queued bits up to its end mark are discarded, one entry a cycle, with
-  ``bit_valid`` low, and the next packet's bits follow. Either way
-  ``bit_valid`` and ``bit_sync`` are low from the next cycle.
+  ``bit_valid`` low, and the next packet's bits follow. The next packet's
+  first bit is valid k + 2 cycles after ``bit_end``, where k is the number
+  of bits discarded. Either way ``bit_valid`` and ``bit_sync`` are low from
+  the next cycle.
 * MAX_BITS. When a packet has put MAX_BITS bits into the FIFO, the channel
   ends it: an end mark is queued and the correlator re-armed. The queued
-  bits are delivered first.
+  bits are delivered first. If MAX_BITS is written below the bits that a
+  packet has already queued, the packet ends after at most one more bit.
 * Overflow. When a group of bits does not fit, leaving room for the end
   mark, the rest of the packet is dropped, the end mark is queued, the
   channel's sticky overflow flag is set and the correlator re-armed. The
@@ -338,8 +344,8 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
 
 * a coefficient write to a page in use, or to the active page while any
   channel runs;
-* a CTRL write whose value has any enable bit set while the active page is
-  not valid;
+* a CTRL write whose resulting value, after ``wstrb``, has any enable bit
+  set while the active page is not valid;
 * a PAGE write that selects a page that is not valid while any enable bit
   is set;
 * any access to COEF, COEF_COMMIT, COEF_STATUS, OVERFLOW or CH_STATUS while
@@ -361,19 +367,25 @@ handled normally.
 A handshake on the first core-clock edge after ``rst_n`` falls still counts
 as out of reset. A core register then reads 0 with OKAY, a write to one is
 answered OKAY and changes nothing, and a coefficient access or commit is
-answered SLVERR once the reset is seen. A coefficient write that is in
-progress when ``rst_n`` asserts is answered SLVERR as soon as the reset is
-seen.
+answered SLVERR once the reset is seen. A read of COEF_COMMIT is a
+core-register read. A coefficient access or commit in progress when
+``rst_n`` asserts is answered SLVERR as soon as the reset is seen, or OKAY
+if it completed before the reset was seen. Either way both pages are
+invalid after the reset.
 
 Ordering
 --------
 
-The slave handles one transaction at a time. A write is accepted in the
-register-clock cycle after both ``awvalid`` and ``wvalid`` are seen high
-(``awready`` and ``wready`` rise together), and a read in the cycle after
-``arvalid`` is seen. If a read and a write are both waiting, the write goes
-first. The next address is accepted only after the previous response has
-been taken.
+The slave handles one transaction at a time. It sees a request only at a
+register-clock edge at which it is idle, from the edge after the previous
+response was taken. A write is accepted in the register-clock cycle after
+both ``awvalid`` and ``wvalid`` are seen high (``awready`` and ``wready``
+rise together), and a read in the cycle after ``arvalid`` is seen. A write
+waits until both ``awvalid`` and ``wvalid`` are high, and a read presented
+meanwhile goes first. If a read and a write are both waiting, the write
+goes first. A register access is answered at the register-clock edge of its
+handshake, and a coefficient read within the bounds given for a coefficient
+write.
 
 Resets
 ------
