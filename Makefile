@@ -317,6 +317,28 @@ test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
 	    awk -v own="$$own" -v planted="$$planted" 'BEGIN { exit !(own != "" && planted > own + 0.01) }'
 	@echo "test-check-clock-tree-planted: a layout with a weak clock driver at its latest flop fails the check on its skew"
 
+# HOLD BUFFERS
+# The hold buffers' share of the standard-cell area on each routed layout, with the cells counted
+# as the ECO dry count counts them.
+.PHONY: check-hold check-hold-eco test-check-hold
+check_hold = $(PYTHON) scripts/check_hold_buffers.py --layout $(1) --def $(2) --lef $(CELL_LEF) $(MACRO_LEFS)
+
+check-hold: $(BACKEND)/final.done
+	$(call check_hold,$(DESIGN),$(BACKEND)/$(DESIGN).def)
+
+check-hold-eco: $(ECO)/eco.done
+	$(call check_hold,$(DESIGN)_eco,$(ECO)/$(DESIGN).def)
+
+# A copy of the placed layout with hold buffers added up to the limit must fail.
+PLANTED_HOLD := $(BUILD)/hold_planted
+test-check-hold: $(BUILD)/placed.def
+	mkdir -p $(PLANTED_HOLD)
+	$(PYTHON) scripts/plant_hold_buffers.py --def $< --lef $(CELL_LEF) $(MACRO_LEFS) --out $(PLANTED_HOLD)/$(DESIGN).def
+	! $(call check_hold,planted,$(PLANTED_HOLD)/$(DESIGN).def) > $(PLANTED_HOLD)/check.txt
+	cat $(PLANTED_HOLD)/check.txt
+	grep -q "^hold_buffers: FAIL planted hold buffers take .*, not under the specification's limit" $(PLANTED_HOLD)/check.txt
+	@echo "test-check-hold: a layout with hold buffers at the limit fails the check"
+
 # SIGN-OFF
 # From a clean checkout: the level's layout to GDS and its views, the sign-off command on it, for
 # the three-channel block the kit update's ECO on that layout with its views and its own sign-off,
@@ -324,10 +346,10 @@ test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
 # SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc scan-shift-routed test-scan-shift \
-    xcheck test-xcheck check-clock-tree
+    xcheck test-xcheck check-clock-tree check-hold test-check-hold
 ifdef LEVEL_ECO
 SIGNOFF_STEPS += count-base count-eco test-kit-update test-eco-count check-floorplan-eco test-eco-views scan-shift-eco \
-    check-clock-tree-eco test-check-clock-tree
+    check-clock-tree-eco test-check-clock-tree check-hold-eco
 endif
 ifdef LEVEL_UPDATED_KIT
 SIGNOFF_STEPS += check-banned check-banned-routed test-check-banned test-check-clock-tree-planted

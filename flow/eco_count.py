@@ -23,12 +23,52 @@ def read_lef(paths):
     return cells
 
 
+# A component line that the pattern misses would drop out of the count, so the number found must
+# equal the number that the section declares.
 def read_components(path):
     text = open(path).read()
-    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         raise SystemExit(f"eco_count.py: no COMPONENTS in {path}")
-    return re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise SystemExit(f"eco_count.py: {len(components)} components read of the {section.group(1)} that {path} declares")
+    return components
+
+
+class CellCount:
+    def __init__(self, def_file, lef_paths):
+        self.cells = cells = read_lef(lef_paths)
+        self.banned_masters = sorted(name for name in cells if name.startswith(PREFIX)
+                                     and any(re.fullmatch(p, name[len(PREFIX):]) for p in BANNED))
+
+        # Standard cells are the core cells less taps and fillers, and decap, which holds no logic.
+        self.instances = 0
+        self.area = 0.0
+        self.hold_count = 0
+        self.hold_area = 0.0
+        self.banned = collections.Counter()
+        self.hold_masters = collections.Counter()
+        for name, master in read_components(def_file):
+            if master not in cells:
+                raise SystemExit(f"eco_count.py: no LEF for {master}")
+            cell_area, kind, subkind = cells[master]
+            if kind != "CORE" or subkind in PHYSICAL or "decap" in master or "fill" in master:
+                continue
+            self.instances += 1
+            self.area += cell_area
+            if master in self.banned_masters:
+                self.banned[master] += 1
+            if name.startswith(HOLD_PREFIX):
+                self.hold_count += 1
+                self.hold_area += cell_area
+                self.hold_masters[master] += 1
+        if not self.instances:
+            raise SystemExit(f"eco_count.py: no standard cell in {def_file}")
+
+    @property
+    def hold_share_pct(self):
+        return 100.0 * self.hold_area / self.area
 
 
 def main():
@@ -37,44 +77,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
-    cells = read_lef(args.lef)
-    banned_masters = sorted(name for name in cells
-                            if name.startswith(PREFIX) and any(re.fullmatch(p, name[len(PREFIX):]) for p in BANNED))
-
-    # Standard cells are the core cells less taps and fillers, and decap, which holds no logic.
-    instances = 0
-    area = 0.0
-    hold_count = 0
-    hold_area = 0.0
-    banned = collections.Counter()
-    hold_masters = collections.Counter()
-    for name, master in read_components(args.def_file):
-        if master not in cells:
-            raise SystemExit(f"eco_count.py: no LEF for {master}")
-        cell_area, kind, subkind = cells[master]
-        if kind != "CORE" or subkind in PHYSICAL or "decap" in master or "fill" in master:
-            continue
-        instances += 1
-        area += cell_area
-        if master in banned_masters:
-            banned[master] += 1
-        if name.startswith(HOLD_PREFIX):
-            hold_count += 1
-            hold_area += cell_area
-            hold_masters[master] += 1
-
-    total_banned = sum(banned.values())
-    print(f"standard_cells {instances}")
-    print(f"standard_cell_area_um2 {area:.0f}")
+    count = CellCount(args.def_file, args.lef)
+    total_banned = sum(count.banned.values())
+    print(f"standard_cells {count.instances}")
+    print(f"standard_cell_area_um2 {count.area:.0f}")
     print(f"banned_cells {total_banned}")
-    print(f"banned_share_pct {100.0 * total_banned / instances:.2f}")
-    for master in banned_masters:
-        print(f"banned {master[len(PREFIX):]} {banned[master]}")
-    print(f"hold_buffers {hold_count}")
-    print(f"hold_buffer_area_um2 {hold_area:.0f}")
-    print(f"hold_area_share_pct {100.0 * hold_area / area:.2f}")
-    for master, count in hold_masters.most_common():
-        print(f"hold {master[len(PREFIX):]} {count}")
+    print(f"banned_share_pct {100.0 * total_banned / count.instances:.2f}")
+    for master in count.banned_masters:
+        print(f"banned {master[len(PREFIX):]} {count.banned[master]}")
+    print(f"hold_buffers {count.hold_count}")
+    print(f"hold_buffer_area_um2 {count.hold_area:.0f}")
+    print(f"hold_area_share_pct {count.hold_share_pct:.2f}")
+    for master, number in count.hold_masters.most_common():
+        print(f"hold {master[len(PREFIX):]} {number}")
 
 
 if __name__ == "__main__":
