@@ -1153,16 +1153,15 @@ Notes on these figures:
   within one in all of them, and at 20 dB one packet in five gets its own
   set and the worst is four sets away. The trellis still decodes every
   packet down to 16 dB, since its phase loop absorbs a mismatch of up to
-  0.14 in h. Without noise, at ±150 kHz and ±50 ppm, 97% of 150 packets get
-  their own set (the model's correlator alone).
-* With 4 to 8 symbols of carrier before the preamble, at 40 dB, ±50 kHz
-  and ±20 ppm and h from 0.47 to 0.53, 83% of 150 packets get their own set
-  and all are within one, with 11 to 14 preamble bits delivered (the
-  model's correlator alone).
-* In steady noise the search waits on the reference power, so noise alone
-  never detects: none of 12,500 blocks of noise at 20 dB or at 10 dB did.
-  The noise-only ratio |G|/P passes the threshold in about 0.5% of blocks,
-  so the wait, not the threshold, keeps a gap quiet.
+  0.14 in h.
+* The testbench's ``preamble`` run holds packets behind a carrier lead of
+  4 to 8 symbols, bursts at full amplitude from their first sample, and
+  named access addresses at all 16 block phases (see the verification
+  plan).
+* In steady noise the search waits on the reference power, and P over
+  about four blocks of noise varies far less than twofold, so the wait,
+  not the threshold, keeps a gap in noise from detecting. The noise-only
+  ratio |G|/P passes the threshold in some blocks.
 * False detection after arming in a gap: ``model/make_cases.py`` arms the
   correlator at every 97th sample of each gap of the gaps case (40 dB) and
   fails on any detection away from a preamble. None detects.
