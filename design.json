@@ -5,7 +5,7 @@
     "rtl/gfsk_demod_tables_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_synchronizer.sv",
-    "rtl/bit_synchronizer.sv",
+    "rtl/sync_reset_synchronizer.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/sample_buffer.sv",

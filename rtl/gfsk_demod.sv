@@ -82,10 +82,10 @@ module gfsk_demod
     .sync_rst_n  (reg_reset_n)
   );
 
-  bit_synchronizer u_reg_sync_reset_synchronizer (
-    .clk      (reg_clk),
-    .data_in  (reg_rst_n),
-    .data_out (reg_sync_reset_n)
+  sync_reset_synchronizer u_reg_sync_reset_synchronizer (
+    .clk         (reg_clk),
+    .async_rst_n (reg_rst_n),
+    .sync_rst_n  (reg_sync_reset_n)
   );
 
   // REGISTER FILE

@@ -6,7 +6,7 @@ KIT   := $(PDK_ROOT)/sky130A/libs.ref
 include $(ROOT)/tools/tools.mk
 
 RTL := $(addprefix $(ROOT)/rtl/, gfsk_demod_pkg.sv clock_gate.sv reset_synchronizer.sv \
-	bit_synchronizer.sv sram_512x32.sv register_file.sv core_registers.sv \
+	sync_reset_synchronizer.sv sram_512x32.sv register_file.sv core_registers.sv \
 	coefficient_loader.sv coefficient_bank.sv gfsk_demod.sv)
 
 # The clock gate and the SRAMs run on the kit's own models. The SRAM model prints
