@@ -58,8 +58,8 @@ module gfsk_demod
   // CLOCKS AND RESETS
   logic reg_clk;
   logic core_rst_n;              // asynchronous assertion, synchronous release
-  logic reg_reset_n;             // asynchronous assertion, synchronous release
-  logic reg_sync_reset_n;        // synchronous assertion and release
+  logic reg_reset_n;             // asynchronous assertion, synchronous release, AXI outputs only
+  logic reg_sync_reset_n;        // synchronous assertion and release, every register-domain flop
 
   clock_gate u_reg_clock_gate (
     .clk         (clk),

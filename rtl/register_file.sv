@@ -5,8 +5,8 @@ module register_file
   parameter int NUM_CHANNELS = 3
 ) (
   input  logic                      clk,                  // register clock
-  input  logic                      rst_n,                // asserted asynchronously, for the AXI handshake
-  input  logic                      sync_rst_n,           // asserted and released on clock edges, for the core's inputs
+  input  logic                      rst_n,                // asserted asynchronously, holds the AXI outputs low
+  input  logic                      sync_rst_n,           // asserted and released on clock edges, for every flop
 
   // AXI4-LITE
   input  logic                      axi_awvalid,
@@ -50,7 +50,7 @@ module register_file
   input  logic                      request_error,
   input  logic [31:0]               request_rdata,
 
-  // CORE STATUS
+  // CORE STATUS, FROM FLOPS WITHOUT ASYNCHRONOUS RESET
   input  logic [1:0]                page_valid,
   input  logic [1:0]                page_in_use,
   input  logic [NUM_CHANNELS-1:0]   overflow_flags,
@@ -203,23 +203,32 @@ module register_file
   assign read_refused = read_coef ? !core_ready : !read_mapped || (read_core && !core_ready);
 
   // HANDSHAKE
+  // The outputs close as soon as the register reset asserts and open once the slave has taken
+  // the synchronous reset, so an access that the reset cuts off gets no response.
+  logic port_open;
   logic write_handshake;
   logic read_handshake;
 
+  assign port_open = rst_n && sync_rst_n;
   assign write_handshake = state == WRITE_ACCEPT && axi_awvalid && axi_wvalid;
   assign read_handshake = state == READ_ACCEPT && axi_arvalid;
 
-  assign axi_awready = state == WRITE_ACCEPT;
-  assign axi_wready = state == WRITE_ACCEPT;
-  assign axi_arready = state == READ_ACCEPT;
-  assign axi_bvalid = state == WRITE_RESPONSE;
-  assign axi_rvalid = state == READ_RESPONSE;
+  assign axi_awready = port_open && state == WRITE_ACCEPT;
+  assign axi_wready = port_open && state == WRITE_ACCEPT;
+  assign axi_arready = port_open && state == READ_ACCEPT;
+  assign axi_bvalid = port_open && state == WRITE_RESPONSE;
+  assign axi_rvalid = port_open && state == READ_RESPONSE;
 
   // TRANSACTION STATE
+  // The slave takes the synchronous reset, so for two edges after reg_rst_n falls it still acts
+  // on valids that its closed outputs do not acknowledge. The master must hold its valids low in
+  // reset, as AXI requires, and an accept state whose valid has gone returns to IDLE, so that a
+  // state left from before the reset accepts nothing after it.
+  //
   // The slave waits in IDLE while the core still finishes a request that a register
   // reset cut off, because a new request would overwrite its address and data.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       state <= IDLE;
       waiting_read <= 1'b0;
       axi_bresp <= RESP_OKAY;
@@ -248,6 +257,8 @@ module register_file
             end else begin
               state <= WRITE_RESPONSE;
             end
+          end else begin
+            state <= IDLE;
           end
         end
 
@@ -263,6 +274,8 @@ module register_file
             end else begin
               state <= READ_RESPONSE;
             end
+          end else begin
+            state <= IDLE;
           end
         end
 
@@ -323,8 +336,8 @@ module register_file
   end
 
   // CORE INPUTS
-  // These flops take the synchronous reset, so they change only on register clock
-  // edges and the core samples them with full timing checks.
+  // These flops take the synchronous reset and load only from flops that change on clock edges,
+  // so they change only on register-clock edges and the core samples them with full timing checks.
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       ctrl_enable <= '0;

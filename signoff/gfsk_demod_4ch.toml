@@ -64,14 +64,14 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_demod.u_reg_reset_synchronizer.stage1", "u_demod.u_reg_reset_synchronizer.stage2"]
 modes = ["func"]
-reason = "the register reset is asserted asynchronously at the port and released by its two-stage synchronizer on the register clock"
+reason = "the register reset is asserted asynchronously at the port and released by its two-stage synchronizer on the register clock; its output only holds the AXI handshake outputs low and clears no flop"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_demod.u_reg_sync_reset_synchronizer.stage1"]
 modes = ["func"]
-reason = "the register reset clears only the first stage of the synchronous-reset synchronizer, which holds a pulse that no register-clock edge samples; the two stages after it change only on register-clock edges, and the register-domain flops that feed the core take their output as a synchronous reset"
+reason = "the register reset clears only the first stage of the synchronous-reset synchronizer, which holds a pulse that no register-clock edge samples; the two stages after it change only on register-clock edges, and every register-domain flop takes their output as a synchronous reset"
 
 # The registers are 32-bit words, so the byte offset within a word selects nothing.
 [[allow]]
