@@ -1,36 +1,57 @@
-// Core-domain copies of the control registers, channel enables and overflow flags.
+// Core-domain copies of the control registers, the overflow flags, and the core status that the register file reads.
 module core_registers #(
   parameter int NUM_CHANNELS = 3
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
   // FROM THE REGISTER FILE
-  input  logic [NUM_CHANNELS-1:0] ctrl_enable,
-  input  logic                    active_page,
-  input  logic [11:0]             max_bits,
-  input  logic                    overflow_clear,
-  input  logic [NUM_CHANNELS-1:0] overflow_clear_mask,
+  input  logic [NUM_CHANNELS-1:0]   ctrl_enable,
+  input  logic                      active_page,
+  input  logic [11:0]               max_bits,
+  input  logic                      overflow_clear,
+  input  logic [NUM_CHANNELS-1:0]   overflow_clear_mask,
 
   // CORE STATE
-  input  logic [1:0]              page_valid,
-  input  logic [NUM_CHANNELS-1:0] channel_overflow,      // one-cycle pulses
-  output logic [NUM_CHANNELS-1:0] channel_enable,
-  output logic                    core_active_page,
-  output logic [11:0]             core_max_bits,
-  output logic [NUM_CHANNELS-1:0] overflow_flags,
-  output logic                    core_ready              // for the register file
+  input  logic [1:0]                page_valid,
+  input  logic [1:0]                page_in_use,
+  input  logic [NUM_CHANNELS-1:0]   channel_overflow,      // one-cycle pulses
+  input  logic [NUM_CHANNELS-1:0]   channel_latched_page,
+  input  logic [2*NUM_CHANNELS-1:0] channel_state,
+  input  logic [3*NUM_CHANNELS-1:0] channel_set,
+  output logic [NUM_CHANNELS-1:0]   channel_enable,
+  output logic                      core_active_page,
+  output logic [11:0]               core_max_bits,
+
+  // TO THE REGISTER FILE
+  output logic                      core_ready,
+  output logic [1:0]                status_page_valid,
+  output logic [1:0]                status_page_in_use,
+  output logic [NUM_CHANNELS-1:0]   status_overflow_flags,
+  output logic [NUM_CHANNELS-1:0]   status_running,
+  output logic [NUM_CHANNELS-1:0]   status_latched_page,
+  output logic [2*NUM_CHANNELS-1:0] status_state,
+  output logic [3*NUM_CHANNELS-1:0] status_set
 );
 
   logic [NUM_CHANNELS-1:0] core_ctrl_enable;
+  logic [NUM_CHANNELS-1:0] overflow_flags;
   logic                    overflow_clear_seen;
   logic                    overflow_clear_start;
 
-  // CORE READY
-  // No asynchronous reset: the register file samples this flop, so it must change
-  // only on clock edges. It takes the reset one cycle after the units do.
+  // REGISTER FILE VIEW
+  // No asynchronous reset: the register file samples these flops, so they must change only
+  // on clock edges. They follow the core one cycle late, and core_ready takes the reset one
+  // cycle after the units do.
   always_ff @(posedge clk) begin
     core_ready <= rst_n;
+    status_page_valid <= page_valid;
+    status_page_in_use <= page_in_use;
+    status_overflow_flags <= overflow_flags;
+    status_running <= channel_enable;
+    status_latched_page <= channel_latched_page;
+    status_state <= channel_state;
+    status_set <= channel_set;
   end
 
   // CONTROL COPIES

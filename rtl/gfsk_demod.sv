@@ -106,13 +106,21 @@ module gfsk_demod
   logic [31:0]                request_rdata;
   logic [1:0]                 page_valid;
   logic [1:0]                 page_in_use;
-  logic [NUM_CHANNELS-1:0]    overflow_flags;
   logic [NUM_CHANNELS-1:0]    channel_enable;
   logic [NUM_CHANNELS-1:0]    channel_latched_page;
   logic [NUM_CHANNELS-1:0]    channel_in_packet;
   logic [NUM_CHANNELS-1:0]    channel_overflow;
   logic [2*NUM_CHANNELS-1:0]  channel_state;
   logic [3*NUM_CHANNELS-1:0]  channel_set;
+
+  // Core status as the register file sees it, one core cycle late
+  logic [1:0]                 status_page_valid;
+  logic [1:0]                 status_page_in_use;
+  logic [NUM_CHANNELS-1:0]    status_overflow_flags;
+  logic [NUM_CHANNELS-1:0]    status_running;
+  logic [NUM_CHANNELS-1:0]    status_latched_page;
+  logic [2*NUM_CHANNELS-1:0]  status_state;
+  logic [3*NUM_CHANNELS-1:0]  status_set;
 
   register_file #(
     .NUM_CHANNELS (NUM_CHANNELS)
@@ -152,13 +160,13 @@ module gfsk_demod
     .request_done         (request_done),
     .request_error        (request_error),
     .request_rdata        (request_rdata),
-    .page_valid           (page_valid),
-    .page_in_use          (page_in_use),
-    .overflow_flags       (overflow_flags),
-    .channel_running      (channel_enable),
-    .channel_latched_page (channel_latched_page),
-    .channel_state        (channel_state),
-    .channel_set          (channel_set)
+    .page_valid           (status_page_valid),
+    .page_in_use          (status_page_in_use),
+    .overflow_flags       (status_overflow_flags),
+    .channel_running      (status_running),
+    .channel_latched_page (status_latched_page),
+    .channel_state        (status_state),
+    .channel_set          (status_set)
   );
 
   // CORE COPIES
@@ -168,20 +176,30 @@ module gfsk_demod
   core_registers #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_core_registers (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .ctrl_enable         (ctrl_enable),
-    .active_page         (active_page),
-    .max_bits            (max_bits),
-    .overflow_clear      (overflow_clear),
-    .overflow_clear_mask (request_data[NUM_CHANNELS-1:0]),
-    .page_valid          (page_valid),
-    .channel_overflow    (channel_overflow),
-    .channel_enable      (channel_enable),
-    .core_active_page    (core_active_page),
-    .core_max_bits       (core_max_bits),
-    .overflow_flags      (overflow_flags),
-    .core_ready          (core_ready)
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .ctrl_enable           (ctrl_enable),
+    .active_page           (active_page),
+    .max_bits              (max_bits),
+    .overflow_clear        (overflow_clear),
+    .overflow_clear_mask   (request_data[NUM_CHANNELS-1:0]),
+    .page_valid            (page_valid),
+    .page_in_use           (page_in_use),
+    .channel_overflow      (channel_overflow),
+    .channel_latched_page  (channel_latched_page),
+    .channel_state         (channel_state),
+    .channel_set           (channel_set),
+    .channel_enable        (channel_enable),
+    .core_active_page      (core_active_page),
+    .core_max_bits         (core_max_bits),
+    .core_ready            (core_ready),
+    .status_page_valid     (status_page_valid),
+    .status_page_in_use    (status_page_in_use),
+    .status_overflow_flags (status_overflow_flags),
+    .status_running        (status_running),
+    .status_latched_page   (status_latched_page),
+    .status_state          (status_state),
+    .status_set            (status_set)
   );
 
   // COEFFICIENT LOADER
