@@ -696,13 +696,13 @@ module shared_tb;
     write_expect(OVERFLOW_ADDRESS, 32'h5, 4'h1, OKAY);
     read_expect(OVERFLOW_ADDRESS, 32'h2, OKAY);
 
-    // An overflow in the same cycles as its clear stays set
+    // An overflow in the same cycles as its clear stays set. The pulse is raised in the core
+    // cycle that ends on the accepting edge, whatever the strobe pattern.
     fork
       write_expect(OVERFLOW_ADDRESS, 32'h2, 4'h1, OKAY);
       begin
         wait (axi_awready);
-        @(posedge clk);
-        #2;
+        do @(negedge clk); while (!reg_clk_en);
         pulse_overflow(1);
       end
     join
