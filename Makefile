@@ -202,6 +202,25 @@ test-check-banned: $(BUILD)/synth.v $(UPDATED_KIT)/banned_cells.txt
 	grep -q "the banned sky130_fd_sc_hd__clkbuf_1 has 1 instance$$" $(BUILD)/test_banned/verdict.txt
 	@echo "test-check-banned: a netlist with one banned cell fails the check"
 
+# RESET CROSSINGS
+# Sign-off's crossing check does not judge reset-domain crossings. In the synthesised netlist no
+# flop may take, through logic, a flop that the other domain's reset synchronizer clears, but at a
+# synchronizer's first stage. A copy in which a register-file flop takes a page flag must fail.
+.PHONY: check-reset-crossings test-check-reset-crossings
+check_reset_crossings = $(PYTHON) scripts/check_reset_crossings.py --netlist $(1)
+
+check-reset-crossings: $(BUILD)/synth.v
+	$(call check_reset_crossings,$<)
+
+test-check-reset-crossings: $(BUILD)/synth.v
+	mkdir -p $(BUILD)/test_reset_crossings
+	$(call check_reset_crossings,$<) --plant $(BUILD)/test_reset_crossings/synth.v
+	! $(call check_reset_crossings,$(BUILD)/test_reset_crossings/synth.v) > $(BUILD)/test_reset_crossings/verdict.txt
+	cat $(BUILD)/test_reset_crossings/verdict.txt
+	grep -q "FAIL .*u_register_file.axi_rdata\[0\] (register synchronous reset) takes .*u_coefficient_loader.page_valid\[0\] (core reset)$$" \
+	    $(BUILD)/test_reset_crossings/verdict.txt
+	@echo "test-check-reset-crossings: a register-file flop that takes a page flag fails the check"
+
 # THE DERIVATIVE IN CI
 # The four-channel derivative's bench, and its synthesis held to the cell count by sign-off's size
 # check on the synthesis folder's netlist. Its coverage and mutants (nine minutes) run in its
@@ -324,7 +343,7 @@ test-check-clock-tree-planted: $(BASE_VIEWS)/$(DESIGN)_max.spef
 # SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := check-floorplan check-floorplan-routed test-views test-views-sdc scan-shift-routed test-scan-shift \
-    xcheck test-xcheck check-clock-tree
+    xcheck test-xcheck check-clock-tree check-reset-crossings test-check-reset-crossings
 ifdef LEVEL_ECO
 SIGNOFF_STEPS += count-base count-eco test-kit-update test-eco-count check-floorplan-eco test-eco-views scan-shift-eco \
     check-clock-tree-eco test-check-clock-tree
