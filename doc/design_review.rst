@@ -134,11 +134,16 @@ Second reading
      - Asserting ``reg_rst_n`` in the cycle in which the core copies load
        lets them take a mixed or metastable value.
      - medium
-     - The register-domain flops that feed the core are reset
-       synchronously from ``reg_rst_n`` synchronised on assertion as well
-       as release, so they change only on register-clock edges, which
-       timing analysis covers.
-     - Sign-off crossings and timing checks; ``test=resets``.
+     - Every register-domain flop is reset synchronously from
+       ``reg_rst_n`` synchronised on assertion as well as release, also
+       for a pulse that no register-clock edge samples, so the flops that
+       feed the core change only on register-clock edges, which timing
+       analysis covers. The register file reads the core's status through
+       flops without asynchronous reset.
+     - ``make check-reset-crossings`` on the synthesised netlist (no flop
+       takes a flop that the other domain's reset clears), with its test
+       on a planted crossing; sign-off's crossings and timing checks;
+       ``test=resets``.
    * - S5
      - After either reset alone, the registers and the core copies
        disagree until the next register write.

@@ -42,8 +42,9 @@ Ports
      - in
      - 1
      - async
-     - Register-domain reset, active low. Asserted and released inside the
-       block on register-clock edges (two edges after each change).
+     - Register-domain reset, active low. Asserted inside the block two
+       register-clock edges after it falls, also for a pulse that no edge
+       samples, and released three edges after it rises.
    * - ``iq_i``, ``iq_q``
      - in
      - 10N
@@ -346,6 +347,9 @@ The slave answers SLVERR (``2'b10``) and changes nothing in these cases:
   the core domain is in reset (reads return 0);
 * an unmapped address (reads return 0).
 
+The slave reads the core's status, the page valid flags among them,
+through copies that follow the core one core-clock edge late.
+
 Whether the core domain is in reset is decided at the access's address
 handshake, the register-clock edge at which ``awvalid`` and ``awready`` (a
 write) or ``arvalid`` and ``arready`` (a read) are both high. The slave sees
@@ -359,8 +363,10 @@ core-clock edge, and from the third register-clock edge on every access is
 handled normally.
 
 A handshake on the first core-clock edge after ``rst_n`` falls still counts
-as out of reset. A core register then reads 0 with OKAY, a write to one is
-answered OKAY and changes nothing, and a coefficient access or commit is
+as out of reset and sees the core as it was before the reset. A core
+register then reads its value from before the reset with OKAY, a write to
+one is answered OKAY and changes nothing, a CTRL or PAGE write is judged on
+the page flags from before the reset, and a coefficient access or commit is
 answered SLVERR once the reset is seen. A coefficient write that is in
 progress when ``rst_n`` asserts is answered SLVERR as soon as the reset is
 seen.
@@ -462,7 +468,8 @@ CTRL write (edge 0, after which ``bvalid`` is high):
 * Edge 3. This is the last edge at which a bit can transfer. From it on,
   ``bit_valid`` and ``bit_sync`` are low and the FIFO is empty.
 * Edge 6. The flush ends and the channel's clock gate closes. CH_STATUS
-  shows state 3 (flush) from edge 2 and 0 (idle) from edge 6.
+  follows one edge late, so it shows state 3 (flush) from edge 3 and 0
+  (idle) from edge 7.
 
 At 40 MHz the write response can be taken at edge 2 at the earliest, so the
 link layer may still take one bit in the core cycle after it.

@@ -448,11 +448,21 @@ still drives steady outputs. The coefficient banks are on the free-running
 clock.
 
 Resets. ``rst_n`` resets the core domain (channels, loader, bank control,
-core copies and page flags). ``reg_rst_n`` resets the register domain. Each
-is asserted asynchronously and released through a two-stage synchroniser on
-its own clock. The register-domain flops whose outputs reach the core are
-reset synchronously from ``reg_rst_n`` synchronised on assertion as well as
-release, so they change only on register-clock edges. The core copies of
+core copies and page flags). It is asserted asynchronously and released
+through a two-stage synchroniser on the core clock. ``reg_rst_n`` resets the
+register domain synchronously. It clears only the first stage of a
+three-stage synchroniser on the register clock, whose output resets every
+register-domain flop from the third edge after ``reg_rst_n`` falls, however
+short the pulse, to the third edge after it rises. A two-stage synchroniser
+with asynchronous assertion holds the AXI handshake outputs low from the
+moment ``reg_rst_n`` asserts until the slave has taken that reset.
+
+Signals between the two reset domains change only on clock edges. The
+register file reads ``core_ready`` and the core's status through flops
+without asynchronous reset, one core cycle behind the core, and the core
+reads only register-domain flops, which no reset changes between edges. The
+project's reset-crossing check holds the synthesised netlist to this, since
+sign-off's crossing check does not judge reset domains. The core copies of
 CTRL, PAGE and MAX_BITS follow the registers on every core cycle and are
 reset by ``rst_n`` alone, so either reset alone leaves the two sides
 consistent within a few cycles of its end (see the interface document,
