@@ -232,36 +232,36 @@ sources.VDD = [
     ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44],
     ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84], ["met5", 0.5, 1583.04],
     ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44], ["met5", 0.5, 1664.64],
-    ["met5", 0.5, 1691.84], ["met5", 3648.22, 32.64], ["met5", 3648.22, 59.84],
-    ["met5", 3648.22, 87.04], ["met5", 3648.22, 114.24], ["met5", 3648.22, 141.44],
-    ["met5", 3648.22, 168.64], ["met5", 3648.22, 195.84], ["met5", 3648.22, 223.04],
-    ["met5", 3648.22, 250.24], ["met5", 3648.22, 277.44], ["met5", 3648.22, 304.64],
-    ["met5", 3648.22, 331.84], ["met5", 3648.22, 359.04], ["met5", 3648.22, 386.24],
-    ["met5", 3648.22, 413.44], ["met5", 3648.22, 440.64], ["met5", 3648.22, 467.84],
-    ["met5", 3648.22, 495.04], ["met5", 3648.22, 522.24], ["met5", 3648.22, 549.44],
-    ["met5", 3648.22, 576.64], ["met5", 3648.22, 603.84], ["met5", 3648.22, 631.04],
-    ["met5", 3648.22, 658.24], ["met5", 3648.22, 685.44], ["met5", 3648.22, 712.64],
-    ["met5", 3648.22, 739.84], ["met5", 3648.22, 767.04], ["met5", 3648.22, 794.24],
-    ["met5", 3648.22, 821.44], ["met5", 3648.22, 848.64], ["met5", 3648.22, 875.84],
-    ["met5", 3648.22, 903.04], ["met5", 3648.22, 930.24], ["met5", 3648.22, 957.44],
-    ["met5", 3648.22, 984.64], ["met5", 3648.22, 1011.84], ["met5", 3648.22, 1039.04],
-    ["met5", 3648.22, 1066.24], ["met5", 3648.22, 1093.44], ["met5", 3648.22, 1120.64],
-    ["met5", 3648.22, 1147.84], ["met5", 3648.22, 1175.04], ["met5", 3648.22, 1202.24],
-    ["met5", 3648.22, 1229.44], ["met5", 3648.22, 1256.64], ["met5", 3648.22, 1283.84],
-    ["met5", 3648.22, 1311.04], ["met5", 3648.22, 1338.24], ["met5", 3648.22, 1365.44],
-    ["met5", 3648.22, 1392.64], ["met5", 3648.22, 1419.84], ["met5", 3648.22, 1447.04],
-    ["met5", 3648.22, 1474.24], ["met5", 3648.22, 1501.44], ["met5", 3648.22, 1528.64],
-    ["met5", 3648.22, 1555.84], ["met5", 3648.22, 1583.04], ["met5", 3648.22, 1610.24],
-    ["met5", 3648.22, 1637.44], ["met5", 3648.22, 1664.64], ["met5", 3648.22, 1691.84],
-    ["met5", 3648.22, 1719.04], ["met5", 3648.22, 1746.24], ["met5", 3648.22, 1773.44],
-    ["met5", 3648.22, 1800.64], ["met5", 3648.22, 1827.84], ["met5", 3648.22, 1855.04],
-    ["met5", 3648.22, 1882.24], ["met5", 3648.22, 1909.44], ["met5", 3648.22, 1936.64],
-    ["met5", 3648.22, 1963.84], ["met5", 3648.22, 1991.04], ["met5", 3648.22, 2018.24],
-    ["met5", 3648.22, 2045.44], ["met5", 3648.22, 2072.64], ["met5", 3648.22, 2099.84],
-    ["met5", 3648.22, 2127.04], ["met5", 3648.22, 2154.24], ["met5", 3648.22, 2181.44],
-    ["met5", 3648.22, 2208.64], ["met5", 3648.22, 2235.84], ["met5", 3648.22, 2263.04],
-    ["met5", 3648.22, 2290.24], ["met5", 3648.22, 2317.44], ["met5", 3648.22, 2344.64],
-    ["met5", 3648.22, 2371.84], ["met5", 3648.22, 2399.04], ["met5", 3648.22, 2426.24],
+    ["met5", 0.5, 1691.84], ["met5", 3647.3, 32.64], ["met5", 3647.3, 59.84],
+    ["met5", 3647.3, 87.04], ["met5", 3647.3, 114.24], ["met5", 3647.3, 141.44],
+    ["met5", 3647.3, 168.64], ["met5", 3647.3, 195.84], ["met5", 3647.3, 223.04],
+    ["met5", 3647.3, 250.24], ["met5", 3647.3, 277.44], ["met5", 3647.3, 304.64],
+    ["met5", 3647.3, 331.84], ["met5", 3647.3, 359.04], ["met5", 3647.3, 386.24],
+    ["met5", 3647.3, 413.44], ["met5", 3647.3, 440.64], ["met5", 3647.3, 467.84],
+    ["met5", 3647.3, 495.04], ["met5", 3647.3, 522.24], ["met5", 3647.3, 549.44],
+    ["met5", 3647.3, 576.64], ["met5", 3647.3, 603.84], ["met5", 3647.3, 631.04],
+    ["met5", 3647.3, 658.24], ["met5", 3647.3, 685.44], ["met5", 3647.3, 712.64],
+    ["met5", 3647.3, 739.84], ["met5", 3647.3, 767.04], ["met5", 3647.3, 794.24],
+    ["met5", 3647.3, 821.44], ["met5", 3647.3, 848.64], ["met5", 3647.3, 875.84],
+    ["met5", 3647.3, 903.04], ["met5", 3647.3, 930.24], ["met5", 3647.3, 957.44],
+    ["met5", 3647.3, 984.64], ["met5", 3647.3, 1011.84], ["met5", 3647.3, 1039.04],
+    ["met5", 3647.3, 1066.24], ["met5", 3647.3, 1093.44], ["met5", 3647.3, 1120.64],
+    ["met5", 3647.3, 1147.84], ["met5", 3647.3, 1175.04], ["met5", 3647.3, 1202.24],
+    ["met5", 3647.3, 1229.44], ["met5", 3647.3, 1256.64], ["met5", 3647.3, 1283.84],
+    ["met5", 3647.3, 1311.04], ["met5", 3647.3, 1338.24], ["met5", 3647.3, 1365.44],
+    ["met5", 3647.3, 1392.64], ["met5", 3647.3, 1419.84], ["met5", 3647.3, 1447.04],
+    ["met5", 3647.3, 1474.24], ["met5", 3647.3, 1501.44], ["met5", 3647.3, 1528.64],
+    ["met5", 3647.3, 1555.84], ["met5", 3647.3, 1583.04], ["met5", 3647.3, 1610.24],
+    ["met5", 3647.3, 1637.44], ["met5", 3647.3, 1664.64], ["met5", 3647.3, 1691.84],
+    ["met5", 3647.3, 1719.04], ["met5", 3647.3, 1746.24], ["met5", 3647.3, 1773.44],
+    ["met5", 3647.3, 1800.64], ["met5", 3647.3, 1827.84], ["met5", 3647.3, 1855.04],
+    ["met5", 3647.3, 1882.24], ["met5", 3647.3, 1909.44], ["met5", 3647.3, 1936.64],
+    ["met5", 3647.3, 1963.84], ["met5", 3647.3, 1991.04], ["met5", 3647.3, 2018.24],
+    ["met5", 3647.3, 2045.44], ["met5", 3647.3, 2072.64], ["met5", 3647.3, 2099.84],
+    ["met5", 3647.3, 2127.04], ["met5", 3647.3, 2154.24], ["met5", 3647.3, 2181.44],
+    ["met5", 3647.3, 2208.64], ["met5", 3647.3, 2235.84], ["met5", 3647.3, 2263.04],
+    ["met5", 3647.3, 2290.24], ["met5", 3647.3, 2317.44], ["met5", 3647.3, 2344.64],
+    ["met5", 3647.3, 2371.84], ["met5", 3647.3, 2399.04], ["met5", 3647.3, 2426.24],
 ]
 # 392 strap ends of VSS
 sources.VSS = [
@@ -366,34 +366,34 @@ sources.VSS = [
     ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04],
     ["met5", 0.5, 1542.24], ["met5", 0.5, 1569.44], ["met5", 0.5, 1596.64],
     ["met5", 0.5, 1623.84], ["met5", 0.5, 1651.04], ["met5", 0.5, 1678.24],
-    ["met5", 3648.22, 19.04], ["met5", 3648.22, 46.24], ["met5", 3648.22, 73.44],
-    ["met5", 3648.22, 100.64], ["met5", 3648.22, 127.84], ["met5", 3648.22, 155.04],
-    ["met5", 3648.22, 182.24], ["met5", 3648.22, 209.44], ["met5", 3648.22, 236.64],
-    ["met5", 3648.22, 263.84], ["met5", 3648.22, 291.04], ["met5", 3648.22, 318.24],
-    ["met5", 3648.22, 345.44], ["met5", 3648.22, 372.64], ["met5", 3648.22, 399.84],
-    ["met5", 3648.22, 427.04], ["met5", 3648.22, 454.24], ["met5", 3648.22, 481.44],
-    ["met5", 3648.22, 508.64], ["met5", 3648.22, 535.84], ["met5", 3648.22, 563.04],
-    ["met5", 3648.22, 590.24], ["met5", 3648.22, 617.44], ["met5", 3648.22, 644.64],
-    ["met5", 3648.22, 671.84], ["met5", 3648.22, 699.04], ["met5", 3648.22, 726.24],
-    ["met5", 3648.22, 753.44], ["met5", 3648.22, 780.64], ["met5", 3648.22, 807.84],
-    ["met5", 3648.22, 835.04], ["met5", 3648.22, 862.24], ["met5", 3648.22, 889.44],
-    ["met5", 3648.22, 916.64], ["met5", 3648.22, 943.84], ["met5", 3648.22, 971.04],
-    ["met5", 3648.22, 998.24], ["met5", 3648.22, 1025.44], ["met5", 3648.22, 1052.64],
-    ["met5", 3648.22, 1079.84], ["met5", 3648.22, 1107.04], ["met5", 3648.22, 1134.24],
-    ["met5", 3648.22, 1161.44], ["met5", 3648.22, 1188.64], ["met5", 3648.22, 1215.84],
-    ["met5", 3648.22, 1243.04], ["met5", 3648.22, 1270.24], ["met5", 3648.22, 1297.44],
-    ["met5", 3648.22, 1324.64], ["met5", 3648.22, 1351.84], ["met5", 3648.22, 1379.04],
-    ["met5", 3648.22, 1406.24], ["met5", 3648.22, 1433.44], ["met5", 3648.22, 1460.64],
-    ["met5", 3648.22, 1487.84], ["met5", 3648.22, 1515.04], ["met5", 3648.22, 1542.24],
-    ["met5", 3648.22, 1569.44], ["met5", 3648.22, 1596.64], ["met5", 3648.22, 1623.84],
-    ["met5", 3648.22, 1651.04], ["met5", 3648.22, 1678.24], ["met5", 3648.22, 1705.44],
-    ["met5", 3648.22, 1732.64], ["met5", 3648.22, 1759.84], ["met5", 3648.22, 1787.04],
-    ["met5", 3648.22, 1814.24], ["met5", 3648.22, 1841.44], ["met5", 3648.22, 1868.64],
-    ["met5", 3648.22, 1895.84], ["met5", 3648.22, 1923.04], ["met5", 3648.22, 1950.24],
-    ["met5", 3648.22, 1977.44], ["met5", 3648.22, 2004.64], ["met5", 3648.22, 2031.84],
-    ["met5", 3648.22, 2059.04], ["met5", 3648.22, 2086.24], ["met5", 3648.22, 2113.44],
-    ["met5", 3648.22, 2140.64], ["met5", 3648.22, 2167.84], ["met5", 3648.22, 2195.04],
-    ["met5", 3648.22, 2222.24], ["met5", 3648.22, 2249.44], ["met5", 3648.22, 2276.64],
-    ["met5", 3648.22, 2303.84], ["met5", 3648.22, 2331.04], ["met5", 3648.22, 2358.24],
-    ["met5", 3648.22, 2385.44], ["met5", 3648.22, 2412.64],
+    ["met5", 3647.3, 19.04], ["met5", 3647.3, 46.24], ["met5", 3647.3, 73.44],
+    ["met5", 3647.3, 100.64], ["met5", 3647.3, 127.84], ["met5", 3647.3, 155.04],
+    ["met5", 3647.3, 182.24], ["met5", 3647.3, 209.44], ["met5", 3647.3, 236.64],
+    ["met5", 3647.3, 263.84], ["met5", 3647.3, 291.04], ["met5", 3647.3, 318.24],
+    ["met5", 3647.3, 345.44], ["met5", 3647.3, 372.64], ["met5", 3647.3, 399.84],
+    ["met5", 3647.3, 427.04], ["met5", 3647.3, 454.24], ["met5", 3647.3, 481.44],
+    ["met5", 3647.3, 508.64], ["met5", 3647.3, 535.84], ["met5", 3647.3, 563.04],
+    ["met5", 3647.3, 590.24], ["met5", 3647.3, 617.44], ["met5", 3647.3, 644.64],
+    ["met5", 3647.3, 671.84], ["met5", 3647.3, 699.04], ["met5", 3647.3, 726.24],
+    ["met5", 3647.3, 753.44], ["met5", 3647.3, 780.64], ["met5", 3647.3, 807.84],
+    ["met5", 3647.3, 835.04], ["met5", 3647.3, 862.24], ["met5", 3647.3, 889.44],
+    ["met5", 3647.3, 916.64], ["met5", 3647.3, 943.84], ["met5", 3647.3, 971.04],
+    ["met5", 3647.3, 998.24], ["met5", 3647.3, 1025.44], ["met5", 3647.3, 1052.64],
+    ["met5", 3647.3, 1079.84], ["met5", 3647.3, 1107.04], ["met5", 3647.3, 1134.24],
+    ["met5", 3647.3, 1161.44], ["met5", 3647.3, 1188.64], ["met5", 3647.3, 1215.84],
+    ["met5", 3647.3, 1243.04], ["met5", 3647.3, 1270.24], ["met5", 3647.3, 1297.44],
+    ["met5", 3647.3, 1324.64], ["met5", 3647.3, 1351.84], ["met5", 3647.3, 1379.04],
+    ["met5", 3647.3, 1406.24], ["met5", 3647.3, 1433.44], ["met5", 3647.3, 1460.64],
+    ["met5", 3647.3, 1487.84], ["met5", 3647.3, 1515.04], ["met5", 3647.3, 1542.24],
+    ["met5", 3647.3, 1569.44], ["met5", 3647.3, 1596.64], ["met5", 3647.3, 1623.84],
+    ["met5", 3647.3, 1651.04], ["met5", 3647.3, 1678.24], ["met5", 3647.3, 1705.44],
+    ["met5", 3647.3, 1732.64], ["met5", 3647.3, 1759.84], ["met5", 3647.3, 1787.04],
+    ["met5", 3647.3, 1814.24], ["met5", 3647.3, 1841.44], ["met5", 3647.3, 1868.64],
+    ["met5", 3647.3, 1895.84], ["met5", 3647.3, 1923.04], ["met5", 3647.3, 1950.24],
+    ["met5", 3647.3, 1977.44], ["met5", 3647.3, 2004.64], ["met5", 3647.3, 2031.84],
+    ["met5", 3647.3, 2059.04], ["met5", 3647.3, 2086.24], ["met5", 3647.3, 2113.44],
+    ["met5", 3647.3, 2140.64], ["met5", 3647.3, 2167.84], ["met5", 3647.3, 2195.04],
+    ["met5", 3647.3, 2222.24], ["met5", 3647.3, 2249.44], ["met5", 3647.3, 2276.64],
+    ["met5", 3647.3, 2303.84], ["met5", 3647.3, 2331.04], ["met5", 3647.3, 2358.24],
+    ["met5", 3647.3, 2385.44], ["met5", 3647.3, 2412.64],
 ]
