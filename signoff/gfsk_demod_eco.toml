@@ -37,44 +37,20 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_10_12_0_clk", "clkbuf_10_13__f_clk", "clkbuf_10_16_0_clk", "clkbuf_11_13__f_clk",
-    "clkbuf_11_14_0_clk", "clkbuf_11_15__f_clk", "clkbuf_11_21__f_clk", "clkbuf_11_22__f_clk",
-    "clkbuf_11_25__f_clk", "clkbuf_11_26__f_clk", "clkbuf_11_29_0_clk", "clkbuf_11_32_0_clk",
-    "clkbuf_11_33_0_clk", "clkbuf_11_49_0_clk", "clkbuf_11_4_0_clk", "clkbuf_11_61_0_clk",
-    "clkbuf_11_64_0_clk", "clkbuf_11_66__f_clk", "clkbuf_12_12_0_clk", "clkbuf_12_18_0_clk",
-    "clkbuf_12_23_0_clk", "clkbuf_12_24_0_clk", "clkbuf_12_25_0_clk", "clkbuf_12_26_0_clk",
-    "clkbuf_12_27_0_clk", "clkbuf_12_28__f_clk", "clkbuf_12_2_0_clk", "clkbuf_12_30_0_clk",
-    "clkbuf_12_39__f_clk", "clkbuf_12_3_0_clk", "clkbuf_12_41__f_clk", "clkbuf_12_42__f_clk",
-    "clkbuf_12_47__f_clk", "clkbuf_12_49__f_clk", "clkbuf_12_52__f_clk", "clkbuf_12_53__f_clk",
-    "clkbuf_12_55__f_clk", "clkbuf_12_64_0_clk", "clkbuf_12_65_0_clk", "clkbuf_12_6_0_clk",
-    "clkbuf_12_78__f_clk", "clkbuf_12_82_0_clk", "clkbuf_12_84_0_clk", "clkbuf_12_85_0_clk",
-    "clkbuf_12_86_0_clk", "clkbuf_12_88_0_clk", "clkbuf_12_89_0_clk", "clkbuf_12_90_0_clk",
-    "clkbuf_12_91_0_clk", "clkbuf_12_93_0_clk", "clkbuf_12_95__f_clk", "clkbuf_13_12__f_clk",
-    "clkbuf_13_1_0_clk", "clkbuf_13_22__f_clk", "clkbuf_13_23__f_clk", "clkbuf_13_24__f_clk",
-    "clkbuf_13_2_0_clk", "clkbuf_13_31__f_clk", "clkbuf_13_32_0_clk", "clkbuf_13_3_0_clk",
-    "clkbuf_13_41_0_clk", "clkbuf_13_42__f_clk", "clkbuf_13_43_0_clk", "clkbuf_13_45_0_clk",
-    "clkbuf_13_47_0_clk", "clkbuf_13_48_0_clk", "clkbuf_13_49_0_clk", "clkbuf_13_4_0_clk",
-    "clkbuf_13_51_0_clk", "clkbuf_13_53_0_clk", "clkbuf_13_9_0_clk", "clkbuf_14_0__f_clk",
-    "clkbuf_14_1_0_clk", "clkbuf_14_21_0_clk", "clkbuf_14_22__f_clk", "clkbuf_14_23_0_clk",
-    "clkbuf_14_24_0_clk", "clkbuf_14_2__f_clk", "clkbuf_14_30__f_clk", "clkbuf_14_31__f_clk",
-    "clkbuf_7_0_0_clk", "clkbuf_7_11_0_clk", "clkbuf_7_5_0_clk", "clkbuf_7_9_0_clk",
-    "clkbuf_8_0_0_clk", "clkbuf_8_6_0_clk", "clkbuf_8_8_0_clk", "clkbuf_9_0_0_clk",
-    "clkbuf_9_11_0_clk", "clkbuf_9_15_0_clk", "clkbuf_leaf_100_clk", "clkbuf_leaf_107_clk",
-    "clkbuf_leaf_138_clk", "clkbuf_leaf_140_clk", "clkbuf_leaf_141_clk", "clkbuf_leaf_142_clk",
-    "clkbuf_leaf_146_clk", "clkbuf_leaf_147_clk", "clkbuf_leaf_148_clk", "clkbuf_leaf_157_clk",
-    "clkbuf_leaf_159_clk", "clkbuf_leaf_164_clk", "clkbuf_leaf_166_clk", "clkbuf_leaf_181_clk",
-    "clkbuf_leaf_185_clk", "clkbuf_leaf_186_clk", "clkbuf_leaf_196_clk", "clkbuf_leaf_23_clk",
-    "clkbuf_leaf_2_clk", "clkbuf_leaf_53_clk", "clkbuf_leaf_61_clk", "clkbuf_leaf_88_clk",
-    "clkbuf_leaf_89_clk", "clkbuf_leaf_90_clk", "clkbuf_leaf_91_clk", "clkbuf_leaf_96_clk",
-    "eco_clock_copy_1", "hold15774", "hold15776", "hold15777",
-    "hold15782", "hold15796", "hold16493", "hold16495",
-    "hold16496", "hold16499", "hold16500", "hold16501",
-    "hold16502", "hold16503", "hold16504", "hold16505",
-    "hold16506", "hold16507", "u_channel[0].u_demod_channel.u_matched_filter_bank.u_disc_gate.u_cell", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
-    "u_coefficient_bank[1].u_bank.macro_addr0[6]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[0]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[2]$_DFF_P_", "u_coefficient_bank[1].u_bank.macro_wdata0[8]$_DFF_P_",
-    "u_coefficient_bank[1].u_bank.macro_wdata0[9]$_DFF_P_",
+    "clkbuf_11_12_0_clk", "clkbuf_12_15_0_clk", "clkbuf_13_14_0_clk", "clkbuf_13_25_0_clk",
+    "clkbuf_13_6_0_clk", "clkbuf_14_26__f_clk", "clkbuf_15_4__f_clk", "clkbuf_6_2_0_clk",
+    "clkbuf_6_4_0_clk", "clkbuf_7_4_0_clk", "clkbuf_8_4_0_clk", "clkbuf_8_5_0_clk",
+    "clkbuf_9_11_0_clk", "clkbuf_leaf_103_clk", "clkbuf_leaf_10_clk", "clkbuf_leaf_142_clk",
+    "clkbuf_leaf_150_clk", "clkbuf_leaf_151_clk", "clkbuf_leaf_19_clk", "clkbuf_leaf_60_clk",
+    "clkbuf_leaf_73_clk", "clkbuf_leaf_74_clk", "clkbuf_leaf_75_clk", "clkbuf_leaf_76_clk",
+    "clkbuf_leaf_93_clk", "clone_2_u_channel_2__u_demod_channel_u_preamble_correlator_u_size_gate_u_cell", "clone_2_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_2__u_demod_channel_u_preamble_correlator_u_divider_u_datapath_gate_u_cell",
+    "clone_4_u_channel_2__u_demod_channel_u_preamble_correlator_u_size_gate_u_cell", "clone_5_u_channel_2__u_demod_channel_u_preamble_correlator_u_operand_gate_u_cell", "hold15896", "hold15898",
+    "hold15902", "hold15905", "hold16752", "hold16761",
+    "hold16773", "hold16796", "hold16844", "hold16860",
+    "hold17114", "hold17193", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell", "u_channel[0].u_demod_channel.u_survivor_memory.u_sram.u_port0_gate.u_cell",
+    "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
 ]
-reason = "the kit update bans clkbuf_1, dlygate4sd1_1 and dlygate4sd2_1. The 113 clkbuf_1 cells of the clock tree become the clock buffer (103 clkbuf_2, 7 clkbuf_4, 3 clkbuf_8) that keeps the clock arrival at their sinks within 27 ps of the base, and the delay gates become clock delay buffers of the same delay. For the clock-pin slew at tt under the raised capacitance, four leaf drivers take a stronger size (two sdlclkp_1 become sdlclkp_2, two buf_6 become buf_8) and a copy of clkbuf_leaf_163_clk (eco_clock_copy_1) takes five of its ten flops, whose clock connection changes, while the clkbuf_2 above both becomes clkbuf_8. 61 clock cells and 17 hold buffers beside resized cells move to the nearest legal site, the new clkbuf_8 by 17.4 um and every other by 8.2 um at most"
+reason = "the kit update bans clkbuf_1. The 25 clkbuf_1 cells of the clock tree become the clock buffer (19 clkbuf_2, 5 clkbuf_4, 1 clkbuf_16) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, eight clock-gate cells take a stronger size (seven sdlclkp_1 become sdlclkp_2, one sdlclkp_2 becomes sdlclkp_4). 16 of these clock cells and 12 hold buffers beside resized cells move to the nearest legal site, by 11.0 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
