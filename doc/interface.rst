@@ -419,6 +419,13 @@ Resets
    * - Both
      - Both of the above.
 
+The master must hold ``awvalid``, ``wvalid`` and ``arvalid`` low while
+``reg_rst_n`` is asserted, as AXI4 requires of a master in reset. The port
+shows no ready from the moment ``reg_rst_n`` falls, but the slave takes the
+reset only at the third register-clock edge after it, so a request held
+valid over the first two edges can still be acted on without a handshake
+at the port.
+
 The table gives each register's domain and what it reads after each reset
 alone.
 
