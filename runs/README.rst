@@ -300,12 +300,26 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,547,140
      - 127,067 (synthesis)
+   * - `34 <34-correlator-reset-layouts.rst>`_
+     - both levels laid out again from synthesis on the repaired correlator and register reset,
+       kit update applied again by ECO; SIGNOFF PASS at every level, the clock-tree check fails
+       on all three layouts (base / ECO / four channels)
+     - +0.514 / +0.307 / +0.257
+     - 0
+     - +0.038 / +0.033 / +0.087
+     - 2,138 / 6,310 (global route)
+     - 0
+     - 1,146,608 / 1,147,901 / 1,528,562
+     - 110,748 / 111,064 / 151,437
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
 before the correlator's detection power floor. Runs 13 to 21 are from the frozen RTL of commit
 fd250b9.
+
+Run 34's slack is sign-off's, and its cells are the count of sign-off's placement check, for the
+base, the ECO and the four-channel layout in that order.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
