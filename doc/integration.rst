@@ -44,9 +44,9 @@ Clock insertion delay
 
 The SoC's clock must reach ``clk`` so that the block's registers are clocked
 in step with its own. From ``clk`` to the flops' clock pins, the routed
-release 1.1 layouts of run 24 give these mean late arrivals (``make
-check-clock-tree`` at ss with the max-RC SPEF, and the same measurement at ff
-with the min-RC SPEF):
+layouts of run 34 give these mean late arrivals (``make check-clock-tree``
+at ss with the max-RC SPEF, and the same measurement at ff with the min-RC
+SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -57,18 +57,19 @@ with the min-RC SPEF):
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
    * - base
-     - 3.670 ns (0.321 ns)
-     - 3.808 ns
-     - 1.374 ns (0.159 ns)
-     - 1.415 ns
+     - 4.394 ns (0.359 ns)
+     - 4.516 ns
+     - 1.621 ns (0.151 ns)
+     - 1.677 ns
    * - late kit update (ECO)
-     - 3.836 ns (0.407 ns)
-     - 4.021 ns
-     - 1.432 ns (0.164 ns)
-     - 1.487 ns
+     - 4.592 ns (0.471 ns)
+     - 4.746 ns
+     - 1.693 ns (0.168 ns)
+     - 1.756 ns
 
-Release 1.0 gave 4.19 ns at ss and 1.59 ns at ff. The specification's bound
-of 3.2 ns at ss is not met (see the README).
+Release 1.1's layouts (run 24) gave 3.670 and 3.836 ns at ss, and release
+1.0's 4.19 ns. The specification's bound of 3.2 ns at ss is not met (see the
+README).
 
 Port budgets
 ------------
@@ -262,8 +263,8 @@ each per-channel bus one channel wider, and its registers are those of
 reads 0x4746_0104). It is built on the updated kit from the start and has no
 ECO. Release 1.2 is commit 99ca523, whose layout gave ``SIGNOFF PASS
 gfsk_demod_4ch`` under the release bars with the clock tree within its
-budget (run 33, see the README). The ff figures below were measured on run
-31's layout, whose tree runs 32 and 33 rebuilt with the same figures at ss.
+budget (run 33, see the README). The pins, outline and clock figures below
+are those of run 34, the layout of the current RTL, unless a run is named.
 
 Pins
 ~~~~
@@ -276,16 +277,16 @@ Pins
      - Span
    * - west, below the keep-out
      - ``iq_*`` of channels 0 to 3 (84 pins), channel 0 lowest
-     - 175.8 to 1,293.7 um up the edge
+     - 53.4 to 1,295.1 um up the edge
    * - east
      - ``bit_*`` (32 pins)
-     - 125.5 to 1,645.9 um up the edge
+     - 163.5 to 1,645.9 um up the edge
    * - south
      - ``axi_*`` (106 pins), ``clk``, ``rst_n``, ``reg_rst_n``,
        ``reg_clk_en``, ``test_mode`` and the scan ports (17 pins)
      - 1,424.4 to 2,223.9 um along the edge
 
-The block is 3,648.72 x 2,431.68 um with the keep-out of 730.02 um at its
+The block is 3,647.80 x 2,431.68 um with the keep-out of 729.56 um at its
 north-west corner. Signals use met1 to met4 and the grid met4 and met5, as on
 the three-channel block.
 
@@ -300,6 +301,11 @@ Clock insertion delay
      - ``reg_clk`` at ss
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
+   * - run 34
+     - 5.017 ns (0.395 ns)
+     - 5.119 ns
+     - 1.791 ns (0.214 ns)
+     - 1.832 ns
    * - run 31
      - 4.296 ns (0.391 ns)
      - 4.203 ns
@@ -320,7 +326,8 @@ These are mean arrivals from ``clk`` to the flops' clock pins, each flop
 taken at the midpoint of its early and late arrival, from the clock-tree
 check at ss with the max-RC SPEF and the same measurement at ff with the
 min-RC SPEF. The specification's budget at ss is 4.4 ns with 0.40 ns of
-skew, which run 31's layout meets and runs 26 and 29 missed. In run 31 the
+skew, which run 31's layout meets and runs 26, 29 and 34 miss. Run 34 is the
+layout of the current RTL. In run 31 the
 root inverter stands at the ``clk`` pin, so the SoC's clock driver sees a
 short stub. The port budgets count from the mean arrival at the port
 registers, as on the three-channel block.
@@ -332,8 +339,8 @@ Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
 four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
 have a typical timing view only, derated by 10% at the slow and fast
 corners, so every slack through them is an estimate. Power on the sustained
-workload at tt is 130.6 mW (run 32), and the static IR drop within the block
-0.29% (VDD) and 0.28% (VSS), each SRAM counted at 4 mW. Both rest on the
+workload at tt is 130.5 mW (run 34), and the static IR drop within the block
+0.28% (5.1 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
 SRAMs' Liberty power and are estimates.
 
 Updated kit

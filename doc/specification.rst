@@ -596,9 +596,11 @@ The layout keeps the tree builder's result, built by the tree script
 with a skew limit of 0.2 ns and copies of the gates next to their sink
 clusters (222 copies). The builder makes a binary tree: 17 levels, 754
 leaf buffers and 277,712 um of clock wire, with up to six levels under the
-largest gates. At ss its mean core-clock insertion delay is 3.67 ns and its
-skew 0.321 ns on the routed layout, and 1.37 ns and 0.159 ns at ff. Both
-miss the 3.2 ns and 0.212 ns bounds, which stay open.
+largest gates. At ss its mean core-clock insertion delay was 3.67 ns and
+its skew 0.321 ns on release 1.1's routed layout, and 1.37 ns and 0.159 ns
+at ff. On the RTL of run 34 the builder's tree gives 4.394 ns and 0.359 ns
+at ss (1.621 ns and 0.151 ns at ff). Both miss the 3.2 ns and 0.212 ns
+bounds, which stay open.
 
 Three designs were measured against the bounds at ss after the tree, with
 placement parasitics (run 23):
@@ -635,12 +637,12 @@ Floorplan
 
 The block is a 3:2 rectangle sized for 45% starting utilisation, counted as
 the standard-cell area of the synthesised netlist plus the macro area, over
-the core area less the keep-out. The RTL is frozen as of commit fd250b9,
-the last change to the RTL. Its synthesised netlist has 1,012,574 um2 of
-standard cells (105,387 cells) and the macros take 1,994,830 um2, so the
-die is 3,278.88 x 2,186.88 um, and the floorplan check reads 44.97%. The
-floorplan script derives the outline from the netlist's area on every
-build. The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
+the core area less the keep-out. The floorplan script derives the outline
+from the synthesised netlist's area on every build. Release 1.0's netlist
+had 1,012,574 um2 of standard cells (105,387 cells), which with the macros'
+1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um. The current RTL's
+938,727 um2 give 3,238.40 x 2,159.68 um, at which the floorplan check reads
+44.98% (run 34). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
 which the full RTL exceeds by about 2.9 times (see *Cell count* below). The
 keep-out is a square of one fifth of the width, rounded up to 655.96 um, at the
 north-west corner. It holds no cells, no routing on any layer and no grid.
@@ -1758,7 +1760,7 @@ spread the flops' arrivals by 0.5 ns. The routed layouts of runs 26 to 29
 measured 4.444 to 4.446 ns of mean insertion and 0.428 to 0.435 ns of skew
 at ss, over the budget above.
 
-Two further steps bring the tree within its budget.
+Two further steps brought the tree of release 1.2 within its budget.
 
 * Root at the pin. The builder left the root inverter where its trunk
   starts, 514 um of wire from ``clk``, so the SoC's driver (clkbuf_8 in the
@@ -1781,6 +1783,12 @@ Two further steps bring the tree within its budget.
 
 The figures are those of run 31, measured by the clock-tree check on the
 routed layout.
+
+On the RTL of run 34, with the repaired correlator and register reset, the
+same flow gives 5.017 ns of mean insertion and 0.395 ns of skew. The
+builder's tree is two levels deeper above the clock gates, and the routed
+tree repair resizes a third of its cells one or two sizes down, so the tree
+is over its budget again.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -465,9 +465,8 @@ and was set aside in the other.
 Results
 ~~~~~~~
 
-Sign-off's bench, coverage and mutants checks on the bench of commit
-bf18c83, with ``--only lock,design,bench,coverage,mutants`` on each level's
-configuration:
+Sign-off's bench, coverage and mutants checks in the whole sign-off of run
+34, on each level's configuration:
 
 .. list-table::
    :header-rows: 1
@@ -476,37 +475,35 @@ configuration:
      - ``gfsk_demod``
      - ``gfsk_demod_4ch``
    * - Runs passed
-     - 9 of 9
-     - 9 of 9
-   * - Verilator time of all runs (two runs of the check)
-     - 8.5 and 10.5 s
-     - 10.8 and 13.9 s
+     - 14 of 14
+     - 14 of 14
+   * - Verilator time of all runs
+     - 13.0 s
+     - 19.0 s
    * - ``cycles_per_bit`` (``workload``)
-     - 39.836
-     - 40.006
+     - 40.023
+     - 40.023
    * - Lines, branches covered
-     - 98.5%, 97.1%
-     - 98.7%, 97.7%
+     - 98.4%, 97.5%
+     - 98.4%, 97.5%
    * - Mutants caught, all modules
      - 27 of 30
-     - 26 of 30
+     - 27 of 30
    * - Mutants caught, control logic
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
 
-The four-channel figure is higher because channel 3's packet starts six
-symbols after channel 0's and gives the fewest bits (2,106), while the
-window runs from the first bit on any channel to the last. Each channel
-still delivers a group of 16 bits every 640 cycles, and the figure is 0.094
-under the 40.1 target.
+Every channel's first packet of the workload starts 24 symbols, plus two
+for each channel number, after the case begins, and the window runs from
+the first bit on any channel to the last. Each channel still delivers a
+group of 16 bits every 640 cycles, and the figure is 0.077 under the 40.1
+target.
 
 The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
-capture's flush term. The four-channel draw is another one. The
-flush case catches three mutants of it that survived the fade case alone (a
-phase step bit on channel 0, the set count on channel 2 and a matched-filter
-bit on channel 1). These survive:
+capture's flush term. The four-channel draw is another one, and these
+survive:
 
 .. list-table::
    :header-rows: 1
@@ -526,10 +523,6 @@ bit on channel 1). These survive:
    * - ``discarding`` stuck at 0 in the output FIFO's pop, channel 1
      - Equivalent. ``bit_valid`` is low while the FIFO discards, so
        ``load_output`` already allows every pop.
-   * - Bit 4 of the kept sum G (real part) inverted, channel 3
-     - A change of 16 in a sum of about 10^6 moves the CORDIC angle by a
-       fraction of its least bit, and the boundary drops the low 4 bits of
-       the angle, so the start and the set seldom change.
    * - Matched filter's page and set loaded in every cycle but the start,
        channel 1
      - The channel's page and set change only with ``start``, and the first
@@ -538,15 +531,11 @@ bit on channel 1). These survive:
      - While idle the counter steps through 37, 38 and 39 instead of
        holding 39, so a symbol that waits for its samples may start up to
        two cycles later, with the same samples. The bench does not time bits
-       to the cycle (the workload figure moves from 40.006 to 40.007).
-   * - ``disc_valid`` inverted, channel 2
-     - The matched filter then takes ``disc`` in every cycle but the right
-       one, and the word taken last before its use is the same.
+       to the cycle.
 
-The FIFO, page, idle-count and ``disc_valid`` mutants were also put on all
-four channels of a scratch copy, which passed every run. The netlist
-runs were not made at four channels, since the level has no netlist yet,
-and the workload's activity for power was not measured here.
+The FIFO, page and idle-count mutants were also put on all four channels of
+a scratch copy on the RTL of release 1.2, which passed every run. That copy
+was not made again on this RTL.
 
 Preamble correlator
 ~~~~~~~~~~~~~~~~~~~
