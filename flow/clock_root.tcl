@@ -94,6 +94,22 @@ proc point_at {legs distance} {
     return [lindex $legs end]
 }
 
+# SIZES
+# The builder sized the chain for the short wires at the trunk's start. Moved apart, each cell
+# drives about 400 to 500 um of trunk, and every flop's clock passes through all of them, so each
+# takes the strongest clock cell of its function. Stages of inv_4 to inv_8 took 0.2 to 0.38 ns.
+foreach inst [lrange $chain 0 end-1] {
+    set master [[$inst getMaster] getName]
+    set strongest sky130_fd_sc_hd__clkbuf_16
+    if {[regexp {inv_[0-9]+$} $master]} {
+        set strongest sky130_fd_sc_hd__clkinv_16
+    }
+    if {$master ne $strongest} {
+        replace_cell [get_cells [$inst getName]] $strongest
+        puts "clock_root: [$inst getName] from $master to $strongest"
+    }
+}
+
 # MOVES
 set dbu [$block getDbUnitsPerMicron]
 set movable [lrange $chain 0 end-1]
