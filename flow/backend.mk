@@ -42,7 +42,7 @@ cts: $(BACKEND)/cts.done
 
 $(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
-	    flow/shift_paths.tcl $(FUNC_SDC) $(CTS_ROOT_SCRIPT) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(PNR_TREE_ARGS)
+	    flow/shift_paths.tcl $(FUNC_SDC) $(CTS_ROOT_SCRIPT) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(LEVEL_TREE_CLUSTER) =$(PNR_TREE_ARGS)
 
 $(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts
@@ -62,8 +62,8 @@ $(BACKEND)/global_route.done: $(BACKEND)/global_route.key
 route: $(BACKEND)/route.done
 
 # A level whose tree is trimmed on sign-off's extraction (LEVEL_CLOCK_TRIM_SKEW, the skew to aim
-# at) has its repaired layout extracted by OpenROAD as sign-off extracts it, and the drivers of its
-# latest and earliest clock leaves resized on those parasitics.
+# at) has its repaired layout extracted by OpenROAD as sign-off extracts it, and the tree cells
+# above its latest and earliest flops resized on those parasitics.
 ROUTED_SHARED := $(if $(ROUTED_STAGE_SCRIPTS),flow/route_changed.tcl)
 CLOCK_TRIM_SCRIPTS := $(if $(LEVEL_CLOCK_TRIM_SKEW),flow/final_def.tcl flow/view_parasitics.tcl flow/clock_trim.tcl)
 CLOCK_TRIM_DEF = $(BACKEND)/clock_trim.def

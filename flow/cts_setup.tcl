@@ -19,6 +19,13 @@ puts "clock_tree: [llength $gates] gates with $gated sinks, [llength $sinks] reg
 # Gates are copied next to their sink clusters, so a gate stands at the leaf level instead
 # of starting a subtree of its own. A level may also have the tree built without looking at the
 # data paths, which on the derivative's placement gave a tree 0.5 ns earlier.
+# A level may set the number of sinks that one leaf buffer gathers (LEVEL_TREE_CLUSTER). On the
+# derivative's placement the builder's own choice cloned the clock gates down to clusters of a few
+# flops each and built the tree two levels deeper above them.
 set tree_skew $::env(LEVEL_TREE_SKEW)
-set ::env(CTS_ARGS) [concat -max_skew $tree_skew -clone_clock_gates $::env(PNR_TREE_ARGS)]
+set cluster_args {}
+if {[info exists ::env(LEVEL_TREE_CLUSTER)] && $::env(LEVEL_TREE_CLUSTER) ne ""} {
+    set cluster_args [list -sink_clustering_size $::env(LEVEL_TREE_CLUSTER)]
+}
+set ::env(CTS_ARGS) [concat -max_skew $tree_skew -clone_clock_gates $cluster_args $::env(PNR_TREE_ARGS)]
 puts "clock_tree: clock_tree_synthesis $::env(CTS_ARGS)"

@@ -7,6 +7,8 @@ LEVEL_CHANNELS := 3
 LEVEL_MACROS := 8
 LEVEL_UPDATED_KIT :=
 LEVEL_ECO := 1
+# Leaf clusters as the tree builder chooses them
+LEVEL_TREE_CLUSTER :=
 LEVEL_TREE_SKEW := 0.2
 LEVEL_TREE_TIMING := on
 LEVEL_ROUTED_TREE_SKEW :=

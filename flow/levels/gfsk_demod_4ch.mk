@@ -8,6 +8,9 @@ LEVEL_CHANNELS := 4
 LEVEL_MACROS := 10
 LEVEL_UPDATED_KIT := 1
 LEVEL_ECO :=
+# Leaf buffers gather up to 40 flops, where the builder's own choice copied the clock gates down to
+# small clusters and built a deeper tree above them (the specification, Four-channel derivative).
+LEVEL_TREE_CLUSTER := 40
 LEVEL_TREE_SKEW := 0.13
 # The tree is built without the data paths' timing, which made it 0.5 ns earlier. Once routed,
 # timing is repaired and the tree evened out again on extracted parasitics, aiming at 0.20 ns.
