@@ -1,10 +1,9 @@
 # CLOCK TRIM
 # The router's extraction, on which the tree was evened out, reads the trunk nets' capacitance 16
 # to 23% below sign-off's, so sign-off saw 0.43 ns of skew where the router saw 0.32 ns. Here the
-# routed layout's clock arrivals come from sign-off's own extraction of it, and the drivers of the
-# latest and earliest leaves, then up to three levels above them, are resized until the skew is
-# within the aim. Only buffers and inverters of the tree change, each to another size of its own
-# function.
+# routed layout's clock arrivals come from sign-off's own extraction of it, and the cells above the
+# flops that lie outside a window of the aim's width are resized until no size gains. Only buffers,
+# inverters and clock gates of the tree change, each to another size of its own function.
 foreach lib $::env(ROUTED_SLOW_LIBS) {
     read_liberty $lib
 }
@@ -17,32 +16,35 @@ read_spef $::env(ROUTED_TRIM_SPEF)
 set block [ord::get_db_block]
 set aim $::env(ROUTED_TRIM_SKEW)
 
-# FLOPS AND LEAVES
-# Each flop takes the midpoint of its early and late arrival, as the clock-tree check does.
+# FLOPS
+# Each flop takes the midpoint of its early and late arrival, as the clock-tree check does. The
+# register clock's flops, which lie below a clock gate of the core tree, are held to the same
+# window as the core clock's, since both clocks have the same insertion budget.
 set register_clock_pins {}
 foreach pin [all_registers -rise_clock reg_clk -clock_pins] {
     dict set register_clock_pins [get_full_name $pin] 1
 }
+set core_flops {}
+set register_flops {}
 set flops {}
-set leaves {}
-set leaf_cells {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [dict exists $register_clock_pins [get_full_name $pin]]} continue
+    if {[[$inst getMaster] isBlock]} continue
     lappend flops $pin
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    dict lappend leaves [get_full_name $cell] $pin
-    dict set leaf_cells [get_full_name $cell] $cell
+    if {[dict exists $register_clock_pins [get_full_name $pin]]} {
+        lappend register_flops $pin
+    } else {
+        lappend core_flops $pin
+    }
 }
 
 proc arrival {pin} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
-proc spread {} {
+proc spread {pins} {
     set times {}
-    foreach pin $::flops {
+    foreach pin $pins {
         lappend times [arrival $pin]
     }
     set earliest [tcl::mathfunc::min {*}$times]
@@ -51,21 +53,16 @@ proc spread {} {
     return [list $earliest $latest $mean]
 }
 
-proc leaf_range {name} {
-    set times {}
-    foreach pin [dict get $::leaves $name] {
-        lappend times [arrival $pin]
-    }
-    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-# Other sizes of a cell's own function, among the cells that the flow may use
+# TREE CELLS
+# Other sizes of a cell's own function, among the cells that the flow may use. The kit's inverters
+# of every family invert alike, and its clock buffers and buffers buffer alike.
 proc sizes {cell} {
     set master [get_property $cell ref_name]
-    if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|bufinv)_[0-9]+$} $master -> kind]} {
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|bufinv|sdlclkp)_[0-9]+$} $master -> kind]} {
         return {}
     }
-    set families [dict get {buf {buf clkbuf} clkbuf {buf clkbuf} inv {inv clkinv} clkinv {inv clkinv} bufinv {bufinv}} $kind]
+    set families [dict get {buf {buf clkbuf} clkbuf {buf clkbuf} inv {inv clkinv bufinv} clkinv {inv clkinv bufinv}
+        bufinv {inv clkinv bufinv} sdlclkp {sdlclkp}} $kind]
     set candidates {}
     foreach family $families {
         foreach lib_cell [get_lib_cells */sky130_fd_sc_hd__${family}_*] {
@@ -78,9 +75,20 @@ proc sizes {cell} {
     return [lsort -unique $candidates]
 }
 
-# The parent of a cell is the driver of its input net, if that is a buffer or an inverter too.
+# The clock input of a tree cell: a clock gate's CLK, or a buffer's or an inverter's one input
+proc clock_input {cell} {
+    if {[string match *sdlclkp* [get_property $cell ref_name]]} {
+        return [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# The parent of a tree cell is the driver of its clock input's net, if that is a tree cell too.
 proc parent {cell} {
-    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set input [clock_input $cell]
+    if {[llength $input] != 1} {
+        return {}
+    }
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     if {[llength $driver] != 1} {
         return {}
@@ -90,6 +98,82 @@ proc parent {cell} {
         return {}
     }
     return $cell
+}
+
+# Each tree cell's flops, gathered by climbing from every flop to the root. Resizing a cell moves
+# the flops below it and, through its input load, those below its parent, so a size is judged on
+# the flops below the parent alone.
+set below {}
+set cell_of {}
+set leaf_of {}
+foreach pin $flops {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![llength [sizes $cell]]} continue
+    dict set leaf_of [get_full_name $pin] $cell
+    set depth 0
+    while {$cell ne {} && $depth < 40} {
+        set name [get_full_name $cell]
+        dict lappend below $name $pin
+        dict set cell_of $name $cell
+        set cell [parent $cell]
+        incr depth
+    }
+}
+
+proc judged_flops {cell} {
+    set above [parent $cell]
+    set name [get_full_name [expr {$above eq {} ? $cell : $above}]]
+    return [dict get $::below $name]
+}
+
+# The window is the aim's width, placed where the core clock's flops lie outside it by the least
+# time in sum. The cost of a set of flops is their
+# summed time outside the window; the sum of their arrivals breaks ties, so an earlier tree wins.
+proc cost {pins} {
+    set outside 0.0
+    set sum 0.0
+    foreach pin $pins {
+        set time [arrival $pin]
+        set sum [expr {$sum + $time}]
+        if {$time > $::window_high} {
+            set outside [expr {$outside + $time - $::window_high}]
+        } elseif {$time < $::window_low} {
+            set outside [expr {$outside + $::window_low - $time}]
+        }
+    }
+    return [list $outside $sum]
+}
+
+proc place_window {pins aim} {
+    set times {}
+    foreach pin $pins {
+        lappend times [arrival $pin]
+    }
+    set times [lsort -real $times]
+    set count [llength $times]
+    # prefix(i) is the sum of the i earliest arrivals.
+    set prefix [list 0.0]
+    foreach time $times {
+        lappend prefix [expr {[lindex $prefix end] + $time}]
+    }
+    set total [lindex $prefix end]
+    set best {}
+    set first_late 0
+    set index 0
+    foreach low $times {
+        set high [expr {$low + $aim}]
+        while {$first_late < $count && [lindex $times $first_late] <= $high} {
+            incr first_late
+        }
+        set early [expr {$index * $low - [lindex $prefix $index]}]
+        set late [expr {$total - [lindex $prefix $first_late] - ($count - $first_late) * $high}]
+        if {$best eq {} || $early + $late < [lindex $best 0]} {
+            set best [list [expr {$early + $late}] $low]
+        }
+        incr index
+    }
+    return [lindex $best 1]
 }
 
 # Sign-off holds clock pins to a slew limit at tt, which weak leaf drivers broke (buf_1 and
@@ -113,20 +197,22 @@ proc nearby_pins {cell} {
     return $pins
 }
 
-# Tries every other size of one cell and keeps the one with the least skew, if it gains a
-# picosecond or more. The mean breaks ties, so an earlier tree is preferred.
+# Tries every other size of one cell and keeps the one of least cost, if it gains a picosecond or
+# more outside the window, or half a picosecond of mean arrival over the judged flops at equal cost.
 proc try_sizes {cell} {
     set original [get_property $cell ref_name]
-    lassign [spread] earliest latest mean
-    set best [list [expr {$latest - $earliest}] $mean $original]
+    set judged [judged_flops $cell]
+    set count [llength $judged]
+    lassign [cost $judged] outside sum
+    set best [list $outside $sum $original]
     set pins [nearby_pins $cell]
     foreach candidate [sizes $cell] {
         replace_cell $cell $candidate
         if {[worst_slew $pins] > $::slew_limit} continue
-        lassign [spread] earliest latest mean
-        set skew [expr {$latest - $earliest}]
-        if {$skew < [lindex $best 0] - 0.001 || ($skew < [lindex $best 0] + 0.0005 && $mean < [lindex $best 1] - 0.001)} {
-            set best [list $skew $mean $candidate]
+        lassign [cost $judged] outside sum
+        if {$outside < [lindex $best 0] - 0.001 ||
+            ($outside < [lindex $best 0] + 0.0005 && $sum < [lindex $best 1] - 0.0005 * $count)} {
+            set best [list $outside $sum $candidate]
         }
     }
     replace_cell $cell [lindex $best 2]
@@ -141,32 +227,50 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set slew_limit [worst_slew $register_pins]
-lassign [spread] earliest latest mean
-puts [format "clock_trim: start skew %.3f ns, mean %.3f ns, %d flops on %d leaves, clock slew at most %.3f ns" \
-    [expr {$latest - $earliest}] $mean [llength $flops] [dict size $leaves] $slew_limit]
+set window_low [place_window $core_flops $aim]
+set window_high [expr {$window_low + $aim}]
+
+proc report {label} {
+    lassign [spread $::core_flops] earliest latest mean
+    set line [format "clock_trim: %s core skew %.3f ns, mean %.3f ns" $label [expr {$latest - $earliest}] $mean]
+    if {[llength $::register_flops]} {
+        lassign [spread $::register_flops] earliest latest mean
+        append line [format ", register clock skew %.3f ns, mean %.3f ns" [expr {$latest - $earliest}] $mean]
+    }
+    puts $line
+}
+puts [format "clock_trim: %d flops below %d tree cells, window %.3f to %.3f ns, clock slew at most %.3f ns" \
+    [llength $flops] [dict size $below] $window_low $window_high $slew_limit]
+report start
 set start_masters {}
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-set tried {}
 for {set round 1} {$round <= 20} {incr round} {
-    lassign [spread] earliest latest mean
-    if {$latest - $earliest <= $aim} break
-
-    # The leaves outside the aim at either end, latest first, each with the cells above it
+    # The leaves whose flops lie outside the window, by their summed time outside, each with up to
+    # five cells above it
     set outside {}
-    dict for {name pins} $leaves {
-        lassign [leaf_range $name] low high
-        if {$high > $earliest + $aim || $low < $latest - $aim} {
-            lappend outside [list [expr {max($high - $earliest - $aim, $latest - $aim - $low)}] $name]
+    foreach pin $flops {
+        set time [arrival $pin]
+        set amount [expr {max($time - $window_high, $window_low - $time)}]
+        if {$amount <= 0 || ![dict exists $leaf_of [get_full_name $pin]]} continue
+        set leaf [get_full_name [dict get $leaf_of [get_full_name $pin]]]
+        if {[dict exists $outside $leaf]} {
+            set amount [expr {[dict get $outside $leaf] + $amount}]
         }
+        dict set outside $leaf $amount
     }
+    if {![dict size $outside]} break
+    set order {}
+    dict for {name amount} $outside {
+        lappend order [list $amount $name]
+    }
+    set tried {}
     set changed 0
-    foreach entry [lsort -real -decreasing -index 0 $outside] {
-        set leaf [dict get $leaf_cells [lindex $entry 1]]
-        set cells [list $leaf]
-        for {set level 1} {$level <= 3} {incr level} {
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        set cells [list [dict get $cell_of [lindex $entry 1]]]
+        for {set level 1} {$level <= 5} {incr level} {
             set above [parent [lindex $cells end]]
             if {$above eq {}} break
             lappend cells $above
@@ -181,10 +285,10 @@ for {set round 1} {$round <= 20} {incr round} {
             }
         }
     }
+    report "round $round"
     if {!$changed} break
 }
-lassign [spread] earliest latest mean
-puts [format "clock_trim: end skew %.3f ns, mean %.3f ns, before routing" [expr {$latest - $earliest}] $mean]
+report "end, before routing,"
 
 # LEGALISING AND ROUTING
 set changed {}
