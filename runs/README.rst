@@ -311,6 +311,17 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,146,608 / 1,147,901 / 1,528,562
      - 110,748 / 111,064 / 151,437
+   * - `35 <35-derivative-tree-clusters.rst>`_
+     - four-channel derivative laid out again with leaf clusters of 40, no tree repair in the
+       router's session and a new trim; SIGNOFF PASS, the clock-tree check fails on both
+       means (4.445 and 4.548 ns against 4.4)
+     - +0.473
+     - 0
+     - +0.095
+     - 6,244 (global route)
+     - 0
+     - 1,571,292
+     - 151,514
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
@@ -319,7 +330,8 @@ before the correlator's detection power floor. Runs 13 to 21 are from the frozen
 fd250b9.
 
 Run 34's slack is sign-off's, and its cells are the count of sign-off's placement check, for the
-base, the ECO and the four-channel layout in that order.
+base, the ECO and the four-channel layout in that order. Run 35's are the same for the
+four-channel layout.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
