@@ -264,7 +264,7 @@ reads 0x4746_0104). It is built on the updated kit from the start and has no
 ECO. Release 1.2 is commit 99ca523, whose layout gave ``SIGNOFF PASS
 gfsk_demod_4ch`` under the release bars with the clock tree within its
 budget (run 33, see the README). The pins, outline and clock figures below
-are those of run 34, the layout of the current RTL, unless a run is named.
+are those of run 35, the layout of the current RTL, unless a run is named.
 
 Pins
 ~~~~
@@ -301,6 +301,11 @@ Clock insertion delay
      - ``reg_clk`` at ss
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
+   * - run 35
+     - 4.445 ns (0.336 ns)
+     - 4.548 ns
+     - 1.681 ns (0.133 ns)
+     - 1.689 ns
    * - run 34
      - 5.017 ns (0.395 ns)
      - 5.119 ns
@@ -326,10 +331,10 @@ These are mean arrivals from ``clk`` to the flops' clock pins, each flop
 taken at the midpoint of its early and late arrival, from the clock-tree
 check at ss with the max-RC SPEF and the same measurement at ff with the
 min-RC SPEF. The specification's budget at ss is 4.4 ns with 0.40 ns of
-skew, which run 31's layout meets and runs 26, 29 and 34 miss. Run 34 is the
-layout of the current RTL. In run 31 the
-root inverter stands at the ``clk`` pin, so the SoC's clock driver sees a
-short stub. The port budgets count from the mean arrival at the port
+skew, which run 31's layout meets and runs 26, 29, 34 and 35 miss on the
+mean. Run 35 is the layout of the current RTL. Since run 31 the root
+inverter stands at the ``clk`` pin, so the SoC's clock driver sees a short
+stub. The port budgets count from the mean arrival at the port
 registers, as on the three-channel block.
 
 Memories and power
@@ -339,8 +344,8 @@ Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
 four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
 have a typical timing view only, derated by 10% at the slow and fast
 corners, so every slack through them is an estimate. Power on the sustained
-workload at tt is 130.5 mW (run 34), and the static IR drop within the block
-0.28% (5.1 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
+workload at tt is 130.8 mW (run 35), and the static IR drop within the block
+0.29% (5.2 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
 SRAMs' Liberty power and are estimates.
 
 Updated kit

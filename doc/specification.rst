@@ -600,7 +600,10 @@ largest gates. At ss its mean core-clock insertion delay was 3.67 ns and
 its skew 0.321 ns on release 1.1's routed layout, and 1.37 ns and 0.159 ns
 at ff. On the RTL of run 34 the builder's tree gives 4.394 ns and 0.359 ns
 at ss (1.621 ns and 0.151 ns at ff). Both miss the 3.2 ns and 0.212 ns
-bounds, which stay open.
+bounds, which stay open. Leaf clusters of 40, as at four channels, gave
+3.734 ns and 0.410 ns on a base layout of run 35, but the kit update's ECO
+on that layout missed setup by 0.044 ns, so the level keeps the builder's
+own clusters.
 
 Three designs were measured against the bounds at ss after the tree, with
 placement parasitics (run 23):
@@ -1641,7 +1644,7 @@ drives 1 mm of wire and the next clkbuf_16 takes 0.63 ns on met3 and
 0.49 ns on met4 at ss, against 0.57 and 0.47 ns at the kit's capacitance,
 with each stage's input slew taken from the stage before.
 
-We size the budget from the builder's tree of release 1.1, as the
+The budget is sized from the builder's tree of release 1.1, as the
 clock-tree check measured it: 3.670 ns of mean core-clock insertion at ss
 on the routed base, and 3.836 ns on the ECO layout, which keeps that tree
 under the raised capacitance.
@@ -1661,8 +1664,8 @@ The mean core-clock insertion at ss comes to 3.836 + 0.17 + 0.10, about
 its copies, whose mean came 0.14 ns (base) and 0.18 ns (ECO) after the core
 clock's, so it comes to about 4.29 ns.
 
-A count of the builder's binary tree level by level agrees. We timed one
-path to the farthest flops with the kit's ss Liberty: a buffer at the pin,
+A count of the builder's binary tree level by level agrees. One path to
+the farthest flops was timed with the kit's ss Liberty: a buffer at the pin,
 ten levels that halve the die in turn (a wire of 1.49 mm to the middle, then
 0.91 mm down to 0.04 mm, at the raised met3 capacitance), clkbuf_16 on wires
 of 0.3 mm and more and clkbuf_8 or clkbuf_4 below, each driving two of the
@@ -1751,44 +1754,75 @@ next to their sink clusters, and the trunk stays on met3 and met4. At the
 needs about 1,000 leaf buffers. The four-branch trunk measured at three
 channels is not used, since its skew was 0.98 ns.
 
-Two steps differ from the three-channel layout. The builder builds the
-derivative's tree without looking at the data paths, which made it 0.5 ns
-earlier (4.20 against 4.71 ns with placement parasitics), and 1,740 leaf
-buffers drive the flops. Once the design is routed, its timing is repaired
-and the tree is evened out again on extracted parasitics, because routing
-spread the flops' arrivals by 0.5 ns. The routed layouts of runs 26 to 29
-measured 4.444 to 4.446 ns of mean insertion and 0.428 to 0.435 ns of skew
-at ss, over the budget above.
+The derivative's tree differs from the three-channel layout's in five steps.
 
-Two further steps brought the tree of release 1.2 within its budget.
-
+* No data paths. The builder builds the tree without looking at the data
+  paths, which made it 0.5 ns earlier (4.20 against 4.71 ns with placement
+  parasitics).
+* Leaf clusters of 40. Left to itself, the builder copied the clock gates of
+  the current netlist 216 times, down to clusters of a few flops, and built
+  18 to 21 levels above them. With up to 40 sinks a leaf buffer
+  (``LEVEL_TREE_CLUSTER``) it makes 20 copies and 13 to 16 levels, and its
+  own estimate of the latency falls from 4.39 to 4.56 ns to 4.18 to
+  4.47 ns. A cluster span of up to 100 um, or clkbuf_16 for every tree
+  buffer, made the tree later (4.86 and 6.74 ns routed, run 35).
 * Root at the pin. The builder left the root inverter where its trunk
-  starts, 514 um of wire from ``clk``, so the SoC's driver (clkbuf_8 in the
-  SDC) drove 0.135 pF before the first gain stage, 0.29 ns with a 0.36 ns
-  slew at ss. After the builder, ``flow/clock_root.tcl`` moves the root to
-  the pin and spaces the single-sink repeaters behind it evenly along the
-  trunk's path to its first branch, with the path's corners kept outside the
-  macros. This took the mean core-clock insertion from 4.445 to 4.296 ns.
-* Trim on sign-off's extraction. The router's extraction, on which the
-  routed tree is evened out, reads the trunk nets' capacitance 16 to 23%
-  below the OpenROAD extraction that sign-off uses, so a tree at 0.32 ns by
-  the router's figures showed 0.43 ns to sign-off. Last in the routing
-  stage, the layout is extracted as sign-off extracts it, and
-  ``flow/clock_trim.tcl`` resizes the drivers of the leaves outside an aim of
-  0.36 ns, or of up to three levels above them, to whichever size of the
-  same function gives the least skew. No size may raise a clock pin's slew
-  above the worst that the tree had before the trim, because weak leaf
-  drivers broke sign-off's clock-slew limit of 150 ps at tt. Three cells
-  changed, and the skew went from 0.431 to 0.391 ns.
+  starts, 514 um of wire from ``clk`` in an earlier placement, so the SoC's
+  driver (clkbuf_8 in the SDC) drove 0.135 pF before the first gain stage.
+  After the builder, ``flow/clock_root.tcl`` moves the root to the pin and
+  spaces any single-sink repeaters behind it evenly along the trunk's path
+  to its first branch, with the path's corners kept outside the macros, each
+  at the strongest clock cell of its function.
+* Routed evening-out. Once the design is routed, its timing is repaired and
+  the tree is evened out again on extracted parasitics, because routing
+  spreads the flops' arrivals. The router's own session repairs no tree: on
+  run 34's layout that repair resized 1,071 cells and moved the mean 0.43 ns
+  later for 16 ps less skew.
+* Trim on sign-off's extraction. The router's extraction reads the trunk
+  nets' capacitance 16 to 23% below the OpenROAD extraction that sign-off
+  uses, so the router's even tree is not even to sign-off. Last in the
+  routing stage, the layout is extracted as sign-off extracts it, and
+  ``flow/clock_trim.tcl`` places a window of 0.36 ns where the core clock's
+  flops lie outside it by the least time in sum. For the flops outside it,
+  it tries every other size of the leaf driver and of up to five tree cells
+  above it (buffers, inverters of every family and clock gates), judges each
+  on the flops below the cell's parent, and keeps the size that leaves the
+  least time outside. The register clock's flops are held to the same
+  window. No size may raise a clock pin's slew above the worst that the tree
+  had before the trim, because weak leaf drivers broke sign-off's clock-slew
+  limit of 150 ps at tt. Moving the window earlier gained at most 20 ps of
+  mean for more skew.
 
-The figures are those of run 31, measured by the clock-tree check on the
-routed layout.
+On the routed layout of run 35 the clock-tree check measures:
 
-On the RTL of run 34, with the repaired correlator and register reset, the
-same flow gives 5.017 ns of mean insertion and 0.395 ns of skew. The
-builder's tree is two levels deeper above the clock gates, and the routed
-tree repair resizes a third of its cells one or two sizes down, so the tree
-is over its budget again.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at ss
+     - At ss
+     - At ff
+   * - mean insertion, core clock
+     - at most 4.4 ns
+     - 4.445 ns
+     - 1.681 ns
+   * - mean insertion, register clock
+     - at most 4.4 ns
+     - 4.548 ns
+     - 1.689 ns
+   * - skew, core clock (register clock)
+     - at most 0.40 ns
+     - 0.336 ns (0.166 ns)
+     - 0.133 ns (0.059 ns)
+
+Both means stay over the budget, so the tree is open. By its own
+measurement the trim took the core clock's skew from 0.497 to 0.336 ns and
+the register clock's mean from 4.626 to 4.550 ns, and moved the core
+clock's mean by 3 ps. The latency is set before the trim: on the path to
+the latest register-clock flop, the root inverter at the pin drives 0.38 pF
+of trunk to the die's middle, where the next inverter takes 0.55 ns with
+0.40 ns of input slew, and behind the register-clock gate three levels take
+1.14 ns to its 111 flops, which lie about 250 um south of it.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

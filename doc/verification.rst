@@ -466,20 +466,21 @@ Results
 ~~~~~~~
 
 Sign-off's bench, coverage and mutants checks in the whole sign-off of run
-34, on each level's configuration:
+34 (three channels) and run 35 (four channels), on each level's
+configuration:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``gfsk_demod``
-     - ``gfsk_demod_4ch``
+     - ``gfsk_demod``, run 34
+     - ``gfsk_demod_4ch``, run 35
    * - Runs passed
      - 14 of 14
      - 14 of 14
    * - Verilator time of all runs
      - 13.0 s
-     - 19.0 s
+     - 22.2 s
    * - ``cycles_per_bit`` (``workload``)
      - 40.023
      - 40.023
@@ -488,7 +489,7 @@ Sign-off's bench, coverage and mutants checks in the whole sign-off of run
      - 98.4%, 97.5%
    * - Mutants caught, all modules
      - 27 of 30
-     - 27 of 30
+     - 26 of 30
    * - Mutants caught, control logic
      - 17 of 20
      - 18 of 20
@@ -502,8 +503,8 @@ target.
 The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
-capture's flush term. The four-channel draw is another one, and these
-survive:
+capture's flush term. The four-channel draw is another one, and in run 35
+these survive:
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +533,11 @@ survive:
        holding 39, so a symbol that waits for its samples may start up to
        two cycles later, with the same samples. The bench does not time bits
        to the cycle.
+   * - ``read_in_macro`` set instead of cleared in the sample buffer's
+       clear branch, channel 0 (run 35)
+     - Not yet known. Run 34's draw caught it and run 35's did not, so the
+       bench meets it only in some runs; no run aims at a read that appears
+       valid in the cycle after a clear.
 
 The FIFO, page and idle-count mutants were also put on all four channels of
 a scratch copy on the RTL of release 1.2, which passed every run. That copy
