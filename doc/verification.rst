@@ -535,9 +535,13 @@ these survive:
        to the cycle.
    * - ``read_in_macro`` set instead of cleared in the sample buffer's
        clear branch, channel 0 (run 35)
-     - Not yet known. Run 34's draw caught it and run 35's did not, so the
-       bench meets it only in some runs; no run aims at a read that appears
-       valid in the cycle after a clear.
+     - Not settled. By a reading of the RTL, not by a run: the read that
+       appears valid in the cycle after a clear shifts one tap into the
+       interpolator's window and counts it, and the next symbol start, which
+       comes only after a detection many cycles later, resets the count and
+       shifts four new taps in before the first evaluation, so the ports
+       should not see it. Run 34's mutants check caught it and run 35's did
+       not, and why is not known; no bench run aims at it.
 
 The FIFO, page and idle-count mutants were also put on all four channels of
 a scratch copy on the RTL of release 1.2, which passed every run. That copy

@@ -101,8 +101,9 @@ Five of the six surviving mutants are those of run 34, which the
 verification plan explains. The sixth, survivor 14 of the whole draw, sets
 channel 0's ``read_in_macro`` in the sample buffer's clear branch, so that a
 read can appear valid in the cycle after a clear; run 34 caught it, this run
-did not, and no bench run has yet been written for it. It is listed in the
-README.
+did not, and no bench run has been written for it. The verification plan
+gives a reading of the RTL by which the ports should not see it, and the
+README lists it.
 
 The clock tree
 --------------
