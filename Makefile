@@ -168,6 +168,7 @@ cases:
 	$(PYTHON) tb/fade_case.py
 	$(PYTHON) tb/preamble_case.py
 	$(PYTHON) tb/low_snr_case.py
+	$(PYTHON) tb/rearm_case.py
 
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:
