@@ -41,7 +41,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=sets", "+test=gaps", "+test=coef", "+test=resets", "+test=disable", "+test=overflow", "+test=axi", "+test=fade", "+test=preamble",
-                 "+test=register_reset +verilator+rand+reset+1"]
+                 "+test=noise", "+test=register_reset +verilator+rand+reset+1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod.py",

@@ -75,6 +75,7 @@
       "+test=axi",
       "+test=fade",
       "+test=preamble",
+      "+test=noise",
       "+test=register_reset +verilator+rand+reset+1"
     ],
     "defines": [
