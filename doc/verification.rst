@@ -68,7 +68,7 @@ whole output from its first delivered bit.
 
 The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
 waveform from the model's channel but none of its demodulation. Each channel
-holds 38 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+holds 39 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
 the access address and a 64-bit PDU). The bench arms the channels again
 with the samples held before every segment. A disable clears the channel's
 pointers (the interface document, *Disable*), so a segment's first sample
@@ -109,11 +109,37 @@ packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
      - Full amplitude from the first sample, 40 dB, each set's own h in
        turn, up to ±50 kHz, ±20 ppm, random access address.
      - 489 to 505
+   * - 7
+     - Full amplitude from the first sample, 40 dB, access address
+       0xB07630BA, h 0.53, amplitude 425.6, +1224 Hz, -4 ppm, carrier phase
+       6.1819 rad. Its PDU and noise come from a seed of the channel's own,
+       with which a noise block before the burst has already ended the
+       search's wait.
+     - 385.84
 
-Channels 0 to 2 share every variant at all 16 phases (variant 6 at 18
+Channels 0 to 2 share variants 0 to 6 at all 16 phases (variant 6 at 18
 packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
-of variant 5 and seven of variant 6. Every drawn access address keeps the
-Bluetooth Core rules for access addresses.
+of variant 5 and seven of variant 6. Every channel ends with one packet of
+variant 7. Every access address keeps the Bluetooth Core rules for access
+addresses.
+
+The ``low_snr`` case comes from ``tb/low_snr_case.py``, in the same way.
+Each channel has noise alone for 20 symbols, then five packets 120 symbols
+apart, each with 16 preamble bits, a random access address and a 260-bit
+PDU, at an Eb/N0 of 12 dB (N0 over 16 MHz, as in the specification's
+margins). h is 0.45 to 0.55, the amplitude 256 to 480, the carrier offset
+up to ±50 kHz and the sample rate ±20 ppm, drawn once for each channel.
+Bit 28 of the set word has the sink count wrong bits rather than end the
+packet at the first.
+
+The ``rearm`` case comes from ``tb/rearm_case.py``. A channel's samples
+start where the bench arms it, inside a packet at amplitude 464 (h 0.50,
++20 kHz) that goes on for 24 symbols. Steady noise follows, at the level
+of an Eb/N0 of 28 dB for that amplitude. The case lists only the next
+packet, whose preamble starts at sample 1400.25, with h 0.468, -49 kHz,
+amplitude 310, a random access address and a 64-bit PDU. The sample rate
+is -20 ppm throughout, and each channel draws its bits and noise from a
+seed of its own.
 
 Checks in every run
 -------------------
@@ -126,6 +152,11 @@ Bit stream, on each channel:
 * The access address must start among the first 24 delivered bits. Every
   later bit must match, up to the last bit of the packet. The sink then
   pulses ``bit_end``, with ``bit_ready`` low in that cycle.
+* In a packet whose set word has bit 28 set, the access address is taken
+  at the start, among the first 24, with the fewest wrong bits. More than 4
+  wrong is an error. The wrong bits from there to the packet's last bit, and
+  any break of the preamble's alternation after its first four bits, are
+  counted as bit errors, and the packet goes on.
 * ``bit_index`` equals the packet's filter set when ``bit_sync`` rises, and
   stays constant within the packet. It is zero while ``bit_sync`` is low.
   Where the case information flags a packet's set (bit 31 of its set word),
@@ -259,6 +290,16 @@ requirements, the sections of the interface document and the findings of
        be wrong), then the access address and PDU exactly. The filter set
        in CH_STATUS, read after the packet, within one set of the set whose
        h is nearest the packet's. No packet may start inside another.
+     - Bit stream, preamble correlator, the specification's margins
+   * - ``noise``
+     - Case ``low_snr`` sent once at MAX_BITS 300, with ``bit_ready``
+       high. Every packet found has 8 to 20 preamble bits. At least half of
+       the packets are found, and at most 2 bit errors are counted in all,
+       since the specification's margins miss 10 of 40 packets and give no
+       bit error in 10,240 bits at 12 dB. Then every channel is disabled,
+       enabled again with the samples held, and takes case ``rearm`` from
+       its first sample. Exactly one packet is delivered on each channel,
+       the listed one, whole.
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
@@ -427,8 +468,11 @@ others. What each run adds at four channels:
      - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
    * - ``preamble``
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
-       six packets of variant 5 and seven of variant 6), CH_STATUS 3 read
-       after each.
+       six packets of variant 5, seven of variant 6 and one of variant 7),
+       CH_STATUS 3 read after each.
+   * - ``noise``
+     - Channel 3's own ``low_snr`` packets, counted with the others, and its
+       own ``rearm`` samples.
    * - ``register_reset``
      - CTRL 0xF before each cut-off write, and channel 3's next packet
        decoded on page 1.
@@ -608,3 +652,60 @@ register-clock edges to see them, which this RTL handles, passes the run
 (52,064 cycles, 0.5 and 0.6 s at three and four channels), so the checks
 after each reset hold where the reset acts. The start from ones is a
 Verilator plusarg, and the run was not made in the four-state simulator.
+
+Correlator in noise
+~~~~~~~~~~~~~~~~~~~
+
+The ``noise`` run and variant 7 of the ``preamble`` run fail on the RTL of
+commit 9e9bf05 at both counts, and the other ten runs pass. The seeds of
+the ``low_snr`` and ``rearm`` cases and of variant 7 were picked with the
+reference model's correlator, so that each case shows its fault at that
+RTL. Their expectations come from the interface and the specification.
+
+At 12 dB the correlator starts some packets late. On channels 0 to 2 four
+packets come with 5 or 6 preamble bits, and the one on channel 1 has 8
+wrong bits in its access address. Channel 3 delivers no short packet. The
+three-channel run finds 11 of 15 packets and counts 38 bit errors in 3,187
+bits, and the four-channel run 14 of 20 and 38 in 4,049::
+
+    ERROR 117738000 channel 1: packet 0: access address dc8d5942 not among the first 24 bits, 8 bits wrong at best
+    ERROR 117738000 channel 1: packet 0: 5 preamble bits before the access address, expected 8 to 20
+    ERROR 545538000 channel 0: packet 2: 6 preamble bits before the access address, expected 8 to 20
+    ERROR 759350000 channel 0: packet 3: 6 preamble bits before the access address, expected 8 to 20
+    ERROR 759375000 channel 2: packet 3: 6 preamble bits before the access address, expected 8 to 20
+    ERROR 1124338000: low_snr: 38 bit errors in 3187 bits, expected at most 2
+
+After an arming inside a packet the warm-up takes its reference power
+there, and the wait ends when the packet does. The search then runs on the
+noise of the gap, where P (about 1,100 to 1,600) is above the power floor,
+and every channel detects a packet on noise. Its first bits come out at
+samples 1,114 to 1,194 of the case, before the listed packet's preamble at
+1,400. The sink ends it at once, so the listed packet is still found and
+delivered whole, and each channel counts two packets. At four channels
+channel 3 adds one line of each kind::
+
+    ERROR 1194400000 channel 0: a packet starts at sample 1114, but no new packet has been sent
+    ERROR 1195350000 channel 1: a packet starts at sample 1130, but no new packet has been sent
+    ERROR 1198363000 channel 2: a packet starts at sample 1178, but no new packet has been sent
+    ERROR 1333275000: channel 0: 2 packets delivered in the rearm case, 1 whole, expected its one packet whole
+    ERROR 1333275000: channel 1: 2 packets delivered in the rearm case, 1 whole, expected its one packet whole
+    ERROR 1333275000: channel 2: 2 packets delivered in the rearm case, 1 whole, expected its one packet whole
+
+In variant 7 a noise block ends the wait before the burst. Block 24
+(addresses 384 to 399) is the first above the threshold, and block 25
+completes the detection and opens the window. The window's first lag-8 and
+lag-16 products reach samples from before the preamble, and every channel
+selects set 7 where h 0.53 is nearest set 5. In the model the ratio is
+3,635 to 3,641 on these samples, and a window one block later gives set 5
+or 6. At four channels channel 3 adds one line::
+
+    ERROR 5679120000: channel 0: packet 38 (variant 7, block phase 1) selected filter set 7, expected 4 to 6
+    ERROR 5679195000: channel 1: packet 38 (variant 7, block phase 1) selected filter set 7, expected 4 to 6
+    ERROR 5679270000: channel 2: packet 38 (variant 7, block phase 1) selected filter set 7, expected 4 to 6
+
+The ``noise`` run takes 106,661 core cycles at three channels and 106,662
+at four, 1.1 s and 1.8 s of Verilator time. Variant 7 lengthens the
+``preamble`` run from 442,771 to 454,341 cycles. In the sign-off bench
+check the twelve runs took 13.9 s at three channels and 18.7 s at four.
+The bench now has the twelve runs that sign-off allows, so a further run
+must join one of them.
