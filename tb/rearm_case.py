@@ -11,10 +11,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import channel  # noqa: E402
-from preamble_case import CASES, PREAMBLE_CHECKED, SET_HELD, address_bits, nearest_set, random_access_address, \
-    write_hex  # noqa: E402
+from preamble_case import CASES, PREAMBLE_CHECKED, SET_HELD, SYMBOL, address_bits, nearest_set, \
+    random_access_address, write_hex  # noqa: E402
 
-SYMBOL = 8
 RAMP_SYMBOLS = 2
 PDU_BITS = 64
 PPM = -20.0
