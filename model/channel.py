@@ -57,7 +57,7 @@ def phase_at(bursts, times):
 
 
 def receive(bursts, num_samples, rng, amplitude, ebn0_db, frequency_offset=0.0,
-            carrier_phase=0.0, ppm=0.0, noise=True):
+            carrier_phase=0.0, ppm=0.0, noise=True, ramps=True):
     """Samples of one channel at 16 MS/s: 10-bit I and Q as integer arrays.
 
     Sample n is taken at n (1 + ppm 1e-6) nominal sample periods, so a
@@ -69,9 +69,11 @@ def receive(bursts, num_samples, rng, amplitude, ebn0_db, frequency_offset=0.0,
     ramp = np.ones(num_samples)
     for burst in bursts:
         position = (times - burst.start_sample) / SAMPLES_PER_SYMBOL
+        on_air |= (position >= 0) & (position < len(burst.bits))
+        if not ramps:
+            continue
         ramp_up = (position >= -2) & (position < 0)
         ramp_down = (position >= len(burst.bits)) & (position < len(burst.bits) + 2)
-        on_air |= (position >= 0) & (position < len(burst.bits))
         ramp[ramp_up] = np.clip(1 + position[ramp_up] / 2, 0, 1)
         ramp[ramp_down] = np.clip(1 - (position[ramp_down] - len(burst.bits)) / 2, 0, 1)
         on_air |= ramp_up | ramp_down

@@ -57,9 +57,12 @@ class PreambleCorrelator:
     def arm(self):
         self.history = [(0, 0)] * 16
         self.sums = [0] * 5
-        self.block = [0] * 4
+        self.block = [0] * 5
+        self.past = [[0] * 4 for _ in range(t.WINDOW_HISTORY)]
+        self.edges = [(0, False, False)] * t.EDGE_HISTORY
         self.window = [0] * 4
-        self.window_block = 0
+        self.edge_block = 0
+        self.skip = 0
         self.reference_power = 0
         self.collected = 0
         self.state = SEARCH
@@ -96,13 +99,13 @@ class PreambleCorrelator:
         rotated_real = diff_real * weight_cos + diff_imag * weight_sin
         rotated_imag = diff_imag * weight_cos - diff_real * weight_sin
 
-        # Leaky sums for detection, plain block sums of G and F for the estimate
+        # Leaky sums for detection, plain block sums for the edge and the estimate
         terms = (rotated_real, rotated_imag, long_real, long_imag, power)
         if phase == 0:
             self.sums = [value - (value >> t.CORR_LEAK_SHIFT) for value in self.sums]
-            self.block = [0] * 4
+            self.block = [0] * 5
         self.sums = [total + value for total, value in zip(self.sums, terms)]
-        self.block = [total + value for total, value in zip(self.block, terms[:4])]
+        self.block = [total + value for total, value in zip(self.block, terms)]
         if phase != 15:
             return None
         return self.evaluate(live_addr & 0x1F0)
@@ -113,14 +116,26 @@ class PreambleCorrelator:
         above = magnitude > threshold and self.sums[POWER] >= t.DETECT_POWER_MIN
         self.trace.append((block_addr, magnitude, self.sums[POWER], above, self.state))
 
-        # The search waits for the power to halve or double from its reference,
-        # so a channel armed inside a packet, or one whose estimate was dropped,
-        # never detects inside that packet.
+        # Every block leaves its power and whether it alternates for the edge
+        # search. The blocks of the search also leave their sums of g and l for
+        # the window.
+        block_magnitude = approximate_magnitude(self.block[G_REAL], self.block[G_IMAG])
+        alternating = block_magnitude >= self.block[POWER] << t.EDGE_G_SHIFT
+        weak = block_magnitude >= self.block[POWER] << t.EDGE_BRIDGE_SHIFT
+        self.edges = self.edges[1:] + [(self.block[POWER] >> t.EDGE_POWER_SHIFT, alternating, weak)]
+        newest = self.block[:4]
+        older = self.past
+
+        # The search waits for the power to double from its reference, which
+        # follows the power down while it waits, so a channel armed inside a
+        # packet, or one whose estimate was dropped, never detects inside that
+        # packet or in the noise after it.
         if self.state == QUIET:
-            fallen = self.sums[POWER] < self.reference_power >> 1
-            risen = self.sums[POWER] >= self.reference_power << 1
-            if fallen or risen:
+            if self.sums[POWER] >= self.reference_power << 1:
                 self.state = SEARCH
+            elif self.sums[POWER] < self.reference_power:
+                self.reference_power = self.sums[POWER]
+            self.past = [newest] + older[:-1]
             return None
 
         if self.state == SEARCH:
@@ -129,22 +144,66 @@ class PreambleCorrelator:
                 if self.blocks_seen == t.WARMUP_BLOCKS:
                     self.state = QUIET
                     self.reference_power = self.sums[POWER]
+                self.past = [newest] + older[:-1]
                 return None
             self.above_count = self.above_count + 1 if above else 0
-            if self.above_count == t.DETECT_BLOCKS:
-                self.state = COLLECT
-                self.window = list(self.block)
-                self.window_block = block_addr
-                self.reference_power = self.sums[POWER]
-                self.collected = 1
+            if self.above_count < t.DETECT_BLOCKS:
+                self.past = [newest] + older[:-1]
+                return None
+            self.open_window(block_addr, newest, older)
+            if self.collected == t.ESTIMATE_BLOCKS:
+                return self.finish()
             return None
 
-        self.window = [total + value for total, value in zip(self.window, self.block)]
+        if self.skip:
+            self.skip -= 1
+        else:
+            self.window = [total + value for total, value in zip(self.window, newest)]
+            self.collected += 1
         self.reference_power = self.sums[POWER]
-        self.collected += 1
         if self.collected < t.ESTIMATE_BLOCKS:
             return None
         return self.finish()
+
+    def edge_back(self):
+        """Blocks from the detection back to the preamble's first alternating block.
+
+        One weak block may be bridged, but only two alternating blocks in a
+        row beyond it move the edge, so the onset of a carrier lead never does.
+        """
+        reference = self.edges[-1][0] + self.edges[-2][0]
+        back = 0
+        bridged = False
+        beyond = 0
+        for distance in range(t.EDGE_HISTORY):
+            power, alternating, weak = self.edges[-1 - distance]
+            if alternating and power << 4 >= reference * t.EDGE_POWER_FACTOR:
+                beyond += 1
+                if not bridged or beyond == t.EDGE_CONFIRM_BLOCKS:
+                    back = distance
+                    bridged = False
+            elif weak and not bridged:
+                bridged = True
+                beyond = 0
+            else:
+                break
+        return back
+
+    def open_window(self, block_addr, newest, older):
+        """The window starts WINDOW_OFFSET blocks after the edge, or as far back as the history reaches."""
+        back = self.edge_back()
+        self.state = COLLECT
+        self.edge_block = (block_addr - (back << 4)) & 0x1F0
+        self.reference_power = self.sums[POWER]
+        self.window = [0] * 4
+        self.collected = 0
+        self.skip = max(0, t.WINDOW_OFFSET - 1 - back)
+        stored = min(back - t.WINDOW_OFFSET, t.WINDOW_HISTORY)
+        for sums in [newest] + older[:max(0, stored)]:
+            if back < t.WINDOW_OFFSET:
+                break
+            self.window = [total + value for total, value in zip(self.window, sums)]
+            self.collected += 1
 
     def finish(self):
         g_real, g_imag, f_real, f_imag = self.window
@@ -158,6 +217,6 @@ class PreambleCorrelator:
         set_index = sum(1 for threshold in t.SET_THRESHOLDS if ratio >= threshold)
         half_f = to_signed(angle_f, 16) >> 1
         boundary = (half_f - angle_g + t.TIMING_OFFSET) & 0xFFFF
-        start = ((self.window_block - t.START_BACK) << 8) + (boundary >> 4)
+        start = ((self.edge_block - t.START_BACK) << 8) + (boundary >> 4)
         self.state = DONE
-        return Estimate(set_index, (start >> 8) & 511, start & 255, half_f, ratio, self.window_block)
+        return Estimate(set_index, (start >> 8) & 511, start & 255, half_f, ratio, self.edge_block)

@@ -4,7 +4,9 @@ import argparse
 
 import numpy as np
 
+import channel
 import tables
+from correlator import PreambleCorrelator
 from make_cases import ChannelCase, check
 
 PAYLOAD_BITS = 200
@@ -36,6 +38,31 @@ def run_point(rng, packets, ebn0_db, offset_limit, ppm, h_spread):
     return missed, errors, bits, set_errors
 
 
+def set_point(rng, packets, ebn0_db):
+    """Set errors of the correlator alone, at each set's own h, half the bursts without their ramps."""
+    set_errors = []
+    missed = 0
+    for number in range(packets):
+        set_index = number % tables.NUM_SETS
+        access = [int(bit) for bit in rng.integers(0, 2, 32)]
+        bits = channel.preamble_bits(access[0]) + access + [int(bit) for bit in rng.integers(0, 2, 64)]
+        burst = channel.Burst(bits, tables.SET_INDEX[set_index], rng.uniform(400, 416))
+        sample_i, sample_q = channel.receive(
+            [burst], 1200, rng, rng.uniform(256, 480), ebn0_db, 50e3 * rng.choice([-1, 1]),
+            rng.uniform(0, 2 * np.pi), 20 * rng.choice([-1, 1]), ramps=number % 16 < 8)
+        correlator = PreambleCorrelator()
+        estimate = None
+        for index in range(len(sample_i)):
+            estimate = correlator.push(int(sample_i[index]), int(sample_q[index]), index & 511)
+            if estimate is not None:
+                break
+        if estimate is None:
+            missed += 1
+        else:
+            set_errors.append(estimate.set_index - set_index)
+    return missed, 0, 0, set_errors
+
+
 def report(label, result):
     missed, errors, bits, set_errors = result
     spread = np.abs(set_errors) if set_errors else np.array([0])
@@ -47,7 +74,7 @@ def report(label, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--packets", type=int, default=40)
-    parser.add_argument("--sweep", choices=["noise", "offset", "ppm"], default="noise")
+    parser.add_argument("--sweep", choices=["noise", "offset", "ppm", "sets"], default="noise")
     arguments = parser.parse_args()
     rng = np.random.default_rng(1234)
     if arguments.sweep == "noise":
@@ -56,6 +83,8 @@ def main():
     if arguments.sweep == "offset":
         for offset in (50e3, 100e3, 150e3, 200e3, 250e3, 300e3):
             report(f"offset {offset / 1e3:.0f} kHz", run_point(rng, arguments.packets, 20, offset, 20, 0.01))
+    if arguments.sweep == "sets":
+        report("Eb/N0 30 dB, correlator", set_point(rng, arguments.packets, 30))
     if arguments.sweep == "ppm":
         for ppm in (20, 100, 200, 400):
             report(f"sample rate {ppm} ppm", run_point(rng, arguments.packets, 20, 50e3, ppm, 0.01))

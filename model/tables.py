@@ -116,13 +116,21 @@ CORRELATOR_CONSTANTS = [
     ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
     ("DETECT_POWER_MIN", "no detection while P is below this"),
     ("WARMUP_BLOCKS", "block ends after arming before the reference power is taken"),
-    ("ESTIMATE_BLOCKS", "block sums in the estimate, from the block that completes the detection"),
+    ("ESTIMATE_BLOCKS", "block sums in the estimate"),
+    ("EDGE_HISTORY", "blocks that the edge search looks back over, the detection's included"),
+    ("EDGE_POWER_SHIFT", "block power kept for the edge search"),
+    ("EDGE_POWER_FACTOR", "an edge block has 16 P_b >= EDGE_POWER_FACTOR (P_b[D] + P_b[D-1])"),
+    ("EDGE_G_SHIFT", "an edge block has |G_b| >= P_b << EDGE_G_SHIFT"),
+    ("EDGE_BRIDGE_SHIFT", "a block with |G_b| >= P_b << EDGE_BRIDGE_SHIFT may be bridged"),
+    ("EDGE_CONFIRM_BLOCKS", "alternating blocks beyond a bridged one that move the edge"),
+    ("WINDOW_OFFSET", "window's first block after the edge block"),
+    ("WINDOW_HISTORY", "earlier blocks whose sums are kept for the window"),
     ("RATIO_SHIFT", None),
     ("RATIO_WIDTH", None),
     ("RATIO_MIN", "ratios outside [RATIO_MIN, RATIO_MAX) return to search"),
     ("RATIO_MAX", None),
     ("TIMING_OFFSET", "1/65536 of two symbols"),
-    ("START_BACK", "samples from the estimate's first block to the start"),
+    ("START_BACK", "samples from the edge block's first sample back to the start"),
 ]
 
 
@@ -151,12 +159,20 @@ DETECT_BLOCKS = 2
 DETECT_POWER_MIN = 1024
 WARMUP_BLOCKS = 4
 ESTIMATE_BLOCKS = 4
+EDGE_HISTORY = 8
+EDGE_POWER_SHIFT = 4
+EDGE_POWER_FACTOR = 5
+EDGE_G_SHIFT = 2
+EDGE_BRIDGE_SHIFT = 1
+EDGE_CONFIRM_BLOCKS = 2
+WINDOW_OFFSET = 3
+WINDOW_HISTORY = 3
 RATIO_SHIFT = 8
 RATIO_WIDTH = 13
 RATIO_MIN = 2150
 RATIO_MAX = 4600
 TIMING_OFFSET = 16712
-START_BACK = 40
+START_BACK = 8
 
 # Ratio at the boundary between set i and i+1 (h = 0.44, 0.46, ..., 0.56),
 # the median of noise-free runs of model/calibrate.py.

@@ -19,13 +19,21 @@ package gfsk_demod_tables_pkg;
   localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
   localparam int DETECT_POWER_MIN = 1024;  // no detection while P is below this
   localparam int WARMUP_BLOCKS = 4;  // block ends after arming before the reference power is taken
-  localparam int ESTIMATE_BLOCKS = 4;  // block sums in the estimate, from the block that completes the detection
+  localparam int ESTIMATE_BLOCKS = 4;  // block sums in the estimate
+  localparam int EDGE_HISTORY = 8;  // blocks that the edge search looks back over, the detection's included
+  localparam int EDGE_POWER_SHIFT = 4;  // block power kept for the edge search
+  localparam int EDGE_POWER_FACTOR = 5;  // an edge block has 16 P_b >= EDGE_POWER_FACTOR (P_b[D] + P_b[D-1])
+  localparam int EDGE_G_SHIFT = 2;  // an edge block has |G_b| >= P_b << EDGE_G_SHIFT
+  localparam int EDGE_BRIDGE_SHIFT = 1;  // a block with |G_b| >= P_b << EDGE_BRIDGE_SHIFT may be bridged
+  localparam int EDGE_CONFIRM_BLOCKS = 2;  // alternating blocks beyond a bridged one that move the edge
+  localparam int WINDOW_OFFSET = 3;  // window's first block after the edge block
+  localparam int WINDOW_HISTORY = 3;  // earlier blocks whose sums are kept for the window
   localparam int RATIO_SHIFT = 8;
   localparam int RATIO_WIDTH = 13;
   localparam int RATIO_MIN = 2150;  // ratios outside [RATIO_MIN, RATIO_MAX) return to search
   localparam int RATIO_MAX = 4600;
   localparam int TIMING_OFFSET = 16712;  // 1/65536 of two symbols
-  localparam int START_BACK = 40;  // samples from the estimate's first block to the start
+  localparam int START_BACK = 8;  // samples from the edge block's first sample back to the start
 
   // PHASE STEPS, ENTRY 8*SET + W
   localparam logic [64*12-1:0] PHASE_STEP_TABLE = {

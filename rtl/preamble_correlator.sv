@@ -9,6 +9,14 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::DETECT_POWER_MIN;
   import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
   import gfsk_demod_tables_pkg::ESTIMATE_BLOCKS;
+  import gfsk_demod_tables_pkg::EDGE_HISTORY;
+  import gfsk_demod_tables_pkg::EDGE_POWER_SHIFT;
+  import gfsk_demod_tables_pkg::EDGE_POWER_FACTOR;
+  import gfsk_demod_tables_pkg::EDGE_G_SHIFT;
+  import gfsk_demod_tables_pkg::EDGE_BRIDGE_SHIFT;
+  import gfsk_demod_tables_pkg::EDGE_CONFIRM_BLOCKS;
+  import gfsk_demod_tables_pkg::WINDOW_OFFSET;
+  import gfsk_demod_tables_pkg::WINDOW_HISTORY;
   import gfsk_demod_tables_pkg::RATIO_SHIFT;
   import gfsk_demod_tables_pkg::RATIO_WIDTH;
   import gfsk_demod_tables_pkg::RATIO_MIN;
@@ -39,6 +47,12 @@ module preamble_correlator
   localparam int G_WIDTH          = 26;
   localparam int F_WIDTH          = 21;
   localparam int P_WIDTH          = 20;
+  localparam int BLOCK_P_WIDTH    = 17;   // 16 powers of at most 4096
+  localparam int EDGE_P_WIDTH     = BLOCK_P_WIDTH - EDGE_POWER_SHIFT;
+  localparam int BACK_WIDTH       = $clog2(EDGE_HISTORY);
+  localparam int GATHER_WIDTH     = $clog2(WINDOW_HISTORY + 1);
+  localparam int SKIP_WIDTH       = $clog2(WINDOW_OFFSET);
+  localparam int CONFIRM_WIDTH    = $clog2(EDGE_CONFIRM_BLOCKS + 1);
   localparam int TERM_WIDTH       = 14;   // products after CORR_PRODUCT_SHIFT
   localparam int RESULT_WIDTH     = 21;   // complex multiplier outputs
   localparam int FACTOR_WIDTH     = $clog2(DETECT_FACTOR + 1);
@@ -50,6 +64,7 @@ module preamble_correlator
   localparam int BLOCKS_WIDTH     = $clog2(WARMUP_BLOCKS + 1);
   localparam int ABOVE_WIDTH      = $clog2(DETECT_BLOCKS + 1);
   localparam int COLLECT_WIDTH    = $clog2(ESTIMATE_BLOCKS + 1);
+  localparam int WINDOW_WIDTH     = 2 * G_WIDTH + 2 * F_WIDTH;
 
   typedef enum logic [2:0] {
     SEARCH,
@@ -397,6 +412,25 @@ module preamble_correlator
     end
   end
 
+  // BLOCK POWER
+  logic [BLOCK_P_WIDTH-1:0] block_p;
+  logic                     block_p_clk;
+
+  clock_gate u_block_p_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && step[5] && running),
+    .test_enable (test_mode),
+    .gated_clk   (block_p_clk)
+  );
+
+  always_ff @(posedge block_p_clk) begin
+    if (block_first) begin
+      block_p <= BLOCK_P_WIDTH'(unsigned'(term_real));
+    end else begin
+      block_p <= block_p + BLOCK_P_WIDTH'(unsigned'(term_real));
+    end
+  end
+
   // BLOCK END
   // Step 7 takes the sizes of G and the threshold, step 8 forms |G| in the
   // register that held the real size, and step 9 decides. The snapshot at
@@ -455,70 +489,227 @@ module preamble_correlator
   assign block_end = step[9] && block_last;
   assign above     = powered && (magnitude > G_WIDTH'(threshold));
 
+  // EDGE HISTORY
+  // Step 7 takes the size of the block's own G, and step 8 keeps the
+  // block's power and its two alternation flags for the edge search, so the
+  // entry of the block that completes a detection is in place at step 9.
+  // Arming clears the entries, and no entry from before it can pass.
+  logic [G_WIDTH-1:0]       block_real_size;
+  logic [G_WIDTH-1:0]       block_imag_size;
+  logic [G_WIDTH-1:0]       block_large;
+  logic [G_WIDTH-1:0]       block_small;
+  logic [G_WIDTH:0]         block_magnitude;
+  logic [EDGE_P_WIDTH-1:0]  edge_power [EDGE_HISTORY];
+  logic                     edge_alternating [EDGE_HISTORY];
+  logic                     edge_weak [EDGE_HISTORY];
+  logic                     block_size_clk;
+  logic                     edge_clk;
+
+  assign block_real_size = block_g_real[G_WIDTH-1] ? G_WIDTH'(-block_g_real) : G_WIDTH'(block_g_real);
+  assign block_imag_size = block_g_imag[G_WIDTH-1] ? G_WIDTH'(-block_g_imag) : G_WIDTH'(block_g_imag);
+  assign block_large     = (block_real_size > block_imag_size) ? block_real_size : block_imag_size;
+  assign block_small     = (block_real_size > block_imag_size) ? block_imag_size : block_real_size;
+
+  clock_gate u_block_size_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && step[7] && block_last),
+    .test_enable (test_mode),
+    .gated_clk   (block_size_clk)
+  );
+
+  always_ff @(posedge block_size_clk) begin
+    block_magnitude <= (G_WIDTH + 1)'(block_large) + (G_WIDTH + 1)'(block_small >> 1);
+  end
+
+  clock_gate u_edge_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && ((step[8] && block_last) || flush_load)),
+    .test_enable (test_mode),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < EDGE_HISTORY; index++) begin
+        edge_power[index]       <= '0;
+        edge_alternating[index] <= 1'b0;
+        edge_weak[index]        <= 1'b0;
+      end
+    end else if (flush) begin
+      for (int index = 0; index < EDGE_HISTORY; index++) begin
+        edge_power[index]       <= '0;
+        edge_alternating[index] <= 1'b0;
+        edge_weak[index]        <= 1'b0;
+      end
+    end else begin
+      for (int index = EDGE_HISTORY - 1; index > 0; index--) begin
+        edge_power[index]       <= edge_power[index - 1];
+        edge_alternating[index] <= edge_alternating[index - 1];
+        edge_weak[index]        <= edge_weak[index - 1];
+      end
+      edge_power[0]       <= EDGE_P_WIDTH'(block_p >> EDGE_POWER_SHIFT);
+      edge_alternating[0] <= (block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_G_SHIFT));
+      edge_weak[0]        <= (block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_BRIDGE_SHIFT));
+    end
+  end
+
+  // EDGE SEARCH
+  // Back from the detection block while the blocks alternate with at least
+  // EDGE_POWER_FACTOR / 16 of the last two blocks' power. One weak block is
+  // bridged, and the edge moves beyond it only on EDGE_CONFIRM_BLOCKS
+  // alternating blocks in a row, so the onset of a carrier lead never moves it.
+  localparam int REFERENCE_WIDTH = EDGE_P_WIDTH + 1 + $clog2(EDGE_POWER_FACTOR + 1);
+
+  logic [REFERENCE_WIDTH-1:0] edge_reference;
+  logic [BACK_WIDTH-1:0]      edge_back;
+
+  assign edge_reference = REFERENCE_WIDTH'(REFERENCE_WIDTH'(edge_power[0]) + REFERENCE_WIDTH'(edge_power[1]))
+                          * REFERENCE_WIDTH'(EDGE_POWER_FACTOR);
+
+  logic                                     searching;
+  logic                                     bridged;
+  logic [CONFIRM_WIDTH-1:0]                 beyond;
+  logic                                     edge_powered;
+
+  always_comb begin
+    searching = 1'b1;
+    bridged   = 1'b0;
+    beyond    = '0;
+    edge_back = '0;
+    for (int distance = 0; distance < EDGE_HISTORY; distance++) begin
+      edge_powered = ({edge_power[distance], 4'd0} >= (EDGE_P_WIDTH + 4)'(edge_reference));
+      if (searching) begin
+        if (edge_alternating[distance] && edge_powered) begin
+          beyond = beyond + CONFIRM_WIDTH'(1);
+          if (!bridged || beyond == CONFIRM_WIDTH'(EDGE_CONFIRM_BLOCKS)) begin
+            edge_back = BACK_WIDTH'(distance);
+            bridged   = 1'b0;
+          end
+        end else if (edge_weak[distance] && !bridged) begin
+          bridged = 1'b1;
+          beyond  = '0;
+        end else begin
+          searching = 1'b0;
+        end
+      end
+    end
+  end
+
   // SEARCH AND ESTIMATE WINDOW
   logic [BLOCKS_WIDTH-1:0]  blocks_seen;
   logic [ABOVE_WIDTH-1:0]   above_count;
   logic [COLLECT_WIDTH-1:0] collected;
+  logic [SKIP_WIDTH-1:0]    skip;
+  logic [GATHER_WIDTH-1:0]  gather;
+  logic [GATHER_WIDTH-1:0]  gathered;
   logic                     warming;
   logic                     warmed;
   logic                     detected;
   logic                     collect_first;
   logic                     collect_more;
+  logic                     collect_block;
   logic                     window_full;
+  logic                     history_shift;
   logic                     cordic_go;
+  logic [BACK_WIDTH-1:0]    window_stored;
 
   assign warming       = (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS));
   assign warmed        = block_end && (state == SEARCH) && (blocks_seen == BLOCKS_WIDTH'(WARMUP_BLOCKS - 1));
   assign detected      = (state == SEARCH) && !warming && above && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
   assign collect_first = block_end && detected;
   assign collect_more  = block_end && (state == COLLECT);
-  assign window_full   = collect_more && (collected == COLLECT_WIDTH'(ESTIMATE_BLOCKS - 1));
+  assign collect_block = collect_more && (skip == '0);
+  assign window_full   = (state == COLLECT) && (gather == '0) && (collected == COLLECT_WIDTH'(ESTIMATE_BLOCKS));
+  assign history_shift = block_end && ((state == QUIET) || ((state == SEARCH) && !detected));
 
-  // The estimate adds up G and F of ESTIMATE_BLOCKS blocks from the one that
-  // completes the detection, so neither what comes before the preamble nor
-  // the access address reaches it.
+  // The window starts WINDOW_OFFSET blocks after the edge block. Where that
+  // block has passed, the window takes the detection block's sums and those
+  // of up to WINDOW_HISTORY blocks before it, one a cycle, and then collects
+  // from the next block on.
+  assign window_stored = (edge_back >= BACK_WIDTH'(WINDOW_OFFSET + WINDOW_HISTORY))
+                         ? BACK_WIDTH'(WINDOW_HISTORY) : BACK_WIDTH'(edge_back - BACK_WIDTH'(WINDOW_OFFSET));
+
+  // WINDOW HISTORY
+  // The sums of the blocks of the search, newest first. They hold still from
+  // the detection on, so the window can gather them after its block end.
+  logic [WINDOW_WIDTH-1:0] window_history [WINDOW_HISTORY];
+  logic [WINDOW_WIDTH-1:0] block_sums;
+  logic                    window_history_clk;
+
+  assign block_sums = {block_g_real, block_g_imag, block_f_real, block_f_imag};
+
+  clock_gate u_window_history_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && history_shift),
+    .test_enable (test_mode),
+    .gated_clk   (window_history_clk)
+  );
+
+  always_ff @(posedge window_history_clk) begin
+    for (int index = WINDOW_HISTORY - 1; index > 0; index--) begin
+      window_history[index] <= window_history[index - 1];
+    end
+    window_history[0] <= block_sums;
+  end
+
+  // WINDOW
   logic signed [G_WIDTH-1:0] window_g_real;
   logic signed [G_WIDTH-1:0] window_g_imag;
   logic signed [F_WIDTH-1:0] window_f_real;
   logic signed [F_WIDTH-1:0] window_f_imag;
-  logic [4:0]                window_block;
+  logic [WINDOW_WIDTH-1:0]   window_term;
+  logic signed [G_WIDTH-1:0] term_g_real;
+  logic signed [G_WIDTH-1:0] term_g_imag;
+  logic signed [F_WIDTH-1:0] term_f_real;
+  logic signed [F_WIDTH-1:0] term_f_imag;
+  logic                      window_open;
+  logic [4:0]                edge_block;
   logic                      window_clk;
+
+  assign window_term = (gather != '0) ? window_history[gathered] : block_sums;
+  assign {term_g_real, term_g_imag, term_f_real, term_f_imag} = window_term;
+  assign window_open = collect_first && (edge_back >= BACK_WIDTH'(WINDOW_OFFSET));
 
   clock_gate u_window_gate (
     .clk         (free_clk),
-    .enable      (clock_enable && (collect_first || collect_more)),
+    .enable      (clock_enable && (collect_first || collect_block || (gather != '0))),
     .test_enable (test_mode),
     .gated_clk   (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    if (state == COLLECT) begin
-      window_g_real <= window_g_real + block_g_real;
-      window_g_imag <= window_g_imag + block_g_imag;
-      window_f_real <= window_f_real + block_f_real;
-      window_f_imag <= window_f_imag + block_f_imag;
+    if (collect_first) begin
+      window_g_real <= window_open ? block_g_real : '0;
+      window_g_imag <= window_open ? block_g_imag : '0;
+      window_f_real <= window_open ? block_f_real : '0;
+      window_f_imag <= window_open ? block_f_imag : '0;
+      edge_block    <= last_block - 5'(edge_back);
     end else begin
-      window_g_real <= block_g_real;
-      window_g_imag <= block_g_imag;
-      window_f_real <= block_f_real;
-      window_f_imag <= block_f_imag;
-      window_block  <= last_block;
+      window_g_real <= window_g_real + term_g_real;
+      window_g_imag <= window_g_imag + term_g_imag;
+      window_f_real <= window_f_real + term_f_real;
+      window_f_imag <= window_f_imag + term_f_imag;
     end
   end
 
   // REFERENCE POWER
-  // Taken at the end of the warm-up and with every block of the window. The
-  // search waits for the power to halve or double from it, so a channel
-  // armed inside a packet, or one whose estimate was dropped, never detects
-  // inside that packet.
+  // Taken at the end of the warm-up and with every block of the window, and
+  // lowered to P at each block end of the wait where P is below it. The
+  // search waits for P to double from it, so a channel armed inside a
+  // packet, or one whose estimate was dropped, never detects inside that
+  // packet or in the noise after it.
   logic [P_WIDTH-1:0] reference_power;
-  logic               power_fallen;
+  logic               power_below;
   logic               power_risen;
   logic               reference_clk;
 
+  assign power_below = (sum_p < reference_power);
+  assign power_risen = ({1'b0, sum_p} >= {reference_power, 1'b0});
+
   clock_gate u_reference_gate (
     .clk         (free_clk),
-    .enable      (clock_enable && (warmed || collect_first || collect_more)),
+    .enable      (clock_enable && (warmed || collect_first || collect_more
+                                   || (block_end && state == QUIET && power_below))),
     .test_enable (test_mode),
     .gated_clk   (reference_clk)
   );
@@ -526,9 +717,6 @@ module preamble_correlator
   always_ff @(posedge reference_clk) begin
     reference_power <= sum_p;
   end
-
-  assign power_fallen = (sum_p < (reference_power >> 1));
-  assign power_risen  = ({1'b0, sum_p} >= {reference_power, 1'b0});
 
   // ESTIMATE SEQUENCE
   logic                         cordic_start;
@@ -610,6 +798,9 @@ module preamble_correlator
       blocks_seen   <= '0;
       above_count   <= '0;
       collected     <= '0;
+      skip          <= '0;
+      gather        <= '0;
+      gathered      <= '0;
       cordic_go     <= 1'b0;
     end else if (flush) begin
       state         <= SEARCH;
@@ -617,6 +808,9 @@ module preamble_correlator
       blocks_seen   <= '0;
       above_count   <= '0;
       collected     <= '0;
+      skip          <= '0;
+      gather        <= '0;
+      gathered      <= '0;
       cordic_go     <= 1'b0;
     end else begin
       cordic_go <= window_full || divider_load;
@@ -634,10 +828,27 @@ module preamble_correlator
 
       if (collect_first) begin
         state     <= COLLECT;
-        collected <= COLLECT_WIDTH'(1);
+        gathered  <= '0;
+        if (window_open) begin
+          collected <= COLLECT_WIDTH'(window_stored) + COLLECT_WIDTH'(1);
+          gather    <= GATHER_WIDTH'(window_stored);
+          skip      <= '0;
+        end else begin
+          collected <= '0;
+          gather    <= '0;
+          skip      <= SKIP_WIDTH'(BACK_WIDTH'(WINDOW_OFFSET - 1) - edge_back);
+        end
+      end
+      if (gather != '0) begin
+        gather   <= gather - GATHER_WIDTH'(1);
+        gathered <= gathered + GATHER_WIDTH'(1);
       end
       if (collect_more) begin
-        collected <= collected + COLLECT_WIDTH'(1);
+        if (skip != '0) begin
+          skip <= skip - SKIP_WIDTH'(1);
+        end else begin
+          collected <= collected + COLLECT_WIDTH'(1);
+        end
       end
       if (window_full) begin
         state         <= ESTIMATE;
@@ -654,7 +865,7 @@ module preamble_correlator
         estimate_step <= ANGLE_G;
         above_count   <= '0;
       end
-      if (block_end && state == QUIET && (power_fallen || power_risen)) begin
+      if (block_end && state == QUIET && power_risen) begin
         state <= SEARCH;
       end
     end
@@ -702,7 +913,7 @@ module preamble_correlator
   always_ff @(posedge result_clk) begin
     if (ratio_usable) begin
       set_index  <= set_count;
-      start_addr <= {window_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
+      start_addr <= {edge_block, 4'd0} - 9'(START_BACK) + 9'(start_offset >> 8);
       start_mu   <= start_offset[7:0];
       freq_init  <= carrier;
     end
