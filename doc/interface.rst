@@ -136,7 +136,8 @@ when the packet ends at the output:
 * after ``bit_end``, in the next cycle;
 * after the last queued bit of a packet that the channel ended itself
   (overflow or the MAX_BITS limit), once that bit has been taken, in the
-  next cycle;
+  next cycle, except where MAX_BITS is written below the bits already
+  queued (see *Packet end*);
 * when the channel is disabled, three core cycles after the CTRL write is
   accepted (see *Disable*), and at once when the core domain is reset,
   since the FIFO is then emptied.
@@ -159,13 +160,15 @@ The FIFO holds 64 entries: bits of a packet and end-of-packet marks.
   correlator re-armed. If the channel had already ended that packet, its
   queued bits up to its end mark are discarded, one entry a cycle, with
   ``bit_valid`` low, and the next packet's bits follow. The next packet's
-  first bit is valid k + 2 cycles after ``bit_end``, where k is the number
+  first bit is valid k + 3 cycles after ``bit_end``, where k is the number
   of bits discarded. Either way ``bit_valid`` and ``bit_sync`` are low from
   the next cycle.
 * MAX_BITS. When a packet has put MAX_BITS bits into the FIFO, the channel
   ends it: an end mark is queued and the correlator re-armed. The queued
   bits are delivered first. If MAX_BITS is written below the bits that a
-  packet has already queued, the packet ends after at most one more bit.
+  packet has already queued, the packet ends at its next group time, after
+  at most one more bit, and ``bit_sync`` stays high without a bit until
+  then.
 * Overflow. When a group of bits does not fit, leaving room for the end
   mark, the rest of the packet is dropped, the end mark is queued, the
   channel's sticky overflow flag is set and the correlator re-armed. The
@@ -390,8 +393,8 @@ rise together), and a read in the cycle after ``arvalid`` is seen. A write
 waits until both ``awvalid`` and ``wvalid`` are high, and a read presented
 meanwhile goes first. If a read and a write are both waiting, the write
 goes first. A register access is answered at the register-clock edge of its
-handshake, and a coefficient read within the bounds given for a coefficient
-write.
+handshake, and a commit or a coefficient read within the bounds given for a
+coefficient write.
 
 Resets
 ------
