@@ -38,8 +38,9 @@ UPDATED_KIT := $(if $(LEVEL_UPDATED_KIT),$(LEVEL_BUILD)/updated_kit,$(LEVEL_BUIL
 UPDATED_KIT_FILES := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/banned_cells.txt)
 TECH_LEF := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/sky130_fd_sc_hd_eco.tlef,$(KIT_TECH_LEF))
 LEVEL_DONT_USE = $(if $(LEVEL_UPDATED_KIT),$(shell cat $(UPDATED_KIT)/banned_cells.txt))
-LEVEL_FLOW_SETTINGS = $(if $(LEVEL_UPDATED_KIT),TECH_LEF=$(CURDIR)/$(TECH_LEF) \
-    LAYER_PARASITICS_FILE=$(CURDIR)/$(UPDATED_KIT)/set_layer_rc.tcl LEVEL_DONT_USE="$(LEVEL_DONT_USE)")
+LEVEL_FLOW_SETTINGS = $(strip $(if $(LEVEL_UPDATED_KIT),TECH_LEF=$(CURDIR)/$(TECH_LEF) \
+    LAYER_PARASITICS_FILE=$(CURDIR)/$(UPDATED_KIT)/set_layer_rc.tcl LEVEL_DONT_USE="$(LEVEL_DONT_USE)") \
+    $(if $(LEVEL_PLACE_ROUTABILITY),GPL_ROUTABILITY_DRIVEN=1))
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
