@@ -37,20 +37,31 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_11_12_0_clk", "clkbuf_12_15_0_clk", "clkbuf_13_14_0_clk", "clkbuf_13_25_0_clk",
-    "clkbuf_13_6_0_clk", "clkbuf_14_26__f_clk", "clkbuf_15_4__f_clk", "clkbuf_6_2_0_clk",
-    "clkbuf_6_4_0_clk", "clkbuf_7_4_0_clk", "clkbuf_8_4_0_clk", "clkbuf_8_5_0_clk",
-    "clkbuf_9_11_0_clk", "clkbuf_leaf_103_clk", "clkbuf_leaf_10_clk", "clkbuf_leaf_142_clk",
-    "clkbuf_leaf_150_clk", "clkbuf_leaf_151_clk", "clkbuf_leaf_19_clk", "clkbuf_leaf_60_clk",
-    "clkbuf_leaf_73_clk", "clkbuf_leaf_74_clk", "clkbuf_leaf_75_clk", "clkbuf_leaf_76_clk",
-    "clkbuf_leaf_93_clk", "clone_2_u_channel_2__u_demod_channel_u_preamble_correlator_u_size_gate_u_cell", "clone_2_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_2__u_demod_channel_u_preamble_correlator_u_divider_u_datapath_gate_u_cell",
-    "clone_4_u_channel_2__u_demod_channel_u_preamble_correlator_u_size_gate_u_cell", "clone_5_u_channel_2__u_demod_channel_u_preamble_correlator_u_operand_gate_u_cell", "hold15896", "hold15898",
-    "hold15902", "hold15905", "hold16752", "hold16761",
-    "hold16773", "hold16796", "hold16844", "hold16860",
-    "hold17114", "hold17193", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell", "u_channel[0].u_demod_channel.u_survivor_memory.u_sram.u_port0_gate.u_cell",
-    "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
+    "clkbuf_11_14_0_clk", "clkbuf_12_11_0_clk", "clkbuf_12_12_0_clk", "clkbuf_13_0_0_clk",
+    "clkbuf_13_14_0_clk", "clkbuf_13_15_0_clk", "clkbuf_13_6__f_clk", "clkbuf_13_8__f_clk",
+    "clkbuf_14_10__f_clk", "clkbuf_14_7__f_clk", "clkbuf_14_8__f_clk", "clkbuf_14_9__f_clk",
+    "clkbuf_15_3__f_clk", "clkbuf_7_6_0_clk", "clkbuf_8_0_0_clk", "clkbuf_9_13_0_clk",
+    "clkbuf_9_2_0_clk", "clkbuf_leaf_100_clk", "clkbuf_leaf_102_clk", "clkbuf_leaf_105_clk",
+    "clkbuf_leaf_106_clk", "clkbuf_leaf_111_clk", "clkbuf_leaf_113_clk", "clkbuf_leaf_114_clk",
+    "clkbuf_leaf_121_clk", "clkbuf_leaf_122_clk", "clkbuf_leaf_125_clk", "clkbuf_leaf_126_clk",
+    "clkbuf_leaf_131_clk", "clkbuf_leaf_132_clk", "clkbuf_leaf_145_clk", "clkbuf_leaf_166_clk",
+    "clkbuf_leaf_168_clk", "clkbuf_leaf_171_clk", "clkbuf_leaf_184_clk", "clkbuf_leaf_186_clk",
+    "clkbuf_leaf_187_clk", "clkbuf_leaf_189_clk", "clkbuf_leaf_191_clk", "clkbuf_leaf_202_clk",
+    "clkbuf_leaf_203_clk", "clkbuf_leaf_208_clk", "clkbuf_leaf_209_clk", "clkbuf_leaf_210_clk",
+    "clkbuf_leaf_211_clk", "clkbuf_leaf_22_clk", "clkbuf_leaf_25_clk", "clkbuf_leaf_49_clk",
+    "clkbuf_leaf_50_clk", "clkbuf_leaf_51_clk", "clkbuf_leaf_52_clk", "clkbuf_leaf_53_clk",
+    "clkbuf_leaf_54_clk", "clkbuf_leaf_55_clk", "clkbuf_leaf_56_clk", "clkbuf_leaf_58_clk",
+    "clkbuf_leaf_59_clk", "clkbuf_leaf_60_clk", "clkbuf_leaf_64_clk", "clkbuf_leaf_73_clk",
+    "clkbuf_leaf_77_clk", "clkbuf_leaf_82__000523_", "clone_1_u_channel_1__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "hold16016",
+    "hold16384", "hold16385", "hold16387", "hold16482",
+    "hold16484", "hold16509", "hold16524", "hold16537",
+    "hold16697", "hold16706", "hold16708", "hold16709",
+    "hold16718", "hold16719", "hold16721", "hold16727",
+    "hold16732", "hold16739", "hold16760", "hold16895",
+    "hold16896", "hold16900", "hold16906", "hold16972",
+    "hold17709", "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
 ]
-reason = "the kit update bans clkbuf_1. The 25 clkbuf_1 cells of the clock tree become the clock buffer (19 clkbuf_2, 5 clkbuf_4, 1 clkbuf_16) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, eight clock-gate cells take a stronger size (seven sdlclkp_1 become sdlclkp_2, one sdlclkp_2 becomes sdlclkp_4). 16 of these clock cells and 12 hold buffers beside resized cells move to the nearest legal site, by 11.0 um at most"
+reason = "the kit update bans clkbuf_1. The 60 clkbuf_1 cells of the clock tree become the clock buffer (34 clkbuf_2, 16 clkbuf_4, 3 clkbuf_8, 2 clkbuf_16, 5 clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, four clock cells take a stronger size (two sdlclkp_1 become sdlclkp_2, one inv_8 becomes inv_12, one clkbuf_2 becomes clkbuf_4). 28 of these clock cells and 26 hold buffers beside resized cells move to the nearest legal site, by 9.60 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
@@ -153,7 +164,7 @@ load_ff = 20
 # Static IR feeds: the strap ends on the die edge, where the SoC's ring meets them. The
 # keep-out's edges feed nothing. The list is written by flow/power_sources.py from the routed DEF.
 [power]
-# 347 strap ends of VDD
+# 351 strap ends of VDD
 sources.VDD = [
     ["met4", 32.66, 0.5], ["met4", 59.8, 0.5], ["met4", 86.94, 0.5],
     ["met4", 114.08, 0.5], ["met4", 141.22, 0.5], ["met4", 168.36, 0.5],
@@ -163,116 +174,117 @@ sources.VDD = [
     ["met4", 439.76, 0.5], ["met4", 466.9, 0.5], ["met4", 494.04, 0.5],
     ["met4", 521.18, 0.5], ["met4", 548.32, 0.5], ["met4", 575.46, 0.5],
     ["met4", 602.6, 0.5], ["met4", 629.74, 0.5], ["met4", 656.88, 0.5],
-    ["met4", 656.88, 2159.18], ["met4", 684.02, 0.5], ["met4", 684.02, 2159.18],
-    ["met4", 711.16, 0.5], ["met4", 711.16, 2159.18], ["met4", 738.3, 0.5],
-    ["met4", 738.3, 2159.18], ["met4", 765.44, 0.5], ["met4", 765.44, 2159.18],
-    ["met4", 792.58, 0.5], ["met4", 792.58, 2159.18], ["met4", 819.72, 0.5],
-    ["met4", 819.72, 2159.18], ["met4", 846.86, 0.5], ["met4", 846.86, 2159.18],
-    ["met4", 874.0, 0.5], ["met4", 874.0, 2159.18], ["met4", 901.14, 0.5],
-    ["met4", 901.14, 2159.18], ["met4", 928.28, 0.5], ["met4", 928.28, 2159.18],
-    ["met4", 955.42, 0.5], ["met4", 955.42, 2159.18], ["met4", 982.56, 0.5],
-    ["met4", 982.56, 2159.18], ["met4", 1009.7, 0.5], ["met4", 1009.7, 2159.18],
-    ["met4", 1036.84, 0.5], ["met4", 1036.84, 2159.18], ["met4", 1063.98, 0.5],
-    ["met4", 1063.98, 2159.18], ["met4", 1091.12, 0.5], ["met4", 1091.12, 2159.18],
-    ["met4", 1118.26, 0.5], ["met4", 1118.26, 2159.18], ["met4", 1145.4, 0.5],
-    ["met4", 1145.4, 2159.18], ["met4", 1172.54, 0.5], ["met4", 1172.54, 2159.18],
-    ["met4", 1199.68, 0.5], ["met4", 1199.68, 2159.18], ["met4", 1226.82, 0.5],
-    ["met4", 1226.82, 2159.18], ["met4", 1253.96, 0.5], ["met4", 1253.96, 2159.18],
-    ["met4", 1281.1, 0.5], ["met4", 1281.1, 2159.18], ["met4", 1308.24, 0.5],
-    ["met4", 1308.24, 2159.18], ["met4", 1335.38, 0.5], ["met4", 1335.38, 2159.18],
-    ["met4", 1362.52, 0.5], ["met4", 1362.52, 2159.18], ["met4", 1389.66, 0.5],
-    ["met4", 1389.66, 2159.18], ["met4", 1416.8, 0.5], ["met4", 1416.8, 2159.18],
-    ["met4", 1443.94, 0.5], ["met4", 1443.94, 2159.18], ["met4", 1471.08, 0.5],
-    ["met4", 1471.08, 2159.18], ["met4", 1498.22, 0.5], ["met4", 1498.22, 2159.18],
-    ["met4", 1525.36, 0.5], ["met4", 1525.36, 2159.18], ["met4", 1552.5, 0.5],
-    ["met4", 1552.5, 2159.18], ["met4", 1579.64, 0.5], ["met4", 1579.64, 2159.18],
-    ["met4", 1606.78, 0.5], ["met4", 1606.78, 2159.18], ["met4", 1633.92, 0.5],
-    ["met4", 1633.92, 2159.18], ["met4", 1661.06, 0.5], ["met4", 1661.06, 2159.18],
-    ["met4", 1688.2, 0.5], ["met4", 1688.2, 2159.18], ["met4", 1715.34, 0.5],
-    ["met4", 1715.34, 2159.18], ["met4", 1742.48, 0.5], ["met4", 1742.48, 2159.18],
-    ["met4", 1769.62, 0.5], ["met4", 1769.62, 2159.18], ["met4", 1796.76, 0.5],
-    ["met4", 1796.76, 2159.18], ["met4", 1823.9, 0.5], ["met4", 1823.9, 2159.18],
-    ["met4", 1851.04, 0.5], ["met4", 1851.04, 2159.18], ["met4", 1878.18, 0.5],
-    ["met4", 1878.18, 2159.18], ["met4", 1905.32, 0.5], ["met4", 1905.32, 2159.18],
-    ["met4", 1932.46, 0.5], ["met4", 1932.46, 2159.18], ["met4", 1959.6, 0.5],
-    ["met4", 1959.6, 2159.18], ["met4", 1986.74, 0.5], ["met4", 1986.74, 2159.18],
-    ["met4", 2013.88, 0.5], ["met4", 2013.88, 2159.18], ["met4", 2041.02, 0.5],
-    ["met4", 2041.02, 2159.18], ["met4", 2068.16, 0.5], ["met4", 2068.16, 2159.18],
-    ["met4", 2095.3, 0.5], ["met4", 2095.3, 2159.18], ["met4", 2122.44, 0.5],
-    ["met4", 2122.44, 2159.18], ["met4", 2149.58, 0.5], ["met4", 2149.58, 2159.18],
-    ["met4", 2176.72, 0.5], ["met4", 2176.72, 2159.18], ["met4", 2203.86, 0.5],
-    ["met4", 2203.86, 2159.18], ["met4", 2231.0, 0.5], ["met4", 2231.0, 2159.18],
-    ["met4", 2258.14, 0.5], ["met4", 2258.14, 2159.18], ["met4", 2285.28, 0.5],
-    ["met4", 2285.28, 2159.18], ["met4", 2312.42, 0.5], ["met4", 2312.42, 2159.18],
-    ["met4", 2339.56, 0.5], ["met4", 2339.56, 2159.18], ["met4", 2366.7, 0.5],
-    ["met4", 2366.7, 2159.18], ["met4", 2393.84, 0.5], ["met4", 2393.84, 2159.18],
-    ["met4", 2420.98, 0.5], ["met4", 2420.98, 2159.18], ["met4", 2448.12, 0.5],
-    ["met4", 2448.12, 2159.18], ["met4", 2475.26, 0.5], ["met4", 2475.26, 2159.18],
-    ["met4", 2502.4, 0.5], ["met4", 2502.4, 2159.18], ["met4", 2529.54, 0.5],
-    ["met4", 2529.54, 2159.18], ["met4", 2556.68, 0.5], ["met4", 2556.68, 2159.18],
-    ["met4", 2583.82, 0.5], ["met4", 2583.82, 2159.18], ["met4", 2610.96, 0.5],
-    ["met4", 2610.96, 2159.18], ["met4", 2638.1, 0.5], ["met4", 2638.1, 2159.18],
-    ["met4", 2665.24, 0.5], ["met4", 2665.24, 2159.18], ["met4", 2692.38, 0.5],
-    ["met4", 2692.38, 2159.18], ["met4", 2719.52, 0.5], ["met4", 2719.52, 2159.18],
-    ["met4", 2746.66, 0.5], ["met4", 2746.66, 2159.18], ["met4", 2773.8, 0.5],
-    ["met4", 2773.8, 2159.18], ["met4", 2800.94, 0.5], ["met4", 2800.94, 2159.18],
-    ["met4", 2828.08, 0.5], ["met4", 2828.08, 2159.18], ["met4", 2855.22, 0.5],
-    ["met4", 2855.22, 2159.18], ["met4", 2882.36, 0.5], ["met4", 2882.36, 2159.18],
-    ["met4", 2909.5, 0.5], ["met4", 2909.5, 2159.18], ["met4", 2936.64, 0.5],
-    ["met4", 2936.64, 2159.18], ["met4", 2963.78, 0.5], ["met4", 2963.78, 2159.18],
-    ["met4", 2990.92, 0.5], ["met4", 2990.92, 2159.18], ["met4", 3018.06, 0.5],
-    ["met4", 3018.06, 2159.18], ["met4", 3045.2, 0.5], ["met4", 3045.2, 2159.18],
-    ["met4", 3072.34, 0.5], ["met4", 3072.34, 2159.18], ["met4", 3099.48, 0.5],
-    ["met4", 3099.48, 2159.18], ["met4", 3126.62, 0.5], ["met4", 3126.62, 2159.18],
-    ["met4", 3153.76, 0.5], ["met4", 3153.76, 2159.18], ["met4", 3180.9, 0.5],
-    ["met4", 3180.9, 2159.18], ["met4", 3208.04, 0.5], ["met4", 3208.04, 2159.18],
-    ["met5", 0.5, 32.64], ["met5", 0.5, 59.84], ["met5", 0.5, 87.04],
-    ["met5", 0.5, 114.24], ["met5", 0.5, 141.44], ["met5", 0.5, 168.64],
-    ["met5", 0.5, 195.84], ["met5", 0.5, 223.04], ["met5", 0.5, 250.24],
-    ["met5", 0.5, 277.44], ["met5", 0.5, 304.64], ["met5", 0.5, 331.84],
-    ["met5", 0.5, 359.04], ["met5", 0.5, 386.24], ["met5", 0.5, 413.44],
-    ["met5", 0.5, 440.64], ["met5", 0.5, 467.84], ["met5", 0.5, 495.04],
-    ["met5", 0.5, 522.24], ["met5", 0.5, 549.44], ["met5", 0.5, 576.64],
-    ["met5", 0.5, 603.84], ["met5", 0.5, 631.04], ["met5", 0.5, 658.24],
-    ["met5", 0.5, 685.44], ["met5", 0.5, 712.64], ["met5", 0.5, 739.84],
-    ["met5", 0.5, 767.04], ["met5", 0.5, 794.24], ["met5", 0.5, 821.44],
-    ["met5", 0.5, 848.64], ["met5", 0.5, 875.84], ["met5", 0.5, 903.04],
-    ["met5", 0.5, 930.24], ["met5", 0.5, 957.44], ["met5", 0.5, 984.64],
-    ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24],
-    ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84],
-    ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44],
-    ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
-    ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
-    ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
-    ["met5", 0.5, 1501.44], ["met5", 3237.9, 32.64], ["met5", 3237.9, 59.84],
-    ["met5", 3237.9, 87.04], ["met5", 3237.9, 114.24], ["met5", 3237.9, 141.44],
-    ["met5", 3237.9, 168.64], ["met5", 3237.9, 195.84], ["met5", 3237.9, 223.04],
-    ["met5", 3237.9, 250.24], ["met5", 3237.9, 277.44], ["met5", 3237.9, 304.64],
-    ["met5", 3237.9, 331.84], ["met5", 3237.9, 359.04], ["met5", 3237.9, 386.24],
-    ["met5", 3237.9, 413.44], ["met5", 3237.9, 440.64], ["met5", 3237.9, 467.84],
-    ["met5", 3237.9, 495.04], ["met5", 3237.9, 522.24], ["met5", 3237.9, 549.44],
-    ["met5", 3237.9, 576.64], ["met5", 3237.9, 603.84], ["met5", 3237.9, 631.04],
-    ["met5", 3237.9, 658.24], ["met5", 3237.9, 685.44], ["met5", 3237.9, 712.64],
-    ["met5", 3237.9, 739.84], ["met5", 3237.9, 767.04], ["met5", 3237.9, 794.24],
-    ["met5", 3237.9, 821.44], ["met5", 3237.9, 848.64], ["met5", 3237.9, 875.84],
-    ["met5", 3237.9, 903.04], ["met5", 3237.9, 930.24], ["met5", 3237.9, 957.44],
-    ["met5", 3237.9, 984.64], ["met5", 3237.9, 1011.84], ["met5", 3237.9, 1039.04],
-    ["met5", 3237.9, 1066.24], ["met5", 3237.9, 1093.44], ["met5", 3237.9, 1120.64],
-    ["met5", 3237.9, 1147.84], ["met5", 3237.9, 1175.04], ["met5", 3237.9, 1202.24],
-    ["met5", 3237.9, 1229.44], ["met5", 3237.9, 1256.64], ["met5", 3237.9, 1283.84],
-    ["met5", 3237.9, 1311.04], ["met5", 3237.9, 1338.24], ["met5", 3237.9, 1365.44],
-    ["met5", 3237.9, 1392.64], ["met5", 3237.9, 1419.84], ["met5", 3237.9, 1447.04],
-    ["met5", 3237.9, 1474.24], ["met5", 3237.9, 1501.44], ["met5", 3237.9, 1528.64],
-    ["met5", 3237.9, 1555.84], ["met5", 3237.9, 1583.04], ["met5", 3237.9, 1610.24],
-    ["met5", 3237.9, 1637.44], ["met5", 3237.9, 1664.64], ["met5", 3237.9, 1691.84],
-    ["met5", 3237.9, 1719.04], ["met5", 3237.9, 1746.24], ["met5", 3237.9, 1773.44],
-    ["met5", 3237.9, 1800.64], ["met5", 3237.9, 1827.84], ["met5", 3237.9, 1855.04],
-    ["met5", 3237.9, 1882.24], ["met5", 3237.9, 1909.44], ["met5", 3237.9, 1936.64],
-    ["met5", 3237.9, 1963.84], ["met5", 3237.9, 1991.04], ["met5", 3237.9, 2018.24],
-    ["met5", 3237.9, 2045.44], ["met5", 3237.9, 2072.64], ["met5", 3237.9, 2099.84],
-    ["met5", 3237.9, 2127.04], ["met5", 3237.9, 2154.24],
+    ["met4", 656.88, 2180.94], ["met4", 684.02, 0.5], ["met4", 684.02, 2180.94],
+    ["met4", 711.16, 0.5], ["met4", 711.16, 2180.94], ["met4", 738.3, 0.5],
+    ["met4", 738.3, 2180.94], ["met4", 765.44, 0.5], ["met4", 765.44, 2180.94],
+    ["met4", 792.58, 0.5], ["met4", 792.58, 2180.94], ["met4", 819.72, 0.5],
+    ["met4", 819.72, 2180.94], ["met4", 846.86, 0.5], ["met4", 846.86, 2180.94],
+    ["met4", 874.0, 0.5], ["met4", 874.0, 2180.94], ["met4", 901.14, 0.5],
+    ["met4", 901.14, 2180.94], ["met4", 928.28, 0.5], ["met4", 928.28, 2180.94],
+    ["met4", 955.42, 0.5], ["met4", 955.42, 2180.94], ["met4", 982.56, 0.5],
+    ["met4", 982.56, 2180.94], ["met4", 1009.7, 0.5], ["met4", 1009.7, 2180.94],
+    ["met4", 1036.84, 0.5], ["met4", 1036.84, 2180.94], ["met4", 1063.98, 0.5],
+    ["met4", 1063.98, 2180.94], ["met4", 1091.12, 0.5], ["met4", 1091.12, 2180.94],
+    ["met4", 1118.26, 0.5], ["met4", 1118.26, 2180.94], ["met4", 1145.4, 0.5],
+    ["met4", 1145.4, 2180.94], ["met4", 1172.54, 0.5], ["met4", 1172.54, 2180.94],
+    ["met4", 1199.68, 0.5], ["met4", 1199.68, 2180.94], ["met4", 1226.82, 0.5],
+    ["met4", 1226.82, 2180.94], ["met4", 1253.96, 0.5], ["met4", 1253.96, 2180.94],
+    ["met4", 1281.1, 0.5], ["met4", 1281.1, 2180.94], ["met4", 1308.24, 0.5],
+    ["met4", 1308.24, 2180.94], ["met4", 1335.38, 0.5], ["met4", 1335.38, 2180.94],
+    ["met4", 1362.52, 0.5], ["met4", 1362.52, 2180.94], ["met4", 1389.66, 0.5],
+    ["met4", 1389.66, 2180.94], ["met4", 1416.8, 0.5], ["met4", 1416.8, 2180.94],
+    ["met4", 1443.94, 0.5], ["met4", 1443.94, 2180.94], ["met4", 1471.08, 0.5],
+    ["met4", 1471.08, 2180.94], ["met4", 1498.22, 0.5], ["met4", 1498.22, 2180.94],
+    ["met4", 1525.36, 0.5], ["met4", 1525.36, 2180.94], ["met4", 1552.5, 0.5],
+    ["met4", 1552.5, 2180.94], ["met4", 1579.64, 0.5], ["met4", 1579.64, 2180.94],
+    ["met4", 1606.78, 0.5], ["met4", 1606.78, 2180.94], ["met4", 1633.92, 0.5],
+    ["met4", 1633.92, 2180.94], ["met4", 1661.06, 0.5], ["met4", 1661.06, 2180.94],
+    ["met4", 1688.2, 0.5], ["met4", 1688.2, 2180.94], ["met4", 1715.34, 0.5],
+    ["met4", 1715.34, 2180.94], ["met4", 1742.48, 0.5], ["met4", 1742.48, 2180.94],
+    ["met4", 1769.62, 0.5], ["met4", 1769.62, 2180.94], ["met4", 1796.76, 0.5],
+    ["met4", 1796.76, 2180.94], ["met4", 1823.9, 0.5], ["met4", 1823.9, 2180.94],
+    ["met4", 1851.04, 0.5], ["met4", 1851.04, 2180.94], ["met4", 1878.18, 0.5],
+    ["met4", 1878.18, 2180.94], ["met4", 1905.32, 0.5], ["met4", 1905.32, 2180.94],
+    ["met4", 1932.46, 0.5], ["met4", 1932.46, 2180.94], ["met4", 1959.6, 0.5],
+    ["met4", 1959.6, 2180.94], ["met4", 1986.74, 0.5], ["met4", 1986.74, 2180.94],
+    ["met4", 2013.88, 0.5], ["met4", 2013.88, 2180.94], ["met4", 2041.02, 0.5],
+    ["met4", 2041.02, 2180.94], ["met4", 2068.16, 0.5], ["met4", 2068.16, 2180.94],
+    ["met4", 2095.3, 0.5], ["met4", 2095.3, 2180.94], ["met4", 2122.44, 0.5],
+    ["met4", 2122.44, 2180.94], ["met4", 2149.58, 0.5], ["met4", 2149.58, 2180.94],
+    ["met4", 2176.72, 0.5], ["met4", 2176.72, 2180.94], ["met4", 2203.86, 0.5],
+    ["met4", 2203.86, 2180.94], ["met4", 2231.0, 0.5], ["met4", 2231.0, 2180.94],
+    ["met4", 2258.14, 0.5], ["met4", 2258.14, 2180.94], ["met4", 2285.28, 0.5],
+    ["met4", 2285.28, 2180.94], ["met4", 2312.42, 0.5], ["met4", 2312.42, 2180.94],
+    ["met4", 2339.56, 0.5], ["met4", 2339.56, 2180.94], ["met4", 2366.7, 0.5],
+    ["met4", 2366.7, 2180.94], ["met4", 2393.84, 0.5], ["met4", 2393.84, 2180.94],
+    ["met4", 2420.98, 0.5], ["met4", 2420.98, 2180.94], ["met4", 2448.12, 0.5],
+    ["met4", 2448.12, 2180.94], ["met4", 2475.26, 0.5], ["met4", 2475.26, 2180.94],
+    ["met4", 2502.4, 0.5], ["met4", 2502.4, 2180.94], ["met4", 2529.54, 0.5],
+    ["met4", 2529.54, 2180.94], ["met4", 2556.68, 0.5], ["met4", 2556.68, 2180.94],
+    ["met4", 2583.82, 0.5], ["met4", 2583.82, 2180.94], ["met4", 2610.96, 0.5],
+    ["met4", 2610.96, 2180.94], ["met4", 2638.1, 0.5], ["met4", 2638.1, 2180.94],
+    ["met4", 2665.24, 0.5], ["met4", 2665.24, 2180.94], ["met4", 2692.38, 0.5],
+    ["met4", 2692.38, 2180.94], ["met4", 2719.52, 0.5], ["met4", 2719.52, 2180.94],
+    ["met4", 2746.66, 0.5], ["met4", 2746.66, 2180.94], ["met4", 2773.8, 0.5],
+    ["met4", 2773.8, 2180.94], ["met4", 2800.94, 0.5], ["met4", 2800.94, 2180.94],
+    ["met4", 2828.08, 0.5], ["met4", 2828.08, 2180.94], ["met4", 2855.22, 0.5],
+    ["met4", 2855.22, 2180.94], ["met4", 2882.36, 0.5], ["met4", 2882.36, 2180.94],
+    ["met4", 2909.5, 0.5], ["met4", 2909.5, 2180.94], ["met4", 2936.64, 0.5],
+    ["met4", 2936.64, 2180.94], ["met4", 2963.78, 0.5], ["met4", 2963.78, 2180.94],
+    ["met4", 2990.92, 0.5], ["met4", 2990.92, 2180.94], ["met4", 3018.06, 0.5],
+    ["met4", 3018.06, 2180.94], ["met4", 3045.2, 0.5], ["met4", 3045.2, 2180.94],
+    ["met4", 3072.34, 0.5], ["met4", 3072.34, 2180.94], ["met4", 3099.48, 0.5],
+    ["met4", 3099.48, 2180.94], ["met4", 3126.62, 0.5], ["met4", 3126.62, 2180.94],
+    ["met4", 3153.76, 0.5], ["met4", 3153.76, 2180.94], ["met4", 3180.9, 0.5],
+    ["met4", 3180.9, 2180.94], ["met4", 3208.04, 0.5], ["met4", 3208.04, 2180.94],
+    ["met4", 3235.18, 0.5], ["met4", 3235.18, 2180.94], ["met4", 3262.32, 0.5],
+    ["met4", 3262.32, 2180.94], ["met5", 0.5, 32.64], ["met5", 0.5, 59.84],
+    ["met5", 0.5, 87.04], ["met5", 0.5, 114.24], ["met5", 0.5, 141.44],
+    ["met5", 0.5, 168.64], ["met5", 0.5, 195.84], ["met5", 0.5, 223.04],
+    ["met5", 0.5, 250.24], ["met5", 0.5, 277.44], ["met5", 0.5, 304.64],
+    ["met5", 0.5, 331.84], ["met5", 0.5, 359.04], ["met5", 0.5, 386.24],
+    ["met5", 0.5, 413.44], ["met5", 0.5, 440.64], ["met5", 0.5, 467.84],
+    ["met5", 0.5, 495.04], ["met5", 0.5, 522.24], ["met5", 0.5, 549.44],
+    ["met5", 0.5, 576.64], ["met5", 0.5, 603.84], ["met5", 0.5, 631.04],
+    ["met5", 0.5, 658.24], ["met5", 0.5, 685.44], ["met5", 0.5, 712.64],
+    ["met5", 0.5, 739.84], ["met5", 0.5, 767.04], ["met5", 0.5, 794.24],
+    ["met5", 0.5, 821.44], ["met5", 0.5, 848.64], ["met5", 0.5, 875.84],
+    ["met5", 0.5, 903.04], ["met5", 0.5, 930.24], ["met5", 0.5, 957.44],
+    ["met5", 0.5, 984.64], ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04],
+    ["met5", 0.5, 1066.24], ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64],
+    ["met5", 0.5, 1147.84], ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24],
+    ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84],
+    ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44],
+    ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04],
+    ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44], ["met5", 3273.78, 32.64],
+    ["met5", 3273.78, 59.84], ["met5", 3273.78, 87.04], ["met5", 3273.78, 114.24],
+    ["met5", 3273.78, 141.44], ["met5", 3273.78, 168.64], ["met5", 3273.78, 195.84],
+    ["met5", 3273.78, 223.04], ["met5", 3273.78, 250.24], ["met5", 3273.78, 277.44],
+    ["met5", 3273.78, 304.64], ["met5", 3273.78, 331.84], ["met5", 3273.78, 359.04],
+    ["met5", 3273.78, 386.24], ["met5", 3273.78, 413.44], ["met5", 3273.78, 440.64],
+    ["met5", 3273.78, 467.84], ["met5", 3273.78, 495.04], ["met5", 3273.78, 522.24],
+    ["met5", 3273.78, 549.44], ["met5", 3273.78, 576.64], ["met5", 3273.78, 603.84],
+    ["met5", 3273.78, 631.04], ["met5", 3273.78, 658.24], ["met5", 3273.78, 685.44],
+    ["met5", 3273.78, 712.64], ["met5", 3273.78, 739.84], ["met5", 3273.78, 767.04],
+    ["met5", 3273.78, 794.24], ["met5", 3273.78, 821.44], ["met5", 3273.78, 848.64],
+    ["met5", 3273.78, 875.84], ["met5", 3273.78, 903.04], ["met5", 3273.78, 930.24],
+    ["met5", 3273.78, 957.44], ["met5", 3273.78, 984.64], ["met5", 3273.78, 1011.84],
+    ["met5", 3273.78, 1039.04], ["met5", 3273.78, 1066.24], ["met5", 3273.78, 1093.44],
+    ["met5", 3273.78, 1120.64], ["met5", 3273.78, 1147.84], ["met5", 3273.78, 1175.04],
+    ["met5", 3273.78, 1202.24], ["met5", 3273.78, 1229.44], ["met5", 3273.78, 1256.64],
+    ["met5", 3273.78, 1283.84], ["met5", 3273.78, 1311.04], ["met5", 3273.78, 1338.24],
+    ["met5", 3273.78, 1365.44], ["met5", 3273.78, 1392.64], ["met5", 3273.78, 1419.84],
+    ["met5", 3273.78, 1447.04], ["met5", 3273.78, 1474.24], ["met5", 3273.78, 1501.44],
+    ["met5", 3273.78, 1528.64], ["met5", 3273.78, 1555.84], ["met5", 3273.78, 1583.04],
+    ["met5", 3273.78, 1610.24], ["met5", 3273.78, 1637.44], ["met5", 3273.78, 1664.64],
+    ["met5", 3273.78, 1691.84], ["met5", 3273.78, 1719.04], ["met5", 3273.78, 1746.24],
+    ["met5", 3273.78, 1773.44], ["met5", 3273.78, 1800.64], ["met5", 3273.78, 1827.84],
+    ["met5", 3273.78, 1855.04], ["met5", 3273.78, 1882.24], ["met5", 3273.78, 1909.44],
+    ["met5", 3273.78, 1936.64], ["met5", 3273.78, 1963.84], ["met5", 3273.78, 1991.04],
+    ["met5", 3273.78, 2018.24], ["met5", 3273.78, 2045.44], ["met5", 3273.78, 2072.64],
+    ["met5", 3273.78, 2099.84], ["met5", 3273.78, 2127.04], ["met5", 3273.78, 2154.24],
 ]
-# 348 strap ends of VSS
+# 352 strap ends of VSS
 sources.VSS = [
     ["met4", 19.09, 0.5], ["met4", 46.23, 0.5], ["met4", 73.37, 0.5],
     ["met4", 100.51, 0.5], ["met4", 127.65, 0.5], ["met4", 154.79, 0.5],
@@ -282,112 +294,114 @@ sources.VSS = [
     ["met4", 426.19, 0.5], ["met4", 453.33, 0.5], ["met4", 480.47, 0.5],
     ["met4", 507.61, 0.5], ["met4", 534.75, 0.5], ["met4", 561.89, 0.5],
     ["met4", 589.03, 0.5], ["met4", 616.17, 0.5], ["met4", 643.31, 0.5],
-    ["met4", 670.45, 0.5], ["met4", 670.45, 2159.18], ["met4", 697.59, 0.5],
-    ["met4", 697.59, 2159.18], ["met4", 724.73, 0.5], ["met4", 724.73, 2159.18],
-    ["met4", 751.87, 0.5], ["met4", 751.87, 2159.18], ["met4", 779.01, 0.5],
-    ["met4", 779.01, 2159.18], ["met4", 806.15, 0.5], ["met4", 806.15, 2159.18],
-    ["met4", 833.29, 0.5], ["met4", 833.29, 2159.18], ["met4", 860.43, 0.5],
-    ["met4", 860.43, 2159.18], ["met4", 887.57, 0.5], ["met4", 887.57, 2159.18],
-    ["met4", 914.71, 0.5], ["met4", 914.71, 2159.18], ["met4", 941.85, 0.5],
-    ["met4", 941.85, 2159.18], ["met4", 968.99, 0.5], ["met4", 968.99, 2159.18],
-    ["met4", 996.13, 0.5], ["met4", 996.13, 2159.18], ["met4", 1023.27, 0.5],
-    ["met4", 1023.27, 2159.18], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2159.18],
-    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2159.18], ["met4", 1104.69, 0.5],
-    ["met4", 1104.69, 2159.18], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2159.18],
-    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2159.18], ["met4", 1186.11, 0.5],
-    ["met4", 1186.11, 2159.18], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2159.18],
-    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2159.18], ["met4", 1267.53, 0.5],
-    ["met4", 1267.53, 2159.18], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2159.18],
-    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2159.18], ["met4", 1348.95, 0.5],
-    ["met4", 1348.95, 2159.18], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2159.18],
-    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2159.18], ["met4", 1430.37, 0.5],
-    ["met4", 1430.37, 2159.18], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2159.18],
-    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2159.18], ["met4", 1511.79, 0.5],
-    ["met4", 1511.79, 2159.18], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2159.18],
-    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2159.18], ["met4", 1593.21, 0.5],
-    ["met4", 1593.21, 2159.18], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2159.18],
-    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2159.18], ["met4", 1674.63, 0.5],
-    ["met4", 1674.63, 2159.18], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2159.18],
-    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2159.18], ["met4", 1756.05, 0.5],
-    ["met4", 1756.05, 2159.18], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2159.18],
-    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2159.18], ["met4", 1837.47, 0.5],
-    ["met4", 1837.47, 2159.18], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2159.18],
-    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2159.18], ["met4", 1918.89, 0.5],
-    ["met4", 1918.89, 2159.18], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2159.18],
-    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2159.18], ["met4", 2000.31, 0.5],
-    ["met4", 2000.31, 2159.18], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2159.18],
-    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2159.18], ["met4", 2081.73, 0.5],
-    ["met4", 2081.73, 2159.18], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2159.18],
-    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2159.18], ["met4", 2163.15, 0.5],
-    ["met4", 2163.15, 2159.18], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2159.18],
-    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2159.18], ["met4", 2244.57, 0.5],
-    ["met4", 2244.57, 2159.18], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2159.18],
-    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2159.18], ["met4", 2325.99, 0.5],
-    ["met4", 2325.99, 2159.18], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2159.18],
-    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2159.18], ["met4", 2407.41, 0.5],
-    ["met4", 2407.41, 2159.18], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2159.18],
-    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2159.18], ["met4", 2488.83, 0.5],
-    ["met4", 2488.83, 2159.18], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2159.18],
-    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2159.18], ["met4", 2570.25, 0.5],
-    ["met4", 2570.25, 2159.18], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2159.18],
-    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2159.18], ["met4", 2651.67, 0.5],
-    ["met4", 2651.67, 2159.18], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2159.18],
-    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2159.18], ["met4", 2733.09, 0.5],
-    ["met4", 2733.09, 2159.18], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2159.18],
-    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2159.18], ["met4", 2814.51, 0.5],
-    ["met4", 2814.51, 2159.18], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2159.18],
-    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2159.18], ["met4", 2895.93, 0.5],
-    ["met4", 2895.93, 2159.18], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2159.18],
-    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2159.18], ["met4", 2977.35, 0.5],
-    ["met4", 2977.35, 2159.18], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2159.18],
-    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2159.18], ["met4", 3058.77, 0.5],
-    ["met4", 3058.77, 2159.18], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2159.18],
-    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2159.18], ["met4", 3140.19, 0.5],
-    ["met4", 3140.19, 2159.18], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2159.18],
-    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2159.18], ["met4", 3221.61, 0.5],
-    ["met4", 3221.61, 2159.18], ["met5", 0.5, 19.04], ["met5", 0.5, 46.24],
-    ["met5", 0.5, 73.44], ["met5", 0.5, 100.64], ["met5", 0.5, 127.84],
-    ["met5", 0.5, 155.04], ["met5", 0.5, 182.24], ["met5", 0.5, 209.44],
-    ["met5", 0.5, 236.64], ["met5", 0.5, 263.84], ["met5", 0.5, 291.04],
-    ["met5", 0.5, 318.24], ["met5", 0.5, 345.44], ["met5", 0.5, 372.64],
-    ["met5", 0.5, 399.84], ["met5", 0.5, 427.04], ["met5", 0.5, 454.24],
-    ["met5", 0.5, 481.44], ["met5", 0.5, 508.64], ["met5", 0.5, 535.84],
-    ["met5", 0.5, 563.04], ["met5", 0.5, 590.24], ["met5", 0.5, 617.44],
-    ["met5", 0.5, 644.64], ["met5", 0.5, 671.84], ["met5", 0.5, 699.04],
-    ["met5", 0.5, 726.24], ["met5", 0.5, 753.44], ["met5", 0.5, 780.64],
-    ["met5", 0.5, 807.84], ["met5", 0.5, 835.04], ["met5", 0.5, 862.24],
-    ["met5", 0.5, 889.44], ["met5", 0.5, 916.64], ["met5", 0.5, 943.84],
-    ["met5", 0.5, 971.04], ["met5", 0.5, 998.24], ["met5", 0.5, 1025.44],
-    ["met5", 0.5, 1052.64], ["met5", 0.5, 1079.84], ["met5", 0.5, 1107.04],
-    ["met5", 0.5, 1134.24], ["met5", 0.5, 1161.44], ["met5", 0.5, 1188.64],
-    ["met5", 0.5, 1215.84], ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24],
-    ["met5", 0.5, 1297.44], ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84],
-    ["met5", 0.5, 1379.04], ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44],
-    ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84], ["met5", 3237.9, 19.04],
-    ["met5", 3237.9, 46.24], ["met5", 3237.9, 73.44], ["met5", 3237.9, 100.64],
-    ["met5", 3237.9, 127.84], ["met5", 3237.9, 155.04], ["met5", 3237.9, 182.24],
-    ["met5", 3237.9, 209.44], ["met5", 3237.9, 236.64], ["met5", 3237.9, 263.84],
-    ["met5", 3237.9, 291.04], ["met5", 3237.9, 318.24], ["met5", 3237.9, 345.44],
-    ["met5", 3237.9, 372.64], ["met5", 3237.9, 399.84], ["met5", 3237.9, 427.04],
-    ["met5", 3237.9, 454.24], ["met5", 3237.9, 481.44], ["met5", 3237.9, 508.64],
-    ["met5", 3237.9, 535.84], ["met5", 3237.9, 563.04], ["met5", 3237.9, 590.24],
-    ["met5", 3237.9, 617.44], ["met5", 3237.9, 644.64], ["met5", 3237.9, 671.84],
-    ["met5", 3237.9, 699.04], ["met5", 3237.9, 726.24], ["met5", 3237.9, 753.44],
-    ["met5", 3237.9, 780.64], ["met5", 3237.9, 807.84], ["met5", 3237.9, 835.04],
-    ["met5", 3237.9, 862.24], ["met5", 3237.9, 889.44], ["met5", 3237.9, 916.64],
-    ["met5", 3237.9, 943.84], ["met5", 3237.9, 971.04], ["met5", 3237.9, 998.24],
-    ["met5", 3237.9, 1025.44], ["met5", 3237.9, 1052.64], ["met5", 3237.9, 1079.84],
-    ["met5", 3237.9, 1107.04], ["met5", 3237.9, 1134.24], ["met5", 3237.9, 1161.44],
-    ["met5", 3237.9, 1188.64], ["met5", 3237.9, 1215.84], ["met5", 3237.9, 1243.04],
-    ["met5", 3237.9, 1270.24], ["met5", 3237.9, 1297.44], ["met5", 3237.9, 1324.64],
-    ["met5", 3237.9, 1351.84], ["met5", 3237.9, 1379.04], ["met5", 3237.9, 1406.24],
-    ["met5", 3237.9, 1433.44], ["met5", 3237.9, 1460.64], ["met5", 3237.9, 1487.84],
-    ["met5", 3237.9, 1515.04], ["met5", 3237.9, 1542.24], ["met5", 3237.9, 1569.44],
-    ["met5", 3237.9, 1596.64], ["met5", 3237.9, 1623.84], ["met5", 3237.9, 1651.04],
-    ["met5", 3237.9, 1678.24], ["met5", 3237.9, 1705.44], ["met5", 3237.9, 1732.64],
-    ["met5", 3237.9, 1759.84], ["met5", 3237.9, 1787.04], ["met5", 3237.9, 1814.24],
-    ["met5", 3237.9, 1841.44], ["met5", 3237.9, 1868.64], ["met5", 3237.9, 1895.84],
-    ["met5", 3237.9, 1923.04], ["met5", 3237.9, 1950.24], ["met5", 3237.9, 1977.44],
-    ["met5", 3237.9, 2004.64], ["met5", 3237.9, 2031.84], ["met5", 3237.9, 2059.04],
-    ["met5", 3237.9, 2086.24], ["met5", 3237.9, 2113.44], ["met5", 3237.9, 2140.64],
+    ["met4", 670.45, 0.5], ["met4", 670.45, 2180.94], ["met4", 697.59, 0.5],
+    ["met4", 697.59, 2180.94], ["met4", 724.73, 0.5], ["met4", 724.73, 2180.94],
+    ["met4", 751.87, 0.5], ["met4", 751.87, 2180.94], ["met4", 779.01, 0.5],
+    ["met4", 779.01, 2180.94], ["met4", 806.15, 0.5], ["met4", 806.15, 2180.94],
+    ["met4", 833.29, 0.5], ["met4", 833.29, 2180.94], ["met4", 860.43, 0.5],
+    ["met4", 860.43, 2180.94], ["met4", 887.57, 0.5], ["met4", 887.57, 2180.94],
+    ["met4", 914.71, 0.5], ["met4", 914.71, 2180.94], ["met4", 941.85, 0.5],
+    ["met4", 941.85, 2180.94], ["met4", 968.99, 0.5], ["met4", 968.99, 2180.94],
+    ["met4", 996.13, 0.5], ["met4", 996.13, 2180.94], ["met4", 1023.27, 0.5],
+    ["met4", 1023.27, 2180.94], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2180.94],
+    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2180.94], ["met4", 1104.69, 0.5],
+    ["met4", 1104.69, 2180.94], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2180.94],
+    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2180.94], ["met4", 1186.11, 0.5],
+    ["met4", 1186.11, 2180.94], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2180.94],
+    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2180.94], ["met4", 1267.53, 0.5],
+    ["met4", 1267.53, 2180.94], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2180.94],
+    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2180.94], ["met4", 1348.95, 0.5],
+    ["met4", 1348.95, 2180.94], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2180.94],
+    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2180.94], ["met4", 1430.37, 0.5],
+    ["met4", 1430.37, 2180.94], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2180.94],
+    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2180.94], ["met4", 1511.79, 0.5],
+    ["met4", 1511.79, 2180.94], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2180.94],
+    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2180.94], ["met4", 1593.21, 0.5],
+    ["met4", 1593.21, 2180.94], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2180.94],
+    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2180.94], ["met4", 1674.63, 0.5],
+    ["met4", 1674.63, 2180.94], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2180.94],
+    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2180.94], ["met4", 1756.05, 0.5],
+    ["met4", 1756.05, 2180.94], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2180.94],
+    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2180.94], ["met4", 1837.47, 0.5],
+    ["met4", 1837.47, 2180.94], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2180.94],
+    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2180.94], ["met4", 1918.89, 0.5],
+    ["met4", 1918.89, 2180.94], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2180.94],
+    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2180.94], ["met4", 2000.31, 0.5],
+    ["met4", 2000.31, 2180.94], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2180.94],
+    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2180.94], ["met4", 2081.73, 0.5],
+    ["met4", 2081.73, 2180.94], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2180.94],
+    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2180.94], ["met4", 2163.15, 0.5],
+    ["met4", 2163.15, 2180.94], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2180.94],
+    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2180.94], ["met4", 2244.57, 0.5],
+    ["met4", 2244.57, 2180.94], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2180.94],
+    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2180.94], ["met4", 2325.99, 0.5],
+    ["met4", 2325.99, 2180.94], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2180.94],
+    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2180.94], ["met4", 2407.41, 0.5],
+    ["met4", 2407.41, 2180.94], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2180.94],
+    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2180.94], ["met4", 2488.83, 0.5],
+    ["met4", 2488.83, 2180.94], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2180.94],
+    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2180.94], ["met4", 2570.25, 0.5],
+    ["met4", 2570.25, 2180.94], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2180.94],
+    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2180.94], ["met4", 2651.67, 0.5],
+    ["met4", 2651.67, 2180.94], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2180.94],
+    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2180.94], ["met4", 2733.09, 0.5],
+    ["met4", 2733.09, 2180.94], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2180.94],
+    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2180.94], ["met4", 2814.51, 0.5],
+    ["met4", 2814.51, 2180.94], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2180.94],
+    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2180.94], ["met4", 2895.93, 0.5],
+    ["met4", 2895.93, 2180.94], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2180.94],
+    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2180.94], ["met4", 2977.35, 0.5],
+    ["met4", 2977.35, 2180.94], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2180.94],
+    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2180.94], ["met4", 3058.77, 0.5],
+    ["met4", 3058.77, 2180.94], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2180.94],
+    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2180.94], ["met4", 3140.19, 0.5],
+    ["met4", 3140.19, 2180.94], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2180.94],
+    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2180.94], ["met4", 3221.61, 0.5],
+    ["met4", 3221.61, 2180.94], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2180.94],
+    ["met5", 0.5, 19.04], ["met5", 0.5, 46.24], ["met5", 0.5, 73.44],
+    ["met5", 0.5, 100.64], ["met5", 0.5, 127.84], ["met5", 0.5, 155.04],
+    ["met5", 0.5, 182.24], ["met5", 0.5, 209.44], ["met5", 0.5, 236.64],
+    ["met5", 0.5, 263.84], ["met5", 0.5, 291.04], ["met5", 0.5, 318.24],
+    ["met5", 0.5, 345.44], ["met5", 0.5, 372.64], ["met5", 0.5, 399.84],
+    ["met5", 0.5, 427.04], ["met5", 0.5, 454.24], ["met5", 0.5, 481.44],
+    ["met5", 0.5, 508.64], ["met5", 0.5, 535.84], ["met5", 0.5, 563.04],
+    ["met5", 0.5, 590.24], ["met5", 0.5, 617.44], ["met5", 0.5, 644.64],
+    ["met5", 0.5, 671.84], ["met5", 0.5, 699.04], ["met5", 0.5, 726.24],
+    ["met5", 0.5, 753.44], ["met5", 0.5, 780.64], ["met5", 0.5, 807.84],
+    ["met5", 0.5, 835.04], ["met5", 0.5, 862.24], ["met5", 0.5, 889.44],
+    ["met5", 0.5, 916.64], ["met5", 0.5, 943.84], ["met5", 0.5, 971.04],
+    ["met5", 0.5, 998.24], ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64],
+    ["met5", 0.5, 1079.84], ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24],
+    ["met5", 0.5, 1161.44], ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84],
+    ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44],
+    ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04],
+    ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64],
+    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3273.78, 19.04],
+    ["met5", 3273.78, 46.24], ["met5", 3273.78, 73.44], ["met5", 3273.78, 100.64],
+    ["met5", 3273.78, 127.84], ["met5", 3273.78, 155.04], ["met5", 3273.78, 182.24],
+    ["met5", 3273.78, 209.44], ["met5", 3273.78, 236.64], ["met5", 3273.78, 263.84],
+    ["met5", 3273.78, 291.04], ["met5", 3273.78, 318.24], ["met5", 3273.78, 345.44],
+    ["met5", 3273.78, 372.64], ["met5", 3273.78, 399.84], ["met5", 3273.78, 427.04],
+    ["met5", 3273.78, 454.24], ["met5", 3273.78, 481.44], ["met5", 3273.78, 508.64],
+    ["met5", 3273.78, 535.84], ["met5", 3273.78, 563.04], ["met5", 3273.78, 590.24],
+    ["met5", 3273.78, 617.44], ["met5", 3273.78, 644.64], ["met5", 3273.78, 671.84],
+    ["met5", 3273.78, 699.04], ["met5", 3273.78, 726.24], ["met5", 3273.78, 753.44],
+    ["met5", 3273.78, 780.64], ["met5", 3273.78, 807.84], ["met5", 3273.78, 835.04],
+    ["met5", 3273.78, 862.24], ["met5", 3273.78, 889.44], ["met5", 3273.78, 916.64],
+    ["met5", 3273.78, 943.84], ["met5", 3273.78, 971.04], ["met5", 3273.78, 998.24],
+    ["met5", 3273.78, 1025.44], ["met5", 3273.78, 1052.64], ["met5", 3273.78, 1079.84],
+    ["met5", 3273.78, 1107.04], ["met5", 3273.78, 1134.24], ["met5", 3273.78, 1161.44],
+    ["met5", 3273.78, 1188.64], ["met5", 3273.78, 1215.84], ["met5", 3273.78, 1243.04],
+    ["met5", 3273.78, 1270.24], ["met5", 3273.78, 1297.44], ["met5", 3273.78, 1324.64],
+    ["met5", 3273.78, 1351.84], ["met5", 3273.78, 1379.04], ["met5", 3273.78, 1406.24],
+    ["met5", 3273.78, 1433.44], ["met5", 3273.78, 1460.64], ["met5", 3273.78, 1487.84],
+    ["met5", 3273.78, 1515.04], ["met5", 3273.78, 1542.24], ["met5", 3273.78, 1569.44],
+    ["met5", 3273.78, 1596.64], ["met5", 3273.78, 1623.84], ["met5", 3273.78, 1651.04],
+    ["met5", 3273.78, 1678.24], ["met5", 3273.78, 1705.44], ["met5", 3273.78, 1732.64],
+    ["met5", 3273.78, 1759.84], ["met5", 3273.78, 1787.04], ["met5", 3273.78, 1814.24],
+    ["met5", 3273.78, 1841.44], ["met5", 3273.78, 1868.64], ["met5", 3273.78, 1895.84],
+    ["met5", 3273.78, 1923.04], ["met5", 3273.78, 1950.24], ["met5", 3273.78, 1977.44],
+    ["met5", 3273.78, 2004.64], ["met5", 3273.78, 2031.84], ["met5", 3273.78, 2059.04],
+    ["met5", 3273.78, 2086.24], ["met5", 3273.78, 2113.44], ["met5", 3273.78, 2140.64],
+    ["met5", 3273.78, 2167.84],
 ]
