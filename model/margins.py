@@ -13,11 +13,12 @@ PAYLOAD_BITS = 200
 
 
 def run_point(rng, packets, ebn0_db, offset_limit, ppm, h_spread):
-    """Counts of missed packets, bit errors from the access address on, bits, and set errors."""
+    """Missed packets, bit errors from the access address on, bits, set errors and preamble bits delivered."""
     missed = 0
     errors = 0
     bits = 0
     set_errors = []
+    preambles = []
     for _ in range(packets):
         set_index = int(rng.integers(0, tables.NUM_SETS))
         h = tables.SET_INDEX[set_index] + rng.uniform(-h_spread, h_spread)
@@ -32,21 +33,29 @@ def run_point(rng, packets, ebn0_db, offset_limit, ppm, h_spread):
             missed += 1
             continue
         set_errors.append(item.selected_set - set_index)
+        preambles.append(item.preamble_delivered)
         for failure in failures:
             if "bit errors" in failure:
                 errors += int(failure.split(": ")[1].split()[0])
-    return missed, errors, bits, set_errors
+    return missed, errors, bits, set_errors, preambles
 
 
 def set_point(rng, packets, ebn0_db):
-    """Set errors of the correlator alone, at each set's own h, half the bursts without their ramps."""
+    """The correlator alone, at each set's own h, half the bursts without their ramps.
+
+    Gives the set errors, and the start and the found pulse in symbols after
+    the preamble's start.
+    """
     set_errors = []
+    starts = []
+    founds = []
     missed = 0
     for number in range(packets):
         set_index = number % tables.NUM_SETS
         access = [int(bit) for bit in rng.integers(0, 2, 32)]
         bits = channel.preamble_bits(access[0]) + access + [int(bit) for bit in rng.integers(0, 2, 64)]
         burst = channel.Burst(bits, tables.SET_INDEX[set_index], rng.uniform(400, 416))
+        symbol = tables.SAMPLES_PER_SYMBOL
         sample_i, sample_q = channel.receive(
             [burst], 1200, rng, rng.uniform(256, 480), ebn0_db, 50e3 * rng.choice([-1, 1]),
             rng.uniform(0, 2 * np.pi), 20 * rng.choice([-1, 1]), ramps=number % 16 < 8)
@@ -58,17 +67,34 @@ def set_point(rng, packets, ebn0_db):
                 break
         if estimate is None:
             missed += 1
-        else:
-            set_errors.append(estimate.set_index - set_index)
-    return missed, 0, 0, set_errors
+            continue
+        set_errors.append(estimate.set_index - set_index)
+        start = index - ((index - estimate.start_addr) & 511) + estimate.start_mu / 256
+        starts.append((start - burst.start_sample) / symbol)
+        founds.append((index - burst.start_sample) / symbol)
+    return missed, set_errors, starts, founds
 
 
 def report(label, result):
-    missed, errors, bits, set_errors = result
+    missed, errors, bits, set_errors, preambles = result
     spread = np.abs(set_errors) if set_errors else np.array([0])
+    preambles = np.array(preambles or [16])
+    short = np.sum((preambles < 8) | (preambles > 20))
     print(f"{label:32s} missed {missed:3d}  bit errors {errors:5d} of {bits:6d}  "
           f"set exact {np.mean(spread == 0):4.0%}  within 1 {np.mean(spread <= 1):4.0%}  "
-          f"worst {spread.max()}", flush=True)
+          f"worst {spread.max()}  preamble bits {preambles.min()} to {preambles.max()}, {short} outside 8 to 20",
+          flush=True)
+
+
+def report_sets(label, result):
+    missed, set_errors, starts, founds = result
+    spread = np.abs(set_errors)
+    starts = np.array(starts)
+    outside = np.sum((starts < -4) | (starts > 8))
+    print(f"{label:32s} missed {missed:4d} of {len(set_errors) + missed}  set exact {np.mean(spread == 0):5.1%}  "
+          f"within 1 {np.mean(spread <= 1):5.1%}  worst {spread.max()}  start {starts.min():+.1f} to {starts.max():+.1f} "
+          f"symbols (1% to 99%: {np.percentile(starts, 1):+.1f} to {np.percentile(starts, 99):+.1f}), "
+          f"{outside} outside -4 to +8  found by {max(founds):.1f} symbols", flush=True)
 
 
 def main():
@@ -84,7 +110,8 @@ def main():
         for offset in (50e3, 100e3, 150e3, 200e3, 250e3, 300e3):
             report(f"offset {offset / 1e3:.0f} kHz", run_point(rng, arguments.packets, 20, offset, 20, 0.01))
     if arguments.sweep == "sets":
-        report("Eb/N0 30 dB, correlator", set_point(rng, arguments.packets, 30))
+        for ebn0_db in (40, 30, 20, 14, 12):
+            report_sets(f"Eb/N0 {ebn0_db} dB, correlator", set_point(rng, arguments.packets, ebn0_db))
     if arguments.sweep == "ppm":
         for ppm in (20, 100, 200, 400):
             report(f"sample rate {ppm} ppm", run_point(rng, arguments.packets, 20, 50e3, ppm, 0.01))
