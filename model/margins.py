@@ -44,7 +44,7 @@ def set_point(rng, packets, ebn0_db):
     """The correlator alone, at each set's own h, half the bursts without their ramps.
 
     Gives the set errors, and the start and the found pulse in symbols after
-    the preamble's start.
+    the preamble's start, whose difference is the decode path's lag.
     """
     set_errors = []
     starts = []
@@ -94,7 +94,8 @@ def report_sets(label, result):
     print(f"{label:32s} missed {missed:4d} of {len(set_errors) + missed}  set exact {np.mean(spread == 0):5.1%}  "
           f"within 1 {np.mean(spread <= 1):5.1%}  worst {spread.max()}  start {starts.min():+.1f} to {starts.max():+.1f} "
           f"symbols (1% to 99%: {np.percentile(starts, 1):+.1f} to {np.percentile(starts, 99):+.1f}), "
-          f"{outside} outside -4 to +8  found by {max(founds):.1f} symbols", flush=True)
+          f"{outside} outside -4 to +8  found by {max(founds):.1f} symbols, "
+          f"{max(found - start for found, start in zip(founds, starts)):.1f} after the start", flush=True)
 
 
 def main():
