@@ -40,7 +40,7 @@ TECH_LEF := $(if $(LEVEL_UPDATED_KIT),$(UPDATED_KIT)/sky130_fd_sc_hd_eco.tlef,$(
 LEVEL_DONT_USE = $(if $(LEVEL_UPDATED_KIT),$(shell cat $(UPDATED_KIT)/banned_cells.txt))
 LEVEL_FLOW_SETTINGS = $(strip $(if $(LEVEL_UPDATED_KIT),TECH_LEF=$(CURDIR)/$(TECH_LEF) \
     LAYER_PARASITICS_FILE=$(CURDIR)/$(UPDATED_KIT)/set_layer_rc.tcl LEVEL_DONT_USE="$(LEVEL_DONT_USE)") \
-    $(if $(LEVEL_PLACE_ROUTABILITY),GPL_ROUTABILITY_DRIVEN=1))
+    $(if $(LEVEL_PLACE_DENSITY),PLACE_DENSITY=$(LEVEL_PLACE_DENSITY)))
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)

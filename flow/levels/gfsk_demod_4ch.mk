@@ -8,9 +8,9 @@ LEVEL_CHANNELS := 4
 LEVEL_MACROS := 10
 LEVEL_UPDATED_KIT := 1
 LEVEL_ECO :=
-# Global placement spreads the cells where its route estimate is crowded. Without it the channel
-# between channel 2's sample buffer and survivor memory asked for three times its tracks.
-LEVEL_PLACE_ROUTABILITY := 1
+# Cells are spread further than at three channels. At 0.55, the tracks under channel 2's survivor
+# memory, between its sample buffer and bank B, held twice the wires they can take.
+LEVEL_PLACE_DENSITY := 0.50
 # Leaf buffers gather up to 40 flops, where the builder's own choice copied the clock gates down to
 # small clusters and built a deeper tree above them (the specification, Four-channel derivative).
 LEVEL_TREE_CLUSTER := 40
