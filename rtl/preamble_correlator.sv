@@ -500,8 +500,8 @@ module preamble_correlator
   logic [G_WIDTH-1:0]       block_small;
   logic [G_WIDTH:0]         block_magnitude;
   logic [EDGE_P_WIDTH-1:0]  edge_power [EDGE_HISTORY];
-  logic                     edge_alternating [EDGE_HISTORY];
-  logic                     edge_weak [EDGE_HISTORY];
+  logic [EDGE_HISTORY-1:0]  edge_alternating;
+  logic [EDGE_HISTORY-1:0]  edge_weak;
   logic                     block_size_clk;
   logic                     edge_clk;
 
@@ -531,25 +531,25 @@ module preamble_correlator
   always_ff @(posedge edge_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < EDGE_HISTORY; index++) begin
-        edge_power[index]       <= '0;
-        edge_alternating[index] <= 1'b0;
-        edge_weak[index]        <= 1'b0;
+        edge_power[index] <= '0;
       end
+      edge_alternating <= '0;
+      edge_weak        <= '0;
     end else if (flush) begin
       for (int index = 0; index < EDGE_HISTORY; index++) begin
-        edge_power[index]       <= '0;
-        edge_alternating[index] <= 1'b0;
-        edge_weak[index]        <= 1'b0;
+        edge_power[index] <= '0;
       end
+      edge_alternating <= '0;
+      edge_weak        <= '0;
     end else begin
       for (int index = EDGE_HISTORY - 1; index > 0; index--) begin
-        edge_power[index]       <= edge_power[index - 1];
-        edge_alternating[index] <= edge_alternating[index - 1];
-        edge_weak[index]        <= edge_weak[index - 1];
+        edge_power[index] <= edge_power[index - 1];
       end
-      edge_power[0]       <= EDGE_P_WIDTH'(block_p >> EDGE_POWER_SHIFT);
-      edge_alternating[0] <= (block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_G_SHIFT));
-      edge_weak[0]        <= (block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_BRIDGE_SHIFT));
+      edge_power[0]    <= EDGE_P_WIDTH'(block_p >> EDGE_POWER_SHIFT);
+      edge_alternating <= {edge_alternating[EDGE_HISTORY-2:0],
+                           block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_G_SHIFT)};
+      edge_weak        <= {edge_weak[EDGE_HISTORY-2:0],
+                           block_magnitude >= ((G_WIDTH + 1)'(block_p) << EDGE_BRIDGE_SHIFT)};
     end
   end
 
@@ -666,7 +666,16 @@ module preamble_correlator
   logic [4:0]                edge_block;
   logic                      window_clk;
 
-  assign window_term = (gather != '0) ? window_history[gathered] : block_sums;
+  always_comb begin
+    window_term = block_sums;
+    if (gather != '0) begin
+      case (gathered)
+        GATHER_WIDTH'(0): window_term = window_history[0];
+        GATHER_WIDTH'(1): window_term = window_history[1];
+        default:          window_term = window_history[2];
+      endcase
+    end
+  end
   assign {term_g_real, term_g_imag, term_f_real, term_f_imag} = window_term;
   assign window_open = collect_first && (edge_back >= BACK_WIDTH'(WINDOW_OFFSET));
 
