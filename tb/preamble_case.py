@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 BLOCK_PHASES = 16
 SEGMENT_SAMPLES = 2304
-SEGMENTS = 39
+SEGMENTS = 40
 PDU_BITS = 64
 RAMP_SYMBOLS = 2
 
@@ -37,6 +37,15 @@ ADVERTISING_ADDRESS = 0x8E89BED6
 # correlator of commit 9e9bf05 is running when the burst starts, and its window opens on the
 # preamble's second block.
 SEARCHING_SEEDS = [34843, 54311, 28753, 44592]
+
+# One packet a channel at 14 dB, where noise weakens one block inside the preamble. The edge search
+# must bridge it, and the edge moves beyond it on two alternating blocks: where it needs four, the
+# window falls into the access address and the set is three or more away. The packets were drawn
+# with the model's channel and each decodes without error with the model.
+BRIDGED = [(0.486, 493.82, 341.9, -6040.0, -20.0, 4.0314, 72152),
+           (0.453, 500.47, 297.2, 25511.0, -20.0, 5.691, 31976),
+           (0.47, 499.0, 282.5, -35012.0, 20.0, 3.8613, 19663),
+           (0.456, 491.16, 385.7, -34094.0, 20.0, 0.4381, 64741)]
 
 
 class Variant:
@@ -130,6 +139,12 @@ def searching_variants():
                     ebn0_db=40.0, seed=seed) for seed in SEARCHING_SEEDS]
 
 
+def bridged_variants():
+    """A packet at 14 dB whose edge lies beyond a block that noise weakened."""
+    return [Variant("bridged block", start, h, amplitude, offset, ppm, carrier_phase, ebn0_db=14.0, seed=seed)
+            for h, start, amplitude, offset, ppm, carrier_phase, seed in BRIDGED]
+
+
 # SAMPLES
 
 def transmit(variant, bits, start, rng):
@@ -161,13 +176,13 @@ def transmit(variant, bits, start, rng):
     return sample_i, sample_q
 
 
-def plan(named, drawn, searching):
+def plan(named, drawn, searching, bridged):
     """(variant number, variant, shift in samples) of each segment of each channel.
 
     Channels 0 to 2 share every named variant at every phase and the drawn
     ones, so that a three-channel bench sees them all. Channel 3 takes every
     named variant at a few phases and more drawn packets. Each channel ends
-    with a searching variant of its own noise.
+    with a searching variant of its own noise and a bridged one of its own.
     """
     pairs = [(number, variant, shift) for number, variant in enumerate(named) for shift in range(BLOCK_PHASES)]
     lead, full = drawn[:BLOCK_PHASES], drawn[BLOCK_PHASES:]
@@ -178,8 +193,9 @@ def plan(named, drawn, searching):
     spare = [(number, variant, (3 * turn + number) % BLOCK_PHASES) for number, variant in enumerate(named)
              for turn in range(5)]
     channels.append(spare + pairs[named_count:named_count + 6] + pairs[named_count + BLOCK_PHASES:][:7])
-    for segments, variant in zip(channels, searching):
+    for segments, variant, weakened in zip(channels, searching, bridged):
         segments.append((len(named) + 2, variant, 0))
+        segments.append((len(named) + 3, weakened, 0))
     for segments in channels:
         if len(segments) != SEGMENTS:
             sys.exit(f"preamble_case: a channel has {len(segments)} segments, not {SEGMENTS}")
@@ -230,9 +246,11 @@ def main():
             sys.exit(f"preamble_case: access address {word:08x} breaks the rules")
     named, drawn = variants(rng)
     searching = searching_variants()
-    for number, segments in enumerate(plan(named, drawn, searching)):
+    bridged = bridged_variants()
+    for number, segments in enumerate(plan(named, drawn, searching, bridged)):
         write_channel(number, segments, rng)
-    for number, variant in enumerate(named + drawn[:1] + drawn[BLOCK_PHASES:BLOCK_PHASES + 1] + searching[:1]):
+    for number, variant in enumerate(named + drawn[:1] + drawn[BLOCK_PHASES:BLOCK_PHASES + 1] + searching[:1]
+                                     + bridged[:1]):
         print(f"variant {number}: {variant.name}")
     return 0
 
