@@ -68,7 +68,7 @@ whole output from its first delivered bit.
 
 The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
 waveform from the model's channel but none of its demodulation. Each channel
-holds 39 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+holds 40 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
 the access address and a 64-bit PDU). The bench arms the channels again
 with the samples held before every segment. A disable clears the channel's
 pointers (the interface document, *Disable*), so a segment's first sample
@@ -116,11 +116,17 @@ packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
        with which a noise block before the burst has already ended the
        search's wait.
      - 385.84
+   * - 8
+     - Ramped, 14 dB, one packet for each channel with its own h (0.453 to
+       0.486), amplitude, carrier offset, ±20 ppm and seed. Noise weakens
+       one block inside each preamble, and the edge lies two or three
+       alternating blocks beyond it.
+     - 491.16 to 500.47
 
 Channels 0 to 2 share variants 0 to 6 at all 16 phases (variant 6 at 18
 packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
 of variant 5 and seven of variant 6. Every channel ends with one packet of
-variant 7. Every access address keeps the Bluetooth Core rules for access
+variant 7 and one of variant 8. Every access address keeps the Bluetooth Core rules for access
 addresses.
 
 The ``low_snr`` case comes from ``tb/low_snr_case.py``, in the same way.
@@ -468,7 +474,8 @@ others. What each run adds at four channels:
      - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
    * - ``preamble``
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
-       six packets of variant 5, seven of variant 6 and one of variant 7),
+       six packets of variant 5, seven of variant 6 and one each of
+       variants 7 and 8),
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
@@ -709,3 +716,12 @@ at four, 1.1 s and 1.8 s of Verilator time. Variant 7 lengthens the
 check the twelve runs took 13.9 s at three channels and 18.7 s at four.
 The bench now has the twelve runs that sign-off allows, so a further run
 must join one of them.
+
+On the RTL of this commit all twelve runs pass at both counts: every
+packet of the ``low_snr`` case that is found has 8 to 20 preamble bits, and
+no packet comes from the gap of the ``rearm`` case. Variant 8 was added for a
+surviving mutant of the edge search, which needed four alternating blocks
+beyond a bridged block in place of two. The packets were drawn with the
+model's channel at 14 dB so that the model decodes each without error and
+selects a set within one of the nearest, while with the mutant's rule its
+window falls into the access address and its set is four to six away.

@@ -129,7 +129,7 @@ load_ff = 20
 # Static IR feeds: the strap ends on the die edge, where the SoC's ring meets them. The
 # keep-out's edges feed nothing. The list is written by flow/power_sources.py from the routed DEF.
 [power]
-# 393 strap ends of VDD
+# 395 strap ends of VDD
 sources.VDD = [
     ["met4", 32.66, 0.5], ["met4", 59.8, 0.5], ["met4", 86.94, 0.5],
     ["met4", 114.08, 0.5], ["met4", 141.22, 0.5], ["met4", 168.36, 0.5],
@@ -140,130 +140,131 @@ sources.VDD = [
     ["met4", 521.18, 0.5], ["met4", 548.32, 0.5], ["met4", 575.46, 0.5],
     ["met4", 602.6, 0.5], ["met4", 629.74, 0.5], ["met4", 656.88, 0.5],
     ["met4", 684.02, 0.5], ["met4", 711.16, 0.5], ["met4", 738.3, 0.5],
-    ["met4", 738.3, 2431.18], ["met4", 765.44, 0.5], ["met4", 765.44, 2431.18],
-    ["met4", 792.58, 0.5], ["met4", 792.58, 2431.18], ["met4", 819.72, 0.5],
-    ["met4", 819.72, 2431.18], ["met4", 846.86, 0.5], ["met4", 846.86, 2431.18],
-    ["met4", 874.0, 0.5], ["met4", 874.0, 2431.18], ["met4", 901.14, 0.5],
-    ["met4", 901.14, 2431.18], ["met4", 928.28, 0.5], ["met4", 928.28, 2431.18],
-    ["met4", 955.42, 0.5], ["met4", 955.42, 2431.18], ["met4", 982.56, 0.5],
-    ["met4", 982.56, 2431.18], ["met4", 1009.7, 0.5], ["met4", 1009.7, 2431.18],
-    ["met4", 1036.84, 0.5], ["met4", 1036.84, 2431.18], ["met4", 1063.98, 0.5],
-    ["met4", 1063.98, 2431.18], ["met4", 1091.12, 0.5], ["met4", 1091.12, 2431.18],
-    ["met4", 1118.26, 0.5], ["met4", 1118.26, 2431.18], ["met4", 1145.4, 0.5],
-    ["met4", 1145.4, 2431.18], ["met4", 1172.54, 0.5], ["met4", 1172.54, 2431.18],
-    ["met4", 1199.68, 0.5], ["met4", 1199.68, 2431.18], ["met4", 1226.82, 0.5],
-    ["met4", 1226.82, 2431.18], ["met4", 1253.96, 0.5], ["met4", 1253.96, 2431.18],
-    ["met4", 1281.1, 0.5], ["met4", 1281.1, 2431.18], ["met4", 1308.24, 0.5],
-    ["met4", 1308.24, 2431.18], ["met4", 1335.38, 0.5], ["met4", 1335.38, 2431.18],
-    ["met4", 1362.52, 0.5], ["met4", 1362.52, 2431.18], ["met4", 1389.66, 0.5],
-    ["met4", 1389.66, 2431.18], ["met4", 1416.8, 0.5], ["met4", 1416.8, 2431.18],
-    ["met4", 1443.94, 0.5], ["met4", 1443.94, 2431.18], ["met4", 1471.08, 0.5],
-    ["met4", 1471.08, 2431.18], ["met4", 1498.22, 0.5], ["met4", 1498.22, 2431.18],
-    ["met4", 1525.36, 0.5], ["met4", 1525.36, 2431.18], ["met4", 1552.5, 0.5],
-    ["met4", 1552.5, 2431.18], ["met4", 1579.64, 0.5], ["met4", 1579.64, 2431.18],
-    ["met4", 1606.78, 0.5], ["met4", 1606.78, 2431.18], ["met4", 1633.92, 0.5],
-    ["met4", 1633.92, 2431.18], ["met4", 1661.06, 0.5], ["met4", 1661.06, 2431.18],
-    ["met4", 1688.2, 0.5], ["met4", 1688.2, 2431.18], ["met4", 1715.34, 0.5],
-    ["met4", 1715.34, 2431.18], ["met4", 1742.48, 0.5], ["met4", 1742.48, 2431.18],
-    ["met4", 1769.62, 0.5], ["met4", 1769.62, 2431.18], ["met4", 1796.76, 0.5],
-    ["met4", 1796.76, 2431.18], ["met4", 1823.9, 0.5], ["met4", 1823.9, 2431.18],
-    ["met4", 1851.04, 0.5], ["met4", 1851.04, 2431.18], ["met4", 1878.18, 0.5],
-    ["met4", 1878.18, 2431.18], ["met4", 1905.32, 0.5], ["met4", 1905.32, 2431.18],
-    ["met4", 1932.46, 0.5], ["met4", 1932.46, 2431.18], ["met4", 1959.6, 0.5],
-    ["met4", 1959.6, 2431.18], ["met4", 1986.74, 0.5], ["met4", 1986.74, 2431.18],
-    ["met4", 2013.88, 0.5], ["met4", 2013.88, 2431.18], ["met4", 2041.02, 0.5],
-    ["met4", 2041.02, 2431.18], ["met4", 2068.16, 0.5], ["met4", 2068.16, 2431.18],
-    ["met4", 2095.3, 0.5], ["met4", 2095.3, 2431.18], ["met4", 2122.44, 0.5],
-    ["met4", 2122.44, 2431.18], ["met4", 2149.58, 0.5], ["met4", 2149.58, 2431.18],
-    ["met4", 2176.72, 0.5], ["met4", 2176.72, 2431.18], ["met4", 2203.86, 0.5],
-    ["met4", 2203.86, 2431.18], ["met4", 2231.0, 0.5], ["met4", 2231.0, 2431.18],
-    ["met4", 2258.14, 0.5], ["met4", 2258.14, 2431.18], ["met4", 2285.28, 0.5],
-    ["met4", 2285.28, 2431.18], ["met4", 2312.42, 0.5], ["met4", 2312.42, 2431.18],
-    ["met4", 2339.56, 0.5], ["met4", 2339.56, 2431.18], ["met4", 2366.7, 0.5],
-    ["met4", 2366.7, 2431.18], ["met4", 2393.84, 0.5], ["met4", 2393.84, 2431.18],
-    ["met4", 2420.98, 0.5], ["met4", 2420.98, 2431.18], ["met4", 2448.12, 0.5],
-    ["met4", 2448.12, 2431.18], ["met4", 2475.26, 0.5], ["met4", 2475.26, 2431.18],
-    ["met4", 2502.4, 0.5], ["met4", 2502.4, 2431.18], ["met4", 2529.54, 0.5],
-    ["met4", 2529.54, 2431.18], ["met4", 2556.68, 0.5], ["met4", 2556.68, 2431.18],
-    ["met4", 2583.82, 0.5], ["met4", 2583.82, 2431.18], ["met4", 2610.96, 0.5],
-    ["met4", 2610.96, 2431.18], ["met4", 2638.1, 0.5], ["met4", 2638.1, 2431.18],
-    ["met4", 2665.24, 0.5], ["met4", 2665.24, 2431.18], ["met4", 2692.38, 0.5],
-    ["met4", 2692.38, 2431.18], ["met4", 2719.52, 0.5], ["met4", 2719.52, 2431.18],
-    ["met4", 2746.66, 0.5], ["met4", 2746.66, 2431.18], ["met4", 2773.8, 0.5],
-    ["met4", 2773.8, 2431.18], ["met4", 2800.94, 0.5], ["met4", 2800.94, 2431.18],
-    ["met4", 2828.08, 0.5], ["met4", 2828.08, 2431.18], ["met4", 2855.22, 0.5],
-    ["met4", 2855.22, 2431.18], ["met4", 2882.36, 0.5], ["met4", 2882.36, 2431.18],
-    ["met4", 2909.5, 0.5], ["met4", 2909.5, 2431.18], ["met4", 2936.64, 0.5],
-    ["met4", 2936.64, 2431.18], ["met4", 2963.78, 0.5], ["met4", 2963.78, 2431.18],
-    ["met4", 2990.92, 0.5], ["met4", 2990.92, 2431.18], ["met4", 3018.06, 0.5],
-    ["met4", 3018.06, 2431.18], ["met4", 3045.2, 0.5], ["met4", 3045.2, 2431.18],
-    ["met4", 3072.34, 0.5], ["met4", 3072.34, 2431.18], ["met4", 3099.48, 0.5],
-    ["met4", 3099.48, 2431.18], ["met4", 3126.62, 0.5], ["met4", 3126.62, 2431.18],
-    ["met4", 3153.76, 0.5], ["met4", 3153.76, 2431.18], ["met4", 3180.9, 0.5],
-    ["met4", 3180.9, 2431.18], ["met4", 3208.04, 0.5], ["met4", 3208.04, 2431.18],
-    ["met4", 3235.18, 0.5], ["met4", 3235.18, 2431.18], ["met4", 3262.32, 0.5],
-    ["met4", 3262.32, 2431.18], ["met4", 3289.46, 0.5], ["met4", 3289.46, 2431.18],
-    ["met4", 3316.6, 0.5], ["met4", 3316.6, 2431.18], ["met4", 3343.74, 0.5],
-    ["met4", 3343.74, 2431.18], ["met4", 3370.88, 0.5], ["met4", 3370.88, 2431.18],
-    ["met4", 3398.02, 0.5], ["met4", 3398.02, 2431.18], ["met4", 3425.16, 0.5],
-    ["met4", 3425.16, 2431.18], ["met4", 3452.3, 0.5], ["met4", 3452.3, 2431.18],
-    ["met4", 3479.44, 0.5], ["met4", 3479.44, 2431.18], ["met4", 3506.58, 0.5],
-    ["met4", 3506.58, 2431.18], ["met4", 3533.72, 0.5], ["met4", 3533.72, 2431.18],
-    ["met4", 3560.86, 0.5], ["met4", 3560.86, 2431.18], ["met4", 3588.0, 0.5],
-    ["met4", 3588.0, 2431.18], ["met4", 3615.14, 0.5], ["met4", 3615.14, 2431.18],
-    ["met4", 3642.28, 0.5], ["met4", 3642.28, 2431.18], ["met5", 0.5, 32.64],
-    ["met5", 0.5, 59.84], ["met5", 0.5, 87.04], ["met5", 0.5, 114.24],
-    ["met5", 0.5, 141.44], ["met5", 0.5, 168.64], ["met5", 0.5, 195.84],
-    ["met5", 0.5, 223.04], ["met5", 0.5, 250.24], ["met5", 0.5, 277.44],
-    ["met5", 0.5, 304.64], ["met5", 0.5, 331.84], ["met5", 0.5, 359.04],
-    ["met5", 0.5, 386.24], ["met5", 0.5, 413.44], ["met5", 0.5, 440.64],
-    ["met5", 0.5, 467.84], ["met5", 0.5, 495.04], ["met5", 0.5, 522.24],
-    ["met5", 0.5, 549.44], ["met5", 0.5, 576.64], ["met5", 0.5, 603.84],
-    ["met5", 0.5, 631.04], ["met5", 0.5, 658.24], ["met5", 0.5, 685.44],
-    ["met5", 0.5, 712.64], ["met5", 0.5, 739.84], ["met5", 0.5, 767.04],
-    ["met5", 0.5, 794.24], ["met5", 0.5, 821.44], ["met5", 0.5, 848.64],
-    ["met5", 0.5, 875.84], ["met5", 0.5, 903.04], ["met5", 0.5, 930.24],
-    ["met5", 0.5, 957.44], ["met5", 0.5, 984.64], ["met5", 0.5, 1011.84],
-    ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24], ["met5", 0.5, 1093.44],
-    ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84], ["met5", 0.5, 1175.04],
-    ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64],
-    ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24],
-    ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84],
-    ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44],
-    ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84], ["met5", 0.5, 1583.04],
-    ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44], ["met5", 0.5, 1664.64],
-    ["met5", 0.5, 1691.84], ["met5", 3647.3, 32.64], ["met5", 3647.3, 59.84],
-    ["met5", 3647.3, 87.04], ["met5", 3647.3, 114.24], ["met5", 3647.3, 141.44],
-    ["met5", 3647.3, 168.64], ["met5", 3647.3, 195.84], ["met5", 3647.3, 223.04],
-    ["met5", 3647.3, 250.24], ["met5", 3647.3, 277.44], ["met5", 3647.3, 304.64],
-    ["met5", 3647.3, 331.84], ["met5", 3647.3, 359.04], ["met5", 3647.3, 386.24],
-    ["met5", 3647.3, 413.44], ["met5", 3647.3, 440.64], ["met5", 3647.3, 467.84],
-    ["met5", 3647.3, 495.04], ["met5", 3647.3, 522.24], ["met5", 3647.3, 549.44],
-    ["met5", 3647.3, 576.64], ["met5", 3647.3, 603.84], ["met5", 3647.3, 631.04],
-    ["met5", 3647.3, 658.24], ["met5", 3647.3, 685.44], ["met5", 3647.3, 712.64],
-    ["met5", 3647.3, 739.84], ["met5", 3647.3, 767.04], ["met5", 3647.3, 794.24],
-    ["met5", 3647.3, 821.44], ["met5", 3647.3, 848.64], ["met5", 3647.3, 875.84],
-    ["met5", 3647.3, 903.04], ["met5", 3647.3, 930.24], ["met5", 3647.3, 957.44],
-    ["met5", 3647.3, 984.64], ["met5", 3647.3, 1011.84], ["met5", 3647.3, 1039.04],
-    ["met5", 3647.3, 1066.24], ["met5", 3647.3, 1093.44], ["met5", 3647.3, 1120.64],
-    ["met5", 3647.3, 1147.84], ["met5", 3647.3, 1175.04], ["met5", 3647.3, 1202.24],
-    ["met5", 3647.3, 1229.44], ["met5", 3647.3, 1256.64], ["met5", 3647.3, 1283.84],
-    ["met5", 3647.3, 1311.04], ["met5", 3647.3, 1338.24], ["met5", 3647.3, 1365.44],
-    ["met5", 3647.3, 1392.64], ["met5", 3647.3, 1419.84], ["met5", 3647.3, 1447.04],
-    ["met5", 3647.3, 1474.24], ["met5", 3647.3, 1501.44], ["met5", 3647.3, 1528.64],
-    ["met5", 3647.3, 1555.84], ["met5", 3647.3, 1583.04], ["met5", 3647.3, 1610.24],
-    ["met5", 3647.3, 1637.44], ["met5", 3647.3, 1664.64], ["met5", 3647.3, 1691.84],
-    ["met5", 3647.3, 1719.04], ["met5", 3647.3, 1746.24], ["met5", 3647.3, 1773.44],
-    ["met5", 3647.3, 1800.64], ["met5", 3647.3, 1827.84], ["met5", 3647.3, 1855.04],
-    ["met5", 3647.3, 1882.24], ["met5", 3647.3, 1909.44], ["met5", 3647.3, 1936.64],
-    ["met5", 3647.3, 1963.84], ["met5", 3647.3, 1991.04], ["met5", 3647.3, 2018.24],
-    ["met5", 3647.3, 2045.44], ["met5", 3647.3, 2072.64], ["met5", 3647.3, 2099.84],
-    ["met5", 3647.3, 2127.04], ["met5", 3647.3, 2154.24], ["met5", 3647.3, 2181.44],
-    ["met5", 3647.3, 2208.64], ["met5", 3647.3, 2235.84], ["met5", 3647.3, 2263.04],
-    ["met5", 3647.3, 2290.24], ["met5", 3647.3, 2317.44], ["met5", 3647.3, 2344.64],
-    ["met5", 3647.3, 2371.84], ["met5", 3647.3, 2399.04], ["met5", 3647.3, 2426.24],
+    ["met4", 765.44, 0.5], ["met4", 765.44, 2458.38], ["met4", 792.58, 0.5],
+    ["met4", 792.58, 2458.38], ["met4", 819.72, 0.5], ["met4", 819.72, 2458.38],
+    ["met4", 846.86, 0.5], ["met4", 846.86, 2458.38], ["met4", 874.0, 0.5],
+    ["met4", 874.0, 2458.38], ["met4", 901.14, 0.5], ["met4", 901.14, 2458.38],
+    ["met4", 928.28, 0.5], ["met4", 928.28, 2458.38], ["met4", 955.42, 0.5],
+    ["met4", 955.42, 2458.38], ["met4", 982.56, 0.5], ["met4", 982.56, 2458.38],
+    ["met4", 1009.7, 0.5], ["met4", 1009.7, 2458.38], ["met4", 1036.84, 0.5],
+    ["met4", 1036.84, 2458.38], ["met4", 1063.98, 0.5], ["met4", 1063.98, 2458.38],
+    ["met4", 1091.12, 0.5], ["met4", 1091.12, 2458.38], ["met4", 1118.26, 0.5],
+    ["met4", 1118.26, 2458.38], ["met4", 1145.4, 0.5], ["met4", 1145.4, 2458.38],
+    ["met4", 1172.54, 0.5], ["met4", 1172.54, 2458.38], ["met4", 1199.68, 0.5],
+    ["met4", 1199.68, 2458.38], ["met4", 1226.82, 0.5], ["met4", 1226.82, 2458.38],
+    ["met4", 1253.96, 0.5], ["met4", 1253.96, 2458.38], ["met4", 1281.1, 0.5],
+    ["met4", 1281.1, 2458.38], ["met4", 1308.24, 0.5], ["met4", 1308.24, 2458.38],
+    ["met4", 1335.38, 0.5], ["met4", 1335.38, 2458.38], ["met4", 1362.52, 0.5],
+    ["met4", 1362.52, 2458.38], ["met4", 1389.66, 0.5], ["met4", 1389.66, 2458.38],
+    ["met4", 1416.8, 0.5], ["met4", 1416.8, 2458.38], ["met4", 1443.94, 0.5],
+    ["met4", 1443.94, 2458.38], ["met4", 1471.08, 0.5], ["met4", 1471.08, 2458.38],
+    ["met4", 1498.22, 0.5], ["met4", 1498.22, 2458.38], ["met4", 1525.36, 0.5],
+    ["met4", 1525.36, 2458.38], ["met4", 1552.5, 0.5], ["met4", 1552.5, 2458.38],
+    ["met4", 1579.64, 0.5], ["met4", 1579.64, 2458.38], ["met4", 1606.78, 0.5],
+    ["met4", 1606.78, 2458.38], ["met4", 1633.92, 0.5], ["met4", 1633.92, 2458.38],
+    ["met4", 1661.06, 0.5], ["met4", 1661.06, 2458.38], ["met4", 1688.2, 0.5],
+    ["met4", 1688.2, 2458.38], ["met4", 1715.34, 0.5], ["met4", 1715.34, 2458.38],
+    ["met4", 1742.48, 0.5], ["met4", 1742.48, 2458.38], ["met4", 1769.62, 0.5],
+    ["met4", 1769.62, 2458.38], ["met4", 1796.76, 0.5], ["met4", 1796.76, 2458.38],
+    ["met4", 1823.9, 0.5], ["met4", 1823.9, 2458.38], ["met4", 1851.04, 0.5],
+    ["met4", 1851.04, 2458.38], ["met4", 1878.18, 0.5], ["met4", 1878.18, 2458.38],
+    ["met4", 1905.32, 0.5], ["met4", 1905.32, 2458.38], ["met4", 1932.46, 0.5],
+    ["met4", 1932.46, 2458.38], ["met4", 1959.6, 0.5], ["met4", 1959.6, 2458.38],
+    ["met4", 1986.74, 0.5], ["met4", 1986.74, 2458.38], ["met4", 2013.88, 0.5],
+    ["met4", 2013.88, 2458.38], ["met4", 2041.02, 0.5], ["met4", 2041.02, 2458.38],
+    ["met4", 2068.16, 0.5], ["met4", 2068.16, 2458.38], ["met4", 2095.3, 0.5],
+    ["met4", 2095.3, 2458.38], ["met4", 2122.44, 0.5], ["met4", 2122.44, 2458.38],
+    ["met4", 2149.58, 0.5], ["met4", 2149.58, 2458.38], ["met4", 2176.72, 0.5],
+    ["met4", 2176.72, 2458.38], ["met4", 2203.86, 0.5], ["met4", 2203.86, 2458.38],
+    ["met4", 2231.0, 0.5], ["met4", 2231.0, 2458.38], ["met4", 2258.14, 0.5],
+    ["met4", 2258.14, 2458.38], ["met4", 2285.28, 0.5], ["met4", 2285.28, 2458.38],
+    ["met4", 2312.42, 0.5], ["met4", 2312.42, 2458.38], ["met4", 2339.56, 0.5],
+    ["met4", 2339.56, 2458.38], ["met4", 2366.7, 0.5], ["met4", 2366.7, 2458.38],
+    ["met4", 2393.84, 0.5], ["met4", 2393.84, 2458.38], ["met4", 2420.98, 0.5],
+    ["met4", 2420.98, 2458.38], ["met4", 2448.12, 0.5], ["met4", 2448.12, 2458.38],
+    ["met4", 2475.26, 0.5], ["met4", 2475.26, 2458.38], ["met4", 2502.4, 0.5],
+    ["met4", 2502.4, 2458.38], ["met4", 2529.54, 0.5], ["met4", 2529.54, 2458.38],
+    ["met4", 2556.68, 0.5], ["met4", 2556.68, 2458.38], ["met4", 2583.82, 0.5],
+    ["met4", 2583.82, 2458.38], ["met4", 2610.96, 0.5], ["met4", 2610.96, 2458.38],
+    ["met4", 2638.1, 0.5], ["met4", 2638.1, 2458.38], ["met4", 2665.24, 0.5],
+    ["met4", 2665.24, 2458.38], ["met4", 2692.38, 0.5], ["met4", 2692.38, 2458.38],
+    ["met4", 2719.52, 0.5], ["met4", 2719.52, 2458.38], ["met4", 2746.66, 0.5],
+    ["met4", 2746.66, 2458.38], ["met4", 2773.8, 0.5], ["met4", 2773.8, 2458.38],
+    ["met4", 2800.94, 0.5], ["met4", 2800.94, 2458.38], ["met4", 2828.08, 0.5],
+    ["met4", 2828.08, 2458.38], ["met4", 2855.22, 0.5], ["met4", 2855.22, 2458.38],
+    ["met4", 2882.36, 0.5], ["met4", 2882.36, 2458.38], ["met4", 2909.5, 0.5],
+    ["met4", 2909.5, 2458.38], ["met4", 2936.64, 0.5], ["met4", 2936.64, 2458.38],
+    ["met4", 2963.78, 0.5], ["met4", 2963.78, 2458.38], ["met4", 2990.92, 0.5],
+    ["met4", 2990.92, 2458.38], ["met4", 3018.06, 0.5], ["met4", 3018.06, 2458.38],
+    ["met4", 3045.2, 0.5], ["met4", 3045.2, 2458.38], ["met4", 3072.34, 0.5],
+    ["met4", 3072.34, 2458.38], ["met4", 3099.48, 0.5], ["met4", 3099.48, 2458.38],
+    ["met4", 3126.62, 0.5], ["met4", 3126.62, 2458.38], ["met4", 3153.76, 0.5],
+    ["met4", 3153.76, 2458.38], ["met4", 3180.9, 0.5], ["met4", 3180.9, 2458.38],
+    ["met4", 3208.04, 0.5], ["met4", 3208.04, 2458.38], ["met4", 3235.18, 0.5],
+    ["met4", 3235.18, 2458.38], ["met4", 3262.32, 0.5], ["met4", 3262.32, 2458.38],
+    ["met4", 3289.46, 0.5], ["met4", 3289.46, 2458.38], ["met4", 3316.6, 0.5],
+    ["met4", 3316.6, 2458.38], ["met4", 3343.74, 0.5], ["met4", 3343.74, 2458.38],
+    ["met4", 3370.88, 0.5], ["met4", 3370.88, 2458.38], ["met4", 3398.02, 0.5],
+    ["met4", 3398.02, 2458.38], ["met4", 3425.16, 0.5], ["met4", 3425.16, 2458.38],
+    ["met4", 3452.3, 0.5], ["met4", 3452.3, 2458.38], ["met4", 3479.44, 0.5],
+    ["met4", 3479.44, 2458.38], ["met4", 3506.58, 0.5], ["met4", 3506.58, 2458.38],
+    ["met4", 3533.72, 0.5], ["met4", 3533.72, 2458.38], ["met4", 3560.86, 0.5],
+    ["met4", 3560.86, 2458.38], ["met4", 3588.0, 0.5], ["met4", 3588.0, 2458.38],
+    ["met4", 3615.14, 0.5], ["met4", 3615.14, 2458.38], ["met4", 3642.28, 0.5],
+    ["met4", 3642.28, 2458.38], ["met4", 3669.42, 0.5], ["met4", 3669.42, 2458.38],
+    ["met5", 0.5, 32.64], ["met5", 0.5, 59.84], ["met5", 0.5, 87.04],
+    ["met5", 0.5, 114.24], ["met5", 0.5, 141.44], ["met5", 0.5, 168.64],
+    ["met5", 0.5, 195.84], ["met5", 0.5, 223.04], ["met5", 0.5, 250.24],
+    ["met5", 0.5, 277.44], ["met5", 0.5, 304.64], ["met5", 0.5, 331.84],
+    ["met5", 0.5, 359.04], ["met5", 0.5, 386.24], ["met5", 0.5, 413.44],
+    ["met5", 0.5, 440.64], ["met5", 0.5, 467.84], ["met5", 0.5, 495.04],
+    ["met5", 0.5, 522.24], ["met5", 0.5, 549.44], ["met5", 0.5, 576.64],
+    ["met5", 0.5, 603.84], ["met5", 0.5, 631.04], ["met5", 0.5, 658.24],
+    ["met5", 0.5, 685.44], ["met5", 0.5, 712.64], ["met5", 0.5, 739.84],
+    ["met5", 0.5, 767.04], ["met5", 0.5, 794.24], ["met5", 0.5, 821.44],
+    ["met5", 0.5, 848.64], ["met5", 0.5, 875.84], ["met5", 0.5, 903.04],
+    ["met5", 0.5, 930.24], ["met5", 0.5, 957.44], ["met5", 0.5, 984.64],
+    ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24],
+    ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84],
+    ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44],
+    ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
+    ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
+    ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
+    ["met5", 0.5, 1501.44], ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84],
+    ["met5", 0.5, 1583.04], ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44],
+    ["met5", 0.5, 1664.64], ["met5", 0.5, 1691.84], ["met5", 3689.62, 32.64],
+    ["met5", 3689.62, 59.84], ["met5", 3689.62, 87.04], ["met5", 3689.62, 114.24],
+    ["met5", 3689.62, 141.44], ["met5", 3689.62, 168.64], ["met5", 3689.62, 195.84],
+    ["met5", 3689.62, 223.04], ["met5", 3689.62, 250.24], ["met5", 3689.62, 277.44],
+    ["met5", 3689.62, 304.64], ["met5", 3689.62, 331.84], ["met5", 3689.62, 359.04],
+    ["met5", 3689.62, 386.24], ["met5", 3689.62, 413.44], ["met5", 3689.62, 440.64],
+    ["met5", 3689.62, 467.84], ["met5", 3689.62, 495.04], ["met5", 3689.62, 522.24],
+    ["met5", 3689.62, 549.44], ["met5", 3689.62, 576.64], ["met5", 3689.62, 603.84],
+    ["met5", 3689.62, 631.04], ["met5", 3689.62, 658.24], ["met5", 3689.62, 685.44],
+    ["met5", 3689.62, 712.64], ["met5", 3689.62, 739.84], ["met5", 3689.62, 767.04],
+    ["met5", 3689.62, 794.24], ["met5", 3689.62, 821.44], ["met5", 3689.62, 848.64],
+    ["met5", 3689.62, 875.84], ["met5", 3689.62, 903.04], ["met5", 3689.62, 930.24],
+    ["met5", 3689.62, 957.44], ["met5", 3689.62, 984.64], ["met5", 3689.62, 1011.84],
+    ["met5", 3689.62, 1039.04], ["met5", 3689.62, 1066.24], ["met5", 3689.62, 1093.44],
+    ["met5", 3689.62, 1120.64], ["met5", 3689.62, 1147.84], ["met5", 3689.62, 1175.04],
+    ["met5", 3689.62, 1202.24], ["met5", 3689.62, 1229.44], ["met5", 3689.62, 1256.64],
+    ["met5", 3689.62, 1283.84], ["met5", 3689.62, 1311.04], ["met5", 3689.62, 1338.24],
+    ["met5", 3689.62, 1365.44], ["met5", 3689.62, 1392.64], ["met5", 3689.62, 1419.84],
+    ["met5", 3689.62, 1447.04], ["met5", 3689.62, 1474.24], ["met5", 3689.62, 1501.44],
+    ["met5", 3689.62, 1528.64], ["met5", 3689.62, 1555.84], ["met5", 3689.62, 1583.04],
+    ["met5", 3689.62, 1610.24], ["met5", 3689.62, 1637.44], ["met5", 3689.62, 1664.64],
+    ["met5", 3689.62, 1691.84], ["met5", 3689.62, 1719.04], ["met5", 3689.62, 1746.24],
+    ["met5", 3689.62, 1773.44], ["met5", 3689.62, 1800.64], ["met5", 3689.62, 1827.84],
+    ["met5", 3689.62, 1855.04], ["met5", 3689.62, 1882.24], ["met5", 3689.62, 1909.44],
+    ["met5", 3689.62, 1936.64], ["met5", 3689.62, 1963.84], ["met5", 3689.62, 1991.04],
+    ["met5", 3689.62, 2018.24], ["met5", 3689.62, 2045.44], ["met5", 3689.62, 2072.64],
+    ["met5", 3689.62, 2099.84], ["met5", 3689.62, 2127.04], ["met5", 3689.62, 2154.24],
+    ["met5", 3689.62, 2181.44], ["met5", 3689.62, 2208.64], ["met5", 3689.62, 2235.84],
+    ["met5", 3689.62, 2263.04], ["met5", 3689.62, 2290.24], ["met5", 3689.62, 2317.44],
+    ["met5", 3689.62, 2344.64], ["met5", 3689.62, 2371.84], ["met5", 3689.62, 2399.04],
+    ["met5", 3689.62, 2426.24], ["met5", 3689.62, 2453.44],
 ]
-# 392 strap ends of VSS
+# 398 strap ends of VSS
 sources.VSS = [
     ["met4", 19.09, 0.5], ["met4", 46.23, 0.5], ["met4", 73.37, 0.5],
     ["met4", 100.51, 0.5], ["met4", 127.65, 0.5], ["met4", 154.79, 0.5],
@@ -274,126 +275,128 @@ sources.VSS = [
     ["met4", 507.61, 0.5], ["met4", 534.75, 0.5], ["met4", 561.89, 0.5],
     ["met4", 589.03, 0.5], ["met4", 616.17, 0.5], ["met4", 643.31, 0.5],
     ["met4", 670.45, 0.5], ["met4", 697.59, 0.5], ["met4", 724.73, 0.5],
-    ["met4", 751.87, 0.5], ["met4", 751.87, 2431.18], ["met4", 779.01, 0.5],
-    ["met4", 779.01, 2431.18], ["met4", 806.15, 0.5], ["met4", 806.15, 2431.18],
-    ["met4", 833.29, 0.5], ["met4", 833.29, 2431.18], ["met4", 860.43, 0.5],
-    ["met4", 860.43, 2431.18], ["met4", 887.57, 0.5], ["met4", 887.57, 2431.18],
-    ["met4", 914.71, 0.5], ["met4", 914.71, 2431.18], ["met4", 941.85, 0.5],
-    ["met4", 941.85, 2431.18], ["met4", 968.99, 0.5], ["met4", 968.99, 2431.18],
-    ["met4", 996.13, 0.5], ["met4", 996.13, 2431.18], ["met4", 1023.27, 0.5],
-    ["met4", 1023.27, 2431.18], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2431.18],
-    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2431.18], ["met4", 1104.69, 0.5],
-    ["met4", 1104.69, 2431.18], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2431.18],
-    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2431.18], ["met4", 1186.11, 0.5],
-    ["met4", 1186.11, 2431.18], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2431.18],
-    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2431.18], ["met4", 1267.53, 0.5],
-    ["met4", 1267.53, 2431.18], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2431.18],
-    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2431.18], ["met4", 1348.95, 0.5],
-    ["met4", 1348.95, 2431.18], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2431.18],
-    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2431.18], ["met4", 1430.37, 0.5],
-    ["met4", 1430.37, 2431.18], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2431.18],
-    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2431.18], ["met4", 1511.79, 0.5],
-    ["met4", 1511.79, 2431.18], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2431.18],
-    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2431.18], ["met4", 1593.21, 0.5],
-    ["met4", 1593.21, 2431.18], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2431.18],
-    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2431.18], ["met4", 1674.63, 0.5],
-    ["met4", 1674.63, 2431.18], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2431.18],
-    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2431.18], ["met4", 1756.05, 0.5],
-    ["met4", 1756.05, 2431.18], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2431.18],
-    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2431.18], ["met4", 1837.47, 0.5],
-    ["met4", 1837.47, 2431.18], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2431.18],
-    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2431.18], ["met4", 1918.89, 0.5],
-    ["met4", 1918.89, 2431.18], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2431.18],
-    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2431.18], ["met4", 2000.31, 0.5],
-    ["met4", 2000.31, 2431.18], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2431.18],
-    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2431.18], ["met4", 2081.73, 0.5],
-    ["met4", 2081.73, 2431.18], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2431.18],
-    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2431.18], ["met4", 2163.15, 0.5],
-    ["met4", 2163.15, 2431.18], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2431.18],
-    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2431.18], ["met4", 2244.57, 0.5],
-    ["met4", 2244.57, 2431.18], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2431.18],
-    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2431.18], ["met4", 2325.99, 0.5],
-    ["met4", 2325.99, 2431.18], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2431.18],
-    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2431.18], ["met4", 2407.41, 0.5],
-    ["met4", 2407.41, 2431.18], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2431.18],
-    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2431.18], ["met4", 2488.83, 0.5],
-    ["met4", 2488.83, 2431.18], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2431.18],
-    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2431.18], ["met4", 2570.25, 0.5],
-    ["met4", 2570.25, 2431.18], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2431.18],
-    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2431.18], ["met4", 2651.67, 0.5],
-    ["met4", 2651.67, 2431.18], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2431.18],
-    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2431.18], ["met4", 2733.09, 0.5],
-    ["met4", 2733.09, 2431.18], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2431.18],
-    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2431.18], ["met4", 2814.51, 0.5],
-    ["met4", 2814.51, 2431.18], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2431.18],
-    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2431.18], ["met4", 2895.93, 0.5],
-    ["met4", 2895.93, 2431.18], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2431.18],
-    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2431.18], ["met4", 2977.35, 0.5],
-    ["met4", 2977.35, 2431.18], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2431.18],
-    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2431.18], ["met4", 3058.77, 0.5],
-    ["met4", 3058.77, 2431.18], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2431.18],
-    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2431.18], ["met4", 3140.19, 0.5],
-    ["met4", 3140.19, 2431.18], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2431.18],
-    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2431.18], ["met4", 3221.61, 0.5],
-    ["met4", 3221.61, 2431.18], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2431.18],
-    ["met4", 3275.89, 0.5], ["met4", 3275.89, 2431.18], ["met4", 3303.03, 0.5],
-    ["met4", 3303.03, 2431.18], ["met4", 3330.17, 0.5], ["met4", 3330.17, 2431.18],
-    ["met4", 3357.31, 0.5], ["met4", 3357.31, 2431.18], ["met4", 3384.45, 0.5],
-    ["met4", 3384.45, 2431.18], ["met4", 3411.59, 0.5], ["met4", 3411.59, 2431.18],
-    ["met4", 3438.73, 0.5], ["met4", 3438.73, 2431.18], ["met4", 3465.87, 0.5],
-    ["met4", 3465.87, 2431.18], ["met4", 3493.01, 0.5], ["met4", 3493.01, 2431.18],
-    ["met4", 3520.15, 0.5], ["met4", 3520.15, 2431.18], ["met4", 3547.29, 0.5],
-    ["met4", 3547.29, 2431.18], ["met4", 3574.43, 0.5], ["met4", 3574.43, 2431.18],
-    ["met4", 3601.57, 0.5], ["met4", 3601.57, 2431.18], ["met4", 3628.71, 0.5],
-    ["met4", 3628.71, 2431.18], ["met5", 0.5, 19.04], ["met5", 0.5, 46.24],
-    ["met5", 0.5, 73.44], ["met5", 0.5, 100.64], ["met5", 0.5, 127.84],
-    ["met5", 0.5, 155.04], ["met5", 0.5, 182.24], ["met5", 0.5, 209.44],
-    ["met5", 0.5, 236.64], ["met5", 0.5, 263.84], ["met5", 0.5, 291.04],
-    ["met5", 0.5, 318.24], ["met5", 0.5, 345.44], ["met5", 0.5, 372.64],
-    ["met5", 0.5, 399.84], ["met5", 0.5, 427.04], ["met5", 0.5, 454.24],
-    ["met5", 0.5, 481.44], ["met5", 0.5, 508.64], ["met5", 0.5, 535.84],
-    ["met5", 0.5, 563.04], ["met5", 0.5, 590.24], ["met5", 0.5, 617.44],
-    ["met5", 0.5, 644.64], ["met5", 0.5, 671.84], ["met5", 0.5, 699.04],
-    ["met5", 0.5, 726.24], ["met5", 0.5, 753.44], ["met5", 0.5, 780.64],
-    ["met5", 0.5, 807.84], ["met5", 0.5, 835.04], ["met5", 0.5, 862.24],
-    ["met5", 0.5, 889.44], ["met5", 0.5, 916.64], ["met5", 0.5, 943.84],
-    ["met5", 0.5, 971.04], ["met5", 0.5, 998.24], ["met5", 0.5, 1025.44],
-    ["met5", 0.5, 1052.64], ["met5", 0.5, 1079.84], ["met5", 0.5, 1107.04],
-    ["met5", 0.5, 1134.24], ["met5", 0.5, 1161.44], ["met5", 0.5, 1188.64],
-    ["met5", 0.5, 1215.84], ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24],
-    ["met5", 0.5, 1297.44], ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84],
-    ["met5", 0.5, 1379.04], ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44],
-    ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04],
-    ["met5", 0.5, 1542.24], ["met5", 0.5, 1569.44], ["met5", 0.5, 1596.64],
-    ["met5", 0.5, 1623.84], ["met5", 0.5, 1651.04], ["met5", 0.5, 1678.24],
-    ["met5", 3647.3, 19.04], ["met5", 3647.3, 46.24], ["met5", 3647.3, 73.44],
-    ["met5", 3647.3, 100.64], ["met5", 3647.3, 127.84], ["met5", 3647.3, 155.04],
-    ["met5", 3647.3, 182.24], ["met5", 3647.3, 209.44], ["met5", 3647.3, 236.64],
-    ["met5", 3647.3, 263.84], ["met5", 3647.3, 291.04], ["met5", 3647.3, 318.24],
-    ["met5", 3647.3, 345.44], ["met5", 3647.3, 372.64], ["met5", 3647.3, 399.84],
-    ["met5", 3647.3, 427.04], ["met5", 3647.3, 454.24], ["met5", 3647.3, 481.44],
-    ["met5", 3647.3, 508.64], ["met5", 3647.3, 535.84], ["met5", 3647.3, 563.04],
-    ["met5", 3647.3, 590.24], ["met5", 3647.3, 617.44], ["met5", 3647.3, 644.64],
-    ["met5", 3647.3, 671.84], ["met5", 3647.3, 699.04], ["met5", 3647.3, 726.24],
-    ["met5", 3647.3, 753.44], ["met5", 3647.3, 780.64], ["met5", 3647.3, 807.84],
-    ["met5", 3647.3, 835.04], ["met5", 3647.3, 862.24], ["met5", 3647.3, 889.44],
-    ["met5", 3647.3, 916.64], ["met5", 3647.3, 943.84], ["met5", 3647.3, 971.04],
-    ["met5", 3647.3, 998.24], ["met5", 3647.3, 1025.44], ["met5", 3647.3, 1052.64],
-    ["met5", 3647.3, 1079.84], ["met5", 3647.3, 1107.04], ["met5", 3647.3, 1134.24],
-    ["met5", 3647.3, 1161.44], ["met5", 3647.3, 1188.64], ["met5", 3647.3, 1215.84],
-    ["met5", 3647.3, 1243.04], ["met5", 3647.3, 1270.24], ["met5", 3647.3, 1297.44],
-    ["met5", 3647.3, 1324.64], ["met5", 3647.3, 1351.84], ["met5", 3647.3, 1379.04],
-    ["met5", 3647.3, 1406.24], ["met5", 3647.3, 1433.44], ["met5", 3647.3, 1460.64],
-    ["met5", 3647.3, 1487.84], ["met5", 3647.3, 1515.04], ["met5", 3647.3, 1542.24],
-    ["met5", 3647.3, 1569.44], ["met5", 3647.3, 1596.64], ["met5", 3647.3, 1623.84],
-    ["met5", 3647.3, 1651.04], ["met5", 3647.3, 1678.24], ["met5", 3647.3, 1705.44],
-    ["met5", 3647.3, 1732.64], ["met5", 3647.3, 1759.84], ["met5", 3647.3, 1787.04],
-    ["met5", 3647.3, 1814.24], ["met5", 3647.3, 1841.44], ["met5", 3647.3, 1868.64],
-    ["met5", 3647.3, 1895.84], ["met5", 3647.3, 1923.04], ["met5", 3647.3, 1950.24],
-    ["met5", 3647.3, 1977.44], ["met5", 3647.3, 2004.64], ["met5", 3647.3, 2031.84],
-    ["met5", 3647.3, 2059.04], ["met5", 3647.3, 2086.24], ["met5", 3647.3, 2113.44],
-    ["met5", 3647.3, 2140.64], ["met5", 3647.3, 2167.84], ["met5", 3647.3, 2195.04],
-    ["met5", 3647.3, 2222.24], ["met5", 3647.3, 2249.44], ["met5", 3647.3, 2276.64],
-    ["met5", 3647.3, 2303.84], ["met5", 3647.3, 2331.04], ["met5", 3647.3, 2358.24],
-    ["met5", 3647.3, 2385.44], ["met5", 3647.3, 2412.64],
+    ["met4", 751.87, 0.5], ["met4", 751.87, 2458.38], ["met4", 779.01, 0.5],
+    ["met4", 779.01, 2458.38], ["met4", 806.15, 0.5], ["met4", 806.15, 2458.38],
+    ["met4", 833.29, 0.5], ["met4", 833.29, 2458.38], ["met4", 860.43, 0.5],
+    ["met4", 860.43, 2458.38], ["met4", 887.57, 0.5], ["met4", 887.57, 2458.38],
+    ["met4", 914.71, 0.5], ["met4", 914.71, 2458.38], ["met4", 941.85, 0.5],
+    ["met4", 941.85, 2458.38], ["met4", 968.99, 0.5], ["met4", 968.99, 2458.38],
+    ["met4", 996.13, 0.5], ["met4", 996.13, 2458.38], ["met4", 1023.27, 0.5],
+    ["met4", 1023.27, 2458.38], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2458.38],
+    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2458.38], ["met4", 1104.69, 0.5],
+    ["met4", 1104.69, 2458.38], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2458.38],
+    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2458.38], ["met4", 1186.11, 0.5],
+    ["met4", 1186.11, 2458.38], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2458.38],
+    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2458.38], ["met4", 1267.53, 0.5],
+    ["met4", 1267.53, 2458.38], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2458.38],
+    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2458.38], ["met4", 1348.95, 0.5],
+    ["met4", 1348.95, 2458.38], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2458.38],
+    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2458.38], ["met4", 1430.37, 0.5],
+    ["met4", 1430.37, 2458.38], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2458.38],
+    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2458.38], ["met4", 1511.79, 0.5],
+    ["met4", 1511.79, 2458.38], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2458.38],
+    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2458.38], ["met4", 1593.21, 0.5],
+    ["met4", 1593.21, 2458.38], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2458.38],
+    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2458.38], ["met4", 1674.63, 0.5],
+    ["met4", 1674.63, 2458.38], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2458.38],
+    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2458.38], ["met4", 1756.05, 0.5],
+    ["met4", 1756.05, 2458.38], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2458.38],
+    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2458.38], ["met4", 1837.47, 0.5],
+    ["met4", 1837.47, 2458.38], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2458.38],
+    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2458.38], ["met4", 1918.89, 0.5],
+    ["met4", 1918.89, 2458.38], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2458.38],
+    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2458.38], ["met4", 2000.31, 0.5],
+    ["met4", 2000.31, 2458.38], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2458.38],
+    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2458.38], ["met4", 2081.73, 0.5],
+    ["met4", 2081.73, 2458.38], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2458.38],
+    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2458.38], ["met4", 2163.15, 0.5],
+    ["met4", 2163.15, 2458.38], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2458.38],
+    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2458.38], ["met4", 2244.57, 0.5],
+    ["met4", 2244.57, 2458.38], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2458.38],
+    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2458.38], ["met4", 2325.99, 0.5],
+    ["met4", 2325.99, 2458.38], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2458.38],
+    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2458.38], ["met4", 2407.41, 0.5],
+    ["met4", 2407.41, 2458.38], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2458.38],
+    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2458.38], ["met4", 2488.83, 0.5],
+    ["met4", 2488.83, 2458.38], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2458.38],
+    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2458.38], ["met4", 2570.25, 0.5],
+    ["met4", 2570.25, 2458.38], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2458.38],
+    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2458.38], ["met4", 2651.67, 0.5],
+    ["met4", 2651.67, 2458.38], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2458.38],
+    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2458.38], ["met4", 2733.09, 0.5],
+    ["met4", 2733.09, 2458.38], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2458.38],
+    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2458.38], ["met4", 2814.51, 0.5],
+    ["met4", 2814.51, 2458.38], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2458.38],
+    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2458.38], ["met4", 2895.93, 0.5],
+    ["met4", 2895.93, 2458.38], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2458.38],
+    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2458.38], ["met4", 2977.35, 0.5],
+    ["met4", 2977.35, 2458.38], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2458.38],
+    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2458.38], ["met4", 3058.77, 0.5],
+    ["met4", 3058.77, 2458.38], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2458.38],
+    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2458.38], ["met4", 3140.19, 0.5],
+    ["met4", 3140.19, 2458.38], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2458.38],
+    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2458.38], ["met4", 3221.61, 0.5],
+    ["met4", 3221.61, 2458.38], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2458.38],
+    ["met4", 3275.89, 0.5], ["met4", 3275.89, 2458.38], ["met4", 3303.03, 0.5],
+    ["met4", 3303.03, 2458.38], ["met4", 3330.17, 0.5], ["met4", 3330.17, 2458.38],
+    ["met4", 3357.31, 0.5], ["met4", 3357.31, 2458.38], ["met4", 3384.45, 0.5],
+    ["met4", 3384.45, 2458.38], ["met4", 3411.59, 0.5], ["met4", 3411.59, 2458.38],
+    ["met4", 3438.73, 0.5], ["met4", 3438.73, 2458.38], ["met4", 3465.87, 0.5],
+    ["met4", 3465.87, 2458.38], ["met4", 3493.01, 0.5], ["met4", 3493.01, 2458.38],
+    ["met4", 3520.15, 0.5], ["met4", 3520.15, 2458.38], ["met4", 3547.29, 0.5],
+    ["met4", 3547.29, 2458.38], ["met4", 3574.43, 0.5], ["met4", 3574.43, 2458.38],
+    ["met4", 3601.57, 0.5], ["met4", 3601.57, 2458.38], ["met4", 3628.71, 0.5],
+    ["met4", 3628.71, 2458.38], ["met4", 3655.85, 0.5], ["met4", 3655.85, 2458.38],
+    ["met4", 3682.99, 0.5], ["met4", 3682.99, 2458.38], ["met5", 0.5, 19.04],
+    ["met5", 0.5, 46.24], ["met5", 0.5, 73.44], ["met5", 0.5, 100.64],
+    ["met5", 0.5, 127.84], ["met5", 0.5, 155.04], ["met5", 0.5, 182.24],
+    ["met5", 0.5, 209.44], ["met5", 0.5, 236.64], ["met5", 0.5, 263.84],
+    ["met5", 0.5, 291.04], ["met5", 0.5, 318.24], ["met5", 0.5, 345.44],
+    ["met5", 0.5, 372.64], ["met5", 0.5, 399.84], ["met5", 0.5, 427.04],
+    ["met5", 0.5, 454.24], ["met5", 0.5, 481.44], ["met5", 0.5, 508.64],
+    ["met5", 0.5, 535.84], ["met5", 0.5, 563.04], ["met5", 0.5, 590.24],
+    ["met5", 0.5, 617.44], ["met5", 0.5, 644.64], ["met5", 0.5, 671.84],
+    ["met5", 0.5, 699.04], ["met5", 0.5, 726.24], ["met5", 0.5, 753.44],
+    ["met5", 0.5, 780.64], ["met5", 0.5, 807.84], ["met5", 0.5, 835.04],
+    ["met5", 0.5, 862.24], ["met5", 0.5, 889.44], ["met5", 0.5, 916.64],
+    ["met5", 0.5, 943.84], ["met5", 0.5, 971.04], ["met5", 0.5, 998.24],
+    ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64], ["met5", 0.5, 1079.84],
+    ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24], ["met5", 0.5, 1161.44],
+    ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84], ["met5", 0.5, 1243.04],
+    ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44], ["met5", 0.5, 1324.64],
+    ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04], ["met5", 0.5, 1406.24],
+    ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84],
+    ["met5", 0.5, 1515.04], ["met5", 0.5, 1542.24], ["met5", 0.5, 1569.44],
+    ["met5", 0.5, 1596.64], ["met5", 0.5, 1623.84], ["met5", 0.5, 1651.04],
+    ["met5", 0.5, 1678.24], ["met5", 0.5, 1705.44], ["met5", 3689.62, 19.04],
+    ["met5", 3689.62, 46.24], ["met5", 3689.62, 73.44], ["met5", 3689.62, 100.64],
+    ["met5", 3689.62, 127.84], ["met5", 3689.62, 155.04], ["met5", 3689.62, 182.24],
+    ["met5", 3689.62, 209.44], ["met5", 3689.62, 236.64], ["met5", 3689.62, 263.84],
+    ["met5", 3689.62, 291.04], ["met5", 3689.62, 318.24], ["met5", 3689.62, 345.44],
+    ["met5", 3689.62, 372.64], ["met5", 3689.62, 399.84], ["met5", 3689.62, 427.04],
+    ["met5", 3689.62, 454.24], ["met5", 3689.62, 481.44], ["met5", 3689.62, 508.64],
+    ["met5", 3689.62, 535.84], ["met5", 3689.62, 563.04], ["met5", 3689.62, 590.24],
+    ["met5", 3689.62, 617.44], ["met5", 3689.62, 644.64], ["met5", 3689.62, 671.84],
+    ["met5", 3689.62, 699.04], ["met5", 3689.62, 726.24], ["met5", 3689.62, 753.44],
+    ["met5", 3689.62, 780.64], ["met5", 3689.62, 807.84], ["met5", 3689.62, 835.04],
+    ["met5", 3689.62, 862.24], ["met5", 3689.62, 889.44], ["met5", 3689.62, 916.64],
+    ["met5", 3689.62, 943.84], ["met5", 3689.62, 971.04], ["met5", 3689.62, 998.24],
+    ["met5", 3689.62, 1025.44], ["met5", 3689.62, 1052.64], ["met5", 3689.62, 1079.84],
+    ["met5", 3689.62, 1107.04], ["met5", 3689.62, 1134.24], ["met5", 3689.62, 1161.44],
+    ["met5", 3689.62, 1188.64], ["met5", 3689.62, 1215.84], ["met5", 3689.62, 1243.04],
+    ["met5", 3689.62, 1270.24], ["met5", 3689.62, 1297.44], ["met5", 3689.62, 1324.64],
+    ["met5", 3689.62, 1351.84], ["met5", 3689.62, 1379.04], ["met5", 3689.62, 1406.24],
+    ["met5", 3689.62, 1433.44], ["met5", 3689.62, 1460.64], ["met5", 3689.62, 1487.84],
+    ["met5", 3689.62, 1515.04], ["met5", 3689.62, 1542.24], ["met5", 3689.62, 1569.44],
+    ["met5", 3689.62, 1596.64], ["met5", 3689.62, 1623.84], ["met5", 3689.62, 1651.04],
+    ["met5", 3689.62, 1678.24], ["met5", 3689.62, 1705.44], ["met5", 3689.62, 1732.64],
+    ["met5", 3689.62, 1759.84], ["met5", 3689.62, 1787.04], ["met5", 3689.62, 1814.24],
+    ["met5", 3689.62, 1841.44], ["met5", 3689.62, 1868.64], ["met5", 3689.62, 1895.84],
+    ["met5", 3689.62, 1923.04], ["met5", 3689.62, 1950.24], ["met5", 3689.62, 1977.44],
+    ["met5", 3689.62, 2004.64], ["met5", 3689.62, 2031.84], ["met5", 3689.62, 2059.04],
+    ["met5", 3689.62, 2086.24], ["met5", 3689.62, 2113.44], ["met5", 3689.62, 2140.64],
+    ["met5", 3689.62, 2167.84], ["met5", 3689.62, 2195.04], ["met5", 3689.62, 2222.24],
+    ["met5", 3689.62, 2249.44], ["met5", 3689.62, 2276.64], ["met5", 3689.62, 2303.84],
+    ["met5", 3689.62, 2331.04], ["met5", 3689.62, 2358.24], ["met5", 3689.62, 2385.44],
+    ["met5", 3689.62, 2412.64], ["met5", 3689.62, 2439.84],
 ]
