@@ -322,11 +322,11 @@ Block sums. A block is the 16 samples with address bits 3:0 from 0 to 15.
 The correlator keeps five leaky sums for detection: G (complex, from g), F
 (complex, from l) and P (from p). At the sample with address bits 3:0 equal
 to 0, each sum S first becomes S - (S >>> CORR_LEAK_SHIFT), and then every
-sample adds its terms. For the estimate it also keeps plain sums of g and l
-over the current block alone (block G and block F), which start again at
-each block's first sample. The sums never overflow at these widths: G 26
-bits, F 21 bits, both signed, and P 20 bits unsigned. The sums run from
-arming on.
+sample adds its terms. For the edge search and the estimate it also keeps
+plain sums of g, l and p over the current block alone (block G, block F and
+block P), which start again at each block's first sample. The sums never
+overflow at these widths: G 26 bits, F 21 bits, both signed, and P 20 bits
+unsigned. The sums run from arming on.
 
 Detection. At the end of each block (the sample with address bits 3:0
 equal to 15, after its terms are added) the correlator forms
@@ -336,12 +336,14 @@ least DETECT_POWER_MIN.
 
 The first WARMUP_BLOCKS block ends after arming never count, and the last
 of them stores P as the reference power. The search then waits until a
-block end at which P is below half the reference or at least twice it, and
-counts blocks from the next block end on. A channel armed inside a packet
-therefore waits for the packet to end, and one armed in a gap goes on as
-soon as the next packet's power arrives. Block ends count for detection
-from the sixth after arming, so a burst (ramp and carrier included) that
-starts 64 samples or more after arming is searched in full.
+block end at which P is at least twice the reference, and counts blocks from
+the next block end on. Each block end of the wait at which P is below the
+reference lowers the reference to P. A channel armed inside a packet
+therefore waits for the packet to end and the next one to arrive, and one
+armed in a gap goes on as soon as the next packet's power arrives. Block
+ends count for detection from the sixth after arming, so a burst (ramp and
+carrier included) that starts 64 samples or more after arming is searched
+in full.
 
 The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
 detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
@@ -351,18 +353,40 @@ the least amplitude of the input range (256) gives P of about 14,000 at
 the first block that can detect, so the floor costs no detection there; it
 stands for an input amplitude of about 45 in steady state.
 
-Estimate window. When DETECT_BLOCKS block ends in a row are above, the
-block that completes the detection opens the window: the correlator stores
-its block G and block F, the address of its first sample and P as the new
-reference. Each of the next ESTIMATE_BLOCKS - 1 block ends adds its block G
-and block F to the window and stores P again. The estimate is then made
-from the window's sums, which hold ESTIMATE_BLOCKS whole blocks from inside
-the preamble. In the model's runs at 20 to 40 dB the window starts 2 to 9
-symbols after the preamble's start, after the samples that l[n] pairs with
-the carrier or ramp before the preamble, and it ends by the end of the
-access address's first symbol, which always continues the alternation,
-even after a carrier lead of 8 symbols. Neither what comes before the
-preamble nor the rest of the access address reaches the estimate.
+Edge search. At each block end the correlator keeps, for the last
+EDGE_HISTORY blocks, block P >>> EDGE_POWER_SHIFT and two flags: the block
+alternates when |block G| ≥ block P << EDGE_G_SHIFT, and it is weak when
+|block G| ≥ block P << EDGE_BRIDGE_SHIFT, with |block G| formed as |G| is
+for detection. Arming clears these entries. When DETECT_BLOCKS block ends
+in a row are above, the block that completes the detection (D) looks back
+from itself for the preamble's edge. A block counts when it alternates and
+16 times its kept power is at least EDGE_POWER_FACTOR times the sum of the
+kept powers of D and the block before D. The search stops at the first block
+that does not count, but one weak block can be bridged, and the edge moves
+beyond it only when EDGE_CONFIRM_BLOCKS counting blocks in a row follow.
+The edge block E is the earliest counting block reached, or D itself.
+
+The preamble alternates in every block, and its power is steady. The noise
+and ramp before a burst fall short of the power, and a carrier lead has
+full power but no alternation, so the search stops at the preamble's first
+blocks. Its edge does not depend on when the detection came, which comes
+later as the Eb/N0 falls. The bridge lets a block that noise weakens pass
+inside the preamble. An abrupt carrier onset also looks like alternation,
+but it is a single block beyond the carrier, which the confirmation rule
+leaves out.
+
+Estimate window. The window holds ESTIMATE_BLOCKS blocks from block
+E + WINDOW_OFFSET on. Where that block already lies behind D, the window
+takes D's block sums and those of the blocks before it back to E +
+WINDOW_OFFSET, or back to the last WINDOW_HISTORY blocks where it lies
+further back. The correlator keeps the block G and block F of the last
+WINDOW_HISTORY blocks of the search for this. They shift at each block end
+of the wait and the search and hold still from D on. Later blocks are added
+as they end, after any blocks between D and E + WINDOW_OFFSET have passed.
+D and each block end of the window store P as the new reference. With the
+window three blocks after the edge block, the terms that l[n] and g[n] take
+from before the preamble (16 samples back) stay out of it, and the preamble
+still holds the whole window when the edge is found up to one block late.
 
 Estimate. One serial CORDIC and one serial divider are shared:
 
@@ -379,10 +403,10 @@ Estimate. One serial CORDIC and one serial divider are shared:
    clipped to RATIO_WIDTH bits (R is the largest value when mag_F is 0).
 3. When R < RATIO_MIN or R ≥ RATIO_MAX the estimate is dropped. The
    count of blocks above the threshold is cleared, the sums and samples
-   are kept, and the search waits, as after the warm-up, until P is below
-   half the reference or at least twice it. A dropped estimate therefore
-   never leads to a detection inside the packet that it came from, or at
-   that packet's end.
+   are kept, and the search waits, as after the warm-up, until P is at
+   least twice the reference, which follows P down meanwhile. A dropped
+   estimate therefore never leads to a detection inside the packet that it
+   came from, or in the noise after it.
 4. The set index is the number of entries of ``SET_THRESHOLD_TABLE`` that
    are less than or equal to R.
 5. The carrier offset is f = angle_F >>> 1 (angle_F read as signed), the
@@ -390,7 +414,7 @@ Estimate. One serial CORDIC and one serial divider are shared:
    frequency format.
 6. The boundary is b = (f - angle_G + TIMING_OFFSET) mod 65536, a position
    in 1/65536 of 16 samples. The start, in 1/256 sample, is
-   s = (window's first address - START_BACK) · 256 + (b >>> 4). ``start_addr``
+   s = (E's first address - START_BACK) · 256 + (b >>> 4). ``start_addr``
    is bits 16:8 of s modulo 512 and ``start_mu`` bits 7:0.
 
 ``found`` pulses once with the set index, ``start_addr``, ``start_mu`` and
@@ -401,12 +425,13 @@ first sample after arming, whose address is 0.
 
 The thresholds of ``SET_THRESHOLD_TABLE`` are the ratios at the boundaries
 between sets (h = 0.44, 0.46, ..., 0.56), taken from noise-free runs of the
-model. The start chosen this way is a boundary before a 0 symbol, between
-2 symbols before and 4 symbols after the preamble's start in the model's
-runs at 20 to 40 dB (up to 13 symbols after it at 14 dB), and ``found``
-comes 10 to 17 symbols after the preamble's start (up to 25 at 14 dB). The
-decode path therefore starts with a lag of up to about 25 symbols (200
-samples) behind the write pointer, well inside the 512-sample buffer.
+model. The start chosen this way is a boundary before a 0 symbol. In the
+correlator's sweep of the margins below it lies between 2 symbols before
+and 4 symbols after the preamble's start at 20 to 40 dB, and 99% of the
+starts at 12 and 14 dB lie between 2.2 before and 7.2 after it. ``found``
+comes at most 17 symbols after the start, so the decode path starts with a
+lag of at most 136 samples behind the write pointer, well inside the
+512-sample buffer.
 
 Survivor memory and output
 --------------------------
@@ -1048,6 +1073,16 @@ The correlator's constants:
      - 4
    * - ``ESTIMATE_BLOCKS``
      - 4
+   * - ``EDGE_HISTORY``, ``EDGE_POWER_SHIFT``
+     - 8, 4
+   * - ``EDGE_POWER_FACTOR``
+     - 5 (5/8 of the mean power of D and the block before it)
+   * - ``EDGE_G_SHIFT``, ``EDGE_BRIDGE_SHIFT``
+     - 2, 1 (|block G| of 4 and 2 times block P)
+   * - ``EDGE_CONFIRM_BLOCKS``
+     - 2
+   * - ``WINDOW_OFFSET``, ``WINDOW_HISTORY``
+     - 3, 3
    * - ``RATIO_SHIFT``, ``RATIO_WIDTH``
      - 8, 13
    * - ``RATIO_MIN``, ``RATIO_MAX``
@@ -1055,7 +1090,7 @@ The correlator's constants:
    * - ``TIMING_OFFSET``
      - 16712
    * - ``START_BACK``
-     - 40
+     - 8
    * - ``SET_THRESHOLD_TABLE``
      - 2990, 3102, 3212, 3318, 3422, 3522, 3618
 
@@ -1118,7 +1153,8 @@ came from, as the interpolator section requires.
 
 Margins. Packets of 16 preamble, 32 access-address and 200 further bits,
 at a random set with h within 0.01 of the set's value, amplitude 256 to
-480, random phase and timing, 40 packets a point (``model/margins.py``):
+480, random phase and timing, 200 packets a point (``model/margins.py
+--packets 200``, with ``--sweep noise``, ``offset`` and ``ppm``):
 
 .. list-table::
    :header-rows: 1
@@ -1127,56 +1163,100 @@ at a random set with h within 0.01 of the set's value, amplitude 256 to
      - Missed packets
      - Bit errors
      - Set exact, within one
+     - Preamble bits delivered
    * - Eb/N0 30 dB
      - 0
-     - 0 of 10,240
-     - 62%, 100%
+     - 0 of 51,200
+     - 52%, 96%
+     - 14 to 16
    * - Eb/N0 20 dB
      - 0
-     - 0 of 10,240
-     - 20%, 65%
+     - 0 of 51,200
+     - 27%, 62%
+     - 13 to 17
    * - Eb/N0 16 dB
-     - 0
-     - 0 of 10,240
-     - 25%, 52%
-   * - Eb/N0 14 dB
      - 3
-     - 24 of 10,240
-     - 22%, 43%
+     - 0 of 51,200
+     - 21%, 45%
+     - 13 to 18
+   * - Eb/N0 14 dB
+     - 6
+     - 0 of 51,200
+     - 23%, 47%
+     - 8 to 17
    * - Eb/N0 12 dB
-     - 10
-     - 0 of 10,240
-     - 13%, 47%
+     - 34
+     - 140 of 51,200
+     - 15%, 29%
+     - 3 to 19, two packets outside 8 to 20
    * - Eb/N0 10 dB
-     - 29
-     - 4 of 10,240
-     - 27%, 36%
+     - 97
+     - 85 of 51,200
+     - 17%, 37%
+     - 5 to 20, two packets outside 8 to 20
    * - Carrier offset ±300 kHz
      - 0
-     - 0 of 10,240
-     - 25%, 60%
+     - 0 of 51,200
+     - 28%, 62%
+     - 13 to 17
    * - Sample rate ±400 ppm
      - 0
-     - 0 of 10,240
-     - 25%, 65%
+     - 0 of 51,200
+     - 32%, 68%
+     - 13 to 17
+
+The correlator alone, 2,400 packets a point at each set's own h, half of
+them without the ramps, amplitude 256 to 480, random phase and access
+address, ±50 kHz and ±20 ppm (``model/margins.py --sweep sets --packets
+2400``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0
+     - Missed
+     - Set exact, within one, worst
+     - Start from the preamble's start (symbols)
+   * - 40 dB
+     - 0
+     - 97.7%, 100%, 1
+     - -2 to +2
+   * - 30 dB
+     - 0
+     - 57.9%, 97.4%, 2
+     - -2 to +4
+   * - 20 dB
+     - 0
+     - 27.7%, 63.4%, 7
+     - -2 to +4.1
+   * - 14 dB
+     - 101
+     - 18.4%, 40.8%, 7
+     - 99% within -2 to +4.1, 5 packets outside -4 to +8
+   * - 12 dB
+     - 423
+     - 15.2%, 35.9%, 7
+     - 99% within -2.2 to +7.2, 22 packets outside -4 to +8
 
 Notes on these figures:
 
-* Below about 14 dB packets are lost in detection, not in decoding.
-* The estimate rests on the preamble alone, 64 samples of it, so its
-  noise sets the figures: at 30 dB the set is exact in 62% of packets and
-  within one in all of them, and at 20 dB one packet in five gets its own
-  set and the worst is four sets away. The trellis still decodes every
-  packet down to 16 dB, since its phase loop absorbs a mismatch of up to
-  0.14 in h.
+* Below about 14 dB packets are lost in detection, and the few that the
+  search finds long after their preamble start late, with too few preamble
+  bits (1% of those found at 12 dB).
+* The estimate rests on 64 samples of the preamble, so its noise sets the
+  set's accuracy: at 30 dB 2.6% of packets are two sets off. The trellis
+  still decodes every packet down to 14 dB, since its phase loop absorbs a
+  mismatch of up to 0.14 in h.
 * The testbench's ``preamble`` run holds packets behind a carrier lead of
   4 to 8 symbols, bursts at full amplitude from their first sample, and
-  named access addresses at all 16 block phases (see the verification
-  plan).
+  named access addresses at all 16 block phases, and its ``noise`` run
+  packets at 12 dB and a search after an arming inside a packet (see the
+  verification plan).
 * In steady noise the search waits on the reference power, and P over
   about four blocks of noise varies far less than twofold, so the wait,
-  not the threshold, keeps a gap in noise from detecting. The noise-only
-  ratio |G|/P passes the threshold in some blocks.
+  not the threshold, keeps a gap in noise from detecting, whatever the
+  arming took its reference from. The noise-only ratio |G|/P passes the
+  threshold in some blocks.
 * False detection after arming in a gap: ``model/make_cases.py`` arms the
   correlator at every 97th sample of each gap of the gaps case (40 dB) and
   fails on any detection away from a preamble. None detects.
