@@ -7,6 +7,9 @@ LEVEL_CHANNELS := 3
 LEVEL_MACROS := 8
 LEVEL_UPDATED_KIT :=
 LEVEL_ECO := 1
+# Cells are spread as in the derivative. At 0.55 global routing left 2,392 tracks of overflow, and
+# 25 pins of detoured nets missed the 1 ns slew limit at ss.
+LEVEL_PLACE_DENSITY := 0.50
 # Leaf clusters as the tree builder chooses them
 LEVEL_TREE_CLUSTER :=
 LEVEL_TREE_SKEW := 0.2
