@@ -68,7 +68,7 @@ whole output from its first delivered bit.
 
 The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
 waveform from the model's channel but none of its demodulation. Each channel
-holds 40 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+holds 45 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
 the access address and a 64-bit PDU). The bench arms the channels again
 with the samples held before every segment. A disable clears the channel's
 pointers (the interface document, *Disable*), so a segment's first sample
@@ -122,12 +122,17 @@ packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
        one block inside each preamble, and the edge lies two or three
        alternating blocks beyond it.
      - 491.16 to 500.47
+   * - 9
+     - Ramped, five packets at 14 dB (the third at 12 dB), h 0.453 to
+       0.543, each with its own seed. The second alternating block beyond
+       the bridged one lies 2, 3, 4, 6 and 7 blocks back from the detection.
+     - 489.08 to 498.09
 
 Channels 0 to 2 share variants 0 to 6 at all 16 phases (variant 6 at 18
 packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
 of variant 5 and seven of variant 6. Every channel ends with one packet of
-variant 7 and one of variant 8. Every access address keeps the Bluetooth Core rules for access
-addresses.
+variant 7, one of variant 8 and the five of variant 9. Every access address
+keeps the Bluetooth Core rules for access addresses.
 
 The ``low_snr`` case comes from ``tb/low_snr_case.py``, in the same way.
 Each channel has noise alone for 20 symbols, then five packets 120 symbols
@@ -474,8 +479,8 @@ others. What each run adds at four channels:
      - Channel 3 at +200 kHz, set 1, 800 bits equal to the model's.
    * - ``preamble``
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
-       six packets of variant 5, seven of variant 6 and one each of
-       variants 7 and 8),
+       six packets of variant 5, seven of variant 6, one each of
+       variants 7 and 8 and the five of variant 9),
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
@@ -719,9 +724,13 @@ must join one of them.
 
 On the RTL of this commit all twelve runs pass at both counts: every
 packet of the ``low_snr`` case that is found has 8 to 20 preamble bits, and
-no packet comes from the gap of the ``rearm`` case. Variant 8 was added for a
-surviving mutant of the edge search, which needed four alternating blocks
-beyond a bridged block in place of two. The packets were drawn with the
-model's channel at 14 dB so that the model decodes each without error and
-selects a set within one of the nearest, while with the mutant's rule its
-window falls into the access address and its set is four to six away.
+no packet comes from the gap of the ``rearm`` case. Variants 8 and 9 were added for a
+surviving mutant of the edge search, which misses the confirmation at the
+second alternating block beyond a bridged one, at one distance from the
+detection that the mutant's report does not name. Variant 8 covers a miss
+at distance 5 (and 6 on channel 2), variant 9 at 2, 3, 4, 6 and 7; a miss at
+distance 0 or 1 cannot follow a bridged block. The packets were drawn with
+the model's channel so that the model decodes each without error and
+selects a set within one of the nearest, while with the miss the window
+falls into the access address and the set, or the start, is out of
+bounds.

@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 BLOCK_PHASES = 16
 SEGMENT_SAMPLES = 2304
-SEGMENTS = 40
+SEGMENTS = 45
 PDU_BITS = 64
 RAMP_SYMBOLS = 2
 
@@ -46,6 +46,15 @@ BRIDGED = [(0.486, 493.82, 341.9, -6040.0, -20.0, 4.0314, 72152),
            (0.453, 500.47, 297.2, 25511.0, -20.0, 5.691, 31976),
            (0.47, 499.0, 282.5, -35012.0, 20.0, 3.8613, 19663),
            (0.456, 491.16, 385.7, -34094.0, 20.0, 0.4381, 64741)]
+
+# Every channel also takes these, whose second alternating block beyond the bridged one lies 2, 3,
+# 4, 6 and 7 blocks back from the detection, the fifth entry at 12 dB. Each was drawn so that a
+# missed confirmation at that one distance gives a start or set out of bounds.
+BRIDGED_DISTANCES = [(0.453, 489.08, 364.0, 5081.0, 20.0, 3.9825, 56859, 14.0),
+                     (0.522, 494.41, 260.9, 28994.0, -20.0, 4.7144, 89880, 14.0),
+                     (0.532, 498.09, 360.2, -37136.0, 20.0, 3.1682, 94322, 12.0),
+                     (0.543, 495.31, 299.0, 10474.0, -20.0, 6.1849, 49494, 14.0),
+                     (0.491, 495.9, 397.8, -46338.0, 20.0, 2.4598, 93277, 14.0)]
 
 
 class Variant:
@@ -145,6 +154,13 @@ def bridged_variants():
             for h, start, amplitude, offset, ppm, carrier_phase, seed in BRIDGED]
 
 
+def distance_variants():
+    """Packets whose edge lies beyond a bridged block at each distance from the detection."""
+    return [Variant("bridged block at each distance", start, h, amplitude, offset, ppm, carrier_phase,
+                    ebn0_db=ebn0_db, seed=seed)
+            for h, start, amplitude, offset, ppm, carrier_phase, seed, ebn0_db in BRIDGED_DISTANCES]
+
+
 # SAMPLES
 
 def transmit(variant, bits, start, rng):
@@ -176,13 +192,14 @@ def transmit(variant, bits, start, rng):
     return sample_i, sample_q
 
 
-def plan(named, drawn, searching, bridged):
+def plan(named, drawn, searching, bridged, distances):
     """(variant number, variant, shift in samples) of each segment of each channel.
 
     Channels 0 to 2 share every named variant at every phase and the drawn
     ones, so that a three-channel bench sees them all. Channel 3 takes every
     named variant at a few phases and more drawn packets. Each channel ends
-    with a searching variant of its own noise and a bridged one of its own.
+    with a searching variant of its own noise, a bridged one of its own and
+    the bridged ones at each distance.
     """
     pairs = [(number, variant, shift) for number, variant in enumerate(named) for shift in range(BLOCK_PHASES)]
     lead, full = drawn[:BLOCK_PHASES], drawn[BLOCK_PHASES:]
@@ -196,6 +213,7 @@ def plan(named, drawn, searching, bridged):
     for segments, variant, weakened in zip(channels, searching, bridged):
         segments.append((len(named) + 2, variant, 0))
         segments.append((len(named) + 3, weakened, 0))
+        segments += [(len(named) + 4, variant, 0) for variant in distances]
     for segments in channels:
         if len(segments) != SEGMENTS:
             sys.exit(f"preamble_case: a channel has {len(segments)} segments, not {SEGMENTS}")
@@ -247,10 +265,11 @@ def main():
     named, drawn = variants(rng)
     searching = searching_variants()
     bridged = bridged_variants()
-    for number, segments in enumerate(plan(named, drawn, searching, bridged)):
+    distances = distance_variants()
+    for number, segments in enumerate(plan(named, drawn, searching, bridged, distances)):
         write_channel(number, segments, rng)
     for number, variant in enumerate(named + drawn[:1] + drawn[BLOCK_PHASES:BLOCK_PHASES + 1] + searching[:1]
-                                     + bridged[:1]):
+                                     + bridged[:1] + distances[:1]):
         print(f"variant {number}: {variant.name}")
     return 0
 
