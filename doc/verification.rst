@@ -68,7 +68,7 @@ whole output from its first delivered bit.
 
 The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
 waveform from the model's channel but none of its demodulation. Each channel
-holds 45 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+holds 47 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
 the access address and a 64-bit PDU). The bench arms the channels again
 with the samples held before every segment. A disable clears the channel's
 pointers (the interface document, *Disable*), so a segment's first sample
@@ -127,12 +127,18 @@ packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
        0.543, each with its own seed. The second alternating block beyond
        the bridged one lies 2, 3, 4, 6 and 7 blocks back from the detection.
      - 489.08 to 498.09
+   * - 10
+     - Ramped, two packets at 40 dB, h 0.544 and 0.523, each with its own
+       seed. Blocks of the quiet noise before the ramp alternate by chance,
+       and only the power test keeps the edge off them.
+     - 493.91, 495.75
 
 Channels 0 to 2 share variants 0 to 6 at all 16 phases (variant 6 at 18
 packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
 of variant 5 and seven of variant 6. Every channel ends with one packet of
-variant 7, one of variant 8 and the five of variant 9. Every access address
-keeps the Bluetooth Core rules for access addresses.
+variant 7, one of variant 8, the five of variant 9 and the two of variant
+10. Every access address keeps the Bluetooth Core rules for access
+addresses.
 
 The ``low_snr`` case comes from ``tb/low_snr_case.py``, in the same way.
 Each channel has noise alone for 20 symbols, then five packets 120 symbols
@@ -480,7 +486,7 @@ others. What each run adds at four channels:
    * - ``preamble``
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
        six packets of variant 5, seven of variant 6, one each of
-       variants 7 and 8 and the five of variant 9),
+       variants 7 and 8, the five of variant 9 and the two of variant 10),
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
@@ -733,4 +739,6 @@ distance 0 or 1 cannot follow a bridged block. The packets were drawn with
 the model's channel so that the model decodes each without error and
 selects a set within one of the nearest, while with the miss the window
 falls into the access address and the set, or the start, is out of
-bounds.
+bounds. Variant 10 was added for a surviving mutant at four channels that
+holds the edge search's power test at 1: the edge then runs back over the
+quiet noise, and the start lies 9 and 11 symbols before the preamble.

@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 BLOCK_PHASES = 16
 SEGMENT_SAMPLES = 2304
-SEGMENTS = 45
+SEGMENTS = 47
 PDU_BITS = 64
 RAMP_SYMBOLS = 2
 
@@ -55,6 +55,11 @@ BRIDGED_DISTANCES = [(0.453, 489.08, 364.0, 5081.0, 20.0, 3.9825, 56859, 14.0),
                      (0.532, 498.09, 360.2, -37136.0, 20.0, 3.1682, 94322, 12.0),
                      (0.543, 495.31, 299.0, 10474.0, -20.0, 6.1849, 49494, 14.0),
                      (0.491, 495.9, 397.8, -46338.0, 20.0, 2.4598, 93277, 14.0)]
+
+# Every channel also takes these two at 40 dB, where blocks of the quiet noise before the ramp
+# alternate by chance. Only the power test keeps the edge from running back over them.
+QUIET_ALTERNATING = [(0.544, 493.91, 313.1, -39310.0, -20.0, 1.3616, 38909),
+                     (0.523, 495.75, 366.2, 45462.0, -20.0, 0.9664, 79097)]
 
 
 class Variant:
@@ -154,6 +159,12 @@ def bridged_variants():
             for h, start, amplitude, offset, ppm, carrier_phase, seed in BRIDGED]
 
 
+def quiet_variants():
+    """Packets behind quiet noise whose blocks alternate by chance."""
+    return [Variant("alternating noise", start, h, amplitude, offset, ppm, carrier_phase, ebn0_db=40.0, seed=seed)
+            for h, start, amplitude, offset, ppm, carrier_phase, seed in QUIET_ALTERNATING]
+
+
 def distance_variants():
     """Packets whose edge lies beyond a bridged block at each distance from the detection."""
     return [Variant("bridged block at each distance", start, h, amplitude, offset, ppm, carrier_phase,
@@ -192,14 +203,14 @@ def transmit(variant, bits, start, rng):
     return sample_i, sample_q
 
 
-def plan(named, drawn, searching, bridged, distances):
+def plan(named, drawn, searching, bridged, distances, quiet):
     """(variant number, variant, shift in samples) of each segment of each channel.
 
     Channels 0 to 2 share every named variant at every phase and the drawn
     ones, so that a three-channel bench sees them all. Channel 3 takes every
     named variant at a few phases and more drawn packets. Each channel ends
-    with a searching variant of its own noise, a bridged one of its own and
-    the bridged ones at each distance.
+    with a searching variant of its own noise, a bridged one of its own, the
+    bridged ones at each distance and the two behind alternating noise.
     """
     pairs = [(number, variant, shift) for number, variant in enumerate(named) for shift in range(BLOCK_PHASES)]
     lead, full = drawn[:BLOCK_PHASES], drawn[BLOCK_PHASES:]
@@ -214,6 +225,7 @@ def plan(named, drawn, searching, bridged, distances):
         segments.append((len(named) + 2, variant, 0))
         segments.append((len(named) + 3, weakened, 0))
         segments += [(len(named) + 4, variant, 0) for variant in distances]
+        segments += [(len(named) + 5, variant, 0) for variant in quiet]
     for segments in channels:
         if len(segments) != SEGMENTS:
             sys.exit(f"preamble_case: a channel has {len(segments)} segments, not {SEGMENTS}")
@@ -266,10 +278,11 @@ def main():
     searching = searching_variants()
     bridged = bridged_variants()
     distances = distance_variants()
-    for number, segments in enumerate(plan(named, drawn, searching, bridged, distances)):
+    quiet = quiet_variants()
+    for number, segments in enumerate(plan(named, drawn, searching, bridged, distances, quiet)):
         write_channel(number, segments, rng)
     for number, variant in enumerate(named + drawn[:1] + drawn[BLOCK_PHASES:BLOCK_PHASES + 1] + searching[:1]
-                                     + bridged[:1] + distances[:1]):
+                                     + bridged[:1] + distances[:1] + quiet[:1]):
         print(f"variant {number}: {variant.name}")
     return 0
 
