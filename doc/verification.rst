@@ -68,7 +68,7 @@ whole output from its first delivered bit.
 
 The ``preamble`` case comes from ``tb/preamble_case.py``, which takes the
 waveform from the model's channel but none of its demodulation. Each channel
-holds 47 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
+holds 51 segments of 2,304 samples, one LE 2M packet each (16 preamble bits,
 the access address and a 64-bit PDU). The bench arms the channels again
 with the samples held before every segment. A disable clears the channel's
 pointers (the interface document, *Disable*), so a segment's first sample
@@ -128,15 +128,18 @@ packet's, the variant in bits 7:4 and the block phase in bits 11:8, and bit
        the bridged one lies 2, 3, 4, 6 and 7 blocks back from the detection.
      - 489.08 to 498.09
    * - 10
-     - Ramped, two packets at 40 dB, h 0.544 and 0.523, each with its own
-       seed. Blocks of the quiet noise before the ramp alternate by chance,
-       and only the power test keeps the edge off them.
-     - 493.91, 495.75
+     - Six packets, each with its own seed: at 30, 30 and 20 dB (h 0.479,
+       0.456, 0.517), and at 12 dB (h 0.509, 0.52, and 0.537 without the
+       ramp). One block of the noise or ramp before the preamble alternates
+       by chance, 2, 3 and 4 blocks back from the detection in the first
+       three and 7 back, the history's last entry, in the others, and only
+       the power test keeps the edge off it.
+     - 489.24 to 500.51
 
 Channels 0 to 2 share variants 0 to 6 at all 16 phases (variant 6 at 18
 packets). Channel 3 takes variants 0 to 4 at five phases each, six packets
 of variant 5 and seven of variant 6. Every channel ends with one packet of
-variant 7, one of variant 8, the five of variant 9 and the two of variant
+variant 7, one of variant 8, the five of variant 9 and the six of variant
 10. Every access address keeps the Bluetooth Core rules for access
 addresses.
 
@@ -486,7 +489,7 @@ others. What each run adds at four channels:
    * - ``preamble``
      - Channel 3's own segments (variants 0 to 4 at five block phases each,
        six packets of variant 5, seven of variant 6, one each of
-       variants 7 and 8, the five of variant 9 and the two of variant 10),
+       variants 7 and 8, the five of variant 9 and the six of variant 10),
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
@@ -740,5 +743,9 @@ the model's channel so that the model decodes each without error and
 selects a set within one of the nearest, while with the miss the window
 falls into the access address and the set, or the start, is out of
 bounds. Variant 10 was added for a surviving mutant at four channels that
-holds the edge search's power test at 1: the edge then runs back over the
-quiet noise, and the start lies 9 and 11 symbols before the preamble.
+holds the edge search's power test at 1. The mutated netlist shows that it
+acts at distance 7, the history's last entry, where the edge then moves one
+block earlier; the three 12 dB packets fail with it (21 preamble bits, and
+set 7 where 3 to 5 and 4 to 6 are allowed), and its bench run was made again
+on the new case. The first three cover the same test at 2, 3 and 4, and
+variant 9 at 5 and 6.

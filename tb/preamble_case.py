@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SYMBOL = tables.SAMPLES_PER_SYMBOL
 BLOCK_PHASES = 16
 SEGMENT_SAMPLES = 2304
-SEGMENTS = 47
+SEGMENTS = 51
 PDU_BITS = 64
 RAMP_SYMBOLS = 2
 
@@ -56,10 +56,16 @@ BRIDGED_DISTANCES = [(0.453, 489.08, 364.0, 5081.0, 20.0, 3.9825, 56859, 14.0),
                      (0.543, 495.31, 299.0, 10474.0, -20.0, 6.1849, 49494, 14.0),
                      (0.491, 495.9, 397.8, -46338.0, 20.0, 2.4598, 93277, 14.0)]
 
-# Every channel also takes these two at 40 dB, where blocks of the quiet noise before the ramp
-# alternate by chance. Only the power test keeps the edge from running back over them.
-QUIET_ALTERNATING = [(0.544, 493.91, 313.1, -39310.0, -20.0, 1.3616, 38909),
-                     (0.523, 495.75, 366.2, 45462.0, -20.0, 0.9664, 79097)]
+# Every channel also takes these, in each of which one block of the noise or ramp before the
+# preamble alternates by chance, 2, 3 and 4 blocks back from the detection and, at 12 dB, 7 blocks
+# back, at the end of the history. Only the power test keeps the edge off it, and past it the start
+# or set is out of bounds. The last burst has no ramp.
+QUIET_ALTERNATING = [(0.479, 492.99, 293.7, 14721.0, -20.0, 2.861, 86457, 30.0, True),
+                     (0.456, 492.48, 470.3, -44507.0, -20.0, 1.0107, 19070, 30.0, True),
+                     (0.517, 500.51, 337.1, -31193.0, 20.0, 2.5071, 30471, 20.0, True),
+                     (0.509, 489.27, 429.2, -9163.0, -20.0, 4.3645, 82046, 12.0, True),
+                     (0.52, 497.45, 369.6, 44555.0, 20.0, 0.5718, 73804, 12.0, True),
+                     (0.537, 489.24, 475.8, 39581.0, 20.0, 3.7151, 67872, 12.0, False)]
 
 
 class Variant:
@@ -161,8 +167,9 @@ def bridged_variants():
 
 def quiet_variants():
     """Packets behind quiet noise whose blocks alternate by chance."""
-    return [Variant("alternating noise", start, h, amplitude, offset, ppm, carrier_phase, ebn0_db=40.0, seed=seed)
-            for h, start, amplitude, offset, ppm, carrier_phase, seed in QUIET_ALTERNATING]
+    return [Variant("alternating noise", start, h, amplitude, offset, ppm, carrier_phase, ramp=ramp,
+                    ebn0_db=ebn0_db, seed=seed)
+            for h, start, amplitude, offset, ppm, carrier_phase, seed, ebn0_db, ramp in QUIET_ALTERNATING]
 
 
 def distance_variants():
@@ -210,7 +217,7 @@ def plan(named, drawn, searching, bridged, distances, quiet):
     ones, so that a three-channel bench sees them all. Channel 3 takes every
     named variant at a few phases and more drawn packets. Each channel ends
     with a searching variant of its own noise, a bridged one of its own, the
-    bridged ones at each distance and the two behind alternating noise.
+    bridged ones at each distance and the six behind alternating noise.
     """
     pairs = [(number, variant, shift) for number, variant in enumerate(named) for shift in range(BLOCK_PHASES)]
     lead, full = drawn[:BLOCK_PHASES], drawn[BLOCK_PHASES:]
