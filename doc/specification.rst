@@ -591,7 +591,7 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at ``clk`` on the south edge, 1,453 um from the west
-corner of the 3,238 x 2,160 um die. The tree reaches 16,336 clock pins,
+corner of the 3,274 x 2,181 um die. The tree reaches 16,336 clock pins,
 16,211 core-clock and 109 register-clock flops and the SRAMs' clock pins,
 through the 94 gates. The farthest flops lie about 3.9 mm of wire from the
 pin, in the north-east corner, since the keep-out holds none.
@@ -669,10 +669,10 @@ the core area less the keep-out. The floorplan script derives the outline
 from the synthesised netlist's area on every build. Release 1.0's netlist
 had 1,012,574 um2 of standard cells (105,387 cells), which with the macros'
 1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um. The current RTL's
-938,727 um2 give 3,238.40 x 2,159.68 um, at which the floorplan check reads
-44.98% (run 34). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
+1,004,699 um2 (101,939 cells) give 3,274.28 x 2,181.44 um, at which the
+floorplan script reads 45.03% (run 36). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
 which the full RTL exceeds by about 2.9 times (see *Cell count* below). The
-keep-out is a square of one fifth of the width, rounded up to 655.96 um, at the
+keep-out is a square of one fifth of the width, rounded up to 655.04 um, at the
 north-west corner. It holds no cells, no routing on any layer and no grid.
 
 The macros stand in two unrotated rows with 60 um gaps and three logic
@@ -784,16 +784,16 @@ longer puts a hold multiplexer in front of each loaded flop:
      - Release 1.1
    * - cells at synthesis (the floorplan's count)
      - 105,379
-     - 94,729
+     - 101,939
    * - cell area at synthesis
      - 1,012,574 um2
-     - 938,493 um2
+     - 1,004,699 um2
    * - clock gates
      - 4 (three channel gates, the register-clock gate)
      - 94, with 15,763 of the 16,320 flops behind one
    * - die at 45% starting utilisation
      - 3,278.9 x 2,186.9 um
-     - 3,238.4 x 2,159.68 um
+     - 3,274.28 x 2,181.44 um
 
 The frozen RTL of release 1.0 synthesises to 105,387 cells. The specification's size
 ceiling is 111,000 cells, 1.5 times its cell figure of 74,000, which is
@@ -1327,16 +1327,13 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The current synthesis of the derivative has 1,257,974
-um2 of standard cells (127,067 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,342,470
+um2 of standard cells (137,452 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,648.72 x 2,431.68 um. The
-keep-out at the north-west corner is one fifth of the width, 729.74 um,
-rounded up to the 0.46 um site grid, so it is 730.02 um on a side. The
-floorplan check reads 45.02%, the 3,728,055 um2 of cells and macros over
-the 8,281,138 um2 of core outside the keep-out. The first synthesis
-(125,073 cells, 1,249,080 um2) gave a die 3,644.12 um wide, and the first
-placement below was made on it.
+core less the keep-out, this gives a die of 3,690.12 x 2,458.88 um, with the
+keep-out at the north-west corner of one fifth of the width, 738.3 um on a
+side (run 36). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
+3,644.12 um wide, and the first placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
 macros, from x = 155.48 um (after the 150 um west strip) to 3,404.46 um.
