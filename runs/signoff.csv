@@ -13,20 +13,20 @@ gfsk_demod,setup_slack_ns,0.514451
 gfsk_demod,synth_cells,96482
 gfsk_demod,timed_endpoints,66297
 gfsk_demod,wire_length_um,4.54259e+06
-gfsk_demod_4ch,bench_cycles_per_bit,40.023
-gfsk_demod_4ch,cell_area_um2,1.57129e+06
-gfsk_demod_4ch,core_area_um2,8.80387e+06
-gfsk_demod_4ch,die_area_um2,8.87028e+06
+gfsk_demod_4ch,bench_cycles_per_bit,39.931
+gfsk_demod_4ch,cell_area_um2,1.66388e+06
+gfsk_demod_4ch,core_area_um2,9.00639e+06
+gfsk_demod_4ch,die_area_um2,9.07356e+06
 gfsk_demod_4ch,excepted_endpoints,14
 gfsk_demod_4ch,exceptions,10
-gfsk_demod_4ch,hold_slack_ns,0.095004
+gfsk_demod_4ch,hold_slack_ns,0.102426
 gfsk_demod_4ch,max_delays_ns,5
 gfsk_demod_4ch,period_ns,12.5
-gfsk_demod_4ch,power_mw,130.845
-gfsk_demod_4ch,setup_slack_ns,0.472733
-gfsk_demod_4ch,synth_cells,128736
-gfsk_demod_4ch,timed_endpoints,87398
-gfsk_demod_4ch,wire_length_um,6.08507e+06
+gfsk_demod_4ch,power_mw,132.508
+gfsk_demod_4ch,setup_slack_ns,0.709527
+gfsk_demod_4ch,synth_cells,137452
+gfsk_demod_4ch,timed_endpoints,95672
+gfsk_demod_4ch,wire_length_um,6.6839e+06
 gfsk_demod_eco,bench_cycles_per_bit,40.023
 gfsk_demod_eco,cell_area_um2,1.1479e+06
 gfsk_demod_eco,core_area_um2,6.93495e+06
