@@ -64,7 +64,7 @@ route: $(BACKEND)/route.done
 # A level whose tree is trimmed on sign-off's extraction (LEVEL_CLOCK_TRIM_SKEW, the skew to aim
 # at) has its repaired layout extracted by OpenROAD as sign-off extracts it, and the tree cells
 # above its latest and earliest flops resized on those parasitics.
-ROUTED_SHARED := $(if $(ROUTED_STAGE_SCRIPTS),flow/route_changed.tcl)
+ROUTED_SHARED := $(if $(ROUTED_STAGE_SCRIPTS)$(ROUTED_REPAIR_ONLY),flow/route_changed.tcl)
 CLOCK_TRIM_SCRIPTS := $(if $(LEVEL_CLOCK_TRIM_SKEW),flow/final_def.tcl flow/view_parasitics.tcl flow/clock_trim.tcl)
 CLOCK_TRIM_DEF = $(BACKEND)/clock_trim.def
 CLOCK_TRIM_SPEF = $(BACKEND)/clock_trim_max.spef
@@ -78,7 +78,7 @@ clock_trim_step = FINAL_DB=$(BACKEND_RESULTS)/5_2_route.odb FINAL_DEF=$(CLOCK_TR
 
 $(BACKEND)/route.key: $(BACKEND)/global_route.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/route.done $(BACKEND)/global_route.key $(BACKEND_KEY_SETTINGS) \
-	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW) $(ROUTED_SHARED) $(CLOCK_TRIM_SCRIPTS) \
+	    $(ROUTED_STAGE_SCRIPTS) =$(LEVEL_ROUTED_TREE_SKEW) $(ROUTED_REPAIR_ONLY) $(ROUTED_SHARED) $(CLOCK_TRIM_SCRIPTS) \
 	    $(if $(CLOCK_TRIM_SCRIPTS),=$(LEVEL_CLOCK_TRIM_SKEW) =$(OPENROAD))
 
 # A level with routed steps keeps the router's database beside the repaired one.
@@ -86,7 +86,7 @@ $(BACKEND)/route.done: $(BACKEND)/route.key
 	$(BACKEND_FLOW) do-5_2_route
 	$(if $(ROUTED_STAGE_SCRIPTS),cp $(BACKEND_RESULTS)/5_2_route.odb $(BACKEND_RESULTS)/5_2_route_router.odb)
 	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,tools/routed_tree.tcl,$(BACKEND)/routed_tree.log))
-	$(if $(ROUTED_STAGE_SCRIPTS),$(call routed_step,flow/routed_repair.tcl,$(BACKEND)/routed_repair.log))
+	$(if $(ROUTED_STAGE_SCRIPTS)$(ROUTED_REPAIR_ONLY),$(call routed_step,flow/routed_repair.tcl,$(BACKEND)/routed_repair.log))
 	$(if $(CLOCK_TRIM_SCRIPTS),$(clock_trim_step))
 	$(BACKEND_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

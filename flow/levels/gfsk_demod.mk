@@ -15,4 +15,7 @@ LEVEL_TREE_CLUSTER :=
 LEVEL_TREE_SKEW := 0.2
 LEVEL_TREE_TIMING := on
 LEVEL_ROUTED_TREE_SKEW :=
+# Slew and load are repaired once more on the routed layout's extraction, since detours near
+# channel 2's survivor memory left routed nets over the slew limit.
+LEVEL_ROUTED_REPAIR := 1
 LEVEL_CLOCK_LAYOUT := base
