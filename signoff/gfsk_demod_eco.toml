@@ -37,92 +37,21 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_10_14_0_clk", "clkbuf_10_15__f_clk", "clkbuf_10_18_0_clk", "clkbuf_11_0_0_clk",
-    "clkbuf_11_14_0_clk", "clkbuf_11_16_0_clk", "clkbuf_11_24_0_clk", "clkbuf_12_15_0_clk",
-    "clkbuf_12_16__f_clk", "clkbuf_12_17__f_clk", "clkbuf_12_18_0_clk", "clkbuf_12_19_0_clk",
-    "clkbuf_12_20_0_clk", "clkbuf_12_21__f_clk", "clkbuf_12_24_0_clk", "clkbuf_12_26_0_clk",
-    "clkbuf_12_28_0_clk", "clkbuf_12_2_0_clk", "clkbuf_12_33_0_clk", "clkbuf_12_34_0_clk",
-    "clkbuf_12_35_0_clk", "clkbuf_12_36_0_clk", "clkbuf_12_37_0_clk", "clkbuf_12_39_0_clk",
-    "clkbuf_12_3_0_clk", "clkbuf_12_40_0_clk", "clkbuf_12_41_0_clk", "clkbuf_12_47_0_clk",
-    "clkbuf_12_48_0_clk", "clkbuf_12_49_0_clk", "clkbuf_12_4__f_clk", "clkbuf_12_50_0_clk",
-    "clkbuf_12_54_0_clk", "clkbuf_12_56_0_clk", "clkbuf_12_57_0_clk", "clkbuf_12_58_0_clk",
-    "clkbuf_12_59_0_clk", "clkbuf_12_64_0_clk", "clkbuf_12_66_0_clk", "clkbuf_12_67_0_clk",
-    "clkbuf_13_0_0_clk", "clkbuf_13_100__f_clk", "clkbuf_13_101__f_clk", "clkbuf_13_103__f_clk",
-    "clkbuf_13_105__f_clk", "clkbuf_13_109__f_clk", "clkbuf_13_10__f_clk", "clkbuf_13_110__f_clk",
-    "clkbuf_13_111__f_clk", "clkbuf_13_112_0_clk", "clkbuf_13_114__f_clk", "clkbuf_13_115_0_clk",
-    "clkbuf_13_117_0_clk", "clkbuf_13_118_0_clk", "clkbuf_13_119__f_clk", "clkbuf_13_11_0_clk",
-    "clkbuf_13_120__f_clk", "clkbuf_13_121__f_clk", "clkbuf_13_122__f_clk", "clkbuf_13_125__f_clk",
-    "clkbuf_13_126__f_clk", "clkbuf_13_127__f_clk", "clkbuf_13_12__f_clk", "clkbuf_13_130__f_clk",
-    "clkbuf_13_133__f_clk", "clkbuf_13_135_0_clk", "clkbuf_13_13__f_clk", "clkbuf_13_14__f_clk",
-    "clkbuf_13_15_0_clk", "clkbuf_13_18__f_clk", "clkbuf_13_19__f_clk", "clkbuf_13_20_0_clk",
-    "clkbuf_13_24_0_clk", "clkbuf_13_25_0_clk", "clkbuf_13_27_0_clk", "clkbuf_13_29__f_clk",
-    "clkbuf_13_2__f_clk", "clkbuf_13_30_0_clk", "clkbuf_13_31_0_clk", "clkbuf_13_32_0_clk",
-    "clkbuf_13_3_0_clk", "clkbuf_13_40__f_clk", "clkbuf_13_41_0_clk", "clkbuf_13_42_0_clk",
-    "clkbuf_13_43_0_clk", "clkbuf_13_44_0_clk", "clkbuf_13_48__f_clk", "clkbuf_13_49__f_clk",
-    "clkbuf_13_4_0_clk", "clkbuf_13_50__f_clk", "clkbuf_13_54_0_clk", "clkbuf_13_55_0_clk",
-    "clkbuf_13_57_0_clk", "clkbuf_13_58_0_clk", "clkbuf_13_59_0_clk", "clkbuf_13_62_0_clk",
-    "clkbuf_13_63_0_clk", "clkbuf_13_65_0_clk", "clkbuf_13_66_0_clk", "clkbuf_13_69_0_clk",
-    "clkbuf_13_6__f_clk", "clkbuf_13_70_0_clk", "clkbuf_13_71_0_clk", "clkbuf_13_72_0_clk",
-    "clkbuf_13_73_0_clk", "clkbuf_13_74_0_clk", "clkbuf_13_75__f_clk", "clkbuf_13_77_0_clk",
-    "clkbuf_13_78__f_clk", "clkbuf_13_79_0_clk", "clkbuf_13_7_0_clk", "clkbuf_13_80_0_clk",
-    "clkbuf_13_81_0_clk", "clkbuf_13_82_0_clk", "clkbuf_13_83_0_clk", "clkbuf_13_84_0_clk",
-    "clkbuf_13_85_0_clk", "clkbuf_13_88_0_clk", "clkbuf_13_8__f_clk", "clkbuf_13_90_0_clk",
-    "clkbuf_13_91__f_clk", "clkbuf_13_92__f_clk", "clkbuf_13_93__f_clk", "clkbuf_13_94__f_clk",
-    "clkbuf_13_95__f_clk", "clkbuf_13_96__f_clk", "clkbuf_13_97__f_clk", "clkbuf_13_98__f_clk",
-    "clkbuf_13_99__f_clk", "clkbuf_14_0_0_clk", "clkbuf_14_10__f_clk", "clkbuf_14_11__f_clk",
-    "clkbuf_14_12__f_clk", "clkbuf_14_14__f_clk", "clkbuf_14_17__f_clk", "clkbuf_14_19__f_clk",
-    "clkbuf_14_1__f_clk", "clkbuf_14_23__f_clk", "clkbuf_14_26__f_clk", "clkbuf_14_29__f_clk",
-    "clkbuf_14_2__f_clk", "clkbuf_14_30__f_clk", "clkbuf_14_34__f_clk", "clkbuf_14_35__f_clk",
-    "clkbuf_14_36__f_clk", "clkbuf_14_37__f_clk", "clkbuf_14_38_0_clk", "clkbuf_14_39_0_clk",
-    "clkbuf_14_40_0_clk", "clkbuf_14_43_0_clk", "clkbuf_14_52_0_clk", "clkbuf_14_53_0_clk",
-    "clkbuf_14_54_0_clk", "clkbuf_14_55_0_clk", "clkbuf_14_57_0_clk", "clkbuf_14_58__f_clk",
-    "clkbuf_14_5__f_clk", "clkbuf_14_60_0_clk", "clkbuf_14_65_0_clk", "clkbuf_14_66_0_clk",
-    "clkbuf_14_6__f_clk", "clkbuf_14_70__f_clk", "clkbuf_14_71__f_clk", "clkbuf_14_72__f_clk",
-    "clkbuf_14_73_0_clk", "clkbuf_14_75__f_clk", "clkbuf_14_78__f_clk", "clkbuf_14_7__f_clk",
-    "clkbuf_14_83__f_clk", "clkbuf_14_84__f_clk", "clkbuf_14_85__f_clk", "clkbuf_14_86_0_clk",
-    "clkbuf_14_87__f_clk", "clkbuf_14_88_0_clk", "clkbuf_14_8__f_clk", "clkbuf_15_0__f_clk",
-    "clkbuf_15_10__f_clk", "clkbuf_15_11__f_clk", "clkbuf_15_12__f_clk", "clkbuf_15_13__f_clk",
-    "clkbuf_15_15__f_clk", "clkbuf_15_17__f_clk", "clkbuf_15_18__f_clk", "clkbuf_15_19__f_clk",
-    "clkbuf_15_20__f_clk", "clkbuf_15_26__f_clk", "clkbuf_15_29__f_clk", "clkbuf_15_2__f_clk",
-    "clkbuf_15_30__f_clk", "clkbuf_15_31__f_clk", "clkbuf_15_3__f_clk", "clkbuf_15_4__f_clk",
-    "clkbuf_15_5__f_clk", "clkbuf_15_6__f_clk", "clkbuf_15_7__f_clk", "clkbuf_4_8_0__000524_",
-    "clkbuf_9_13_0_clk", "clkbuf_9_6_0_clk", "clkbuf_leaf_102_clk", "clkbuf_leaf_103_clk",
-    "clkbuf_leaf_104_clk", "clkbuf_leaf_105_clk", "clkbuf_leaf_108_clk", "clkbuf_leaf_116_clk",
-    "clkbuf_leaf_117_clk", "clkbuf_leaf_118_clk", "clkbuf_leaf_119_clk", "clkbuf_leaf_121_clk",
-    "clkbuf_leaf_122_clk", "clkbuf_leaf_123_clk", "clkbuf_leaf_124_clk", "clkbuf_leaf_125_clk",
-    "clkbuf_leaf_126_clk", "clkbuf_leaf_127_clk", "clkbuf_leaf_128_clk", "clkbuf_leaf_129_clk",
-    "clkbuf_leaf_130_clk", "clkbuf_leaf_131_clk", "clkbuf_leaf_132_clk", "clkbuf_leaf_133_clk",
-    "clkbuf_leaf_135_clk", "clkbuf_leaf_136_clk", "clkbuf_leaf_137_clk", "clkbuf_leaf_138_clk",
-    "clkbuf_leaf_141_clk", "clkbuf_leaf_142_clk", "clkbuf_leaf_144_clk", "clkbuf_leaf_145_clk",
-    "clkbuf_leaf_148_clk", "clkbuf_leaf_149_clk", "clkbuf_leaf_150_clk", "clkbuf_leaf_151_clk",
-    "clkbuf_leaf_152_clk", "clkbuf_leaf_153_clk", "clkbuf_leaf_154_clk", "clkbuf_leaf_155_clk",
-    "clkbuf_leaf_158_clk", "clkbuf_leaf_159_clk", "clkbuf_leaf_15_clk", "clkbuf_leaf_160_clk",
-    "clkbuf_leaf_161_clk", "clkbuf_leaf_162_clk", "clkbuf_leaf_163_clk", "clkbuf_leaf_164_clk",
-    "clkbuf_leaf_165_clk", "clkbuf_leaf_166_clk", "clkbuf_leaf_170_clk", "clkbuf_leaf_171_clk",
-    "clkbuf_leaf_172_clk", "clkbuf_leaf_173_clk", "clkbuf_leaf_174_clk", "clkbuf_leaf_175_clk",
-    "clkbuf_leaf_176_clk", "clkbuf_leaf_178_clk", "clkbuf_leaf_180_clk", "clkbuf_leaf_182_clk",
-    "clkbuf_leaf_183_clk", "clkbuf_leaf_185_clk", "clkbuf_leaf_186_clk", "clkbuf_leaf_187_clk",
-    "clkbuf_leaf_18_clk", "clkbuf_leaf_201_clk", "clkbuf_leaf_203_clk", "clkbuf_leaf_204_clk",
-    "clkbuf_leaf_205_clk", "clkbuf_leaf_206_clk", "clkbuf_leaf_207_clk", "clkbuf_leaf_208_clk",
-    "clkbuf_leaf_209_clk", "clkbuf_leaf_20_clk", "clkbuf_leaf_210_clk", "clkbuf_leaf_213_clk",
-    "clkbuf_leaf_216_clk", "clkbuf_leaf_217_clk", "clkbuf_leaf_218_clk", "clkbuf_leaf_219_clk",
-    "clkbuf_leaf_21_clk", "clkbuf_leaf_220_clk", "clkbuf_leaf_221_clk", "clkbuf_leaf_222_clk",
-    "clkbuf_leaf_223_clk", "clkbuf_leaf_224_clk", "clkbuf_leaf_228_clk", "clkbuf_leaf_229_clk",
-    "clkbuf_leaf_22_clk", "clkbuf_leaf_249_clk", "clkbuf_leaf_255_clk", "clkbuf_leaf_26_clk",
-    "clkbuf_leaf_28_clk", "clkbuf_leaf_29_clk", "clkbuf_leaf_32_clk", "clkbuf_leaf_34_clk",
-    "clkbuf_leaf_35_clk", "clkbuf_leaf_36_clk", "clkbuf_leaf_37_clk", "clkbuf_leaf_46_clk",
-    "clkbuf_leaf_48_clk", "clkbuf_leaf_49_clk", "clkbuf_leaf_50_clk", "clkbuf_leaf_54_clk",
-    "clkbuf_leaf_58_clk", "clkbuf_leaf_62_clk", "clkbuf_leaf_64_clk", "clkbuf_leaf_65_clk",
-    "clkbuf_leaf_68_clk", "clkbuf_leaf_69_clk", "clkbuf_leaf_70_clk", "clkbuf_leaf_74_clk",
-    "clkbuf_leaf_76_clk", "clkbuf_leaf_77_clk", "clkbuf_leaf_78_clk", "clkbuf_leaf_84_clk",
-    "clkbuf_leaf_90_clk", "hold17921", "hold17977", "hold17983",
-    "hold18044", "hold18049", "hold18089", "hold18098",
-    "hold18100", "hold18102", "hold18123", "hold18154",
-    "hold18244", "hold19403", "hold19404", "hold19405",
-    "hold19406", "hold19407", "hold19408", "hold19409",
-    "hold19410", "hold19411", "hold19412", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
+    "clkbuf_10_30__f_clk", "clkbuf_10_7__f_clk", "clkbuf_12_10__f_clk", "clkbuf_12_22__f_clk",
+    "clkbuf_12_2__f_clk", "clkbuf_12_39_0_clk", "clkbuf_12_41__f_clk", "clkbuf_12_4__f_clk",
+    "clkbuf_13_37__f_clk", "clkbuf_13_39__f_clk", "clkbuf_13_49__f_clk", "clkbuf_13_50__f_clk",
+    "clkbuf_13_5__f_clk", "clkbuf_8_14_0_clk", "clkbuf_8_19__f_clk", "clkbuf_9_10_0_clk",
+    "clkbuf_9_2_0_clk", "clkbuf_9_37__f_clk", "clkbuf_9_42__f_clk", "clkbuf_9_48_0_clk",
+    "clkbuf_9_4__f_clk", "clkbuf_9_53_0_clk", "clkbuf_leaf_101_clk", "clkbuf_leaf_103_clk",
+    "clkbuf_leaf_16_clk", "clkbuf_leaf_49_clk", "hold17478", "hold17479",
+    "hold17482", "hold17495", "hold17499", "hold17511",
+    "hold17516", "hold17522", "hold17525", "hold17526",
+    "hold17531", "hold17536", "hold17538", "hold17540",
+    "hold17573", "hold17740", "hold17795", "hold17800",
+    "hold17803", "hold17808", "hold17812", "hold17815",
+    "hold17818", "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
 ]
-reason = "the kit update bans clkbuf_1. The 313 clkbuf_1 cells of the clock tree become the clock buffer (176 clkbuf_2, 83 clkbuf_4, 35 clkbuf_8, 15 clkbuf_16, 4 clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, one sdlclkp_1 becomes sdlclkp_2. 175 of these clock cells and 22 hold buffers beside resized cells move to the nearest legal site, by 11.49 um at most"
+reason = "the kit update bans clkbuf_1. The 26 clkbuf_1 cells of the clock tree become the clock buffer (19 clkbuf_2, 3 clkbuf_4, 1 clkbuf_8, 2 clkbuf_16, 1 clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, one sdlclkp_1 becomes sdlclkp_2. 19 of these clock cells and 23 hold buffers beside resized cells move to the nearest legal site, by 10.29 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
