@@ -1,18 +1,18 @@
 name,figure,value
-gfsk_demod,bench_cycles_per_bit,40.023
-gfsk_demod,cell_area_um2,1.14661e+06
-gfsk_demod,core_area_um2,6.93495e+06
-gfsk_demod,die_area_um2,6.99391e+06
+gfsk_demod,bench_cycles_per_bit,39.892
+gfsk_demod,cell_area_um2,1.23315e+06
+gfsk_demod,core_area_um2,7.08306e+06
+gfsk_demod,die_area_um2,7.14265e+06
 gfsk_demod,excepted_endpoints,14
 gfsk_demod,exceptions,10
-gfsk_demod,hold_slack_ns,0.037902
+gfsk_demod,hold_slack_ns,0.10612
 gfsk_demod,max_delays_ns,5
 gfsk_demod,period_ns,12.5
-gfsk_demod,power_mw,101.527
-gfsk_demod,setup_slack_ns,0.514451
-gfsk_demod,synth_cells,96482
-gfsk_demod,timed_endpoints,66297
-gfsk_demod,wire_length_um,4.54259e+06
+gfsk_demod,power_mw,102.515
+gfsk_demod,setup_slack_ns,0.254953
+gfsk_demod,synth_cells,101939
+gfsk_demod,timed_endpoints,71747
+gfsk_demod,wire_length_um,5.06042e+06
 gfsk_demod_4ch,bench_cycles_per_bit,40.023
 gfsk_demod_4ch,cell_area_um2,1.57129e+06
 gfsk_demod_4ch,core_area_um2,8.80387e+06
@@ -27,17 +27,17 @@ gfsk_demod_4ch,setup_slack_ns,0.472733
 gfsk_demod_4ch,synth_cells,128736
 gfsk_demod_4ch,timed_endpoints,87398
 gfsk_demod_4ch,wire_length_um,6.08507e+06
-gfsk_demod_eco,bench_cycles_per_bit,40.023
-gfsk_demod_eco,cell_area_um2,1.1479e+06
-gfsk_demod_eco,core_area_um2,6.93495e+06
-gfsk_demod_eco,die_area_um2,6.99391e+06
+gfsk_demod_eco,bench_cycles_per_bit,39.892
+gfsk_demod_eco,cell_area_um2,1.23414e+06
+gfsk_demod_eco,core_area_um2,7.08306e+06
+gfsk_demod_eco,die_area_um2,7.14265e+06
 gfsk_demod_eco,excepted_endpoints,14
 gfsk_demod_eco,exceptions,10
-gfsk_demod_eco,hold_slack_ns,0.032743
+gfsk_demod_eco,hold_slack_ns,0.102114
 gfsk_demod_eco,max_delays_ns,5
 gfsk_demod_eco,period_ns,12.5
-gfsk_demod_eco,power_mw,103.396
-gfsk_demod_eco,setup_slack_ns,0.30651
-gfsk_demod_eco,synth_cells,96482
-gfsk_demod_eco,timed_endpoints,66297
-gfsk_demod_eco,wire_length_um,4.54423e+06
+gfsk_demod_eco,power_mw,104.362
+gfsk_demod_eco,setup_slack_ns,0.024997
+gfsk_demod_eco,synth_cells,101939
+gfsk_demod_eco,timed_endpoints,71747
+gfsk_demod_eco,wire_length_um,5.06166e+06
