@@ -568,8 +568,8 @@ target.
 The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
-capture's flush term. The four-channel draw is another one, and in run 35
-these survive:
+capture's flush term (runs 34 and 36). The four-channel draw is another
+one, and in runs 35 and 36 these survive:
 
 .. list-table::
    :header-rows: 1
