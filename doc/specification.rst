@@ -335,15 +335,31 @@ the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT and P is at
 least DETECT_POWER_MIN.
 
 The first WARMUP_BLOCKS block ends after arming never count, and the last
-of them stores P as the reference power. The search then waits until a
-block end at which P is at least twice the reference, and counts blocks from
-the next block end on. Each block end of the wait at which P is below the
-reference lowers the reference to P. A channel armed inside a packet
-therefore waits for the packet to end and the next one to arrive, and one
-armed in a gap goes on as soon as the next packet's power arrives. Block
-ends count for detection from the sixth after arming, so a burst (ramp and
-carrier included) that starts 64 samples or more after arming is searched
-in full.
+of them stores P + (P >>> 1) as the reference power. P is a leaky sum that
+starts at zero, so after four blocks it holds only 175/256 of its settled
+value, and a reference of P alone would let steady noise double it. The
+search then waits until a block end at which P is at least twice the
+reference and at least DETECT_POWER_MIN, stores P as the reference, and
+counts blocks from the next block end on. Each block end of the wait at
+which P is below the reference lowers the reference to P. A channel armed
+inside a packet therefore waits for the packet to end and the next one to
+arrive, and one armed in a gap goes on as soon as the next packet's power
+arrives. Block ends count for detection from the sixth after
+arming, so a burst (ramp and carrier included) that starts 64 samples or
+more after arming is searched in full.
+
+The search runs for SEARCH_BLOCKS block ends from the last doubling of P.
+A block end of the search at which P is again at least twice the reference
+stores P as the reference and starts the count again, so the ramp and the
+first blocks of a packet that arrives during a search restart it. When none
+of the SEARCH_BLOCKS block ends completes a detection, the last one stores P
+as the reference, the count of blocks above the threshold is cleared, and
+the search waits again as above. SEARCH_BLOCKS = 11 covers a carrier lead
+of up to 8 symbols (4 blocks) and the 7 blocks that the edge search reaches
+back from a detection, beyond which it could no longer find the preamble's
+edge. A preamble that the search misses at low Eb/N0 therefore leaves the
+channel waiting for the next packet, and an alternating run in the payload
+after it is not taken for a preamble.
 
 The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
 detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
@@ -351,7 +367,9 @@ flooring of each product by CORR_PRODUCT_SHIFT then leaves a bias in G of
 the same size, which passes the ratio test in most armings. A preamble at
 the least amplitude of the input range (256) gives P of about 14,000 at
 the first block that can detect, so the floor costs no detection there; it
-stands for an input amplitude of about 45 in steady state.
+stands for an input amplitude of about 45 in steady state. The floor also
+holds the wait, since P of 5 to 90 in a quiet gap doubles often, and a
+search started there could end in the ramp of the next packet and miss it.
 
 Edge search. At each block end the correlator keeps, for the last
 EDGE_HISTORY blocks, block P >>> EDGE_POWER_SHIFT and two flags: the block
@@ -1071,6 +1089,8 @@ The correlator's constants:
      - 1024
    * - ``WARMUP_BLOCKS``
      - 4
+   * - ``SEARCH_BLOCKS``
+     - 11
    * - ``ESTIMATE_BLOCKS``
      - 4
    * - ``EDGE_HISTORY``, ``EDGE_POWER_SHIFT``

@@ -68,6 +68,7 @@ class PreambleCorrelator:
         self.state = SEARCH
         self.blocks_seen = 0
         self.above_count = 0
+        self.searched = 0
         self.trace = []
 
     def push(self, sample_i, sample_q, live_addr):
@@ -129,10 +130,15 @@ class PreambleCorrelator:
         # The search waits for the power to double from its reference, which
         # follows the power down while it waits, so a channel armed inside a
         # packet, or one whose estimate was dropped, never detects inside that
-        # packet or in the noise after it.
+        # packet or in the noise after it. It then runs for SEARCH_BLOCKS
+        # blocks from the last doubling, so a preamble that it missed leaves
+        # it waiting for the next packet instead of detecting on the payload.
+        doubled = self.sums[POWER] >= self.reference_power << 1
         if self.state == QUIET:
-            if self.sums[POWER] >= self.reference_power << 1:
+            if doubled and self.sums[POWER] >= t.DETECT_POWER_MIN:
                 self.state = SEARCH
+                self.searched = 0
+                self.reference_power = self.sums[POWER]
             elif self.sums[POWER] < self.reference_power:
                 self.reference_power = self.sums[POWER]
             self.past = [newest] + older[:-1]
@@ -142,13 +148,23 @@ class PreambleCorrelator:
             if self.blocks_seen < t.WARMUP_BLOCKS:
                 self.blocks_seen += 1
                 if self.blocks_seen == t.WARMUP_BLOCKS:
+                    # The leaky sum holds 175/256 of its settled value after
+                    # the warm-up, so P is taken 1.5 times.
                     self.state = QUIET
-                    self.reference_power = self.sums[POWER]
+                    self.reference_power = self.sums[POWER] + (self.sums[POWER] >> 1)
                 self.past = [newest] + older[:-1]
                 return None
             self.above_count = self.above_count + 1 if above else 0
             if self.above_count < t.DETECT_BLOCKS:
                 self.past = [newest] + older[:-1]
+                self.searched += 1
+                if doubled:
+                    self.searched = 0
+                    self.reference_power = self.sums[POWER]
+                if self.searched == t.SEARCH_BLOCKS:
+                    self.state = QUIET
+                    self.above_count = 0
+                    self.reference_power = self.sums[POWER]
                 return None
             self.open_window(block_addr, newest, older)
             if self.collected == t.ESTIMATE_BLOCKS:

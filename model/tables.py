@@ -116,6 +116,7 @@ CORRELATOR_CONSTANTS = [
     ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
     ("DETECT_POWER_MIN", "no detection while P is below this"),
     ("WARMUP_BLOCKS", "block ends after arming before the reference power is taken"),
+    ("SEARCH_BLOCKS", "blocks that the search runs after P last doubled before it waits again"),
     ("ESTIMATE_BLOCKS", "block sums in the estimate"),
     ("EDGE_HISTORY", "blocks that the edge search looks back over, the detection's included"),
     ("EDGE_POWER_SHIFT", "block power kept for the edge search"),
@@ -158,6 +159,9 @@ DETECT_BLOCKS = 2
 # 15,000 at the first block that can detect.
 DETECT_POWER_MIN = 1024
 WARMUP_BLOCKS = 4
+# A carrier lead of up to four blocks, and the edge search's reach of
+# EDGE_HISTORY - 1 blocks back from the detection
+SEARCH_BLOCKS = 11
 ESTIMATE_BLOCKS = 4
 EDGE_HISTORY = 8
 EDGE_POWER_SHIFT = 4

@@ -8,6 +8,7 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::DETECT_BLOCKS;
   import gfsk_demod_tables_pkg::DETECT_POWER_MIN;
   import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
+  import gfsk_demod_tables_pkg::SEARCH_BLOCKS;
   import gfsk_demod_tables_pkg::ESTIMATE_BLOCKS;
   import gfsk_demod_tables_pkg::EDGE_HISTORY;
   import gfsk_demod_tables_pkg::EDGE_POWER_SHIFT;
@@ -62,6 +63,7 @@ module preamble_correlator
   localparam int SET_ENTRY_WIDTH  = $bits(SET_THRESHOLD_TABLE) / (SET_COUNT - 1);
   localparam int SEEN_WIDTH       = 5;
   localparam int BLOCKS_WIDTH     = $clog2(WARMUP_BLOCKS + 1);
+  localparam int SEARCHED_WIDTH   = $clog2(SEARCH_BLOCKS);
   localparam int ABOVE_WIDTH      = $clog2(DETECT_BLOCKS + 1);
   localparam int COLLECT_WIDTH    = $clog2(ESTIMATE_BLOCKS + 1);
   localparam int WINDOW_WIDTH     = 2 * G_WIDTH + 2 * F_WIDTH;
@@ -596,8 +598,11 @@ module preamble_correlator
   end
 
   // SEARCH AND ESTIMATE WINDOW
-  logic [BLOCKS_WIDTH-1:0]  blocks_seen;
-  logic [ABOVE_WIDTH-1:0]   above_count;
+  logic [P_WIDTH-1:0]        reference_power;
+  logic                      power_risen;
+  logic [BLOCKS_WIDTH-1:0]   blocks_seen;
+  logic [SEARCHED_WIDTH-1:0] searched;
+  logic [ABOVE_WIDTH-1:0]    above_count;
   logic [COLLECT_WIDTH-1:0] collected;
   logic [SKIP_WIDTH-1:0]    skip;
   logic [GATHER_WIDTH-1:0]  gather;
@@ -605,6 +610,10 @@ module preamble_correlator
   logic                     warming;
   logic                     warmed;
   logic                     detected;
+  logic                     search_block;
+  logic                     search_rise;
+  logic                     search_ended;
+  logic                     quiet_rise;
   logic                     collect_first;
   logic                     collect_more;
   logic                     collect_block;
@@ -616,6 +625,10 @@ module preamble_correlator
   assign warming       = (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS));
   assign warmed        = block_end && (state == SEARCH) && (blocks_seen == BLOCKS_WIDTH'(WARMUP_BLOCKS - 1));
   assign detected      = (state == SEARCH) && !warming && above && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
+  assign search_block  = block_end && (state == SEARCH) && !warming && !detected;
+  assign search_rise   = search_block && power_risen;
+  assign search_ended  = search_block && !power_risen && (searched == SEARCHED_WIDTH'(SEARCH_BLOCKS - 1));
+  assign quiet_rise    = block_end && (state == QUIET) && power_risen && powered;
   assign collect_first = block_end && detected;
   assign collect_more  = block_end && (state == COLLECT);
   assign collect_block = collect_more && (skip == '0);
@@ -702,29 +715,32 @@ module preamble_correlator
   end
 
   // REFERENCE POWER
-  // Taken at the end of the warm-up and with every block of the window, and
-  // lowered to P at each block end of the wait where P is below it. The
-  // search waits for P to double from it, so a channel armed inside a
-  // packet, or one whose estimate was dropped, never detects inside that
-  // packet or in the noise after it.
-  logic [P_WIDTH-1:0] reference_power;
+  // Taken at the end of the warm-up, at each doubling of P that starts or
+  // restarts the search, at the end of a search and with every block of the
+  // window, and lowered to P at each block end of the wait where P is below
+  // it. The search waits for P to double from it, so a channel armed inside
+  // a packet, or one whose estimate was dropped, never detects inside that
+  // packet or in the noise after it. The leaky sum holds 175/256 of its
+  // settled value at the end of the warm-up, so P is taken 1.5 times there.
+  logic [P_WIDTH-1:0] warm_reference;   // at most 1.5 x 2^18
   logic               power_below;
-  logic               power_risen;
   logic               reference_clk;
+
+  assign warm_reference = sum_p + (sum_p >> 1);
 
   assign power_below = (sum_p < reference_power);
   assign power_risen = ({1'b0, sum_p} >= {reference_power, 1'b0});
 
   clock_gate u_reference_gate (
     .clk         (free_clk),
-    .enable      (clock_enable && (warmed || collect_first || collect_more
-                                   || (block_end && state == QUIET && power_below))),
+    .enable      (clock_enable && (warmed || quiet_rise || search_rise || search_ended || collect_first
+                                   || collect_more || (block_end && state == QUIET && power_below))),
     .test_enable (test_mode),
     .gated_clk   (reference_clk)
   );
 
   always_ff @(posedge reference_clk) begin
-    reference_power <= sum_p;
+    reference_power <= warmed ? warm_reference : sum_p;
   end
 
   // ESTIMATE SEQUENCE
@@ -805,6 +821,7 @@ module preamble_correlator
       state         <= SEARCH;
       estimate_step <= ANGLE_G;
       blocks_seen   <= '0;
+      searched      <= '0;
       above_count   <= '0;
       collected     <= '0;
       skip          <= '0;
@@ -815,6 +832,7 @@ module preamble_correlator
       state         <= SEARCH;
       estimate_step <= ANGLE_G;
       blocks_seen   <= '0;
+      searched      <= '0;
       above_count   <= '0;
       collected     <= '0;
       skip          <= '0;
@@ -833,6 +851,16 @@ module preamble_correlator
       end
       if (warmed) begin
         state <= QUIET;
+      end
+
+      // A search that finds no preamble within SEARCH_BLOCKS blocks of the
+      // last doubling of P waits for the next one.
+      if (search_block) begin
+        searched <= search_rise ? '0 : searched + SEARCHED_WIDTH'(1);
+      end
+      if (search_ended) begin
+        state       <= QUIET;
+        above_count <= '0;
       end
 
       if (collect_first) begin
@@ -874,8 +902,9 @@ module preamble_correlator
         estimate_step <= ANGLE_G;
         above_count   <= '0;
       end
-      if (block_end && state == QUIET && power_risen) begin
-        state <= SEARCH;
+      if (quiet_rise) begin
+        state    <= SEARCH;
+        searched <= '0;
       end
     end
   end
