@@ -162,14 +162,15 @@ early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 # The reference model writes the tables package, the coefficient page, the bench's cases and the
-# unit vectors, and fails when its own decoding of a case does. The preamble, low_snr and rearm
-# cases take only the model's channel, and their expectations come from the documents.
+# unit vectors, and fails when its own decoding of a case does. The preamble, low_snr, rearm and
+# late_preamble cases take only the model's channel, and their expectations come from the documents.
 cases:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) tb/fade_case.py
 	$(PYTHON) tb/preamble_case.py
 	$(PYTHON) tb/low_snr_case.py
 	$(PYTHON) tb/rearm_case.py
+	$(PYTHON) tb/late_preamble_case.py
 
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:

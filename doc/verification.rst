@@ -161,6 +161,18 @@ amplitude 310, a random access address and a 64-bit PDU. The sample rate
 is -20 ppm throughout, and each channel draws its bits and noise from a
 seed of its own.
 
+The ``late_preamble`` case comes from ``tb/late_preamble_case.py``. Each
+channel has noise alone for 20 symbols, then a burst that stands for the
+tail of another transmission. It opens with 48 random bits, of which no
+more than 3 in a row alternate, and goes on with a whole packet (16
+preamble bits, a random access address and a 64-bit PDU), so its preamble
+has no rise of power before it. A second such packet follows 40 symbols
+after the burst, and the case lists only that one. The Eb/N0 is 35 dB, and
+h, amplitude, carrier offset and sample rate are drawn once for each
+channel as in the ``low_snr`` case. The seed was picked so that the
+correlator of commit a0f4249 finds the preamble inside the burst on every
+channel.
+
 Checks in every run
 -------------------
 
@@ -319,7 +331,11 @@ requirements, the sections of the interface document and the findings of
        bit error in 10,240 bits at 12 dB. Then every channel is disabled,
        enabled again with the samples held, and takes case ``rearm`` from
        its first sample. Exactly one packet is delivered on each channel,
-       the listed one, whole.
+       the listed one, whole. Last, every channel is armed again in the
+       same way and takes case ``late_preamble``. The search ends
+       SEARCH_BLOCKS block ends after P last doubles early in the burst, so
+       no packet may start before the listed packet's preamble, and that
+       packet must be delivered whole.
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
@@ -493,7 +509,7 @@ others. What each run adds at four channels:
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
-       own ``rearm`` samples.
+       own ``rearm`` and ``late_preamble`` samples.
    * - ``register_reset``
      - CTRL 0xF before each cut-off write, and channel 3's next packet
        decoded on page 1.
@@ -749,3 +765,21 @@ block earlier; the three 12 dB packets fail with it (21 preamble bits, and
 set 7 where 3 to 5 and 4 to 6 are allowed), and its bench run was made again
 on the new case. The first three cover the same test at 2, 3 and 4, and
 variant 9 at 5 and 6.
+
+Search after the power rise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``late_preamble`` part of the ``noise`` run fails on the RTL of commit
+a0f4249, whose search runs on until it detects. Every channel finds the
+preamble inside the first burst and delivers that packet before the listed
+one, which then still comes whole::
+
+    ERROR 1407313000 channel 2: a packet starts at sample 1178, but no new packet has been sent
+    ERROR 1443688000: channel 0: a packet delivered from the first burst of the late_preamble case
+    ERROR 1565088000: channel 0: 2 packets delivered in the late_preamble case, 1 whole, expected one whole
+
+The run gives 9 errors at three channels, three of each kind. With the
+search held to SEARCH_BLOCKS block ends after the last doubling of P, the
+part passes at both counts. It adds 18,545 core cycles at three channels
+and 18,550 at four, so the run takes 125,206 and 125,212. The four-channel
+run on the older RTL was not made.
