@@ -42,7 +42,7 @@ cts: $(BACKEND)/cts.done
 
 $(BACKEND)/cts.key: $(BACKEND)/start.done FORCE
 	+@$(STAMP) $@ --result $(BACKEND)/cts.done $(BACKEND)/start.key flow/cts_setup.tcl flow/cts_repair.tcl \
-	    flow/shift_paths.tcl $(FUNC_SDC) $(CTS_ROOT_SCRIPT) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(LEVEL_TREE_CLUSTER) =$(PNR_TREE_ARGS)
+	    flow/shift_paths.tcl $(FUNC_SDC) $(CTS_ROOT_SCRIPT) $(BACKEND_KEY_SETTINGS) =$(LEVEL_TREE_SKEW) =$(LEVEL_TREE_CLUSTER) =$(LEVEL_TREE_SPAN) =$(PNR_TREE_ARGS)
 
 $(BACKEND)/cts.done: $(BACKEND)/cts.key
 	$(BACKEND_FLOW) do-4_1_cts do-4_cts

@@ -21,11 +21,15 @@ puts "clock_tree: [llength $gates] gates with $gated sinks, [llength $sinks] reg
 # data paths, which on the derivative's placement gave a tree 0.5 ns earlier.
 # A level may set the number of sinks that one leaf buffer gathers (LEVEL_TREE_CLUSTER). On the
 # derivative's placement the builder's own choice cloned the clock gates down to clusters of a few
-# flops each and built the tree two levels deeper above them.
+# flops each and built the tree two levels deeper above them. A level may also bound the span of a
+# leaf cluster (LEVEL_TREE_SPAN, in um).
 set tree_skew $::env(LEVEL_TREE_SKEW)
 set cluster_args {}
 if {[info exists ::env(LEVEL_TREE_CLUSTER)] && $::env(LEVEL_TREE_CLUSTER) ne ""} {
     set cluster_args [list -sink_clustering_size $::env(LEVEL_TREE_CLUSTER)]
+}
+if {[info exists ::env(LEVEL_TREE_SPAN)] && $::env(LEVEL_TREE_SPAN) ne ""} {
+    lappend cluster_args -sink_clustering_max_diameter $::env(LEVEL_TREE_SPAN)
 }
 set ::env(CTS_ARGS) [concat -max_skew $tree_skew -clone_clock_gates $cluster_args $::env(PNR_TREE_ARGS)]
 puts "clock_tree: clock_tree_synthesis $::env(CTS_ARGS)"

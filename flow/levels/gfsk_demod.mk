@@ -12,6 +12,7 @@ LEVEL_ECO := 1
 LEVEL_PLACE_DENSITY := 0.50
 # Leaf clusters as the tree builder chooses them
 LEVEL_TREE_CLUSTER :=
+LEVEL_TREE_SPAN :=
 LEVEL_TREE_SKEW := 0.2
 LEVEL_TREE_TIMING := on
 LEVEL_ROUTED_TREE_SKEW :=
