@@ -12,7 +12,10 @@ LEVEL_ECO := 1
 LEVEL_PLACE_DENSITY := 0.50
 # Leaf clusters as the tree builder chooses them
 LEVEL_TREE_CLUSTER :=
-LEVEL_TREE_SPAN :=
+# Leaf clusters span at most 80 um. With the builder's own clusters it evened out the leaves'
+# different delays with chains of small buffers in front of the early ones, which set the insertion
+# delay of the whole tree (4.81 to 4.97 ns at the tree stage of run 37, 3.64 to 3.80 ns with 80 um).
+LEVEL_TREE_SPAN := 80
 LEVEL_TREE_SKEW := 0.2
 LEVEL_TREE_TIMING := on
 LEVEL_ROUTED_TREE_SKEW :=

@@ -14,10 +14,7 @@ LEVEL_PLACE_DENSITY := 0.50
 # Leaf buffers gather up to 40 flops, where the builder's own choice copied the clock gates down to
 # small clusters and built a deeper tree above them (the specification, Four-channel derivative).
 LEVEL_TREE_CLUSTER := 40
-# Clusters also span at most 80 um. Wider clusters left leaf buffers of very different loads, and
-# the builder evened them out with chains of small buffers of 1.2 ns on average in front of the
-# early ones, which set the insertion delay of the whole tree.
-LEVEL_TREE_SPAN := 80
+LEVEL_TREE_SPAN :=
 LEVEL_TREE_SKEW := 0.13
 # The tree is built without the data paths' timing, which made it 0.5 ns earlier. Once routed,
 # timing is repaired and the tree evened out again on extracted parasitics, aiming at 0.20 ns.
