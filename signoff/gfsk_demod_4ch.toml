@@ -232,37 +232,37 @@ sources.VDD = [
     ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
     ["met5", 0.5, 1501.44], ["met5", 0.5, 1528.64], ["met5", 0.5, 1555.84],
     ["met5", 0.5, 1583.04], ["met5", 0.5, 1610.24], ["met5", 0.5, 1637.44],
-    ["met5", 0.5, 1664.64], ["met5", 0.5, 1691.84], ["met5", 3689.62, 32.64],
-    ["met5", 3689.62, 59.84], ["met5", 3689.62, 87.04], ["met5", 3689.62, 114.24],
-    ["met5", 3689.62, 141.44], ["met5", 3689.62, 168.64], ["met5", 3689.62, 195.84],
-    ["met5", 3689.62, 223.04], ["met5", 3689.62, 250.24], ["met5", 3689.62, 277.44],
-    ["met5", 3689.62, 304.64], ["met5", 3689.62, 331.84], ["met5", 3689.62, 359.04],
-    ["met5", 3689.62, 386.24], ["met5", 3689.62, 413.44], ["met5", 3689.62, 440.64],
-    ["met5", 3689.62, 467.84], ["met5", 3689.62, 495.04], ["met5", 3689.62, 522.24],
-    ["met5", 3689.62, 549.44], ["met5", 3689.62, 576.64], ["met5", 3689.62, 603.84],
-    ["met5", 3689.62, 631.04], ["met5", 3689.62, 658.24], ["met5", 3689.62, 685.44],
-    ["met5", 3689.62, 712.64], ["met5", 3689.62, 739.84], ["met5", 3689.62, 767.04],
-    ["met5", 3689.62, 794.24], ["met5", 3689.62, 821.44], ["met5", 3689.62, 848.64],
-    ["met5", 3689.62, 875.84], ["met5", 3689.62, 903.04], ["met5", 3689.62, 930.24],
-    ["met5", 3689.62, 957.44], ["met5", 3689.62, 984.64], ["met5", 3689.62, 1011.84],
-    ["met5", 3689.62, 1039.04], ["met5", 3689.62, 1066.24], ["met5", 3689.62, 1093.44],
-    ["met5", 3689.62, 1120.64], ["met5", 3689.62, 1147.84], ["met5", 3689.62, 1175.04],
-    ["met5", 3689.62, 1202.24], ["met5", 3689.62, 1229.44], ["met5", 3689.62, 1256.64],
-    ["met5", 3689.62, 1283.84], ["met5", 3689.62, 1311.04], ["met5", 3689.62, 1338.24],
-    ["met5", 3689.62, 1365.44], ["met5", 3689.62, 1392.64], ["met5", 3689.62, 1419.84],
-    ["met5", 3689.62, 1447.04], ["met5", 3689.62, 1474.24], ["met5", 3689.62, 1501.44],
-    ["met5", 3689.62, 1528.64], ["met5", 3689.62, 1555.84], ["met5", 3689.62, 1583.04],
-    ["met5", 3689.62, 1610.24], ["met5", 3689.62, 1637.44], ["met5", 3689.62, 1664.64],
-    ["met5", 3689.62, 1691.84], ["met5", 3689.62, 1719.04], ["met5", 3689.62, 1746.24],
-    ["met5", 3689.62, 1773.44], ["met5", 3689.62, 1800.64], ["met5", 3689.62, 1827.84],
-    ["met5", 3689.62, 1855.04], ["met5", 3689.62, 1882.24], ["met5", 3689.62, 1909.44],
-    ["met5", 3689.62, 1936.64], ["met5", 3689.62, 1963.84], ["met5", 3689.62, 1991.04],
-    ["met5", 3689.62, 2018.24], ["met5", 3689.62, 2045.44], ["met5", 3689.62, 2072.64],
-    ["met5", 3689.62, 2099.84], ["met5", 3689.62, 2127.04], ["met5", 3689.62, 2154.24],
-    ["met5", 3689.62, 2181.44], ["met5", 3689.62, 2208.64], ["met5", 3689.62, 2235.84],
-    ["met5", 3689.62, 2263.04], ["met5", 3689.62, 2290.24], ["met5", 3689.62, 2317.44],
-    ["met5", 3689.62, 2344.64], ["met5", 3689.62, 2371.84], ["met5", 3689.62, 2399.04],
-    ["met5", 3689.62, 2426.24], ["met5", 3689.62, 2453.44],
+    ["met5", 0.5, 1664.64], ["met5", 0.5, 1691.84], ["met5", 3691.46, 32.64],
+    ["met5", 3691.46, 59.84], ["met5", 3691.46, 87.04], ["met5", 3691.46, 114.24],
+    ["met5", 3691.46, 141.44], ["met5", 3691.46, 168.64], ["met5", 3691.46, 195.84],
+    ["met5", 3691.46, 223.04], ["met5", 3691.46, 250.24], ["met5", 3691.46, 277.44],
+    ["met5", 3691.46, 304.64], ["met5", 3691.46, 331.84], ["met5", 3691.46, 359.04],
+    ["met5", 3691.46, 386.24], ["met5", 3691.46, 413.44], ["met5", 3691.46, 440.64],
+    ["met5", 3691.46, 467.84], ["met5", 3691.46, 495.04], ["met5", 3691.46, 522.24],
+    ["met5", 3691.46, 549.44], ["met5", 3691.46, 576.64], ["met5", 3691.46, 603.84],
+    ["met5", 3691.46, 631.04], ["met5", 3691.46, 658.24], ["met5", 3691.46, 685.44],
+    ["met5", 3691.46, 712.64], ["met5", 3691.46, 739.84], ["met5", 3691.46, 767.04],
+    ["met5", 3691.46, 794.24], ["met5", 3691.46, 821.44], ["met5", 3691.46, 848.64],
+    ["met5", 3691.46, 875.84], ["met5", 3691.46, 903.04], ["met5", 3691.46, 930.24],
+    ["met5", 3691.46, 957.44], ["met5", 3691.46, 984.64], ["met5", 3691.46, 1011.84],
+    ["met5", 3691.46, 1039.04], ["met5", 3691.46, 1066.24], ["met5", 3691.46, 1093.44],
+    ["met5", 3691.46, 1120.64], ["met5", 3691.46, 1147.84], ["met5", 3691.46, 1175.04],
+    ["met5", 3691.46, 1202.24], ["met5", 3691.46, 1229.44], ["met5", 3691.46, 1256.64],
+    ["met5", 3691.46, 1283.84], ["met5", 3691.46, 1311.04], ["met5", 3691.46, 1338.24],
+    ["met5", 3691.46, 1365.44], ["met5", 3691.46, 1392.64], ["met5", 3691.46, 1419.84],
+    ["met5", 3691.46, 1447.04], ["met5", 3691.46, 1474.24], ["met5", 3691.46, 1501.44],
+    ["met5", 3691.46, 1528.64], ["met5", 3691.46, 1555.84], ["met5", 3691.46, 1583.04],
+    ["met5", 3691.46, 1610.24], ["met5", 3691.46, 1637.44], ["met5", 3691.46, 1664.64],
+    ["met5", 3691.46, 1691.84], ["met5", 3691.46, 1719.04], ["met5", 3691.46, 1746.24],
+    ["met5", 3691.46, 1773.44], ["met5", 3691.46, 1800.64], ["met5", 3691.46, 1827.84],
+    ["met5", 3691.46, 1855.04], ["met5", 3691.46, 1882.24], ["met5", 3691.46, 1909.44],
+    ["met5", 3691.46, 1936.64], ["met5", 3691.46, 1963.84], ["met5", 3691.46, 1991.04],
+    ["met5", 3691.46, 2018.24], ["met5", 3691.46, 2045.44], ["met5", 3691.46, 2072.64],
+    ["met5", 3691.46, 2099.84], ["met5", 3691.46, 2127.04], ["met5", 3691.46, 2154.24],
+    ["met5", 3691.46, 2181.44], ["met5", 3691.46, 2208.64], ["met5", 3691.46, 2235.84],
+    ["met5", 3691.46, 2263.04], ["met5", 3691.46, 2290.24], ["met5", 3691.46, 2317.44],
+    ["met5", 3691.46, 2344.64], ["met5", 3691.46, 2371.84], ["met5", 3691.46, 2399.04],
+    ["met5", 3691.46, 2426.24], ["met5", 3691.46, 2453.44],
 ]
 # 398 strap ends of VSS
 sources.VSS = [
@@ -368,35 +368,35 @@ sources.VSS = [
     ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84],
     ["met5", 0.5, 1515.04], ["met5", 0.5, 1542.24], ["met5", 0.5, 1569.44],
     ["met5", 0.5, 1596.64], ["met5", 0.5, 1623.84], ["met5", 0.5, 1651.04],
-    ["met5", 0.5, 1678.24], ["met5", 0.5, 1705.44], ["met5", 3689.62, 19.04],
-    ["met5", 3689.62, 46.24], ["met5", 3689.62, 73.44], ["met5", 3689.62, 100.64],
-    ["met5", 3689.62, 127.84], ["met5", 3689.62, 155.04], ["met5", 3689.62, 182.24],
-    ["met5", 3689.62, 209.44], ["met5", 3689.62, 236.64], ["met5", 3689.62, 263.84],
-    ["met5", 3689.62, 291.04], ["met5", 3689.62, 318.24], ["met5", 3689.62, 345.44],
-    ["met5", 3689.62, 372.64], ["met5", 3689.62, 399.84], ["met5", 3689.62, 427.04],
-    ["met5", 3689.62, 454.24], ["met5", 3689.62, 481.44], ["met5", 3689.62, 508.64],
-    ["met5", 3689.62, 535.84], ["met5", 3689.62, 563.04], ["met5", 3689.62, 590.24],
-    ["met5", 3689.62, 617.44], ["met5", 3689.62, 644.64], ["met5", 3689.62, 671.84],
-    ["met5", 3689.62, 699.04], ["met5", 3689.62, 726.24], ["met5", 3689.62, 753.44],
-    ["met5", 3689.62, 780.64], ["met5", 3689.62, 807.84], ["met5", 3689.62, 835.04],
-    ["met5", 3689.62, 862.24], ["met5", 3689.62, 889.44], ["met5", 3689.62, 916.64],
-    ["met5", 3689.62, 943.84], ["met5", 3689.62, 971.04], ["met5", 3689.62, 998.24],
-    ["met5", 3689.62, 1025.44], ["met5", 3689.62, 1052.64], ["met5", 3689.62, 1079.84],
-    ["met5", 3689.62, 1107.04], ["met5", 3689.62, 1134.24], ["met5", 3689.62, 1161.44],
-    ["met5", 3689.62, 1188.64], ["met5", 3689.62, 1215.84], ["met5", 3689.62, 1243.04],
-    ["met5", 3689.62, 1270.24], ["met5", 3689.62, 1297.44], ["met5", 3689.62, 1324.64],
-    ["met5", 3689.62, 1351.84], ["met5", 3689.62, 1379.04], ["met5", 3689.62, 1406.24],
-    ["met5", 3689.62, 1433.44], ["met5", 3689.62, 1460.64], ["met5", 3689.62, 1487.84],
-    ["met5", 3689.62, 1515.04], ["met5", 3689.62, 1542.24], ["met5", 3689.62, 1569.44],
-    ["met5", 3689.62, 1596.64], ["met5", 3689.62, 1623.84], ["met5", 3689.62, 1651.04],
-    ["met5", 3689.62, 1678.24], ["met5", 3689.62, 1705.44], ["met5", 3689.62, 1732.64],
-    ["met5", 3689.62, 1759.84], ["met5", 3689.62, 1787.04], ["met5", 3689.62, 1814.24],
-    ["met5", 3689.62, 1841.44], ["met5", 3689.62, 1868.64], ["met5", 3689.62, 1895.84],
-    ["met5", 3689.62, 1923.04], ["met5", 3689.62, 1950.24], ["met5", 3689.62, 1977.44],
-    ["met5", 3689.62, 2004.64], ["met5", 3689.62, 2031.84], ["met5", 3689.62, 2059.04],
-    ["met5", 3689.62, 2086.24], ["met5", 3689.62, 2113.44], ["met5", 3689.62, 2140.64],
-    ["met5", 3689.62, 2167.84], ["met5", 3689.62, 2195.04], ["met5", 3689.62, 2222.24],
-    ["met5", 3689.62, 2249.44], ["met5", 3689.62, 2276.64], ["met5", 3689.62, 2303.84],
-    ["met5", 3689.62, 2331.04], ["met5", 3689.62, 2358.24], ["met5", 3689.62, 2385.44],
-    ["met5", 3689.62, 2412.64], ["met5", 3689.62, 2439.84],
+    ["met5", 0.5, 1678.24], ["met5", 0.5, 1705.44], ["met5", 3691.46, 19.04],
+    ["met5", 3691.46, 46.24], ["met5", 3691.46, 73.44], ["met5", 3691.46, 100.64],
+    ["met5", 3691.46, 127.84], ["met5", 3691.46, 155.04], ["met5", 3691.46, 182.24],
+    ["met5", 3691.46, 209.44], ["met5", 3691.46, 236.64], ["met5", 3691.46, 263.84],
+    ["met5", 3691.46, 291.04], ["met5", 3691.46, 318.24], ["met5", 3691.46, 345.44],
+    ["met5", 3691.46, 372.64], ["met5", 3691.46, 399.84], ["met5", 3691.46, 427.04],
+    ["met5", 3691.46, 454.24], ["met5", 3691.46, 481.44], ["met5", 3691.46, 508.64],
+    ["met5", 3691.46, 535.84], ["met5", 3691.46, 563.04], ["met5", 3691.46, 590.24],
+    ["met5", 3691.46, 617.44], ["met5", 3691.46, 644.64], ["met5", 3691.46, 671.84],
+    ["met5", 3691.46, 699.04], ["met5", 3691.46, 726.24], ["met5", 3691.46, 753.44],
+    ["met5", 3691.46, 780.64], ["met5", 3691.46, 807.84], ["met5", 3691.46, 835.04],
+    ["met5", 3691.46, 862.24], ["met5", 3691.46, 889.44], ["met5", 3691.46, 916.64],
+    ["met5", 3691.46, 943.84], ["met5", 3691.46, 971.04], ["met5", 3691.46, 998.24],
+    ["met5", 3691.46, 1025.44], ["met5", 3691.46, 1052.64], ["met5", 3691.46, 1079.84],
+    ["met5", 3691.46, 1107.04], ["met5", 3691.46, 1134.24], ["met5", 3691.46, 1161.44],
+    ["met5", 3691.46, 1188.64], ["met5", 3691.46, 1215.84], ["met5", 3691.46, 1243.04],
+    ["met5", 3691.46, 1270.24], ["met5", 3691.46, 1297.44], ["met5", 3691.46, 1324.64],
+    ["met5", 3691.46, 1351.84], ["met5", 3691.46, 1379.04], ["met5", 3691.46, 1406.24],
+    ["met5", 3691.46, 1433.44], ["met5", 3691.46, 1460.64], ["met5", 3691.46, 1487.84],
+    ["met5", 3691.46, 1515.04], ["met5", 3691.46, 1542.24], ["met5", 3691.46, 1569.44],
+    ["met5", 3691.46, 1596.64], ["met5", 3691.46, 1623.84], ["met5", 3691.46, 1651.04],
+    ["met5", 3691.46, 1678.24], ["met5", 3691.46, 1705.44], ["met5", 3691.46, 1732.64],
+    ["met5", 3691.46, 1759.84], ["met5", 3691.46, 1787.04], ["met5", 3691.46, 1814.24],
+    ["met5", 3691.46, 1841.44], ["met5", 3691.46, 1868.64], ["met5", 3691.46, 1895.84],
+    ["met5", 3691.46, 1923.04], ["met5", 3691.46, 1950.24], ["met5", 3691.46, 1977.44],
+    ["met5", 3691.46, 2004.64], ["met5", 3691.46, 2031.84], ["met5", 3691.46, 2059.04],
+    ["met5", 3691.46, 2086.24], ["met5", 3691.46, 2113.44], ["met5", 3691.46, 2140.64],
+    ["met5", 3691.46, 2167.84], ["met5", 3691.46, 2195.04], ["met5", 3691.46, 2222.24],
+    ["met5", 3691.46, 2249.44], ["met5", 3691.46, 2276.64], ["met5", 3691.46, 2303.84],
+    ["met5", 3691.46, 2331.04], ["met5", 3691.46, 2358.24], ["met5", 3691.46, 2385.44],
+    ["met5", 3691.46, 2412.64], ["met5", 3691.46, 2439.84],
 ]

@@ -37,21 +37,22 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_10_30__f_clk", "clkbuf_10_7__f_clk", "clkbuf_12_10__f_clk", "clkbuf_12_22__f_clk",
-    "clkbuf_12_2__f_clk", "clkbuf_12_39_0_clk", "clkbuf_12_41__f_clk", "clkbuf_12_4__f_clk",
-    "clkbuf_13_37__f_clk", "clkbuf_13_39__f_clk", "clkbuf_13_49__f_clk", "clkbuf_13_50__f_clk",
-    "clkbuf_13_5__f_clk", "clkbuf_8_14_0_clk", "clkbuf_8_19__f_clk", "clkbuf_9_10_0_clk",
-    "clkbuf_9_2_0_clk", "clkbuf_9_37__f_clk", "clkbuf_9_42__f_clk", "clkbuf_9_48_0_clk",
-    "clkbuf_9_4__f_clk", "clkbuf_9_53_0_clk", "clkbuf_leaf_101_clk", "clkbuf_leaf_103_clk",
-    "clkbuf_leaf_16_clk", "clkbuf_leaf_49_clk", "hold17478", "hold17479",
-    "hold17482", "hold17495", "hold17499", "hold17511",
-    "hold17516", "hold17522", "hold17525", "hold17526",
-    "hold17531", "hold17536", "hold17538", "hold17540",
-    "hold17573", "hold17740", "hold17795", "hold17800",
-    "hold17803", "hold17808", "hold17812", "hold17815",
-    "hold17818", "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
+    "clkbuf_10_25__f_clk", "clkbuf_11_14_0_clk", "clkbuf_11_19_0_clk", "clkbuf_11_27__f_clk",
+    "clkbuf_11_28__f_clk", "clkbuf_11_29__f_clk", "clkbuf_11_32__f_clk", "clkbuf_11_37_0_clk",
+    "clkbuf_11_38_0_clk", "clkbuf_11_40_0_clk", "clkbuf_11_44_0_clk", "clkbuf_11_46_0_clk",
+    "clkbuf_11_49_0_clk", "clkbuf_11_57_0_clk", "clkbuf_12_20_0_clk", "clkbuf_12_22__f_clk",
+    "clkbuf_12_23_0_clk", "clkbuf_12_25__f_clk", "clkbuf_12_26__f_clk", "clkbuf_12_33_0_clk",
+    "clkbuf_12_35_0_clk", "clkbuf_12_55_0_clk", "clkbuf_12_57_0_clk", "clkbuf_12_61__f_clk",
+    "clkbuf_12_6__f_clk", "clkbuf_12_72_0_clk", "clkbuf_12_78__f_clk", "clkbuf_12_79_0_clk",
+    "clkbuf_13_1__f_clk", "clkbuf_13_21_0_clk", "clkbuf_13_32__f_clk", "clkbuf_13_35__f_clk",
+    "clkbuf_13_8__f_clk", "clkbuf_2_0_0_clk", "clkbuf_3_1_0_clk", "clkbuf_leaf_10__000548_",
+    "clkbuf_leaf_114_clk", "clkbuf_leaf_125_clk", "clkbuf_leaf_141_clk", "clkbuf_leaf_142_clk",
+    "clkbuf_leaf_187_clk", "clkbuf_leaf_38_clk", "clkbuf_leaf_39_clk", "clkbuf_leaf_40_clk",
+    "clkbuf_leaf_44__000578_", "clkbuf_leaf_55_clk", "clkbuf_leaf_5__000516_", "clkbuf_leaf_81_clk",
+    "clkbuf_leaf_98_clk", "hold17671", "hold17685", "hold17726",
+    "hold17728", "hold17897", "hold17898", "u_channel[0].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell",
 ]
-reason = "the kit update bans clkbuf_1. The 26 clkbuf_1 cells of the clock tree become the clock buffer (19 clkbuf_2, 3 clkbuf_4, 1 clkbuf_8, 2 clkbuf_16, 1 clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, one sdlclkp_1 becomes sdlclkp_2. 19 of these clock cells and 23 hold buffers beside resized cells move to the nearest legal site, by 10.29 um at most"
+reason = "the kit update bans clkbuf_1. The 49 clkbuf_1 cells of the clock tree become the clock buffer (38 clkbuf_2, 3 clkbuf_4, 7 clkbuf_8, 1 clkdlybuf4s18_2) that keeps the clock arrival at their sinks within 50 ps of the base. For the clock-pin slew at tt under the raised capacitance, one sdlclkp_1 becomes sdlclkp_2. 31 of these clock cells and 6 hold buffers beside resized cells move to the nearest legal site, by 9.91 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
@@ -246,33 +247,33 @@ sources.VDD = [
     ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84],
     ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44],
     ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04],
-    ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44], ["met5", 3273.78, 32.64],
-    ["met5", 3273.78, 59.84], ["met5", 3273.78, 87.04], ["met5", 3273.78, 114.24],
-    ["met5", 3273.78, 141.44], ["met5", 3273.78, 168.64], ["met5", 3273.78, 195.84],
-    ["met5", 3273.78, 223.04], ["met5", 3273.78, 250.24], ["met5", 3273.78, 277.44],
-    ["met5", 3273.78, 304.64], ["met5", 3273.78, 331.84], ["met5", 3273.78, 359.04],
-    ["met5", 3273.78, 386.24], ["met5", 3273.78, 413.44], ["met5", 3273.78, 440.64],
-    ["met5", 3273.78, 467.84], ["met5", 3273.78, 495.04], ["met5", 3273.78, 522.24],
-    ["met5", 3273.78, 549.44], ["met5", 3273.78, 576.64], ["met5", 3273.78, 603.84],
-    ["met5", 3273.78, 631.04], ["met5", 3273.78, 658.24], ["met5", 3273.78, 685.44],
-    ["met5", 3273.78, 712.64], ["met5", 3273.78, 739.84], ["met5", 3273.78, 767.04],
-    ["met5", 3273.78, 794.24], ["met5", 3273.78, 821.44], ["met5", 3273.78, 848.64],
-    ["met5", 3273.78, 875.84], ["met5", 3273.78, 903.04], ["met5", 3273.78, 930.24],
-    ["met5", 3273.78, 957.44], ["met5", 3273.78, 984.64], ["met5", 3273.78, 1011.84],
-    ["met5", 3273.78, 1039.04], ["met5", 3273.78, 1066.24], ["met5", 3273.78, 1093.44],
-    ["met5", 3273.78, 1120.64], ["met5", 3273.78, 1147.84], ["met5", 3273.78, 1175.04],
-    ["met5", 3273.78, 1202.24], ["met5", 3273.78, 1229.44], ["met5", 3273.78, 1256.64],
-    ["met5", 3273.78, 1283.84], ["met5", 3273.78, 1311.04], ["met5", 3273.78, 1338.24],
-    ["met5", 3273.78, 1365.44], ["met5", 3273.78, 1392.64], ["met5", 3273.78, 1419.84],
-    ["met5", 3273.78, 1447.04], ["met5", 3273.78, 1474.24], ["met5", 3273.78, 1501.44],
-    ["met5", 3273.78, 1528.64], ["met5", 3273.78, 1555.84], ["met5", 3273.78, 1583.04],
-    ["met5", 3273.78, 1610.24], ["met5", 3273.78, 1637.44], ["met5", 3273.78, 1664.64],
-    ["met5", 3273.78, 1691.84], ["met5", 3273.78, 1719.04], ["met5", 3273.78, 1746.24],
-    ["met5", 3273.78, 1773.44], ["met5", 3273.78, 1800.64], ["met5", 3273.78, 1827.84],
-    ["met5", 3273.78, 1855.04], ["met5", 3273.78, 1882.24], ["met5", 3273.78, 1909.44],
-    ["met5", 3273.78, 1936.64], ["met5", 3273.78, 1963.84], ["met5", 3273.78, 1991.04],
-    ["met5", 3273.78, 2018.24], ["met5", 3273.78, 2045.44], ["met5", 3273.78, 2072.64],
-    ["met5", 3273.78, 2099.84], ["met5", 3273.78, 2127.04], ["met5", 3273.78, 2154.24],
+    ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44], ["met5", 3274.7, 32.64],
+    ["met5", 3274.7, 59.84], ["met5", 3274.7, 87.04], ["met5", 3274.7, 114.24],
+    ["met5", 3274.7, 141.44], ["met5", 3274.7, 168.64], ["met5", 3274.7, 195.84],
+    ["met5", 3274.7, 223.04], ["met5", 3274.7, 250.24], ["met5", 3274.7, 277.44],
+    ["met5", 3274.7, 304.64], ["met5", 3274.7, 331.84], ["met5", 3274.7, 359.04],
+    ["met5", 3274.7, 386.24], ["met5", 3274.7, 413.44], ["met5", 3274.7, 440.64],
+    ["met5", 3274.7, 467.84], ["met5", 3274.7, 495.04], ["met5", 3274.7, 522.24],
+    ["met5", 3274.7, 549.44], ["met5", 3274.7, 576.64], ["met5", 3274.7, 603.84],
+    ["met5", 3274.7, 631.04], ["met5", 3274.7, 658.24], ["met5", 3274.7, 685.44],
+    ["met5", 3274.7, 712.64], ["met5", 3274.7, 739.84], ["met5", 3274.7, 767.04],
+    ["met5", 3274.7, 794.24], ["met5", 3274.7, 821.44], ["met5", 3274.7, 848.64],
+    ["met5", 3274.7, 875.84], ["met5", 3274.7, 903.04], ["met5", 3274.7, 930.24],
+    ["met5", 3274.7, 957.44], ["met5", 3274.7, 984.64], ["met5", 3274.7, 1011.84],
+    ["met5", 3274.7, 1039.04], ["met5", 3274.7, 1066.24], ["met5", 3274.7, 1093.44],
+    ["met5", 3274.7, 1120.64], ["met5", 3274.7, 1147.84], ["met5", 3274.7, 1175.04],
+    ["met5", 3274.7, 1202.24], ["met5", 3274.7, 1229.44], ["met5", 3274.7, 1256.64],
+    ["met5", 3274.7, 1283.84], ["met5", 3274.7, 1311.04], ["met5", 3274.7, 1338.24],
+    ["met5", 3274.7, 1365.44], ["met5", 3274.7, 1392.64], ["met5", 3274.7, 1419.84],
+    ["met5", 3274.7, 1447.04], ["met5", 3274.7, 1474.24], ["met5", 3274.7, 1501.44],
+    ["met5", 3274.7, 1528.64], ["met5", 3274.7, 1555.84], ["met5", 3274.7, 1583.04],
+    ["met5", 3274.7, 1610.24], ["met5", 3274.7, 1637.44], ["met5", 3274.7, 1664.64],
+    ["met5", 3274.7, 1691.84], ["met5", 3274.7, 1719.04], ["met5", 3274.7, 1746.24],
+    ["met5", 3274.7, 1773.44], ["met5", 3274.7, 1800.64], ["met5", 3274.7, 1827.84],
+    ["met5", 3274.7, 1855.04], ["met5", 3274.7, 1882.24], ["met5", 3274.7, 1909.44],
+    ["met5", 3274.7, 1936.64], ["met5", 3274.7, 1963.84], ["met5", 3274.7, 1991.04],
+    ["met5", 3274.7, 2018.24], ["met5", 3274.7, 2045.44], ["met5", 3274.7, 2072.64],
+    ["met5", 3274.7, 2099.84], ["met5", 3274.7, 2127.04], ["met5", 3274.7, 2154.24],
 ]
 # 352 strap ends of VSS
 sources.VSS = [
@@ -366,32 +367,32 @@ sources.VSS = [
     ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44],
     ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04],
     ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64],
-    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3273.78, 19.04],
-    ["met5", 3273.78, 46.24], ["met5", 3273.78, 73.44], ["met5", 3273.78, 100.64],
-    ["met5", 3273.78, 127.84], ["met5", 3273.78, 155.04], ["met5", 3273.78, 182.24],
-    ["met5", 3273.78, 209.44], ["met5", 3273.78, 236.64], ["met5", 3273.78, 263.84],
-    ["met5", 3273.78, 291.04], ["met5", 3273.78, 318.24], ["met5", 3273.78, 345.44],
-    ["met5", 3273.78, 372.64], ["met5", 3273.78, 399.84], ["met5", 3273.78, 427.04],
-    ["met5", 3273.78, 454.24], ["met5", 3273.78, 481.44], ["met5", 3273.78, 508.64],
-    ["met5", 3273.78, 535.84], ["met5", 3273.78, 563.04], ["met5", 3273.78, 590.24],
-    ["met5", 3273.78, 617.44], ["met5", 3273.78, 644.64], ["met5", 3273.78, 671.84],
-    ["met5", 3273.78, 699.04], ["met5", 3273.78, 726.24], ["met5", 3273.78, 753.44],
-    ["met5", 3273.78, 780.64], ["met5", 3273.78, 807.84], ["met5", 3273.78, 835.04],
-    ["met5", 3273.78, 862.24], ["met5", 3273.78, 889.44], ["met5", 3273.78, 916.64],
-    ["met5", 3273.78, 943.84], ["met5", 3273.78, 971.04], ["met5", 3273.78, 998.24],
-    ["met5", 3273.78, 1025.44], ["met5", 3273.78, 1052.64], ["met5", 3273.78, 1079.84],
-    ["met5", 3273.78, 1107.04], ["met5", 3273.78, 1134.24], ["met5", 3273.78, 1161.44],
-    ["met5", 3273.78, 1188.64], ["met5", 3273.78, 1215.84], ["met5", 3273.78, 1243.04],
-    ["met5", 3273.78, 1270.24], ["met5", 3273.78, 1297.44], ["met5", 3273.78, 1324.64],
-    ["met5", 3273.78, 1351.84], ["met5", 3273.78, 1379.04], ["met5", 3273.78, 1406.24],
-    ["met5", 3273.78, 1433.44], ["met5", 3273.78, 1460.64], ["met5", 3273.78, 1487.84],
-    ["met5", 3273.78, 1515.04], ["met5", 3273.78, 1542.24], ["met5", 3273.78, 1569.44],
-    ["met5", 3273.78, 1596.64], ["met5", 3273.78, 1623.84], ["met5", 3273.78, 1651.04],
-    ["met5", 3273.78, 1678.24], ["met5", 3273.78, 1705.44], ["met5", 3273.78, 1732.64],
-    ["met5", 3273.78, 1759.84], ["met5", 3273.78, 1787.04], ["met5", 3273.78, 1814.24],
-    ["met5", 3273.78, 1841.44], ["met5", 3273.78, 1868.64], ["met5", 3273.78, 1895.84],
-    ["met5", 3273.78, 1923.04], ["met5", 3273.78, 1950.24], ["met5", 3273.78, 1977.44],
-    ["met5", 3273.78, 2004.64], ["met5", 3273.78, 2031.84], ["met5", 3273.78, 2059.04],
-    ["met5", 3273.78, 2086.24], ["met5", 3273.78, 2113.44], ["met5", 3273.78, 2140.64],
-    ["met5", 3273.78, 2167.84],
+    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3274.7, 19.04],
+    ["met5", 3274.7, 46.24], ["met5", 3274.7, 73.44], ["met5", 3274.7, 100.64],
+    ["met5", 3274.7, 127.84], ["met5", 3274.7, 155.04], ["met5", 3274.7, 182.24],
+    ["met5", 3274.7, 209.44], ["met5", 3274.7, 236.64], ["met5", 3274.7, 263.84],
+    ["met5", 3274.7, 291.04], ["met5", 3274.7, 318.24], ["met5", 3274.7, 345.44],
+    ["met5", 3274.7, 372.64], ["met5", 3274.7, 399.84], ["met5", 3274.7, 427.04],
+    ["met5", 3274.7, 454.24], ["met5", 3274.7, 481.44], ["met5", 3274.7, 508.64],
+    ["met5", 3274.7, 535.84], ["met5", 3274.7, 563.04], ["met5", 3274.7, 590.24],
+    ["met5", 3274.7, 617.44], ["met5", 3274.7, 644.64], ["met5", 3274.7, 671.84],
+    ["met5", 3274.7, 699.04], ["met5", 3274.7, 726.24], ["met5", 3274.7, 753.44],
+    ["met5", 3274.7, 780.64], ["met5", 3274.7, 807.84], ["met5", 3274.7, 835.04],
+    ["met5", 3274.7, 862.24], ["met5", 3274.7, 889.44], ["met5", 3274.7, 916.64],
+    ["met5", 3274.7, 943.84], ["met5", 3274.7, 971.04], ["met5", 3274.7, 998.24],
+    ["met5", 3274.7, 1025.44], ["met5", 3274.7, 1052.64], ["met5", 3274.7, 1079.84],
+    ["met5", 3274.7, 1107.04], ["met5", 3274.7, 1134.24], ["met5", 3274.7, 1161.44],
+    ["met5", 3274.7, 1188.64], ["met5", 3274.7, 1215.84], ["met5", 3274.7, 1243.04],
+    ["met5", 3274.7, 1270.24], ["met5", 3274.7, 1297.44], ["met5", 3274.7, 1324.64],
+    ["met5", 3274.7, 1351.84], ["met5", 3274.7, 1379.04], ["met5", 3274.7, 1406.24],
+    ["met5", 3274.7, 1433.44], ["met5", 3274.7, 1460.64], ["met5", 3274.7, 1487.84],
+    ["met5", 3274.7, 1515.04], ["met5", 3274.7, 1542.24], ["met5", 3274.7, 1569.44],
+    ["met5", 3274.7, 1596.64], ["met5", 3274.7, 1623.84], ["met5", 3274.7, 1651.04],
+    ["met5", 3274.7, 1678.24], ["met5", 3274.7, 1705.44], ["met5", 3274.7, 1732.64],
+    ["met5", 3274.7, 1759.84], ["met5", 3274.7, 1787.04], ["met5", 3274.7, 1814.24],
+    ["met5", 3274.7, 1841.44], ["met5", 3274.7, 1868.64], ["met5", 3274.7, 1895.84],
+    ["met5", 3274.7, 1923.04], ["met5", 3274.7, 1950.24], ["met5", 3274.7, 1977.44],
+    ["met5", 3274.7, 2004.64], ["met5", 3274.7, 2031.84], ["met5", 3274.7, 2059.04],
+    ["met5", 3274.7, 2086.24], ["met5", 3274.7, 2113.44], ["met5", 3274.7, 2140.64],
+    ["met5", 3274.7, 2167.84],
 ]
