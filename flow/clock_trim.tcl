@@ -300,4 +300,20 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] route_changed.tcl]
 legalise_changed $changed
 route_changed clock_trim $changed $::env(ROUTED_WORK)/clock_trim_drc.rpt
+
+# ANTENNAS
+# Nets routed again by the routed steps are not checked for antennas by the router, and two of them
+# broke the met3 ratio on run 37's derivative (494 and 467 against 400). Metal bridges mend them on
+# the detailed routes, and the router then cleans up round the bridges.
+set violations [check_antennas]
+puts "clock_trim: $violations antenna violations after routing"
+if {$violations > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $::env(ROUTED_WORK)/clock_trim_drc.rpt
+    set violations [check_antennas -report_file $::env(ROUTED_WORK)/clock_trim_antennas.rpt]
+    puts "clock_trim: $violations antenna violations after the bridges"
+    if {$violations > 0} {
+        error "clock_trim: $violations antenna violations left"
+    }
+}
 write_db $::env(ROUTED_DB)
