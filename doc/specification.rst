@@ -446,7 +446,7 @@ between sets (h = 0.44, 0.46, ..., 0.56), taken from noise-free runs of the
 model. The start chosen this way is a boundary before a 0 symbol. In the
 correlator's sweep of the margins below it lies between 2 symbols before
 and 4 symbols after the preamble's start at 20 to 40 dB, and 99% of the
-starts at 12 and 14 dB lie between 2.2 before and 7.2 after it. ``found``
+starts at 12 and 14 dB lie between 2.1 before and 6.9 after it. ``found``
 comes at most 17 symbols after the start, so the decode path starts with a
 lag of at most 136 samples behind the write pointer, well inside the
 512-sample buffer.
@@ -1205,15 +1205,15 @@ at a random set with h within 0.01 of the set's value, amplitude 256 to
      - 23%, 47%
      - 8 to 17
    * - Eb/N0 12 dB
-     - 34
+     - 33
      - 140 of 51,200
-     - 15%, 29%
+     - 16%, 29%
      - 3 to 19, two packets outside 8 to 20
    * - Eb/N0 10 dB
-     - 97
-     - 85 of 51,200
+     - 111
+     - 90 of 51,200
      - 17%, 37%
-     - 5 to 20, two packets outside 8 to 20
+     - 5 to 18, one packet outside 8 to 20
    * - Carrier offset ±300 kHz
      - 0
      - 0 of 51,200
@@ -1250,19 +1250,23 @@ address, ±50 kHz and ±20 ppm (``model/margins.py --sweep sets --packets
      - 27.7%, 63.4%, 7
      - -2 to +4.1
    * - 14 dB
-     - 101
+     - 105
      - 18.4%, 40.8%, 7
-     - 99% within -2 to +4.1, 5 packets outside -4 to +8
+     - 99% within -2 to +4.1, 3 packets outside -4 to +8
    * - 12 dB
-     - 423
-     - 15.2%, 35.9%, 7
-     - 99% within -2.2 to +7.2, 22 packets outside -4 to +8
+     - 439
+     - 15.2%, 36.0%, 7
+     - 99% within -2.1 to +6.9, 16 packets outside -4 to +8
 
 Notes on these figures:
 
-* Below about 14 dB packets are lost in detection, and the few that the
-  search finds long after their preamble start late, with too few preamble
-  bits (1% of those found at 12 dB).
+* Below about 14 dB packets are lost in detection. The search ends 11
+  blocks after P last doubled, so it finds no packet later than that, but
+  at 12 dB the edge search still misses the preamble's first blocks in
+  0.8% of the packets found (16 of 1,961), and those start up to 12
+  symbols late, with too few preamble bits. In the noise sweep at 400
+  packets a point, one such packet, whose estimate is also six sets off,
+  gave 124 of the 144 bit errors at 12 dB.
 * The estimate rests on 64 samples of the preamble, so its noise sets the
   set's accuracy: at 30 dB 2.6% of packets are two sets off. The trellis
   still decodes every packet down to 14 dB, since its phase loop absorbs a
@@ -1270,7 +1274,8 @@ Notes on these figures:
 * The testbench's ``preamble`` run holds packets behind a carrier lead of
   4 to 8 symbols, bursts at full amplitude from their first sample, and
   named access addresses at all 16 block phases, and its ``noise`` run
-  packets at 12 dB and a search after an arming inside a packet (see the
+  packets at 12 dB, a search after an arming inside a packet, and a whole
+  packet 24 blocks into a burst, which must not be found (see the
   verification plan).
 * In steady noise the search waits on the reference power, and P over
   about four blocks of noise varies far less than twofold, so the wait,
