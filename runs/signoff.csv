@@ -1,18 +1,18 @@
 name,figure,value
 gfsk_demod,bench_cycles_per_bit,39.892
-gfsk_demod,cell_area_um2,1.23315e+06
-gfsk_demod,core_area_um2,7.08306e+06
-gfsk_demod,die_area_um2,7.14265e+06
+gfsk_demod,cell_area_um2,1.23922e+06
+gfsk_demod,core_area_um2,7.08506e+06
+gfsk_demod,die_area_um2,7.14465e+06
 gfsk_demod,excepted_endpoints,14
 gfsk_demod,exceptions,10
-gfsk_demod,hold_slack_ns,0.10612
+gfsk_demod,hold_slack_ns,0.042085
 gfsk_demod,max_delays_ns,5
 gfsk_demod,period_ns,12.5
-gfsk_demod,power_mw,102.515
-gfsk_demod,setup_slack_ns,0.254953
-gfsk_demod,synth_cells,101939
-gfsk_demod,timed_endpoints,71747
-gfsk_demod,wire_length_um,5.06042e+06
+gfsk_demod,power_mw,103.419
+gfsk_demod,setup_slack_ns,1.06539
+gfsk_demod,synth_cells,103567
+gfsk_demod,timed_endpoints,72147
+gfsk_demod,wire_length_um,5.09247e+06
 gfsk_demod_4ch,bench_cycles_per_bit,39.931
 gfsk_demod_4ch,cell_area_um2,1.66388e+06
 gfsk_demod_4ch,core_area_um2,9.00639e+06
@@ -28,16 +28,16 @@ gfsk_demod_4ch,synth_cells,137452
 gfsk_demod_4ch,timed_endpoints,95672
 gfsk_demod_4ch,wire_length_um,6.6839e+06
 gfsk_demod_eco,bench_cycles_per_bit,39.892
-gfsk_demod_eco,cell_area_um2,1.23414e+06
-gfsk_demod_eco,core_area_um2,7.08306e+06
-gfsk_demod_eco,die_area_um2,7.14265e+06
+gfsk_demod_eco,cell_area_um2,1.23965e+06
+gfsk_demod_eco,core_area_um2,7.08506e+06
+gfsk_demod_eco,die_area_um2,7.14465e+06
 gfsk_demod_eco,excepted_endpoints,14
 gfsk_demod_eco,exceptions,10
-gfsk_demod_eco,hold_slack_ns,0.102114
+gfsk_demod_eco,hold_slack_ns,0.001026
 gfsk_demod_eco,max_delays_ns,5
 gfsk_demod_eco,period_ns,12.5
-gfsk_demod_eco,power_mw,104.362
-gfsk_demod_eco,setup_slack_ns,0.024997
-gfsk_demod_eco,synth_cells,101939
-gfsk_demod_eco,timed_endpoints,71747
-gfsk_demod_eco,wire_length_um,5.06166e+06
+gfsk_demod_eco,power_mw,105.318
+gfsk_demod_eco,setup_slack_ns,0.925874
+gfsk_demod_eco,synth_cells,103567
+gfsk_demod_eco,timed_endpoints,72147
+gfsk_demod_eco,wire_length_um,5.09333e+06
