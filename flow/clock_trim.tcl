@@ -298,7 +298,40 @@ foreach inst [$block getInsts] {
     }
 }
 source [file join [file dirname [info script]] route_changed.tcl]
+
+# KEEP-OUT EDGE
+# Cells that abut the keep-out's east edge can have met1 pins that the router can't reach beside
+# its obstructions (two spacing markers on run 37's derivative). They are moved two sites east or
+# more, with a placement blockage along the edge while they are legalised.
+set keepout {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    if {$keepout eq {} || $area > [lindex $keepout 0]} {
+        set keepout [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+lassign $keepout - keep_x0 keep_y0 keep_x1 keep_y1
+set edge_width [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set edge_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $keep_x1 + $edge_width && [$box xMax] > $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
+        lappend edge_cells $inst
+        $inst setLocation [expr {$keep_x1 + $edge_width}] [lindex [$inst getLocation] 1]
+    }
+}
+set strip [odb::dbBlockage_create $block $keep_x1 $keep_y0 [expr {$keep_x1 + $edge_width}] $keep_y1]
+set changed [lsort -unique [concat $changed $edge_cells]]
 legalise_changed $changed
+foreach inst $edge_cells {
+    if {[[$inst getBBox] xMin] < $keep_x1 + $edge_width} {
+        error "clock_trim: [$inst getName] still abuts the keep-out"
+    }
+}
+odb::dbBlockage_destroy $strip
+puts "clock_trim: [llength $edge_cells] cells moved off the keep-out's edge"
 route_changed clock_trim $changed $::env(ROUTED_WORK)/clock_trim_drc.rpt
 
 # ANTENNAS

@@ -17,14 +17,7 @@ foreach layer [$tech getLayers] {
 
 # Rows that reach into the keep-out start again at its east edge, so no rail is drawn there. A row
 # whose top rail would touch the keep-out is cut too, or its taps there would lose their supply.
-# A level may start them a few sites further east (LEVEL_KEEPOUT_GAP): on the derivative the router
-# could not reach met1 pins of cells that abutted the keep-out's obstructions, and left two
-# spacing markers there.
 set rail_clearance [expr {round(0.5 * $dbu)}]
-set keepout_gap 0
-if {[info exists ::env(LEVEL_KEEPOUT_GAP)] && $::env(LEVEL_KEEPOUT_GAP) ne ""} {
-    set keepout_gap $::env(LEVEL_KEEPOUT_GAP)
-}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] + $rail_clearance <= $keep_y0 || [$box xMin] >= $keep_x1} continue
@@ -33,7 +26,7 @@ foreach row [$block getRows] {
     set name [$row getName]
     set origin_y [lindex [$row getOrigin] 1]
     set orient [$row getOrient]
-    set first_site [expr {($keep_x1 - [$box xMin] + $site_width - 1) / $site_width + $keepout_gap}]
+    set first_site [expr {($keep_x1 - [$box xMin] + $site_width - 1) / $site_width}]
     set sites [expr {[$row getSiteCount] - $first_site}]
     set origin_x [expr {[$box xMin] + $first_site * $site_width}]
     odb::dbRow_destroy $row

@@ -8,8 +8,6 @@ LEVEL_CHANNELS := 4
 LEVEL_MACROS := 10
 LEVEL_UPDATED_KIT := 1
 LEVEL_ECO :=
-# Rows start two sites east of the keep-out, so no cell abuts its obstructions.
-LEVEL_KEEPOUT_GAP := 2
 # Cells are spread further than at three channels. At 0.55, the tracks under channel 2's survivor
 # memory, between its sample buffer and bank B, held twice the wires they can take.
 LEVEL_PLACE_DENSITY := 0.50
