@@ -609,7 +609,7 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at ``clk`` on the south edge, 1,453 um from the west
-corner of the 3,274 x 2,181 um die. The tree reaches 16,336 clock pins,
+corner of the 3,275 x 2,181 um die. The tree reaches 16,336 clock pins,
 16,211 core-clock and 109 register-clock flops and the SRAMs' clock pins,
 through the 94 gates. The farthest flops lie about 3.9 mm of wire from the
 pin, in the north-east corner, since the keep-out holds none.
@@ -645,8 +645,18 @@ at ff. On the RTL of run 34 the builder's tree gives 4.394 ns and 0.359 ns
 at ss (1.621 ns and 0.151 ns at ff). Both miss the 3.2 ns and 0.212 ns
 bounds, which stay open. Leaf clusters of 40, as at four channels, gave
 3.734 ns and 0.410 ns on a base layout of run 35, but the kit update's ECO
-on that layout missed setup by 0.044 ns, so the level keeps the builder's
-own clusters.
+on that layout missed setup by 0.044 ns.
+
+The builder's result depends strongly on how it gathers the leaves. It
+evens out the leaf drivers' delays with chains of small buffers in front of
+the early leaves, and the slowest branch, a trunk to a gate with its
+subtree of 300 to 1,600 flops, then sets the whole tree's insertion delay.
+On run 37's placement its own clusters gave 4.81 to 4.97 ns at the tree
+stage, and clusters of at most 80 um (``LEVEL_TREE_SPAN``) 3.64 to
+3.80 ns, with 3.69 to 3.86 ns at 75 um and 4.52 to 4.65 ns at 85 um. The
+level takes 80 um. Routed, the base gives 3.843 ns and 0.387 ns at ss and
+the ECO layout 3.995 ns and 0.451 ns, so the 3.2 ns and 0.212 ns bounds
+stay open.
 
 Three designs were measured against the bounds at ss after the tree, with
 placement parasitics (run 23):
@@ -687,8 +697,8 @@ the core area less the keep-out. The floorplan script derives the outline
 from the synthesised netlist's area on every build. Release 1.0's netlist
 had 1,012,574 um2 of standard cells (105,387 cells), which with the macros'
 1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um. The current RTL's
-1,004,699 um2 (101,939 cells) give 3,274.28 x 2,181.44 um, at which the
-floorplan script reads 45.03% (run 36). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
+1,007,254 um2 (103,567 cells) give 3,275.20 x 2,181.44 um, at which the
+floorplan script reads 45.06% (run 37). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
 which the full RTL exceeds by about 2.9 times (see *Cell count* below). The
 keep-out is a square of one fifth of the width, rounded up to 655.04 um, at the
 north-west corner. It holds no cells, no routing on any layer and no grid.
@@ -802,16 +812,16 @@ longer puts a hold multiplexer in front of each loaded flop:
      - Release 1.1
    * - cells at synthesis (the floorplan's count)
      - 105,379
-     - 101,939
+     - 103,567
    * - cell area at synthesis
      - 1,012,574 um2
-     - 1,004,699 um2
+     - 1,007,254 um2
    * - clock gates
      - 4 (three channel gates, the register-clock gate)
      - 94, with 15,763 of the 16,320 flops behind one
    * - die at 45% starting utilisation
      - 3,278.9 x 2,186.9 um
-     - 3,274.28 x 2,181.44 um
+     - 3,275.20 x 2,181.44 um
 
 The frozen RTL of release 1.0 synthesises to 105,387 cells. The specification's size
 ceiling is 111,000 cells, 1.5 times its cell figure of 74,000, which is
@@ -1352,12 +1362,12 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The current synthesis of the derivative has 1,342,470
-um2 of standard cells (137,452 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,347,268
+um2 of standard cells (137,533 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,690.12 x 2,458.88 um, with the
-keep-out at the north-west corner of one fifth of the width, 738.3 um on a
-side (run 36). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
+core less the keep-out, this gives a die of 3,691.96 x 2,458.88 um, with the
+keep-out at the north-west corner of one fifth of the width, 738.76 um on a
+side (run 37). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
 3,644.12 um wide, and the first placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
@@ -1925,6 +1935,17 @@ the latest register-clock flop, the root inverter at the pin drives 0.38 pF
 of trunk to the die's middle, where the next inverter takes 0.55 ns with
 0.40 ns of input slew, and behind the register-clock gate three levels take
 1.14 ns to its 111 flops, which lie about 250 um south of it.
+
+On run 37's layout, the layout of the current RTL, the same flow gives
+4.715 ns and 0.466 ns for the core clock and 4.793 ns for the register
+clock at ss (1.752 and 1.748 ns at ff, sign-off's mean at the port
+registers), so the means and the core clock's skew miss the budget. The
+builder balances every leaf to its slowest branch, a trunk to a clock gate
+with a subtree of up to 1,600 flops, with chains of small buffers in front
+of the early leaves, and its result moves by more than a nanosecond with
+the placement: clusters of at most 80 um gave 4.11 to 4.30 ns at the tree
+stage of run 36's placement and 6.01 to 6.19 ns on run 37's, where
+clusters of 40 alone gave 4.62 to 4.91 ns.
 
 Power and IR drop at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

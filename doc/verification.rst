@@ -584,8 +584,10 @@ target.
 The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
-capture's flush term (runs 34 and 36). The four-channel draw is another
-one, and in runs 35 and 36 these survive:
+capture's flush term (runs 34 and 36). Run 37's draw at three channels
+catches 28 of 30 and 17 of 20, with the same five survivors. The four-channel draw is another
+one, and in runs 35 to 37 these survive (in run 37 the first five, with
+27 of 30 and 18 of 20 caught):
 
 .. list-table::
    :header-rows: 1

@@ -333,6 +333,17 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,233,151 / 1,234,140 / 1,663,876
      - 118,228 / 118,420 / 161,049
+   * - `37 <37-correlator-search-bound.rst>`_
+     - both levels laid out again from synthesis on the correlator's search bound, with leaf
+       clusters of at most 80 um at three channels and the derivative's clock trim moving cells
+       off the keep-out's edge; kit update applied again by ECO; SIGNOFF PASS at every level, the clock-tree check fails on all three layouts (base / ECO / four channels)
+     - +1.065 / +0.926 / +0.276
+     - 0
+     - +0.042 / +0.001 / +0.077
+     - 1,186 / 2,182 (global route)
+     - 0
+     - 1,239,217 / 1,239,653 / 1,650,868
+     - 119,504 / 119,608 / 159,970
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
@@ -342,7 +353,7 @@ fd250b9.
 
 Run 34's slack is sign-off's, and its cells are the count of sign-off's placement check, for the
 base, the ECO and the four-channel layout in that order. Run 35's are the same for the
-four-channel layout, and run 36's for all three.
+four-channel layout, and runs 36 and 37's for all three.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
