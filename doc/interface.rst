@@ -126,7 +126,7 @@ Each channel delivers the bits of a packet from the preamble on. The first
 bit is a symbol near the start of the preamble, as the correlator finds it,
 so the stream begins with between 8 and 20 alternating preamble bits, of
 which the first four can be wrong while the carrier phase is acquired. Near
-the sensitivity limit a few packets start later than that (0.8% of those
+the sensitivity limit a few packets start outside that range (0.8% of those
 found at 12 dB, see the specification's *Margins*). The access address and the PDU follow with no gap. The link
 layer finds its access address in the stream and asserts ``bit_end`` once
 it has all the bits it needs.
