@@ -162,8 +162,9 @@ early: $(BUILD)/placed.def backend-start
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 # The reference model writes the tables package, the coefficient page, the bench's cases and the
-# unit vectors, and fails when its own decoding of a case does. The preamble, low_snr, rearm and
-# late_preamble cases take only the model's channel, and their expectations come from the documents.
+# unit vectors, and fails when its own decoding of a case does. The preamble, low_snr, rearm,
+# late_preamble and carrier_lead cases take only the model's channel, and their expectations come
+# from the documents.
 cases:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) tb/fade_case.py
@@ -171,6 +172,7 @@ cases:
 	$(PYTHON) tb/low_snr_case.py
 	$(PYTHON) tb/rearm_case.py
 	$(PYTHON) tb/late_preamble_case.py
+	$(PYTHON) tb/carrier_lead_case.py
 
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:
