@@ -173,6 +173,24 @@ channel as in the ``low_snr`` case. The seed was picked so that the
 correlator of commit a0f4249 finds the preamble inside the burst on every
 channel.
 
+The ``carrier_lead`` case comes from ``tb/carrier_lead_case.py``. Each
+channel has noise alone for 40 symbols, then nine packets (16 preamble bits,
+a random access address and a 40-bit PDU). Each packet follows an
+unmodulated carrier at the packet's own frequency, phase and amplitude,
+which starts at full amplitude with no ramp. The carrier leads of packets 0
+to 8 are 10, 14, 19, 22, 24, 27, 31, 35 and 39 symbols on every channel,
+and bits 21:16 of the set word hold them. Every packet draws its own h
+(0.45 to 0.55), amplitude (256 to 480), carrier offset (up to ±50 kHz) and
+sample rate (±20 ppm), and the noise around it is at an Eb/N0 of 40 dB for
+that amplitude. Packet 4 of channel 1 has h 0.499, -31.3 kHz, -8 ppm and
+amplitude 401. A packet's last bit leaves the channel up to about 80
+symbols after it was on air, so 128 to 130 symbols of noise lie between a
+packet's end and the next carrier, and the channel has been searching for
+at least 240 samples when that carrier starts. The spread of the gaps puts
+the onsets at random block phases. The correlator of commit df33385
+never finds the packets behind the longer leads (see *Carrier before the
+preamble* below).
+
 Checks in every run
 -------------------
 
@@ -331,11 +349,16 @@ requirements, the sections of the interface document and the findings of
        bit error in 10,240 bits at 12 dB. Then every channel is disabled,
        enabled again with the samples held, and takes case ``rearm`` from
        its first sample. Exactly one packet is delivered on each channel,
-       the listed one, whole. Last, every channel is armed again in the
+       the listed one, whole. Then every channel is armed again in the
        same way and takes case ``late_preamble``. The search ends
        SEARCH_BLOCKS block ends after P last doubles early in the burst, so
        no packet may start before the listed packet's preamble, and that
-       packet must be delivered whole.
+       packet must be delivered whole. Last, every channel is armed again
+       and takes case ``carrier_lead``. Every packet must be delivered
+       whole, with 8 to 20 preamble bits and a filter set in CH_STATUS
+       within one of the nearest, and must have left the output 240 samples
+       before the next carrier starts. The packets never delivered are
+       listed in one line for each channel.
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
@@ -509,7 +532,7 @@ others. What each run adds at four channels:
        CH_STATUS 3 read after each.
    * - ``noise``
      - Channel 3's own ``low_snr`` packets, counted with the others, and its
-       own ``rearm`` and ``late_preamble`` samples.
+       own ``rearm``, ``late_preamble`` and ``carrier_lead`` samples.
    * - ``register_reset``
      - CTRL 0xF before each cut-off write, and channel 3's next packet
        decoded on page 1.
@@ -785,3 +808,39 @@ search held to SEARCH_BLOCKS block ends after the last doubling of P, the
 part passes at both counts. It adds 18,545 core cycles at three channels
 and 18,550 at four, so the run takes 125,206 and 125,212. The four-channel
 run on the older RTL was not made.
+
+Carrier before the preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``carrier_lead`` part of the ``noise`` run fails on the correlator of
+commit df33385 at both counts, and the other eleven runs pass. Every packet
+that is found comes whole, with its preamble bits and filter set within
+bounds, and each channel loses the packets behind leads of 24 symbols or
+more::
+
+    ERROR 2674463000: channel 0: 5 of 9 carrier_lead packets never delivered: 4 (lead 24 symbols), 5 (lead 27 symbols), 6 (lead 31 symbols), 7 (lead 35 symbols), 8 (lead 39 symbols)
+
+Channels 1 and 2 give the same line, and channel 3 of the four-channel run
+also loses packet 3 (lead 22 symbols), so 15 of 27 packets are lost at
+three channels and 21 of 36 at four. Channel 1's packet 4 is among them.
+
+The carrier's onset doubles P and starts the search. P is a leaky sum that
+goes on rising for some blocks, so in the reference model the last doubling
+comes 2 to 5 blocks after the onset, depending on the onset's place in its
+block. The carrier does not alternate, so no block is above the threshold
+before the preamble, and the search ends SEARCH_BLOCKS block ends after the
+last doubling, 13 to 16 blocks after the onset. The detection comes 3.5 to
+5.5 blocks after the preamble starts. The preamble does not double P again,
+so once the search has ended the channel waits through the whole packet and
+searches again only at the next carrier. Armed at 16 block phases before
+each carrier of the case, the model finds every packet behind a lead of up
+to 19 symbols, those behind 22 symbols at 3 to 8 phases, those behind 24
+symbols at 2 or 3, and none behind a longer lead.
+
+A copy of the reference model whose search runs for 30 blocks decodes every
+packet of the case with 14 to 16 preamble bits, no bit error and a set
+within one of the nearest, so the case asks nothing beyond a search that
+outlasts the carrier. The part adds 88,750 core cycles at both counts, so
+the run takes 213,956 cycles at three channels and 213,962 at four, 2.3 s
+and 2.8 s of Verilator time. In the sign-off bench check the twelve runs
+took 16.3 s at three channels and 20.3 s at four.
