@@ -131,8 +131,14 @@ class PreambleCorrelator:
         # follows the power down while it waits, so a channel armed inside a
         # packet, or one whose estimate was dropped, never detects inside that
         # packet or in the noise after it. It then runs for SEARCH_BLOCKS
-        # blocks from the last doubling, so a preamble that it missed leaves
-        # it waiting for the next packet instead of detecting on the payload.
+        # blocks from the last doubling or the last block of unmodulated
+        # carrier, so a preamble that it missed leaves it waiting for the next
+        # packet instead of detecting on the payload, whatever the carrier
+        # lead. At a carrier block the leaky F is near P in phase and G is
+        # small. Runs of equal bits turn F by about 2 pi h, and the preamble
+        # alternates, so neither holds the search.
+        carrier = (magnitude < self.sums[POWER] * t.CARRIER_G_FACTOR
+                   and self.sums[F_REAL] >= self.sums[POWER] >> t.CARRIER_F_SHIFT)
         doubled = self.sums[POWER] >= self.reference_power << 1
         if self.state == QUIET:
             if doubled and self.sums[POWER] >= t.DETECT_POWER_MIN:
@@ -158,8 +164,9 @@ class PreambleCorrelator:
             if self.above_count < t.DETECT_BLOCKS:
                 self.past = [newest] + older[:-1]
                 self.searched += 1
-                if doubled:
+                if carrier or doubled:
                     self.searched = 0
+                if doubled:
                     self.reference_power = self.sums[POWER]
                 if self.searched == t.SEARCH_BLOCKS:
                     self.state = QUIET

@@ -116,7 +116,9 @@ CORRELATOR_CONSTANTS = [
     ("DETECT_BLOCKS", "consecutive blocks above the threshold"),
     ("DETECT_POWER_MIN", "no detection while P is below this"),
     ("WARMUP_BLOCKS", "block ends after arming before the reference power is taken"),
-    ("SEARCH_BLOCKS", "blocks that the search runs after P last doubled before it waits again"),
+    ("SEARCH_BLOCKS", "blocks that the search runs after P last doubled or the last carrier block before it waits again"),
+    ("CARRIER_G_FACTOR", "a carrier block has |G| < CARRIER_G_FACTOR x P"),
+    ("CARRIER_F_SHIFT", "and Re(F) >= P >> CARRIER_F_SHIFT"),
     ("ESTIMATE_BLOCKS", "block sums in the estimate"),
     ("EDGE_HISTORY", "blocks that the edge search looks back over, the detection's included"),
     ("EDGE_POWER_SHIFT", "block power kept for the edge search"),
@@ -159,9 +161,12 @@ DETECT_BLOCKS = 2
 # 15,000 at the first block that can detect.
 DETECT_POWER_MIN = 1024
 WARMUP_BLOCKS = 4
-# A carrier lead of up to four blocks, and the edge search's reach of
+# Up to four blocks from the rise of power or the end of a carrier to the
+# preamble's first alternating block, and the edge search's reach of
 # EDGE_HISTORY - 1 blocks back from the detection
 SEARCH_BLOCKS = 11
+CARRIER_G_FACTOR = 3
+CARRIER_F_SHIFT = 1
 ESTIMATE_BLOCKS = 4
 EDGE_HISTORY = 8
 EDGE_POWER_SHIFT = 4

@@ -19,7 +19,9 @@ package gfsk_demod_tables_pkg;
   localparam int DETECT_BLOCKS = 2;  // consecutive blocks above the threshold
   localparam int DETECT_POWER_MIN = 1024;  // no detection while P is below this
   localparam int WARMUP_BLOCKS = 4;  // block ends after arming before the reference power is taken
-  localparam int SEARCH_BLOCKS = 11;  // blocks that the search runs after P last doubled before it waits again
+  localparam int SEARCH_BLOCKS = 11;  // blocks that the search runs after P last doubled or the last carrier block before it waits again
+  localparam int CARRIER_G_FACTOR = 3;  // a carrier block has |G| < CARRIER_G_FACTOR x P
+  localparam int CARRIER_F_SHIFT = 1;  // and Re(F) >= P >> CARRIER_F_SHIFT
   localparam int ESTIMATE_BLOCKS = 4;  // block sums in the estimate
   localparam int EDGE_HISTORY = 8;  // blocks that the edge search looks back over, the detection's included
   localparam int EDGE_POWER_SHIFT = 4;  // block power kept for the edge search

@@ -9,6 +9,8 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::DETECT_POWER_MIN;
   import gfsk_demod_tables_pkg::WARMUP_BLOCKS;
   import gfsk_demod_tables_pkg::SEARCH_BLOCKS;
+  import gfsk_demod_tables_pkg::CARRIER_G_FACTOR;
+  import gfsk_demod_tables_pkg::CARRIER_F_SHIFT;
   import gfsk_demod_tables_pkg::ESTIMATE_BLOCKS;
   import gfsk_demod_tables_pkg::EDGE_HISTORY;
   import gfsk_demod_tables_pkg::EDGE_POWER_SHIFT;
@@ -491,6 +493,15 @@ module preamble_correlator
   assign block_end = step[9] && block_last;
   assign above     = powered && (magnitude > G_WIDTH'(threshold));
 
+  // An unmodulated carrier gives F near P at the phase of its offset over
+  // two symbols and little G. A run of equal bits turns F by about 2 pi h,
+  // and the preamble alternates, so neither counts. At step 9 the sums are
+  // still those of the block that ends.
+  logic carrier_block;
+
+  assign carrier_block = (magnitude < G_WIDTH'(sum_p) * G_WIDTH'(CARRIER_G_FACTOR)) && !sum_f_real[F_WIDTH-1]
+                         && (unsigned'(sum_f_real) >= F_WIDTH'(sum_p >> CARRIER_F_SHIFT));
+
   // EDGE HISTORY
   // Step 7 takes the size of the block's own G, and step 8 keeps the
   // block's power and its two alternation flags for the edge search, so the
@@ -627,7 +638,8 @@ module preamble_correlator
   assign detected      = (state == SEARCH) && !warming && above && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
   assign search_block  = block_end && (state == SEARCH) && !warming && !detected;
   assign search_rise   = search_block && power_risen;
-  assign search_ended  = search_block && !power_risen && (searched == SEARCHED_WIDTH'(SEARCH_BLOCKS - 1));
+  assign search_ended  = search_block && !power_risen && !carrier_block
+                         && (searched == SEARCHED_WIDTH'(SEARCH_BLOCKS - 1));
   assign quiet_rise    = block_end && (state == QUIET) && power_risen && powered;
   assign collect_first = block_end && detected;
   assign collect_more  = block_end && (state == COLLECT);
@@ -854,9 +866,11 @@ module preamble_correlator
       end
 
       // A search that finds no preamble within SEARCH_BLOCKS blocks of the
-      // last doubling of P waits for the next one.
+      // last doubling of P or the last block of unmodulated carrier waits for
+      // the next doubling. The carrier holds the count at zero, so a packet
+      // whose carrier comes on long before its preamble is still searched.
       if (search_block) begin
-        searched <= search_rise ? '0 : searched + SEARCHED_WIDTH'(1);
+        searched <= (search_rise || carrier_block) ? '0 : searched + SEARCHED_WIDTH'(1);
       end
       if (search_ended) begin
         state       <= QUIET;
