@@ -348,18 +348,32 @@ arrives. Block ends count for detection from the sixth after
 arming, so a burst (ramp and carrier included) that starts 64 samples or
 more after arming is searched in full.
 
-The search runs for SEARCH_BLOCKS block ends from the last doubling of P.
-A block end of the search at which P is again at least twice the reference
-stores P as the reference and starts the count again, so the ramp and the
-first blocks of a packet that arrives during a search restart it. When none
-of the SEARCH_BLOCKS block ends completes a detection, the last one stores P
-as the reference, the count of blocks above the threshold is cleared, and
-the search waits again as above. SEARCH_BLOCKS = 11 covers a carrier lead
-of up to 8 symbols (4 blocks) and the 7 blocks that the edge search reaches
-back from a detection, beyond which it could no longer find the preamble's
-edge. A preamble that the search misses at low Eb/N0 therefore leaves the
-channel waiting for the next packet, and an alternating run in the payload
-after it is not taken for a preamble.
+The search runs for SEARCH_BLOCKS block ends from the last doubling of P
+or the last carrier block. A block end of the search at which P is again at
+least twice the reference stores P as the reference and starts the count
+again, so the ramp and the first blocks of a packet that arrives during a
+search restart it. A carrier block is one whose sums at its end have
+|G| < CARRIER_G_FACTOR · P and Re(F) ≥ P >>> CARRIER_F_SHIFT, and it also
+starts the count again. An unmodulated carrier gives F close to P at the
+phase of its offset over two symbols (54 degrees at 150 kHz) and almost no
+G, so every block of a carrier lead restarts the count, however long the
+lead is. A run of equal bits turns F by about 2πh, half a turn, and the
+preamble alternates, so neither holds the count. When none of the
+SEARCH_BLOCKS block ends completes a detection, the last one stores P as
+the reference, the count of blocks above the threshold is cleared, and the
+search waits again as above. SEARCH_BLOCKS = 11 covers up to 4 blocks from
+the rise of P or the carrier's end to the preamble's first alternating
+block, and the 7 blocks that the edge search reaches back from a
+detection, beyond which it could no longer find the preamble's edge. A
+preamble that the search misses at low Eb/N0 therefore leaves the channel
+waiting for the next packet, and an alternating run in the payload after
+it is not taken for a preamble.
+
+The carrier test uses the leaky sums, since a single block's F and G at
+20 dB pass and fail it at random. A carrier more than about 160 kHz off
+has Re(F) below P/2 and is not taken for one, so a lead longer than about
+8 symbols at such an offset still ends the search before the preamble
+(see *Margins*).
 
 The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
 detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
@@ -1101,6 +1115,8 @@ The correlator's constants:
      - 4
    * - ``SEARCH_BLOCKS``
      - 11
+   * - ``CARRIER_G_FACTOR``, ``CARRIER_F_SHIFT``
+     - 3, 1 (|G| below 3 P, Re(F) at least P/2)
    * - ``ESTIMATE_BLOCKS``
      - 4
    * - ``EDGE_HISTORY``, ``EDGE_POWER_SHIFT``
@@ -1268,15 +1284,52 @@ address, ±50 kHz and ±20 ppm (``model/margins.py --sweep sets --packets
      - 15.2%, 36.0%, 7
      - 99% within -2.1 to +6.9, 16 packets outside -4 to +8
 
+The correlator alone behind an unmodulated carrier that starts abruptly
+10 to 40 symbols before the preamble, 400 packets a point, h 0.45 to 0.55,
+amplitude 256 to 480, random phase, ±20 ppm (``model/margins.py --sweep
+lead --packets 400``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0, carrier offset
+     - Missed
+     - Start from the preamble's start (symbols)
+   * - 40 dB, ±50 kHz
+     - 0
+     - -2 to +1
+   * - 40 dB, ±150 kHz
+     - 0
+     - -2 to +2
+   * - 40 dB, ±200 kHz
+     - 262
+     - -2 to +1
+   * - 20 dB, ±50 kHz
+     - 0
+     - -7 to +2.1, 11 packets outside -4 to +8
+   * - 20 dB, ±150 kHz
+     - 0
+     - -9 to +2.1, 8 packets outside -4 to +8
+   * - 14 dB, ±50 kHz
+     - 23
+     - -9.1 to +5, 49 packets outside -4 to +8
+
 Notes on these figures:
 
 * Below about 14 dB packets are lost in detection. The search ends 11
-  blocks after P last doubled, so it finds no packet later than that, but
+  blocks after P last doubled or the carrier ended, so it finds no packet
+  later than that, but
   at 12 dB the edge search still misses the preamble's first blocks in
   0.8% of the packets found (16 of 1,961), and those start up to 12
   symbols late, with too few preamble bits. In the noise sweep at 400
   packets a point, one such packet, whose estimate is also six sets off,
   gave 124 of the 144 bit errors at 12 dB.
+* Behind a carrier lead at 20 dB and below, a few packets start early,
+  up to 9 symbols before the preamble. Noise lets some carrier blocks pass
+  the edge search's alternation test, and the edge then moves into the
+  carrier's last blocks. A carrier more than about 160 kHz off is not
+  taken for one (200 kHz row), and a packet behind such a lead of more than
+  about 8 symbols is lost.
 * The estimate rests on 64 samples of the preamble, so its noise sets the
   set's accuracy: at 30 dB 2.6% of packets are two sets off. The trellis
   still decodes every packet down to 14 dB, since its phase loop absorbs a

@@ -1,4 +1,4 @@
-"""Sweeps of the model's margins: noise, carrier offset, sample-rate offset and modulation index."""
+"""Sweeps of the model's margins: noise, carrier offset, sample-rate offset, modulation index and carrier lead."""
 
 import argparse
 
@@ -75,6 +75,54 @@ def set_point(rng, packets, ebn0_db):
     return missed, set_errors, starts, founds
 
 
+def lead_point(rng, packets, ebn0_db, offset):
+    """The correlator alone behind an unmodulated carrier of 10 to 40 symbols that starts abruptly.
+
+    Gives the missed packets and the starts in symbols after the preamble's start.
+    """
+    symbol = tables.SAMPLES_PER_SYMBOL
+    starts = []
+    missed = 0
+    for _ in range(packets):
+        access = [int(bit) for bit in rng.integers(0, 2, 32)]
+        bits = channel.preamble_bits(access[0]) + access + [int(bit) for bit in rng.integers(0, 2, 64)]
+        h = rng.uniform(0.45, 0.55)
+        amplitude = rng.uniform(256, 480)
+        lead = rng.uniform(10, 40)
+        start = 300 + lead * symbol
+        total = int(start) + 120 * symbol
+        times = np.arange(total) * (1 + 20e-6 * rng.choice([-1, 1]))
+        position = (times - start) / symbol
+        envelope = ((position >= -lead) & (position < len(bits))).astype(float)
+        phase = channel.phase_at([channel.Burst(bits, h, start)], times)
+        phase += 2 * np.pi * offset * rng.choice([-1, 1]) * times / channel.SAMPLE_RATE + rng.uniform(0, 2 * np.pi)
+        variance = symbol * amplitude ** 2 / 10 ** (ebn0_db / 10)
+        signal = amplitude * envelope * np.exp(1j * phase)
+        signal += np.sqrt(variance / 2) * (rng.standard_normal(total) + 1j * rng.standard_normal(total))
+        sample_i = np.clip(np.round(signal.real), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        sample_q = np.clip(np.round(signal.imag), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        correlator = PreambleCorrelator()
+        estimate = None
+        for index in range(total):
+            estimate = correlator.push(int(sample_i[index]), int(sample_q[index]), index & 511)
+            if estimate is not None:
+                break
+        if estimate is None:
+            missed += 1
+            continue
+        found = index - ((index - estimate.start_addr) & 511) + estimate.start_mu / 256
+        starts.append((found - start) / symbol)
+    return missed, starts
+
+
+def report_leads(label, result):
+    missed, starts = result
+    starts = np.array(starts or [0.0])
+    outside = np.sum((starts < -4) | (starts > 8))
+    print(f"{label:32s} missed {missed:4d} of {len(result[1]) + missed}  start {starts.min():+.1f} to "
+          f"{starts.max():+.1f} symbols, {outside} outside -4 to +8", flush=True)
+
+
 def report(label, result):
     missed, errors, bits, set_errors, preambles = result
     spread = np.abs(set_errors) if set_errors else np.array([0])
@@ -101,7 +149,7 @@ def report_sets(label, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--packets", type=int, default=40)
-    parser.add_argument("--sweep", choices=["noise", "offset", "ppm", "sets"], default="noise")
+    parser.add_argument("--sweep", choices=["noise", "offset", "ppm", "sets", "lead"], default="noise")
     arguments = parser.parse_args()
     rng = np.random.default_rng(1234)
     if arguments.sweep == "noise":
@@ -113,6 +161,9 @@ def main():
     if arguments.sweep == "sets":
         for ebn0_db in (40, 30, 20, 14, 12):
             report_sets(f"Eb/N0 {ebn0_db} dB, correlator", set_point(rng, arguments.packets, ebn0_db))
+    if arguments.sweep == "lead":
+        for ebn0_db, offset in ((40, 50e3), (40, 150e3), (40, 200e3), (20, 50e3), (20, 150e3), (14, 50e3)):
+            report_leads(f"Eb/N0 {ebn0_db} dB, {offset / 1e3:.0f} kHz, lead", lead_point(rng, arguments.packets, ebn0_db, offset))
     if arguments.sweep == "ppm":
         for ppm in (20, 100, 200, 400):
             report(f"sample rate {ppm} ppm", run_point(rng, arguments.packets, 20, 50e3, ppm, 0.01))
