@@ -119,117 +119,117 @@ sources.VDD = [
     ["met4", 439.76, 0.5], ["met4", 466.9, 0.5], ["met4", 494.04, 0.5],
     ["met4", 521.18, 0.5], ["met4", 548.32, 0.5], ["met4", 575.46, 0.5],
     ["met4", 602.6, 0.5], ["met4", 629.74, 0.5], ["met4", 656.88, 0.5],
-    ["met4", 656.88, 2180.94], ["met4", 684.02, 0.5], ["met4", 684.02, 2180.94],
-    ["met4", 711.16, 0.5], ["met4", 711.16, 2180.94], ["met4", 738.3, 0.5],
-    ["met4", 738.3, 2180.94], ["met4", 765.44, 0.5], ["met4", 765.44, 2180.94],
-    ["met4", 792.58, 0.5], ["met4", 792.58, 2180.94], ["met4", 819.72, 0.5],
-    ["met4", 819.72, 2180.94], ["met4", 846.86, 0.5], ["met4", 846.86, 2180.94],
-    ["met4", 874.0, 0.5], ["met4", 874.0, 2180.94], ["met4", 901.14, 0.5],
-    ["met4", 901.14, 2180.94], ["met4", 928.28, 0.5], ["met4", 928.28, 2180.94],
-    ["met4", 955.42, 0.5], ["met4", 955.42, 2180.94], ["met4", 982.56, 0.5],
-    ["met4", 982.56, 2180.94], ["met4", 1009.7, 0.5], ["met4", 1009.7, 2180.94],
-    ["met4", 1036.84, 0.5], ["met4", 1036.84, 2180.94], ["met4", 1063.98, 0.5],
-    ["met4", 1063.98, 2180.94], ["met4", 1091.12, 0.5], ["met4", 1091.12, 2180.94],
-    ["met4", 1118.26, 0.5], ["met4", 1118.26, 2180.94], ["met4", 1145.4, 0.5],
-    ["met4", 1145.4, 2180.94], ["met4", 1172.54, 0.5], ["met4", 1172.54, 2180.94],
-    ["met4", 1199.68, 0.5], ["met4", 1199.68, 2180.94], ["met4", 1226.82, 0.5],
-    ["met4", 1226.82, 2180.94], ["met4", 1253.96, 0.5], ["met4", 1253.96, 2180.94],
-    ["met4", 1281.1, 0.5], ["met4", 1281.1, 2180.94], ["met4", 1308.24, 0.5],
-    ["met4", 1308.24, 2180.94], ["met4", 1335.38, 0.5], ["met4", 1335.38, 2180.94],
-    ["met4", 1362.52, 0.5], ["met4", 1362.52, 2180.94], ["met4", 1389.66, 0.5],
-    ["met4", 1389.66, 2180.94], ["met4", 1416.8, 0.5], ["met4", 1416.8, 2180.94],
-    ["met4", 1443.94, 0.5], ["met4", 1443.94, 2180.94], ["met4", 1471.08, 0.5],
-    ["met4", 1471.08, 2180.94], ["met4", 1498.22, 0.5], ["met4", 1498.22, 2180.94],
-    ["met4", 1525.36, 0.5], ["met4", 1525.36, 2180.94], ["met4", 1552.5, 0.5],
-    ["met4", 1552.5, 2180.94], ["met4", 1579.64, 0.5], ["met4", 1579.64, 2180.94],
-    ["met4", 1606.78, 0.5], ["met4", 1606.78, 2180.94], ["met4", 1633.92, 0.5],
-    ["met4", 1633.92, 2180.94], ["met4", 1661.06, 0.5], ["met4", 1661.06, 2180.94],
-    ["met4", 1688.2, 0.5], ["met4", 1688.2, 2180.94], ["met4", 1715.34, 0.5],
-    ["met4", 1715.34, 2180.94], ["met4", 1742.48, 0.5], ["met4", 1742.48, 2180.94],
-    ["met4", 1769.62, 0.5], ["met4", 1769.62, 2180.94], ["met4", 1796.76, 0.5],
-    ["met4", 1796.76, 2180.94], ["met4", 1823.9, 0.5], ["met4", 1823.9, 2180.94],
-    ["met4", 1851.04, 0.5], ["met4", 1851.04, 2180.94], ["met4", 1878.18, 0.5],
-    ["met4", 1878.18, 2180.94], ["met4", 1905.32, 0.5], ["met4", 1905.32, 2180.94],
-    ["met4", 1932.46, 0.5], ["met4", 1932.46, 2180.94], ["met4", 1959.6, 0.5],
-    ["met4", 1959.6, 2180.94], ["met4", 1986.74, 0.5], ["met4", 1986.74, 2180.94],
-    ["met4", 2013.88, 0.5], ["met4", 2013.88, 2180.94], ["met4", 2041.02, 0.5],
-    ["met4", 2041.02, 2180.94], ["met4", 2068.16, 0.5], ["met4", 2068.16, 2180.94],
-    ["met4", 2095.3, 0.5], ["met4", 2095.3, 2180.94], ["met4", 2122.44, 0.5],
-    ["met4", 2122.44, 2180.94], ["met4", 2149.58, 0.5], ["met4", 2149.58, 2180.94],
-    ["met4", 2176.72, 0.5], ["met4", 2176.72, 2180.94], ["met4", 2203.86, 0.5],
-    ["met4", 2203.86, 2180.94], ["met4", 2231.0, 0.5], ["met4", 2231.0, 2180.94],
-    ["met4", 2258.14, 0.5], ["met4", 2258.14, 2180.94], ["met4", 2285.28, 0.5],
-    ["met4", 2285.28, 2180.94], ["met4", 2312.42, 0.5], ["met4", 2312.42, 2180.94],
-    ["met4", 2339.56, 0.5], ["met4", 2339.56, 2180.94], ["met4", 2366.7, 0.5],
-    ["met4", 2366.7, 2180.94], ["met4", 2393.84, 0.5], ["met4", 2393.84, 2180.94],
-    ["met4", 2420.98, 0.5], ["met4", 2420.98, 2180.94], ["met4", 2448.12, 0.5],
-    ["met4", 2448.12, 2180.94], ["met4", 2475.26, 0.5], ["met4", 2475.26, 2180.94],
-    ["met4", 2502.4, 0.5], ["met4", 2502.4, 2180.94], ["met4", 2529.54, 0.5],
-    ["met4", 2529.54, 2180.94], ["met4", 2556.68, 0.5], ["met4", 2556.68, 2180.94],
-    ["met4", 2583.82, 0.5], ["met4", 2583.82, 2180.94], ["met4", 2610.96, 0.5],
-    ["met4", 2610.96, 2180.94], ["met4", 2638.1, 0.5], ["met4", 2638.1, 2180.94],
-    ["met4", 2665.24, 0.5], ["met4", 2665.24, 2180.94], ["met4", 2692.38, 0.5],
-    ["met4", 2692.38, 2180.94], ["met4", 2719.52, 0.5], ["met4", 2719.52, 2180.94],
-    ["met4", 2746.66, 0.5], ["met4", 2746.66, 2180.94], ["met4", 2773.8, 0.5],
-    ["met4", 2773.8, 2180.94], ["met4", 2800.94, 0.5], ["met4", 2800.94, 2180.94],
-    ["met4", 2828.08, 0.5], ["met4", 2828.08, 2180.94], ["met4", 2855.22, 0.5],
-    ["met4", 2855.22, 2180.94], ["met4", 2882.36, 0.5], ["met4", 2882.36, 2180.94],
-    ["met4", 2909.5, 0.5], ["met4", 2909.5, 2180.94], ["met4", 2936.64, 0.5],
-    ["met4", 2936.64, 2180.94], ["met4", 2963.78, 0.5], ["met4", 2963.78, 2180.94],
-    ["met4", 2990.92, 0.5], ["met4", 2990.92, 2180.94], ["met4", 3018.06, 0.5],
-    ["met4", 3018.06, 2180.94], ["met4", 3045.2, 0.5], ["met4", 3045.2, 2180.94],
-    ["met4", 3072.34, 0.5], ["met4", 3072.34, 2180.94], ["met4", 3099.48, 0.5],
-    ["met4", 3099.48, 2180.94], ["met4", 3126.62, 0.5], ["met4", 3126.62, 2180.94],
-    ["met4", 3153.76, 0.5], ["met4", 3153.76, 2180.94], ["met4", 3180.9, 0.5],
-    ["met4", 3180.9, 2180.94], ["met4", 3208.04, 0.5], ["met4", 3208.04, 2180.94],
-    ["met4", 3235.18, 0.5], ["met4", 3235.18, 2180.94], ["met4", 3262.32, 0.5],
-    ["met4", 3262.32, 2180.94], ["met5", 0.5, 32.64], ["met5", 0.5, 59.84],
-    ["met5", 0.5, 87.04], ["met5", 0.5, 114.24], ["met5", 0.5, 141.44],
-    ["met5", 0.5, 168.64], ["met5", 0.5, 195.84], ["met5", 0.5, 223.04],
-    ["met5", 0.5, 250.24], ["met5", 0.5, 277.44], ["met5", 0.5, 304.64],
-    ["met5", 0.5, 331.84], ["met5", 0.5, 359.04], ["met5", 0.5, 386.24],
-    ["met5", 0.5, 413.44], ["met5", 0.5, 440.64], ["met5", 0.5, 467.84],
-    ["met5", 0.5, 495.04], ["met5", 0.5, 522.24], ["met5", 0.5, 549.44],
-    ["met5", 0.5, 576.64], ["met5", 0.5, 603.84], ["met5", 0.5, 631.04],
-    ["met5", 0.5, 658.24], ["met5", 0.5, 685.44], ["met5", 0.5, 712.64],
-    ["met5", 0.5, 739.84], ["met5", 0.5, 767.04], ["met5", 0.5, 794.24],
-    ["met5", 0.5, 821.44], ["met5", 0.5, 848.64], ["met5", 0.5, 875.84],
-    ["met5", 0.5, 903.04], ["met5", 0.5, 930.24], ["met5", 0.5, 957.44],
-    ["met5", 0.5, 984.64], ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04],
-    ["met5", 0.5, 1066.24], ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64],
-    ["met5", 0.5, 1147.84], ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24],
-    ["met5", 0.5, 1229.44], ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84],
-    ["met5", 0.5, 1311.04], ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44],
-    ["met5", 0.5, 1392.64], ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04],
-    ["met5", 0.5, 1474.24], ["met5", 0.5, 1501.44], ["met5", 3274.7, 32.64],
-    ["met5", 3274.7, 59.84], ["met5", 3274.7, 87.04], ["met5", 3274.7, 114.24],
-    ["met5", 3274.7, 141.44], ["met5", 3274.7, 168.64], ["met5", 3274.7, 195.84],
-    ["met5", 3274.7, 223.04], ["met5", 3274.7, 250.24], ["met5", 3274.7, 277.44],
-    ["met5", 3274.7, 304.64], ["met5", 3274.7, 331.84], ["met5", 3274.7, 359.04],
-    ["met5", 3274.7, 386.24], ["met5", 3274.7, 413.44], ["met5", 3274.7, 440.64],
-    ["met5", 3274.7, 467.84], ["met5", 3274.7, 495.04], ["met5", 3274.7, 522.24],
-    ["met5", 3274.7, 549.44], ["met5", 3274.7, 576.64], ["met5", 3274.7, 603.84],
-    ["met5", 3274.7, 631.04], ["met5", 3274.7, 658.24], ["met5", 3274.7, 685.44],
-    ["met5", 3274.7, 712.64], ["met5", 3274.7, 739.84], ["met5", 3274.7, 767.04],
-    ["met5", 3274.7, 794.24], ["met5", 3274.7, 821.44], ["met5", 3274.7, 848.64],
-    ["met5", 3274.7, 875.84], ["met5", 3274.7, 903.04], ["met5", 3274.7, 930.24],
-    ["met5", 3274.7, 957.44], ["met5", 3274.7, 984.64], ["met5", 3274.7, 1011.84],
-    ["met5", 3274.7, 1039.04], ["met5", 3274.7, 1066.24], ["met5", 3274.7, 1093.44],
-    ["met5", 3274.7, 1120.64], ["met5", 3274.7, 1147.84], ["met5", 3274.7, 1175.04],
-    ["met5", 3274.7, 1202.24], ["met5", 3274.7, 1229.44], ["met5", 3274.7, 1256.64],
-    ["met5", 3274.7, 1283.84], ["met5", 3274.7, 1311.04], ["met5", 3274.7, 1338.24],
-    ["met5", 3274.7, 1365.44], ["met5", 3274.7, 1392.64], ["met5", 3274.7, 1419.84],
-    ["met5", 3274.7, 1447.04], ["met5", 3274.7, 1474.24], ["met5", 3274.7, 1501.44],
-    ["met5", 3274.7, 1528.64], ["met5", 3274.7, 1555.84], ["met5", 3274.7, 1583.04],
-    ["met5", 3274.7, 1610.24], ["met5", 3274.7, 1637.44], ["met5", 3274.7, 1664.64],
-    ["met5", 3274.7, 1691.84], ["met5", 3274.7, 1719.04], ["met5", 3274.7, 1746.24],
-    ["met5", 3274.7, 1773.44], ["met5", 3274.7, 1800.64], ["met5", 3274.7, 1827.84],
-    ["met5", 3274.7, 1855.04], ["met5", 3274.7, 1882.24], ["met5", 3274.7, 1909.44],
-    ["met5", 3274.7, 1936.64], ["met5", 3274.7, 1963.84], ["met5", 3274.7, 1991.04],
-    ["met5", 3274.7, 2018.24], ["met5", 3274.7, 2045.44], ["met5", 3274.7, 2072.64],
-    ["met5", 3274.7, 2099.84], ["met5", 3274.7, 2127.04], ["met5", 3274.7, 2154.24],
+    ["met4", 684.02, 0.5], ["met4", 684.02, 2186.38], ["met4", 711.16, 0.5],
+    ["met4", 711.16, 2186.38], ["met4", 738.3, 0.5], ["met4", 738.3, 2186.38],
+    ["met4", 765.44, 0.5], ["met4", 765.44, 2186.38], ["met4", 792.58, 0.5],
+    ["met4", 792.58, 2186.38], ["met4", 819.72, 0.5], ["met4", 819.72, 2186.38],
+    ["met4", 846.86, 0.5], ["met4", 846.86, 2186.38], ["met4", 874.0, 0.5],
+    ["met4", 874.0, 2186.38], ["met4", 901.14, 0.5], ["met4", 901.14, 2186.38],
+    ["met4", 928.28, 0.5], ["met4", 928.28, 2186.38], ["met4", 955.42, 0.5],
+    ["met4", 955.42, 2186.38], ["met4", 982.56, 0.5], ["met4", 982.56, 2186.38],
+    ["met4", 1009.7, 0.5], ["met4", 1009.7, 2186.38], ["met4", 1036.84, 0.5],
+    ["met4", 1036.84, 2186.38], ["met4", 1063.98, 0.5], ["met4", 1063.98, 2186.38],
+    ["met4", 1091.12, 0.5], ["met4", 1091.12, 2186.38], ["met4", 1118.26, 0.5],
+    ["met4", 1118.26, 2186.38], ["met4", 1145.4, 0.5], ["met4", 1145.4, 2186.38],
+    ["met4", 1172.54, 0.5], ["met4", 1172.54, 2186.38], ["met4", 1199.68, 0.5],
+    ["met4", 1199.68, 2186.38], ["met4", 1226.82, 0.5], ["met4", 1226.82, 2186.38],
+    ["met4", 1253.96, 0.5], ["met4", 1253.96, 2186.38], ["met4", 1281.1, 0.5],
+    ["met4", 1281.1, 2186.38], ["met4", 1308.24, 0.5], ["met4", 1308.24, 2186.38],
+    ["met4", 1335.38, 0.5], ["met4", 1335.38, 2186.38], ["met4", 1362.52, 0.5],
+    ["met4", 1362.52, 2186.38], ["met4", 1389.66, 0.5], ["met4", 1389.66, 2186.38],
+    ["met4", 1416.8, 0.5], ["met4", 1416.8, 2186.38], ["met4", 1443.94, 0.5],
+    ["met4", 1443.94, 2186.38], ["met4", 1471.08, 0.5], ["met4", 1471.08, 2186.38],
+    ["met4", 1498.22, 0.5], ["met4", 1498.22, 2186.38], ["met4", 1525.36, 0.5],
+    ["met4", 1525.36, 2186.38], ["met4", 1552.5, 0.5], ["met4", 1552.5, 2186.38],
+    ["met4", 1579.64, 0.5], ["met4", 1579.64, 2186.38], ["met4", 1606.78, 0.5],
+    ["met4", 1606.78, 2186.38], ["met4", 1633.92, 0.5], ["met4", 1633.92, 2186.38],
+    ["met4", 1661.06, 0.5], ["met4", 1661.06, 2186.38], ["met4", 1688.2, 0.5],
+    ["met4", 1688.2, 2186.38], ["met4", 1715.34, 0.5], ["met4", 1715.34, 2186.38],
+    ["met4", 1742.48, 0.5], ["met4", 1742.48, 2186.38], ["met4", 1769.62, 0.5],
+    ["met4", 1769.62, 2186.38], ["met4", 1796.76, 0.5], ["met4", 1796.76, 2186.38],
+    ["met4", 1823.9, 0.5], ["met4", 1823.9, 2186.38], ["met4", 1851.04, 0.5],
+    ["met4", 1851.04, 2186.38], ["met4", 1878.18, 0.5], ["met4", 1878.18, 2186.38],
+    ["met4", 1905.32, 0.5], ["met4", 1905.32, 2186.38], ["met4", 1932.46, 0.5],
+    ["met4", 1932.46, 2186.38], ["met4", 1959.6, 0.5], ["met4", 1959.6, 2186.38],
+    ["met4", 1986.74, 0.5], ["met4", 1986.74, 2186.38], ["met4", 2013.88, 0.5],
+    ["met4", 2013.88, 2186.38], ["met4", 2041.02, 0.5], ["met4", 2041.02, 2186.38],
+    ["met4", 2068.16, 0.5], ["met4", 2068.16, 2186.38], ["met4", 2095.3, 0.5],
+    ["met4", 2095.3, 2186.38], ["met4", 2122.44, 0.5], ["met4", 2122.44, 2186.38],
+    ["met4", 2149.58, 0.5], ["met4", 2149.58, 2186.38], ["met4", 2176.72, 0.5],
+    ["met4", 2176.72, 2186.38], ["met4", 2203.86, 0.5], ["met4", 2203.86, 2186.38],
+    ["met4", 2231.0, 0.5], ["met4", 2231.0, 2186.38], ["met4", 2258.14, 0.5],
+    ["met4", 2258.14, 2186.38], ["met4", 2285.28, 0.5], ["met4", 2285.28, 2186.38],
+    ["met4", 2312.42, 0.5], ["met4", 2312.42, 2186.38], ["met4", 2339.56, 0.5],
+    ["met4", 2339.56, 2186.38], ["met4", 2366.7, 0.5], ["met4", 2366.7, 2186.38],
+    ["met4", 2393.84, 0.5], ["met4", 2393.84, 2186.38], ["met4", 2420.98, 0.5],
+    ["met4", 2420.98, 2186.38], ["met4", 2448.12, 0.5], ["met4", 2448.12, 2186.38],
+    ["met4", 2475.26, 0.5], ["met4", 2475.26, 2186.38], ["met4", 2502.4, 0.5],
+    ["met4", 2502.4, 2186.38], ["met4", 2529.54, 0.5], ["met4", 2529.54, 2186.38],
+    ["met4", 2556.68, 0.5], ["met4", 2556.68, 2186.38], ["met4", 2583.82, 0.5],
+    ["met4", 2583.82, 2186.38], ["met4", 2610.96, 0.5], ["met4", 2610.96, 2186.38],
+    ["met4", 2638.1, 0.5], ["met4", 2638.1, 2186.38], ["met4", 2665.24, 0.5],
+    ["met4", 2665.24, 2186.38], ["met4", 2692.38, 0.5], ["met4", 2692.38, 2186.38],
+    ["met4", 2719.52, 0.5], ["met4", 2719.52, 2186.38], ["met4", 2746.66, 0.5],
+    ["met4", 2746.66, 2186.38], ["met4", 2773.8, 0.5], ["met4", 2773.8, 2186.38],
+    ["met4", 2800.94, 0.5], ["met4", 2800.94, 2186.38], ["met4", 2828.08, 0.5],
+    ["met4", 2828.08, 2186.38], ["met4", 2855.22, 0.5], ["met4", 2855.22, 2186.38],
+    ["met4", 2882.36, 0.5], ["met4", 2882.36, 2186.38], ["met4", 2909.5, 0.5],
+    ["met4", 2909.5, 2186.38], ["met4", 2936.64, 0.5], ["met4", 2936.64, 2186.38],
+    ["met4", 2963.78, 0.5], ["met4", 2963.78, 2186.38], ["met4", 2990.92, 0.5],
+    ["met4", 2990.92, 2186.38], ["met4", 3018.06, 0.5], ["met4", 3018.06, 2186.38],
+    ["met4", 3045.2, 0.5], ["met4", 3045.2, 2186.38], ["met4", 3072.34, 0.5],
+    ["met4", 3072.34, 2186.38], ["met4", 3099.48, 0.5], ["met4", 3099.48, 2186.38],
+    ["met4", 3126.62, 0.5], ["met4", 3126.62, 2186.38], ["met4", 3153.76, 0.5],
+    ["met4", 3153.76, 2186.38], ["met4", 3180.9, 0.5], ["met4", 3180.9, 2186.38],
+    ["met4", 3208.04, 0.5], ["met4", 3208.04, 2186.38], ["met4", 3235.18, 0.5],
+    ["met4", 3235.18, 2186.38], ["met4", 3262.32, 0.5], ["met4", 3262.32, 2186.38],
+    ["met5", 0.5, 32.64], ["met5", 0.5, 59.84], ["met5", 0.5, 87.04],
+    ["met5", 0.5, 114.24], ["met5", 0.5, 141.44], ["met5", 0.5, 168.64],
+    ["met5", 0.5, 195.84], ["met5", 0.5, 223.04], ["met5", 0.5, 250.24],
+    ["met5", 0.5, 277.44], ["met5", 0.5, 304.64], ["met5", 0.5, 331.84],
+    ["met5", 0.5, 359.04], ["met5", 0.5, 386.24], ["met5", 0.5, 413.44],
+    ["met5", 0.5, 440.64], ["met5", 0.5, 467.84], ["met5", 0.5, 495.04],
+    ["met5", 0.5, 522.24], ["met5", 0.5, 549.44], ["met5", 0.5, 576.64],
+    ["met5", 0.5, 603.84], ["met5", 0.5, 631.04], ["met5", 0.5, 658.24],
+    ["met5", 0.5, 685.44], ["met5", 0.5, 712.64], ["met5", 0.5, 739.84],
+    ["met5", 0.5, 767.04], ["met5", 0.5, 794.24], ["met5", 0.5, 821.44],
+    ["met5", 0.5, 848.64], ["met5", 0.5, 875.84], ["met5", 0.5, 903.04],
+    ["met5", 0.5, 930.24], ["met5", 0.5, 957.44], ["met5", 0.5, 984.64],
+    ["met5", 0.5, 1011.84], ["met5", 0.5, 1039.04], ["met5", 0.5, 1066.24],
+    ["met5", 0.5, 1093.44], ["met5", 0.5, 1120.64], ["met5", 0.5, 1147.84],
+    ["met5", 0.5, 1175.04], ["met5", 0.5, 1202.24], ["met5", 0.5, 1229.44],
+    ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
+    ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
+    ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
+    ["met5", 0.5, 1501.44], ["met5", 3282.98, 32.64], ["met5", 3282.98, 59.84],
+    ["met5", 3282.98, 87.04], ["met5", 3282.98, 114.24], ["met5", 3282.98, 141.44],
+    ["met5", 3282.98, 168.64], ["met5", 3282.98, 195.84], ["met5", 3282.98, 223.04],
+    ["met5", 3282.98, 250.24], ["met5", 3282.98, 277.44], ["met5", 3282.98, 304.64],
+    ["met5", 3282.98, 331.84], ["met5", 3282.98, 359.04], ["met5", 3282.98, 386.24],
+    ["met5", 3282.98, 413.44], ["met5", 3282.98, 440.64], ["met5", 3282.98, 467.84],
+    ["met5", 3282.98, 495.04], ["met5", 3282.98, 522.24], ["met5", 3282.98, 549.44],
+    ["met5", 3282.98, 576.64], ["met5", 3282.98, 603.84], ["met5", 3282.98, 631.04],
+    ["met5", 3282.98, 658.24], ["met5", 3282.98, 685.44], ["met5", 3282.98, 712.64],
+    ["met5", 3282.98, 739.84], ["met5", 3282.98, 767.04], ["met5", 3282.98, 794.24],
+    ["met5", 3282.98, 821.44], ["met5", 3282.98, 848.64], ["met5", 3282.98, 875.84],
+    ["met5", 3282.98, 903.04], ["met5", 3282.98, 930.24], ["met5", 3282.98, 957.44],
+    ["met5", 3282.98, 984.64], ["met5", 3282.98, 1011.84], ["met5", 3282.98, 1039.04],
+    ["met5", 3282.98, 1066.24], ["met5", 3282.98, 1093.44], ["met5", 3282.98, 1120.64],
+    ["met5", 3282.98, 1147.84], ["met5", 3282.98, 1175.04], ["met5", 3282.98, 1202.24],
+    ["met5", 3282.98, 1229.44], ["met5", 3282.98, 1256.64], ["met5", 3282.98, 1283.84],
+    ["met5", 3282.98, 1311.04], ["met5", 3282.98, 1338.24], ["met5", 3282.98, 1365.44],
+    ["met5", 3282.98, 1392.64], ["met5", 3282.98, 1419.84], ["met5", 3282.98, 1447.04],
+    ["met5", 3282.98, 1474.24], ["met5", 3282.98, 1501.44], ["met5", 3282.98, 1528.64],
+    ["met5", 3282.98, 1555.84], ["met5", 3282.98, 1583.04], ["met5", 3282.98, 1610.24],
+    ["met5", 3282.98, 1637.44], ["met5", 3282.98, 1664.64], ["met5", 3282.98, 1691.84],
+    ["met5", 3282.98, 1719.04], ["met5", 3282.98, 1746.24], ["met5", 3282.98, 1773.44],
+    ["met5", 3282.98, 1800.64], ["met5", 3282.98, 1827.84], ["met5", 3282.98, 1855.04],
+    ["met5", 3282.98, 1882.24], ["met5", 3282.98, 1909.44], ["met5", 3282.98, 1936.64],
+    ["met5", 3282.98, 1963.84], ["met5", 3282.98, 1991.04], ["met5", 3282.98, 2018.24],
+    ["met5", 3282.98, 2045.44], ["met5", 3282.98, 2072.64], ["met5", 3282.98, 2099.84],
+    ["met5", 3282.98, 2127.04], ["met5", 3282.98, 2154.24], ["met5", 3282.98, 2181.44],
 ]
-# 352 strap ends of VSS
+# 354 strap ends of VSS
 sources.VSS = [
     ["met4", 19.09, 0.5], ["met4", 46.23, 0.5], ["met4", 73.37, 0.5],
     ["met4", 100.51, 0.5], ["met4", 127.65, 0.5], ["met4", 154.79, 0.5],
@@ -239,114 +239,114 @@ sources.VSS = [
     ["met4", 426.19, 0.5], ["met4", 453.33, 0.5], ["met4", 480.47, 0.5],
     ["met4", 507.61, 0.5], ["met4", 534.75, 0.5], ["met4", 561.89, 0.5],
     ["met4", 589.03, 0.5], ["met4", 616.17, 0.5], ["met4", 643.31, 0.5],
-    ["met4", 670.45, 0.5], ["met4", 670.45, 2180.94], ["met4", 697.59, 0.5],
-    ["met4", 697.59, 2180.94], ["met4", 724.73, 0.5], ["met4", 724.73, 2180.94],
-    ["met4", 751.87, 0.5], ["met4", 751.87, 2180.94], ["met4", 779.01, 0.5],
-    ["met4", 779.01, 2180.94], ["met4", 806.15, 0.5], ["met4", 806.15, 2180.94],
-    ["met4", 833.29, 0.5], ["met4", 833.29, 2180.94], ["met4", 860.43, 0.5],
-    ["met4", 860.43, 2180.94], ["met4", 887.57, 0.5], ["met4", 887.57, 2180.94],
-    ["met4", 914.71, 0.5], ["met4", 914.71, 2180.94], ["met4", 941.85, 0.5],
-    ["met4", 941.85, 2180.94], ["met4", 968.99, 0.5], ["met4", 968.99, 2180.94],
-    ["met4", 996.13, 0.5], ["met4", 996.13, 2180.94], ["met4", 1023.27, 0.5],
-    ["met4", 1023.27, 2180.94], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2180.94],
-    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2180.94], ["met4", 1104.69, 0.5],
-    ["met4", 1104.69, 2180.94], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2180.94],
-    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2180.94], ["met4", 1186.11, 0.5],
-    ["met4", 1186.11, 2180.94], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2180.94],
-    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2180.94], ["met4", 1267.53, 0.5],
-    ["met4", 1267.53, 2180.94], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2180.94],
-    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2180.94], ["met4", 1348.95, 0.5],
-    ["met4", 1348.95, 2180.94], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2180.94],
-    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2180.94], ["met4", 1430.37, 0.5],
-    ["met4", 1430.37, 2180.94], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2180.94],
-    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2180.94], ["met4", 1511.79, 0.5],
-    ["met4", 1511.79, 2180.94], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2180.94],
-    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2180.94], ["met4", 1593.21, 0.5],
-    ["met4", 1593.21, 2180.94], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2180.94],
-    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2180.94], ["met4", 1674.63, 0.5],
-    ["met4", 1674.63, 2180.94], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2180.94],
-    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2180.94], ["met4", 1756.05, 0.5],
-    ["met4", 1756.05, 2180.94], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2180.94],
-    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2180.94], ["met4", 1837.47, 0.5],
-    ["met4", 1837.47, 2180.94], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2180.94],
-    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2180.94], ["met4", 1918.89, 0.5],
-    ["met4", 1918.89, 2180.94], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2180.94],
-    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2180.94], ["met4", 2000.31, 0.5],
-    ["met4", 2000.31, 2180.94], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2180.94],
-    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2180.94], ["met4", 2081.73, 0.5],
-    ["met4", 2081.73, 2180.94], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2180.94],
-    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2180.94], ["met4", 2163.15, 0.5],
-    ["met4", 2163.15, 2180.94], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2180.94],
-    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2180.94], ["met4", 2244.57, 0.5],
-    ["met4", 2244.57, 2180.94], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2180.94],
-    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2180.94], ["met4", 2325.99, 0.5],
-    ["met4", 2325.99, 2180.94], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2180.94],
-    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2180.94], ["met4", 2407.41, 0.5],
-    ["met4", 2407.41, 2180.94], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2180.94],
-    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2180.94], ["met4", 2488.83, 0.5],
-    ["met4", 2488.83, 2180.94], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2180.94],
-    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2180.94], ["met4", 2570.25, 0.5],
-    ["met4", 2570.25, 2180.94], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2180.94],
-    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2180.94], ["met4", 2651.67, 0.5],
-    ["met4", 2651.67, 2180.94], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2180.94],
-    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2180.94], ["met4", 2733.09, 0.5],
-    ["met4", 2733.09, 2180.94], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2180.94],
-    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2180.94], ["met4", 2814.51, 0.5],
-    ["met4", 2814.51, 2180.94], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2180.94],
-    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2180.94], ["met4", 2895.93, 0.5],
-    ["met4", 2895.93, 2180.94], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2180.94],
-    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2180.94], ["met4", 2977.35, 0.5],
-    ["met4", 2977.35, 2180.94], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2180.94],
-    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2180.94], ["met4", 3058.77, 0.5],
-    ["met4", 3058.77, 2180.94], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2180.94],
-    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2180.94], ["met4", 3140.19, 0.5],
-    ["met4", 3140.19, 2180.94], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2180.94],
-    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2180.94], ["met4", 3221.61, 0.5],
-    ["met4", 3221.61, 2180.94], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2180.94],
-    ["met5", 0.5, 19.04], ["met5", 0.5, 46.24], ["met5", 0.5, 73.44],
-    ["met5", 0.5, 100.64], ["met5", 0.5, 127.84], ["met5", 0.5, 155.04],
-    ["met5", 0.5, 182.24], ["met5", 0.5, 209.44], ["met5", 0.5, 236.64],
-    ["met5", 0.5, 263.84], ["met5", 0.5, 291.04], ["met5", 0.5, 318.24],
-    ["met5", 0.5, 345.44], ["met5", 0.5, 372.64], ["met5", 0.5, 399.84],
-    ["met5", 0.5, 427.04], ["met5", 0.5, 454.24], ["met5", 0.5, 481.44],
-    ["met5", 0.5, 508.64], ["met5", 0.5, 535.84], ["met5", 0.5, 563.04],
-    ["met5", 0.5, 590.24], ["met5", 0.5, 617.44], ["met5", 0.5, 644.64],
-    ["met5", 0.5, 671.84], ["met5", 0.5, 699.04], ["met5", 0.5, 726.24],
-    ["met5", 0.5, 753.44], ["met5", 0.5, 780.64], ["met5", 0.5, 807.84],
-    ["met5", 0.5, 835.04], ["met5", 0.5, 862.24], ["met5", 0.5, 889.44],
-    ["met5", 0.5, 916.64], ["met5", 0.5, 943.84], ["met5", 0.5, 971.04],
-    ["met5", 0.5, 998.24], ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64],
-    ["met5", 0.5, 1079.84], ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24],
-    ["met5", 0.5, 1161.44], ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84],
-    ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44],
-    ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04],
-    ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64],
-    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3274.7, 19.04],
-    ["met5", 3274.7, 46.24], ["met5", 3274.7, 73.44], ["met5", 3274.7, 100.64],
-    ["met5", 3274.7, 127.84], ["met5", 3274.7, 155.04], ["met5", 3274.7, 182.24],
-    ["met5", 3274.7, 209.44], ["met5", 3274.7, 236.64], ["met5", 3274.7, 263.84],
-    ["met5", 3274.7, 291.04], ["met5", 3274.7, 318.24], ["met5", 3274.7, 345.44],
-    ["met5", 3274.7, 372.64], ["met5", 3274.7, 399.84], ["met5", 3274.7, 427.04],
-    ["met5", 3274.7, 454.24], ["met5", 3274.7, 481.44], ["met5", 3274.7, 508.64],
-    ["met5", 3274.7, 535.84], ["met5", 3274.7, 563.04], ["met5", 3274.7, 590.24],
-    ["met5", 3274.7, 617.44], ["met5", 3274.7, 644.64], ["met5", 3274.7, 671.84],
-    ["met5", 3274.7, 699.04], ["met5", 3274.7, 726.24], ["met5", 3274.7, 753.44],
-    ["met5", 3274.7, 780.64], ["met5", 3274.7, 807.84], ["met5", 3274.7, 835.04],
-    ["met5", 3274.7, 862.24], ["met5", 3274.7, 889.44], ["met5", 3274.7, 916.64],
-    ["met5", 3274.7, 943.84], ["met5", 3274.7, 971.04], ["met5", 3274.7, 998.24],
-    ["met5", 3274.7, 1025.44], ["met5", 3274.7, 1052.64], ["met5", 3274.7, 1079.84],
-    ["met5", 3274.7, 1107.04], ["met5", 3274.7, 1134.24], ["met5", 3274.7, 1161.44],
-    ["met5", 3274.7, 1188.64], ["met5", 3274.7, 1215.84], ["met5", 3274.7, 1243.04],
-    ["met5", 3274.7, 1270.24], ["met5", 3274.7, 1297.44], ["met5", 3274.7, 1324.64],
-    ["met5", 3274.7, 1351.84], ["met5", 3274.7, 1379.04], ["met5", 3274.7, 1406.24],
-    ["met5", 3274.7, 1433.44], ["met5", 3274.7, 1460.64], ["met5", 3274.7, 1487.84],
-    ["met5", 3274.7, 1515.04], ["met5", 3274.7, 1542.24], ["met5", 3274.7, 1569.44],
-    ["met5", 3274.7, 1596.64], ["met5", 3274.7, 1623.84], ["met5", 3274.7, 1651.04],
-    ["met5", 3274.7, 1678.24], ["met5", 3274.7, 1705.44], ["met5", 3274.7, 1732.64],
-    ["met5", 3274.7, 1759.84], ["met5", 3274.7, 1787.04], ["met5", 3274.7, 1814.24],
-    ["met5", 3274.7, 1841.44], ["met5", 3274.7, 1868.64], ["met5", 3274.7, 1895.84],
-    ["met5", 3274.7, 1923.04], ["met5", 3274.7, 1950.24], ["met5", 3274.7, 1977.44],
-    ["met5", 3274.7, 2004.64], ["met5", 3274.7, 2031.84], ["met5", 3274.7, 2059.04],
-    ["met5", 3274.7, 2086.24], ["met5", 3274.7, 2113.44], ["met5", 3274.7, 2140.64],
-    ["met5", 3274.7, 2167.84],
+    ["met4", 670.45, 0.5], ["met4", 670.45, 2186.38], ["met4", 697.59, 0.5],
+    ["met4", 697.59, 2186.38], ["met4", 724.73, 0.5], ["met4", 724.73, 2186.38],
+    ["met4", 751.87, 0.5], ["met4", 751.87, 2186.38], ["met4", 779.01, 0.5],
+    ["met4", 779.01, 2186.38], ["met4", 806.15, 0.5], ["met4", 806.15, 2186.38],
+    ["met4", 833.29, 0.5], ["met4", 833.29, 2186.38], ["met4", 860.43, 0.5],
+    ["met4", 860.43, 2186.38], ["met4", 887.57, 0.5], ["met4", 887.57, 2186.38],
+    ["met4", 914.71, 0.5], ["met4", 914.71, 2186.38], ["met4", 941.85, 0.5],
+    ["met4", 941.85, 2186.38], ["met4", 968.99, 0.5], ["met4", 968.99, 2186.38],
+    ["met4", 996.13, 0.5], ["met4", 996.13, 2186.38], ["met4", 1023.27, 0.5],
+    ["met4", 1023.27, 2186.38], ["met4", 1050.41, 0.5], ["met4", 1050.41, 2186.38],
+    ["met4", 1077.55, 0.5], ["met4", 1077.55, 2186.38], ["met4", 1104.69, 0.5],
+    ["met4", 1104.69, 2186.38], ["met4", 1131.83, 0.5], ["met4", 1131.83, 2186.38],
+    ["met4", 1158.97, 0.5], ["met4", 1158.97, 2186.38], ["met4", 1186.11, 0.5],
+    ["met4", 1186.11, 2186.38], ["met4", 1213.25, 0.5], ["met4", 1213.25, 2186.38],
+    ["met4", 1240.39, 0.5], ["met4", 1240.39, 2186.38], ["met4", 1267.53, 0.5],
+    ["met4", 1267.53, 2186.38], ["met4", 1294.67, 0.5], ["met4", 1294.67, 2186.38],
+    ["met4", 1321.81, 0.5], ["met4", 1321.81, 2186.38], ["met4", 1348.95, 0.5],
+    ["met4", 1348.95, 2186.38], ["met4", 1376.09, 0.5], ["met4", 1376.09, 2186.38],
+    ["met4", 1403.23, 0.5], ["met4", 1403.23, 2186.38], ["met4", 1430.37, 0.5],
+    ["met4", 1430.37, 2186.38], ["met4", 1457.51, 0.5], ["met4", 1457.51, 2186.38],
+    ["met4", 1484.65, 0.5], ["met4", 1484.65, 2186.38], ["met4", 1511.79, 0.5],
+    ["met4", 1511.79, 2186.38], ["met4", 1538.93, 0.5], ["met4", 1538.93, 2186.38],
+    ["met4", 1566.07, 0.5], ["met4", 1566.07, 2186.38], ["met4", 1593.21, 0.5],
+    ["met4", 1593.21, 2186.38], ["met4", 1620.35, 0.5], ["met4", 1620.35, 2186.38],
+    ["met4", 1647.49, 0.5], ["met4", 1647.49, 2186.38], ["met4", 1674.63, 0.5],
+    ["met4", 1674.63, 2186.38], ["met4", 1701.77, 0.5], ["met4", 1701.77, 2186.38],
+    ["met4", 1728.91, 0.5], ["met4", 1728.91, 2186.38], ["met4", 1756.05, 0.5],
+    ["met4", 1756.05, 2186.38], ["met4", 1783.19, 0.5], ["met4", 1783.19, 2186.38],
+    ["met4", 1810.33, 0.5], ["met4", 1810.33, 2186.38], ["met4", 1837.47, 0.5],
+    ["met4", 1837.47, 2186.38], ["met4", 1864.61, 0.5], ["met4", 1864.61, 2186.38],
+    ["met4", 1891.75, 0.5], ["met4", 1891.75, 2186.38], ["met4", 1918.89, 0.5],
+    ["met4", 1918.89, 2186.38], ["met4", 1946.03, 0.5], ["met4", 1946.03, 2186.38],
+    ["met4", 1973.17, 0.5], ["met4", 1973.17, 2186.38], ["met4", 2000.31, 0.5],
+    ["met4", 2000.31, 2186.38], ["met4", 2027.45, 0.5], ["met4", 2027.45, 2186.38],
+    ["met4", 2054.59, 0.5], ["met4", 2054.59, 2186.38], ["met4", 2081.73, 0.5],
+    ["met4", 2081.73, 2186.38], ["met4", 2108.87, 0.5], ["met4", 2108.87, 2186.38],
+    ["met4", 2136.01, 0.5], ["met4", 2136.01, 2186.38], ["met4", 2163.15, 0.5],
+    ["met4", 2163.15, 2186.38], ["met4", 2190.29, 0.5], ["met4", 2190.29, 2186.38],
+    ["met4", 2217.43, 0.5], ["met4", 2217.43, 2186.38], ["met4", 2244.57, 0.5],
+    ["met4", 2244.57, 2186.38], ["met4", 2271.71, 0.5], ["met4", 2271.71, 2186.38],
+    ["met4", 2298.85, 0.5], ["met4", 2298.85, 2186.38], ["met4", 2325.99, 0.5],
+    ["met4", 2325.99, 2186.38], ["met4", 2353.13, 0.5], ["met4", 2353.13, 2186.38],
+    ["met4", 2380.27, 0.5], ["met4", 2380.27, 2186.38], ["met4", 2407.41, 0.5],
+    ["met4", 2407.41, 2186.38], ["met4", 2434.55, 0.5], ["met4", 2434.55, 2186.38],
+    ["met4", 2461.69, 0.5], ["met4", 2461.69, 2186.38], ["met4", 2488.83, 0.5],
+    ["met4", 2488.83, 2186.38], ["met4", 2515.97, 0.5], ["met4", 2515.97, 2186.38],
+    ["met4", 2543.11, 0.5], ["met4", 2543.11, 2186.38], ["met4", 2570.25, 0.5],
+    ["met4", 2570.25, 2186.38], ["met4", 2597.39, 0.5], ["met4", 2597.39, 2186.38],
+    ["met4", 2624.53, 0.5], ["met4", 2624.53, 2186.38], ["met4", 2651.67, 0.5],
+    ["met4", 2651.67, 2186.38], ["met4", 2678.81, 0.5], ["met4", 2678.81, 2186.38],
+    ["met4", 2705.95, 0.5], ["met4", 2705.95, 2186.38], ["met4", 2733.09, 0.5],
+    ["met4", 2733.09, 2186.38], ["met4", 2760.23, 0.5], ["met4", 2760.23, 2186.38],
+    ["met4", 2787.37, 0.5], ["met4", 2787.37, 2186.38], ["met4", 2814.51, 0.5],
+    ["met4", 2814.51, 2186.38], ["met4", 2841.65, 0.5], ["met4", 2841.65, 2186.38],
+    ["met4", 2868.79, 0.5], ["met4", 2868.79, 2186.38], ["met4", 2895.93, 0.5],
+    ["met4", 2895.93, 2186.38], ["met4", 2923.07, 0.5], ["met4", 2923.07, 2186.38],
+    ["met4", 2950.21, 0.5], ["met4", 2950.21, 2186.38], ["met4", 2977.35, 0.5],
+    ["met4", 2977.35, 2186.38], ["met4", 3004.49, 0.5], ["met4", 3004.49, 2186.38],
+    ["met4", 3031.63, 0.5], ["met4", 3031.63, 2186.38], ["met4", 3058.77, 0.5],
+    ["met4", 3058.77, 2186.38], ["met4", 3085.91, 0.5], ["met4", 3085.91, 2186.38],
+    ["met4", 3113.05, 0.5], ["met4", 3113.05, 2186.38], ["met4", 3140.19, 0.5],
+    ["met4", 3140.19, 2186.38], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2186.38],
+    ["met4", 3194.47, 0.5], ["met4", 3194.47, 2186.38], ["met4", 3221.61, 0.5],
+    ["met4", 3221.61, 2186.38], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2186.38],
+    ["met4", 3275.89, 0.5], ["met4", 3275.89, 2186.38], ["met5", 0.5, 19.04],
+    ["met5", 0.5, 46.24], ["met5", 0.5, 73.44], ["met5", 0.5, 100.64],
+    ["met5", 0.5, 127.84], ["met5", 0.5, 155.04], ["met5", 0.5, 182.24],
+    ["met5", 0.5, 209.44], ["met5", 0.5, 236.64], ["met5", 0.5, 263.84],
+    ["met5", 0.5, 291.04], ["met5", 0.5, 318.24], ["met5", 0.5, 345.44],
+    ["met5", 0.5, 372.64], ["met5", 0.5, 399.84], ["met5", 0.5, 427.04],
+    ["met5", 0.5, 454.24], ["met5", 0.5, 481.44], ["met5", 0.5, 508.64],
+    ["met5", 0.5, 535.84], ["met5", 0.5, 563.04], ["met5", 0.5, 590.24],
+    ["met5", 0.5, 617.44], ["met5", 0.5, 644.64], ["met5", 0.5, 671.84],
+    ["met5", 0.5, 699.04], ["met5", 0.5, 726.24], ["met5", 0.5, 753.44],
+    ["met5", 0.5, 780.64], ["met5", 0.5, 807.84], ["met5", 0.5, 835.04],
+    ["met5", 0.5, 862.24], ["met5", 0.5, 889.44], ["met5", 0.5, 916.64],
+    ["met5", 0.5, 943.84], ["met5", 0.5, 971.04], ["met5", 0.5, 998.24],
+    ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64], ["met5", 0.5, 1079.84],
+    ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24], ["met5", 0.5, 1161.44],
+    ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84], ["met5", 0.5, 1243.04],
+    ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44], ["met5", 0.5, 1324.64],
+    ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04], ["met5", 0.5, 1406.24],
+    ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84],
+    ["met5", 0.5, 1515.04], ["met5", 3282.98, 19.04], ["met5", 3282.98, 46.24],
+    ["met5", 3282.98, 73.44], ["met5", 3282.98, 100.64], ["met5", 3282.98, 127.84],
+    ["met5", 3282.98, 155.04], ["met5", 3282.98, 182.24], ["met5", 3282.98, 209.44],
+    ["met5", 3282.98, 236.64], ["met5", 3282.98, 263.84], ["met5", 3282.98, 291.04],
+    ["met5", 3282.98, 318.24], ["met5", 3282.98, 345.44], ["met5", 3282.98, 372.64],
+    ["met5", 3282.98, 399.84], ["met5", 3282.98, 427.04], ["met5", 3282.98, 454.24],
+    ["met5", 3282.98, 481.44], ["met5", 3282.98, 508.64], ["met5", 3282.98, 535.84],
+    ["met5", 3282.98, 563.04], ["met5", 3282.98, 590.24], ["met5", 3282.98, 617.44],
+    ["met5", 3282.98, 644.64], ["met5", 3282.98, 671.84], ["met5", 3282.98, 699.04],
+    ["met5", 3282.98, 726.24], ["met5", 3282.98, 753.44], ["met5", 3282.98, 780.64],
+    ["met5", 3282.98, 807.84], ["met5", 3282.98, 835.04], ["met5", 3282.98, 862.24],
+    ["met5", 3282.98, 889.44], ["met5", 3282.98, 916.64], ["met5", 3282.98, 943.84],
+    ["met5", 3282.98, 971.04], ["met5", 3282.98, 998.24], ["met5", 3282.98, 1025.44],
+    ["met5", 3282.98, 1052.64], ["met5", 3282.98, 1079.84], ["met5", 3282.98, 1107.04],
+    ["met5", 3282.98, 1134.24], ["met5", 3282.98, 1161.44], ["met5", 3282.98, 1188.64],
+    ["met5", 3282.98, 1215.84], ["met5", 3282.98, 1243.04], ["met5", 3282.98, 1270.24],
+    ["met5", 3282.98, 1297.44], ["met5", 3282.98, 1324.64], ["met5", 3282.98, 1351.84],
+    ["met5", 3282.98, 1379.04], ["met5", 3282.98, 1406.24], ["met5", 3282.98, 1433.44],
+    ["met5", 3282.98, 1460.64], ["met5", 3282.98, 1487.84], ["met5", 3282.98, 1515.04],
+    ["met5", 3282.98, 1542.24], ["met5", 3282.98, 1569.44], ["met5", 3282.98, 1596.64],
+    ["met5", 3282.98, 1623.84], ["met5", 3282.98, 1651.04], ["met5", 3282.98, 1678.24],
+    ["met5", 3282.98, 1705.44], ["met5", 3282.98, 1732.64], ["met5", 3282.98, 1759.84],
+    ["met5", 3282.98, 1787.04], ["met5", 3282.98, 1814.24], ["met5", 3282.98, 1841.44],
+    ["met5", 3282.98, 1868.64], ["met5", 3282.98, 1895.84], ["met5", 3282.98, 1923.04],
+    ["met5", 3282.98, 1950.24], ["met5", 3282.98, 1977.44], ["met5", 3282.98, 2004.64],
+    ["met5", 3282.98, 2031.84], ["met5", 3282.98, 2059.04], ["met5", 3282.98, 2086.24],
+    ["met5", 3282.98, 2113.44], ["met5", 3282.98, 2140.64], ["met5", 3282.98, 2167.84],
 ]
