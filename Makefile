@@ -105,7 +105,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 	mkdir -p $(BUILD)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth.v --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --mk $(BUILD)/floorplan/outline.mk --tcl $(BUILD)/floorplan/settings.tcl --report $(BUILD)/floorplan/area.txt \
-	    --channels $(LEVEL_CHANNELS)
+	    --channels $(LEVEL_CHANNELS) $(if $(LEVEL_FROZEN_WIDTH),--frozen-width $(LEVEL_FROZEN_WIDTH))
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan

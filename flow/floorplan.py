@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--channels", type=int, default=3, choices=sorted(ROWS))
+    parser.add_argument("--frozen-width", type=float, help="die width of the outline that the limits hold")
     args = parser.parse_args()
     ROW_1, ROW_2 = ROWS[args.channels]["row_1"], ROWS[args.channels]["row_2"]
     keepout_clearance = ROWS[args.channels]["keepout_clearance"]
@@ -123,6 +124,11 @@ def main():
 
     # OUTLINE
     width = snap(solve_width((cell_area + macro_area) / UTILIZATION), 2 * 0.46)
+
+    # Once the outline has joined the limits, a netlist that would need a wider die keeps the
+    # frozen one and starts at a higher utilization.
+    if args.frozen_width is not None:
+        width = min(width, args.frozen_width)
     height = snap(width / ASPECT, 2 * 2.72)
     keepout = snap_up(KEEPOUT_SHARE * width, 0.46)
     core = (MARGIN_X, MARGIN_Y, snap_down(width - MARGIN_X, 0.46), snap_down(height - MARGIN_Y, 2.72))

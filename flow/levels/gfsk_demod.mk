@@ -7,6 +7,8 @@ LEVEL_CHANNELS := 3
 LEVEL_MACROS := 8
 LEVEL_UPDATED_KIT :=
 LEVEL_ECO := 1
+# Release 1.0's outline, 3,278.88 x 2,186.88 um, which the limits' die-area goal holds
+LEVEL_FROZEN_WIDTH := 3278.88
 # Cells are spread as in the derivative. At 0.55 global routing left 2,392 tracks of overflow, and
 # 25 pins of detoured nets missed the 1 ns slew limit at ss.
 LEVEL_PLACE_DENSITY := 0.50

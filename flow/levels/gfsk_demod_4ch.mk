@@ -8,6 +8,8 @@ LEVEL_CHANNELS := 4
 LEVEL_MACROS := 10
 LEVEL_UPDATED_KIT := 1
 LEVEL_ECO :=
+# The outline follows the netlist, since the derivative's limits hold no die area
+LEVEL_FROZEN_WIDTH :=
 # Cells are spread further than at three channels. At 0.55, the tracks under channel 2's survivor
 # memory, between its sample buffer and bank B, held twice the wires they can take.
 LEVEL_PLACE_DENSITY := 0.50
