@@ -37,30 +37,22 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_10_14_0_clk", "clkbuf_10_2__f_clk", "clkbuf_12_1_0_clk", "clkbuf_13_1__f_clk",
-    "clkbuf_13_35_0_clk", "clkbuf_13_36_0_clk", "clkbuf_13_45_0_clk", "clkbuf_13_47_0_clk",
-    "clkbuf_13_5_0_clk", "clkbuf_14_34__f_clk", "clkbuf_14_37_0_clk", "clkbuf_14_38_0_clk",
-    "clkbuf_14_47__f_clk", "clkbuf_14_52_0_clk", "clkbuf_14_60_0_clk", "clkbuf_14_63__f_clk",
-    "clkbuf_14_7_0_clk", "clkbuf_15_14__f_clk", "clkbuf_15_19_0_clk", "clkbuf_15_21_0_clk",
-    "clkbuf_15_23_0_clk", "clkbuf_15_24_0_clk", "clkbuf_15_2__f_clk", "clkbuf_15_30_0_clk",
-    "clkbuf_15_37__f_clk", "clkbuf_15_43__f_clk", "clkbuf_15_6__f_clk", "clkbuf_15_9_0_clk",
-    "clkbuf_16_12__f_clk", "clkbuf_16_15__f_clk", "clkbuf_16_16__f_clk", "clkbuf_16_19__f_clk",
-    "clkbuf_16_21__f_clk", "clkbuf_9_13_0_clk", "clkbuf_leaf_100__000523_", "clkbuf_leaf_105__000523_",
-    "clkbuf_leaf_136__000524_", "clkbuf_leaf_152__000523_", "clkbuf_leaf_168__000523_", "clkbuf_leaf_179_clk",
-    "clkbuf_leaf_192__000523_", "clkbuf_leaf_197__000524_", "clkbuf_leaf_215_clk", "clkbuf_leaf_225_clk",
-    "clkbuf_leaf_227_clk", "clkbuf_leaf_22_clk", "clkbuf_leaf_232_clk", "clkbuf_leaf_245_clk",
-    "clkbuf_leaf_258_clk", "clkbuf_leaf_262_clk", "clkbuf_leaf_276_clk", "clkbuf_leaf_28_clk",
-    "clkbuf_leaf_315_clk", "clkbuf_leaf_326_clk", "clkbuf_leaf_347_clk", "clkbuf_leaf_351_clk",
-    "clkbuf_leaf_354_clk", "clkbuf_leaf_357_clk", "clkbuf_leaf_363_clk", "clkbuf_leaf_364_clk",
-    "clkbuf_leaf_58_clk", "clkbuf_leaf_5_clk", "clkbuf_leaf_75__000523_", "clkbuf_leaf_83_clk",
-    "clkbuf_leaf_99__000524_", "clone_1_u_channel_2__u_demod_channel_u_matched_filter_bank_u_disc_gate_u_cell", "clone_2_u_channel_0__u_demod_channel_u_preamble_correlator_u_operand_gate_u_cell", "clone_2_u_channel_1__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell",
-    "clone_2_u_channel_2__u_demod_channel_u_preamble_correlator_u_angle_gate_u_cell", "clone_2_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_1__u_demod_channel_u_survivor_memory_u_data_gate_u_cell", "eco_clock_copy_1",
-    "hold17317", "hold17318", "hold17324", "hold17397",
-    "hold17399", "hold17400", "hold17401", "hold17448",
-    "u_channel[0].u_demod_channel.u_preamble_correlator.u_block_size_gate.u_cell", "u_channel[2].u_demod_channel.u_preamble_correlator.u_divider.remainder[0]$_DFFE_PP_", "u_channel[2].u_demod_channel.u_preamble_correlator.u_divider.remainder[11]$_DFFE_PP_", "u_channel[2].u_demod_channel.u_preamble_correlator.u_divider.remainder[1]$_DFFE_PP_",
-    "u_channel[2].u_demod_channel.u_preamble_correlator.u_divider.remainder[2]$_DFFE_PP_", "u_channel[2].u_demod_channel.u_preamble_correlator.u_divider.remainder[8]$_DFFE_PP_", "u_channel[2].u_demod_channel.u_sample_buffer.u_sram.g_port1_gate.u_port1_gate.u_cell", "u_channel[2].u_demod_channel.u_survivor_memory.u_output_fifo.u_group_gate.u_cell",
+    "clkbuf_10_16_0_clk", "clkbuf_10_19__f_clk", "clkbuf_10_2_0_clk", "clkbuf_11_26_0_clk",
+    "clkbuf_12_13_0_clk", "clkbuf_12_1_0_clk", "clkbuf_12_20__f_clk", "clkbuf_12_25_0_clk",
+    "clkbuf_12_2_0_clk", "clkbuf_12_3_0_clk", "clkbuf_12_8_0_clk", "clkbuf_13_1_0_clk",
+    "clkbuf_13_20_0_clk", "clkbuf_13_22_0_clk", "clkbuf_13_2_0_clk", "clkbuf_13_5_0_clk",
+    "clkbuf_14_17_0_clk", "clkbuf_14_4_0_clk", "clkbuf_9_11_0_clk", "clkbuf_leaf_137_clk",
+    "clkbuf_leaf_153_clk", "clkbuf_leaf_218_clk", "clkbuf_leaf_252_clk", "clkbuf_leaf_257_clk",
+    "clkbuf_leaf_32__000583_", "clkbuf_leaf_32_clk", "clkbuf_leaf_35__000583_", "clkbuf_leaf_57_clk",
+    "clkbuf_leaf_7_clk", "clkbuf_leaf_9__000583_", "clone_1_u_channel_1__u_demod_channel_u_preamble_correlator_u_reference_gate_u_cell", "clone_1_u_channel_2__u_demod_channel_u_survivor_memory_u_step_gate_u_cell",
+    "clone_2_u_channel_0__u_demod_channel_u_preamble_correlator_u_block_size_gate_u_cell", "clone_2_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_0__u_demod_channel_u_matched_filter_bank_u_disc_gate_u_cell", "clone_3_u_channel_0__u_demod_channel_u_preamble_correlator_u_block_size_gate_u_cell",
+    "clone_3_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_2__u_demod_channel_u_survivor_memory_u_step_gate_u_cell", "clone_4_u_channel_0__u_demod_channel_u_preamble_correlator_u_change_gate_u_cell", "clone_6_u_channel_0__u_demod_channel_u_preamble_correlator_u_sum_g_gate_u_cell",
+    "hold18383", "hold18481", "hold18482", "hold18483",
+    "hold18484", "hold18485", "hold18486", "hold18490",
+    "hold18574", "hold18575", "rebuffer12738", "u_channel[2].u_demod_channel.u_preamble_correlator.u_angle_gate.u_cell",
+    "u_channel[2].u_demod_channel.u_preamble_correlator.u_reference_gate.u_cell",
 ]
-reason = "the kit update bans clkbuf_1. The 58 clkbuf_1 cells of the clock tree become the clock buffer (44 clkbuf_2, 8 clkbuf_4, 5 clkbuf_8, 1 clkdlybuf4s18_2) that keeps the clock arrival at their sinks nearest the base, within 62 ps. For the clock-pin slew at tt under the raised capacitance, 7 sdlclkp_1 become sdlclkp_2, 2 sdlclkp_2 become sdlclkp_4, 7 clock buffers are upsized, and a copy of one clock buffer (eco_clock_copy_1) takes 5 flops of channel 2's serial divider. 43 of these clock cells and 8 hold buffers beside resized cells move to the nearest legal site, by 10.99 um at most"
+reason = "the kit update bans clkbuf_1. The 30 clkbuf_1 cells of the clock tree become the clock buffer (22 clkbuf_2, 6 clkbuf_4, 2 clkbuf_8) that keeps the clock arrival at their sinks nearest the base, within 14 ps. For the clock-pin slew at tt under the raised capacitance, 10 sdlclkp_1 become sdlclkp_2 and 2 sdlclkp_2 become sdlclkp_4. 23 of these clock cells, 10 hold buffers and one repair buffer beside resized cells move to the nearest legal site, by 8.21 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
@@ -255,35 +247,35 @@ sources.VDD = [
     ["met5", 0.5, 1256.64], ["met5", 0.5, 1283.84], ["met5", 0.5, 1311.04],
     ["met5", 0.5, 1338.24], ["met5", 0.5, 1365.44], ["met5", 0.5, 1392.64],
     ["met5", 0.5, 1419.84], ["met5", 0.5, 1447.04], ["met5", 0.5, 1474.24],
-    ["met5", 0.5, 1501.44], ["met5", 3282.98, 32.64], ["met5", 3282.98, 59.84],
-    ["met5", 3282.98, 87.04], ["met5", 3282.98, 114.24], ["met5", 3282.98, 141.44],
-    ["met5", 3282.98, 168.64], ["met5", 3282.98, 195.84], ["met5", 3282.98, 223.04],
-    ["met5", 3282.98, 250.24], ["met5", 3282.98, 277.44], ["met5", 3282.98, 304.64],
-    ["met5", 3282.98, 331.84], ["met5", 3282.98, 359.04], ["met5", 3282.98, 386.24],
-    ["met5", 3282.98, 413.44], ["met5", 3282.98, 440.64], ["met5", 3282.98, 467.84],
-    ["met5", 3282.98, 495.04], ["met5", 3282.98, 522.24], ["met5", 3282.98, 549.44],
-    ["met5", 3282.98, 576.64], ["met5", 3282.98, 603.84], ["met5", 3282.98, 631.04],
-    ["met5", 3282.98, 658.24], ["met5", 3282.98, 685.44], ["met5", 3282.98, 712.64],
-    ["met5", 3282.98, 739.84], ["met5", 3282.98, 767.04], ["met5", 3282.98, 794.24],
-    ["met5", 3282.98, 821.44], ["met5", 3282.98, 848.64], ["met5", 3282.98, 875.84],
-    ["met5", 3282.98, 903.04], ["met5", 3282.98, 930.24], ["met5", 3282.98, 957.44],
-    ["met5", 3282.98, 984.64], ["met5", 3282.98, 1011.84], ["met5", 3282.98, 1039.04],
-    ["met5", 3282.98, 1066.24], ["met5", 3282.98, 1093.44], ["met5", 3282.98, 1120.64],
-    ["met5", 3282.98, 1147.84], ["met5", 3282.98, 1175.04], ["met5", 3282.98, 1202.24],
-    ["met5", 3282.98, 1229.44], ["met5", 3282.98, 1256.64], ["met5", 3282.98, 1283.84],
-    ["met5", 3282.98, 1311.04], ["met5", 3282.98, 1338.24], ["met5", 3282.98, 1365.44],
-    ["met5", 3282.98, 1392.64], ["met5", 3282.98, 1419.84], ["met5", 3282.98, 1447.04],
-    ["met5", 3282.98, 1474.24], ["met5", 3282.98, 1501.44], ["met5", 3282.98, 1528.64],
-    ["met5", 3282.98, 1555.84], ["met5", 3282.98, 1583.04], ["met5", 3282.98, 1610.24],
-    ["met5", 3282.98, 1637.44], ["met5", 3282.98, 1664.64], ["met5", 3282.98, 1691.84],
-    ["met5", 3282.98, 1719.04], ["met5", 3282.98, 1746.24], ["met5", 3282.98, 1773.44],
-    ["met5", 3282.98, 1800.64], ["met5", 3282.98, 1827.84], ["met5", 3282.98, 1855.04],
-    ["met5", 3282.98, 1882.24], ["met5", 3282.98, 1909.44], ["met5", 3282.98, 1936.64],
-    ["met5", 3282.98, 1963.84], ["met5", 3282.98, 1991.04], ["met5", 3282.98, 2018.24],
-    ["met5", 3282.98, 2045.44], ["met5", 3282.98, 2072.64], ["met5", 3282.98, 2099.84],
-    ["met5", 3282.98, 2127.04], ["met5", 3282.98, 2154.24], ["met5", 3282.98, 2181.44],
+    ["met5", 0.5, 1501.44], ["met5", 3278.38, 32.64], ["met5", 3278.38, 59.84],
+    ["met5", 3278.38, 87.04], ["met5", 3278.38, 114.24], ["met5", 3278.38, 141.44],
+    ["met5", 3278.38, 168.64], ["met5", 3278.38, 195.84], ["met5", 3278.38, 223.04],
+    ["met5", 3278.38, 250.24], ["met5", 3278.38, 277.44], ["met5", 3278.38, 304.64],
+    ["met5", 3278.38, 331.84], ["met5", 3278.38, 359.04], ["met5", 3278.38, 386.24],
+    ["met5", 3278.38, 413.44], ["met5", 3278.38, 440.64], ["met5", 3278.38, 467.84],
+    ["met5", 3278.38, 495.04], ["met5", 3278.38, 522.24], ["met5", 3278.38, 549.44],
+    ["met5", 3278.38, 576.64], ["met5", 3278.38, 603.84], ["met5", 3278.38, 631.04],
+    ["met5", 3278.38, 658.24], ["met5", 3278.38, 685.44], ["met5", 3278.38, 712.64],
+    ["met5", 3278.38, 739.84], ["met5", 3278.38, 767.04], ["met5", 3278.38, 794.24],
+    ["met5", 3278.38, 821.44], ["met5", 3278.38, 848.64], ["met5", 3278.38, 875.84],
+    ["met5", 3278.38, 903.04], ["met5", 3278.38, 930.24], ["met5", 3278.38, 957.44],
+    ["met5", 3278.38, 984.64], ["met5", 3278.38, 1011.84], ["met5", 3278.38, 1039.04],
+    ["met5", 3278.38, 1066.24], ["met5", 3278.38, 1093.44], ["met5", 3278.38, 1120.64],
+    ["met5", 3278.38, 1147.84], ["met5", 3278.38, 1175.04], ["met5", 3278.38, 1202.24],
+    ["met5", 3278.38, 1229.44], ["met5", 3278.38, 1256.64], ["met5", 3278.38, 1283.84],
+    ["met5", 3278.38, 1311.04], ["met5", 3278.38, 1338.24], ["met5", 3278.38, 1365.44],
+    ["met5", 3278.38, 1392.64], ["met5", 3278.38, 1419.84], ["met5", 3278.38, 1447.04],
+    ["met5", 3278.38, 1474.24], ["met5", 3278.38, 1501.44], ["met5", 3278.38, 1528.64],
+    ["met5", 3278.38, 1555.84], ["met5", 3278.38, 1583.04], ["met5", 3278.38, 1610.24],
+    ["met5", 3278.38, 1637.44], ["met5", 3278.38, 1664.64], ["met5", 3278.38, 1691.84],
+    ["met5", 3278.38, 1719.04], ["met5", 3278.38, 1746.24], ["met5", 3278.38, 1773.44],
+    ["met5", 3278.38, 1800.64], ["met5", 3278.38, 1827.84], ["met5", 3278.38, 1855.04],
+    ["met5", 3278.38, 1882.24], ["met5", 3278.38, 1909.44], ["met5", 3278.38, 1936.64],
+    ["met5", 3278.38, 1963.84], ["met5", 3278.38, 1991.04], ["met5", 3278.38, 2018.24],
+    ["met5", 3278.38, 2045.44], ["met5", 3278.38, 2072.64], ["met5", 3278.38, 2099.84],
+    ["met5", 3278.38, 2127.04], ["met5", 3278.38, 2154.24], ["met5", 3278.38, 2181.44],
 ]
-# 354 strap ends of VSS
+# 352 strap ends of VSS
 sources.VSS = [
     ["met4", 19.09, 0.5], ["met4", 46.23, 0.5], ["met4", 73.37, 0.5],
     ["met4", 100.51, 0.5], ["met4", 127.65, 0.5], ["met4", 154.79, 0.5],
@@ -357,50 +349,50 @@ sources.VSS = [
     ["met4", 3140.19, 2186.38], ["met4", 3167.33, 0.5], ["met4", 3167.33, 2186.38],
     ["met4", 3194.47, 0.5], ["met4", 3194.47, 2186.38], ["met4", 3221.61, 0.5],
     ["met4", 3221.61, 2186.38], ["met4", 3248.75, 0.5], ["met4", 3248.75, 2186.38],
-    ["met4", 3275.89, 0.5], ["met4", 3275.89, 2186.38], ["met5", 0.5, 19.04],
-    ["met5", 0.5, 46.24], ["met5", 0.5, 73.44], ["met5", 0.5, 100.64],
-    ["met5", 0.5, 127.84], ["met5", 0.5, 155.04], ["met5", 0.5, 182.24],
-    ["met5", 0.5, 209.44], ["met5", 0.5, 236.64], ["met5", 0.5, 263.84],
-    ["met5", 0.5, 291.04], ["met5", 0.5, 318.24], ["met5", 0.5, 345.44],
-    ["met5", 0.5, 372.64], ["met5", 0.5, 399.84], ["met5", 0.5, 427.04],
-    ["met5", 0.5, 454.24], ["met5", 0.5, 481.44], ["met5", 0.5, 508.64],
-    ["met5", 0.5, 535.84], ["met5", 0.5, 563.04], ["met5", 0.5, 590.24],
-    ["met5", 0.5, 617.44], ["met5", 0.5, 644.64], ["met5", 0.5, 671.84],
-    ["met5", 0.5, 699.04], ["met5", 0.5, 726.24], ["met5", 0.5, 753.44],
-    ["met5", 0.5, 780.64], ["met5", 0.5, 807.84], ["met5", 0.5, 835.04],
-    ["met5", 0.5, 862.24], ["met5", 0.5, 889.44], ["met5", 0.5, 916.64],
-    ["met5", 0.5, 943.84], ["met5", 0.5, 971.04], ["met5", 0.5, 998.24],
-    ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64], ["met5", 0.5, 1079.84],
-    ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24], ["met5", 0.5, 1161.44],
-    ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84], ["met5", 0.5, 1243.04],
-    ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44], ["met5", 0.5, 1324.64],
-    ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04], ["met5", 0.5, 1406.24],
-    ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64], ["met5", 0.5, 1487.84],
-    ["met5", 0.5, 1515.04], ["met5", 3282.98, 19.04], ["met5", 3282.98, 46.24],
-    ["met5", 3282.98, 73.44], ["met5", 3282.98, 100.64], ["met5", 3282.98, 127.84],
-    ["met5", 3282.98, 155.04], ["met5", 3282.98, 182.24], ["met5", 3282.98, 209.44],
-    ["met5", 3282.98, 236.64], ["met5", 3282.98, 263.84], ["met5", 3282.98, 291.04],
-    ["met5", 3282.98, 318.24], ["met5", 3282.98, 345.44], ["met5", 3282.98, 372.64],
-    ["met5", 3282.98, 399.84], ["met5", 3282.98, 427.04], ["met5", 3282.98, 454.24],
-    ["met5", 3282.98, 481.44], ["met5", 3282.98, 508.64], ["met5", 3282.98, 535.84],
-    ["met5", 3282.98, 563.04], ["met5", 3282.98, 590.24], ["met5", 3282.98, 617.44],
-    ["met5", 3282.98, 644.64], ["met5", 3282.98, 671.84], ["met5", 3282.98, 699.04],
-    ["met5", 3282.98, 726.24], ["met5", 3282.98, 753.44], ["met5", 3282.98, 780.64],
-    ["met5", 3282.98, 807.84], ["met5", 3282.98, 835.04], ["met5", 3282.98, 862.24],
-    ["met5", 3282.98, 889.44], ["met5", 3282.98, 916.64], ["met5", 3282.98, 943.84],
-    ["met5", 3282.98, 971.04], ["met5", 3282.98, 998.24], ["met5", 3282.98, 1025.44],
-    ["met5", 3282.98, 1052.64], ["met5", 3282.98, 1079.84], ["met5", 3282.98, 1107.04],
-    ["met5", 3282.98, 1134.24], ["met5", 3282.98, 1161.44], ["met5", 3282.98, 1188.64],
-    ["met5", 3282.98, 1215.84], ["met5", 3282.98, 1243.04], ["met5", 3282.98, 1270.24],
-    ["met5", 3282.98, 1297.44], ["met5", 3282.98, 1324.64], ["met5", 3282.98, 1351.84],
-    ["met5", 3282.98, 1379.04], ["met5", 3282.98, 1406.24], ["met5", 3282.98, 1433.44],
-    ["met5", 3282.98, 1460.64], ["met5", 3282.98, 1487.84], ["met5", 3282.98, 1515.04],
-    ["met5", 3282.98, 1542.24], ["met5", 3282.98, 1569.44], ["met5", 3282.98, 1596.64],
-    ["met5", 3282.98, 1623.84], ["met5", 3282.98, 1651.04], ["met5", 3282.98, 1678.24],
-    ["met5", 3282.98, 1705.44], ["met5", 3282.98, 1732.64], ["met5", 3282.98, 1759.84],
-    ["met5", 3282.98, 1787.04], ["met5", 3282.98, 1814.24], ["met5", 3282.98, 1841.44],
-    ["met5", 3282.98, 1868.64], ["met5", 3282.98, 1895.84], ["met5", 3282.98, 1923.04],
-    ["met5", 3282.98, 1950.24], ["met5", 3282.98, 1977.44], ["met5", 3282.98, 2004.64],
-    ["met5", 3282.98, 2031.84], ["met5", 3282.98, 2059.04], ["met5", 3282.98, 2086.24],
-    ["met5", 3282.98, 2113.44], ["met5", 3282.98, 2140.64], ["met5", 3282.98, 2167.84],
+    ["met5", 0.5, 19.04], ["met5", 0.5, 46.24], ["met5", 0.5, 73.44],
+    ["met5", 0.5, 100.64], ["met5", 0.5, 127.84], ["met5", 0.5, 155.04],
+    ["met5", 0.5, 182.24], ["met5", 0.5, 209.44], ["met5", 0.5, 236.64],
+    ["met5", 0.5, 263.84], ["met5", 0.5, 291.04], ["met5", 0.5, 318.24],
+    ["met5", 0.5, 345.44], ["met5", 0.5, 372.64], ["met5", 0.5, 399.84],
+    ["met5", 0.5, 427.04], ["met5", 0.5, 454.24], ["met5", 0.5, 481.44],
+    ["met5", 0.5, 508.64], ["met5", 0.5, 535.84], ["met5", 0.5, 563.04],
+    ["met5", 0.5, 590.24], ["met5", 0.5, 617.44], ["met5", 0.5, 644.64],
+    ["met5", 0.5, 671.84], ["met5", 0.5, 699.04], ["met5", 0.5, 726.24],
+    ["met5", 0.5, 753.44], ["met5", 0.5, 780.64], ["met5", 0.5, 807.84],
+    ["met5", 0.5, 835.04], ["met5", 0.5, 862.24], ["met5", 0.5, 889.44],
+    ["met5", 0.5, 916.64], ["met5", 0.5, 943.84], ["met5", 0.5, 971.04],
+    ["met5", 0.5, 998.24], ["met5", 0.5, 1025.44], ["met5", 0.5, 1052.64],
+    ["met5", 0.5, 1079.84], ["met5", 0.5, 1107.04], ["met5", 0.5, 1134.24],
+    ["met5", 0.5, 1161.44], ["met5", 0.5, 1188.64], ["met5", 0.5, 1215.84],
+    ["met5", 0.5, 1243.04], ["met5", 0.5, 1270.24], ["met5", 0.5, 1297.44],
+    ["met5", 0.5, 1324.64], ["met5", 0.5, 1351.84], ["met5", 0.5, 1379.04],
+    ["met5", 0.5, 1406.24], ["met5", 0.5, 1433.44], ["met5", 0.5, 1460.64],
+    ["met5", 0.5, 1487.84], ["met5", 0.5, 1515.04], ["met5", 3278.38, 19.04],
+    ["met5", 3278.38, 46.24], ["met5", 3278.38, 73.44], ["met5", 3278.38, 100.64],
+    ["met5", 3278.38, 127.84], ["met5", 3278.38, 155.04], ["met5", 3278.38, 182.24],
+    ["met5", 3278.38, 209.44], ["met5", 3278.38, 236.64], ["met5", 3278.38, 263.84],
+    ["met5", 3278.38, 291.04], ["met5", 3278.38, 318.24], ["met5", 3278.38, 345.44],
+    ["met5", 3278.38, 372.64], ["met5", 3278.38, 399.84], ["met5", 3278.38, 427.04],
+    ["met5", 3278.38, 454.24], ["met5", 3278.38, 481.44], ["met5", 3278.38, 508.64],
+    ["met5", 3278.38, 535.84], ["met5", 3278.38, 563.04], ["met5", 3278.38, 590.24],
+    ["met5", 3278.38, 617.44], ["met5", 3278.38, 644.64], ["met5", 3278.38, 671.84],
+    ["met5", 3278.38, 699.04], ["met5", 3278.38, 726.24], ["met5", 3278.38, 753.44],
+    ["met5", 3278.38, 780.64], ["met5", 3278.38, 807.84], ["met5", 3278.38, 835.04],
+    ["met5", 3278.38, 862.24], ["met5", 3278.38, 889.44], ["met5", 3278.38, 916.64],
+    ["met5", 3278.38, 943.84], ["met5", 3278.38, 971.04], ["met5", 3278.38, 998.24],
+    ["met5", 3278.38, 1025.44], ["met5", 3278.38, 1052.64], ["met5", 3278.38, 1079.84],
+    ["met5", 3278.38, 1107.04], ["met5", 3278.38, 1134.24], ["met5", 3278.38, 1161.44],
+    ["met5", 3278.38, 1188.64], ["met5", 3278.38, 1215.84], ["met5", 3278.38, 1243.04],
+    ["met5", 3278.38, 1270.24], ["met5", 3278.38, 1297.44], ["met5", 3278.38, 1324.64],
+    ["met5", 3278.38, 1351.84], ["met5", 3278.38, 1379.04], ["met5", 3278.38, 1406.24],
+    ["met5", 3278.38, 1433.44], ["met5", 3278.38, 1460.64], ["met5", 3278.38, 1487.84],
+    ["met5", 3278.38, 1515.04], ["met5", 3278.38, 1542.24], ["met5", 3278.38, 1569.44],
+    ["met5", 3278.38, 1596.64], ["met5", 3278.38, 1623.84], ["met5", 3278.38, 1651.04],
+    ["met5", 3278.38, 1678.24], ["met5", 3278.38, 1705.44], ["met5", 3278.38, 1732.64],
+    ["met5", 3278.38, 1759.84], ["met5", 3278.38, 1787.04], ["met5", 3278.38, 1814.24],
+    ["met5", 3278.38, 1841.44], ["met5", 3278.38, 1868.64], ["met5", 3278.38, 1895.84],
+    ["met5", 3278.38, 1923.04], ["met5", 3278.38, 1950.24], ["met5", 3278.38, 1977.44],
+    ["met5", 3278.38, 2004.64], ["met5", 3278.38, 2031.84], ["met5", 3278.38, 2059.04],
+    ["met5", 3278.38, 2086.24], ["met5", 3278.38, 2113.44], ["met5", 3278.38, 2140.64],
+    ["met5", 3278.38, 2167.84],
 ]
