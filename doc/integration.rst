@@ -44,7 +44,7 @@ Clock insertion delay
 
 The SoC's clock must reach ``clk`` so that the block's registers are clocked
 in step with its own. From ``clk`` to the flops' clock pins, the routed
-layouts of run 37 give these mean late arrivals (``make check-clock-tree``
+layouts of run 38 give these mean late arrivals (``make check-clock-tree``
 at ss with the max-RC SPEF, and sign-off's mean clock arrival at ff):
 
 .. list-table::
@@ -56,18 +56,19 @@ at ss with the max-RC SPEF, and sign-off's mean clock arrival at ff):
      - ``core_clk`` at ff
      - ``reg_clk`` at ff
    * - base
-     - 3.843 ns (0.387 ns)
-     - 3.991 ns
-     - 1.437 ns
-     - 1.457 ns
+     - 4.608 ns (0.430 ns)
+     - 4.844 ns
+     - 1.710 ns
+     - 1.781 ns
    * - late kit update (ECO)
-     - 3.995 ns (0.451 ns)
-     - 4.178 ns
-     - 1.496 ns
-     - 1.540 ns
+     - 4.853 ns (0.444 ns)
+     - 5.106 ns
+     - 1.794 ns
+     - 1.873 ns
 
-Release 1.1's layouts (run 24) gave 3.670 and 3.836 ns at ss, and release
-1.0's 4.19 ns. The specification's bound of 3.2 ns at ss is not met (see the
+Run 37's layouts gave 3.843 and 3.995 ns at ss with the same tree settings
+on another placement, release 1.1's (run 24) 3.670 and 3.836 ns, and
+release 1.0's 4.19 ns. The specification's bound of 3.2 ns at ss is not met (see the
 README).
 
 Port budgets

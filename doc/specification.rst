@@ -622,8 +622,8 @@ that gate carry it too.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at ``clk`` on the south edge, 1,453 um from the west
-corner of the 3,275 x 2,181 um die. The tree reaches 16,336 clock pins,
+The clock enters at ``clk`` on the south edge, 1,490 um from the west
+corner of the 3,279 x 2,187 um die. The tree reaches 16,336 clock pins,
 16,211 core-clock and 109 register-clock flops and the SRAMs' clock pins,
 through the 94 gates. The farthest flops lie about 3.9 mm of wire from the
 pin, in the north-east corner, since the keep-out holds none.
@@ -708,13 +708,17 @@ Floorplan
 The block is a 3:2 rectangle sized for 45% starting utilisation, counted as
 the standard-cell area of the synthesised netlist plus the macro area, over
 the core area less the keep-out. The floorplan script derives the outline
-from the synthesised netlist's area on every build. Release 1.0's netlist
-had 1,012,574 um2 of standard cells (105,387 cells), which with the macros'
-1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um. The current RTL's
-1,007,254 um2 (103,567 cells) give 3,275.20 x 2,181.44 um, at which the
-floorplan script reads 45.06% (run 37). The plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells,
-which the full RTL exceeds by about 2.9 times (see *Cell count* below). The
-keep-out is a square of one fifth of the width, rounded up to 655.04 um, at the
+from the synthesised netlist's area on every build, but never makes it wider
+than release 1.0's, which joined the limits at RTL freeze. Release 1.0's
+netlist had 1,012,574 um2 of standard cells (105,387 cells), which with the
+macros' 1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um (7,170,517 um2,
+where the limits' goal allows 7,175,000). A netlist that needs more keeps
+that outline and starts at a higher utilisation. The current RTL's
+1,022,074 um2 (103,487 cells) would size a die of 3,283.48 um, and on
+release 1.0's outline the floorplan script reads 45.11% (run 38). The
+plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells, which the
+full RTL exceeds by about 2.9 times (see *Cell count* below). The keep-out
+is a square of one fifth of the width, rounded up to 655.96 um, at the
 north-west corner. It holds no cells, no routing on any layer and no grid.
 
 The macros stand in two unrotated rows with 60 um gaps and three logic
@@ -1337,9 +1341,9 @@ Notes on these figures:
 * The testbench's ``preamble`` run holds packets behind a carrier lead of
   4 to 8 symbols, bursts at full amplitude from their first sample, and
   named access addresses at all 16 block phases, and its ``noise`` run
-  packets at 12 dB, a search after an arming inside a packet, and a whole
-  packet 24 blocks into a burst, which must not be found (see the
-  verification plan).
+  packets at 12 dB, a search after an arming inside a packet, a whole
+  packet 24 blocks into a burst, which must not be found, and packets
+  behind carrier leads of 10 to 39 symbols (see the verification plan).
 * In steady noise the search waits on the reference power, and P over
   about four blocks of noise varies far less than twofold, so the wait,
   not the threshold, keeps a gap in noise from detecting, whatever the

@@ -607,8 +607,8 @@ target.
 The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
-capture's flush term (runs 34 and 36). Run 37's draw at three channels
-catches 28 of 30 and 17 of 20, with the same five survivors. The four-channel draw is another
+capture's flush term (runs 34 and 36). The draws of runs 37 and 38 at
+three channels catch 28 of 30 and 17 of 20, with the same five survivors. The four-channel draw is another
 one, and in runs 35 to 37 these survive (in run 37 the first five, with
 27 of 30 and 18 of 20 caught):
 
@@ -844,3 +844,10 @@ outlasts the carrier. The part adds 88,750 core cycles at both counts, so
 the run takes 213,956 cycles at three channels and 213,962 at four, 2.3 s
 and 2.8 s of Verilator time. In the sign-off bench check the twelve runs
 took 16.3 s at three channels and 20.3 s at four.
+
+With the carrier test of commit 3f3c4ea (a block of unmodulated carrier
+restarts the search count, see the specification, *Preamble correlator*)
+the part passes at both counts, every packet delivered whole within the
+checks above, in the bench check runs of commit 3f3c4ea and in the whole
+sign-off of run 38. The ``noise`` run then takes 213,977 core cycles at
+three channels.
