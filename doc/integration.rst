@@ -264,7 +264,7 @@ reads 0x4746_0104). It is built on the updated kit from the start and has no
 ECO. Release 1.2 is commit 99ca523, whose layout gave ``SIGNOFF PASS
 gfsk_demod_4ch`` under the release bars with the clock tree within its
 budget (run 33, see the README). The pins, outline and clock figures below
-are those of run 37, the layout of the current RTL, unless a run is named.
+are those of run 38, the layout of the current RTL, unless a run is named.
 
 Pins
 ~~~~
@@ -277,16 +277,16 @@ Pins
      - Span
    * - west, below the keep-out
      - ``iq_*`` of channels 0 to 3 (84 pins), channel 0 lowest
-     - 42.5 to 1,699.0 um up the edge
+     - 24.8 to 1,704.4 um up the edge
    * - east
      - ``bit_*`` (32 pins)
-     - 360.7 to 2,047.1 um up the edge
+     - 360.7 to 1,922.0 um up the edge
    * - south
      - ``axi_*`` (106 pins), ``clk``, ``rst_n``, ``reg_rst_n``,
        ``reg_clk_en``, ``test_mode`` and the scan ports (17 pins)
-     - 1,446.5 to 2,246.0 um along the edge
+     - 1,449.2 to 2,248.7 um along the edge
 
-The block is 3,691.96 x 2,458.88 um with the keep-out of 738.76 um at its
+The block is 3,697.48 x 2,464.32 um with the keep-out of 739.68 um at its
 north-west corner. Signals use met1 to met4 and the grid met4 and met5, as on
 the three-channel block.
 
@@ -301,6 +301,11 @@ Clock insertion delay
      - ``reg_clk`` at ss
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
+   * - run 38
+     - 5.085 ns (0.416 ns)
+     - 5.198 ns
+     - 1.909 ns
+     - 1.964 ns
    * - run 37
      - 4.715 ns (0.466 ns)
      - 4.793 ns
@@ -341,10 +346,10 @@ These are mean arrivals from ``clk`` to the flops' clock pins, each flop
 taken at the midpoint of its early and late arrival, from the clock-tree
 check at ss with the max-RC SPEF and the same measurement at ff with the
 min-RC SPEF. The specification's budget at ss is 4.4 ns with 0.40 ns of
-skew, which run 31's layout meets and runs 26, 29, 34, 35, 36 and 37 miss
-on the mean (run 37 on its skew too). Run 37 is the layout of the current
-RTL, and its ff figures (and run 36's) are sign-off's mean clock arrival at
-the port registers. Since run 31 the root
+skew, which run 31's layout meets and runs 26, 29 and 34 to 38 miss on the
+mean (runs 37 and 38 on their skew too). Run 38 is the layout of the
+current RTL, and its ff figures (and those of runs 36 and 37) are
+sign-off's mean clock arrival at the port registers. Since run 31 the root
 inverter stands at the ``clk`` pin, so the SoC's clock driver sees a short
 stub. The port budgets count from the mean arrival at the port
 registers, as on the three-channel block.
@@ -356,8 +361,8 @@ Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
 four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
 have a typical timing view only, derated by 10% at the slow and fast
 corners, so every slack through them is an estimate. Power on the sustained
-workload at tt is 131.3 mW (run 37), and the static IR drop within the
-block 0.30% (5.4 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
+workload at tt is 131.3 mW (run 38), and the static IR drop within the
+block 0.28% (5.0 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
 SRAMs' Liberty power and are estimates.
 
 Updated kit

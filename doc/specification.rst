@@ -668,8 +668,10 @@ subtree of 300 to 1,600 flops, then sets the whole tree's insertion delay.
 On run 37's placement its own clusters gave 4.81 to 4.97 ns at the tree
 stage, and clusters of at most 80 um (``LEVEL_TREE_SPAN``) 3.64 to
 3.80 ns, with 3.69 to 3.86 ns at 75 um and 4.52 to 4.65 ns at 85 um. The
-level takes 80 um. Routed, the base gives 3.843 ns and 0.387 ns at ss and
-the ECO layout 3.995 ns and 0.451 ns, so the 3.2 ns and 0.212 ns bounds
+level takes 80 um. Routed, run 37's base gave 3.843 ns and 0.387 ns at ss
+and its ECO layout 3.995 ns and 0.451 ns. On run 38's placement of the
+current RTL the same setting gives 4.608 ns and 0.430 ns on the base and
+4.853 ns and 0.444 ns on the ECO layout, so the 3.2 ns and 0.212 ns bounds
 stay open.
 
 Three designs were measured against the bounds at ss after the tree, with
@@ -1419,12 +1421,12 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The current synthesis of the derivative has 1,347,268
-um2 of standard cells (137,533 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,358,933
+um2 of standard cells (137,959 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,691.96 x 2,458.88 um, with the
-keep-out at the north-west corner of one fifth of the width, 738.76 um on a
-side (run 37). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
+core less the keep-out, this gives a die of 3,697.48 x 2,464.32 um, with the
+keep-out at the north-west corner of one fifth of the width, 739.68 um on a
+side (run 38). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
 3,644.12 um wide, and the first placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
@@ -1993,10 +1995,11 @@ of trunk to the die's middle, where the next inverter takes 0.55 ns with
 0.40 ns of input slew, and behind the register-clock gate three levels take
 1.14 ns to its 111 flops, which lie about 250 um south of it.
 
-On run 37's layout, the layout of the current RTL, the same flow gives
-4.715 ns and 0.466 ns for the core clock and 4.793 ns for the register
-clock at ss (1.752 and 1.748 ns at ff, sign-off's mean at the port
-registers), so the means and the core clock's skew miss the budget. The
+On run 38's layout, the layout of the current RTL, the same flow gives
+5.085 ns and 0.416 ns for the core clock and 5.198 ns for the register
+clock at ss (1.909 and 1.964 ns at ff, sign-off's mean at the port
+registers), so the means and the core clock's skew miss the budget (run 37
+gave 4.715 ns and 0.466 ns). The
 builder balances every leaf to its slowest branch, a trunk to a clock gate
 with a subtree of up to 1,600 flops, with chains of small buffers in front
 of the early leaves, and its result moves by more than a nanosecond with

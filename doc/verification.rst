@@ -609,8 +609,9 @@ divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
 capture's flush term (runs 34 and 36). The draws of runs 37 and 38 at
 three channels catch 28 of 30 and 17 of 20, with the same five survivors. The four-channel draw is another
-one, and in runs 35 to 37 these survive (in run 37 the first five, with
-27 of 30 and 18 of 20 caught):
+one, and in runs 35 to 38 these survive (in run 37 the first five, with
+27 of 30 and 18 of 20 caught, in run 38 all six, with 26 of 30 and 18 of
+20):
 
 .. list-table::
    :header-rows: 1

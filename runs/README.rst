@@ -344,7 +344,18 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,239,217 / 1,239,653 / 1,650,868
      - 119,504 / 119,608 / 159,970
-
+   * - `38 <38-correlator-carrier-lead.rst>`_
+     - both levels laid out again from synthesis on the correlator's carrier test, the
+       three-channel level on release 1.0's outline; kit update applied again by ECO; SIGNOFF
+       PASS at every level, the clock-tree check fails on all three layouts (base / ECO / four
+       channels)
+     - +0.645 / +0.474 / +0.271
+     - 0
+     - +0.071 / +0.066 / +0.087
+     - 927 / 2,229 (global route)
+     - 0
+     - 1,247,720 / 1,250,267 / 1,671,319
+     - 118,868 / 119,470 / 160,550
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
@@ -353,7 +364,7 @@ fd250b9.
 
 Run 34's slack is sign-off's, and its cells are the count of sign-off's placement check, for the
 base, the ECO and the four-channel layout in that order. Run 35's are the same for the
-four-channel layout, and runs 36 and 37's for all three.
+four-channel layout, and runs 36 to 38's for all three.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
