@@ -7,7 +7,7 @@ transmitter's carrier came on more than about 18 symbols before the
 preamble the count ran out during the carrier, the search stored the
 carrier's P as its reference, and the preamble, which does not double P
 again, was never found. The RTL of this run restarts the count at every
-block of unmodulated carrier, which the leaky sums show as |G| below 3 P
+block of unmodulated carrier, which the leaky sums show as ``|G|`` below 3 P
 and Re(F) at least P/2, so the search runs 11 blocks from the carrier's
 end, however long the carrier is. Both levels were laid out again from
 synthesis, the late kit update was applied to the three-channel layout
@@ -28,16 +28,17 @@ Runs on the way
 - First form of the test, on each block's own sums (the block does not
   alternate and its Re(F) is at least half its P). At 40 dB every packet
   was found, but at 20 dB and 150 kHz the model lost 1 of 400 packets
-  behind a lead: noise put the carrier blocks' |G| above 4 P and their
+  behind a lead: noise put the carrier blocks' ``|G|`` above 4 P and their
   Re(F) near P/2 at random, the count started seven blocks before the
   preamble, and it ran out before the detection. The leaky sums average
   about four blocks and lost none.
-- The leaky test with |G| below 4 P let 1 packet of the 2,400 at 12 dB in
+- The leaky test with ``|G|`` below 4 P let 1 packet of the 2,400 at 12 dB in
   the model's correlator sweep detect 29.8 symbols after the preamble's
-  start, in the access address, where the preamble's own leaky |G| had
-  fallen below 4 P in noise and restarted the count. At 3 P the sweep's
-  figures equal run 37's at every Eb/N0, and no packet behind a lead is
-  lost at 20 dB.
+  start, in the access address. That packet was not traced. In 200
+  packets at 12 dB the leaky ``|G|`` of the preamble's blocks lay below 4 P
+  in 10% of them and below 2.4 P in 1%, so noise can let the preamble
+  itself restart the count. At 3 P the sweep's figures equal run 37's at
+  every Eb/N0, and no packet behind a lead is lost at 20 dB.
 
 Model figures
 -------------

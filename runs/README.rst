@@ -356,6 +356,7 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,247,720 / 1,250,267 / 1,671,319
      - 118,868 / 119,470 / 160,550
+
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
 sign-off's placement check. Runs 10 to 12 are from the RTL of commit 81ef983,
