@@ -163,8 +163,8 @@ early: $(BUILD)/placed.def backend-start
 
 # The reference model writes the tables package, the coefficient page, the bench's cases and the
 # unit vectors, and fails when its own decoding of a case does. The preamble, low_snr, rearm,
-# late_preamble and carrier_lead cases take only the model's channel, and their expectations come
-# from the documents.
+# late_preamble, carrier_lead, offset_carrier and weak_after_strong cases take only the model's
+# channel, and their expectations come from the documents.
 cases:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) tb/fade_case.py
@@ -173,6 +173,8 @@ cases:
 	$(PYTHON) tb/rearm_case.py
 	$(PYTHON) tb/late_preamble_case.py
 	$(PYTHON) tb/carrier_lead_case.py
+	$(PYTHON) tb/carrier_lead_case.py --case offset_carrier
+	$(PYTHON) tb/weak_after_strong_case.py
 
 # The bench with its line and branch coverage and the mutants that it must catch.
 bench:
