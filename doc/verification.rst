@@ -191,6 +191,34 @@ the onsets at random block phases. The correlator of commit df33385
 never finds the packets behind the longer leads (see *Carrier before the
 preamble* below).
 
+The ``offset_carrier`` case comes from the same generator
+(``tb/carrier_lead_case.py --case offset_carrier``) and has the same layout,
+with carriers 180 to 300 kHz off the channel, on either side. The leads of
+packets 0 to 8 are 12, 20, 23, 25, 28, 30, 33, 36 and 39 symbols, and the
+PDU has 12 bits, so that a packet with 20 preamble bits still ends within
+MAX_BITS 64. Bits 15:8 of the set word hold the carrier offset in signed
+steps of 5 kHz. Packet 4 of channel 0 has h 0.451, +230.0 kHz, -3 ppm and
+amplitude 335, and its preamble starts at sample 7,998.8 of the case
+(cycle 39,994 after the arming), 28 symbols after its carrier.
+
+The ``weak_after_strong`` case comes from ``tb/weak_after_strong_case.py``.
+Each channel has six pairs of packets in noise at an Eb/N0 of 40 dB for
+amplitude 256 throughout. A pair opens with a strong packet (16 preamble
+bits, a random access address and a 400-bit PDU) at amplitude 460 to 480.
+A weak packet (a 40-bit PDU) at amplitude 256 to 270 starts 80 to 90
+samples after the strong one leaves the air, so it lies 4.7 to 5.4 dB
+below it. Both have full amplitude from their first symbol to their last,
+and every packet draws its own h (0.45 to 0.55), carrier offset (up to
+±50 kHz) and sample rate (±20 ppm). Packets 2k and 2k + 1 are pair k. Bits
+15:8 of a weak packet's set word hold its gap in samples and bits 23:16 its
+level below the strong packet in tenths of a dB. The pairs start every
+5,424 samples on every channel, with the strong packet up to 2 symbols
+later, so that one MAX_BITS write serves all channels, and 128 symbols of
+noise follow each weak packet. In pair 0 of channel 0 the strong packet
+(amplitude 466) is on air until sample 4,596.4 (cycle 22,982 after the
+arming), and the weak one starts at sample 4,680.6 (cycle 23,403) with
+access address 0xB576E77D, h 0.459, -20.2 kHz, 0 ppm and amplitude 259.
+
 Checks in every run
 -------------------
 
@@ -358,7 +386,14 @@ requirements, the sections of the interface document and the findings of
        whole, with 8 to 20 preamble bits and a filter set in CH_STATUS
        within one of the nearest, and must have left the output 240 samples
        before the next carrier starts. The packets never delivered are
-       listed in one line for each channel.
+       listed in one line for each channel. Then case ``offset_carrier`` is
+       sent in the same way at MAX_BITS 64, with the same checks. Last,
+       case ``weak_after_strong`` is sent. MAX_BITS is 40 while the strong
+       packets arrive, and each must end at MAX_BITS before its weak packet
+       starts, so the channel is armed again inside it. MAX_BITS is then
+       128, and every weak packet must be delivered whole with the checks
+       of ``carrier_lead``, and must have left the output 240 samples
+       before the next strong packet.
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
@@ -852,3 +887,65 @@ the part passes at both counts, every packet delivered whole within the
 checks above, in the bench check runs of commit 3f3c4ea and in the whole
 sign-off of run 38. The ``noise`` run then takes 213,977 core cycles at
 three channels.
+
+Carrier far off the channel, and a weak packet after a strong one
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``offset_carrier`` and ``weak_after_strong`` parts of the ``noise``
+run fail on the correlator of commit 9c3aa1c at both counts, and the other
+eleven runs pass. Every packet that is found comes whole within the
+checks, and every strong packet ends at MAX_BITS before its weak packet
+starts. At three channels the run gives these lines, and at four channels
+channel 3 adds one of each kind::
+
+    ERROR 3717775000: channel 0: 8 of 9 offset_carrier packets never delivered: 1 (lead 20 symbols, -240 kHz), 2 (lead 23 symbols, +270 kHz), 3 (lead 25 symbols, -240 kHz), 4 (lead 28 symbols, +230 kHz), 5 (lead 30 symbols, -275 kHz), 6 (lead 33 symbols, -195 kHz), 7 (lead 36 symbols, -190 kHz), 8 (lead 39 symbols, +245 kHz)
+    ERROR 3717775000: channel 1: 6 of 9 offset_carrier packets never delivered: 3 (lead 25 symbols, +205 kHz), 4 (lead 28 symbols, -270 kHz), 5 (lead 30 symbols, +280 kHz), 6 (lead 33 symbols, +275 kHz), 7 (lead 36 symbols, +295 kHz), 8 (lead 39 symbols, +225 kHz)
+    ERROR 3717775000: channel 2: 6 of 9 offset_carrier packets never delivered: 3 (lead 25 symbols, -260 kHz), 4 (lead 28 symbols, -255 kHz), 5 (lead 30 symbols, +205 kHz), 6 (lead 33 symbols, -275 kHz), 7 (lead 36 symbols, +220 kHz), 8 (lead 39 symbols, -280 kHz)
+    ERROR 5879775000: channel 0: 6 of 6 weak packets of the weak_after_strong case never delivered: 1 (84 samples after strong packet 0, 5.1 dB below it), 3 (84 samples after strong packet 2, 4.8 dB below it), 5 (89 samples after strong packet 4, 5.1 dB below it), 7 (84 samples after strong packet 6, 5.1 dB below it), 9 (83 samples after strong packet 8, 4.9 dB below it), 11 (87 samples after strong packet 10, 5.1 dB below it)
+
+Channels 1 and 2 lose every weak packet as channel 0 does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets lost on the RTL of commit 9c3aa1c
+     - Three channels
+     - Four channels
+   * - ``offset_carrier``
+     - 20 of 27
+     - 28 of 36 (channel 3 loses packets 1 to 8)
+   * - ``weak_after_strong``, weak packets
+     - 18 of 18
+     - 24 of 24
+
+Packet 0, behind 12 symbols of carrier, is found on every channel, and
+packets 1 and 2 (20 and 23 symbols) on channels 1 and 2. A carrier more
+than about 160 kHz off fails the carrier test (see the specification,
+*Preamble correlator*), so its blocks do not restart the search count, and
+the search ends before a preamble that starts more than about 20 symbols
+after the carrier's onset. The named packet 4 of channel 0 is among the
+lost ones.
+
+After MAX_BITS ends a strong packet, the channel is armed inside it, and
+the wait lowers its reference to the leaky P. P loses only a quarter a
+block, so 5 blocks after the strong packet it still holds about a quarter
+of the strong packet's power. The weak packet settles at 0.29 to 0.34 of
+that power, which never doubles the reference, so the wait goes on until
+the next strong packet.
+
+The reference model of this commit loses the same packets on channel 0.
+A scratch copy of the model whose carrier test takes ``|F|`` in place of
+``Re(F)`` decodes every ``offset_carrier`` packet whole with 14 to 18 preamble
+bits and a set within one. A scratch copy whose wait also lowers its
+reference to four times the block power, and ends only on a rising P,
+decodes every weak packet whole with 13 to 16 preamble bits and a set within
+one. The model arms at its bit count rather than at the link layer's
+``bit_end``, so this shows only that the cases ask nothing beyond such
+changes.
+
+The two parts add 256,404 core cycles at three channels, so the ``noise``
+run takes 470,381 cycles at three channels and 470,397 at four, 5.6 s and
+6.2 s of Verilator time. In the sign-off bench check the twelve runs took
+21.5 s of Verilator time at three channels (18.1 s on the bench before) and
+24.3 s at four, and the whole check 137 s and 144 s with the build. These
+runs were made in Verilator only, not in the four-state simulator.
