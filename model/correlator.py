@@ -127,26 +127,31 @@ class PreambleCorrelator:
         newest = self.block[:4]
         older = self.past
 
-        # The search waits for the power to double from its reference, which
-        # follows the power down while it waits, so a channel armed inside a
-        # packet, or one whose estimate was dropped, never detects inside that
-        # packet or in the noise after it. It then runs for SEARCH_BLOCKS
-        # blocks from the last doubling or the last block of unmodulated
-        # carrier, so a preamble that it missed leaves it waiting for the next
-        # packet instead of detecting on the payload, whatever the carrier
-        # lead. At a carrier block the leaky F is near P in phase and G is
-        # small. Runs of equal bits turn F by about 2 pi h, and the preamble
-        # alternates, so neither holds the search.
-        carrier = (magnitude < self.sums[POWER] * t.CARRIER_G_FACTOR
-                   and self.sums[F_REAL] >= self.sums[POWER] >> t.CARRIER_F_SHIFT)
-        doubled = self.sums[POWER] >= self.reference_power << 1
+        # The search waits for the power to double from its reference, so a
+        # channel armed inside a packet, or one whose estimate was dropped,
+        # never detects inside that packet or in the noise after it. The
+        # reference follows P down, and the block's own power scaled by
+        # WAIT_FLOOR_FACTOR, which falls to the noise as soon as a packet has
+        # left while P still holds its tail. A block whose power is below its
+        # share of P never ends the wait, so neither does that tail. The
+        # search then runs for SEARCH_BLOCKS blocks from the last doubling or
+        # the last block of unmodulated carrier, so a preamble that it missed
+        # leaves it waiting for the next packet instead of detecting on the
+        # payload, whatever the carrier lead. At a carrier block the leaky F
+        # is near P in size at any offset and G is small.
+        power = self.sums[POWER]
+        block_power = self.block[POWER]
+        f_magnitude = approximate_magnitude(self.sums[F_REAL], self.sums[F_IMAG])
+        carrier = magnitude < power * t.CARRIER_G_FACTOR and f_magnitude >= power >> t.CARRIER_F_SHIFT
+        doubled = power >= self.reference_power << 1
+        rising = block_power << t.CORR_LEAK_SHIFT >= power
         if self.state == QUIET:
-            if doubled and self.sums[POWER] >= t.DETECT_POWER_MIN:
+            if doubled and rising and power >= t.DETECT_POWER_MIN:
                 self.state = SEARCH
                 self.searched = 0
-                self.reference_power = self.sums[POWER]
-            elif self.sums[POWER] < self.reference_power:
-                self.reference_power = self.sums[POWER]
+                self.reference_power = power
+            else:
+                self.reference_power = min(self.reference_power, power, block_power * t.WAIT_FLOOR_FACTOR)
             self.past = [newest] + older[:-1]
             return None
 

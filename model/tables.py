@@ -118,7 +118,8 @@ CORRELATOR_CONSTANTS = [
     ("WARMUP_BLOCKS", "block ends after arming before the reference power is taken"),
     ("SEARCH_BLOCKS", "blocks that the search runs after P last doubled or the last carrier block before it waits again"),
     ("CARRIER_G_FACTOR", "a carrier block has |G| < CARRIER_G_FACTOR x P"),
-    ("CARRIER_F_SHIFT", "and Re(F) >= P >> CARRIER_F_SHIFT"),
+    ("CARRIER_F_SHIFT", "and |F| >= P >> CARRIER_F_SHIFT"),
+    ("WAIT_FLOOR_FACTOR", "the wait lowers its reference to WAIT_FLOOR_FACTOR x block P"),
     ("ESTIMATE_BLOCKS", "block sums in the estimate"),
     ("EDGE_HISTORY", "blocks that the edge search looks back over, the detection's included"),
     ("EDGE_POWER_SHIFT", "block power kept for the edge search"),
@@ -167,6 +168,9 @@ WARMUP_BLOCKS = 4
 SEARCH_BLOCKS = 11
 CARRIER_G_FACTOR = 3
 CARRIER_F_SHIFT = 1
+# Three times the settled P of the block's own power, so that a single quiet
+# block of noise never takes the wait's reference below half of the noise's P
+WAIT_FLOOR_FACTOR = 12
 ESTIMATE_BLOCKS = 4
 EDGE_HISTORY = 8
 EDGE_POWER_SHIFT = 4

@@ -21,7 +21,8 @@ package gfsk_demod_tables_pkg;
   localparam int WARMUP_BLOCKS = 4;  // block ends after arming before the reference power is taken
   localparam int SEARCH_BLOCKS = 11;  // blocks that the search runs after P last doubled or the last carrier block before it waits again
   localparam int CARRIER_G_FACTOR = 3;  // a carrier block has |G| < CARRIER_G_FACTOR x P
-  localparam int CARRIER_F_SHIFT = 1;  // and Re(F) >= P >> CARRIER_F_SHIFT
+  localparam int CARRIER_F_SHIFT = 1;  // and |F| >= P >> CARRIER_F_SHIFT
+  localparam int WAIT_FLOOR_FACTOR = 12;  // the wait lowers its reference to WAIT_FLOOR_FACTOR x block P
   localparam int ESTIMATE_BLOCKS = 4;  // block sums in the estimate
   localparam int EDGE_HISTORY = 8;  // blocks that the edge search looks back over, the detection's included
   localparam int EDGE_POWER_SHIFT = 4;  // block power kept for the edge search

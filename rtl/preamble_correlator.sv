@@ -11,6 +11,7 @@ module preamble_correlator
   import gfsk_demod_tables_pkg::SEARCH_BLOCKS;
   import gfsk_demod_tables_pkg::CARRIER_G_FACTOR;
   import gfsk_demod_tables_pkg::CARRIER_F_SHIFT;
+  import gfsk_demod_tables_pkg::WAIT_FLOOR_FACTOR;
   import gfsk_demod_tables_pkg::ESTIMATE_BLOCKS;
   import gfsk_demod_tables_pkg::EDGE_HISTORY;
   import gfsk_demod_tables_pkg::EDGE_POWER_SHIFT;
@@ -493,14 +494,36 @@ module preamble_correlator
   assign block_end = step[9] && block_last;
   assign above     = powered && (magnitude > G_WIDTH'(threshold));
 
-  // An unmodulated carrier gives F near P at the phase of its offset over
-  // two symbols and little G. A run of equal bits turns F by about 2 pi h,
-  // and the preamble alternates, so neither counts. At step 9 the sums are
-  // still those of the block that ends.
-  logic carrier_block;
+  // CARRIER TEST
+  // An unmodulated carrier gives |F| near P at any offset and little G.
+  // Step 8 forms |F| as |G| is formed, and at step 9 the sums are still
+  // those of the block that ends.
+  logic [F_WIDTH-1:0] f_real_size;
+  logic [F_WIDTH-1:0] f_imag_size;
+  logic [F_WIDTH-1:0] f_large;
+  logic [F_WIDTH-1:0] f_small;
+  logic [F_WIDTH:0]   f_magnitude;
+  logic               carrier_block;
+  logic               f_magnitude_clk;
 
-  assign carrier_block = (magnitude < G_WIDTH'(sum_p) * G_WIDTH'(CARRIER_G_FACTOR)) && !sum_f_real[F_WIDTH-1]
-                         && (unsigned'(sum_f_real) >= F_WIDTH'(sum_p >> CARRIER_F_SHIFT));
+  assign f_real_size = sum_f_real[F_WIDTH-1] ? F_WIDTH'(-sum_f_real) : F_WIDTH'(sum_f_real);
+  assign f_imag_size = sum_f_imag[F_WIDTH-1] ? F_WIDTH'(-sum_f_imag) : F_WIDTH'(sum_f_imag);
+  assign f_large     = (f_real_size > f_imag_size) ? f_real_size : f_imag_size;
+  assign f_small     = (f_real_size > f_imag_size) ? f_imag_size : f_real_size;
+
+  clock_gate u_f_magnitude_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable && step[8] && block_last),
+    .test_enable (test_mode),
+    .gated_clk   (f_magnitude_clk)
+  );
+
+  always_ff @(posedge f_magnitude_clk) begin
+    f_magnitude <= (F_WIDTH + 1)'(f_large) + (F_WIDTH + 1)'(f_small >> 1);
+  end
+
+  assign carrier_block = (magnitude < G_WIDTH'(sum_p) * G_WIDTH'(CARRIER_G_FACTOR))
+                         && (f_magnitude >= (F_WIDTH + 1)'(sum_p >> CARRIER_F_SHIFT));
 
   // EDGE HISTORY
   // Step 7 takes the size of the block's own G, and step 8 keeps the
@@ -625,6 +648,7 @@ module preamble_correlator
   logic                     search_rise;
   logic                     search_ended;
   logic                     quiet_rise;
+  logic                     power_rising;
   logic                     collect_first;
   logic                     collect_more;
   logic                     collect_block;
@@ -633,6 +657,9 @@ module preamble_correlator
   logic                     cordic_go;
   logic [BACK_WIDTH-1:0]    window_stored;
 
+  // The block's own power is at least its share of P, so P is not falling.
+  assign power_rising  = (((P_WIDTH + 1)'(block_p) << CORR_LEAK_SHIFT) >= (P_WIDTH + 1)'(sum_p));
+
   assign warming       = (blocks_seen != BLOCKS_WIDTH'(WARMUP_BLOCKS));
   assign warmed        = block_end && (state == SEARCH) && (blocks_seen == BLOCKS_WIDTH'(WARMUP_BLOCKS - 1));
   assign detected      = (state == SEARCH) && !warming && above && (above_count == ABOVE_WIDTH'(DETECT_BLOCKS - 1));
@@ -640,7 +667,7 @@ module preamble_correlator
   assign search_rise   = search_block && power_risen;
   assign search_ended  = search_block && !power_risen && !carrier_block
                          && (searched == SEARCHED_WIDTH'(SEARCH_BLOCKS - 1));
-  assign quiet_rise    = block_end && (state == QUIET) && power_risen && powered;
+  assign quiet_rise    = block_end && (state == QUIET) && power_risen && powered && power_rising;
   assign collect_first = block_end && detected;
   assign collect_more  = block_end && (state == COLLECT);
   assign collect_block = collect_more && (skip == '0);
@@ -729,30 +756,46 @@ module preamble_correlator
   // REFERENCE POWER
   // Taken at the end of the warm-up, at each doubling of P that starts or
   // restarts the search, at the end of a search and with every block of the
-  // window, and lowered to P at each block end of the wait where P is below
-  // it. The search waits for P to double from it, so a channel armed inside
-  // a packet, or one whose estimate was dropped, never detects inside that
-  // packet or in the noise after it. The leaky sum holds 175/256 of its
-  // settled value at the end of the warm-up, so P is taken 1.5 times there.
+  // window. Each block end of the wait that does not end it lowers it to P
+  // or to the block's own power times WAIT_FLOOR_FACTOR, whichever is less,
+  // where that is below it. The search waits for P to double from it, so a
+  // channel armed inside a packet, or one whose estimate was dropped, never
+  // detects inside that packet or in the noise after it. The block's power
+  // falls to the noise as soon as a packet has left, while P still holds its
+  // tail, so a weaker packet that follows at once still ends the wait. The
+  // leaky sum holds 175/256 of its settled value at the end of the warm-up,
+  // so P is taken 1.5 times there.
   logic [P_WIDTH-1:0] warm_reference;   // at most 1.5 x 2^18
+  logic [P_WIDTH:0]   floor_power;      // at most 12 x 2^16
   logic               power_below;
+  logic               floor_below;
+  logic               quiet_lower;
   logic               reference_clk;
 
   assign warm_reference = sum_p + (sum_p >> 1);
+  assign floor_power    = (P_WIDTH + 1)'(block_p) * (P_WIDTH + 1)'(WAIT_FLOOR_FACTOR);
 
   assign power_below = (sum_p < reference_power);
+  assign floor_below = (floor_power < (P_WIDTH + 1)'(reference_power));
   assign power_risen = ({1'b0, sum_p} >= {reference_power, 1'b0});
+  assign quiet_lower = block_end && (state == QUIET) && !quiet_rise && (power_below || floor_below);
 
   clock_gate u_reference_gate (
     .clk         (free_clk),
     .enable      (clock_enable && (warmed || quiet_rise || search_rise || search_ended || collect_first
-                                   || collect_more || (block_end && state == QUIET && power_below))),
+                                   || collect_more || quiet_lower)),
     .test_enable (test_mode),
     .gated_clk   (reference_clk)
   );
 
   always_ff @(posedge reference_clk) begin
-    reference_power <= warmed ? warm_reference : sum_p;
+    if (warmed) begin
+      reference_power <= warm_reference;
+    end else if (quiet_lower && floor_power < (P_WIDTH + 1)'(sum_p)) begin
+      reference_power <= P_WIDTH'(floor_power);
+    end else begin
+      reference_power <= sum_p;
+    end
   end
 
   // ESTIMATE SEQUENCE
