@@ -1,4 +1,4 @@
-"""Sweeps of the model's margins: noise, carrier offset, sample-rate offset, modulation index and carrier lead."""
+"""Sweeps of the model's margins: noise, carrier offset, sample-rate offset, modulation index, carrier lead, a weak packet after a strong one and bursts without a preamble."""
 
 import argparse
 
@@ -115,6 +115,106 @@ def lead_point(rng, packets, ebn0_db, offset):
     return missed, starts
 
 
+def burst_samples(bits, h, start, amplitude, offset, times, rng):
+    """One packet with 2-symbol ramps at its own amplitude, carrier offset and phase."""
+    symbol = tables.SAMPLES_PER_SYMBOL
+    position = (times - start) / symbol
+    length = len(bits)
+    envelope = ((position >= 0) & (position < length)).astype(float)
+    rising = (position >= -2) & (position < 0)
+    falling = (position >= length) & (position < length + 2)
+    envelope[rising] = 1 + position[rising] / 2
+    envelope[falling] = 1 - (position[falling] - length) / 2
+    phase = channel.phase_at([channel.Burst(bits, h, start)], times)
+    phase += 2 * np.pi * offset * times / channel.SAMPLE_RATE + rng.uniform(0, 2 * np.pi)
+    return amplitude * envelope * np.exp(1j * phase)
+
+
+def pair_point(rng, packets, ebn0_db, gap_cycles, weak=True):
+    """The correlator armed inside a strong packet 0 to 400 samples before its end, then a weak packet.
+
+    The strong packet (400 further bits, amplitude 460 to 480) leaves the air
+    gap_cycles before the weak one's ramp starts (amplitude 256 to 286), both
+    h 0.45 to 0.55, ±50 kHz, ±20 ppm, noise at ebn0_db for amplitude 256.
+    Without the weak packet, 3,000 samples of noise follow. Gives the missed
+    weak packets, the detections anywhere else and the starts in symbols
+    after the weak preamble's start.
+    """
+    symbol = tables.SAMPLES_PER_SYMBOL
+    missed = 0
+    elsewhere = 0
+    starts = []
+    for _ in range(packets):
+        access = [int(bit) for bit in rng.integers(0, 2, 32)]
+        strong = channel.preamble_bits(access[0]) + access + [int(bit) for bit in rng.integers(0, 2, 400)]
+        access = [int(bit) for bit in rng.integers(0, 2, 32)]
+        bits = channel.preamble_bits(access[0]) + access + [int(bit) for bit in rng.integers(0, 2, 64)]
+        strong_start = rng.uniform(0, 400) - len(strong) * symbol
+        off_air = strong_start + (len(strong) + 2) * symbol
+        start = off_air + rng.uniform(*gap_cycles) / 5 + 2 * symbol
+        total = int(start + (len(bits) + 20) * symbol) if weak else int(off_air + 3000)
+        times = np.arange(total) * (1 + 20e-6 * rng.uniform(-1, 1))
+        signal = burst_samples(strong, rng.uniform(0.45, 0.55), strong_start, rng.uniform(460, 480),
+                               rng.uniform(-50e3, 50e3), times, rng)
+        if weak:
+            signal += burst_samples(bits, rng.uniform(0.45, 0.55), start, rng.uniform(256, 286),
+                                    rng.uniform(-50e3, 50e3), times, rng)
+        variance = symbol * 256 ** 2 / 10 ** (ebn0_db / 10)
+        signal += np.sqrt(variance / 2) * (rng.standard_normal(total) + 1j * rng.standard_normal(total))
+        sample_i = np.clip(np.round(signal.real), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        sample_q = np.clip(np.round(signal.imag), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        correlator = PreambleCorrelator()
+        estimate = None
+        for index in range(total):
+            estimate = correlator.push(int(sample_i[index]), int(sample_q[index]), index & 511)
+            if estimate is not None:
+                break
+        if estimate is None:
+            missed += weak
+            continue
+        found = (index - ((index - estimate.start_addr) & 511) + estimate.start_mu / 256 - start) / symbol
+        if not weak or abs(found) > 10:
+            elsewhere += 1
+            missed += weak
+        else:
+            starts.append(found)
+    return missed, elsewhere, starts
+
+
+def payload_point(rng, packets, ebn0_db):
+    """The correlator before a burst of 400 random bits without a preamble, ±300 kHz, amplitude 256 to 480.
+
+    Gives the detections more than 30 symbols after the burst's start, which
+    only a search held by carrier blocks can reach.
+    """
+    symbol = tables.SAMPLES_PER_SYMBOL
+    late = 0
+    for _ in range(packets):
+        start = 300 + rng.uniform(0, 16)
+        bits = [int(bit) for bit in rng.integers(0, 2, 400)]
+        total = int(start + (len(bits) + 10) * symbol)
+        times = np.arange(total) * (1 + 20e-6 * rng.uniform(-1, 1))
+        amplitude = rng.uniform(256, 480)
+        signal = burst_samples(bits, rng.uniform(0.45, 0.55), start, amplitude, rng.uniform(-300e3, 300e3), times, rng)
+        variance = symbol * amplitude ** 2 / 10 ** (ebn0_db / 10)
+        signal += np.sqrt(variance / 2) * (rng.standard_normal(total) + 1j * rng.standard_normal(total))
+        sample_i = np.clip(np.round(signal.real), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        sample_q = np.clip(np.round(signal.imag), channel.IQ_MIN, channel.IQ_MAX).astype(np.int64)
+        correlator = PreambleCorrelator()
+        for index in range(total):
+            if correlator.push(int(sample_i[index]), int(sample_q[index]), index & 511) is not None:
+                late += (index - start) / symbol > 30
+                break
+    return late
+
+
+def report_pairs(label, result):
+    missed, elsewhere, starts = result
+    starts = np.array(starts or [0.0])
+    print(f"{label:40s} missed {missed:4d}  detected elsewhere {elsewhere:4d}  start {starts.min():+.1f} to "
+          f"{starts.max():+.1f} symbols", flush=True)
+
+
 def report_leads(label, result):
     missed, starts = result
     starts = np.array(starts or [0.0])
@@ -149,7 +249,7 @@ def report_sets(label, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--packets", type=int, default=40)
-    parser.add_argument("--sweep", choices=["noise", "offset", "ppm", "sets", "lead"], default="noise")
+    parser.add_argument("--sweep", choices=["noise", "offset", "ppm", "sets", "lead", "pair", "payload"], default="noise")
     arguments = parser.parse_args()
     rng = np.random.default_rng(1234)
     if arguments.sweep == "noise":
@@ -162,8 +262,20 @@ def main():
         for ebn0_db in (40, 30, 20, 14, 12):
             report_sets(f"Eb/N0 {ebn0_db} dB, correlator", set_point(rng, arguments.packets, ebn0_db))
     if arguments.sweep == "lead":
-        for ebn0_db, offset in ((40, 50e3), (40, 150e3), (40, 200e3), (20, 50e3), (20, 150e3), (14, 50e3)):
+        for ebn0_db, offset in ((40, 50e3), (40, 150e3), (40, 200e3), (40, 300e3), (20, 50e3), (20, 150e3),
+                                (20, 200e3), (20, 300e3), (14, 50e3)):
             report_leads(f"Eb/N0 {ebn0_db} dB, {offset / 1e3:.0f} kHz, lead", lead_point(rng, arguments.packets, ebn0_db, offset))
+    if arguments.sweep == "pair":
+        for ebn0_db, gap in ((40, (400, 450)), (40, (450, 600)), (40, (600, 1600)), (20, (400, 600)), (14, (400, 600))):
+            report_pairs(f"Eb/N0 {ebn0_db} dB, gap {gap[0]} to {gap[1]} cycles",
+                         pair_point(rng, arguments.packets, ebn0_db, gap))
+        for ebn0_db in (40, 20, 14):
+            report_pairs(f"Eb/N0 {ebn0_db} dB, noise after the packet", pair_point(rng, arguments.packets, ebn0_db, (0, 0), False))
+    if arguments.sweep == "payload":
+        for ebn0_db in (40, 20, 14, 12):
+            late = payload_point(rng, arguments.packets, ebn0_db)
+            print(f"Eb/N0 {ebn0_db} dB, no preamble              detected after 30 symbols {late:4d} of "
+                  f"{arguments.packets}", flush=True)
     if arguments.sweep == "ppm":
         for ppm in (20, 100, 200, 400):
             report(f"sample rate {ppm} ppm", run_point(rng, arguments.packets, 20, 50e3, ppm, 0.01))
