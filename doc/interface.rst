@@ -128,13 +128,15 @@ so the stream begins with between 8 and 20 alternating preamble bits, of
 which the first four can be wrong while the carrier phase is acquired. Near
 the sensitivity limit a few packets start outside that range (0.8% of those
 found at 12 dB, see the specification's *Margins*). An unmodulated carrier
-of any length may come before the preamble, as long as it lies within about
-160 kHz of the channel. A carrier further off that comes on more than about
-8 symbols before the preamble loses the packet. Behind a carrier at 20 dB a
-few packets start up to 9 symbols early (11 of 400 in the *Margins*). The
-access address and the PDU follow with no gap. The link layer finds its
-access address in the stream and asserts ``bit_end`` once it has all the
-bits it needs.
+of any length may come before the preamble, at any offset up to the
+±300 kHz of the *Margins*. Behind a carrier at 20 dB a few packets start up
+to 7 symbols early (4 to 12 of 400 a point in the *Margins*). The access
+address and the PDU follow with no gap. The link layer finds its access
+address in the stream and asserts ``bit_end`` once it has all the bits it
+needs. A channel that ends a packet while it is still on air (``bit_end``
+or MAX_BITS) ignores the rest of it and finds the next packet, also one
+that starts 80 samples after the first has left the air at a third of its
+power, at 20 dB and above (see the *Margins*).
 
 ``bit_sync`` rises with ``bit_valid`` for the first bit of a packet and stays
 high between bits of that packet, also while the FIFO is empty. It falls

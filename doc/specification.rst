@@ -339,26 +339,39 @@ of them stores P + (P >>> 1) as the reference power. P is a leaky sum that
 starts at zero, so after four blocks it holds only 175/256 of its settled
 value, and a reference of P alone would let steady noise double it. The
 search then waits until a block end at which P is at least twice the
-reference and at least DETECT_POWER_MIN, stores P as the reference, and
-counts blocks from the next block end on. Each block end of the wait at
-which P is below the reference lowers the reference to P. A channel armed
-inside a packet therefore waits for the packet to end and the next one to
-arrive, and one armed in a gap goes on as soon as the next packet's power
-arrives. Block ends count for detection from the sixth after
-arming, so a burst (ramp and carrier included) that starts 64 samples or
-more after arming is searched in full.
+reference and at least DETECT_POWER_MIN, and block P << CORR_LEAK_SHIFT is
+at least P, so that P is not falling. It stores P as the reference and
+counts blocks from the next block end on. Every other block end of the
+wait lowers the reference to P or to block P · WAIT_FLOOR_FACTOR,
+whichever is less, where that is below it. A channel armed inside a packet
+therefore waits for the packet to end and the next one to arrive, and one
+armed in a gap goes on as soon as the next packet's power arrives. Block
+ends count for detection from the sixth after arming, so a burst (ramp and
+carrier included) that starts 64 samples or more after arming is searched
+in full.
+
+After a packet P keeps a tail that loses only a quarter a block, while
+block P falls to the noise in the first block without the packet. The
+reference therefore drops to three times the noise's settled P at once,
+and a packet that follows, however much weaker, doubles it. The tail's own
+blocks fall short of their share of P, so the tail never ends the wait.
+With WAIT_FLOOR_FACTOR = 12, a block of noise would need a sixth of its
+mean power to take the reference below half of the noise's P, which 16
+samples of noise practically never give.
 
 The search runs for SEARCH_BLOCKS block ends from the last doubling of P
 or the last carrier block. A block end of the search at which P is again at
 least twice the reference stores P as the reference and starts the count
 again, so the ramp and the first blocks of a packet that arrives during a
 search restart it. A carrier block is one whose sums at its end have
-|G| < CARRIER_G_FACTOR · P and Re(F) ≥ P >>> CARRIER_F_SHIFT, and it also
-starts the count again. An unmodulated carrier gives F close to P at the
-phase of its offset over two symbols (54 degrees at 150 kHz) and almost no
-G, so every block of a carrier lead restarts the count, however long the
-lead is. A run of equal bits turns F by about 2πh, half a turn, and the
-preamble alternates, so neither holds the count. When none of the
+|G| < CARRIER_G_FACTOR · P and |F| ≥ P >>> CARRIER_F_SHIFT, with |F|
+formed from F as |G| is from G, and it also starts the count again. An
+unmodulated carrier gives |F| close to P at any offset, since the offset
+only turns F (by 83 degrees at 230 kHz), and almost no G, so every block of
+a carrier lead restarts the count, however long the lead is. The preamble
+gives a large G, so it does not hold the count. A run of equal bits is a
+tone as well, and a long one in the payload can restart the count (see
+*Margins*). When none of the
 SEARCH_BLOCKS block ends completes a detection, the last one stores P as
 the reference, the count of blocks above the threshold is cleared, and the
 search waits again as above. SEARCH_BLOCKS = 11 covers up to 4 blocks from
@@ -370,10 +383,7 @@ waiting for the next packet, and an alternating run in the payload after
 it is not taken for a preamble.
 
 The carrier test uses the leaky sums, since a single block's F and G at
-20 dB pass and fail it at random. A carrier more than about 160 kHz off
-has Re(F) below P/2 and is not taken for one, so a lead longer than about
-8 symbols at such an offset still ends the search before the preamble
-(see *Margins*).
+20 dB pass and fail it at random.
 
 The power floor DETECT_POWER_MIN = 1024 keeps a quiet input from
 detecting. In a gap at 40 dB the noise gives P of about 5 to 90, and the
@@ -435,8 +445,7 @@ Estimate. One serial CORDIC and one serial divider are shared:
    clipped to RATIO_WIDTH bits (R is the largest value when mag_F is 0).
 3. When R < RATIO_MIN or R ≥ RATIO_MAX the estimate is dropped. The
    count of blocks above the threshold is cleared, the sums and samples
-   are kept, and the search waits, as after the warm-up, until P is at
-   least twice the reference, which follows P down meanwhile. A dropped
+   are kept, and the search waits as after the warm-up. A dropped
    estimate therefore never leads to a detection inside the packet that it
    came from, or in the noise after it.
 4. The set index is the number of entries of ``SET_THRESHOLD_TABLE`` that
@@ -1122,7 +1131,9 @@ The correlator's constants:
    * - ``SEARCH_BLOCKS``
      - 11
    * - ``CARRIER_G_FACTOR``, ``CARRIER_F_SHIFT``
-     - 3, 1 (|G| below 3 P, Re(F) at least P/2)
+     - 3, 1 (|G| below 3 P, |F| at least P/2)
+   * - ``WAIT_FLOOR_FACTOR``
+     - 12 (three times the settled P of a block's power)
    * - ``ESTIMATE_BLOCKS``
      - 4
    * - ``EDGE_HISTORY``, ``EDGE_POWER_SHIFT``
@@ -1308,17 +1319,66 @@ lead --packets 400``):
      - 0
      - -2 to +2
    * - 40 dB, ±200 kHz
-     - 262
-     - -2 to +1
+     - 0
+     - -2 to +2
+   * - 40 dB, ±300 kHz
+     - 0
+     - -2 to +2
    * - 20 dB, ±50 kHz
      - 0
-     - -7 to +2.1, 11 packets outside -4 to +8
+     - -7.1 to +2.1, 12 packets outside -4 to +8
    * - 20 dB, ±150 kHz
      - 0
-     - -9 to +2.1, 8 packets outside -4 to +8
+     - -6 to +2, 8 packets outside -4 to +8
+   * - 20 dB, ±200 kHz
+     - 0
+     - -7 to +2, 4 packets outside -4 to +8
+   * - 20 dB, ±300 kHz
+     - 0
+     - -7 to +2, 5 packets outside -4 to +8
    * - 14 dB, ±50 kHz
-     - 23
-     - -9.1 to +5, 49 packets outside -4 to +8
+     - 28
+     - -9 to +5.1, 53 packets outside -4 to +8
+
+The correlator alone, armed 0 to 400 samples before the end of a strong
+packet (432 bits after the preamble, amplitude 460 to 480), with a weak
+packet (amplitude 256 to 286) whose ramp starts a gap after the strong one
+has left the air, both h 0.45 to 0.55, ±50 kHz, ±20 ppm, and noise at the
+Eb/N0 of amplitude 256, 400 pairs a point. The last rows have noise alone
+for 3,000 samples after the strong packet (``model/margins.py --sweep pair
+--packets 400``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0, gap
+     - Weak packets missed
+     - Detections elsewhere
+     - Start from the weak preamble's start (symbols)
+   * - 40 dB, 400 to 450 cycles
+     - 0
+     - 0
+     - -2 to +1
+   * - 40 dB, 450 to 600 cycles
+     - 0
+     - 0
+     - -2 to +1
+   * - 40 dB, 600 to 1,600 cycles
+     - 0
+     - 0
+     - -2 to +1
+   * - 20 dB, 400 to 600 cycles
+     - 0
+     - 0
+     - -2 to +2.1
+   * - 14 dB, 400 to 600 cycles
+     - 116
+     - 5
+     - -2.1 to +6
+   * - 40, 20 and 14 dB, noise alone
+     - 
+     - 0, 0 and 0
+     - 
 
 Notes on these figures:
 
@@ -1333,9 +1393,18 @@ Notes on these figures:
 * Behind a carrier lead at 20 dB and below, a few packets start early,
   up to 9 symbols before the preamble. Noise lets some carrier blocks pass
   the edge search's alternation test, and the edge then moves into the
-  carrier's last blocks. A carrier more than about 160 kHz off is not
-  taken for one (200 kHz row), and a packet behind such a lead of more than
-  about 8 symbols is lost.
+  carrier's last blocks.
+* A run of equal bits passes the carrier test once it fills most of the
+  leaky sums, so a search that has missed its preamble can run on into
+  the payload. Of bursts of 400 random bits without a preamble (±300 kHz,
+  amplitude 256 to 480, 400 a point, ``model/margins.py --sweep payload
+  --packets 400``), 7 at 40 dB, 4 at 20 dB, 2 at 14 dB and 1 at 12 dB
+  were detected more than 30 symbols after the burst's start, which a
+  search from the power rise alone cannot reach.
+* After a strong packet the weak one is missed at 14 dB, in 29% of the
+  pairs, because the reference cannot fall below three times the noise's
+  settled P, which there is more than half of the weak packet's P, until
+  the strong packet's tail has decayed.
 * The estimate rests on 64 samples of the preamble, so its noise sets the
   set's accuracy: at 30 dB 2.6% of packets are two sets off. The trellis
   still decodes every packet down to 14 dB, since its phase loop absorbs a
@@ -1344,8 +1413,10 @@ Notes on these figures:
   4 to 8 symbols, bursts at full amplitude from their first sample, and
   named access addresses at all 16 block phases, and its ``noise`` run
   packets at 12 dB, a search after an arming inside a packet, a whole
-  packet 24 blocks into a burst, which must not be found, and packets
-  behind carrier leads of 10 to 39 symbols (see the verification plan).
+  packet 24 blocks into a burst, which must not be found, packets behind
+  carrier leads of 10 to 39 symbols, also 180 to 300 kHz off, and weak
+  packets 80 to 90 samples after strong ones in which the channel was
+  armed again (see the verification plan).
 * In steady noise the search waits on the reference power, and P over
   about four blocks of noise varies far less than twofold, so the wait,
   not the threshold, keeps a gap in noise from detecting, whatever the
