@@ -37,22 +37,22 @@ rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "build/backend/gfsk_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "clkbuf_10_16_0_clk", "clkbuf_10_19__f_clk", "clkbuf_10_2_0_clk", "clkbuf_11_26_0_clk",
-    "clkbuf_12_13_0_clk", "clkbuf_12_1_0_clk", "clkbuf_12_20__f_clk", "clkbuf_12_25_0_clk",
-    "clkbuf_12_2_0_clk", "clkbuf_12_3_0_clk", "clkbuf_12_8_0_clk", "clkbuf_13_1_0_clk",
-    "clkbuf_13_20_0_clk", "clkbuf_13_22_0_clk", "clkbuf_13_2_0_clk", "clkbuf_13_5_0_clk",
-    "clkbuf_14_17_0_clk", "clkbuf_14_4_0_clk", "clkbuf_9_11_0_clk", "clkbuf_leaf_137_clk",
-    "clkbuf_leaf_153_clk", "clkbuf_leaf_218_clk", "clkbuf_leaf_252_clk", "clkbuf_leaf_257_clk",
-    "clkbuf_leaf_32__000583_", "clkbuf_leaf_32_clk", "clkbuf_leaf_35__000583_", "clkbuf_leaf_57_clk",
-    "clkbuf_leaf_7_clk", "clkbuf_leaf_9__000583_", "clone_1_u_channel_1__u_demod_channel_u_preamble_correlator_u_reference_gate_u_cell", "clone_1_u_channel_2__u_demod_channel_u_survivor_memory_u_step_gate_u_cell",
-    "clone_2_u_channel_0__u_demod_channel_u_preamble_correlator_u_block_size_gate_u_cell", "clone_2_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_0__u_demod_channel_u_matched_filter_bank_u_disc_gate_u_cell", "clone_3_u_channel_0__u_demod_channel_u_preamble_correlator_u_block_size_gate_u_cell",
-    "clone_3_u_channel_2__u_demod_channel_u_survivor_memory_u_output_fifo_u_group_gate_u_cell", "clone_3_u_channel_2__u_demod_channel_u_survivor_memory_u_step_gate_u_cell", "clone_4_u_channel_0__u_demod_channel_u_preamble_correlator_u_change_gate_u_cell", "clone_6_u_channel_0__u_demod_channel_u_preamble_correlator_u_sum_g_gate_u_cell",
-    "hold18383", "hold18481", "hold18482", "hold18483",
-    "hold18484", "hold18485", "hold18486", "hold18490",
-    "hold18574", "hold18575", "rebuffer12738", "u_channel[2].u_demod_channel.u_preamble_correlator.u_angle_gate.u_cell",
-    "u_channel[2].u_demod_channel.u_preamble_correlator.u_reference_gate.u_cell",
+    "clkbuf_11_21_0_clk", "clkbuf_12_0__f_clk", "clkbuf_12_15_0_clk", "clkbuf_12_22_0_clk",
+    "clkbuf_12_25_0_clk", "clkbuf_12_26_0_clk", "clkbuf_12_28__f_clk", "clkbuf_12_29_0_clk",
+    "clkbuf_12_32__f_clk", "clkbuf_12_38__f_clk", "clkbuf_12_43__f_clk", "clkbuf_12_46_0_clk",
+    "clkbuf_12_47_0_clk", "clkbuf_12_48__f_clk", "clkbuf_12_4__f_clk", "clkbuf_12_62__f_clk",
+    "clkbuf_12_64__f_clk", "clkbuf_12_65_0_clk", "clkbuf_13_16_0_clk", "clkbuf_13_17_0_clk",
+    "clkbuf_13_20_0_clk", "clkbuf_13_21__f_clk", "clkbuf_13_27__f_clk", "clkbuf_13_31_0_clk",
+    "clkbuf_13_39__f_clk", "clkbuf_13_4__f_clk", "clkbuf_14_15__f_clk", "clkbuf_8_14__f_clk",
+    "clkbuf_leaf_142_clk", "clkbuf_leaf_151_clk", "clkbuf_leaf_15__000532_", "clkbuf_leaf_171_clk",
+    "clkbuf_leaf_212_clk", "clkbuf_leaf_213_clk", "clkbuf_leaf_225_clk", "clkbuf_leaf_25_clk",
+    "clkbuf_leaf_294_clk", "clkbuf_leaf_307_clk", "clkbuf_leaf_31_clk", "clkbuf_leaf_53_clk",
+    "clkbuf_leaf_54_clk", "clkbuf_leaf_56_clk", "clkbuf_leaf_5_clk", "clkbuf_leaf_78_clk",
+    "clkbuf_leaf_79_clk", "clkbuf_leaf_7_clk", "clkbuf_leaf_81_clk", "clkbuf_leaf_82_clk",
+    "hold20924", "hold20932", "hold20946", "hold20978", "hold20983", "hold21051", "hold21055",
+    "hold21070", "hold21099", "hold21112",
 ]
-reason = "the kit update bans clkbuf_1. The 30 clkbuf_1 cells of the clock tree become the clock buffer (22 clkbuf_2, 6 clkbuf_4, 2 clkbuf_8) that keeps the clock arrival at their sinks nearest the base, within 14 ps. For the clock-pin slew at tt under the raised capacitance, 10 sdlclkp_1 become sdlclkp_2 and 2 sdlclkp_2 become sdlclkp_4. 23 of these clock cells, 10 hold buffers and one repair buffer beside resized cells move to the nearest legal site, by 8.21 um at most"
+reason = "the kit update bans clkbuf_1 and the two narrower delay cells. The 48 clkbuf_1 cells of the clock tree become the clock buffer (38 clkbuf_2, 5 clkbuf_4, 5 clkbuf_8) that keeps the clock arrival at their sinks nearest the base, within 23 ps. 24 of these clock cells and 10 hold buffers whose dlygate4sd1_1 or dlygate4sd2_1 became a wider delay cell move to the nearest legal site, by 8.28 um at most"
 
 # Coefficient banks and sample buffers. The layout is built with a copy of the LEF that gives
 # each input pin an antenna gate area, so the router protects the long nets into the macro.
