@@ -919,33 +919,33 @@ Channels 1 and 2 lose every weak packet as channel 0 does.
      - 24 of 24
 
 Packet 0, behind 12 symbols of carrier, is found on every channel, and
-packets 1 and 2 (20 and 23 symbols) on channels 1 and 2. A carrier more
-than about 160 kHz off fails the carrier test (see the specification,
-*Preamble correlator*), so its blocks do not restart the search count, and
-the search ends before a preamble that starts more than about 20 symbols
+packets 1 and 2 (20 and 23 symbols) on channels 1 and 2. The carrier test
+of that correlator took Re(F), which a carrier more than about 160 kHz off
+turns below P/2, so its blocks did not restart the search count, and the
+search ended before a preamble that starts more than about 20 symbols
 after the carrier's onset. The named packet 4 of channel 0 is among the
 lost ones.
 
-After MAX_BITS ends a strong packet, the channel is armed inside it, and
-the wait lowers its reference to the leaky P. P loses only a quarter a
-block, so 5 blocks after the strong packet it still holds about a quarter
-of the strong packet's power. The weak packet settles at 0.29 to 0.34 of
-that power, which never doubles the reference, so the wait goes on until
-the next strong packet.
+After MAX_BITS ends a strong packet, the channel is armed inside it. That
+correlator's wait lowered its reference to the leaky P alone, which loses
+only a quarter a block, so 5 blocks after the strong packet it still held
+about a quarter of the strong packet's power. The weak packet settles at
+0.29 to 0.34 of that power, which never doubled the reference, so the wait
+went on until the next strong packet.
 
-The reference model of this commit loses the same packets on channel 0.
-A scratch copy of the model whose carrier test takes ``|F|`` in place of
-``Re(F)`` decodes every ``offset_carrier`` packet whole with 14 to 18 preamble
-bits and a set within one. A scratch copy whose wait also lowers its
-reference to four times the block power, and ends only on a rising P,
-decodes every weak packet whole with 13 to 16 preamble bits and a set within
-one. The model arms at its bit count rather than at the link layer's
-``bit_end``, so this shows only that the cases ask nothing beyond such
-changes.
+With the correlator of commit 5a62a07 (the carrier test on |F| and the
+wait's reference lowered to 12 times the block's own power, see the
+specification, *Preamble correlator*) both parts pass at both counts in
+the bench check runs of that commit. Its first bench check at three
+channels failed on seven filter sets of channels 1 and 2, because the
+``offset_carrier`` part read every channel's CH_STATUS once channel 0 had
+reached its checkpoint, and channel 0's packets 4 to 8 come up to 742
+samples after the other channels', so those channels had found their next
+packet. The part now checks each channel at its own checkpoint.
 
 The two parts add 256,404 core cycles at three channels, so the ``noise``
 run takes 470,381 cycles at three channels and 470,397 at four, 5.6 s and
 6.2 s of Verilator time. In the sign-off bench check the twelve runs took
-21.5 s of Verilator time at three channels (18.1 s on the bench before) and
-24.3 s at four, and the whole check 137 s and 144 s with the build. These
-runs were made in Verilator only, not in the four-state simulator.
+21.5 s of Verilator time at three channels and 24.3 s at four, and the
+whole check 137 s and 144 s with the build. These runs were made in
+Verilator only, not in the four-state simulator.
