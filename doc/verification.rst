@@ -203,15 +203,20 @@ amplitude 335, and its preamble starts at sample 7,998.8 of the case
 
 The ``weak_after_strong`` case comes from ``tb/weak_after_strong_case.py``.
 Each channel has six pairs of packets in noise at an Eb/N0 of 40 dB for
-amplitude 256 throughout. A pair opens with a strong packet (16 preamble
+amplitude 256, and of 20 dB from the strong packet of each odd pair on to
+the next pair, so that the noise changes only under a strong packet. At
+20 dB the reference of the wait falls to 12 times the noise's block power,
+about half of a weak packet's P, so the pairs there also test that floor's
+size. A pair opens with a strong packet (16 preamble
 bits, a random access address and a 400-bit PDU) at amplitude 460 to 480.
 A weak packet (a 40-bit PDU) at amplitude 256 to 270 starts 80 to 90
 samples after the strong one leaves the air, so it lies 4.7 to 5.4 dB
 below it. Both have full amplitude from their first symbol to their last,
 and every packet draws its own h (0.45 to 0.55), carrier offset (up to
 ±50 kHz) and sample rate (±20 ppm). Packets 2k and 2k + 1 are pair k. Bits
-15:8 of a weak packet's set word hold its gap in samples and bits 23:16 its
-level below the strong packet in tenths of a dB. The pairs start every
+15:8 of a weak packet's set word hold its gap in samples, bits 23:16 its
+level below the strong packet in tenths of a dB and bit 24 marks a pair at
+20 dB. The pairs start every
 5,424 samples on every channel, with the strong packet up to 2 symbols
 later, so that one MAX_BITS write serves all channels, and 128 symbols of
 noise follow each weak packet. In pair 0 of channel 0 the strong packet
@@ -392,8 +397,8 @@ requirements, the sections of the interface document and the findings of
        packets arrive, and each must end at MAX_BITS before its weak packet
        starts, so the channel is armed again inside it. MAX_BITS is then
        128, and every weak packet must be delivered whole with the checks
-       of ``carrier_lead``, and must have left the output 240 samples
-       before the next strong packet.
+       of ``carrier_lead``, the filter set only at 40 dB, and must have left
+       the output 240 samples before the next strong packet.
      - Bit stream, preamble correlator, the specification's margins
    * - ``register_reset``
      - Started from every register at 1 (``+verilator+rand+reset+1``),
