@@ -285,13 +285,21 @@ def check_macros(report, design, macros, keepout, expected):
     inside = [n for n, c in placed.items() if keepout and overlaps(placed_box(c, macros), keepout)]
     report.check("macros clear of the keep-out", not inside, ", ".join(inside) or "none inside")
 
+    # A row holds the macros whose vertical spans overlap, so that macros of two heights that share
+    # a top edge stay in one row.
     boxes = {n: placed_box(c, macros) for n, c in placed.items()}
-    rows = sorted({round(box[1] + 0.5 * (box[3] - box[1]), -1) // 100 for box in boxes.values()})
+    rows = []
+    for bottom, top in sorted((box[1], box[3]) for box in boxes.values()):
+        if rows and bottom < rows[-1][1]:
+            rows[-1][1] = max(rows[-1][1], top)
+        else:
+            rows.append([bottom, top])
     report.check("macro rows", len(rows) == 2, f"{len(rows)} rows of macros")
 
     # Each channel's three memory ports face one band: its bank port, its sample buffer's read port
     # and its survivor memory's write port. A band is counted from the bottom, two to a row.
-    row_of = {n: rows.index(round(box[1] + 0.5 * (box[3] - box[1]), -1) // 100) for n, box in boxes.items()}
+    row_of = {n: next(index for index, (bottom, top) in enumerate(rows) if box[1] < top and box[3] > bottom)
+              for n, box in boxes.items()}
 
     def band(name, bus):
         return row_of[name] + (1 if macro_pin_side(macros[placed[name][0]], bus, placed[name][4]) == "N" else 0)

@@ -22,6 +22,15 @@ def macro_into_keepout(text):
     return re.sub(r"(\n    - \S+ sky130_sram_\S+ .*?\+ (?:FIXED|FIRM) )\( -?\d+ -?\d+ \) (\w+)", move, text, count=1, flags=re.S)
 
 
+def macro_out_of_row(text):
+    # The first SRAM moves up, clear of both rows, into a third row of its own.
+    die_top = int(re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", text).group(1))
+    def move(match):
+        return f"{match.group(1)}( {match.group(2)} {die_top - 450000} ) {match.group(4)}"
+    return re.sub(r"(\n    - \S+ sky130_sram_\S+ .*?\+ (?:FIXED|FIRM) )\( (-?\d+) (-?\d+) \) (\w+)", move, text, count=1,
+                  flags=re.S)
+
+
 def iq_pin_east(text):
     # iq_i[0] moves from the west edge to the east edge.
     die_right = int(re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1))
@@ -76,6 +85,7 @@ def main():
     cases = [
         ("turned macro", turn_macro, None, "macro orientation"),
         ("macro in the keep-out", macro_into_keepout, None, "macros clear of the keep-out"),
+        ("macro out of its row", macro_out_of_row, None, "macro rows"),
         ("I/Q pin on the east edge", iq_pin_east, None, "pin sides"),
         ("open scan chain", open_chain, None, "scan chains"),
         ("signals on met5", None, routing_on_met5, "routing layers"),
