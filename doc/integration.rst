@@ -44,7 +44,7 @@ Clock insertion delay
 
 The SoC's clock must reach ``clk`` so that the block's registers are clocked
 in step with its own. From ``clk`` to the flops' clock pins, the routed
-layouts of run 38 give these mean late arrivals (``make check-clock-tree``
+layouts of run 39 give these mean late arrivals (``make check-clock-tree``
 at ss with the max-RC SPEF, and sign-off's mean clock arrival at ff):
 
 .. list-table::
@@ -56,20 +56,20 @@ at ss with the max-RC SPEF, and sign-off's mean clock arrival at ff):
      - ``core_clk`` at ff
      - ``reg_clk`` at ff
    * - base
-     - 4.608 ns (0.430 ns)
-     - 4.844 ns
-     - 1.710 ns
-     - 1.781 ns
+     - 3.633 ns (0.395 ns)
+     - 3.811 ns
+     - 1.350 ns
+     - 1.420 ns
    * - late kit update (ECO)
-     - 4.853 ns (0.444 ns)
-     - 5.106 ns
-     - 1.794 ns
-     - 1.873 ns
+     - 3.809 ns (0.468 ns)
+     - 4.027 ns
+     - 1.412 ns
+     - 1.494 ns
 
-Run 37's layouts gave 3.843 and 3.995 ns at ss with the same tree settings
-on another placement, release 1.1's (run 24) 3.670 and 3.836 ns, and
-release 1.0's 4.19 ns. The specification's bound of 3.2 ns at ss is not met (see the
-README).
+Run 38's layouts gave 4.608 and 4.853 ns at ss with the same tree settings
+on another placement, run 37's 3.843 and 3.995 ns, release 1.1's (run 24)
+3.670 and 3.836 ns, and release 1.0's 4.19 ns. The specification's bound of
+3.2 ns at ss is not met (see the README).
 
 Port budgets
 ------------
@@ -264,7 +264,7 @@ reads 0x4746_0104). It is built on the updated kit from the start and has no
 ECO. Release 1.2 is commit 99ca523, whose layout gave ``SIGNOFF PASS
 gfsk_demod_4ch`` under the release bars with the clock tree within its
 budget (run 33, see the README). The pins, outline and clock figures below
-are those of run 38, the layout of the current RTL, unless a run is named.
+are those of run 39, the layout of the current RTL, unless a run is named.
 
 Pins
 ~~~~
@@ -277,16 +277,16 @@ Pins
      - Span
    * - west, below the keep-out
      - ``iq_*`` of channels 0 to 3 (84 pins), channel 0 lowest
-     - 24.8 to 1,704.4 um up the edge
+     - 201.6 to 1,318.2 um up the edge
    * - east
      - ``bit_*`` (32 pins)
-     - 360.7 to 1,922.0 um up the edge
+     - 122.7 to 1,681.3 um up the edge
    * - south
      - ``axi_*`` (106 pins), ``clk``, ``rst_n``, ``reg_rst_n``,
        ``reg_clk_en``, ``test_mode`` and the scan ports (17 pins)
-     - 1,449.2 to 2,248.7 um along the edge
+     - 1,454.8 to 2,254.2 um along the edge
 
-The block is 3,697.48 x 2,464.32 um with the keep-out of 739.68 um at its
+The block is 3,709.44 x 2,475.20 um with the keep-out of 741.98 um at its
 north-west corner. Signals use met1 to met4 and the grid met4 and met5, as on
 the three-channel block.
 
@@ -301,6 +301,11 @@ Clock insertion delay
      - ``reg_clk`` at ss
      - ``core_clk`` at ff (skew)
      - ``reg_clk`` at ff
+   * - run 39
+     - 4.907 ns (0.467 ns)
+     - 4.838 ns
+     - 1.792 ns
+     - 1.750 ns
    * - run 38
      - 5.085 ns (0.416 ns)
      - 5.198 ns
@@ -346,9 +351,9 @@ These are mean arrivals from ``clk`` to the flops' clock pins, each flop
 taken at the midpoint of its early and late arrival, from the clock-tree
 check at ss with the max-RC SPEF and the same measurement at ff with the
 min-RC SPEF. The specification's budget at ss is 4.4 ns with 0.40 ns of
-skew, which run 31's layout meets and runs 26, 29 and 34 to 38 miss on the
-mean (runs 37 and 38 on their skew too). Run 38 is the layout of the
-current RTL, and its ff figures (and those of runs 36 and 37) are
+skew, which run 31's layout meets and runs 26, 29 and 34 to 39 miss on the
+mean (runs 37 to 39 on their skew too). Run 39 is the layout of the
+current RTL, and its ff figures (and those of runs 36 to 38) are
 sign-off's mean clock arrival at the port registers. Since run 31 the root
 inverter stands at the ``clk`` pin, so the SoC's clock driver sees a short
 stub. The port budgets count from the mean arrival at the port
@@ -361,7 +366,7 @@ Ten SRAMs: four sample buffers and the two coefficient banks (512x32) and
 four survivor memories (256x32). Bank B serves channels 2 and 3. The SRAMs
 have a typical timing view only, derated by 10% at the slow and fast
 corners, so every slack through them is an estimate. Power on the sustained
-workload at tt is 131.3 mW (run 38), and the static IR drop within the
+workload at tt is 132.1 mW (run 39), and the static IR drop within the
 block 0.28% (5.0 mV) on the worse rail, each SRAM counted at 4 mW. Both rest on the
 SRAMs' Liberty power and are estimates.
 

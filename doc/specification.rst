@@ -330,8 +330,8 @@ unsigned. The sums run from arming on.
 
 Detection. At the end of each block (the sample with address bits 3:0
 equal to 15, after its terms are added) the correlator forms
-|G| ≈ max(|G_re|, |G_im|) + (min(|G_re|, |G_im|) >>> 1). The block is above
-the threshold when |G| > (P · DETECT_FACTOR) >>> DETECT_SHIFT and P is at
+``|G| ≈ max(|G_re|, |G_im|) + (min(|G_re|, |G_im|) >>> 1)``. The block is above
+the threshold when ``|G|`` > (P · DETECT_FACTOR) >>> DETECT_SHIFT and P is at
 least DETECT_POWER_MIN.
 
 The first WARMUP_BLOCKS block ends after arming never count, and the last
@@ -364,9 +364,9 @@ or the last carrier block. A block end of the search at which P is again at
 least twice the reference stores P as the reference and starts the count
 again, so the ramp and the first blocks of a packet that arrives during a
 search restart it. A carrier block is one whose sums at its end have
-|G| < CARRIER_G_FACTOR · P and |F| ≥ P >>> CARRIER_F_SHIFT, with |F|
-formed from F as |G| is from G, and it also starts the count again. An
-unmodulated carrier gives |F| close to P at any offset, since the offset
+``|G|`` < CARRIER_G_FACTOR · P and ``|F|`` ≥ P >>> CARRIER_F_SHIFT, with ``|F|``
+formed from F as ``|G|`` is from G, and it also starts the count again. An
+unmodulated carrier gives ``|F|`` close to P at any offset, since the offset
 only turns F (by 83 degrees at 230 kHz), and almost no G, so every block of
 a carrier lead restarts the count, however long the lead is. The preamble
 gives a large G, so it does not hold the count. A run of equal bits is a
@@ -397,8 +397,8 @@ search started there could end in the ramp of the next packet and miss it.
 
 Edge search. At each block end the correlator keeps, for the last
 EDGE_HISTORY blocks, block P >>> EDGE_POWER_SHIFT and two flags: the block
-alternates when |block G| ≥ block P << EDGE_G_SHIFT, and it is weak when
-|block G| ≥ block P << EDGE_BRIDGE_SHIFT, with |block G| formed as |G| is
+alternates when ``|block G|`` ≥ block P << EDGE_G_SHIFT, and it is weak when
+``|block G|`` ≥ block P << EDGE_BRIDGE_SHIFT, with ``|block G|`` formed as ``|G|`` is
 for detection. Arming clears these entries. When DETECT_BLOCKS block ends
 in a row are above, the block that completes the detection (D) looks back
 from itself for the preamble's edge. A block counts when it alternates and
@@ -678,10 +678,10 @@ On run 37's placement its own clusters gave 4.81 to 4.97 ns at the tree
 stage, and clusters of at most 80 um (``LEVEL_TREE_SPAN``) 3.64 to
 3.80 ns, with 3.69 to 3.86 ns at 75 um and 4.52 to 4.65 ns at 85 um. The
 level takes 80 um. Routed, run 37's base gave 3.843 ns and 0.387 ns at ss
-and its ECO layout 3.995 ns and 0.451 ns. On run 38's placement of the
-current RTL the same setting gives 4.608 ns and 0.430 ns on the base and
-4.853 ns and 0.444 ns on the ECO layout, so the 3.2 ns and 0.212 ns bounds
-stay open.
+and its ECO layout 3.995 ns and 0.451 ns. On run 39's placement of the
+current RTL the same setting gives 3.633 ns and 0.395 ns on the base and
+3.809 ns and 0.468 ns on the ECO layout (4.608 ns and 4.853 ns on run 38's
+placement), so the 3.2 ns and 0.212 ns bounds stay open.
 
 Three designs were measured against the bounds at ss after the tree, with
 placement parasitics (run 23):
@@ -725,8 +725,8 @@ netlist had 1,012,574 um2 of standard cells (105,387 cells), which with the
 macros' 1,994,830 um2 gave a die of 3,278.88 x 2,186.88 um (7,170,517 um2,
 where the limits' goal allows 7,175,000). A netlist that needs more keeps
 that outline and starts at a higher utilisation. The current RTL's
-1,022,074 um2 (103,487 cells) would size a die of 3,283.48 um, and on
-release 1.0's outline the floorplan script reads 45.11% (run 38). The
+1,036,082 um2 (105,217 cells) would size a die of 3,290.84 um, and on
+release 1.0's outline the floorplan script reads 45.32% (run 39). The
 plan's 2,950 x 1,970 um rested on the estimate of 37,000 cells, which the
 full RTL exceeds by about 2.9 times (see *Cell count* below). The keep-out
 is a square of one fifth of the width, rounded up to 655.96 um, at the
@@ -1131,7 +1131,7 @@ The correlator's constants:
    * - ``SEARCH_BLOCKS``
      - 11
    * - ``CARRIER_G_FACTOR``, ``CARRIER_F_SHIFT``
-     - 3, 1 (|G| below 3 P, |F| at least P/2)
+     - 3, 1 (``|G|`` below 3 P, ``|F|`` at least P/2)
    * - ``WAIT_FLOOR_FACTOR``
      - 12 (three times the settled P of a block's power)
    * - ``ESTIMATE_BLOCKS``
@@ -1141,7 +1141,7 @@ The correlator's constants:
    * - ``EDGE_POWER_FACTOR``
      - 5 (5/8 of the mean power of D and the block before it)
    * - ``EDGE_G_SHIFT``, ``EDGE_BRIDGE_SHIFT``
-     - 2, 1 (|block G| of 4 and 2 times block P)
+     - 2, 1 (``|block G|`` of 4 and 2 times block P)
    * - ``EDGE_CONFIRM_BLOCKS``
      - 2
    * - ``WINDOW_OFFSET``, ``WINDOW_HISTORY``
@@ -1167,7 +1167,7 @@ The datapath shifts follow from the nominal input magnitude A = 256 to 480:
      - Sizing
    * - ``MF_SHIFT``
      - 5
-     - |z| ≈ 8 · 1.5 A · 127 / 32 = 47.6 A, 12,200 to 22,900, about 3 dB
+     - ``|z|`` ≈ 8 · 1.5 A · 127 / 32 = 47.6 A, 12,200 to 22,900, about 3 dB
        below the 16-bit limit for noise.
    * - ``BM_SHIFT``
      - 11
@@ -1420,7 +1420,7 @@ Notes on these figures:
 * In steady noise the search waits on the reference power, and P over
   about four blocks of noise varies far less than twofold, so the wait,
   not the threshold, keeps a gap in noise from detecting, whatever the
-  arming took its reference from. The noise-only ratio |G|/P passes the
+  arming took its reference from. The noise-only ratio ``|G|``/P passes the
   threshold in some blocks.
 * False detection after arming in a gap: ``model/make_cases.py`` arms the
   correlator at every 97th sample of each gap of the gaps case (40 dB) and
@@ -1492,12 +1492,12 @@ Floorplan at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline from the netlist and the LEF, as
-for three channels. The current synthesis of the derivative has 1,358,933
-um2 of standard cells (137,959 cells), and the ten macros take 2,470,081 um2
+for three channels. The current synthesis of the derivative has 1,383,388
+um2 of standard cells (141,087 cells), and the ten macros take 2,470,081 um2
 (six 512x32 of 284,538 um2 and four 256x32 of 190,713 um2). At 45% of the
-core less the keep-out, this gives a die of 3,697.48 x 2,464.32 um, with the
-keep-out at the north-west corner of one fifth of the width, 739.68 um on a
-side (run 38). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
+core less the keep-out, this gives a die of 3,709.44 x 2,475.20 um, with the
+keep-out at the north-west corner of one fifth of the width, 741.98 um on a
+side (run 39). The first synthesis (125,073 cells, 1,249,080 um2) gave a die
 3,644.12 um wide, and the first placement below was made on it.
 
 The macros stand in two rows of five, each of three 512x32 and two 256x32
@@ -1506,8 +1506,8 @@ The script spaces them 60 um apart and puts each x on the 0.46 um site
 grid, so the gaps are 60.26, 59.80, 59.80 and 60.26 um from west to east,
 as at three channels. The 0.2 um is well inside the routing budget of a
 gap, and the three-channel level must stay as released, so the rounding
-stays. Row 1 spans y = 363.96 to 780.5 um and row 2 y = 1,219.56 to
-1,636.1 um. The 256x32 macros are 397.5 um tall and align with the top of
+stays. Row 1 spans y = 377.76 to 794.3 um and row 2 y = 1,254.06 to
+1,670.6 um. The 256x32 macros are 397.5 um tall and align with the top of
 their row. An unrotated macro (R0) has port 0's pins on the bottom edge and
 on the west side within 185 um of the bottom. Its port 1 has data, clock
 and the lowest address bits (two on a 512x32, one on a 256x32) on the top
@@ -1586,22 +1586,23 @@ port and its survivor memory's write port face.
      - Channels
      - Area
    * - band 2
-     - 1,636.1 to 2,426.24, east of the keep-out above 1,701.66
+     - 1,670.6 to 2,469.76, east of the keep-out above 1,733.22
      - channel 3
-     - 2.35 mm2
+     - 2.41 mm2
    * - band 1
-     - 780.5 to 1,219.56
+     - 794.3 to 1,254.06
      - channel 2 (west) and channel 0 (east)
-     - 1.60 mm2
+     - 1.70 mm2
    * - band 0
-     - 5.44 to 363.96
+     - 5.44 to 377.76
      - channel 1
-     - 1.30 mm2
+     - 1.38 mm2
 
-A channel takes about 0.31 mm2 of cells at synthesis (a quarter of the
-block's cell area, since the shared logic is under 1% of it). Band 1 carries
-two channels, so the script gives it 55% of the height that bands 0 and 1
-share below row 2, and their cells fill about 39% of it. The register file
+A band's area is its height times the core's width of 3,698.4 um, less the
+keep-out. A channel takes about 0.35 mm2 of cells at synthesis (a quarter of
+the block's cell area, since the shared logic is under 1% of it). Band 1
+carries two channels, so the script gives it 55% of the height that bands 0
+and 1 share below row 2, and their cells fill about 41% of it. The register file
 and the loader stand around bank A, above the south pins. In the first
 placement, at ss with scan flops, clock gates, OCV and the uncertainty but
 ideal clocks, the worst setup slack is -0.033 ns (on the
@@ -2066,11 +2067,11 @@ of trunk to the die's middle, where the next inverter takes 0.55 ns with
 0.40 ns of input slew, and behind the register-clock gate three levels take
 1.14 ns to its 111 flops, which lie about 250 um south of it.
 
-On run 38's layout, the layout of the current RTL, the same flow gives
-5.085 ns and 0.416 ns for the core clock and 5.198 ns for the register
-clock at ss (1.909 and 1.964 ns at ff, sign-off's mean at the port
-registers), so the means and the core clock's skew miss the budget (run 37
-gave 4.715 ns and 0.466 ns). The
+On run 39's layout, the layout of the current RTL, the same flow gives
+4.907 ns and 0.467 ns for the core clock and 4.838 ns for the register
+clock at ss (1.792 and 1.750 ns at ff, sign-off's mean at the port
+registers), so the means and the core clock's skew miss the budget (run 38
+gave 5.085 ns and 0.416 ns, run 37 4.715 ns and 0.466 ns). The
 builder balances every leaf to its slowest branch, a trunk to a clock gate
 with a subtree of up to 1,600 flops, with chains of small buffers in front
 of the early leaves, and its result moves by more than a nanosecond with
@@ -2188,8 +2189,8 @@ Cell count at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's count by unit is added once its count synthesis has run.
-The first synthesis and the current one, made after ID took the channel
-count, give the block total.
+The first synthesis, the one made after ID took the channel count, and
+run 39's give the block total.
 
 .. list-table::
    :header-rows: 1
@@ -2197,15 +2198,19 @@ count, give the block total.
    * - Part
      - Planned cells
      - First synthesis
-     - Current synthesis
+     - After ID took the count
+     - Run 39
    * - block
      - 48,000 (4 x 11,000 + 4,000)
      - 125,073
      - 127,067
+     - 141,087
 
 The count is the floorplan's, of standard cells. The synthesis reports
-(125,083 and 127,077) also count the ten macros, and 21,678 of the cells
-are registers in both. Release 1.1's 94,729 cells scaled by 4/3 predict
-126,305, 1.0% above the first count and 0.6% below the current one. The
+(125,083, 127,077 and 141,097) also count the ten macros. 21,678 of the
+cells are registers in the first two and 23,223 in run 39's, whose RTL has
+the correlator's repairs since release 1.2. Release 1.1's 94,729 cells
+scaled by 4/3 predict 126,305, 1.0% above the first count and 0.6% below
+the second. The
 size ceiling is 144,000 cells, 1.5 times the cell figure of 96,000, which is
 twice the planned 48,000.

@@ -648,10 +648,38 @@ The three-channel draw leaves the five survivors of release 1.1 (the
 divider's step count, ``load_ack``, ``disc_valid`` on channel 0, the write
 response and the sample buffer's write enable), explained above, and the
 capture's flush term (runs 34 and 36). The draws of runs 37 and 38 at
-three channels catch 28 of 30 and 17 of 20, with the same five survivors. The four-channel draw is another
-one, and in runs 35 to 38 these survive (in run 37 the first five, with
+three channels catch 28 of 30 and 17 of 20, with the same five survivors.
+Run 39's RTL gives another draw, which catches 26 of 30 and 17 of 20. Its
+survivors are the divider's step count, ``load_ack``, ``disc_valid`` on
+channel 0, the write response, the sample buffer's write enable and the
+capture's flush term, all explained above, and one more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Surviving mutant (three channels, run 39)
+     - Why no run fails
+   * - The channel's clock enable stuck at 1 in the enable of the CORDIC's
+       rotation gate, channel 0
+     - By a reading of the RTL, not a proof: the gate opens only with
+       ``start``, ``turning`` or ``busy``, which run on the channel's gated
+       clock and which the flush of a disable clears before the channel's
+       gate closes. While the channel's clock enable is low all three are
+       low, so the gate stays shut with or without the mutant. Release
+       1.1's check proved the same mutant equivalent on another CORDIC
+       gate.
+
+Before the ``weak_after_strong`` case had its pairs at 20 dB, that draw also
+kept a mutant with bit 14 of channel 1's floor of the wait inverted. At
+40 dB the floor is near zero, and the mutant raises it by 16,384, whose
+double a weak packet at amplitude 256 to 270 (P of 32,768 to 36,450) still
+reaches. At 20 dB the noise adds about 7,800 to the floor, and the mutant's
+floor is then above half a weak packet's P, so the pairs at 20 dB fail with
+it (the bench check with mutants at commit be53075, 26 of 30 caught).
+
+The four-channel draw is another one, and in runs 35 to 38 these survive (in run 37 the first five, with
 27 of 30 and 18 of 20 caught, in run 38 all six, with 26 of 30 and 18 of
-20):
+20, and in run 39 the first five again, with 27 of 30 and 18 of 20):
 
 .. list-table::
    :header-rows: 1
@@ -731,9 +759,8 @@ packets of variants 2 to 4 that fail are never found.
      - 3 of 18, each two sets away
      - 2 of 7
 
-The whole run takes 442,727 core cycles at three channels and 442,913 at
-four, 4.9 to 6.5 s and 6.5 to 9.9 s of Verilator time on a shared machine,
-which makes it the longest run of the bench.
+The whole run takes 593,181 core cycles at three channels and 593,439 at
+four in run 39, which makes it the longest run of the bench.
 
 Register reset without a register-clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -890,8 +917,8 @@ With the carrier test of commit 3f3c4ea (a block of unmodulated carrier
 restarts the search count, see the specification, *Preamble correlator*)
 the part passes at both counts, every packet delivered whole within the
 checks above, in the bench check runs of commit 3f3c4ea and in the whole
-sign-off of run 38. The ``noise`` run then takes 213,977 core cycles at
-three channels.
+sign-off of run 38, where the ``noise`` run took 213,977 core cycles at
+three channels. It passes in run 39 as well.
 
 Carrier far off the channel, and a weak packet after a strong one
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -938,7 +965,7 @@ about a quarter of the strong packet's power. The weak packet settles at
 0.29 to 0.34 of that power, which never doubled the reference, so the wait
 went on until the next strong packet.
 
-With the correlator of commit 5a62a07 (the carrier test on |F| and the
+With the correlator of commit 5a62a07 (the carrier test on ``|F|`` and the
 wait's reference lowered to 12 times the block's own power, see the
 specification, *Preamble correlator*) both parts pass at both counts in
 the bench check runs of that commit. Its first bench check at three
@@ -948,9 +975,8 @@ reached its checkpoint, and channel 0's packets 4 to 8 come up to 742
 samples after the other channels', so those channels had found their next
 packet. The part now checks each channel at its own checkpoint.
 
-The two parts add 256,404 core cycles at three channels, so the ``noise``
-run takes 470,381 cycles at three channels and 470,397 at four, 5.6 s and
-6.2 s of Verilator time. In the sign-off bench check the twelve runs took
-21.5 s of Verilator time at three channels and 24.3 s at four, and the
-whole check 137 s and 144 s with the build. These runs were made in
-Verilator only, not in the four-state simulator.
+On the RTL of commit 9c3aa1c the two parts added 256,404 core cycles at
+three channels. On the mended RTL, in run 39's sign-off, the ``noise`` run
+takes 471,021 cycles at three channels and 471,437 at four (5.0 s of
+Verilator time at three), and the twelve runs 18.3 s at three channels.
+These runs were made in Verilator only, not in the four-state simulator.

@@ -356,6 +356,17 @@ an SRAM rests on its typical-only view with a 10% derate, so they are estimates.
      - 0
      - 1,247,720 / 1,250,267 / 1,671,319
      - 118,868 / 119,470 / 160,550
+   * - `39 <39-correlator-offset-carrier-wait.rst>`_
+     - both levels laid out again from synthesis on the correlator's ``|F|`` carrier test and the
+       wait's floor; kit update applied again by ECO; SIGNOFF PASS at every level, the
+       clock-tree check fails on all three layouts (base / ECO / four channels)
+     - +0.346 / +0.041 / +0.393
+     - 0
+     - +0.102 / +0.101 / +0.026
+     - 4,410 / 5,232 (global route)
+     - 0
+     - 1,269,727 / 1,270,500 / 1,703,615
+     - 122,440 / 122,606 / 166,813
 
 Runs 10 to 24 are routed (22 to 24 from the gated RTL): their slack is sign-off's, from the kit's extraction (runs 15, 16, 20
 and the ECO of 21: the kit update's rules, with wire capacitance raised), and their cells are the count of
@@ -365,7 +376,7 @@ fd250b9.
 
 Run 34's slack is sign-off's, and its cells are the count of sign-off's placement check, for the
 base, the ECO and the four-channel layout in that order. Run 35's are the same for the
-four-channel layout, and runs 36 to 38's for all three.
+four-channel layout, and runs 36 to 39's for all three.
 
 Synthesis slack is the synthesis tool's own, with wires by fan-out and ideal clocks, before any
 repair. Placed cell area counts standard cells, taps (62,123 of 1.25 um2) and repair buffers, and
